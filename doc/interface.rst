@@ -67,7 +67,8 @@ No interface accepts a transfer while the logic behind it is in reset:
 * Lane words are discarded while the lane is in reset or not locked.
 * ``trace_valid`` is low while ``core_rst_n`` is asserted and for the
   synchronizer delay after it.
-* ``reg_req`` is ignored while ``reg_rst_n`` is asserted. A request made
+* ``reg_req`` is ignored while ``reg_rst_n`` is asserted and for two
+  ``reg_clk`` cycles after it is released. A request made
   while the core domain is in reset is held and completes, with its
   ``reg_ack``, only after the core reset has ended.
 
@@ -445,7 +446,8 @@ a one-cycle pulse on ``reg_ack``, with ``reg_rdata`` valid in that cycle
 for a read (zero for a write). The requester must not send a new request
 before the acknowledge of the last one. A request sent earlier is ignored.
 Every access is carried out in the core domain through a handshake, so the
-acknowledge comes some 8 to 12 ``reg_clk`` cycles after the request.
+acknowledge comes about 7 ``reg_clk`` cycles after the request (at most 10,
+depending on the phase of the two clocks).
 Accesses to unmapped addresses are acknowledged, read zero and write
 nothing. Addresses are byte addresses of 32-bit registers, and
 ``reg_addr[1:0]`` is ignored.
