@@ -1,0 +1,107 @@
+# ============================================================================
+# tools.mk : rules that run synthesis, layout, equivalence and simulation
+# ============================================================================
+# Included by the top Makefile. The layout stages are chained in
+# flow/flow.mk, which calls the macros below.
+
+SYNTH        ?= gatesyn
+LAYOUT       ?= laypnr
+EQCHECK      ?= eqcheck
+SIMULATOR    ?= poppy
+OPENROAD     ?= openroad
+TCLSH        ?= tclsh
+
+BUILD        ?= build
+TOOL_THREADS ?= 4
+EQ_BUDGET_S  ?= 900
+
+export FLOW_HOME
+
+RTL_FILES    ?= $(sort $(wildcard rtl/*.v))
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+# The top reads the partition as a black box with its placed timing view.
+$(BUILD)/lmon_port/synth.v: tools/synth.tcl $(RTL_FILES) constraints/lmon_port_func.sdc constraints/lmon_common.sdc
+	@mkdir -p $(@D)
+	$(SYNTH) tools/synth.tcl lmon_port $(@D) constraints/lmon_port_func.sdc - $(RTL_FILES) > $(@D)/synth.log 2>&1 \
+	    || { tail -30 $(@D)/synth.log; exit 1; }
+	@grep -E 'FLOW-040|PROOF-001' $(@D)/synth.log
+
+$(BUILD)/lmon/synth.v: tools/synth.tcl $(RTL_FILES) constraints/lmon_func.sdc constraints/lmon_common.sdc \
+                       $(BUILD)/lmon_port/lmon_port_ss.lib
+	@mkdir -p $(@D)
+	$(SYNTH) tools/synth.tcl lmon $(@D) constraints/lmon_func.sdc $(BUILD)/lmon_port/lmon_port_ss.lib $(RTL_FILES) \
+	    > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+	@grep -E 'FLOW-040|PROOF-001' $(@D)/synth.log
+
+# ----------------------------------------------------------------------------
+# Layout stage: $(call layout_stage,LEVEL,SCRIPT,LOG[,VARIABLES])
+# ----------------------------------------------------------------------------
+# A stage fails on a constraint that names nothing (the timer's "not
+# found" warnings), because the timer itself only warns.
+layout_env = LEVEL=$(1) BUILD_DIR=$(abspath $(BUILD)/$(1)) \
+             NETLIST=$(abspath $(BUILD)/$(1)/synth.v) \
+             SDC=$(abspath constraints/$(1)_func.sdc) \
+             BLOCK_LEF=$(abspath $(BUILD)/lmon_port/lmon_port.lef) \
+             BLOCK_LIB=$(abspath $(BUILD)/lmon_port/lmon_port_ss.lib)
+
+define layout_stage
+	@mkdir -p $(BUILD)/$(1)
+	$(call layout_env,$(1)) $(4) $(LAYOUT) -threads $(TOOL_THREADS) -exit flow/$(2).tcl > $(BUILD)/$(1)/$(3).log 2>&1 \
+	    || { tail -30 $(BUILD)/$(1)/$(3).log; exit 1; }
+	@if grep -E '\[WARNING STA-[0-9]+\] .* not found' $(BUILD)/$(1)/$(3).log; then \
+	    echo "FAIL $(1) $(3): a constraint matches nothing"; exit 1; fi
+endef
+
+# ----------------------------------------------------------------------------
+# Partition views: $(call block_view,CORNER)
+# ----------------------------------------------------------------------------
+# One session for each corner, from the constraints without driving cells.
+define block_view
+	$(call layout_env,lmon_port) CORNER=$(1) SDC_NO_DRIVERS=1 $(LAYOUT) -threads $(TOOL_THREADS) -exit flow/abstract.tcl \
+	    > $(BUILD)/lmon_port/abstract_$(1).log 2>&1 || { tail -30 $(BUILD)/lmon_port/abstract_$(1).log; exit 1; }
+endef
+
+# ----------------------------------------------------------------------------
+# Picture: $(call layout_picture,LEVEL,DEF,IMAGE,WIDTH)
+# ----------------------------------------------------------------------------
+# Cells under about a pixel are not drawn, which sets the width.
+define layout_picture
+	$(call layout_env,$(1)) DEF=$(abspath $(2)) IMAGE=$(abspath $(3)) IMAGE_WIDTH=$(4) QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -exit flow/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1 \
+	    || { tail -30 $(BUILD)/$(1)/picture.log; exit 1; }
+endef
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan check: $(call floorplan_check,LEVEL,DEF,FLOORPLAN_DEF,SDC[,SETTINGS])
+# ----------------------------------------------------------------------------
+define floorplan_check
+	$(call layout_env,$(1)) DEF=$(2) FLOORPLAN_DEF=$(3) SDC=$(4) $(if $(5),SETTINGS=$(5)) \
+	    $(OPENROAD) -exit scripts/check_floorplan.tcl
+endef
+
+# ----------------------------------------------------------------------------
+# Equivalence: $(call equivalence,LEVEL,NETLIST)
+# ----------------------------------------------------------------------------
+# The laid-out netlist is proved against the RTL with scan_en held at 0.
+# Only exit 0 is a pass; 2 means no answer within the budget.
+define equivalence
+	$(TCLSH) tools/eq_job.tcl $(1) $(2) $(BUILD)/$(1)/stages $(BUILD)/$(1)/eq $(EQ_BUDGET_S) $(RTL_FILES) \
+	    > $(BUILD)/$(1)/eq_job.log 2>&1 || { tail -30 $(BUILD)/$(1)/eq_job.log; exit 1; }
+	cd $$(realpath $(BUILD)/$(1)/eq) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
+	    grep 'Verdict' eqcheck.log run.log | tail -1; \
+	    if [ $$status -eq 0 ]; then echo "PASS $(1) equivalence"; else echo "FAIL $(1) equivalence (exit $$status)"; exit 1; fi
+endef
+
+# ----------------------------------------------------------------------------
+# Simulation: $(call simulate,TOP,FILES,SEED,PLUSARGS,LOG)
+# ----------------------------------------------------------------------------
+# Four-state simulation. The simulator exits with 1 on an error message or
+# a failed assertion.
+define simulate
+	@mkdir -p $(dir $(5))
+	$(SIMULATOR) sim --top $(1) --seed $(3) --threads $(TOOL_THREADS) $(2) $(4) > $(5) 2>&1 \
+	    || { tail -30 $(5); exit 1; }
+endef
