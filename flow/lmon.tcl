@@ -1,0 +1,99 @@
+# ============================================================================
+# lmon.tcl : layout settings of the top
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+set side_margin        5.40
+set south_margin       2.16
+set north_margin       1.08
+set partition_channel  10.80
+set sram_pin_channel   14.00
+set sram_pair_gap      5.40
+set band_utilization   0.45
+set band_min_height    20.0
+# Rows are cut half a partition channel beside every macro, so the plain
+# channels between partitions hold no rows and no cells.
+set macro_halo_x       5.40
+set macro_halo_y       1.08
+set core_margin        1.08
+set tap_cell           TAPCELL_ASAP7_75t_R
+set tap_distance       25
+set signal_layers      M2-M7
+set clock_layers       M4-M7
+
+# Instances
+set partition_master   lmon_port
+set partition_cells    {u_port%d}
+set sram_master        fakeram_256x64
+set sram_cells         {u_port%d_shadow.u_bank%d.u_ram}
+
+# Pins
+set pin_layer          M5
+set west_pin_layer     M4
+set pin_pitch_min      0.096
+set pin_pitch_max      0.192
+set trace_pins         {{trace_data 0 63} trace_valid trace_ready {trace_data 64 127}}
+set west_pins {
+    reg_clk reg_rst_n reg_req reg_write reg_addr reg_wdata reg_ack reg_rdata
+    scan_clk scan_en test_mode scan_in scan_out
+}
+set corner_pins        {core_rst_n core_clk}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set rail_width         0.018
+set m5_strap_width     0.120
+set m5_strap_spacing   0.072
+set m5_strap_pitch     5.40
+set m5_strap_offset    0.300
+set sram_strap_pitch   5.00
+set sram_strap_offset  1.00
+set m6_strap_width     0.288
+set m6_strap_spacing   0.096
+set m6_strap_pitch     5.40
+set m6_strap_offset    0.513
+set m7_strap_width     0.544
+set m7_strap_spacing   0.544
+set m7_strap_pitch     21.6
+set m7_strap_offset    2.0
+set m8_strap_width     1.600
+set m8_strap_spacing   1.000
+set m8_strap_pitch     16.0
+set m8_strap_offset    4.0
+set m9_strap_width     1.600
+set m9_strap_spacing   1.000
+set m9_strap_pitch     16.0
+set m9_strap_offset    4.0
+set m6_m7_cut_pitch    0.078
+set m8_m9_cut_pitch    0.114
+set supply_pin_layer   M9
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+# The partitions' chains reach scan_in[127:0] and scan_out[127:0] in the
+# RTL; the top's own flip-flops take the upper 24 bits.
+set scan_flop_map {
+    DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+    DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+    DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+}
+set scan_chain_max     400
+set scan_stripe        4.32
+set scan_chains {
+    reg_clk  {128 129}
+    core_clk {130 131 132 133 134 135 136 137 138 139 140 141 142 143 144 145 146 147 148 149 150 151}
+}
+set sync_first_stage   {*.first_stage*}
+set scan_enable_fanout 24
+set scan_enable_buffer BUFx4_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set place_density      0.60
+set setup_margin       0
+set max_wire_length    80

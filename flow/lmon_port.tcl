@@ -1,0 +1,80 @@
+# ============================================================================
+# lmon_port.tcl : layout settings of the port partition
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+set core_utilization   0.56
+set core_aspect        0.70
+set core_margin        1.08
+set lane_count         8
+set lane_gap           0.54
+set lane_density       0.62
+set lane_min_height    20.0
+set tap_cell           TAPCELL_ASAP7_75t_R
+set tap_distance       25
+set signal_layers      M2-M6
+set clock_layers       M4-M6
+
+# Instances of one lane column; %d is the lane.
+set lane_cells         {u_lane%d.*}
+
+# Pins: lanes on the south edge, the core interface on the north edge.
+set pin_layer          M5
+set pin_pitch_min      0.096
+set pin_pitch_max      0.192
+set north_pins {
+    scan_in scan_out scan_en test_mode scan_clk
+    core_rst_n cfg_enable cfg_realign cfg_stall_limit
+    {flit_data 0 255} flit_valid flit_kind flit_age flit_width
+    core_clk
+    {flit_data 256 511} evt_* stat_*
+}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set rail_width         0.018
+set m5_strap_width     0.120
+set m5_strap_spacing   0.072
+set m5_strap_pitch     5.40
+set m5_strap_offset    0.300
+set m6_strap_width     0.288
+set m6_strap_spacing   0.096
+set m6_strap_pitch     5.40
+set m6_strap_offset    0.513
+set supply_pin_layer   M6
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+# Each lane domain takes two chains and core_clk the upper sixteen.
+set scan_flop_map {
+    DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+    DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+    DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+}
+set scan_chain_max     400
+set scan_stripe        4.32
+set scan_chains {
+    rx_clk_0 {0 1}
+    rx_clk_1 {2 3}
+    rx_clk_2 {4 5}
+    rx_clk_3 {6 7}
+    rx_clk_4 {8 9}
+    rx_clk_5 {10 11}
+    rx_clk_6 {12 13}
+    rx_clk_7 {14 15}
+    core_clk {16 17 18 19 20 21 22 23 24 25 26 27 28 29 30 31}
+}
+set sync_first_stage   {*.first_stage*}
+set scan_enable_fanout 24
+set scan_enable_buffer BUFx4_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set place_density      0.66
+set setup_margin       0
+set max_wire_length    60
