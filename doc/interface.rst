@@ -340,13 +340,21 @@ follow E1 and E2 are protocol errors too.
 -------------
 
 After an accepted message the tracker counts ``lead`` complete flits by
-their data beats under the old map. The next flit is destriped under the
-new map (``evt_width_change``). The tracker does not read sequence numbers
-to find the switch point, so a failed lane that corrupts word 0 does not
-delay the change. When the first flit under the new map passes its CRC and
-its sequence number differs from the message's, ``evt_switch_mismatch`` is
-raised. A map may name a failed lane, whose slots then read zero. A
-realignment cancels a pending change.
+their data beats under the old map. The new map applies from the boundary
+where the last of these flits ends, or right after word 2 of the message
+when ``lead`` is 0 (``evt_width_change``). From that boundary the change is
+no longer pending, and every later beat, control beats included, is read
+under the new map. The tracker does not read sequence numbers to find the
+switch point, so a failed lane that corrupts word 0 does not delay the
+change. When the first flit under the new map passes its CRC and its
+sequence number differs from the message's, ``evt_switch_mismatch`` is
+raised. A map may name a failed lane, whose slots then read zero.
+
+A realignment cancels a pending change and keeps the old map. If the link
+switched while the port was realigning, the port destripes under the old
+map, every flit fails its CRC, and the map is corrected only by the next
+accepted message. Markers carry no map, so this case cannot be recovered
+sooner.
 
 7. Top operation
 ================

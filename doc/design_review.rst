@@ -1,0 +1,193 @@
+.. ==========================================================================
+.. design_review.rst : review findings on the plan and their fixes
+.. ==========================================================================
+
+===================================
+Broomcorn-LMON design review table
+===================================
+
+1. Method
+=========
+
+The implementation plan was reviewed before design work, against the
+specification alone, and again after its first revision. Every row below
+was worked by reading the plan: a concrete case was taken through it step
+by step, or a budget was recomputed, until it failed. Rows R1 to R9 come
+from the first review and rows S1 to S6 from the second. The plan and the
+Broomcorn-LMON interface datasheet carry every fix given here.
+
+Severity is high where the block loses data or stops following the link
+in normal use, medium where a target or a record is wrong, and low where
+only margin is lost. Testbench runs are named by their plusarg
+(``+test=NAME``), and layout checks by what they measure.
+
+2. Findings
+===========
+
+The table below gives each finding with its fix and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 31 22
+
+   * - No
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - x8, the clock of lane 5 stops. Its buffer runs empty and the
+       lockstep reader waits for it, so no lane is read. The failover
+       message sits in the other seven buffers until they overrun. The
+       port emits nothing and raises no event.
+     - high
+     - A core-side watchdog fails a lane whose synchronized write pointer
+       stands while another lane's moves, and lost block lock fails it
+       too. A failed lane leaves the read set and its slots read zero until
+       a map without it lands. An overrun raises ``evt_overrun``.
+     - ``+test=failover``; width-change model (failed lane)
+   * - R2
+     - Lane 2 has bit errors under valid sync headers, so its copy of a
+       message differs in one bit. A rule that wants identical copies
+       rejects the message, the link switches at the named flit and the
+       port does not. Every later flit fails CRC.
+     - high
+     - Each copy carries a CRC-8. The message is accepted when one copy is
+       good and every good copy agrees (final form, see S4). Lanes with a
+       bad copy get ``evt_suspect``.
+     - ``+test=width`` (corrupted copy); width-change model (corrupt copy)
+   * - R3
+     - Depth 8, lane 3 empty with both pointers at 5 (Gray 0111). A lane
+       reset clears the write pointer to 0 (Gray 0000), three bits at once.
+       The synchronizer can capture 0011, and the reader sees 11 words in
+       8 entries and reads stale ones.
+     - high
+     - Neither pointer is cleared by one side alone. A lane reset stops
+       writes until lock returns, the reader empties the buffer by taking
+       the synchronized write pointer, and the lane joins at a marker. Only
+       the core reset clears both pointers, the write side through a
+       synchronized copy in the lane domain.
+     - ``+test=reset_lane`` (every phase of the lane clock, minimum
+       length); ``+test=reset_core`` (lane clock stopped during the reset)
+   * - R4
+     - Flits 0 to 299 are stored, so slot 42 holds flit 298. A replay of
+       flit 170 (170 mod 128 = 42) is compared with flit 298 and reported
+       as a mismatch. A replay of a flit dropped for a CRC error fails the
+       same way.
+     - high
+     - A replay is compared only inside the window behind ``head`` and in
+       a valid slot whose stored sequence field matches. Otherwise it gives
+       an outside record.
+     - ``+test=replay`` (reach of 129 to 200, replay of a CRC-error flit);
+       shadow model
+   * - R5
+     - The kit's model of fakeram_256x64 ORs each write into the old word.
+       A first write leaves X where the data is 0, and a reused slot holds
+       flit 0 OR flit 128, so a correct replay mismatches.
+     - high
+     - The project simulates the SRAM with its own model (a write replaces
+       the word, a read returns the old contents), named as the macro's
+       model for sign-off. Compares are gated by the slot valid bit.
+     - ``+test=replay`` on RTL and on both netlists
+   * - R6
+     - Only the last beat of a flit has a fixed latency. The first beat is
+       read 1, 3 or 7 cycles earlier at x8, x4 and x2, plus one cycle for
+       each cycle with an empty lane (about 1 in 16). About 6 % of stamps
+       at x8 and 36 % at x2 come out late.
+     - medium
+     - The partition sends ``flit_age``, the cycles from the read of the
+       first beat to the output, and the stamp subtracts it. The latency
+       target is counted from the read of the last beat.
+     - ``+test=stamps`` at x8, x4 and x2; latency from buffer read register
+       to flit output on the routed partition
+   * - R7
+     - 8 x 32 bits x 937.5 MHz is exactly 240.00 Gb/s. A payload rate
+       without markers or CRC words, lanes 300 ppm slow, or a simulated
+       period rounded to 1067 ps all give less than 240 for a correct
+       design.
+     - medium
+     - The workload run drives the lanes 300 ppm fast with no markers in
+       the window, and counts 512 bits for each flit that the slowest port
+       delivered. A loss-free port gives about 240.07.
+     - ``+test=workload``; goal ``bench_port_gbps`` of at least 240
+   * - R8
+     - Lane data may change 0 ps after the lane clock at the pin. With
+       200 ps of lane-clock insertion, hold at SS misses by about 220 ps on
+       all 1,088 lane inputs, about 800 delay cells per partition.
+     - medium
+     - Lane insertion is held to one window with the input registers in it
+       (see S6), and the hold delay cells are placed in the lane columns.
+       Falling-edge capture was not taken, because the specification gives
+       no duty cycle.
+     - hold at SS and FF on the lane inputs in sign-off of both levels and
+       in flat timing; lane-clock insertion at the input registers
+   * - R9
+     - With 560 ps of insertion and the trace budget counted from the
+       core_clk pin, the trace output arrives about 740 ps after the pin,
+       against 470 ps allowed.
+     - low
+     - No fault for the budget, which counts from the mean clock arrival at
+       the port registers because the chip balances its tree to the block's
+       insertion. The figure of 560 x 1.05 = 588 ps left too little margin
+       under 600 ps, so the planned insertion is cut to 480 ps (300 ps to
+       the partition pin and 180 ps inside).
+     - port budgets at the top in sign-off; core_clk insertion to every
+       flip-flop and SRAM at SS with OCV
+   * - S1
+     - Lane 0 stops after flit 150. The link announces x4 on lanes 4 to 7
+       from flit 151, the first replayed flit. Word 0 travels on lane 0,
+       so every received sequence number reads zero and a tracker that
+       waits for flit 151 never switches.
+     - high
+     - The message carries a lead, the number of flits after it under the
+       old map, which the tracker counts by data beats without reading
+       word 0. The sequence number of the message is only checked
+       (``evt_switch_mismatch``).
+     - ``+test=failover`` (replay at the switch, word 0 on the failed
+       lane); ``+test=width`` (wrong sequence number at the switch);
+       width-change model
+   * - S2
+     - A realignment waits for a marker at the head of every lane, and a
+       failed lane never shows one, so the port hangs.
+     - high
+     - Failed lanes are outside the read set and outside the marker
+       condition, at first alignment and at every realignment.
+     - ``+test=failover`` (realignment on seven lanes with one failed)
+   * - S3
+     - Spare lanes are not kept aligned, so after a failover onto them
+       their words are destriped with a stale skew and the flits are
+       corrupt.
+     - high
+     - Every locked lane, spares too, stays in the read set and is aligned
+       at markers. A returning lane joins at a marker before a map may use
+       it, and an overrun of a spare never realigns the port.
+     - ``+test=failover`` (x4 onto lanes 4 to 7); ``+test=reset_lane``
+       (spare lanes at x4); width-change model (map naming a joining lane)
+   * - S4
+     - At x2 a failed lane leaves one copy of every message, and a majority
+       rule that needs two copies rejects them all, so the port can never
+       leave the failed lane.
+     - high
+     - Each copy carries a CRC-8, and one good copy suffices when every
+       good copy agrees.
+     - ``+test=failover`` (x2, one lane left); width-change model (x2 with
+       one lane left, one good copy of two)
+   * - S5
+     - Flit 151 fails its CRC. Its first good copy arrives as a replay and
+       is never written to the shadow, so every later replay of it is
+       reported as outside.
+     - medium
+     - Only flits that pass CRC are stored, a gap invalidates the slots it
+       skips, and a replay inside the window whose slot is not valid is
+       stored (replay stored record).
+     - ``+test=replay`` (flit 151 fails, two replays of it); shadow model
+   * - S6
+     - The early branch for lane input registers (100 ps) against up to
+       200 ps for the other flip-flops of the lane gives 100 ps of skew in
+       one lane domain, over the specification's 80 ps.
+     - medium
+     - Every flip-flop of a lane, input registers included, is budgeted in
+       one insertion window of 100 to 160 ps with OCV, and the hold delay
+       cells are counted from the top of that window.
+     - lane-clock insertion and skew on the routed partition (script not
+       built yet); hold on the lane inputs in sign-off

@@ -1,0 +1,541 @@
+.. ==========================================================================
+.. plan.rst : implementation plan of Broomcorn-LMON
+.. ==========================================================================
+
+====================================
+Broomcorn-LMON implementation plan
+====================================
+
+1. Design
+=========
+
+Broomcorn-LMON is the link monitor of a scale-up interconnect analyzer. It
+watches four x8 ports of a GPU link. Each port delivers eight deserialized
+lanes, each on its own recovered clock, and the block turns them into
+checked 64-byte flits on one 1.0 GHz core clock. A width-change tracker
+follows the link's in-band handshake, so the port keeps destriping
+correctly when the link moves to x4 or x2 or around a failed lane. The top
+keeps a replay shadow of the last 128 flits of each port, compares
+replayed flits against it, stamps events and merges the records of all
+four ports onto one 128-bit trace output. A request/acknowledge register
+port gives access to configuration and counters.
+
+The block is built in ASAP7 as two levels. A port partition is hardened
+once and placed four times, and the top holds the partitions, 16 SRAMs and
+the shared logic. What is seen at the ports and registers is defined in
+the Broomcorn-LMON interface datasheet, and this plan refers to it for
+formats and protocol rules.
+
+2. Levels and instances
+=======================
+
+The level names below are used by the sign-off configurations, the design
+descriptions and the build folders.
+
+=========  ==========  =============================  ============  ==========================================
+Level      Module      Instances                      Estimate      Contents
+=========  ==========  =============================  ============  ==========================================
+partition  lmon_port   u_port0 to u_port3             25,000 cells  lane alignment, elastic buffers, deskew,
+                                                                    remap, destripe, width tracking, CRC and
+                                                                    sequence check
+top        lmon        one                            16,000 cells  16 SRAMs, replay shadow, event stamps,
+                                                      of its own    trace merge, counters, register port
+=========  ==========  =============================  ============  ==========================================
+
+Port 0 is the westmost partition and port 3 the eastmost. Inside a
+partition each lane is one instance of ``lmon_lane`` (``u_lane0`` to
+``u_lane7``). Each SRAM is the macro ``u_portN_shadow.u_bankB.u_ram``
+(bank B from 0 to 3) inside the wrapper ``shadow_ram``. Clock gates,
+clock muxes, synchronizers and SRAMs are always instantiated through their
+wrappers (``clock_gate``, ``clock_mux``, ``sync_cell``, ``reset_sync`` and
+``shadow_ram``).
+
+3. Clocks and modes
+===================
+
+Every clock below is asynchronous to every other. The SDC names are those
+of the first column. At the top the lane clocks are named after their
+ports (``p0_rx_clk_0`` to ``p3_rx_clk_7``), and in the partition
+``rx_clk_0`` to ``rx_clk_7``.
+
+==============  ==========  ==========  =============  ================================  =====
+Clock           Frequency   Period      Uncertainty    Enters at                         Mode
+                            (ps)        setup / hold
+==============  ==========  ==========  =============  ================================  =====
+core_clk        1000 MHz    1000        30 / 10        top, northeast corner             func
+lane clocks     937.5 MHz   1066.7      32 / 10        top, south edge, lane pin group   func
+reg_clk         100 MHz     10000       300 / 10       top, west edge                    func
+scan_clk        100 MHz     10000       300 / 10       top, west edge                    shift
+==============  ==========  ==========  =============  ================================  =====
+
+The setup uncertainty is 3 % of each period. There are two modes. In func,
+``test_mode`` and ``scan_en`` are held at 0 and scan_clk is not defined.
+In shift both are held at 1, and every clock domain is clocked by scan_clk
+through its own clock mux. The ASAP7 constraints are written in ps and fF,
+with a 5 % OCV derate each way.
+
+The lanes of one port come from one far-end transmitter. Their phases and
+jitter differ but their long-term rates are equal, so the elastic buffers
+of one port never drift apart. Each lane runs at 937.5 MHz within 300 ppm,
+and the core clock is 6.7 % faster, so a buffer cannot overflow while the
+reader keeps up.
+
+4. Partition
+============
+
+4.1 Data flow
+-------------
+
+Each lane has its own clock domain, holding the lane aligner and the write
+side of its elastic buffer. Everything after the buffer read runs on
+core_clk. The units are listed below in data-flow order.
+
+==================  ===================  ==========================================================
+Unit                Clock                Function
+==================  ===================  ==========================================================
+lane_align (x8)     lane clock           input register, sync-header check, block lock, marker
+                                         detection
+elastic_buffer      lane clock write,    ``DEPTH`` entries of 35 bits (word, header, marker flag)
+(x8)                core_clk read        in flip-flops, Gray write and read pointers, two-stage
+                                         synchronizers
+deskew_ctrl         core_clk             read set, alignment at markers, lockstep reads, skew
+                                         check, stall watchdog, joining and leaving
+lane_remap          core_clk             8:1 select of 32-bit words for each logical slot under
+                                         the decoded map, in one cycle
+destripe            core_clk             assembly of 16 words into a 512-bit flit
+width_tracker       core_clk             message copies, acceptance, lead count, map switch
+flit_check          core_clk             CRC-32 in two stages, sequence check, output register
+==================  ===================  ==========================================================
+
+A port takes 8 x 32 bits x 937.5 MHz = 240 Gb/s at x8. One flit is 512
+bits, so at x8 a flit arrives every 2.13 core cycles on average, and the
+partition emits at most one flit every two core cycles. A flit takes 2
+beats at x8, 4 at x4 and 8 at x2.
+
+The elastic-buffer depth ``DEPTH`` is planned at 8 and may be set from 6
+to 12 after the first synthesis. Five of its words are not available for
+deskew. They cover the two synchronizer stages of the write pointer, the
+read register, one word of pointer sampling uncertainty, and one word that
+keeps the writer off the entry under read. The deskew range is therefore
+``DEPTH`` - 5 words, 3 words (3.2 ns) at depth 8.
+
+4.2 Latency
+-----------
+
+The latency from the core edge that loads the last beat of a flit into the
+elastic-buffer read register to the partition's flit output is fixed. The
+specification allows five core cycles, and the plan uses four.
+
+====  ===============================================================
+Edge  Register loaded
+====  ===============================================================
+0     elastic-buffer read register, last beat of the flit
+1     destripe register, through lane_remap
+2     CRC stage 1 (four partial CRCs over 128 bits each)
+3     CRC stage 2 and the sequence check
+4     flit output register
+====  ===============================================================
+
+The remap must take one cycle from the read register to the destripe
+register, so that a new map lands on the flit boundary that the handshake
+names. It is an 8:1 select of 32-bit words whose inputs span the whole
+lane edge of the partition, about 100 um. The read registers therefore
+sit at the north end of their lane columns, and lane_remap and destripe
+at the centre of the core-clock half. The earlier beats of a flit are read
+1, 3 or 7 cycles before the last, plus any cycles with an empty lane, so
+the partition sends ``flit_age`` with each flit for the timestamp.
+
+4.3 Width changes and failed lanes
+----------------------------------
+
+The handshake arrives as three control words in the same block positions
+on every lane of the active map. Each copy carries a CRC-8, and one good
+copy suffices when every good copy agrees. The message names the new width
+and map, and a lead, the number of flits after it that still use the old
+map. The tracker counts the lead flits by their data beats and never reads
+word 0 to find the switch point, because word 0 may sit on a failed lane.
+The message's sequence number is only checked against the first flit under
+the new map.
+
+A lane leaves the read set when it loses lock, when its buffer overruns or
+when the stall watchdog fails it. Failed lanes are left out of the read
+condition and of the marker condition, and their slots read zero until a
+map without them lands. Spare lanes stay in the read set and are aligned
+at markers, and a returning lane joins at a marker before a map may use
+it. The rules are given in the interface datasheet, sections 5 and 6.
+
+5. Top units and memories
+=========================
+
+The top takes each partition's flit on its north edge and records it in
+that port's shadow. Records go through a per-port FIFO to the trace merge.
+
+==================  ==========  ==============================================================
+Unit                Clock       Function
+==================  ==========  ==============================================================
+shadow_ctrl (x4)    core_clk    window and slot lookup, slot valid bits, ``head``, flit
+                                register, two SRAM accesses per flit, word compare
+shadow_ram (x16)    core_clk    wrapper of fakeram_256x64
+event_stamp (x4)    core_clk    48-bit timestamp of the first beat's read, record building
+trace_merge         core_clk    four-entry record FIFO per port, round robin onto the trace
+                                output, loss counting
+counters            core_clk    per-port event counters
+reg_block,          reg_clk,    request/acknowledge decode and a handshake crossing to the
+reg_core            core_clk    registers on core_clk
+==================  ==========  ==============================================================
+
+A shadow holds 128 flits of 512 bits, which is 64 Kbit, or four
+fakeram_256x64 macros of 16 Kbit. A flit is stored as two halves of 256
+bits, each spread over the four SRAMs of its port at address {slot, half}.
+A flit therefore takes two SRAM cycles, a write of both halves for a new
+flit or a read of both for a replay. A port delivers at most one flit
+every two cycles, so the shadow never stalls and needs no bypass. The
+register port cannot reach the SRAMs.
+
+The kit's behavioural model of fakeram_256x64 ORs a write into the old
+word. The project simulates the SRAM with its own model, in which a write
+replaces the word and a read returns the old contents, and names it as the
+macro's model for sign-off. The SRAM has a typical view only, so its
+delays are derated by 10 % each way at every corner, and figures that
+depend on it are estimates.
+
+6. Interfaces
+=============
+
+6.1 Block ports
+---------------
+
+Each interface has its own side of the die and its own budget, as listed
+below. The trace and register-port budgets count from the mean arrival of
+their clock at the port registers, because the chip balances its clock
+tree to the block's insertion.
+
+==============  =========================================  ==================  ==========================================
+Interface       Ports                                      Side                Budget
+==============  =========================================  ==================  ==========================================
+lanes           ``pN_rx_clk_L``, ``pN_rx_rst_n_L``,        south, under        data valid 430 ps after the lane clock at
+                ``pN_rx_data_L[31:0]``,                    partition N         the pin, earliest change at 0 ps
+                ``pN_rx_sync_L[1:0]``
+core clock      ``core_clk``, ``core_rst_n``               northeast corner    reset asynchronous
+trace           ``trace_valid``, ``trace_data[127:0]``,    north, centre       output required 500 ps before the next
+                ``trace_ready``                                                edge, ready valid 500 ps after it
+register port   ``reg_clk``, ``reg_rst_n``, ``reg_req``,   west                5.5 ns outside the block each way
+                ``reg_write``, ``reg_addr``,
+                ``reg_wdata``, ``reg_ack``, ``reg_rdata``
+test            ``scan_clk``, ``scan_en``, ``test_mode``,  west                shift mode only
+                ``scan_in[151:0]``, ``scan_out[151:0]``
+==============  =========================================  ==================  ==========================================
+
+The trace output leaves 1000 - 500 - 30 = 470 ps inside the block for the
+clock-to-output path of the trace registers and the route to the pins.
+The trace merge sits at the centre of the band directly under its pins, so
+that route is about 65 um. The register port leaves 10 - 5.5 - 0.3 =
+4.2 ns inside the block each way.
+
+6.2 Between the levels
+----------------------
+
+The partition meets the top on its north edge with the ``flit_*``,
+``evt_*``, ``stat_*`` and ``cfg_*`` ports, all on core_clk, and the scan
+ports. The outputs leave from registers. The budget below is counted from
+the mean core_clk arrival at the partition's port registers.
+
+==================================  =========  ===============================================
+Ports                               Direction  Budget
+==================================  =========  ===============================================
+``flit_*``, ``evt_*``, ``stat_*``   out        400 ps in the partition, 600 ps at the top
+``cfg_*``                           in         500 ps at the top, 500 ps in the partition
+``scan_out``                        out        bounded at 600 ps, no hold check (last
+                                               functional flip-flop of each chain)
+==================================  =========  ===============================================
+
+The lane ports of the top reach the partition pins directly below them,
+through 2.16 um of south margin.
+
+7. Floorplan
+============
+
+7.1 Partition
+-------------
+
+The partition outline follows from its cell estimate. An ASAP7 scan
+flip-flop (SDFHx1) is 1.35 x 0.27 um, and the other cells average about
+0.09 um2. With about 6,000 scan flip-flops among 25,000 cells, the cell
+area is 6,000 x 0.365 + 19,000 x 0.09, about 3,900 um2. At the starting
+utilization of 56 % the core is 6,960 um2. The lane edge needs eight
+columns and the north edge about 680 pins (512 of them ``flit_data``),
+which need 65 um at the minimum pin pitch of 0.096 um. A core 0.7 times as
+tall as it is wide gives about 100 x 70 um, or 102 x 72 um with its
+1.08 um margins.
+
+The lanes sit in order along the south edge. Each lane's pins, aligner,
+buffer storage and synchronizers fill a column about 12 um wide above its
+own pin group. A lane holds about 400 flip-flops (280 of them buffer
+storage), about 170 um2 of cells, which at a density of 62 % takes a
+region of about 12 x 23 um. The core-clock logic fills the north half,
+with lane_remap and destripe at the centre and the ``flit_*`` pins along
+the north edge. The partition routes on M2 to M6. The outline is replaced
+by the synthesized area at 56 % once the first synthesis exists.
+
+7.2 Top
+-------
+
+The die is a rectangle of about 3:1 with three horizontal bands: the
+partition row on the south edge, a band of the top's own logic, and the
+SRAM row on the north edge. The partitions sit in port order, each over
+its own PHY quad. The SRAMs form facing pairs, four above each partition.
+In a pair the left SRAM is mirrored (MY), so that both pin edges face a
+shared channel. The band holds each port's shadow_ctrl and event_stamp
+above its partition, the trace merge at the centre under the trace pins,
+and the register logic at the west end.
+
+The main sizes are derived below.
+
+==========================  ========================================================  ===========
+Item                        Derivation                                                Size
+==========================  ========================================================  ===========
+SRAM pair                   2 x 16.72 um + 14 um pin channel                          47.44 um
+SRAM row                    8 pairs + 7 gaps of 5.4 um + trace gap of 23.3 um         440.6 um
+                            (130 pins at 0.096 um and two 5.4 um margins)
+partition row               4 x 102 um + 3 channels of 10.8 um                        440.4 um
+die width                   wider row + two side margins of 5.4 um                    451.4 um
+band                        larger of 20 um and the top's cell area at 45 %           20 um
+                            (about 2,800 um2 over a 449 um core, 14 um)
+die height                  2.16 + 72 (partition) + 20 (band) + 42 (SRAM) + 1.08      137.2 um
+aspect ratio                451.4 / 137.2                                             3.3:1
+==========================  ========================================================  ===========
+
+The channels between partitions are 10.8 um wide, under the
+specification's 12 um, and hold no rows. They carry only the top's power
+straps, since every partition pin is on its north or south edge. The
+14 um pin channel of an SRAM pair carries the 139 signal pins of each of
+its two SRAMs (address, write data, read data and controls) to the band,
+278 nets on about half of the M5 and M7 tracks. The band's 20 um minimum
+carries the record buses of the two ports on each side of the centre
+(about 260 nets) east-west on M4 and M6 at about half use. The top routes
+signals on M2 to M7 and uses M8 and M9 for power only. The top's pins are
+on M5, and the west pins on M4.
+
+8. Clock structure
+==================
+
+8.1 Core clock
+--------------
+
+The core clock enters at the northeast corner and must reach partitions
+most of the die away, so its trunk is designed and not left to the tree
+builder. A buffered trunk runs from the corner along the band to the die
+centre, about 280 um. From there an H-tree reaches the quarter points and
+then the middle of each partition's north edge, about 170 um more, so
+every partition pin is about 450 um of repeated wire from the corner. At
+about 0.6 ps/um at SS for a repeated upper-metal clock wire, this is the
+300 ps planned to the partition pins. The partition's own tree then takes
+180 ps to its farthest flip-flop. The top's leaf clusters and the SRAM
+clock pins are tapped from the same H-tree at the point that gives them
+the same total, so partition pins are tapped earlier than top leaves by
+the partition's insertion.
+
+The budget is given below, at SS with OCV.
+
+=============================================  ========  ==========================
+Figure                                         Target    Plan
+=============================================  ========  ==========================
+corner pin to partition pin                               300 ps
+partition pin to any flip-flop                            180 ps
+corner pin to any flip-flop or SRAM            600 ps    480 ps, 504 ps with late OCV
+skew across the hierarchy                      100 ps    70 ps
+=============================================  ========  ==========================
+
+The skew budget follows from the part of the tree that is not common. The
+trunk up to the die centre, about 170 ps, is shared by every sink. On the
+remaining 310 ps, 5 % OCV each way costs 31 ps, and 30 ps of tree
+imbalance brings the total to about 60 ps, planned as 70 ps.
+
+8.2 Lane clocks
+---------------
+
+A lane clock enters at the partition's south edge under its pin group and
+feeds only its own column, about 400 sinks in 12 x 23 um, through a tree
+of two buffer levels. Every flip-flop of a lane, the input register
+included, is budgeted in one insertion window from the partition pin of
+100 to 160 ps at SS with OCV. That keeps the skew in a lane domain at
+60 ps, under the specification's 80 ps, and the insertion from the top
+pin, which adds under 5 ps, at most 165 ps against 350 ps.
+
+Lane data is timed against the lane clock at the pin and may change 0 ps
+after it, so hold at a lane's input register costs the whole insertion to
+that register. Counted from the top of the window, an input needs about
+160 + 10 (hold uncertainty) + 10 (hold time) = 180 ps of path delay, of
+which the wire gives about 10 ps. At about 70 ps for a hold delay cell at
+SS, this is two to three cells on each of the 272 lane inputs of a
+partition, about 550 to 800 cells, placed in the lane columns. Hold is
+checked at SS and at FF.
+
+8.3 Crossings
+-------------
+
+Each lane has a Gray write pointer into core_clk and a Gray read pointer
+back, 4 bits each at depth 8, which makes 64 pointer buses for the block.
+Each bus is launched from one clock leaf and routed as a group to its
+synchronizer, which sits next to the buffer that it serves. The core tree
+arrives about 350 ps later than a lane tree, so every crossing is bounded
+from the launching clock pin with ``set_max_delay -ignore_clock_latency``
+and ``set_false_path -hold``, never with clock groups. The buffer entries
+are bounded in the same way, because they are read only after the pointer
+that covers them has passed both synchronizer stages.
+
+=============================================  ========  ======
+Figure (SS, OCV)                               Target    Plan
+=============================================  ========  ======
+pointer bus delay, launch clock pin to D       600 ps    300 ps
+pointer bus bit-to-bit arrival spread          120 ps    60 ps
+=============================================  ========  ======
+
+The register handshake crosses between reg_clk and core_clk through
+``sync_cell`` in the same way, with every path bounded at one core_clk
+period.
+
+9. Power
+========
+
+The partitions have M1 and M2 rails and M5 and M6 straps at a 5.4 um
+pitch, with their supply pins on M6. The top has the same lower grid in its
+band, M5 straps over the SRAMs' M4 supply stripes, M7 straps at 21.6 um,
+and an M8 and M9 mesh at 16 um over the whole die that joins the
+partitions and the SRAMs. The top is fed at bump points on its M9 straps,
+named in its sign-off configuration.
+
+The static IR drop of a cell in a partition is the drop across the top's
+mesh to the partition's pins plus the drop across the partition's own
+grid, so the specification's 3 % per rail is shared out between the
+levels. The partition takes 1 % (7 mV at the nominal 0.70 V) over its
+small M1 to M6 grid, and the top takes 2 % (14 mV), because its mesh
+carries the current of every partition and SRAM across the die. Each SRAM
+is counted at 5 mW, so the 16 SRAMs draw 80 mW, about 114 mA. The logic
+power of both levels is taken from the activity of the workload run.
+
+10. Test and clock gating
+=========================
+
+Every flip-flop outside the reset synchronizers is a scan flip-flop. The
+ASAP7 scan flip-flop (SDFH) has only a QN output and no asynchronous
+reset, so the design uses synchronous resets and the chains invert.
+Flip-flops are swapped for scan flip-flops after the floorplan, and the
+chains are stitched by location after global placement. A chain stays in
+one clock domain, so no lockup latches are needed, and a chain holds at
+most 400 flip-flops.
+
+The chains are allotted as shown below. Partition chains reach top ports
+directly, 32 for each port.
+
+=========  =============  ==========  ===============  ======================
+Level      Domain         Chains      Flip-flops       Length (estimate)
+=========  =============  ==========  ===============  ======================
+partition  each lane      2           about 350        about 175
+partition  core_clk       16          about 3,200      about 200
+top        core_clk       22          about 4,500      about 200
+top        reg_clk        2           about 200        about 100
+=========  =============  ==========  ===============  ======================
+
+Clock gates are the wrapper ``clock_gate`` on an ICG cell, with the test
+enable on ``scan_en``. They gate at least each entry of every lane's
+buffer storage, the CRC stages, and each port's shadow logic. In shift,
+``test_mode`` turns every clock mux to scan_clk and bypasses the reset
+synchronizers.
+
+11. Resets
+==========
+
+Each domain has its own active-low reset input, synchronized within that
+domain through ``reset_sync``: ``core_rst_n``, ``reg_rst_n`` and one reset
+per lane. Assertion is asynchronous and release is synchronous.
+
+A Gray pointer is never cleared by one side alone, because a multi-bit
+jump on a pointer bus breaks the synchronizer. A lane reset alone clears
+that lane's aligner and stops its writes until it regains lock. The reader
+then empties the buffer by taking the synchronized write pointer as its
+read pointer, and the lane joins at the next marker. A core reset clears
+both pointers of every lane whose clock runs, the write pointer through a
+synchronized copy of the reset in the lane domain. A lane whose clock was
+stopped during a core reset is emptied and joins in the same way when its
+clock returns. No interface accepts a transfer while the logic behind it
+is in reset.
+
+The minimum lengths are given in the interface datasheet, section 2. The
+core reset's 16 cycles cover its own synchronizer (two cycles), the copy
+into each lane domain (two lane cycles and the clear), and two passes of
+the pointer synchronizers after the clear, with margin. The lane and
+register resets need their two-stage synchronizer and one clearing cycle,
+and are set at four cycles of their clock.
+
+12. Targets
+===========
+
+The specification's targets are listed below with the plan's figure for
+each and the place where it is measured. Figures are at SS (0.63 V,
+100 C) with OCV, and hold is also checked at FF.
+
+==================================================  ================  ==============  ===================================
+Target                                              Limit             Plan            Measured by
+==================================================  ================  ==============  ===================================
+core_clk frequency                                  1.0 GHz           1.0 GHz         sign-off, both levels
+core_clk insertion, corner pin to any flip-flop     600 ps            504 ps          clock script, routed top
+core_clk skew across the hierarchy                  100 ps            70 ps           clock script and flat timing
+lane clock insertion                                350 ps            165 ps          clock script, routed partition
+lane clock skew in one lane domain                  80 ps             60 ps           clock script, routed partition
+pointer bus delay                                   600 ps            300 ps          crossing script, routed partition
+pointer bus arrival spread                          120 ps            60 ps           crossing script, routed partition
+buffer read to flit output                          5 cycles          4 cycles        latency script and testbench
+SLVT share of cells                                 35 %              under 10 %      sign-off cell report
+static IR drop per rail                             3 %               1 % + 2 %       sign-off, partition and top
+port throughput at x8                               240 Gb/s          240.07 Gb/s     testbench workload run
+==================================================  ================  ==============  ===================================
+
+Flip-flops are taken from LVT only, and synthesis mixes LVT, RVT and SLVT
+for the logic. SLVT is expected mainly on the remap and CRC paths.
+
+13. Verification
+================
+
+The interface datasheet and the reference model come before the RTL. Two
+Murphi models check the protocol rules first: the width-change handshake
+as messages, and one port's shadow pipeline cycle by cycle. They are run
+by ``make model``, outside continuous integration.
+
+One self-checking top-level testbench, written from the datasheet
+independently of the RTL, drives the 32 lane clocks with
+per-lane phase offsets and bounded skew and covers both levels. Its runs
+are listed below.
+
+============  ===============================================================================
+Run           Content
+============  ===============================================================================
+workload      four ports at x8 with back-to-back data flits, lanes 300 ppm fast, no markers
+              in the window, ``port_gbps`` of the slowest port (at least 240), replays
+width         x8 to x4 to x2 and back, corrupt copies, messages during a pending change,
+              permuted maps, the longest lead, a wrong sequence number at the switch
+failover      a lane clock stopped in traffic and a map around it at x8, x4 and x2, with the
+              first replayed flit at the switch
+replay        slot reuse, replays inside and outside the window, a flit lost to a CRC error,
+              gaps below and above the shadow size
+skew          skew at and around the deskew range
+stamps        timestamps against the first-beat reads at every width
+trace         trace backpressure, full FIFOs and loss records, trace enable off
+regs          register reset values, access rules and counters
+reset_lane    a lane reset alone in traffic, at every phase of the lane clock and at its
+              minimum length, spares included
+reset_core    the core and register resets alone and together at their minimum lengths, an
+              access in the first cycle after each
+============  ===============================================================================
+
+The sign-off command checks the testbench on the RTL and on both
+netlists, coverage and mutants, equivalence, clock-domain crossings,
+timing in both modes at SS and FF, electrical rules, the power grid, IR
+drop, DRC and LVS at each level. The project's own scripts cover a scan
+shift simulation through every chain, a short four-state simulation in
+which no control output is unknown after reset, flat timing across the
+hierarchy, and each target of section 12 that the command does not
+measure.
+
+The elastic-buffer depth is set after the first synthesis, within 6 to 12,
+to bring the partition nearest 25,000 cells.
