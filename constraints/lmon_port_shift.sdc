@@ -1,0 +1,42 @@
+# ============================================================================
+# lmon_port_shift.sdc : partition constraints, scan shift mode
+# ============================================================================
+
+set constraints_dir [file dirname [info script]]
+
+# ----------------------------------------------------------------------------
+# Clock
+# ----------------------------------------------------------------------------
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+set_clock_uncertainty -setup 300 [get_clocks scan_clk]
+set_clock_uncertainty -hold  10  [get_clocks scan_clk]
+
+# ----------------------------------------------------------------------------
+# Test inputs
+# ----------------------------------------------------------------------------
+# Shift mode: every clock mux selects scan_clk, every reset synchronizer
+# holds its output inactive and every scan flip-flop takes its scan input.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+source [file join $constraints_dir lmon_common.sdc]
+
+# ----------------------------------------------------------------------------
+# Ports on scan_clk
+# ----------------------------------------------------------------------------
+# The top takes 45 % of the period on each side, which covers its own 40 %
+# at the chip pins and the wire between the pins and the partition.
+source /opt/signoff/sdc.tcl
+set scan_side [at_mean_arrival scan_clk]
+
+set clock_inputs [get_ports {scan_clk core_clk rx_clk_*}]
+set held_inputs  [get_ports {test_mode scan_en}]
+set shift_inputs [all_inputs]
+foreach port [concat $clock_inputs $held_inputs] {
+    set shift_inputs [delete_from_list $shift_inputs $port]
+}
+set_input_delay {*}$scan_side -max 4500 $shift_inputs
+set_input_delay {*}$scan_side -min 0    $shift_inputs
+
+set_output_delay {*}$scan_side -max 4500 [all_outputs]
+set_output_delay {*}$scan_side -min 0    [all_outputs]
