@@ -1,0 +1,201 @@
+// ============================================================================
+// deskew_ctrl.v : read set, lockstep reads, alignment and watchdog
+// ============================================================================
+
+module deskew_ctrl (
+  input            clk,
+  input            rst_n,
+
+  input            cfg_enable,
+  input            cfg_realign,
+  input      [7:0] cfg_stall_limit,
+
+  input      [7:0] locked,
+  input      [7:0] has_word,
+  input      [7:0] head_marker,
+  input      [7:0] skew_limit,
+  input      [7:0] overrun,
+  input      [7:0] moved,
+  input      [7:0] active_lanes,
+
+  output     [7:0] advance,
+  output     [7:0] follow,
+  output     [7:0] keep,
+  output           load,
+  output reg       beat_valid,
+  output reg [7:0] members,
+  output reg       aligned,
+
+  output reg [7:0] evt_lock_lost,
+  output reg [7:0] evt_lane_failed,
+  output     [7:0] evt_overrun,
+  output           evt_skew,
+  output reg       evt_realign,
+  output reg       evt_aligned,
+  output     [7:0] stat_failed
+);
+
+  // ==========================================================================
+  // Lane state
+  // ==========================================================================
+
+  // A lane is out (its buffer follows the write pointer), searching (it
+  // discards words until a marker is at its head, then holds), or in the
+  // read set.
+  reg  [7:0] in_set;
+  reg  [7:0] searching;
+  reg  [7:0] stall_failed;
+  reg  [7:0] overrun_flag;
+  reg        skew_flag;
+  reg        align_go;
+
+  wire [7:0] eligible = {8{cfg_enable}} & locked & ~stall_failed;
+  wire [7:0] holding  = has_word & head_marker;
+
+  // ==========================================================================
+  // Realignment
+  // ==========================================================================
+
+  wire any_member  = |in_set;
+  wire realign_now = cfg_enable & (cfg_realign | skew_flag |
+                                   (aligned & (|(overrun_flag & active_lanes) | ~any_member)));
+
+  // ==========================================================================
+  // Alignment
+  // ==========================================================================
+
+  // Every locked lane that is not failed must hold a marker. The decision is
+  // registered and the marker beat is read one cycle later; a holding lane
+  // does not move in between.
+  wire any_eligible = |eligible;
+  wire all_holding  = &(~eligible | (searching & holding));
+  wire skew_seen    = |(eligible & searching & holding & skew_limit);
+  wire align_read   = align_go & ~realign_now;
+
+  // ==========================================================================
+  // Lockstep reads and joining
+  // ==========================================================================
+
+  wire       lockstep    = aligned & any_member & ~realign_now & (&(~in_set | has_word));
+  wire       marker_beat = &(~in_set | head_marker);
+  wire [7:0] joiner      = eligible & searching & holding;
+  wire [7:0] joining     = ({8{lockstep & marker_beat}} & joiner & ~skew_limit) |
+                           ({8{align_read}} & joiner);
+
+  // A joiner whose marker has aged past the deskew range drops it and looks
+  // for the next one.
+  wire [7:0] discard = eligible & searching & has_word & ~joining &
+                       (~head_marker | ({8{aligned}} & skew_limit));
+
+  assign load    = lockstep | align_read;
+  assign keep    = in_set | joining;
+  assign advance = ({8{load}} & keep) | discard;
+  assign follow  = ~in_set & ~searching;
+
+  integer lane;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      in_set    <= 8'd0;
+      searching <= 8'd0;
+    end
+    else begin
+      for (lane = 0; lane < 8; lane = lane + 1) begin
+        if (!eligible[lane] || realign_now) begin
+          in_set[lane]    <= 1'b0;
+          searching[lane] <= 1'b0;
+        end
+        else if (in_set[lane]) begin
+          in_set[lane]    <= ~overrun_flag[lane];
+        end
+        else if (searching[lane]) begin
+          in_set[lane]    <= joining[lane];
+          searching[lane] <= ~joining[lane];
+        end
+        else begin
+          searching[lane] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      aligned      <= 1'b0;
+      align_go     <= 1'b0;
+      skew_flag    <= 1'b0;
+      overrun_flag <= 8'd0;
+      beat_valid   <= 1'b0;
+      evt_realign  <= 1'b0;
+      evt_aligned  <= 1'b0;
+    end
+    else begin
+      if (!cfg_enable || realign_now)
+        aligned <= 1'b0;
+      else if (align_read)
+        aligned <= 1'b1;
+
+      align_go     <= cfg_enable & ~realign_now & ~aligned & ~align_go &
+                      any_eligible & all_holding & ~skew_seen;
+      skew_flag    <= cfg_enable & ~realign_now & ~aligned & ~align_go & skew_seen;
+      overrun_flag <= in_set & overrun & ~overrun_flag & ~{8{realign_now}};
+      beat_valid   <= load;
+      evt_realign  <= realign_now;
+      evt_aligned  <= align_read;
+    end
+  end
+
+  always @(posedge clk) begin
+    members <= keep;
+  end
+
+  assign evt_overrun = overrun_flag;
+  assign evt_skew    = skew_flag;
+  assign stat_failed = ~in_set;
+
+  // ==========================================================================
+  // Watchdog
+  // ==========================================================================
+
+  wire       limit_on  = |cfg_stall_limit;
+  wire       any_moved = |moved;
+  reg  [7:0] stall_count [0:7];
+  reg  [7:0] stall_failed_next;
+
+  always @(*) begin
+    for (lane = 0; lane < 8; lane = lane + 1)
+      stall_failed_next[lane] = limit_on & locked[lane] & ~moved[lane] &
+                                (stall_count[lane] >= cfg_stall_limit);
+  end
+
+  always @(posedge clk) begin
+    for (lane = 0; lane < 8; lane = lane + 1) begin
+      if (!rst_n || !limit_on || moved[lane] || !locked[lane])
+        stall_count[lane] <= 8'd0;
+      else if (any_moved && !(&stall_count[lane]))
+        stall_count[lane] <= stall_count[lane] + 8'd1;
+    end
+  end
+
+  // ==========================================================================
+  // Lane events
+  // ==========================================================================
+
+  reg [7:0] locked_last;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      stall_failed    <= 8'd0;
+      locked_last     <= 8'd0;
+      evt_lock_lost   <= 8'd0;
+      evt_lane_failed <= 8'd0;
+    end
+    else begin
+      stall_failed    <= stall_failed_next;
+      locked_last     <= locked;
+      evt_lock_lost   <= locked_last & ~locked;
+      evt_lane_failed <= stall_failed_next & ~stall_failed;
+    end
+  end
+
+endmodule

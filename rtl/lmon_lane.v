@@ -1,0 +1,127 @@
+// ============================================================================
+// lmon_lane.v : one lane column, aligner and elastic buffer
+// ============================================================================
+
+module lmon_lane #(
+  parameter DEPTH = 8
+) (
+  input         rx_clk,
+  input         rx_rst_n,
+  input  [31:0] rx_data,
+  input  [1:0]  rx_sync,
+
+  input         core_clk,
+  input         core_rst_n,
+  input         core_rst_async_n,
+
+  input         scan_clk,
+  input         scan_en,
+  input         test_mode,
+
+  input         advance,
+  input         follow,
+  input         load,
+  input         keep,
+  output        locked,
+  output        has_word,
+  output [34:0] head,
+  output        skew_limit,
+  output        overrun,
+  output        moved,
+  output [33:0] read_word
+);
+
+  // ==========================================================================
+  // Lane clock and resets
+  // ==========================================================================
+
+  wire lane_clk;
+  wire lane_rst_n;
+  wire pointer_rst_n;
+
+  clock_mux u_clock_mux (
+    .func_clk  (rx_clk),
+    .scan_clk  (scan_clk),
+    .test_mode (test_mode),
+    .clk       (lane_clk)
+  );
+
+  reset_sync u_lane_reset (
+    .clk       (lane_clk),
+    .arst_n    (rx_rst_n),
+    .test_mode (test_mode),
+    .rst_n     (lane_rst_n)
+  );
+
+  // The core reset also clears the write pointer, through its own copy in
+  // the lane domain, so that both pointers of the pair restart together.
+  reset_sync u_core_reset (
+    .clk       (lane_clk),
+    .arst_n    (core_rst_async_n),
+    .test_mode (test_mode),
+    .rst_n     (pointer_rst_n)
+  );
+
+  // ==========================================================================
+  // Aligner
+  // ==========================================================================
+
+  wire        lane_locked;
+  wire        write_valid;
+  wire [34:0] write_entry;
+  wire        writing;
+
+  lane_align u_align (
+    .clk         (lane_clk),
+    .rst_n       (lane_rst_n),
+    .rx_data     (rx_data),
+    .rx_sync     (rx_sync),
+    .locked      (lane_locked),
+    .write_valid (write_valid),
+    .write_entry (write_entry)
+  );
+
+  // The core sees the lane as locked once its writes have started, so the
+  // watchdog does not count the cycles before the first write.
+  reg lock_report;
+
+  always @(posedge lane_clk) begin
+    if (!lane_rst_n)
+      lock_report <= 1'b0;
+    else
+      lock_report <= lane_locked & writing;
+  end
+
+  sync_cell #(.WIDTH(1)) u_lock_sync (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .d     (lock_report),
+    .q     (locked)
+  );
+
+  // ==========================================================================
+  // Elastic buffer
+  // ==========================================================================
+
+  elastic_buffer #(.DEPTH(DEPTH)) u_buffer (
+    .scan_en     (scan_en),
+    .write_clk   (lane_clk),
+    .write_rst_n (pointer_rst_n),
+    .write_valid (write_valid),
+    .write_entry (write_entry),
+    .writing     (writing),
+    .read_clk    (core_clk),
+    .read_rst_n  (core_rst_n),
+    .advance     (advance),
+    .follow      (follow),
+    .load        (load),
+    .keep        (keep),
+    .has_word    (has_word),
+    .head        (head),
+    .skew_limit  (skew_limit),
+    .overrun     (overrun),
+    .moved       (moved),
+    .read_word   (read_word)
+  );
+
+endmodule

@@ -1,0 +1,233 @@
+// ============================================================================
+// width_tracker.v : width-change messages and the active lane map
+// ============================================================================
+
+module width_tracker (
+  input              clk,
+  input              rst_n,
+  input              scan_en,
+
+  input              aligned,
+  input              load,
+  input      [7:0]   keep,
+  input      [271:0] head,
+  input              beat_valid,
+  input              flit_end,
+
+  output             map_update,
+  output     [23:0]  map_next,
+  output     [1:0]   width_next,
+  output reg [7:0]   active_lanes,
+  output reg [23:0]  active_map,
+  output reg [1:0]   active_width,
+  output reg [11:0]  switch_sequence,
+
+  output reg         evt_width_change,
+  output reg         evt_protocol,
+  output reg [7:0]   evt_suspect
+);
+
+  localparam [1:0]  STATE_IDLE   = 2'd0;
+  localparam [1:0]  STATE_FIRST  = 2'd1;
+  localparam [1:0]  STATE_SECOND = 2'd2;
+  localparam [23:0] MAP_RESET    = 24'hFAC688;
+  localparam [1:0]  WIDTH_X8     = 2'd0;
+  localparam [1:0]  WIDTH_X4     = 2'd1;
+  localparam [1:0]  WIDTH_INVALID = 2'd3;
+
+  // ==========================================================================
+  // Map checks
+  // ==========================================================================
+
+  function [7:0] lanes_of;
+    input [1:0]  width;
+    input [23:0] map;
+    integer      slot;
+    begin
+      lanes_of = 8'd0;
+      for (slot = 0; slot < 8; slot = slot + 1)
+        if (width == WIDTH_X8 || (width == WIDTH_X4 && slot < 4) || slot < 2)
+          lanes_of[map[3*slot +: 3]] = 1'b1;
+    end
+  endfunction
+
+  function map_valid;
+    input [1:0]  width;
+    input [23:0] map;
+    integer      first;
+    integer      other;
+    integer      slots;
+    begin
+      slots     = (width == WIDTH_X8) ? 8 : (width == WIDTH_X4) ? 4 : 2;
+      map_valid = width != WIDTH_INVALID;
+      for (first = 0; first < 8; first = first + 1)
+        for (other = first + 1; other < 8; other = other + 1)
+          if (other < slots && map[3*first +: 3] == map[3*other +: 3])
+            map_valid = 1'b0;
+    end
+  endfunction
+
+  // ==========================================================================
+  // Lane copies
+  // ==========================================================================
+
+  reg         pending;
+  reg  [3:0]  lead_count;
+  reg  [23:0] pending_map;
+  reg  [1:0]  pending_width;
+  reg  [11:0] pending_sequence;
+  reg  [7:0]  pending_lanes;
+
+  wire        count_switch = pending & flit_end & (lead_count == 4'd1);
+  wire [7:0]  lanes_now    = count_switch ? pending_lanes : active_lanes;
+
+  wire [7:0]  counted;
+  wire [7:0]  start;
+  wire [7:0]  second;
+  wire [7:0]  third;
+  wire [7:0]  good;
+  wire [41:0] copy [0:7];
+
+  genvar lane;
+  generate
+    for (lane = 0; lane < 8; lane = lane + 1) begin : g_copy
+      wire [17:0] fields;
+      wire [23:0] map;
+
+      message_copy u_copy (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .scan_en    (scan_en),
+        .load       (load),
+        .considered (keep[lane] & lanes_now[lane]),
+        .head       (head[34*lane +: 34]),
+        .counted    (counted[lane]),
+        .start      (start[lane]),
+        .second     (second[lane]),
+        .third      (third[lane]),
+        .good       (good[lane]),
+        .fields     (fields),
+        .map        (map)
+      );
+
+      assign copy[lane] = {fields, map};
+    end
+  endgenerate
+
+  // ==========================================================================
+  // Acceptance
+  // ==========================================================================
+
+  // Good copies agree when, bit by bit, the OR over them equals the AND over
+  // them. The OR is then the accepted message.
+  reg [41:0] copy_or;
+  reg [41:0] copy_and;
+  integer    index;
+
+  always @(*) begin
+    copy_or  = 42'd0;
+    copy_and = {42{1'b1}};
+    for (index = 0; index < 8; index = index + 1) begin
+      copy_or  = copy_or  | ({42{good[index]}} & copy[index]);
+      copy_and = copy_and & ({42{~good[index]}} | copy[index]);
+    end
+  end
+
+  wire [1:0]  message_width    = copy_or[41:40];
+  wire [3:0]  message_lead     = copy_or[39:36];
+  wire [11:0] message_sequence = copy_or[35:24];
+  wire [23:0] message_map      = copy_or[23:0];
+
+  reg  [1:0]  state;
+  wire        any_start  = |start;
+  wire        any_second = |second;
+  wire        any_third  = |third;
+  wire        evaluate   = aligned & beat_valid & (state == STATE_SECOND) & any_third;
+  wire        agree      = copy_or == copy_and;
+  wire        accept     = evaluate & ~pending & (|good) & agree &
+                           map_valid(message_width, message_map);
+  wire        immediate  = accept & (message_lead == 4'd0);
+
+  // ==========================================================================
+  // Message sequence
+  // ==========================================================================
+
+  reg out_of_order;
+
+  always @(*) begin
+    out_of_order = 1'b0;
+    if (aligned && beat_valid) begin
+      case (state)
+        STATE_IDLE   : out_of_order = ~any_start & (any_second | any_third);
+        STATE_FIRST  : out_of_order = ~any_second;
+        default      : out_of_order = ~any_third;
+      endcase
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n || !aligned)
+      state <= STATE_IDLE;
+    else if (beat_valid) begin
+      case (state)
+        STATE_IDLE   : state <= any_start ? STATE_FIRST : STATE_IDLE;
+        STATE_FIRST  : state <= any_second ? STATE_SECOND : any_start ? STATE_FIRST : STATE_IDLE;
+        default      : state <= any_start & ~any_third ? STATE_FIRST : STATE_IDLE;
+      endcase
+    end
+  end
+
+  // ==========================================================================
+  // Switching
+  // ==========================================================================
+
+  assign map_update = immediate | count_switch;
+  assign map_next   = count_switch ? pending_map : message_map;
+  assign width_next = count_switch ? pending_width : message_width;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      pending          <= 1'b0;
+      lead_count       <= 4'd0;
+      active_map       <= MAP_RESET;
+      active_width     <= WIDTH_X8;
+      active_lanes     <= 8'hFF;
+      switch_sequence  <= 12'd0;
+      evt_width_change <= 1'b0;
+      evt_protocol     <= 1'b0;
+      evt_suspect      <= 8'd0;
+    end
+    else begin
+      if (!aligned || count_switch)
+        pending <= 1'b0;
+      else if (accept && !immediate)
+        pending <= 1'b1;
+
+      if (accept)
+        lead_count <= message_lead;
+      else if (pending && flit_end)
+        lead_count <= lead_count - 4'd1;
+
+      if (map_update) begin
+        active_map      <= map_next;
+        active_width    <= width_next;
+        active_lanes    <= lanes_of(width_next, map_next);
+        switch_sequence <= count_switch ? pending_sequence : message_sequence;
+      end
+
+      evt_width_change <= map_update;
+      evt_protocol     <= out_of_order | (evaluate & ~accept);
+      evt_suspect      <= {8{accept}} & counted & ~good;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (accept) begin
+      pending_map      <= message_map;
+      pending_width    <= message_width;
+      pending_sequence <= message_sequence;
+      pending_lanes    <= lanes_of(message_width, message_map);
+    end
+  end
+
+endmodule
