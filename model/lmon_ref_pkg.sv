@@ -138,10 +138,6 @@ package lmon_ref_pkg;
     return flit[32*w +: 32];
   endfunction
 
-  function automatic bit [11:0] flit_seq(flit_t flit);
-    return flit[11:0];
-  endfunction
-
   function automatic flit_t seal_flit(flit_t flit);
     flit[511:480] = flit_crc(flit);
     return flit;
@@ -198,19 +194,6 @@ package lmon_ref_pkg;
     for (int s = 0; s < width_lanes(width_code); s++)
       lanes[map_lane(map, s)] = 1'b1;
     return lanes;
-  endfunction
-
-  function automatic bit map_valid(bit [23:0] map, int width_code);
-    bit [7:0] lanes;
-    if (width_code == 3)
-      return 0;
-    lanes = 8'h00;
-    for (int s = 0; s < width_lanes(width_code); s++) begin
-      if (lanes[map_lane(map, s)])
-        return 0;
-      lanes[map_lane(map, s)] = 1'b1;
-    end
-    return 1;
   endfunction
 
   function automatic message_t make_message(bit [1:0] width_code, bit [3:0] lead,
@@ -728,10 +711,6 @@ package lmon_ref_pkg;
       hypo.delete();
       hypo.push_back(fresh);
       events.delete();
-    endfunction
-
-    function int open_hypotheses();
-      return hypo.size();
     endfunction
   endclass
 

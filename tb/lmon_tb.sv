@@ -1,0 +1,2134 @@
+// ============================================================================
+// lmon_tb.sv : self-checking top-level testbench
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module lmon_tb;
+
+  import lmon_ref_pkg::*;
+  import lmon_tx_pkg::*;
+
+  // ==========================================================================
+  // Settings
+  // ==========================================================================
+
+  localparam int  PORTS        = 4;
+  localparam int  LANES        = 32;
+  localparam int  DEPTH        = 8;
+  localparam real LANE_NS      = 1.0666667;
+  localparam real REG_NS       = 10.0;
+  localparam int  FAIL_LIMIT   = 8;
+  localparam int  FAR          = 1 << 30;
+
+  // The datasheet does not give the lane pipeline from pin to buffer write,
+  // so a lane change is taken to reach the buffer up to this many blocks late.
+  localparam int  PIPE_BLOCKS  = 4;
+
+  // register map
+  localparam bit [15:0] ADDR_ID          = 16'h0000;
+  localparam bit [15:0] ADDR_CONTROL     = 16'h0004;
+  localparam bit [15:0] ADDR_STALL_LIMIT = 16'h0008;
+  localparam bit [15:0] ADDR_REALIGN     = 16'h000C;
+  localparam bit [15:0] ADDR_TIME_LO     = 16'h0010;
+  localparam bit [15:0] ADDR_TIME_HI     = 16'h0014;
+  localparam bit [15:0] PORT_BASE        = 16'h0100;
+  localparam bit [15:0] PORT_STRIDE      = 16'h0040;
+  localparam bit [15:0] OFFSET_STATUS    = 16'h0000;
+  localparam bit [15:0] OFFSET_MAP       = 16'h0004;
+  localparam bit [15:0] OFFSET_SHADOW    = 16'h0008;
+  localparam bit [15:0] OFFSET_COUNTERS  = 16'h0010;
+
+  localparam bit [31:0] ID_VALUE         = 32'h4C4D4F4E;
+  localparam bit [31:0] CONTROL_RESET    = 32'h0000010F;
+  localparam bit [31:0] STALL_RESET      = 32'h00000040;
+
+  // lane-event groups
+  localparam bit [37:0] EV_REALIGN  = 38'd1 << EVT_REALIGN;
+  localparam bit [37:0] EV_ALIGNED  = 38'd1 << EVT_ALIGNED;
+  localparam bit [37:0] EV_SKEW     = 38'd1 << EVT_SKEW;
+  localparam bit [37:0] EV_WIDTH    = 38'd1 << EVT_WIDTH;
+  localparam bit [37:0] EV_PROTOCOL = 38'd1 << EVT_PROTOCOL;
+  localparam bit [37:0] EV_SWITCH   = 38'd1 << EVT_SWITCH;
+
+  function automatic bit [37:0] ev_lock(bit [7:0] lanes);    return {30'd0, lanes};        endfunction
+  function automatic bit [37:0] ev_failed(bit [7:0] lanes);  return {22'd0, lanes, 8'd0};  endfunction
+  function automatic bit [37:0] ev_overrun(bit [7:0] lanes); return {14'd0, lanes, 16'd0}; endfunction
+  function automatic bit [37:0] ev_suspect(bit [7:0] lanes); return {6'd0, lanes, 24'd0};  endfunction
+
+  // ==========================================================================
+  // Design under test
+  // ==========================================================================
+
+  logic         rx_clk    [LANES];
+  logic         rx_rst_n  [LANES];
+  logic [31:0]  rx_data   [LANES];
+  logic [1:0]   rx_sync   [LANES];
+  logic         core_clk;
+  logic         core_rst_n;
+  logic         trace_valid;
+  logic [127:0] trace_data;
+  logic         trace_ready;
+  logic         reg_clk;
+  logic         reg_rst_n;
+  logic         reg_req;
+  logic         reg_write;
+  logic [15:0]  reg_addr;
+  logic [31:0]  reg_wdata;
+  logic         reg_ack;
+  logic [31:0]  reg_rdata;
+  logic         scan_clk;
+  logic         scan_en;
+  logic         test_mode;
+  logic [151:0] scan_in;
+  logic [151:0] scan_out;
+
+  lmon dut (
+    .p0_rx_clk_0      (rx_clk[0]),
+    .p0_rx_rst_n_0    (rx_rst_n[0]),
+    .p0_rx_data_0     (rx_data[0]),
+    .p0_rx_sync_0     (rx_sync[0]),
+    .p0_rx_clk_1      (rx_clk[1]),
+    .p0_rx_rst_n_1    (rx_rst_n[1]),
+    .p0_rx_data_1     (rx_data[1]),
+    .p0_rx_sync_1     (rx_sync[1]),
+    .p0_rx_clk_2      (rx_clk[2]),
+    .p0_rx_rst_n_2    (rx_rst_n[2]),
+    .p0_rx_data_2     (rx_data[2]),
+    .p0_rx_sync_2     (rx_sync[2]),
+    .p0_rx_clk_3      (rx_clk[3]),
+    .p0_rx_rst_n_3    (rx_rst_n[3]),
+    .p0_rx_data_3     (rx_data[3]),
+    .p0_rx_sync_3     (rx_sync[3]),
+    .p0_rx_clk_4      (rx_clk[4]),
+    .p0_rx_rst_n_4    (rx_rst_n[4]),
+    .p0_rx_data_4     (rx_data[4]),
+    .p0_rx_sync_4     (rx_sync[4]),
+    .p0_rx_clk_5      (rx_clk[5]),
+    .p0_rx_rst_n_5    (rx_rst_n[5]),
+    .p0_rx_data_5     (rx_data[5]),
+    .p0_rx_sync_5     (rx_sync[5]),
+    .p0_rx_clk_6      (rx_clk[6]),
+    .p0_rx_rst_n_6    (rx_rst_n[6]),
+    .p0_rx_data_6     (rx_data[6]),
+    .p0_rx_sync_6     (rx_sync[6]),
+    .p0_rx_clk_7      (rx_clk[7]),
+    .p0_rx_rst_n_7    (rx_rst_n[7]),
+    .p0_rx_data_7     (rx_data[7]),
+    .p0_rx_sync_7     (rx_sync[7]),
+    .p1_rx_clk_0      (rx_clk[8]),
+    .p1_rx_rst_n_0    (rx_rst_n[8]),
+    .p1_rx_data_0     (rx_data[8]),
+    .p1_rx_sync_0     (rx_sync[8]),
+    .p1_rx_clk_1      (rx_clk[9]),
+    .p1_rx_rst_n_1    (rx_rst_n[9]),
+    .p1_rx_data_1     (rx_data[9]),
+    .p1_rx_sync_1     (rx_sync[9]),
+    .p1_rx_clk_2      (rx_clk[10]),
+    .p1_rx_rst_n_2    (rx_rst_n[10]),
+    .p1_rx_data_2     (rx_data[10]),
+    .p1_rx_sync_2     (rx_sync[10]),
+    .p1_rx_clk_3      (rx_clk[11]),
+    .p1_rx_rst_n_3    (rx_rst_n[11]),
+    .p1_rx_data_3     (rx_data[11]),
+    .p1_rx_sync_3     (rx_sync[11]),
+    .p1_rx_clk_4      (rx_clk[12]),
+    .p1_rx_rst_n_4    (rx_rst_n[12]),
+    .p1_rx_data_4     (rx_data[12]),
+    .p1_rx_sync_4     (rx_sync[12]),
+    .p1_rx_clk_5      (rx_clk[13]),
+    .p1_rx_rst_n_5    (rx_rst_n[13]),
+    .p1_rx_data_5     (rx_data[13]),
+    .p1_rx_sync_5     (rx_sync[13]),
+    .p1_rx_clk_6      (rx_clk[14]),
+    .p1_rx_rst_n_6    (rx_rst_n[14]),
+    .p1_rx_data_6     (rx_data[14]),
+    .p1_rx_sync_6     (rx_sync[14]),
+    .p1_rx_clk_7      (rx_clk[15]),
+    .p1_rx_rst_n_7    (rx_rst_n[15]),
+    .p1_rx_data_7     (rx_data[15]),
+    .p1_rx_sync_7     (rx_sync[15]),
+    .p2_rx_clk_0      (rx_clk[16]),
+    .p2_rx_rst_n_0    (rx_rst_n[16]),
+    .p2_rx_data_0     (rx_data[16]),
+    .p2_rx_sync_0     (rx_sync[16]),
+    .p2_rx_clk_1      (rx_clk[17]),
+    .p2_rx_rst_n_1    (rx_rst_n[17]),
+    .p2_rx_data_1     (rx_data[17]),
+    .p2_rx_sync_1     (rx_sync[17]),
+    .p2_rx_clk_2      (rx_clk[18]),
+    .p2_rx_rst_n_2    (rx_rst_n[18]),
+    .p2_rx_data_2     (rx_data[18]),
+    .p2_rx_sync_2     (rx_sync[18]),
+    .p2_rx_clk_3      (rx_clk[19]),
+    .p2_rx_rst_n_3    (rx_rst_n[19]),
+    .p2_rx_data_3     (rx_data[19]),
+    .p2_rx_sync_3     (rx_sync[19]),
+    .p2_rx_clk_4      (rx_clk[20]),
+    .p2_rx_rst_n_4    (rx_rst_n[20]),
+    .p2_rx_data_4     (rx_data[20]),
+    .p2_rx_sync_4     (rx_sync[20]),
+    .p2_rx_clk_5      (rx_clk[21]),
+    .p2_rx_rst_n_5    (rx_rst_n[21]),
+    .p2_rx_data_5     (rx_data[21]),
+    .p2_rx_sync_5     (rx_sync[21]),
+    .p2_rx_clk_6      (rx_clk[22]),
+    .p2_rx_rst_n_6    (rx_rst_n[22]),
+    .p2_rx_data_6     (rx_data[22]),
+    .p2_rx_sync_6     (rx_sync[22]),
+    .p2_rx_clk_7      (rx_clk[23]),
+    .p2_rx_rst_n_7    (rx_rst_n[23]),
+    .p2_rx_data_7     (rx_data[23]),
+    .p2_rx_sync_7     (rx_sync[23]),
+    .p3_rx_clk_0      (rx_clk[24]),
+    .p3_rx_rst_n_0    (rx_rst_n[24]),
+    .p3_rx_data_0     (rx_data[24]),
+    .p3_rx_sync_0     (rx_sync[24]),
+    .p3_rx_clk_1      (rx_clk[25]),
+    .p3_rx_rst_n_1    (rx_rst_n[25]),
+    .p3_rx_data_1     (rx_data[25]),
+    .p3_rx_sync_1     (rx_sync[25]),
+    .p3_rx_clk_2      (rx_clk[26]),
+    .p3_rx_rst_n_2    (rx_rst_n[26]),
+    .p3_rx_data_2     (rx_data[26]),
+    .p3_rx_sync_2     (rx_sync[26]),
+    .p3_rx_clk_3      (rx_clk[27]),
+    .p3_rx_rst_n_3    (rx_rst_n[27]),
+    .p3_rx_data_3     (rx_data[27]),
+    .p3_rx_sync_3     (rx_sync[27]),
+    .p3_rx_clk_4      (rx_clk[28]),
+    .p3_rx_rst_n_4    (rx_rst_n[28]),
+    .p3_rx_data_4     (rx_data[28]),
+    .p3_rx_sync_4     (rx_sync[28]),
+    .p3_rx_clk_5      (rx_clk[29]),
+    .p3_rx_rst_n_5    (rx_rst_n[29]),
+    .p3_rx_data_5     (rx_data[29]),
+    .p3_rx_sync_5     (rx_sync[29]),
+    .p3_rx_clk_6      (rx_clk[30]),
+    .p3_rx_rst_n_6    (rx_rst_n[30]),
+    .p3_rx_data_6     (rx_data[30]),
+    .p3_rx_sync_6     (rx_sync[30]),
+    .p3_rx_clk_7      (rx_clk[31]),
+    .p3_rx_rst_n_7    (rx_rst_n[31]),
+    .p3_rx_data_7     (rx_data[31]),
+    .p3_rx_sync_7     (rx_sync[31]),
+    .core_clk            (core_clk),
+    .core_rst_n          (core_rst_n),
+    .trace_valid         (trace_valid),
+    .trace_data          (trace_data),
+    .trace_ready         (trace_ready),
+    .reg_clk             (reg_clk),
+    .reg_rst_n           (reg_rst_n),
+    .reg_req             (reg_req),
+    .reg_write           (reg_write),
+    .reg_addr            (reg_addr),
+    .reg_wdata           (reg_wdata),
+    .reg_ack             (reg_ack),
+    .reg_rdata           (reg_rdata),
+    .scan_clk            (scan_clk),
+    .scan_en             (scan_en),
+    .test_mode           (test_mode),
+    .scan_in             (scan_in),
+    .scan_out            (scan_out)
+  );
+
+  // ==========================================================================
+  // Run control
+  // ==========================================================================
+
+  string  test_name    = "workload";
+  real    core_ns      = 1.0;
+  int     errors       = 0;
+  real    limit_ns     = 60000.0;
+  bit     verbose      = 0;
+
+  port_predictor models [PORTS];
+  link_tx        tx     [PORTS];
+  stamp_fit      fits   [PORTS];
+
+  function automatic void fail(string message);
+    errors++;
+    $display("BENCH FAIL at %0.3f ns in test %s: %s", $realtime, test_name, message);
+    if (errors >= FAIL_LIMIT) begin
+      $display("BENCH FAIL: stopped after %0d errors", errors);
+      $finish;
+    end
+  endfunction
+
+  function automatic void finish_run();
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
+    $finish;
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'($urandom % (high - low + 1));
+  endfunction
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  bit   clocks_go   = 0;
+  real  lane_period [PORTS];
+  real  lane_phase  [LANES];
+  bit   lane_run    [LANES];
+  int   lane_beat   [LANES];
+
+  // Edges are placed at absolute times so that no rounding accumulates.
+  initial begin : core_clock
+    real rise;
+    core_clk = 1'b0;
+    wait (clocks_go);
+    rise = $realtime + 0.25;
+    forever begin
+      #(rise - $realtime);
+      core_clk = 1'b1;
+      #(rise + 0.5 * core_ns - $realtime);
+      core_clk = 1'b0;
+      rise += core_ns;
+    end
+  end
+
+  initial begin : register_clock
+    real rise;
+    reg_clk = 1'b0;
+    wait (clocks_go);
+    rise = $realtime + 3.1;
+    forever begin
+      #(rise - $realtime);
+      reg_clk = 1'b1;
+      #(rise + 0.5 * REG_NS - $realtime);
+      reg_clk = 1'b0;
+      rise += REG_NS;
+    end
+  end
+
+  // Lane drivers: a block is driven at the falling edge and sampled at the
+  // next rising edge. A stopped lane keeps consuming blocks, so it stays in
+  // phase with its port when its clock returns.
+  for (genvar i = 0; i < LANES; i++) begin : lane_driver
+    initial begin
+      real    rise;
+      block_t current;
+      rx_clk[i]   = 1'b0;
+      rx_data[i]  = 32'd0;
+      rx_sync[i]  = 2'b00;
+      lane_run[i] = 1'b1;
+      lane_beat[i] = -1;
+      wait (clocks_go);
+      current    = tx[i / 8].next_block(i % 8);
+      rx_sync[i] = current.sync;
+      rx_data[i] = current.data;
+      rise       = $realtime + lane_phase[i];
+      forever begin
+        #(rise - $realtime);
+        if (lane_run[i]) begin
+          rx_clk[i]    = 1'b1;
+          lane_beat[i] = current.beat;
+          tx[i / 8].sampled(i % 8, current, $realtime);
+        end else
+          tx[i / 8].dropped(i % 8, current, $realtime);
+        #(rise + 0.5 * lane_period[i / 8] - $realtime);
+        rx_clk[i]  = 1'b0;
+        current    = tx[i / 8].next_block(i % 8);
+        rx_sync[i] = current.sync;
+        rx_data[i] = current.data;
+        rise += lane_period[i / 8];
+      end
+    end
+  end
+
+  longint core_cycle = 0;
+
+  always @(posedge core_clk)
+    core_cycle <= core_cycle + 1;
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  real core_release  = 0.0;
+  bit  core_checking = 0;
+  bit  reg_checking  = 0;
+  int  core_low      = 0;
+  int  reg_low       = 0;
+
+  function automatic real stamp_estimate(real when);
+    return (when - core_release) / core_ns;
+  endfunction
+
+  task automatic hold_lane_reset(int port, int lane, int cycles);
+    int i;
+    i = 8 * port + lane;
+    @(negedge rx_clk[i]);
+    rx_rst_n[i] = 1'b0;
+    repeat (cycles) @(negedge rx_clk[i]);
+    rx_rst_n[i] = 1'b1;
+  endtask
+
+  // ==========================================================================
+  // Lane-event expectations
+  // ==========================================================================
+
+  bit [37:0] lane_allow   [PORTS];
+  bit [3:0]  lane_widths  [PORTS];
+  bit [37:0] lane_seen    [PORTS];
+  int        lane_records [PORTS];
+  int        lost_records [PORTS];
+  bit        lane_exact   [PORTS];
+
+  function automatic void lane_expect(int port, bit [37:0] allow, bit [3:0] widths);
+    lane_allow[port]  = allow;
+    lane_widths[port] = widths;
+  endfunction
+
+  function automatic void lane_require(int port, bit [37:0] bits, string what);
+    if ((lane_seen[port] & bits) != bits)
+      fail($sformatf("port %0d: %s: lane events %010h seen, %010h required",
+                     port, what, lane_seen[port], bits));
+    lane_seen[port] = '0;
+  endfunction
+
+  function automatic void lane_require_any(int port, bit [37:0] bits, string what);
+    if ((lane_seen[port] & bits) == '0)
+      fail($sformatf("port %0d: %s: lane events %010h seen, one of %010h required",
+                     port, what, lane_seen[port], bits));
+  endfunction
+
+  function automatic bit [3:0] width_set(int code);
+    return 4'b0001 << code;
+  endfunction
+
+  function automatic void lane_record(int port, record_t r);
+    bit [59:0] detail;
+    detail = record_detail(r);
+    if (record_seq(r) != 12'd0 || detail[59:40] != 20'd0 || detail[37:0] == 38'd0)
+      fail($sformatf("malformed lane record %s", record_text(r)));
+    if (!lane_widths[port][detail[39:38]])
+      fail($sformatf("lane record with width %0d, expected one of %04b: %s",
+                     detail[39:38], lane_widths[port], record_text(r)));
+    if ((detail[37:0] & ~lane_allow[port]) != 38'd0)
+      fail($sformatf("unexpected lane events %010h: %s",
+                     detail[37:0] & ~lane_allow[port], record_text(r)));
+    if (real'(record_stamp(r)) > stamp_estimate($realtime) + 4.0)
+      fail($sformatf("lane record stamped in the future: %s", record_text(r)));
+    lane_seen[port] |= detail[37:0];
+    lane_records[port]++;
+  endfunction
+
+  // ==========================================================================
+  // Trace monitor
+  // ==========================================================================
+
+  record_t      actual [PORTS][$];
+  bit           trace_hold     = 0;
+  logic [127:0] trace_last     = '0;
+  int           trace_order [$];
+  bit           order_on       = 0;
+  int           last_served    = -1;
+  int           flit_records   [PORTS];
+  int           fit_epoch      [PORTS];
+  int           fit_flit       [PORTS];
+
+  function automatic void take_record(record_t r);
+    int       port;
+    bit [5:0] code;
+    port = int'(record_port(r));
+    code = record_code(r);
+    if (verbose)
+      $display("%0.3f trace %s", $realtime, record_text(r));
+    if (order_on)
+      trace_order.push_back(port);
+    last_served = port;
+    if (code == CODE_LANE)
+      lane_record(port, r);
+    else if (code == CODE_LOSS) begin
+      if (record_seq(r) != 12'd0 || record_detail(r)[59:16] != 44'd0 ||
+          record_detail(r)[15:0] == 16'd0)
+        fail($sformatf("malformed loss record %s", record_text(r)));
+      lost_records[port] += int'(record_detail(r)[15:0]);
+      actual[port].push_back(r);
+    end else if (code >= CODE_MATCH && code <= CODE_CRC)
+      actual[port].push_back(r);
+    else
+      fail($sformatf("unknown record %s", record_text(r)));
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (core_checking) begin
+      if (core_rst_n !== 1'b1) begin
+        core_low++;
+        if (core_low >= 4 && trace_valid !== 1'b0)
+          fail("trace_valid is not low during core reset");
+        trace_hold = 0;
+      end else begin
+        core_low = 0;
+        if (trace_valid !== 1'b0 && trace_valid !== 1'b1)
+          fail("trace_valid is unknown");
+        if (trace_hold && (trace_valid !== 1'b1 || trace_data !== trace_last))
+          fail("trace record dropped or changed while trace_ready was low");
+        trace_hold = 0;
+        if (trace_valid === 1'b1) begin
+          if ($isunknown(trace_data))
+            fail("trace_data is unknown while trace_valid is high");
+          else if (trace_ready === 1'b1)
+            take_record(trace_data);
+          else
+            trace_hold = 1;
+          trace_last = trace_data;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Record checking against the model
+  // ==========================================================================
+
+  function automatic void check_stamp(int port, record_t r, prediction_t p);
+    flit_entry f;
+    real       pin;
+    real       estimate;
+    longint    stamp;
+    f = models[port].log[p.flit_index];
+    if (f.lane_seen == 8'h00 || (f.lane_seen & f.read_set) == 8'h00)
+      return;
+    // the pipeline from pin to read is only fixed within one alignment
+    if (f.epoch != fit_epoch[port]) begin
+      fits[port].reset();
+      fit_epoch[port] = f.epoch;
+    end
+    for (int index = fit_flit[port] + 1; index <= p.flit_index; index++)
+      if (!models[port].log[index].exact)
+        fits[port].samples = 0;
+    fit_flit[port] = p.flit_index;
+    pin      = f.first_time();
+    stamp    = longint'(record_stamp(r));
+    estimate = stamp_estimate(pin);
+    if (verbose)
+      $display("%0.3f stamp port %0d flit %0d pin %0.3f stamp %0d offset %0.3f exact %0d fit %0.3f..%0.3f",
+               $realtime, port, p.flit_index, pin, stamp, stamp - estimate, f.exact,
+               fits[port].low, fits[port].high);
+    if (real'(stamp) < estimate - 4.0 || real'(stamp) > estimate + 16.0)
+      fail($sformatf("stamp %0d outside %0.1f..%0.1f for first beat at %0.3f ns: %s", stamp,
+                     estimate - 4.0, estimate + 16.0, pin, record_text(r)));
+    else if (f.exact &&
+             !fits[port].add(pin - core_release, stamp, f.beat0, core_ns, 0.002))
+      fail($sformatf("stamp %0d of flit %0d (first beat at %0.3f ns) does not fit the earlier stamps (%s): %s",
+                     stamp, p.flit_index, pin, fits[port].reason, record_text(r)));
+  endfunction
+
+  function automatic void dump_log(int port);
+    foreach (models[port].events[e])
+      $display("event %0d kind %0d lane %0d first %0d last %0d stop %0d", e,
+               models[port].events[e].kind, models[port].events[e].lane,
+               models[port].events[e].first, models[port].events[e].last, models[port].events[e].stop);
+    foreach (models[port].hypo[h])
+      $display("hypothesis %0d choice %p next %0d pending %0d: %p", h, models[port].hypo[h].choice,
+               models[port].hypo[h].next_flit, models[port].hypo[h].pending.size(),
+               models[port].hypo[h].pending);
+    foreach (models[port].log[i])
+      $display("flit %0d seq %03h crc %08h width %0d beat0 %0d first %0.3f done %0.3f left %0d deliver %0d",
+               i, models[port].log[i].data[11:0], models[port].log[i].data[511:480], models[port].log[i].width_code,
+               models[port].log[i].beat0, models[port].log[i].first_time(),
+               models[port].log[i].time_done, models[port].log[i].blocks_left,
+               models[port].log[i].deliver);
+  endfunction
+
+  function automatic void run_matcher(bit final_pass);
+    for (int port = 0; port < PORTS; port++) begin
+      models[port].final_mode = final_pass;
+      while (actual[port].size() != 0) begin
+        record_t     r;
+        prediction_t p;
+        int          status;
+        r = actual[port][0];
+        if (record_code(r) == CODE_LOSS) begin
+          status = models[port].skip(int'(record_detail(r)[15:0]), $realtime);
+          if (status == 0)
+            break;
+        end else begin
+          status = models[port].match(r, $realtime, p);
+          if (status == 0)
+            break;
+          if (status < 0) begin
+            fail($sformatf("record %s: %s", record_text(r), models[port].last_error));
+            if (verbose)
+              dump_log(port);
+          end
+          else begin
+            flit_records[port]++;
+            check_stamp(port, r, p);
+          end
+        end
+        void'(actual[port].pop_front());
+      end
+      models[port].final_mode = 0;
+    end
+  endfunction
+
+  always @(posedge core_clk)
+    if (core_checking && core_cycle % 8 == 0)
+      run_matcher(0);
+
+  // ==========================================================================
+  // Register port
+  // ==========================================================================
+
+  bit          reg_pending   = 0;
+  bit          reg_acked     = 0;
+  bit          reg_optional  = 0;
+  logic [31:0] reg_ack_data  = '0;
+
+  always @(posedge reg_clk) begin
+    if (reg_checking && reg_rst_n === 1'b1) begin
+      if (reg_ack !== 1'b0 && reg_ack !== 1'b1)
+        fail("reg_ack is unknown");
+      else if (reg_ack === 1'b1) begin
+        if (reg_pending) begin
+          reg_pending  = 0;
+          reg_acked    = 1;
+          reg_ack_data = reg_rdata;
+        end else if (reg_optional)
+          reg_optional = 0;
+        else
+          fail("reg_ack without a request");
+      end
+    end
+  end
+
+  // While reg_req is low the other request inputs carry noise.
+  task automatic reg_send(bit write, bit [15:0] addr, bit [31:0] wdata);
+    @(negedge reg_clk);
+    reg_req      = 1'b1;
+    reg_write    = write;
+    reg_addr     = addr;
+    reg_wdata    = wdata;
+    reg_pending  = 1;
+    reg_acked    = 0;
+    @(negedge reg_clk);
+    reg_req      = 1'b0;
+    reg_write    = 1'($urandom);
+    reg_addr     = 16'($urandom);
+    reg_wdata    = $urandom;
+  endtask
+
+  // the same, driven from the current falling edge
+  task automatic reg_send_now(bit write, bit [15:0] addr, bit [31:0] wdata);
+    reg_req      = 1'b1;
+    reg_write    = write;
+    reg_addr     = addr;
+    reg_wdata    = wdata;
+    reg_pending  = 1;
+    reg_acked    = 0;
+    @(negedge reg_clk);
+    reg_req      = 1'b0;
+    reg_write    = 1'($urandom);
+    reg_addr     = 16'($urandom);
+    reg_wdata    = $urandom;
+  endtask
+
+  task automatic reg_wait(bit write, bit [15:0] addr, output bit [31:0] rdata);
+    int    cycles;
+    string access;
+    access = write ? "write" : "read";
+    cycles = 0;
+    while (!reg_acked && cycles < 60) begin
+      @(negedge reg_clk);
+      cycles++;
+    end
+    rdata = reg_ack_data;
+    if (!reg_acked) begin
+      fail($sformatf("no reg_ack for the %s of %04h", access, addr));
+      reg_pending = 0;
+      rdata       = '0;
+    end else if ($isunknown(reg_ack_data))
+      fail($sformatf("reg_rdata unknown on the acknowledge of %04h", addr));
+    else if (write && reg_ack_data !== 32'd0)
+      fail($sformatf("reg_rdata %08h on the acknowledge of a write to %04h", reg_ack_data, addr));
+  endtask
+
+  task automatic reg_read(bit [15:0] addr, output bit [31:0] data);
+    reg_send(0, addr, $urandom);
+    reg_wait(0, addr, data);
+  endtask
+
+  task automatic reg_write_word(bit [15:0] addr, bit [31:0] data);
+    bit [31:0] ignored;
+    reg_send(1, addr, data);
+    reg_wait(1, addr, ignored);
+  endtask
+
+  task automatic reg_expect(bit [15:0] addr, bit [31:0] expected, string name);
+    bit [31:0] data;
+    reg_read(addr, data);
+    if (data !== expected)
+      fail($sformatf("%s (%04h) read %08h, expected %08h", name, addr, data, expected));
+  endtask
+
+  function automatic bit [15:0] port_addr(int port, bit [15:0] offset);
+    return PORT_BASE + PORT_STRIDE * 16'(port) + offset;
+  endfunction
+
+  function automatic bit [15:0] counter_addr(int port, int index);
+    return port_addr(port, OFFSET_COUNTERS + 16'(4 * index));
+  endfunction
+
+  // ==========================================================================
+  // Common steps
+  // ==========================================================================
+
+  task automatic wait_cycles(int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  task automatic wait_sent(int port);
+    while (tx[port].queued() != 0)
+      @(posedge core_clk);
+  endtask
+
+  task automatic wait_all_sent();
+    for (int port = 0; port < PORTS; port++)
+      wait_sent(port);
+  endtask
+
+  // wait until the log holds a flit with index 'index' on its lanes
+  task automatic wait_flit(int port, int index);
+    while (tx[port].last_flit < index)
+      @(posedge core_clk);
+  endtask
+
+  // Every record due has arrived and matched its prediction.
+  task automatic drain(int cycles = 120);
+    wait_all_sent();
+    wait_cycles(cycles);
+    run_matcher(1);
+    for (int port = 0; port < PORTS; port++) begin
+      if (actual[port].size() != 0)
+        fail($sformatf("port %0d: %0d records not matched", port, actual[port].size()));
+      if (!models[port].close_records())
+        fail($sformatf("port %0d: %s", port, models[port].last_error));
+    end
+  endtask
+
+  // counter set: bit i selects the counter at offset 0x10 + 4 * i
+  localparam bit [7:0] ALL_COUNTERS   = 8'hFF;
+  localparam bit [7:0] FLIT_COUNTERS  = 8'h3F;
+  localparam bit [7:0] TRACE_COUNTERS = 8'hC9;
+
+  task automatic check_counters(int port, bit [7:0] which = ALL_COUNTERS);
+    bit [31:0] value;
+    for (int index = 0; index < COUNTERS; index++) begin
+      if (!which[index])
+        continue;
+      reg_read(counter_addr(port, index), value);
+      if (index == CNT_LANE) begin
+        if (lane_exact[port] && value != 32'(lane_records[port]))
+          fail($sformatf("port %0d LANE_EVENTS read %0d, %0d lane records seen",
+                         port, value, lane_records[port]));
+      end else if (index == CNT_LOST) begin
+        if (value != 32'(lost_records[port]))
+          fail($sformatf("port %0d LOST read %0d, loss records count %0d",
+                         port, value, lost_records[port]));
+      end else if (!models[port].check_count(index, value))
+        fail($sformatf("port %0d: %s", port, models[port].last_error));
+    end
+  endtask
+
+  task automatic clear_counters(int port, bit [7:0] which = ALL_COUNTERS);
+    for (int index = 0; index < COUNTERS; index++) begin
+      if (!which[index])
+        continue;
+      reg_write_word(counter_addr(port, index), $urandom);
+      models[port].clear_count(index);
+    end
+    if (which[CNT_LANE])
+      lane_records[port] = 0;
+    if (which[CNT_LOST])
+      lost_records[port] = 0;
+  endtask
+
+  task automatic check_status(int port, bit aligned, int width_code, bit [7:0] locked,
+                              bit [7:0] out_of_set, bit [23:0] map);
+    bit [12:0] shadow;
+    reg_expect(port_addr(port, OFFSET_STATUS),
+               {8'd0, out_of_set, locked, 5'd0, 2'(width_code), aligned},
+               $sformatf("port %0d STATUS", port));
+    reg_expect(port_addr(port, OFFSET_MAP), {8'd0, map}, $sformatf("port %0d MAP", port));
+    shadow = models[port].shadow_state();
+    reg_expect(port_addr(port, OFFSET_SHADOW), {19'd0, shadow},
+               $sformatf("port %0d SHADOW", port));
+  endtask
+
+  // A lane stops: its words read zero from a beat near the last one sampled,
+  // unless the other lanes overran first and the port realigns.
+  task automatic stop_lane(int port, int lane, output int event_index);
+    link_event_t e;
+    int          i;
+    i = 8 * port + lane;
+    @(posedge rx_clk[i]);
+    #0.1;
+    lane_run[i] = 1'b0;
+    e.kind       = LINK_ZERO;
+    e.lane       = lane;
+    e.first      = lane_beat[i] - PIPE_BLOCKS;
+    e.last       = lane_beat[i] + 1;
+    e.stop       = FAR;
+    e.drop_first = first_flit_from(port, e.first) - 1;
+    e.drop_last  = first_flit_from(port, e.last) - 1;
+    e.drop_stop  = UNKNOWN;
+    models[port].add_event(e);
+    event_index = models[port].events.size() - 1;
+    tx[port].read_set[lane] = 1'b0;
+    tx[port].epoch++;
+    mark_stalled(port, e.first);
+    mark_uncertain(port, 60.0);
+    if (verbose)
+      $display("%0.3f stop port %0d lane %0d beat %0d", $realtime, port, lane, lane_beat[i]);
+  endtask
+
+  task automatic start_lane(int port, int lane);
+    lane_run[8 * port + lane] = 1'b1;
+  endtask
+
+  // A marker at which the port realigns if a lane change made it overrun.
+  function automatic void realign_point(int port, int event_index);
+    tx[port].send_idle(2);
+    tx[port].send_marker(1);
+    models[port].events[event_index].drop_stop = tx[port].pushed;
+  endfunction
+
+  // Flits already on the link from 'beat' on may be read after a stall.
+  function automatic void mark_stalled(int port, int beat);
+    for (int index = first_flit_from(port, beat); index < models[port].log.size(); index++)
+      models[port].log[index].exact = 0;
+  endfunction
+
+  // Stamps of flits sent in the next 'span' ns are only checked against the
+  // window, because reads may stall around a lane change.
+  task automatic mark_uncertain(int port, real span);
+    fork
+      begin
+        tx[port].uncertain = 1;
+        #(span);
+        tx[port].uncertain = 0;
+      end
+    join_none
+  endtask
+
+  // The lane joins at the next marker; its words are valid from there on.
+  // Where the lane may have overrun the others, the port realigns there too.
+  task automatic rejoin_lane(int port, int lane, int event_index);
+    tx[port].send_idle(40);
+    tx[port].send_marker();
+    if (models[port].events[event_index].drop_stop == UNKNOWN)
+      models[port].events[event_index].drop_stop = tx[port].pushed;
+    wait_sent(port);
+    models[port].events[event_index].stop = tx[port].marker_beat;
+    tx[port].read_set[lane] = 1'b1;
+    tx[port].epoch++;
+    mark_uncertain(port, 40.0);
+  endtask
+
+  // ==========================================================================
+  // Start-up
+  // ==========================================================================
+
+  // All ports run at one lane rate, within 300 ppm of nominal, and the lanes
+  // of a port sit at eight phases that the other ports share. Lane edges that
+  // coincide across ports keep the simulation several times faster.
+  task automatic startup(int ppm_fast = -1000, int skew_blocks = 1, real phase_spread = 1.0);
+    int ppm;
+    ppm = ppm_fast == -1000 ? random_range(-300, 300) : ppm_fast;
+    for (int port = 0; port < PORTS; port++) begin
+      lane_period[port] = LANE_NS * (1.0 - ppm * 1.0e-6);
+      models[port]      = new(port);
+      tx[port]          = new(port, models[port]);
+      fits[port]        = new();
+      lane_allow[port]  = EV_REALIGN | EV_ALIGNED;
+      lane_widths[port] = width_set(0);
+      lane_seen[port]   = '0;
+      lane_records[port] = 0;
+      lost_records[port] = 0;
+      lane_exact[port]   = 1;
+      flit_records[port] = 0;
+      fit_epoch[port]    = 0;
+      fit_flit[port]     = -1;
+      for (int lane = 0; lane < 8; lane++) begin
+        lane_phase[8 * port + lane] = ((lane + 3 * port) % 8) * phase_spread * lane_period[port] / 8.0;
+        tx[port].delay_lane(lane, random_range(0, skew_blocks));
+      end
+    end
+
+    core_rst_n  = 1'b0;
+    reg_rst_n   = 1'b0;
+    trace_ready = 1'b1;
+    reg_req     = 1'b0;
+    reg_write   = 1'b0;
+    reg_addr    = '0;
+    reg_wdata   = '0;
+    scan_clk    = 1'b0;
+    scan_en     = 1'b0;
+    test_mode   = 1'b0;
+    scan_in     = '0;
+    foreach (rx_rst_n[i])
+      rx_rst_n[i] = 1'b0;
+    clocks_go = 1;
+
+    #60;
+    foreach (rx_rst_n[i])
+      rx_rst_n[i] = 1'b1;
+    fork
+      begin
+        @(negedge core_clk);
+        core_rst_n   = 1'b1;
+        core_release = $realtime;
+      end
+      begin
+        @(negedge reg_clk);
+        reg_rst_n = 1'b1;
+      end
+    join
+    core_checking = 1;
+    reg_checking  = 1;
+
+    for (int port = 0; port < PORTS; port++) begin
+      tx[port].send_idle(40);
+      tx[port].send_marker();
+    end
+    wait_all_sent();
+    wait_cycles(60);
+    for (int port = 0; port < PORTS; port++) begin
+      lane_require(port, EV_ALIGNED, "alignment after reset");
+      lane_expect(port, '0, width_set(0));
+    end
+  endtask
+
+  // ==========================================================================
+  // Test: workload
+  // ==========================================================================
+
+  task automatic test_workload();
+    localparam int WINDOW = 2000;
+    int        window_first [PORTS];
+    int        tail_first   [PORTS];
+    bit [11:0] last_window  [PORTS];
+    real       slowest;
+
+    startup(300, 1);
+    for (int port = 0; port < PORTS; port++) begin
+      void'(tx[port].send_new(40));
+      window_first[port] = tx[port].send_gap(1);
+      void'(tx[port].send_new(WINDOW - 1));
+      last_window[port]  = tx[port].next_seq - 12'd1;
+      tail_first[port]   = tx[port].send_gap(1);
+      void'(tx[port].send_new(3));
+    end
+    wait_all_sent();
+    wait_cycles(100);
+
+    // Replays of the newest window flits, one port at a time so the trace
+    // output keeps up with one match record per flit. The window's counters
+    // are read meanwhile; replays leave them as they are.
+    fork
+      for (int port = 0; port < PORTS; port++) begin
+        void'(tx[port].send_replay(last_window[port] - 12'd119, 120));
+        wait_sent(port);
+        wait_cycles(40);
+      end
+      for (int port = 0; port < PORTS; port++) begin
+        reg_expect(counter_addr(port, CNT_NEW), 32'(40 + WINDOW + 4),
+                   $sformatf("port %0d NEW_FLITS", port));
+        reg_expect(counter_addr(port, CNT_CRC), 32'd0, $sformatf("port %0d CRC_ERRORS", port));
+        reg_expect(counter_addr(port, CNT_GAPS), 32'd2, $sformatf("port %0d GAPS", port));
+      end
+    join
+    drain();
+
+    slowest = 1.0e9;
+    for (int port = 0; port < PORTS; port++) begin
+      real span;
+      real gbps;
+      check_counters(port, 8'h32);
+      span = models[port].log[tail_first[port]].first_time() -
+             models[port].log[window_first[port]].first_time();
+      gbps = errors == 0 ? WINDOW * 512.0 / span : 0.0;
+      $display("port %0d: %0d flits in %0.3f ns, %0.3f Gb/s", port, WINDOW, span, gbps);
+      if (gbps < slowest)
+        slowest = gbps;
+    end
+    $display("FIGURE port_gbps %0.3f", slowest);
+  endtask
+
+  // ==========================================================================
+  // Helpers for the directed tests
+  // ==========================================================================
+
+  function automatic bit [23:0] map4(int lane0, int lane1, int lane2, int lane3);
+    return pack_map(lane0, lane1, lane2, lane3, 0, 0, 0, 0);
+  endfunction
+
+  function automatic bit [23:0] map2(int lane0, int lane1);
+    return pack_map(lane0, lane1, 0, 0, 0, 0, 0, 0);
+  endfunction
+
+  // first flit whose words may come from beat 'beat' or later
+  function automatic int first_flit_from(int port, int beat);
+    for (int index = 0; index < models[port].log.size(); index++) begin
+      flit_entry f;
+      f = models[port].log[index];
+      if (f.beat0 + 16 / width_lanes(f.width_code) > beat)
+        return index;
+    end
+    return models[port].log.size();
+  endfunction
+
+  function automatic bit [11:0] flit_seq_of(int port, int index);
+    return models[port].log[index].data[11:0];
+  endfunction
+
+  // Records every 'spacing' flits: spacing - 1 new flits, then one gap flit.
+  function automatic void gap_series(int port, int count, int spacing);
+    for (int k = 0; k < count; k++) begin
+      if (spacing > 1)
+        void'(tx[port].send_new(spacing - 1));
+      void'(tx[port].send_gap(1));
+    end
+  endfunction
+
+  task automatic write_realign(bit [3:0] ports);
+    reg_write_word(ADDR_REALIGN, {28'd0, ports});
+  endtask
+
+  task automatic check_time_registers();
+    bit [31:0] low;
+    bit [31:0] high;
+    real       earliest;
+    real       latest;
+    earliest = stamp_estimate($realtime);
+    reg_read(ADDR_TIME_LO, low);
+    latest = stamp_estimate($realtime);
+    if (real'(low) < earliest - 4.0 || real'(low) > latest + 4.0)
+      fail($sformatf("TIME_LO read %0d, expected %0.0f to %0.0f", low, earliest, latest));
+    reg_read(ADDR_TIME_HI, high);
+    if (high !== 32'd0)
+      fail($sformatf("TIME_HI read %08h, expected 0", high));
+  endtask
+
+  // ==========================================================================
+  // Test: replay shadow
+  // ==========================================================================
+
+  task automatic test_replay();
+    startup();
+    tx[0].marker_interval = 512;
+
+    // Slots reused twice over, replays inside and outside the window
+    void'(tx[0].send_new(300));
+    void'(tx[0].send_replay(12'd250, 20));
+    void'(tx[0].send_replay(12'd170, 1));
+    void'(tx[0].send_replay(12'd149, 1));
+    void'(tx[0].send_replay(12'd99, 1));
+    void'(tx[0].send_new(10));
+    void'(tx[0].send_changed_replay(12'd305, 7, 32'h0001_0000));
+    void'(tx[0].send_changed_replay(12'd306, 0, 32'h0008_0000));
+    void'(tx[0].send_replay(12'd305, 2));
+    wait_sent(0);
+    wait_cycles(40);
+
+    // Flit 151 fails its CRC, 152 to 160 arrive, then two replays of 151
+    void'(tx[1].send_new(151));
+    void'(tx[1].send_bad_crc(5, 32'h0000_0001));
+    void'(tx[1].send_new(9));
+    void'(tx[1].send_replay(12'd151, 10));
+    void'(tx[1].send_replay(12'd151, 1));
+    wait_sent(1);
+    wait_cycles(40);
+
+    // Replays destriped under another width than the stored copy
+    lane_expect(2, EV_WIDTH, 4'b0111);
+    void'(tx[2].send_new(100));
+    tx[2].send_message(1, map4(1, 3, 5, 7), 2, 12'd102, 1);
+    void'(tx[2].send_new(20));
+    void'(tx[2].send_replay(12'd90, 20));
+    tx[2].send_message(2, map2(6, 2), 0, 12'd120, 1);
+    void'(tx[2].send_new(10));
+    void'(tx[2].send_replay(12'd95, 10));
+    wait_sent(2);
+    wait_cycles(60);
+    lane_require(2, EV_WIDTH, "width changes on port 2");
+    lane_expect(2, '0, width_set(2));
+
+    // Gaps below and above the shadow size invalidate the skipped slots
+    void'(tx[3].send_new(50));
+    void'(tx[3].send_gap(5));
+    void'(tx[3].send_replay(12'd50, 6));
+    void'(tx[3].send_replay(12'd40, 3));
+    void'(tx[3].send_new(20));
+    void'(tx[3].send_gap(200));
+    void'(tx[3].send_replay(12'd270, 6));
+    void'(tx[3].send_replay(12'd60, 1));
+    void'(tx[3].send_replay(12'd276, 1));
+    void'(tx[3].send_replay(12'd150, 2));
+    wait_sent(3);
+    drain();
+
+    check_status(0, 1, 0, 8'hFF, 8'h00, MAP_IDENTITY);
+    check_status(2, 1, 2, 8'hFF, 8'h00, map2(6, 2));
+    check_status(3, 1, 0, 8'hFF, 8'h00, MAP_IDENTITY);
+    for (int port = 0; port < PORTS; port++)
+      check_counters(port, FLIT_COUNTERS);
+  endtask
+
+  // ==========================================================================
+  // Test: timestamps at every width
+  // ==========================================================================
+
+  task automatic test_stamps();
+    startup(-1000, 2);
+    for (int port = 0; port < PORTS; port++) begin
+      lane_expect(port, EV_WIDTH, 4'b0111);
+      void'(tx[port].send_new(8));
+      gap_series(port, 30, 3);
+      tx[port].send_message(1, map4((port + 1) % 8, (port + 3) % 8, (port + 4) % 8, (port + 6) % 8),
+                            port, tx[port].next_seq + 12'(port), 1);
+      void'(tx[port].send_new(port));
+      gap_series(port, 30, 2);
+      tx[port].send_message(2, map2((port + 7) % 8, (port + 2) % 8), 3 - port,
+                            tx[port].next_seq + 12'(3 - port) + 12'd1, 1);
+      void'(tx[port].send_new(3 - port));
+      gap_series(port, 30, 1);
+      tx[port].send_message(0, MAP_IDENTITY, 1, tx[port].next_seq + 12'd1, 1);
+      void'(tx[port].send_new(1));
+      gap_series(port, 10, 3);
+    end
+    check_time_registers();
+    drain();
+    for (int port = 0; port < PORTS; port++) begin
+      lane_require(port, EV_WIDTH, "width changes");
+      lane_expect(port, '0, width_set(0));
+      if (flit_records[port] != 100)
+        fail($sformatf("port %0d: %0d flit records checked, expected 100", port, flit_records[port]));
+      check_counters(port, 8'h09);
+    end
+    check_time_registers();
+  endtask
+
+  // ==========================================================================
+  // Test: trace output
+  // ==========================================================================
+
+  task automatic test_trace();
+    int counts [PORTS];
+    int port;
+
+    startup();
+
+    // Random backpressure while two ports make records
+    fork
+      begin
+        repeat (900) begin
+          @(negedge core_clk);
+          trace_ready = ($urandom % 100) < 45;
+        end
+        @(negedge core_clk);
+        trace_ready = 1'b1;
+      end
+      begin
+        gap_series(0, 60, 2);
+        gap_series(1, 60, 2);
+        void'(tx[2].send_new(200));
+        wait_all_sent();
+      end
+    join
+    drain();
+
+    // Every FIFO fills while trace_ready is low, then drains in turn
+    @(negedge core_clk);
+    trace_ready = 1'b0;
+    for (int p = 0; p < PORTS; p++)
+      gap_series(p, 8, 2);
+    wait_all_sent();
+    wait_cycles(100);
+    trace_order.delete();
+    order_on = 1;
+    @(negedge core_clk);
+    trace_ready = 1'b1;
+    wait_cycles(100);
+    order_on = 0;
+    drain();
+
+    foreach (counts[p])
+      counts[p] = 0;
+    foreach (trace_order[k])
+      counts[trace_order[k]]++;
+    for (int p = 0; p < PORTS; p++)
+      if (counts[p] < 5 || lost_records[p] < 1)
+        fail($sformatf("port %0d: %0d records after a full FIFO, %0d lost", p, counts[p],
+                       lost_records[p]));
+    port = trace_order.size() != 0 ? trace_order[0] : 0;
+    foreach (trace_order[k]) begin
+      if (trace_order[k] != port)
+        fail($sformatf("record %0d after the stall came from port %0d, round robin gives %0d",
+                       k, trace_order[k], port));
+      counts[port]--;
+      for (int step = 1; step <= PORTS; step++)
+        if (counts[(port + step) % PORTS] > 0) begin
+          port = (port + step) % PORTS;
+          break;
+        end
+    end
+
+    for (int p = 0; p < PORTS; p++)
+      check_counters(p, TRACE_COUNTERS);
+
+    // Trace enable off: no records, counters still count
+    reg_write_word(ADDR_CONTROL, 32'h0000_000F);
+    for (int p = 0; p < PORTS; p++) begin
+      tx[p].trace_enable = 0;
+      gap_series(p, 5, 2);
+    end
+    wait_all_sent();
+    wait_cycles(60);
+    reg_write_word(ADDR_CONTROL, CONTROL_RESET);
+    for (int p = 0; p < PORTS; p++) begin
+      tx[p].trace_enable = 1;
+      gap_series(p, 3, 2);
+    end
+    drain();
+    for (int p = 0; p < PORTS; p++)
+      check_counters(p, TRACE_COUNTERS);
+  endtask
+
+  // ==========================================================================
+  // Test: register port
+  // ==========================================================================
+
+  task automatic test_regs();
+    bit [31:0] value;
+    bit [15:0] unmapped [8];
+    real       request_time;
+    real       ack_time;
+    int        first;
+    int        low;
+    int        high;
+
+    startup();
+
+    // Reset values; address bits [1:0] are ignored
+    for (int k = 0; k < 4; k++)
+      reg_expect(ADDR_ID + 16'(k), ID_VALUE, "ID");
+    reg_expect(ADDR_CONTROL, CONTROL_RESET, "CONTROL");
+    reg_expect(ADDR_STALL_LIMIT, STALL_RESET, "STALL_LIMIT");
+    reg_expect(ADDR_REALIGN, 32'd0, "REALIGN");
+    reg_expect(ADDR_TIME_HI, 32'd0, "TIME_HI");
+    check_time_registers();
+    check_status(0, 1, 0, 8'hFF, 8'h00, MAP_IDENTITY);
+    check_status(3, 1, 0, 8'hFF, 8'h00, MAP_IDENTITY);
+    check_counters(3, 8'h81);
+
+    // Unmapped addresses read zero and write nothing
+    unmapped = '{16'h0018, 16'h00FC, 16'h010C, 16'h0130, 16'h017C,
+                 16'h0200, 16'h1004, 16'h4008};
+    foreach (unmapped[k]) begin
+      reg_write_word(unmapped[k], 32'hFFFF_FFFF);
+      reg_expect(unmapped[k], 32'd0, "unmapped");
+    end
+    reg_expect(ADDR_CONTROL, CONTROL_RESET, "CONTROL after unmapped writes");
+    reg_expect(ADDR_STALL_LIMIT, STALL_RESET, "STALL_LIMIT after unmapped writes");
+
+    // Read-only registers ignore writes
+    reg_write_word(ADDR_ID, 32'h0);
+    reg_write_word(ADDR_TIME_HI, 32'hFFFF_FFFF);
+    reg_write_word(port_addr(1, OFFSET_STATUS), 32'h0);
+    reg_write_word(port_addr(1, OFFSET_MAP), 32'h0);
+    reg_write_word(port_addr(1, OFFSET_SHADOW), 32'h0000_1FFF);
+    reg_expect(ADDR_ID, ID_VALUE, "ID after a write");
+    reg_expect(ADDR_TIME_HI, 32'd0, "TIME_HI after a write");
+    check_status(1, 1, 0, 8'hFF, 8'h00, MAP_IDENTITY);
+
+    // Writable fields only
+    reg_write_word(ADDR_STALL_LIMIT, 32'hFFFF_FF12);
+    reg_expect(ADDR_STALL_LIMIT, 32'h0000_0012, "STALL_LIMIT");
+    reg_write_word(ADDR_STALL_LIMIT, STALL_RESET);
+    reg_write_word(ADDR_CONTROL, 32'hFFFF_FFFF);
+    reg_expect(ADDR_CONTROL, CONTROL_RESET, "CONTROL");
+
+    // Counters count, reads leave them, any write clears them
+    void'(tx[0].send_new(6));
+    void'(tx[0].send_gap(3));
+    void'(tx[0].send_bad_crc(9, 32'h8000_0000));
+    void'(tx[0].send_new(4));
+    void'(tx[0].send_replay(tx[0].next_seq - 12'd3, 2));
+    void'(tx[0].send_replay(tx[0].next_seq - 12'd200, 1));
+    void'(tx[0].send_changed_replay(tx[0].next_seq - 12'd1, 4, 32'h0000_0400));
+    drain();
+    check_counters(0);
+    check_counters(0, 8'h0C);
+    check_status(0, 1, 0, 8'hFF, 8'h00, MAP_IDENTITY);
+    clear_counters(0, 8'h3C);
+    check_counters(0, 8'h3D);
+
+    // A request before the last acknowledge is ignored
+    reg_send(1, ADDR_STALL_LIMIT, 32'h0000_0033);
+    @(negedge reg_clk);
+    reg_req   = 1'b1;
+    reg_write = 1'b1;
+    reg_addr  = ADDR_STALL_LIMIT;
+    reg_wdata = 32'h0000_0044;
+    @(negedge reg_clk);
+    reg_req   = 1'b0;
+    reg_wait(1, ADDR_STALL_LIMIT, value);
+    repeat (16) @(negedge reg_clk);
+    reg_expect(ADDR_STALL_LIMIT, 32'h0000_0033, "STALL_LIMIT after an early request");
+    reg_write_word(ADDR_STALL_LIMIT, STALL_RESET);
+
+    // Ports 1 and 3 disabled stay unaligned and take no flits
+    for (int port = 0; port < PORTS; port++)
+      lane_expect(port, (port % 2) ? (EV_REALIGN | EV_ALIGNED) : 38'd0, width_set(0));
+    reg_write_word(ADDR_CONTROL, 32'h0000_0105);
+    reg_expect(ADDR_CONTROL, 32'h0000_0105, "CONTROL");
+    for (int port = 1; port < PORTS; port += 2) begin
+      tx[port].enabled = 0;
+      tx[port].realign_at_next_marker();
+      tx[port].send_marker();
+    end
+    for (int port = 0; port < PORTS; port++)
+      gap_series(port, 4, 3);
+    drain();
+    for (int port = 1; port < PORTS; port += 2) begin
+      reg_read(port_addr(port, OFFSET_STATUS), value);
+      if (value[2:0] !== 3'b000)
+        fail($sformatf("port %0d STATUS %08h while disabled, expected not aligned", port, value));
+      check_counters(port, 8'h09);
+    end
+    reg_write_word(ADDR_CONTROL, CONTROL_RESET);
+    for (int port = 1; port < PORTS; port += 2) begin
+      tx[port].enabled = 1;
+      tx[port].send_idle(30);
+      tx[port].send_marker();
+      gap_series(port, 4, 3);
+    end
+    drain();
+    for (int port = 1; port < PORTS; port += 2) begin
+      lane_require(port, EV_ALIGNED, "alignment after enable");
+      check_status(port, 1, 0, 8'hFF, 8'h00, MAP_IDENTITY);
+      check_counters(port, 8'h09);
+    end
+
+    // REALIGN restarts alignment of the named port only
+    lane_expect(2, EV_REALIGN | EV_ALIGNED, width_set(0));
+    lane_expect(1, '0, width_set(0));
+    lane_expect(3, '0, width_set(0));
+    write_realign(4'b0100);
+    reg_expect(ADDR_REALIGN, 32'd0, "REALIGN");
+    tx[2].realign_at_next_marker();
+    tx[2].send_idle(20);
+    tx[2].send_marker();
+    gap_series(2, 4, 2);
+    for (int port = 0; port < PORTS; port += 2)
+      gap_series(port, 2, 2);
+    drain();
+    lane_require(2, EV_REALIGN | EV_ALIGNED, "REALIGN");
+    lane_expect(2, '0, width_set(0));
+
+    // A counter cleared while flits keep arriving counts from the clear on
+    first = tx[0].send_new(300);
+    wait_flit(0, first + 60);
+    request_time = $realtime;
+    reg_write_word(counter_addr(0, CNT_NEW), 32'd0);
+    ack_time = $realtime;
+    drain();
+    low  = 0;
+    high = 0;
+    for (int index = first; index < first + 300; index++) begin
+      real pin;
+      pin = models[0].log[index].first_time();
+      if (pin > ack_time)
+        low++;
+      if (pin + 40.0 > request_time)
+        high++;
+    end
+    reg_read(counter_addr(0, CNT_NEW), value);
+    if (int'(value) < low || int'(value) > high)
+      fail($sformatf("NEW_FLITS read %0d after a clear in mid-traffic, expected %0d to %0d",
+                     value, low, high));
+    models[0].force_count(CNT_NEW, value);
+
+    // A request during a core reset completes after the reset ends
+    reg_write_word(ADDR_STALL_LIMIT, 32'h0000_0021);
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    wait_cycles(20);
+    for (int port = 0; port < PORTS; port++)
+      lane_expect(port, EV_REALIGN | EV_ALIGNED, width_set(0));
+    reg_send(0, ADDR_STALL_LIMIT, 32'd0);
+    repeat (30) @(negedge reg_clk);
+    if (reg_acked)
+      fail("reg_ack during core reset");
+    core_restart();
+    reg_wait(0, ADDR_STALL_LIMIT, value);
+    if (value !== STALL_RESET)
+      fail($sformatf("STALL_LIMIT read %08h across a core reset, expected %08h", value, STALL_RESET));
+    reg_expect(ADDR_CONTROL, CONTROL_RESET, "CONTROL after core reset");
+    for (int port = 0; port < PORTS; port++) begin
+      tx[port].send_idle(30);
+      tx[port].send_marker();
+      gap_series(port, 3, 2);
+    end
+    drain();
+    for (int port = 0; port < PORTS; port++) begin
+      lane_require(port, EV_ALIGNED, "alignment after core reset");
+      if (port % 3 == 0)
+        check_status(port, 1, 0, 8'hFF, 8'h00, MAP_IDENTITY);
+      check_counters(port, port == 0 ? ALL_COUNTERS : 8'h08);
+    end
+  endtask
+
+  // Releases the core reset held low by the caller; the model and the
+  // transmitters start over.
+  task automatic core_restart();
+    @(negedge core_clk);
+    core_rst_n   = 1'b1;
+    core_release = $realtime;
+    for (int port = 0; port < PORTS; port++) begin
+      actual[port].delete();
+      models[port].restart(tx[port].pushed);
+      fits[port].reset();
+      tx[port].realign_at_next_marker();
+      tx[port].width_code     = 0;
+      tx[port].map            = MAP_IDENTITY;
+      tx[port].change_pending = 0;
+      lane_records[port] = 0;
+      lost_records[port] = 0;
+    end
+  endtask
+
+  // ==========================================================================
+  // Test: deskew range
+  // ==========================================================================
+
+  // Lane 5 of port 0 and lanes 2 and 6 of port 1 lag the others by 'skew'
+  // words; skews of DEPTH - 5 are absorbed, DEPTH - 4 may go either way and
+  // DEPTH - 3 are reported.
+  task automatic test_skew();
+    int  lagging [PORTS];
+    bit  aligned;
+    bit [31:0] value;
+
+    startup(-1000, 0, 0.05);
+    foreach (lagging[p])
+      lagging[p] = 0;
+    for (int port = 0; port < 2; port++)
+      tx[port].marker_interval = 0;
+
+    for (int skew = DEPTH - 5; skew <= DEPTH - 2; skew++) begin
+      bit [37:0] allow;
+      allow = EV_REALIGN | EV_ALIGNED | EV_SKEW | ev_overrun(8'hFF);
+      wait_all_sent();
+      for (int port = 0; port < 2; port++) begin
+        int add;
+        add = skew - lagging[port];
+        if (skew == DEPTH - 2)
+          add = 0;
+        if (port == 0)
+          tx[port].delay_lane(5, add);
+        else begin
+          tx[port].delay_lane(2, add);
+          tx[port].delay_lane(6, add);
+          tx[port].delay_lane(4, add > 0 ? add - 1 : 0);
+        end
+        lagging[port] = skew;
+        lane_expect(port, allow, width_set(0));
+      end
+
+      // the last step takes the lanes back into the range
+      if (skew == DEPTH - 2) begin
+        for (int lane = 0; lane < 8; lane++)
+          if (lane != 5)
+            tx[0].delay_lane(lane, DEPTH - 3);
+        for (int lane = 0; lane < 8; lane++)
+          if (lane != 2 && lane != 6)
+            tx[1].delay_lane(lane, DEPTH - 3);
+        for (int port = 0; port < 2; port++)
+          lagging[port] = 0;
+      end
+
+      write_realign(4'b0011);
+      for (int port = 0; port < 2; port++) begin
+        tx[port].realign_at_next_marker();
+        tx[port].send_idle(20);
+        tx[port].send_marker();
+        tx[port].send_idle(60);
+        tx[port].send_marker();
+        tx[port].send_idle(20);
+      end
+      wait_all_sent();
+      wait_cycles(60);
+
+      for (int port = 0; port < 2; port++) begin
+        reg_read(port_addr(port, OFFSET_STATUS), value);
+        aligned = value[0];
+        if (skew == DEPTH - 5 || skew == DEPTH - 2) begin
+          if (!aligned || (lane_seen[port] & EV_SKEW) != 0)
+            fail($sformatf("port %0d: skew of %0d words not absorbed (STATUS %08h)", port,
+                           skew == DEPTH - 2 ? 0 : skew, value));
+        end else if (skew == DEPTH - 3) begin
+          if (aligned || (lane_seen[port] & EV_SKEW) == 0 || (lane_seen[port] & EV_ALIGNED) != 0)
+            fail($sformatf("port %0d: skew of %0d words not reported (STATUS %08h)", port, skew,
+                           value));
+        end else if (!aligned && (lane_seen[port] & EV_SKEW) == 0)
+          fail($sformatf("port %0d: skew of %0d words neither absorbed nor reported", port, skew));
+        lane_seen[port] = '0;
+        lane_expect(port, EV_REALIGN | EV_SKEW | ev_overrun(8'hFF), width_set(0));
+        if (aligned)
+          lane_expect(port, '0, width_set(0));
+
+        // flits reach the shadow only if the port aligned, and never misaligned
+        tx[port].deliver       = aligned;
+        tx[port].align_pending = 0;
+        void'(tx[port].send_new(10));
+        gap_series(port, 5, 2);
+        if (aligned)
+          void'(tx[port].send_replay(tx[port].next_seq - 12'd12, 8));
+      end
+      drain();
+    end
+
+    for (int port = 0; port < PORTS; port++) begin
+      check_status(port, 1, 0, 8'hFF, 8'h00, MAP_IDENTITY);
+      check_counters(port, 8'h0D);
+    end
+  endtask
+
+  // ==========================================================================
+  // Test: width changes
+  // ==========================================================================
+
+  // x8 to x4 to x2 and back while flits keep arriving, a corrupted copy, a
+  // message during a pending change, invalid messages and a wrong sequence
+  // number at the switch.
+  task automatic width_sequence(int port);
+    bit [11:0] start;
+    start = tx[port].next_seq;
+    lane_expect(port, EV_WIDTH, 4'b0011);
+    void'(tx[port].send_new(20));
+    void'(tx[port].send_gap(1));
+    tx[port].send_message(1, map4(0, 1, 2, 3), 3, tx[port].next_seq + 12'd3, 1);
+    void'(tx[port].send_new(12));
+    void'(tx[port].send_gap(1));
+    wait_sent(port);
+    wait_cycles(60);
+    lane_require(port, EV_WIDTH, "x8 to x4");
+
+    lane_expect(port, EV_WIDTH | EV_PROTOCOL | ev_suspect(8'h04), 4'b0110);
+    tx[port].send_message(2, map2(1, 0), 4, tx[port].next_seq + 12'd4, 1);
+    tx[port].corrupt_message(2, 1, 32'h0000_0100);
+    void'(tx[port].send_new(2));
+    tx[port].send_message(0, MAP_IDENTITY, 0, tx[port].next_seq, 0);
+    void'(tx[port].send_new(12));
+    void'(tx[port].send_gap(1));
+    wait_sent(port);
+    wait_cycles(80);
+    lane_require(port, EV_WIDTH | EV_PROTOCOL | ev_suspect(8'h04),
+                 "x4 to x2 with a bad copy and a message while pending");
+
+    lane_expect(port, EV_PROTOCOL | ev_suspect(8'h03), width_set(2));
+    tx[port].send_message(1, map4(0, 1, 1, 3), 0, tx[port].next_seq, 0);
+    void'(tx[port].send_new(3));
+    tx[port].send_message(3, map2(0, 1), 0, tx[port].next_seq, 0);
+    void'(tx[port].send_new(3));
+    tx[port].send_message(0, MAP_IDENTITY, 0, tx[port].next_seq, 0);
+    for (int lane = 0; lane < 8; lane++)
+      tx[port].corrupt_message(lane, 0, {TYPE_MSG0 ^ TYPE_IDLE, 24'd0});
+    void'(tx[port].send_new(3));
+    void'(tx[port].send_gap(1));
+    wait_sent(port);
+    wait_cycles(80);
+    lane_require(port, EV_PROTOCOL, "invalid messages");
+
+    lane_expect(port, EV_WIDTH | EV_SWITCH, 4'b0101);
+    tx[port].send_message(0, MAP_IDENTITY, 2, tx[port].next_seq + 12'd7, 1);
+    void'(tx[port].send_new(10));
+    void'(tx[port].send_gap(1));
+    wait_sent(port);
+    wait_cycles(60);
+    lane_require(port, EV_WIDTH | EV_SWITCH, "switch with another sequence number");
+    lane_expect(port, '0, width_set(0));
+
+    void'(tx[port].send_replay(start + 12'd10, 40));
+    wait_sent(port);
+  endtask
+
+  // Permuted maps, the longest lead, and x8 straight to x2
+  task automatic width_permuted(int port);
+    bit [11:0] start;
+    start = tx[port].next_seq;
+    lane_expect(port, EV_WIDTH, 4'b0111);
+    void'(tx[port].send_new(10));
+    tx[port].send_message(0, pack_map(7, 6, 5, 4, 3, 2, 1, 0), 0, tx[port].next_seq, 1);
+    void'(tx[port].send_new(10));
+    void'(tx[port].send_gap(2));
+    tx[port].send_message(2, map2(5, 3), 15, tx[port].next_seq + 12'd15, 1);
+    void'(tx[port].send_new(25));
+    void'(tx[port].send_gap(1));
+    tx[port].send_message(1, map4(6, 4, 2, 0), 1, tx[port].next_seq + 12'd1, 1);
+    void'(tx[port].send_new(10));
+    void'(tx[port].send_gap(1));
+    wait_sent(port);
+    wait_cycles(60);
+    lane_require(port, EV_WIDTH, "permuted maps");
+
+    // three bad copies of four: a data header, a field that must be zero
+    // under a fitting CRC-8, and a field that must be zero outside it
+    lane_expect(port, EV_WIDTH | ev_suspect(8'h15), 4'b0011);
+    tx[port].send_message(0, MAP_IDENTITY, 0, tx[port].next_seq, 1);
+    tx[port].message_header(2, 1, 2'b01);
+    tx[port].corrupt_message(0, 0, 32'h0000_1000);
+    tx[port].reseal_message(0);
+    tx[port].corrupt_message(4, 2, 32'h0000_0100);
+    void'(tx[port].send_new(10));
+    void'(tx[port].send_gap(1));
+    wait_sent(port);
+    wait_cycles(60);
+    lane_require(port, EV_WIDTH | ev_suspect(8'h15), "bad copies");
+    lane_expect(port, '0, width_set(0));
+    void'(tx[port].send_replay(start + 12'd5, 50));
+    wait_sent(port);
+  endtask
+
+  task automatic test_width();
+    startup();
+    fork
+      width_sequence(0);
+      width_permuted(1);
+      width_sequence(2);
+      width_permuted(3);
+    join
+    drain();
+    check_status(0, 1, 0, 8'hFF, 8'h00, MAP_IDENTITY);
+    check_status(1, 1, 0, 8'hFF, 8'h00, MAP_IDENTITY);
+    for (int port = 0; port < PORTS; port++)
+      check_counters(port, 8'h5F);
+  endtask
+
+  // ==========================================================================
+  // Test: lane failure and failover
+  // ==========================================================================
+
+  // A lane clock stops in mid-traffic. The far end keeps sending, then names
+  // a map without the lane. With 'replay_at_switch' the first flit under the
+  // new map is the replay of the first flit that may have been lost;
+  // otherwise new flits continue up to 'switch_seq' and the replay follows.
+  task automatic failover(int port, int lane, int width_code, bit [23:0] new_map, int lead,
+                          bit replay_at_switch, int switch_seq, bit restart_clock);
+    int        event_index;
+    int        first;
+    int        affected;
+    bit [11:0] from;
+    bit [11:0] switch_at;
+    bit [3:0]  widths;
+
+    widths = width_set(tx[port].width_code) | width_set(width_code);
+    lane_expect(port, ev_failed(8'd1 << lane) | EV_WIDTH | ev_overrun(~(8'd1 << lane)) |
+                EV_REALIGN | EV_ALIGNED, widths);
+    first = tx[port].send_new(60);
+    wait_flit(port, first + random_range(8, 14));
+    stop_lane(port, lane, event_index);
+    wait_flit(port, first + 30);
+    realign_point(port, event_index);
+
+    affected = first_flit_from(port, models[port].events[event_index].first);
+    from     = flit_seq_of(port, affected);
+    if (replay_at_switch)
+      switch_at = from;
+    else begin
+      switch_at = 12'(switch_seq);
+      void'(tx[port].send_new(int'(switch_at - tx[port].next_seq) - lead));
+    end
+    tx[port].send_message(width_code, new_map, lead, switch_at, 1);
+    void'(tx[port].send_new(lead));
+    if (replay_at_switch)
+      void'(tx[port].send_replay(from, int'(tx[port].next_seq - from)));
+    else begin
+      void'(tx[port].send_new(20));
+      void'(tx[port].send_replay(from, int'(switch_at - from)));
+    end
+    void'(tx[port].send_new(10));
+    void'(tx[port].send_gap(1));
+    wait_sent(port);
+    wait_cycles(80);
+    lane_require(port, ev_failed(8'd1 << lane) | EV_WIDTH, "failover");
+
+    if (restart_clock) begin
+      lane_expect(port, EV_ALIGNED, width_set(width_code));
+      start_lane(port, lane);
+      rejoin_lane(port, lane, event_index);
+      void'(tx[port].send_new(10));
+      wait_sent(port);
+      wait_cycles(60);
+    end
+    lane_expect(port, '0, width_set(width_code));
+  endtask
+
+  // At x2 on lanes 0 and 1, lane 1 stops; the move to lanes 2 and
+  // 3 arrives on lane 0 alone.
+  task automatic failover_x2(int port);
+    lane_expect(port, EV_WIDTH, 4'b0101);
+    void'(tx[port].send_new(10));
+    tx[port].send_message(2, map2(0, 1), 0, tx[port].next_seq, 1);
+    void'(tx[port].send_new(10));
+    void'(tx[port].send_gap(1));
+    wait_sent(port);
+    wait_cycles(60);
+    lane_require(port, EV_WIDTH, "x8 to x2");
+    failover(port, 1, 2, map2(2, 3), 1, 0, int'(tx[port].next_seq) + 70, 0);
+  endtask
+
+  // At x4 on lanes 0 to 3, lane 2 stops, x4 on lanes 4 to 7 from
+  // flit 500 while flits keep arriving.
+  task automatic failover_x4(int port);
+    tx[port].next_seq = 12'd400;
+    lane_expect(port, EV_WIDTH, 4'b0011);
+    void'(tx[port].send_new(20));
+    tx[port].send_message(1, map4(0, 1, 2, 3), 0, tx[port].next_seq, 1);
+    void'(tx[port].send_new(10));
+    wait_sent(port);
+    wait_cycles(60);
+    lane_require(port, EV_WIDTH, "x8 to x4");
+    failover(port, 2, 1, map4(4, 5, 6, 7), 5, 0, 500, 0);
+  endtask
+
+  // Lane 1 has failed; before the map without it lands, lane 3
+  // loses sixteen blocks, the other lanes overrun and the port realigns on
+  // its seven working lanes. The far end then sends the change again.
+  task automatic failover_overrun(int port);
+    int          event_index;
+    int          first;
+    int          affected;
+    int          pause_beat;
+    int          cut_first;
+    int          cut_last;
+    int          stop_flit;
+    bit [11:0]   from;
+    link_event_t drop;
+
+    lane_expect(port, ev_failed(8'h02) | ev_overrun(8'hFD) | EV_REALIGN | EV_ALIGNED,
+                width_set(tx[port].width_code));
+    first = tx[port].send_new(40);
+    wait_flit(port, first + 10);
+    stop_lane(port, 1, event_index);
+    wait_flit(port, first + 25);
+    realign_point(port, event_index);
+    reg_write_word(ADDR_STALL_LIMIT, STALL_RESET);
+    lane_require_any(port, ev_failed(8'h02), "lane 1 failed");
+    lane_seen[port] = '0;
+
+    lane_expect(port, ev_failed(8'h02) | ev_overrun(8'hF5) | EV_REALIGN | EV_ALIGNED | EV_WIDTH,
+                width_set(tx[port].width_code) | width_set(1));
+    tx[port].send_message(1, map4(4, 5, 6, 7), 12, tx[port].next_seq + 12'd12, 0);
+    void'(tx[port].send_new(30));
+    wait_flit(port, tx[port].pushed - 26);
+
+    // lane 3 misses sixteen blocks
+    @(posedge rx_clk[8 * port + 3]);
+    #0.1;
+    pause_beat = lane_beat[8 * port + 3];
+    lane_run[8 * port + 3] = 1'b0;
+    stop_flit = tx[port].last_flit + 1;
+    tx[port].realign_at_next_marker();
+    cut_first = first_flit_from(port, pause_beat - PIPE_BLOCKS - 1) - 1;
+    cut_last  = first_flit_from(port, pause_beat + 1) - 1;
+    drop.kind       = LINK_DROP;
+    drop.lane       = 3;
+    drop.first      = cut_first;
+    drop.last       = cut_last;
+    drop.stop       = stop_flit;
+    drop.drop_first = -1;
+    drop.drop_last  = -1;
+    drop.drop_stop  = UNKNOWN;
+    models[port].add_event(drop);
+    mark_stalled(port, pause_beat - PIPE_BLOCKS - 1);
+    mark_uncertain(port, 200.0);
+    repeat (16) @(posedge rx_clk[8 * port]);
+    lane_run[8 * port + 3] = 1'b1;
+    reg_write_word(ADDR_STALL_LIMIT, 32'd2);
+
+    wait_sent(port);
+    tx[port].send_idle(20);
+    tx[port].send_marker();
+    wait_sent(port);
+    affected = first_flit_from(port, models[port].events[event_index].first);
+    from     = flit_seq_of(port, affected);
+    tx[port].send_message(1, map4(4, 5, 6, 7), 2, from, 1);
+    void'(tx[port].send_new(2));
+    void'(tx[port].send_replay(from, int'(tx[port].next_seq - from)));
+    void'(tx[port].send_new(10));
+    void'(tx[port].send_gap(1));
+    wait_sent(port);
+    wait_cycles(80);
+    lane_require_any(port, ev_overrun(8'hF5), "overrun");
+    lane_require(port, EV_REALIGN | EV_ALIGNED | EV_WIDTH, "realignment on seven lanes");
+    lane_expect(port, '0, width_set(1));
+  endtask
+
+  task automatic test_failover();
+    startup();
+    // A running lane never leaves two core cycles without a write, so a limit
+    // of two fails only a stopped lane, and fails it before the others fill.
+    reg_write_word(ADDR_STALL_LIMIT, 32'd2);
+    for (int port = 0; port < PORTS; port++)
+      tx[port].marker_interval = 0;
+    fork
+      failover(0, 5, 1, map4(0, 1, 2, 3), 2, 1, 0, 1);
+      failover_x2(1);
+      failover_x4(2);
+      failover(3, 0, 1, map4(4, 5, 6, 7), 3, 1, 0, 0);
+    join
+    drain();
+    check_status(0, 1, 1, 8'hFF, 8'h00, map4(0, 1, 2, 3));
+    check_status(1, 1, 2, 8'hFF, 8'h02, map2(2, 3));
+    check_status(2, 1, 1, 8'hFF, 8'h04, map4(4, 5, 6, 7));
+    check_status(3, 1, 1, 8'hFF, 8'h01, map4(4, 5, 6, 7));
+    for (int port = 0; port < PORTS; port++)
+      check_counters(port);
+
+    // overrun during a pending change, on port 0 now at x4 on lanes 0 to 3
+    failover_overrun(0);
+    drain();
+    check_status(0, 1, 1, 8'hFF, 8'h02, map4(4, 5, 6, 7));
+    check_counters(0);
+  endtask
+
+  // ==========================================================================
+  // Test: lane resets
+  // ==========================================================================
+
+  // A lane reset alone in mid-traffic, asserted at a chosen phase of the lane
+  // clock. Its words read zero from somewhere in the buffer up to the marker
+  // at which it joins again; the far end then replays from the first flit
+  // that may have been hit.
+  task automatic lane_reset_case(int port, int lane, int cycles, real phase);
+    int          i;
+    int          first;
+    int          affected;
+    int          event_index;
+    bit [11:0]   from;
+    link_event_t e;
+    bit          active;
+
+    i      = 8 * port + lane;
+    active = map_lanes(tx[port].map, tx[port].width_code)[lane];
+    lane_expect(port, ev_lock(8'd1 << lane) | ev_failed(8'd1 << lane) | EV_ALIGNED |
+                ev_overrun(~(8'd1 << lane)) | EV_REALIGN, width_set(tx[port].width_code));
+    first = tx[port].send_new(50);
+    wait_flit(port, first + random_range(5, 20));
+
+    @(posedge rx_clk[i]);
+    #(phase);
+    rx_rst_n[i] = 1'b0;
+    e.kind       = LINK_ZERO;
+    e.lane       = lane;
+    e.first      = lane_beat[i] - PIPE_BLOCKS - DEPTH - 1;
+    e.last       = lane_beat[i] + 1;
+    e.stop       = FAR;
+    e.drop_first = first_flit_from(port, e.first) - 1;
+    e.drop_last  = first_flit_from(port, e.last) - 1;
+    e.drop_stop  = UNKNOWN;
+    models[port].add_event(e);
+    event_index = models[port].events.size() - 1;
+    tx[port].read_set[lane] = 1'b0;
+    tx[port].epoch++;
+    mark_stalled(port, e.first);
+    mark_uncertain(port, 80.0);
+    repeat (cycles) @(negedge rx_clk[i]);
+    rx_rst_n[i] = 1'b1;
+
+    // lock needs 16 blocks, then the lane joins at the next marker
+    tx[port].send_idle(24);
+    rejoin_lane(port, lane, event_index);
+    affected = first_flit_from(port, e.first);
+    from     = flit_seq_of(port, affected);
+    if (active)
+      void'(tx[port].send_replay(from, int'(tx[port].next_seq - from)));
+    void'(tx[port].send_new(10));
+    void'(tx[port].send_gap(1));
+    wait_sent(port);
+    wait_cycles(80);
+    lane_require_any(port, ev_lock(8'd1 << lane) | ev_failed(8'd1 << lane), "lane reset");
+    lane_seen[port] = '0;
+    lane_expect(port, '0, width_set(tx[port].width_code));
+  endtask
+
+  task automatic test_reset_lane();
+    startup();
+    reg_write_word(ADDR_STALL_LIMIT, 32'd2);
+    for (int port = 0; port < PORTS; port++)
+      tx[port].marker_interval = 0;
+
+    // port 1 runs at x4 on lanes 0 to 3, so lanes 4 to 7 are spares
+    lane_expect(1, EV_WIDTH, 4'b0011);
+    tx[1].send_message(1, map4(0, 1, 2, 3), 0, tx[1].next_seq, 1);
+    void'(tx[1].send_new(10));
+    wait_sent(1);
+    wait_cycles(60);
+    lane_require(1, EV_WIDTH, "x8 to x4");
+    lane_expect(1, '0, width_set(1));
+
+    // eight phases of the lane clock, minimum length first
+    fork
+      for (int k = 0; k < 4; k++)
+        lane_reset_case(0, random_range(0, 7), k == 0 ? 4 : random_range(4, 9),
+                        k * lane_period[0] / 8.0);
+      for (int k = 0; k < 4; k++)
+        lane_reset_case(2, random_range(0, 7), k == 0 ? 4 : random_range(4, 9),
+                        (k + 4) * lane_period[2] / 8.0);
+      for (int k = 0; k < 3; k++)
+        lane_reset_case(1, 4 + random_range(0, 3), 4, 0.3);
+    join
+    drain();
+
+    // seven invalid headers never cost lock; sixteen in a row always do
+    tx[1].bad_header[5] = 7;
+    void'(tx[1].send_new(60));
+    wait_sent(1);
+    lane_expect(1, ev_lock(8'h40) | ev_failed(8'h40) | EV_ALIGNED, width_set(1));
+    tx[1].bad_header[6] = 16;
+    void'(tx[1].send_new(20));
+    wait_sent(1);
+    wait_cycles(40);
+    // locked again after sixteen good headers, but out of the read set until a marker
+    reg_expect(port_addr(1, OFFSET_STATUS), {8'd0, 8'h40, 8'hFF, 5'd0, 2'd1, 1'b1},
+               "port 1 STATUS after lost lock");
+    lane_require(1, ev_lock(8'h40), "lock lost on invalid headers");
+    tx[1].send_idle(20);
+    tx[1].send_marker();
+    void'(tx[1].send_new(10));
+    void'(tx[1].send_gap(1));
+    drain();
+    lane_expect(1, '0, width_set(1));
+    check_status(0, 1, 0, 8'hFF, 8'h00, MAP_IDENTITY);
+    check_status(1, 1, 1, 8'hFF, 8'h00, map4(0, 1, 2, 3));
+    check_status(2, 1, 0, 8'hFF, 8'h00, MAP_IDENTITY);
+    for (int port = 0; port < PORTS; port++)
+      check_counters(port, 8'h5F);
+  endtask
+
+  // ==========================================================================
+  // Test: core and register resets
+  // ==========================================================================
+
+  task automatic test_reset_core();
+    bit [31:0] value;
+    int        stopped;
+
+    startup();
+    for (int port = 0; port < PORTS; port++)
+      tx[port].marker_interval = 0;
+    reg_write_word(ADDR_STALL_LIMIT, 32'h0000_0021);
+    reg_write_word(ADDR_CONTROL, 32'h0000_000F);
+
+    // Core reset alone in mid-traffic, at its minimum length, with one lane
+    // clock stopped through it; a request in the first cycle after
+    for (int port = 0; port < PORTS; port++) begin
+      lane_expect(port, EV_REALIGN | EV_ALIGNED | ev_failed(8'h10) | ev_lock(8'h10) |
+                  ev_overrun(8'hEF), width_set(0));
+      gap_series(port, 20, 4);
+    end
+    wait_flit(0, 40);
+    lane_run[8 * 3 + 4] = 1'b0;
+    tx[3].read_set[4]   = 1'b0;
+    wait_cycles(3);
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    wait_cycles(16);
+    core_restart();
+    @(negedge reg_clk);
+    reg_send(0, ADDR_STALL_LIMIT, 32'd0);
+    reg_wait(0, ADDR_STALL_LIMIT, value);
+    if (value !== STALL_RESET)
+      fail($sformatf("STALL_LIMIT read %08h in the first cycle after core reset", value));
+    reg_expect(ADDR_CONTROL, CONTROL_RESET, "CONTROL after core reset");
+    reg_expect(ADDR_TIME_HI, 32'd0, "TIME_HI after core reset");
+    for (int port = 0; port < PORTS; port++) begin
+      tx[port].send_idle(30);
+      tx[port].send_marker();
+      tx[port].send_idle(100);
+      tx[port].send_marker();
+      tx[port].send_idle(10);
+    end
+    wait_all_sent();
+    start_lane(3, 4);
+    tx[3].send_idle(30);
+    tx[3].send_marker();
+    tx[3].read_set[4] = 1'b1;
+    for (int port = 0; port < PORTS; port++) begin
+      void'(tx[port].send_new(20));
+      void'(tx[port].send_gap(1));
+      void'(tx[port].send_replay(tx[port].next_seq - 12'd60, 4));
+    end
+    drain();
+    for (int port = 0; port < PORTS; port++) begin
+      lane_require(port, EV_ALIGNED, "alignment after core reset");
+      lane_expect(port, '0, width_set(0));
+      check_status(port, 1, 0, 8'hFF, 8'h00, MAP_IDENTITY);
+      check_counters(port, port == 0 ? ALL_COUNTERS : 8'h0B);
+    end
+    check_time_registers();
+
+    // Core reset in each register cycle of a read in flight
+    for (int port = 0; port < PORTS; port++)
+      lane_expect(port, EV_REALIGN | EV_ALIGNED, width_set(0));
+    for (int k = 0; k < 12; k++) begin
+      reg_send(0, ADDR_ID, 32'd0);
+      repeat (k) @(negedge reg_clk);
+      #(random_range(0, 9));
+      @(negedge core_clk);
+      core_rst_n = 1'b0;
+      wait_cycles(16);
+      core_restart();
+      reg_wait(0, ADDR_ID, value);
+      if (value !== ID_VALUE)
+        fail($sformatf("ID read %08h with a core reset %0d cycles into the access", value, k));
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      tx[port].send_idle(30);
+      tx[port].send_marker();
+      gap_series(port, 3, 2);
+    end
+    drain();
+
+    // Register reset alone, traffic going on; a request in the first cycle after
+    for (int port = 0; port < PORTS; port++)
+      gap_series(port, 20, 2);
+    wait_flit(0, tx[0].last_flit + 8);
+    @(negedge reg_clk);
+    reg_rst_n = 1'b0;
+    repeat (2) @(negedge reg_clk);
+    reg_req   = 1'b1;
+    reg_write = 1'b1;
+    reg_addr  = ADDR_STALL_LIMIT;
+    reg_wdata = 32'h0000_0055;
+    @(negedge reg_clk);
+    reg_req   = 1'b0;
+    @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    reg_send_now(0, ADDR_ID, 32'd0);
+    reg_wait(0, ADDR_ID, value);
+    if (value !== ID_VALUE)
+      fail($sformatf("ID read %08h in the first cycle after register reset", value));
+    drain();
+    reg_expect(ADDR_STALL_LIMIT, STALL_RESET, "STALL_LIMIT after a write during register reset");
+
+    // Register reset in each cycle of a write in flight: the write may or
+    // may not take effect, and the next access works
+    for (int k = 0; k < 11; k++) begin
+      bit [31:0] previous;
+      previous = k == 0 ? STALL_RESET : 32'(k + 31);
+      reg_send(1, ADDR_STALL_LIMIT, 32'(k + 32));
+      repeat (k) @(negedge reg_clk);
+      @(negedge reg_clk);
+      reg_rst_n    = 1'b0;
+      reg_pending  = 0;
+      reg_optional = 1;
+      repeat (4) @(negedge reg_clk);
+      reg_rst_n = 1'b1;
+      repeat (12) @(negedge reg_clk);
+      reg_optional = 0;
+      reg_read(ADDR_STALL_LIMIT, value);
+      if (value != 32'(k + 32) && value != previous)
+        fail($sformatf("STALL_LIMIT read %08h after a reset %0d cycles into a write", value, k));
+      if (value != 32'(k + 32))
+        reg_write_word(ADDR_STALL_LIMIT, 32'(k + 32));
+    end
+
+    // Every reset together at its minimum length, from traffic with records
+    for (int port = 0; port < PORTS; port++) begin
+      lane_expect(port, EV_REALIGN | EV_ALIGNED | ev_lock(8'hFF) | ev_failed(8'hFF), width_set(0));
+      gap_series(port, 30, 3);
+      void'(tx[port].send_replay(tx[port].next_seq - 12'd20, 10));
+    end
+    wait_flit(3, tx[3].last_flit + 40);
+    fork
+      begin
+        @(negedge core_clk);
+        core_rst_n = 1'b0;
+        wait_cycles(16);
+      end
+      begin
+        @(negedge reg_clk);
+        reg_rst_n = 1'b0;
+        repeat (4) @(negedge reg_clk);
+        reg_rst_n = 1'b1;
+      end
+      for (int i = 0; i < LANES; i++) begin
+        automatic int lane = i;
+        fork
+          hold_lane_reset(lane / 8, lane % 8, 4);
+        join_none
+      end
+    join
+    core_restart();
+    wait_cycles(10);
+    for (int port = 0; port < PORTS; port++) begin
+      tx[port].send_idle(40);
+      tx[port].send_marker();
+      gap_series(port, 4, 2);
+    end
+    drain();
+    for (int port = 0; port < PORTS; port++) begin
+      lane_require(port, EV_ALIGNED, "alignment after all resets");
+      lane_expect(port, '0, width_set(0));
+      check_status(port, 1, 0, 8'hFF, 8'h00, MAP_IDENTITY);
+      check_counters(port, port == 0 ? ALL_COUNTERS : 8'h0B);
+    end
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  // CRC check values of the specification
+  function automatic void model_self_check();
+    if (crc32_string("123456789") != 32'hFC891918)
+      fail($sformatf("model CRC-32 check value %08h", crc32_string("123456789")));
+    if (crc8_string("123456789") != 8'hF4)
+      fail($sformatf("model CRC-8 check value %02h", crc8_string("123456789")));
+  endfunction
+
+  initial begin : main
+    int seed;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("period_ns=%f", core_ns));
+    verbose = $test$plusargs("verbose");
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    $display("test %s, core_clk period %0.4f ns", test_name, core_ns);
+
+    model_self_check();
+    case (test_name)
+      "workload":    test_workload();
+      "replay":      test_replay();
+      "stamps":      test_stamps();
+      "trace":       test_trace();
+      "regs":        test_regs();
+      "skew":        test_skew();
+      "width":       test_width();
+      "failover":    test_failover();
+      "reset_lane":  test_reset_lane();
+      "reset_core":  test_reset_core();
+      default:       fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  initial begin : watchdog
+    #(limit_ns);
+    fail($sformatf("watchdog: test %s did not finish by %0.0f ns", test_name, limit_ns));
+    finish_run();
+  end
+
+endmodule
