@@ -28,7 +28,8 @@ module reg_block (
 
   reg  [1:0] state;
   wire       acknowledge_seen;
-  wire       accept = (state == STATE_IDLE) & reg_req;
+  wire       ready;
+  wire       accept;
 
   // Not cleared by reg_rst_n, so that the flush state after a reset sees the
   // true acknowledge level of an access that the core still completes.
@@ -40,6 +41,11 @@ module reg_block (
     .d     (acknowledge_level),
     .q     (acknowledge_seen)
   );
+
+  // A request is taken in the flush state too once the acknowledge is low,
+  // so that the first cycle out of reset already accepts one.
+  assign ready  = (state == STATE_IDLE) | ((state == STATE_FLUSH) & ~acknowledge_seen);
+  assign accept = ready & reg_req;
 
   // ==========================================================================
   // Four-phase handshake
@@ -57,15 +63,14 @@ module reg_block (
     else begin
       reg_ack <= 1'b0;
       case (state)
-        STATE_FLUSH : begin
-          if (!acknowledge_seen)
-            state <= STATE_IDLE;
-        end
+        STATE_FLUSH,
         STATE_IDLE : begin
-          if (reg_req) begin
+          if (accept) begin
             request_level <= 1'b1;
             state         <= STATE_REQUEST;
           end
+          else if (ready)
+            state <= STATE_IDLE;
         end
         STATE_REQUEST : begin
           if (acknowledge_seen) begin
