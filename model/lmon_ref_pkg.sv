@@ -583,6 +583,58 @@ package lmon_ref_pkg;
       return h.pending.size() != 0 || final_mode;
     endfunction
 
+    // Once every event lies behind a hypothesis, its choices no longer
+    // matter, and hypotheses in the same state are merged.
+    function bit events_behind(shadow_model h);
+      if (h.next_flit >= log.size())
+        return 0;
+      foreach (events[e]) begin
+        if (events[e].kind == LINK_DROP) begin
+          if (h.next_flit < events[e].stop)
+            return 0;
+        end else begin
+          if (log[h.next_flit].beat0 < events[e].stop)
+            return 0;
+          if (events[e].drop_first >= 0 &&
+              (events[e].drop_stop == UNKNOWN || h.next_flit < events[e].drop_stop))
+            return 0;
+        end
+      end
+      return 1;
+    endfunction
+
+    function bit same_state(shadow_model a, shadow_model b);
+      if (a.next_flit != b.next_flit || a.expected_set != b.expected_set ||
+          a.expected != b.expected || a.head_set != b.head_set || a.head != b.head ||
+          a.count != b.count || a.pending.size() != b.pending.size())
+        return 0;
+      foreach (a.pending[k])
+        if (!same(a.pending[k], b.pending[k].code, b.pending[k].seq, b.pending[k].detail))
+          return 0;
+      foreach (a.slot_valid[slot])
+        if (a.slot_valid[slot] != b.slot_valid[slot] ||
+            (a.slot_valid[slot] && a.slot_data[slot] != b.slot_data[slot]))
+          return 0;
+      return 1;
+    endfunction
+
+    function void merge();
+      shadow_model kept [$];
+      if (hypo.size() < 2)
+        return;
+      foreach (hypo[h]) begin
+        bit twin;
+        twin = 0;
+        if (events_behind(hypo[h]))
+          foreach (kept[k])
+            if (!twin && events_behind(kept[k]) && same_state(hypo[h], kept[k]))
+              twin = 1;
+        if (!twin)
+          kept.push_back(hypo[h]);
+      end
+      hypo = kept;
+    endfunction
+
     function bit same(prediction_t p, bit [5:0] code, bit [11:0] seq, bit [59:0] detail);
       return p.code == code && p.seq == seq && p.detail == detail;
     endfunction
@@ -616,6 +668,7 @@ package lmon_ref_pkg;
         return -1;
       end
       hypo = kept;
+      merge();
       return 1;
     endfunction
 
@@ -666,6 +719,7 @@ package lmon_ref_pkg;
         return 0;
       end
       hypo = kept;
+      merge();
       return 1;
     endfunction
 

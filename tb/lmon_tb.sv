@@ -1838,6 +1838,13 @@ module lmon_tb;
     e.drop_first = first_flit_from(port, e.first) - 1;
     e.drop_last  = first_flit_from(port, e.last) - 1;
     e.drop_stop  = UNKNOWN;
+
+    // a spare lane carries no words and never realigns the port
+    if (!active) begin
+      e.first      = e.last;
+      e.drop_first = -1;
+      e.drop_last  = -1;
+    end
     models[port].add_event(e);
     event_index = models[port].events.size() - 1;
     tx[port].read_set[lane] = 1'b0;
@@ -2001,7 +2008,9 @@ module lmon_tb;
     end
     drain();
 
-    // Register reset alone, traffic going on; a request in the first cycle after
+    // Register reset alone, traffic going on. Requests in the two cycles of
+    // the reset synchronizer must be ignored; the first cycle that the port
+    // accepts must work.
     for (int port = 0; port < PORTS; port++)
       gap_series(port, 20, 2);
     wait_flit(0, tx[0].last_flit + 8);
@@ -2016,10 +2025,15 @@ module lmon_tb;
     reg_req   = 1'b0;
     @(negedge reg_clk);
     reg_rst_n = 1'b1;
+    reg_req   = 1'b1;
+    reg_write = 1'b1;
+    reg_addr  = ADDR_STALL_LIMIT;
+    reg_wdata = 32'h0000_0066;
+    repeat (2) @(negedge reg_clk);
     reg_send_now(0, ADDR_ID, 32'd0);
     reg_wait(0, ADDR_ID, value);
     if (value !== ID_VALUE)
-      fail($sformatf("ID read %08h in the first cycle after register reset", value));
+      fail($sformatf("ID read %08h in the first accepted cycle after register reset", value));
     drain();
     reg_expect(ADDR_STALL_LIMIT, STALL_RESET, "STALL_LIMIT after a write during register reset");
 
