@@ -1,0 +1,59 @@
+# ============================================================================
+# Makefile : Broomcorn-LMON build, checks and sign-off
+# ============================================================================
+
+FLOW_HOME    ?= /opt/orfs/flow
+BUILD        ?= build
+SIGNOFF      ?= signoff
+SIGNOFF_JOBS ?= 8
+
+export FLOW_HOME
+
+.DEFAULT_GOAL := check
+
+include tools/tools.mk
+include flow/flow.mk
+include model/model.mk
+
+# ============================================================================
+# Checks of every landing
+# ============================================================================
+# The bench, its mutants and the lock at both levels, the partition through
+# placement with its equivalence proof, the floorplan and scan targets, and
+# the early constraint check of each level.
+
+CI_CHECKS ?= lock,design,bench,mutants
+
+.PHONY: check check-bench check-early
+
+check: check-bench ci-flow check-floorplan check-floorplan-bad check-early
+	@echo "PASS check"
+
+check-bench:
+	$(SIGNOFF) lock
+	$(SIGNOFF) run signoff/lmon_port.toml --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_lmon_port
+	$(SIGNOFF) run signoff/lmon.toml --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_lmon
+
+check-early: $(BUILD)/lmon_port/6_place.odb $(BUILD)/lmon/synth.v
+	$(SIGNOFF) run signoff/lmon_port.toml --early $(BUILD)/lmon_port/6_place.def -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/lmon.toml --early $(BUILD)/lmon/synth.v -j $(SIGNOFF_JOBS)
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+# The whole command at each level, partition first. A level without a
+# routed layout fails its layout checks, as it should.
+
+.PHONY: signoff signoff-lmon_port signoff-lmon
+
+signoff: signoff-lmon_port signoff-lmon
+
+signoff-lmon_port: lmon_port-place
+	$(SIGNOFF) run signoff/lmon_port.toml -j $(SIGNOFF_JOBS)
+
+signoff-lmon: lmon-place signoff-lmon_port
+	$(SIGNOFF) run signoff/lmon.toml -j $(SIGNOFF_JOBS)
+
+.PHONY: clean
+clean:
+	rm -rf $(BUILD)/lmon_port $(BUILD)/lmon $(BUILD)/signoff
