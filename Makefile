@@ -12,6 +12,8 @@ export FLOW_HOME
 .DEFAULT_GOAL := check
 
 include tools/tools.mk
+include tools/figures.mk
+include scripts/figures.mk
 include flow/flow.mk
 include model/model.mk
 
@@ -47,6 +49,7 @@ check-early: $(BUILD)/lmon_port/6_place.odb $(BUILD)/lmon/synth.v
 .PHONY: signoff signoff-lmon_port signoff-lmon
 
 signoff: signoff-lmon_port signoff-lmon
+	$(MAKE) figures
 
 signoff-lmon_port: lmon_port-place
 	$(SIGNOFF) run signoff/lmon_port.toml -j $(SIGNOFF_JOBS)

@@ -1,0 +1,98 @@
+# ============================================================================
+# core_clock.tcl : core_clk insertion and skew across the hierarchy
+# ============================================================================
+
+source [file join [file dirname [info script]] flat_load.tcl]
+
+set insertion_limit 600.0
+set skew_limit      100.0
+
+# ----------------------------------------------------------------------------
+# Sinks
+# ----------------------------------------------------------------------------
+# Flip-flops of both levels and the SRAM clock pins. Clock gates and muxes
+# drive clocks and are not sinks.
+proc drives_clock {cell} {
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+        if {[get_property $pin is_clock]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+run_figure core_clk {
+    set sinks {}
+    foreach pin [clock_sinks core_clk] {
+        if {![drives_clock [get_cells -of_objects $pin]]} {
+            lappend sinks $pin
+        }
+    }
+    set srams [get_cells -quiet -hierarchical -filter "ref_name == fakeram_256x64"]
+    set sram_pins [get_pins -quiet -of_objects $srams -filter "name == clk"]
+    if {[llength $sram_pins] != [llength $srams]} {
+        error "[llength $srams] SRAMs but [llength $sram_pins] SRAM clock pins"
+    }
+    lappend sinks {*}$sram_pins
+
+    set partition_sinks 0
+    foreach pin $sinks {
+        if {[string first / [get_full_name [get_cells -of_objects $pin]]] >= 0} {
+            incr partition_sinks
+        }
+    }
+    if {!$partition_sinks} {
+        error "no core_clk sink inside a partition"
+    }
+
+    # ------------------------------------------------------------------------
+    # Arrivals
+    # ------------------------------------------------------------------------
+    # Insertion counts from the arrival at the port, so it holds the
+    # constraints' input driver and the late derate.
+    set source [late_arrival [get_ports core_clk]]
+    set latest  -1e9
+    set earliest 1e9
+    set least    1e9
+    foreach pin $sinks {
+        set late  [expr {[late_arrival $pin] - $source}]
+        set early [expr {[early_arrival $pin] - $source}]
+        if {$late > $latest} {
+            set latest $late
+            set latest_pin $pin
+        }
+        if {$late < $earliest} {
+            set earliest $late
+            set earliest_pin $pin
+        }
+        set least [expr {min($least, $early)}]
+    }
+
+    report_figure core_clk_sinks [llength $sinks] pins
+    report_figure core_clk_sinks_in_partitions $partition_sinks pins
+    report_figure core_clk_sram_clock_pins [llength $sram_pins] pins
+    report_figure core_clk_insertion_max $latest
+    report_figure core_clk_insertion_min $earliest
+    report_figure core_clk_skew [expr {$latest - $earliest}]
+    puts "  latest:   [get_full_name $latest_pin]"
+    puts "  earliest: [get_full_name $earliest_pin]"
+    # Late against early adds the whole derate on the common trunk too, so
+    # it is printed for reference and not held to the limit.
+    report_figure core_clk_skew_late_to_early [expr {$latest - $least}]
+}
+
+set failures 0
+if {$latest > $insertion_limit} {
+    puts [format "FAIL core_clk_insertion: %.1f ps above the limit of %.0f ps" $latest $insertion_limit]
+    incr failures
+} else {
+    puts [format "PASS core_clk_insertion: %.1f ps within %.0f ps" $latest $insertion_limit]
+}
+set skew [expr {$latest - $earliest}]
+if {$skew > $skew_limit} {
+    puts [format "FAIL core_clk_skew: %.1f ps above the limit of %.0f ps" $skew $skew_limit]
+    incr failures
+} else {
+    puts [format "PASS core_clk_skew: %.1f ps within %.0f ps" $skew $skew_limit]
+}
+exit [expr {$failures ? 1 : 0}]
