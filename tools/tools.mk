@@ -56,22 +56,44 @@ define layout_stage
 endef
 
 # ----------------------------------------------------------------------------
-# Partition views: $(call block_view,CORNER)
+# Abstract and timing views: $(call block_view,LEVEL,CORNER)
 # ----------------------------------------------------------------------------
 # One session for each corner, from the constraints without driving cells.
 define block_view
-	$(call layout_env,lmon_port) CORNER=$(1) SDC_NO_DRIVERS=1 $(LAYOUT) -threads $(TOOL_THREADS) -exit flow/abstract.tcl \
-	    > $(BUILD)/lmon_port/abstract_$(1).log 2>&1 || { tail -30 $(BUILD)/lmon_port/abstract_$(1).log; exit 1; }
+	$(call layout_env,$(1)) CORNER=$(2) SDC_NO_DRIVERS=1 $(LAYOUT) -threads $(TOOL_THREADS) -exit flow/abstract.tcl \
+	    > $(BUILD)/$(1)/abstract_$(2).log 2>&1 || { tail -30 $(BUILD)/$(1)/abstract_$(2).log; exit 1; }
 endef
 
 # ----------------------------------------------------------------------------
 # Picture: $(call layout_picture,LEVEL,DEF,IMAGE,WIDTH)
 # ----------------------------------------------------------------------------
-# Cells under about a pixel are not drawn, which sets the width.
+# Cells under about a pixel are not drawn, which sets the width. The
+# picture is cut to 64 colours, which keeps it well under 300 kB.
+IMAGEMAGICK  ?= convert
+
 define layout_picture
 	$(call layout_env,$(1)) DEF=$(abspath $(2)) IMAGE=$(abspath $(3)) IMAGE_WIDTH=$(4) QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -exit flow/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1 \
 	    || { tail -30 $(BUILD)/$(1)/picture.log; exit 1; }
+	$(IMAGEMAGICK) $(3) -colors 64 $(3)
+endef
+
+# ----------------------------------------------------------------------------
+# GDS merge: $(call gds_merge,LEVEL,BLOCK_GDS)
+# ----------------------------------------------------------------------------
+# KLayout streams the routed DEF with the kit's cell layouts, a hardened
+# block's GDS first. The SRAM has no layout and stays a black box.
+KLAYOUT      ?= klayout
+ASAP7        = $(FLOW_HOME)/platforms/asap7
+CELL_LEFS    = $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS     = $(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+level_lefs   = $(CELL_LEFS) $(if $(filter lmon,$(1)),$(ASAP7)/lef/fakeram_256x64.lef $(abspath $(BUILD)/lmon_port/lmon_port.lef))
+
+define gds_merge
+	$(KLAYOUT) -zz -rd tech_file=$(ASAP7)/KLayout/asap7.lyt -rd def_file=$(abspath $(BUILD)/$(1)/final.def) \
+	    -rd lef_files="$(call level_lefs,$(1))" -rd gds_files="$(abspath $(2)) $(CELL_GDS)" \
+	    -rd top_name=$(1) -rd out_file=$(abspath $(BUILD)/$(1)/final.gds) -rd allow_empty="fakeram_.*" \
+	    -r flow/gds_merge.py > $(BUILD)/$(1)/gds_merge.log 2>&1 || { tail -30 $(BUILD)/$(1)/gds_merge.log; exit 1; }
 endef
 
 # ----------------------------------------------------------------------------
