@@ -41,8 +41,10 @@ check-early: $(BUILD)/lmon_port/6_place.odb $(BUILD)/lmon/synth.v
 	$(SIGNOFF) run signoff/lmon.toml --early $(BUILD)/lmon/synth.v -j $(SIGNOFF_JOBS)
 
 # ============================================================================
-# Sign-off
+# Hand-off views and sign-off
 # ============================================================================
+# make views writes GDS, LEF, Liberty, netlist, SPEF and the SDC of both
+# modes of each level into build/views.
 # The whole command at each level, partition first. A level without a
 # routed layout fails its layout checks, as it should.
 
@@ -51,12 +53,12 @@ check-early: $(BUILD)/lmon_port/6_place.odb $(BUILD)/lmon/synth.v
 signoff: signoff-lmon_port signoff-lmon
 	$(MAKE) figures
 
-signoff-lmon_port: lmon_port-place
+signoff-lmon_port: lmon_port-gds lmon_port-abstract
 	$(SIGNOFF) run signoff/lmon_port.toml -j $(SIGNOFF_JOBS)
 
-signoff-lmon: lmon-place signoff-lmon_port
+signoff-lmon: lmon-gds signoff-lmon_port
 	$(SIGNOFF) run signoff/lmon.toml -j $(SIGNOFF_JOBS)
 
 .PHONY: clean
 clean:
-	rm -rf $(BUILD)/lmon_port $(BUILD)/lmon $(BUILD)/signoff
+	rm -rf $(BUILD)/lmon_port $(BUILD)/lmon $(BUILD)/signoff $(BUILD)/views $(BUILD)/figures

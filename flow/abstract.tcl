@@ -1,5 +1,5 @@
 # ============================================================================
-# abstract.tcl : partition LEF and timing view of one corner
+# abstract.tcl : a routed level's LEF and timing view of a corner
 # ============================================================================
 # Each corner is written in a session of its own, from the constraints
 # without driving cells: with several corners loaded every view takes the
@@ -8,12 +8,13 @@
 
 source [file join [file dirname [info script]] load.tcl]
 
-open_checkpoint 6_place
-estimate_parasitics -placement
+set ::clock_tree_built 1
+open_checkpoint final
+read_spef $build_dir/final.spef
 
 set view [string tolower $corner]
-write_timing_model -library_name lmon_port_$view -cell_name lmon_port $build_dir/lmon_port_$view.lib
+write_timing_model -library_name ${level}_$view -cell_name $level $build_dir/${level}_$view.lib
 
 if {$view eq "ss"} {
-    write_abstract_lef -bloat_occupied_layers $build_dir/lmon_port.lef
+    write_abstract_lef -bloat_occupied_layers $build_dir/$level.lef
 }

@@ -27,27 +27,81 @@ set core_height [expr {[$core dy] / double($dbu)}]
 set column      [expr {$core_width / $lane_count}]
 
 # ----------------------------------------------------------------------------
-# Lane columns
+# Lane members
 # ----------------------------------------------------------------------------
-# Each lane's aligner, buffer storage and synchronizers stay in a column
-# above its own pin group, tall enough for the lane's cells at lane_density.
+# The netlist is flat, so only a lane's registers and clock cells carry its
+# name. The unnamed logic between them (aligner, buffer read multiplexers)
+# is taken in pass by pass: a cell joins a lane where all of its grouped
+# neighbours are in that lane and they are at least as many as its
+# ungrouped ones. Wide nets (clocks, resets, scan enable) are not followed.
+proc area_um2 {inst} {
+    global dbu
+    set master [$inst getMaster]
+    expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}
+}
+
+array set lane_of {}
 for {set lane 0} {$lane < $lane_count} {incr lane} {
     set pattern [format $lane_cells $lane]
-    set members {}
-    set lane_area 0.0
+    set named 0
     foreach inst [$block getInsts] {
         if {[string match $pattern [string map {\\ {}} [$inst getName]]]} {
-            lappend members $inst
-            set master [$inst getMaster]
-            set lane_area [expr {$lane_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+            set lane_of($inst) $lane
+            incr named
         }
     }
-    if {![llength $members]} {
+    if {!$named} {
         error "floorplan: no instance matches $pattern"
+    }
+}
+
+for {set pass 0} {$pass < $lane_growth_passes} {incr pass} {
+    set joined {}
+    foreach inst [$block getInsts] {
+        if {[info exists lane_of($inst)] || [[$inst getMaster] isBlock]} continue
+        set lanes {}
+        set free 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            set terms [$net getITerms]
+            if {[llength $terms] > $lane_growth_fanout} continue
+            foreach other $terms {
+                set neighbour [$other getInst]
+                if {$neighbour eq $inst} continue
+                if {[info exists lane_of($neighbour)]} {
+                    dict incr lanes $lane_of($neighbour)
+                } else {
+                    incr free
+                }
+            }
+        }
+        if {[dict size $lanes] == 1 && [lindex [dict values $lanes] 0] >= $free} {
+            lappend joined $inst [lindex [dict keys $lanes] 0]
+        }
+    }
+    foreach {inst lane} $joined {
+        set lane_of($inst) $lane
+    }
+    if {![llength $joined]} break
+}
+
+# ----------------------------------------------------------------------------
+# Lane columns
+# ----------------------------------------------------------------------------
+# Each lane's cells stay in a column above its own pin group, tall enough
+# for them at lane_density.
+for {set lane 0} {$lane < $lane_count} {incr lane} {
+    set members {}
+    set lane_area 0.0
+    foreach {inst owner} [array get lane_of] {
+        if {$owner != $lane} continue
+        lappend members $inst
+        set lane_area [expr {$lane_area + [area_um2 $inst]}]
     }
     set width  [expr {$column - $lane_gap}]
     set height [expr {max($lane_min_height, $lane_area / $lane_density / $width)}]
-    set height [expr {min($height, 0.6 * $core_height)}]
+    set height [expr {min($height, $lane_max_share * $core_height)}]
     set x0 [expr {$core_x0 + $lane * $column + $lane_gap / 2}]
     set y0 $core_y0
     set region [odb::dbRegion_create $block lane$lane]

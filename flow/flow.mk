@@ -28,37 +28,89 @@ $(BUILD)/$(1)/5_stitch.odb: $(BUILD)/$(1)/4_gplace.odb flow/scan_stitch.tcl $(ca
 $(BUILD)/$(1)/6_place.odb: $(BUILD)/$(1)/5_stitch.odb flow/detail_place.tcl $(call STAGE_DEPS,$(1))
 	$$(call layout_stage,$(1),detail_place,6_place)
 
+$(BUILD)/$(1)/7_cts.odb: $(BUILD)/$(1)/6_place.odb flow/clock_tree.tcl $(call STAGE_DEPS,$(1)) $(5)
+	$$(call layout_stage,$(1),clock_tree,7_cts)
+
+$(BUILD)/$(1)/7_shift.odb: $(BUILD)/$(1)/7_cts.odb flow/shift_hold.tcl $(call STAGE_DEPS,$(1))
+	$$(call layout_stage,$(1),shift_hold,7_shift,SDC=$(abspath constraints/$(1)_shift.sdc))
+
+$(BUILD)/$(1)/8_groute.odb: $(BUILD)/$(1)/7_shift.odb flow/global_route.tcl $(call STAGE_DEPS,$(1))
+	$$(call layout_stage,$(1),global_route,8_groute)
+
+$(BUILD)/$(1)/8_shift.odb: $(BUILD)/$(1)/8_groute.odb flow/shift_hold_routed.tcl $(call STAGE_DEPS,$(1))
+	$$(call layout_stage,$(1),shift_hold_routed,8_shift,SDC=$(abspath constraints/$(1)_shift.sdc))
+
+$(BUILD)/$(1)/9_route.odb: $(BUILD)/$(1)/8_shift.odb flow/detail_route.tcl $(call STAGE_DEPS,$(1))
+	$$(call layout_stage,$(1),detail_route,9_route)
+
+$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef &: $(BUILD)/$(1)/9_route.odb flow/finish.tcl $(call STAGE_DEPS,$(1))
+	$$(call layout_stage,$(1),finish,final)
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def flow/gds_merge.py $(6)
+	$$(call gds_merge,$(1),$(6))
+
 $(BUILD)/$(1)/checks_%.rpt: $(BUILD)/$(1)/5_stitch.odb flow/flow_checks.tcl $(call STAGE_DEPS,$(1))
 	$$(call layout_stage,$(1),flow_checks,checks_$$*,CHECK_MODE=$$*)
 
 runs/$(1)_placed.png: $(BUILD)/$(1)/6_place.odb flow/picture.tcl
 	$$(call layout_picture,$(1),$(BUILD)/$(1)/6_place.def,$$@,$(4))
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-equivalence
+runs/$(1)_routed.png: $(BUILD)/$(1)/final.def flow/picture.tcl
+	$$(call layout_picture,$(1),$(BUILD)/$(1)/final.def,$$@,$(4))
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-groute $(1)-route $(1)-gds $(1)-equivalence
 $(1)-synth: $(BUILD)/$(1)/synth.v
 $(1)-floorplan: $(BUILD)/$(1)/2_grid.odb
 $(1)-place: $(BUILD)/$(1)/6_place.odb runs/$(1)_placed.png
+$(1)-cts: $(BUILD)/$(1)/7_cts.odb
+$(1)-groute: $(BUILD)/$(1)/8_groute.odb
+$(1)-route: $(BUILD)/$(1)/final.def
+$(1)-gds: $(BUILD)/$(1)/final.gds runs/$(1)_routed.png
 $(1)-equivalence: $(BUILD)/$(1)/5_stitch.odb
 	$$(call equivalence,$(1),$(BUILD)/$(1)/5_stitch.v)
 endef
 
+# Arguments: level, floorplan and grid inputs, picture width, clock-tree
+# inputs, GDS of hardened blocks.
+BLOCK_VIEWS = $(BUILD)/lmon_port/lmon_port.lef $(addprefix $(BUILD)/lmon_port/lmon_port_,ss.lib tt.lib ff.lib)
+
 $(eval $(call level_stages,lmon_port,,,640))
-$(eval $(call level_stages,lmon,$(BUILD)/lmon_port/lmon_port.lef,flow/power_grid_lmon.tcl,1800))
+$(eval $(call level_stages,lmon,$(BUILD)/lmon_port/lmon_port.lef,flow/power_grid_lmon.tcl,1800,flow/clock_trunk_lmon.tcl $(BLOCK_VIEWS),$(BUILD)/lmon_port/final.gds))
 
 # ----------------------------------------------------------------------------
-# Partition abstract for the top
+# Abstracts and timing views of the routed levels
 # ----------------------------------------------------------------------------
-$(BUILD)/lmon_port/lmon_port.lef $(BUILD)/lmon_port/lmon_port_ss.lib &: $(BUILD)/lmon_port/6_place.odb flow/abstract.tcl
-	$(call block_view,ss)
+# The top reads the partition's views; the top's own are hand-off views.
+define level_views
+$(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_ss.lib &: $(BUILD)/$(1)/final.odb flow/abstract.tcl
+	$$(call block_view,$(1),ss)
 
-$(BUILD)/lmon_port/lmon_port_ff.lib: $(BUILD)/lmon_port/6_place.odb flow/abstract.tcl
-	$(call block_view,ff)
+$(BUILD)/$(1)/$(1)_ff.lib: $(BUILD)/$(1)/final.odb flow/abstract.tcl
+	$$(call block_view,$(1),ff)
 
-$(BUILD)/lmon_port/lmon_port_tt.lib: $(BUILD)/lmon_port/6_place.odb flow/abstract.tcl
-	$(call block_view,tt)
+$(BUILD)/$(1)/$(1)_tt.lib: $(BUILD)/$(1)/final.odb flow/abstract.tcl
+	$$(call block_view,$(1),tt)
 
-.PHONY: lmon_port-abstract
-lmon_port-abstract: $(BUILD)/lmon_port/lmon_port.lef $(addprefix $(BUILD)/lmon_port/lmon_port_,ss.lib ff.lib tt.lib)
+$(VIEWS)/$(1)/$(1)_%.sdc: $(BUILD)/$(1)/final.odb flow/views.tcl
+	$$(call layout_stage,$(1),views,views_$$*,VIEW_MODE=$$* VIEWS_DIR=$(abspath $(VIEWS)/$(1)))
+
+$(VIEWS)/$(1)/%: $(BUILD)/$(1)/%
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+.PHONY: $(1)-abstract $(1)-views
+$(1)-abstract: $(BUILD)/$(1)/$(1).lef $(addprefix $(BUILD)/$(1)/$(1)_,ss.lib ff.lib tt.lib)
+$(1)-views: $(addprefix $(VIEWS)/$(1)/,final.gds final.v final.spef final.def $(1).lef \
+            $(1)_ss.lib $(1)_tt.lib $(1)_ff.lib $(1)_func.sdc $(1)_shift.sdc)
+endef
+
+VIEWS ?= $(BUILD)/views
+
+$(eval $(call level_views,lmon_port))
+$(eval $(call level_views,lmon))
+
+.PHONY: views
+views: lmon_port-views lmon-views
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan check

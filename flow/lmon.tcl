@@ -6,7 +6,9 @@
 # Floorplan
 # ----------------------------------------------------------------------------
 set side_margin        5.40
-set south_margin       2.16
+# Four rows under the partitions, below the macro halo, hold the buffers
+# of the lane input pins, which stand right under the partition pins.
+set south_margin       3.24
 set north_margin       1.08
 set partition_channel  10.80
 set sram_pin_channel   14.00
@@ -51,10 +53,12 @@ set m5_strap_pitch     5.40
 set m5_strap_offset    0.300
 set sram_strap_pitch   5.00
 set sram_strap_offset  1.00
+# The M6 pair in the south margin must end clear of the partitions' lower
+# edge: at an offset of 0.513 it stood 0.039 um from their M6 blockage.
 set m6_strap_width     0.288
 set m6_strap_spacing   0.096
 set m6_strap_pitch     5.40
-set m6_strap_offset    0.513
+set m6_strap_offset    0.450
 set m7_strap_width     0.544
 set m7_strap_spacing   0.544
 set m7_strap_pitch     21.6
@@ -97,3 +101,59 @@ set scan_enable_buffer BUFx4_ASAP7_75t_R
 set place_density      0.60
 set setup_margin       0
 set max_wire_length    80
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The core_clk trunk runs from the corner pin down the east margin and
+# along the middle of the band to the die centre, with a repeater every
+# trunk_spacing. Two branch buffers over the partition pairs then feed the
+# four partition pins, and the top's own clock mux sits at the centre.
+set trunk_buffer       BUFx16f_ASAP7_75t_L
+set trunk_spacing      90.0
+set branch_buffer      BUFx12f_ASAP7_75t_L
+set branch_rise        3.0
+set sram_clock_pin     clk
+set wire_delay_per_um  0.4
+# A clock gate is a single load and may reach further up the tree for an
+# early enough tap than an SRAM pin, which stays near a leaf.
+set gate_reach         150.0
+set sram_reach         80.0
+
+set clock_root_buffer  BUFx12f_ASAP7_75t_L
+set clock_buffers      {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_slew     60
+set clock_max_skew     40
+set clock_cluster_size 24
+set clock_cluster_span 12
+
+# ----------------------------------------------------------------------------
+# Timing repair after the tree
+# ----------------------------------------------------------------------------
+set cts_setup_margin   10
+set cts_hold_margin    5
+set shift_hold_margin  10
+
+# The register port's tree is a fifth of the core tree, which in shift
+# took thousands of hold buffers, so its mux's scan input is delayed.
+set shift_delays {
+    u_reg_clock_mux.u_select/B1  u_reg_block.*/CLK  0
+}
+set shift_delay_cell   HB4xp67_ASAP7_75t_L
+set shift_delay_step   70.0
+set shift_delay_max    16
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set route_adjustment   0.25
+# Setup is about 20 ps worse on extracted wires than on global routes.
+set route_setup_margin 30
+# Extraction reads hold at the gated shadow registers about 20 ps worse
+# than the global routes, and the top has no repair on extracted wires.
+set route_hold_margin  25
+set routed_hold_margin 5
+# Rerouting the repairs of a round left the crowded band with thousands of
+# router markers, so the top has no repair round on extracted wires.
+set route_rounds       0
+set filler_cells       {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -10,8 +10,13 @@ set core_aspect        0.70
 set core_margin        1.08
 set lane_count         8
 set lane_gap           0.54
-set lane_density       0.62
+# Columns are sized from the synthesized netlist. The scan swap, the lane
+# tree and the hold cells of the lane inputs add about 25 % to it.
+set lane_density       0.55
 set lane_min_height    20.0
+set lane_max_share     0.60
+set lane_growth_passes 12
+set lane_growth_fanout 16
 set tap_cell           TAPCELL_ASAP7_75t_R
 set tap_distance       25
 set signal_layers      M2-M6
@@ -78,3 +83,32 @@ set scan_enable_buffer BUFx4_ASAP7_75t_R
 set place_density      0.66
 set setup_margin       0
 set max_wire_length    60
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The slew aim at SS keeps the clock pins under 60 ps at TT. Each lane
+# tree holds its input registers, so skew in a lane domain is the tree's.
+set clock_root_buffer  BUFx12f_ASAP7_75t_L
+set clock_buffers      {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_slew     60
+set clock_max_skew     40
+set clock_cluster_size 24
+set clock_cluster_span 12
+
+# ----------------------------------------------------------------------------
+# Timing repair after the tree
+# ----------------------------------------------------------------------------
+set cts_setup_margin   10
+set cts_hold_margin    5
+set shift_hold_margin  10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set route_adjustment   0.25
+set route_setup_margin 5
+set route_hold_margin  10
+set routed_hold_margin 5
+set route_rounds       2
+set filler_cells       {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

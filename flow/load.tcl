@@ -43,12 +43,106 @@ proc read_timing {} {
     }
     if {$level eq "lmon"} {
         read_liberty $lib_dir/fakeram_256x64.lib
-        read_liberty $::env(BLOCK_LIB)
+        read_liberty [block_view [string tolower $corner]]
     }
 
     # The x1p and xp cells crowd their pins on one track, and DFFHQx4
     # has no scan twin.
     set_dont_use {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* DFFHQx4_ASAP7_75t_* DHL* DLL*}
+}
+
+# ----------------------------------------------------------------------------
+# Timing views of both corners
+# ----------------------------------------------------------------------------
+# From the clock tree on, repair times setup and hold at SS and FF in one
+# session. The SRAM has a typical view only, which serves both corners.
+set scene_corners {slow SS fast FF}
+
+proc read_timing_corners {} {
+    global lib_dir level scene_corners
+    define_corners {*}[dict keys $scene_corners]
+    dict for {scene view} $scene_corners {
+        foreach vt {LVT RVT SLVT} {
+            read_liberty -corner $scene $lib_dir/asap7sc7p5t_SEQ_${vt}_${view}_nldm_220123.lib
+            read_liberty -corner $scene $lib_dir/asap7sc7p5t_INVBUF_${vt}_${view}_nldm_220122.lib.gz
+            read_liberty -corner $scene $lib_dir/asap7sc7p5t_AO_${vt}_${view}_nldm_211120.lib.gz
+            read_liberty -corner $scene $lib_dir/asap7sc7p5t_OA_${vt}_${view}_nldm_211120.lib.gz
+            read_liberty -corner $scene $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${view}_nldm_211120.lib.gz
+        }
+        if {$level eq "lmon"} {
+            read_liberty -corner $scene $lib_dir/fakeram_256x64.lib
+            read_liberty -corner $scene [block_view [string tolower $view]]
+        }
+    }
+    set_dont_use {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* DFFHQx4_ASAP7_75t_* DHL* DLL*}
+}
+
+# The partition's timing view of one corner, beside the slow one.
+proc block_view {view} {
+    set path [file join [file dirname $::env(BLOCK_LIB)] lmon_port_$view.lib]
+    if {![file exists $path]} {
+        error "load: no partition timing view $path"
+    }
+    return $path
+}
+
+# ----------------------------------------------------------------------------
+# Region membership of new cells
+# ----------------------------------------------------------------------------
+# Tree, repair and hold buffers join no region group, so the legalizer
+# would pile a lane's hold cells up along its column's upper edge. A new
+# buffer or delay cell joins the group of the cells that it drives or is
+# driven by, where all of those that have a group share one and the rest
+# are ports, buffers or delay cells. Repeated, this takes in whole chains.
+proc adopt_new_cells {} {
+    set block [ord::get_db_block]
+    if {![llength [$block getGroups]]} return
+    set adopted 0
+    for {set pass 0} {$pass < 8} {incr pass} {
+        set joined 0
+        foreach inst [$block getInsts] {
+            if {[$inst getGroup] ne "NULL" || [$inst isFixed]} continue
+            set master [[$inst getMaster] getName]
+            if {![string match {BUF*} $master] && ![string match {HB*} $master]} continue
+            set groups {}
+            set free 1
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+                foreach other [$net getITerms] {
+                    set neighbour [$other getInst]
+                    if {$neighbour eq $inst} continue
+                    set group [$neighbour getGroup]
+                    if {$group ne "NULL"} {
+                        dict set groups $group 1
+                    } elseif {![string match {BUF*} [[$neighbour getMaster] getName]]
+                              && ![string match {HB*} [[$neighbour getMaster] getName]]} {
+                        set free 0
+                    }
+                }
+            }
+            if {$free && [dict size $groups] == 1} {
+                [lindex [dict keys $groups] 0] addInst $inst
+                incr joined
+            }
+        }
+        incr adopted $joined
+        if {!$joined} break
+    }
+    puts "adopt_new_cells: $adopted cells joined a region group"
+}
+
+# ----------------------------------------------------------------------------
+# Hold repair
+# ----------------------------------------------------------------------------
+# The HB delay cells are barred with the other xp cells, but a lane input
+# needs about 190 ps of delay, which costs three to four times as many
+# buffers. They are freed for hold repair alone.
+proc repair_hold {margin} {
+    set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+    unset_dont_use $delay_cells
+    repair_timing -hold -hold_margin $margin
+    set_dont_use $delay_cells
 }
 
 # ----------------------------------------------------------------------------
@@ -62,18 +156,26 @@ proc set_wire_estimates {} {
     set_wire_rc -clock -layer M5
 }
 
+# Behind the tree every clock is propagated, as sign-off times it.
 proc read_constraints {} {
     read_sdc $::env(SDC)
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    }
     set_wire_estimates
 }
 
 # ----------------------------------------------------------------------------
 # Checkpoints
 # ----------------------------------------------------------------------------
-proc open_checkpoint {stage} {
+proc open_checkpoint {stage {corners one}} {
     global build_dir
     read_physical
-    read_timing
+    if {$corners eq "both"} {
+        read_timing_corners
+    } else {
+        read_timing
+    }
     read_db $build_dir/$stage.odb
     read_constraints
 }
@@ -100,25 +202,36 @@ proc path_levels {path} {
     expr {max(0, [dict size $cells] - 2)}
 }
 
-proc report_stage_timing {stage} {
+# Parasitics come from placement, global routes, or an extraction that the
+# stage has already read (none).
+proc report_stage_timing {stage {parasitics placement}} {
     global build_dir
-    estimate_parasitics -placement
+    if {$parasitics ne "none"} {
+        estimate_parasitics -$parasitics
+    }
     set file [open $build_dir/$stage.timing.rpt w]
 
     set groups [lmap clock [all_clocks] {get_name $clock}]
     lappend groups "path delay"
-    puts $file [format "%-12s %10s %12s %8s" group wns_ps tns_ps failing]
+    puts $file [format "%-12s %10s %12s %8s %10s %12s %8s" group wns_ps tns_ps failing \
+        hold_ps hold_tns_ps failing]
     foreach group $groups {
-        set worst [find_timing_paths -path_delay max -path_group [list $group] -group_path_count 1]
-        if {![llength $worst]} continue
-        set failing [find_timing_paths -path_delay max -path_group [list $group] \
-            -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
-        set tns 0.0
-        foreach path $failing {
-            set tns [expr {$tns + [get_property $path slack]}]
+        set line [format "%-12s" $group]
+        foreach side {max min} {
+            set worst [find_timing_paths -path_delay $side -path_group [list $group] -group_path_count 1]
+            if {![llength $worst]} {
+                append line [format " %10s %12s %8s" -- -- --]
+                continue
+            }
+            set failing [find_timing_paths -path_delay $side -path_group [list $group] \
+                -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+            set tns 0.0
+            foreach path $failing {
+                set tns [expr {$tns + [get_property $path slack]}]
+            }
+            append line [format " %10.1f %12.1f %8d" [get_property [lindex $worst 0] slack] $tns [llength $failing]]
         }
-        puts $file [format "%-12s %10.1f %12.1f %8d" $group \
-            [get_property [lindex $worst 0] slack] $tns [llength $failing]]
+        puts $file $line
     }
 
     puts $file ""
@@ -133,6 +246,28 @@ proc report_stage_timing {stage} {
         report_checks -path_delay max -path_group [list $group] -fields {fanout cap slew} \
             -digits 1 >> $build_dir/$stage.timing.rpt
     }
+    report_checks -path_delay min -group_path_count 5 -fields {fanout cap slew} \
+        -digits 1 >> $build_dir/$stage.timing.rpt
     report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build_dir/$stage.timing.rpt
     report_design_area >> $build_dir/$stage.timing.rpt
+}
+
+# ----------------------------------------------------------------------------
+# Clock report of a stage
+# ----------------------------------------------------------------------------
+# Insertion from the clock port to the register clock pins, with derates,
+# and skew between registers that share a path, at each corner.
+proc report_stage_clocks {stage} {
+    global build_dir
+    set path $build_dir/$stage.clock.rpt
+    set file [open $path w]
+    close $file
+    foreach scene [sta::scenes] {
+        set name [$scene name]
+        foreach clock [all_clocks] {
+            report_clock_latency -clocks $clock -scenes $name -digits 1 >> $path
+            report_clock_skew -setup -clocks $clock -scenes $name -digits 1 >> $path
+            report_clock_skew -hold -clocks $clock -scenes $name -digits 1 >> $path
+        }
+    }
 }

@@ -8,3 +8,26 @@ place-2,lmon_port,scan stitching,-152,-2320,,,,3781,chains walked by stripes acr
 place-2,lmon_port,detailed placement,+17,0,,,,3781,core_clk +16.5; lanes +488; path delay +45.2
 place-2,lmon,scan stitching,-277,-1088,,,,41606,chain ends load their QN up to the scan_out pins before repair
 place-2,lmon,detailed placement,+76,0,,,,41876,core_clk +76.1; reg_clk +3936; lanes +559; path delay +107.9
+route-1,lmon_port,clock tree,+25.0,0,+6.8,,,4110,lane logic outside the lane columns; 1210 hold buffers
+route-1,lmon_port,global routing,,,,6303,,4110,GRT-0116 along the upper edge of the lane columns
+route-2,lmon_port,global routing,+6.5,0,+7.6,0,,4114,lane logic in the columns; 23 edges over the derated capacity with free tracks
+route-2,lmon_port,sign-off slack,+23.5,0,-95.1,0,0,4114,signoff-1; func hold +5.2 at FF; shift removal and hold missed; 58 ports unbuffered
+route-3,lmon_port,detailed routing,+21.3,0,+7.7,0,0,4114,extracted; shift hold repair and port buffers
+signoff-2,lmon_port,sign-off slack,+24.4,0,+7.2,0,0,4114,route-3; slack electrical and clocks clean; skew 61 ps; slew 40.8 ps
+top-1,lmon,clock tree,+24.9,0,+5.3,,,42356,gates on leaves of the main tree; latest register 711 ps; 4735 hold buffers
+top-2,lmon,clock tree,-198.5,-5627,-631.4,,,,gates on the clock mux output; AO22x1 drove all four ports
+top-3,lmon,global routing,-218.0,-2132,+10.0,734,,,lane inputs buffered in the channels; core_clk -69.8
+top-3,lmon,detailed routing,-119.0,-2839,+8.1,,25932,,repair round on extracted wires rerouted into 25932 markers; stopped
+top-4,lmon,detailed routing,,,,,1,,feedthroughs unbuffered; one M6 spacing marker at the edge of u_port1
+top-5,lmon,global routing,-1.3,-2.0,+11.1,0,,43600,M6 offset 0.450; 1177 edges over the derated capacity with free tracks
+top-5,lmon,detailed routing,-20.7,-37.2,+6.7,0,0,43600,extracted; u_port0/flit_data[0] to shadow stage1_in_window in 21 levels
+top-6,lmon,global routing,-710.7,-126869,+3.1,0,,,scan trunk and port buffers; BUFx4 leaf with SRAM taps at 224 ps slew; stopped
+top-7,lmon,global routing,-84.6,-1517,+20.3,0,,43683,tapped leaves sized up; 1544 edges over the derated capacity with free tracks
+top-7,lmon,detailed routing,-38.3,-53.2,+11.5,0,0,43683,extracted; u_port3/flit_data[1] to shadow stage1_in_window in 20 levels
+signoff-3,lmon,sign-off slack,-18.6,-23.2,-744.9,,,43600,top-5; shift hold 3777 endpoints; 1219 ports unbuffered; scan_in slew 1.09 ns
+signoff-4,lmon,sign-off slack,-37.8,-50.2,-98.9,,,43683,top-7; electrical clean; shift output hold at the partitions' scan outputs
+top-8,lmon,global routing,-958.2,-132363,+12.4,0,,44342,new partition views; access_address fan-out rebuilt as chains of 35 BUFx2 slew buffers
+top-8,lmon,detailed routing,-825.3,-149924,+5.0,0,0,44342,extracted; shift hold met after the second shift repair (7052 buffers)
+route-4,lmon_port,detailed routing,+5.2,0,+11.5,0,0,,changed elastic buffer RTL; second shift repair on the global routes (505 buffers)
+signoff-5,lmon_port,sign-off slack,+15.1,0,+5.7,0,0,,route-4; slack clean; scan_in[22] left without a port buffer
+signoff-6,lmon,sign-off slack,-802.0,-134300,,0,0,44342,top-8; shift hold and electrical clean; scan_out bound missed by 271 ps after the shift hold buffers

@@ -1,0 +1,308 @@
+# ============================================================================
+# clock_trunk_lmon.tcl : top core_clk trunk, partition branches, SRAMs
+# ============================================================================
+# Sourced by clock_tree.tcl before the tree builder runs.
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc to_dbu {um} {
+    global dbu
+    expr {round($um * $dbu)}
+}
+
+proc box_center {box} {
+    global dbu
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+proc pin_net {inst_name pin_name} {
+    global block
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        error "clock_trunk: no instance $inst_name"
+    }
+    set net [[$inst findITerm $pin_name] getNet]
+    if {$net eq "NULL"} {
+        error "clock_trunk: $inst_name/$pin_name is on no net"
+    }
+    return $net
+}
+
+# ----------------------------------------------------------------------------
+# Band and partition pins
+# ----------------------------------------------------------------------------
+set die         [$block getDieArea]
+set die_width   [expr {[$die dx] / double($dbu)}]
+set centre_x    [expr {$die_width / 2.0}]
+set band_bottom 0.0
+set band_top    [expr {[$die dy] / double($dbu)}]
+set partition_pins {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set box [$inst getBBox]
+    if {$master eq $partition_master} {
+        set band_bottom [expr {max($band_bottom, [$box yMax] / double($dbu))}]
+        lappend partition_pins [$inst findITerm core_clk]
+    } elseif {$master eq $sram_master} {
+        set band_top [expr {min($band_top, [$box yMin] / double($dbu))}]
+    }
+}
+set band_y [expr {($band_bottom + $band_top) / 2.0}]
+puts [format "clock_trunk: band %.2f to %.2f um, trunk at %.2f um" $band_bottom $band_top $band_y]
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins off the net
+# ----------------------------------------------------------------------------
+# The tree builder would put the SRAMs on a macro tree of their own, far
+# from the registers' timing. They are hung on the nearest register leaf
+# once the tree is built.
+set sram_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} continue
+    set iterm [$inst findITerm $sram_clock_pin]
+    lappend sram_pins $iterm
+    $iterm disconnect
+}
+
+# ----------------------------------------------------------------------------
+# Trunk
+# ----------------------------------------------------------------------------
+# Repeaters stand evenly along a path from a west or east edge pin to the
+# band and along it to the centre, at most trunk_spacing apart, the last
+# one at the centre.
+proc trunk_places {pin_x pin_y} {
+    global band_y centre_x trunk_spacing
+    set vertical [expr {abs($pin_y - $band_y)}]
+    set length   [expr {$vertical + abs($pin_x - $centre_x)}]
+    set stages   [expr {int(ceil($length / $trunk_spacing))}]
+    set down     [expr {$pin_y > $band_y ? -1 : 1}]
+    set across   [expr {$centre_x > $pin_x ? 1 : -1}]
+    set places {}
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+        set distance [expr {$length * $stage / $stages}]
+        if {$distance <= $vertical} {
+            lappend places [list $pin_x [expr {$pin_y + $down * $distance}]]
+        } else {
+            lappend places [list [expr {$pin_x + $across * ($distance - $vertical)}] $band_y]
+        }
+    }
+    return $places
+}
+
+set port [$block findBTerm core_clk]
+lassign [box_center [$port getBBox]] pin_x pin_y
+set places [trunk_places $pin_x $pin_y]
+set length [expr {abs($pin_y - $band_y) + abs($pin_x - $centre_x)}]
+
+set trunk_net [$port getNet]
+set trunk_cells {}
+set stage 0
+foreach place $places {
+    set buffer [insert_buffer -buffer_cell $trunk_buffer -net [get_nets [$trunk_net getName]] \
+        -location $place -buffer_name core_clk_trunk_$stage -net_name core_clk_trunk_$stage]
+    lappend trunk_cells [$buffer getName]
+    set trunk_net [[$buffer findITerm Y] getNet]
+    incr stage
+}
+puts "clock_trunk: $stage trunk repeaters over [format %.1f $length] um"
+
+# ----------------------------------------------------------------------------
+# Branches to the partitions and the top's mux
+# ----------------------------------------------------------------------------
+# Each branch buffer stands over the middle of a partition pair and drives
+# the two partition pins. The mux takes the trunk at the centre.
+set pin_places {}
+foreach iterm $partition_pins {
+    lappend pin_places [list [lindex [box_center [$iterm getBBox]] 0] $iterm]
+}
+set pin_places [lsort -real -index 0 $pin_places]
+set branch 0
+foreach {west east} $pin_places {
+    set x [expr {([lindex $west 0] + [lindex $east 0]) / 2.0}]
+    set loads [get_pins [list [[[lindex $west 1] getInst] getName]/core_clk [[[lindex $east 1] getInst] getName]/core_clk]]
+    set buffer [insert_buffer -buffer_cell $branch_buffer -load_pins $loads \
+        -location [list $x [expr {$band_bottom + $branch_rise}]] \
+        -buffer_name core_clk_branch_$branch -net_name core_clk_branch_$branch]
+    lappend trunk_cells [$buffer getName]
+    incr branch
+}
+
+set mux [$block findInst u_core_clock_mux.u_select]
+$mux setLocation [to_dbu $centre_x] [to_dbu [expr {$band_y - 1.0}]]
+$mux setPlacementStatus PLACED
+
+# ----------------------------------------------------------------------------
+# Scan clock trunk to the core mux
+# ----------------------------------------------------------------------------
+# In shift the partitions are clocked through the core_clk trunk, but the
+# top's core registers through the mux's scan input, which the placement
+# reached over small repair buffers from the west edge, 160 ps later at SS.
+# That input gets a trunk of its own, from the port along the band.
+set scan_port [$block findBTerm scan_clk]
+lassign [box_center [$scan_port getBBox]] pin_x pin_y
+set scan_input [$mux findITerm B1]
+$scan_input disconnect
+$scan_input connect [$scan_port getNet]
+set stage 0
+foreach place [trunk_places $pin_x $pin_y] {
+    set buffer [insert_buffer -buffer_cell $trunk_buffer -load_pins [get_pins u_core_clock_mux.u_select/B1] \
+        -location $place -buffer_name scan_clk_trunk_$stage -net_name scan_clk_trunk_$stage]
+    lappend trunk_cells [$buffer getName]
+    incr stage
+}
+puts "clock_trunk: $stage scan clock repeaters to the core mux"
+
+set trunk_cells [get_cells $trunk_cells]
+set_dont_touch $trunk_cells
+foreach cell $trunk_cells {
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+        set_dont_touch [get_nets -of_objects $pin]
+    }
+}
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Nets for the tree builder
+# ----------------------------------------------------------------------------
+# The top's own registers hang on the two clock muxes; behind the core mux
+# each port's shadow logic has a clock gate, whose output is listed too.
+set clock_nets [list [pin_net u_core_clock_mux.u_select Y] [pin_net u_reg_clock_mux.u_select Y]]
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend clock_nets [[$inst findITerm GCLK] getNet]
+    }
+}
+set clock_nets [lmap net $clock_nets {get_nets [$net getName]}]
+
+# ----------------------------------------------------------------------------
+# Gates and SRAM clock pins onto the register tree
+# ----------------------------------------------------------------------------
+# The builder does not balance the gated branches of listed nets, and a
+# gate left on a leaf clocks its registers a whole gated tree late. Each
+# clock gate is therefore moved to the tree net whose arrival, plus the
+# wire to it, is nearest the mean register arrival less the gate's own
+# branch, and each SRAM clock pin to the net nearest the mean itself.
+proc late_arrival {pin} {
+    with_output_to_variable report {report_arrival -scene slow -digits 2 $pin}
+    if {![regexp {\(core_clk \^\) r [-\d.]+:([-\d.]+)} $report -> late]} {
+        error "clock_trunk: no core_clk arrival at [get_full_name $pin]"
+    }
+    return $late
+}
+
+proc first_register_pin {net} {
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"
+            && ![string match clkbuf* [$inst getName]]} {
+            return [get_pins [$inst getName]/CLK]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match clkbuf* [$inst getName]]} {
+            return [first_register_pin [[$inst findITerm Y] getNet]]
+        }
+    }
+    error "clock_trunk: net [$net getName] reaches no register"
+}
+
+# Only tree buffers within reach are taken, so that no driver gets a far
+# load; where none is that near, the nearest one is.
+proc nearest_arrival {iterm target candidates reach} {
+    global wire_delay_per_um
+    lassign [box_center [$iterm getBBox]] x y
+    set best ""
+    set best_error 1e9
+    set nearest ""
+    set nearest_distance 1e9
+    foreach {net arrival place} $candidates {
+        lassign $place net_x net_y
+        set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+        if {$distance < $nearest_distance} {
+            set nearest_distance $distance
+            set nearest $net
+        }
+        if {$distance > $reach} continue
+        set error [expr {abs($arrival + $wire_delay_per_um * $distance - $target)}]
+        if {$error < $best_error} {
+            set best_error $error
+            set best $net
+        }
+    }
+    return [expr {$best eq "" ? $nearest : $best}]
+}
+
+proc attach_after_tree {} {
+    global block sram_pins gate_reach sram_reach clock_root_buffer
+    set tapped {}
+    estimate_parasitics -placement
+    # Tree nets of the core mux and their arrivals; the mux itself is a weak
+    # driver and takes no more loads.
+    set candidates {}
+    set leaf_arrivals {}
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf* [$inst getName]]} continue
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL" || [tree_root $net] ne "u_core_clock_mux.u_select"} continue
+        set arrival [late_arrival [get_pins [$inst getName]/Y]]
+        lappend candidates $net $arrival [box_center [$inst getBBox]]
+        if {[string match clkbuf_leaf* [$inst getName]]} {
+            lappend leaf_arrivals [late_arrival [first_register_pin $net]]
+        }
+    }
+    if {![llength $leaf_arrivals]} {
+        error "clock_trunk: the core tree has no leaf buffers"
+    }
+    set mean [expr {[tcl::mathop::+ {*}$leaf_arrivals] / [llength $leaf_arrivals]}]
+    puts [format "clock_trunk: mean register arrival %.1f ps at SS" $mean]
+
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set clock_pin [$inst findITerm CLK]
+        if {[tree_root [$clock_pin getNet]] ne "u_core_clock_mux.u_select"} continue
+        set branch [expr {[late_arrival [first_register_pin [[$inst findITerm GCLK] getNet]]] \
+                          - [late_arrival [get_pins [$inst getName]/CLK]]}]
+        set net [nearest_arrival $clock_pin [expr {$mean - $branch}] $candidates $gate_reach]
+        $clock_pin disconnect
+        $clock_pin connect $net
+        lappend tapped $net
+        puts [format "clock_trunk: %s (branch %.1f ps) on %s" [$inst getName] $branch [$net getName]]
+    }
+
+    foreach iterm $sram_pins {
+        set net [nearest_arrival $iterm $mean $candidates $sram_reach]
+        $iterm connect $net
+        lappend tapped $net
+        puts "clock_trunk: [[$iterm getInst] getName] on [$net getName]"
+    }
+
+    # A tapped net drives more wire than the builder sized it for: a BUFx4
+    # leaf with three SRAM pins reached a slew of 224 ps. Its driver takes
+    # the root buffer's size.
+    set strong [[ord::get_db] findMaster $clock_root_buffer]
+    foreach net [lsort -unique $tapped] {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                [$iterm getInst] swapMaster $strong
+            }
+        }
+    }
+}
+
+# The cell at the head of a run of tree buffers.
+proc tree_root {net} {
+    while 1 {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match clkbuf* [$driver getName]]} {
+            return [expr {$driver eq "" ? "" : [$driver getName]}]
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+}

@@ -1,0 +1,43 @@
+# ============================================================================
+# global_route.tcl : global routes, repair on routed wires, antennas
+# ============================================================================
+
+source [file join [file dirname [info script]] load.tcl]
+
+set ::clock_tree_built 1
+open_checkpoint 7_shift both
+
+# ----------------------------------------------------------------------------
+# Routes
+# ----------------------------------------------------------------------------
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+global_route -congestion_report_file $build_dir/8_groute.congestion.rpt -verbose
+
+# ----------------------------------------------------------------------------
+# Repair on global routes
+# ----------------------------------------------------------------------------
+# Each repair is followed by legal placement and an update of the routes
+# that it touched.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+adopt_new_cells
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin $route_setup_margin
+repair_hold $route_hold_margin
+adopt_new_cells
+detailed_placement
+global_route -end_incremental
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+check_antennas -report_file $build_dir/8_groute.antenna.rpt
+
+report_stage_timing 8_groute global_routing
+save_checkpoint 8_groute

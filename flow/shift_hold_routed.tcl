@@ -1,0 +1,27 @@
+# ============================================================================
+# shift_hold_routed.tcl : shift hold repair on the global routes
+# ============================================================================
+# Setup repair and design repair on the global routes time the functional
+# constraints only, in which the scan outputs have no hold check, and they
+# undid part of the shift repair there. Hold is repaired once more under
+# the shift constraints before detailed routing.
+
+source [file join [file dirname [info script]] load.tcl]
+
+set ::clock_tree_built 1
+open_checkpoint 8_groute both
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+global_route -allow_congestion
+estimate_parasitics -global_routing
+
+global_route -start_incremental
+repair_hold $shift_hold_margin
+adopt_new_cells
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+
+report_stage_timing 8_shift global_routing
+save_checkpoint 8_shift
