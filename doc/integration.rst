@@ -77,11 +77,10 @@ the port.
 
 The reset values enable all four ports and the trace output, so the block
 records events without any register write. ``STALL_LIMIT`` sets how many
-core cycles a stopped lane may hold up the port before it is failed. At
-depth 8 the other lanes of a port overrun a few cycles after a lane clock
-stops, and an overrun realigns the port, so the chip's software should set
-the limit to a few cycles (the failover runs of the testbench use 2 and 3)
-rather than keep the reset value of 64.
+core cycles a stopped lane may hold up the port before it is failed. Its
+reset value of 4 fails a stopped lane before the other lanes of the port
+fill their buffers. A larger value makes a stopped lane of the active map
+overrun the other lanes and realign the port.
 
 5. Trace sink
 =============

@@ -21,7 +21,10 @@ configuration, status and counters.
 
 This document defines what is seen at the ports and registers. It is the
 reference for the testbench and the reference model. The elastic-buffer
-depth is the parameter ``DEPTH`` (6 to 12, set to 8).
+depth is the parameter ``DEPTH``. The specification accepts 6 to 12 and
+asks for the depth that brings the partition nearest 25,000 cells. The
+first synthesis gave 18,904 cells at 6, 19,923 at 8, 21,590 at 10 and
+22,924 at 12, so ``DEPTH`` is 12 and the deskew range is 7 words.
 
 2. Clocks and resets
 ====================
@@ -201,7 +204,11 @@ A lane leaves the read set when it loses lock, when its buffer overruns, or
 when the watchdog fails it. The watchdog counts the core cycles in which a
 lane's synchronized write pointer has not moved while another lane's has.
 When the count reaches ``cfg_stall_limit`` the lane is failed. The count
-clears whenever the pointer moves. A lane outside the read set has its
+clears whenever the pointer moves. A running lane never misses two cycles
+in a row, so a limit of 2 or more never fails it. A stopped lane must be
+failed before the other lanes fill their buffers, which takes about
+``DEPTH`` - 5 core cycles, so the limit resets to 4. With a larger limit
+a stopped lane of the active map makes the port overrun and realign. A lane outside the read set has its
 buffer emptied by taking its synchronized write pointer as its read
 pointer.
 
@@ -470,7 +477,7 @@ Offset   Name            Type  Reset        Fields
 =======  ==============  ====  ===========  ================================================
 0x0000   ID              RO    0x4C4D4F4E   block identifier
 0x0004   CONTROL         RW    0x0000010F   [3:0] port enable (cfg_enable), [8] trace enable
-0x0008   STALL_LIMIT     RW    0x00000040   [7:0] watchdog limit (cfg_stall_limit)
+0x0008   STALL_LIMIT     RW    0x00000004   [7:0] watchdog limit (cfg_stall_limit)
 0x000C   REALIGN         WO    -            [3:0] write 1 to realign port N; reads 0
 0x0010   TIME_LO         RO    -            timestamp [31:0]; the read also captures [47:32]
 0x0014   TIME_HI         RO    -            timestamp [47:32] as captured by the last TIME_LO read

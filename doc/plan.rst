@@ -112,12 +112,14 @@ bits, so at x8 a flit arrives every 2.13 core cycles on average, and the
 partition emits at most one flit every two core cycles. A flit takes 2
 beats at x8, 4 at x4 and 8 at x2.
 
-The elastic-buffer depth ``DEPTH`` is planned at 8 and may be set from 6
-to 12 after the first synthesis. Five of its words are not available for
+The elastic-buffer depth ``DEPTH`` was planned at 8 and may be set from 6
+to 12 after the first synthesis. It is set to 12, which brings the
+partition nearest 25,000 cells (22,924 at the first synthesis, against
+19,923 at 8). Five of its words are not available for
 deskew. They cover the two synchronizer stages of the write pointer, the
 read register, one word of pointer sampling uncertainty, and one word that
 keeps the writer off the entry under read. The deskew range is therefore
-``DEPTH`` - 5 words, 3 words (3.2 ns) at depth 8.
+``DEPTH`` - 5 words, 7 words (7.5 ns) at depth 12.
 
 4.2 Latency
 -----------
@@ -375,7 +377,8 @@ checked at SS and at FF.
 -------------
 
 Each lane has a Gray write pointer into core_clk and a Gray read pointer
-back, 4 bits each at depth 8, which makes 64 pointer buses for the block.
+back, 5 bits each at depth 12 (the pointers count modulo 24), which makes
+64 pointer buses for the block.
 Each bus is launched from one clock leaf and routed as a group to its
 synchronizer, which sits next to the buffer that it serves. The core tree
 arrives about 350 ps later than a lane tree, so every crossing is bounded
@@ -537,5 +540,5 @@ which no control output is unknown after reset, flat timing across the
 hierarchy, and each target of section 12 that the command does not
 measure.
 
-The elastic-buffer depth is set after the first synthesis, within 6 to 12,
-to bring the partition nearest 25,000 cells.
+The elastic-buffer depth was set after the first synthesis, within 6 to
+12, to bring the partition nearest 25,000 cells, which gave 12.

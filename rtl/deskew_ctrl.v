@@ -65,8 +65,8 @@ module deskew_ctrl (
   // ==========================================================================
 
   // Every locked lane that is not failed must hold a marker. The decision is
-  // registered and the marker beat is read one cycle later; a holding lane
-  // does not move in between.
+  // registered and the marker beat is read one cycle later, which is safe
+  // because a holding lane does not move in between.
   wire any_eligible = |eligible;
   wire all_holding  = &(~eligible | (searching & holding));
   wire skew_seen    = |(eligible & searching & holding & skew_limit);

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module elastic_buffer #(
-  parameter DEPTH = 8
+  parameter DEPTH = 12
 ) (
   input         scan_en,
 
@@ -55,7 +55,7 @@ module elastic_buffer #(
   localparam integer  FIRST_VALUE   = (1 << (PW - 1)) - DEPTH;
   localparam integer  LAST_VALUE    = FIRST_VALUE + 2 * DEPTH - 1;
   localparam integer  SPAN_VALUE    = 2 * DEPTH;
-  localparam integer  SKEW_VALUE    = DEPTH - 4;
+  localparam integer  SKEW_VALUE    = DEPTH - 3;
   localparam integer  FULL_VALUE    = DEPTH;
 
   localparam [PW-1:0] FIRST         = FIRST_VALUE[PW-1:0];
@@ -260,9 +260,9 @@ module elastic_buffer #(
   assign head     = head_word;
   assign has_word = write_code_synced != read_code;
 
-  // The fill level uses the registered write count, one cycle behind the
-  // synchronizer. The skew limit of DEPTH-4 words allows for that cycle.
-  wire [PW:0] difference = {1'b0, write_count_read} - {1'b0, read_count};
+  // A lane holding a marker with DEPTH-3 words reports skew. At that fill the
+  // writer is still clear of the head when the marker beat is read.
+  wire [PW:0] difference = {1'b0, write_count_seen} - {1'b0, read_count};
   wire [PW:0] fill       = difference[PW] ? difference + SPAN : difference;
 
   assign skew_limit = fill >= SKEW_FILL;

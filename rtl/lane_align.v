@@ -7,6 +7,7 @@ module lane_align (
   input             rst_n,
   input      [31:0] rx_data,
   input      [1:0]  rx_sync,
+  input             writing,
   output reg        locked,
   output reg        write_valid,
   output reg [34:0] write_entry
@@ -38,24 +39,25 @@ module lane_align (
 
   // Lock needs 16 valid headers in a row. Once locked, 8 invalid headers in
   // one 64-block window drop it, and the window restarts every 64 blocks.
+  reg       block_lock;
   reg [3:0] good_count;
   reg [5:0] window_count;
   reg [2:0] bad_count;
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      locked       <= 1'b0;
+      block_lock   <= 1'b0;
       good_count   <= 4'd0;
       window_count <= 6'd0;
       bad_count    <= 3'd0;
     end
-    else if (!locked) begin
+    else if (!block_lock) begin
       window_count <= 6'd0;
       bad_count    <= 3'd0;
       if (!header_valid)
         good_count <= 4'd0;
       else if (good_count == LOCK_BLOCKS)
-        locked <= 1'b1;
+        block_lock <= 1'b1;
       else
         good_count <= good_count + 4'd1;
     end
@@ -63,7 +65,7 @@ module lane_align (
       good_count   <= 4'd0;
       window_count <= window_count + 6'd1;
       if (!header_valid && bad_count == LOSS_HEADERS)
-        locked <= 1'b0;
+        block_lock <= 1'b0;
       else if (&window_count)
         bad_count <= 3'd0;
       else if (!header_valid)
@@ -75,11 +77,17 @@ module lane_align (
   // Write stage
   // ==========================================================================
 
+  // The core sees the lane as locked once its writes have started, so the
+  // watchdog does not count the cycles before the first write.
   always @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       write_valid <= 1'b0;
-    else
-      write_valid <= locked;
+      locked      <= 1'b0;
+    end
+    else begin
+      write_valid <= block_lock;
+      locked      <= block_lock & writing;
+    end
   end
 
   always @(posedge clk) begin

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module lmon_lane #(
-  parameter DEPTH = 8
+  parameter DEPTH = 12
 ) (
   input         rx_clk,
   input         rx_rst_n,
@@ -76,26 +76,16 @@ module lmon_lane #(
     .rst_n       (lane_rst_n),
     .rx_data     (rx_data),
     .rx_sync     (rx_sync),
+    .writing     (writing),
     .locked      (lane_locked),
     .write_valid (write_valid),
     .write_entry (write_entry)
   );
 
-  // The core sees the lane as locked once its writes have started, so the
-  // watchdog does not count the cycles before the first write.
-  reg lock_report;
-
-  always @(posedge lane_clk) begin
-    if (!lane_rst_n)
-      lock_report <= 1'b0;
-    else
-      lock_report <= lane_locked & writing;
-  end
-
   sync_cell #(.WIDTH(1)) u_lock_sync (
     .clk   (core_clk),
     .rst_n (core_rst_n),
-    .d     (lock_report),
+    .d     (lane_locked),
     .q     (locked)
   );
 

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module lmon_port #(
-  parameter DEPTH = 8
+  parameter DEPTH = 12
 ) (
   // Lanes
   input          rx_clk_0,
