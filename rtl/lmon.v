@@ -207,9 +207,9 @@ module lmon (
   // Signals between the units
   // ==========================================================================
 
-  wire [3:0]      port_enable;
-  wire [3:0]      realign;
-  wire [7:0]      stall_limit;
+  wire [3:0]      cfg_enable;
+  wire [3:0]      cfg_realign;
+  wire [31:0]     cfg_stall_limit;
   wire            trace_enable;
   wire [47:0]     now;
   wire [41:0]     now_upper_minus_one;
@@ -311,9 +311,9 @@ module lmon (
     .test_mode           (test_mode),
     .scan_in             (scan_in[31:0]),
     .scan_out            (scan_out[31:0]),
-    .cfg_enable          (port_enable[0]),
-    .cfg_realign         (realign[0]),
-    .cfg_stall_limit     (stall_limit),
+    .cfg_enable          (cfg_enable[0]),
+    .cfg_realign         (cfg_realign[0]),
+    .cfg_stall_limit     (cfg_stall_limit[7:0]),
     .flit_valid          (flit_valid[0]),
     .flit_data           (flit_data[511:0]),
     .flit_kind           (flit_kind[1:0]),
@@ -437,9 +437,9 @@ module lmon (
     .test_mode           (test_mode),
     .scan_in             (scan_in[63:32]),
     .scan_out            (scan_out[63:32]),
-    .cfg_enable          (port_enable[1]),
-    .cfg_realign         (realign[1]),
-    .cfg_stall_limit     (stall_limit),
+    .cfg_enable          (cfg_enable[1]),
+    .cfg_realign         (cfg_realign[1]),
+    .cfg_stall_limit     (cfg_stall_limit[15:8]),
     .flit_valid          (flit_valid[1]),
     .flit_data           (flit_data[1023:512]),
     .flit_kind           (flit_kind[3:2]),
@@ -563,9 +563,9 @@ module lmon (
     .test_mode           (test_mode),
     .scan_in             (scan_in[95:64]),
     .scan_out            (scan_out[95:64]),
-    .cfg_enable          (port_enable[2]),
-    .cfg_realign         (realign[2]),
-    .cfg_stall_limit     (stall_limit),
+    .cfg_enable          (cfg_enable[2]),
+    .cfg_realign         (cfg_realign[2]),
+    .cfg_stall_limit     (cfg_stall_limit[23:16]),
     .flit_valid          (flit_valid[2]),
     .flit_data           (flit_data[1535:1024]),
     .flit_kind           (flit_kind[5:4]),
@@ -689,9 +689,9 @@ module lmon (
     .test_mode           (test_mode),
     .scan_in             (scan_in[127:96]),
     .scan_out            (scan_out[127:96]),
-    .cfg_enable          (port_enable[3]),
-    .cfg_realign         (realign[3]),
-    .cfg_stall_limit     (stall_limit),
+    .cfg_enable          (cfg_enable[3]),
+    .cfg_realign         (cfg_realign[3]),
+    .cfg_stall_limit     (cfg_stall_limit[31:24]),
     .flit_valid          (flit_valid[3]),
     .flit_data           (flit_data[2047:1536]),
     .flit_kind           (flit_kind[7:6]),
@@ -832,10 +832,10 @@ module lmon (
     .request_write_data (request_write_data),
     .acknowledge_level  (acknowledge_level),
     .read_data          (core_read_data),
-    .port_enable        (port_enable),
+    .cfg_enable         (cfg_enable),
+    .cfg_realign        (cfg_realign),
+    .cfg_stall_limit    (cfg_stall_limit),
     .trace_enable       (trace_enable),
-    .stall_limit        (stall_limit),
-    .realign            (realign),
     .now                (now),
     .stat_aligned       (stat_aligned),
     .stat_width         (stat_width),

@@ -65,7 +65,11 @@ module shadow_ctrl (
   reg [1:0]    stage1_width;
   reg          stage1_in_window;
   reg          stage1_slot_valid;
+  reg          stage1_gap_near;
+  reg          stage1_head_below_slot;
   reg [127:0]  slot_valid_bits;
+  reg [4:0]    head_upper_minus_one;
+  reg [4:0]    head_upper_plus_one;
 
   always @(posedge clk) begin
     if (!rst_n)
@@ -76,17 +80,38 @@ module shadow_ctrl (
 
   // The window and slot lookups are taken from the partition outputs, so
   // that stage 1 drives the SRAM enables through a few gates only. Flits
-  // are at least two cycles apart, so head and the valid bits already hold
-  // the previous flit's update here.
-  wire [11:0] arriving_distance = head - flit_data[11:0];
+  // are at least two cycles apart, so head, its upper bits less and plus
+  // one and the valid bits already hold the previous flit's update here.
+  //
+  // (head - sequence) mod 4096 is below 128 when the upper five bits of the
+  // sequence equal those of head for a slot at or below head's slot, or
+  // equal them less one for a slot above it. The slot compare is split into
+  // a group of 16 and a member within it, so that no subtraction remains
+  // between the partition's register and stage 1. In the same way a gap is
+  // near, (sequence - head - 1) mod 4096 below 128, when the upper bits
+  // equal those of head plus one at or below head's slot, or those of head
+  // above it.
+  wire [6:0]  arriving_slot         = flit_data[6:0];
+  wire [4:0]  arriving_upper        = flit_data[11:7];
+  wire        arriving_group_below  = arriving_slot[6:4] < head[6:4];
+  wire        arriving_group_equal  = arriving_slot[6:4] == head[6:4];
+  wire        arriving_member_up    = arriving_slot[3:0] <= head[3:0];
+  wire        arriving_up_to_head   = arriving_group_below | (arriving_group_equal & arriving_member_up);
+  wire        arriving_same_upper   = arriving_upper == head[11:7];
+  wire        arriving_lower_upper  = arriving_upper == head_upper_minus_one;
+  wire        arriving_higher_upper = arriving_upper == head_upper_plus_one;
+  wire        arriving_in_window    = arriving_up_to_head ? arriving_same_upper : arriving_lower_upper;
+  wire        arriving_gap_near     = arriving_up_to_head ? arriving_higher_upper : arriving_same_upper;
 
   always @(posedge clk) begin
-    stage1_kind       <= flit_kind;
-    stage1_sequence   <= flit_data[11:0];
-    stage1_age        <= flit_age;
-    stage1_width      <= flit_width;
-    stage1_in_window  <= head_set & (arriving_distance < 12'd128);
-    stage1_slot_valid <= slot_valid_bits[flit_data[6:0]];
+    stage1_kind            <= flit_kind;
+    stage1_sequence        <= flit_data[11:0];
+    stage1_age             <= flit_age;
+    stage1_width           <= flit_width;
+    stage1_in_window       <= head_set & arriving_in_window;
+    stage1_slot_valid      <= slot_valid_bits[flit_data[6:0]];
+    stage1_gap_near        <= arriving_gap_near;
+    stage1_head_below_slot <= !arriving_up_to_head;
   end
 
   // ==========================================================================
@@ -116,14 +141,20 @@ module shadow_ctrl (
     endcase
   end
 
+  // The upper bits of head less one and plus one are kept beside head for
+  // the window and gap checks of the next flit.
   always @(posedge clk) begin
     if (!rst_n) begin
-      head     <= 12'd0;
-      head_set <= 1'b0;
+      head                 <= 12'd0;
+      head_set             <= 1'b0;
+      head_upper_minus_one <= 5'h1F;
+      head_upper_plus_one  <= 5'h01;
     end
     else if (advance_head) begin
-      head     <= stage1_sequence;
-      head_set <= 1'b1;
+      head                 <= stage1_sequence;
+      head_set             <= 1'b1;
+      head_upper_minus_one <= stage1_sequence[11:7] - 5'd1;
+      head_upper_plus_one  <= stage1_sequence[11:7] + 5'd1;
     end
   end
 
@@ -134,12 +165,15 @@ module shadow_ctrl (
   // A gap clears the slots strictly between head and the new slot, or every
   // slot when 128 or more numbers were skipped. Both slot thermometers are
   // built from 8 groups of 16 so that each slot costs one gate per bound.
+  // The near check and the slot compare are taken with stage 1 from the
+  // partition outputs, against the same head as here, so the subtraction
+  // serves the record alone.
 
   wire [11:0]  gap_distance    = stage1_sequence - head - 12'd1;
   wire [11:0]  skipped_count   = head_set ? gap_distance : 12'd0;
-  wire         clear_all       = !head_set | (gap_distance >= 12'd128);
+  wire         clear_all       = !head_set | !stage1_gap_near;
   wire         gap_update      = stage1_valid & is_gap;
-  wire         head_below_slot = head_slot < slot;
+  wire         head_below_slot = stage1_head_below_slot;
 
   // Bit g of a group vector stands for slots 16g to 16g+15, bit m of a
   // member vector for the slot 16g+m within a group.
