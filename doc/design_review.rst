@@ -189,5 +189,67 @@ The table below gives each finding with its fix and the run that covers it.
      - Every flip-flop of a lane, input registers included, is budgeted in
        one insertion window of 100 to 160 ps with OCV, and the hold delay
        cells are counted from the top of that window.
-     - lane-clock insertion and skew on the routed partition (script not
-       built yet); hold on the lane inputs in sign-off
+     - lane-clock insertion and skew in each of the 32 lane domains on the
+       routed layouts (make figure-lane-clocks); hold on the lane inputs in
+       sign-off
+
+3. Findings of the models and the testbench
+===========================================
+
+The rows below were found while the protocol models and the testbench
+ran against the datasheet and the RTL, after the plan was fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 31 22
+
+   * - No
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - M1
+     - A message with lead 0 is followed at once by another. Read
+       literally, the first change stays pending until the next flit's
+       first data beat, so the second message is refused as unexpected.
+     - medium
+     - The new map applies at the boundary where the last lead flit ends,
+       or right after word 2 of the message when lead is 0, and the change
+       is no longer pending from there.
+     - width-change model; ``+test=width``
+   * - M2
+     - A realignment falls between word 0 of a message and its switch
+       flit. The pending change is cancelled while the link switches, so
+       the port destripes under the old map and every flit fails its CRC
+       until the next accepted message.
+     - medium
+     - None in this design. Markers carry no map, so the port cannot learn
+       the link's map at a realignment. The limit is stated in the
+       datasheet, and the model leaves the case out. A marker that carries
+       the map would remove it.
+     - open; width-change model with the case switched off
+   * - M3
+     - A lane clock stops at the watchdog's old reset value of 64 cycles.
+       The other lanes fill their buffers within about DEPTH - 5 cycles,
+       overrun and realign the port, so the failover of R1 never happens
+       without a register write.
+     - high
+     - STALL_LIMIT resets to 4, which fails a stopped lane before the
+       other buffers fill. A running lane never misses two cycles in a row.
+     - ``+test=failover``; ``+test=regs`` (reset value)
+   * - M4
+     - A register request in the first cycle that the datasheet allows
+       after reg_rst_n rises is never acknowledged, because the register
+       side spent one more cycle in its flush state.
+     - medium
+     - The flush state takes a request once the acknowledge is seen low.
+     - ``+test=reset_core``
+   * - M5
+     - A lane clock stops while the reader waits for it. The other lanes'
+       buffers wrapped past twice the depth before the lane was failed,
+       and misaligned flits were delivered with no overrun raised.
+     - high
+     - The watchdog fails the stopped lane before the other buffers fill
+       (M3), and the overrun check on the synchronized fill level (above
+       DEPTH words) acts in every cycle, also while the reader waits.
+     - ``+test=failover``
