@@ -15,7 +15,7 @@ module lmon_tb;
 
   localparam int  PORTS        = 4;
   localparam int  LANES        = 32;
-  localparam int  DEPTH        = 8;
+  localparam int  DEPTH        = 12;
   localparam real LANE_NS      = 1.0666667;
   localparam real REG_NS       = 10.0;
   localparam int  FAIL_LIMIT   = 8;
@@ -41,7 +41,7 @@ module lmon_tb;
 
   localparam bit [31:0] ID_VALUE         = 32'h4C4D4F4E;
   localparam bit [31:0] CONTROL_RESET    = 32'h0000010F;
-  localparam bit [31:0] STALL_RESET      = 32'h00000040;
+  localparam bit [31:0] STALL_RESET      = 32'h00000004;
 
   // lane-event groups
   localparam bit [37:0] EV_REALIGN  = 38'd1 << EVT_REALIGN;
@@ -306,9 +306,11 @@ module lmon_tb;
     end
   end
 
-  // Lane drivers: a block is driven at the falling edge and sampled at the
-  // next rising edge. A stopped lane keeps consuming blocks, so it stays in
-  // phase with its port when its clock returns.
+  // Lane drivers: a block is sampled at the rising edge. From the falling
+  // edge to a quarter period after it the inputs carry an invalid header and
+  // inverted data, so a lane that samples at any other time never locks. A
+  // stopped lane keeps consuming blocks, so it stays in phase with its port
+  // when its clock returns.
   for (genvar i = 0; i < LANES; i++) begin : lane_driver
     initial begin
       real    rise;
@@ -333,7 +335,10 @@ module lmon_tb;
           tx[i / 8].dropped(i % 8, current, $realtime);
         #(rise + 0.5 * lane_period[i / 8] - $realtime);
         rx_clk[i]  = 1'b0;
+        rx_sync[i] = 2'b11;
+        rx_data[i] = ~current.data;
         current    = tx[i / 8].next_block(i % 8);
+        #(rise + 0.75 * lane_period[i / 8] - $realtime);
         rx_sync[i] = current.sync;
         rx_data[i] = current.data;
         rise += lane_period[i / 8];
@@ -379,6 +384,7 @@ module lmon_tb;
   int        lane_records [PORTS];
   int        lost_records [PORTS];
   bit        lane_exact   [PORTS];
+  int        aligned_records [PORTS];
 
   function automatic void lane_expect(int port, bit [37:0] allow, bit [3:0] widths);
     lane_allow[port]  = allow;
@@ -417,6 +423,8 @@ module lmon_tb;
       fail($sformatf("lane record stamped in the future: %s", record_text(r)));
     lane_seen[port] |= detail[37:0];
     lane_records[port]++;
+    if (detail[EVT_ALIGNED])
+      aligned_records[port]++;
   endfunction
 
   // ==========================================================================
@@ -854,6 +862,7 @@ module lmon_tb;
       lane_records[port] = 0;
       lost_records[port] = 0;
       lane_exact[port]   = 1;
+      aligned_records[port] = 0;
       flit_records[port] = 0;
       fit_epoch[port]    = 0;
       fit_flit[port]     = -1;
@@ -903,6 +912,9 @@ module lmon_tb;
     wait_cycles(60);
     for (int port = 0; port < PORTS; port++) begin
       lane_require(port, EV_ALIGNED, "alignment after reset");
+      if (aligned_records[port] != 1)
+        fail($sformatf("port %0d: %0d aligned events for one alignment", port,
+                       aligned_records[port]));
       lane_expect(port, '0, width_set(0));
     end
   endtask
@@ -1182,8 +1194,10 @@ module lmon_tb;
         end
     end
 
-    for (int p = 0; p < PORTS; p++)
+    for (int p = 0; p < PORTS; p++) begin
       check_counters(p, TRACE_COUNTERS);
+      clear_counters(p, TRACE_COUNTERS);
+    end
 
     // Trace enable off: no records, counters still count
     reg_write_word(ADDR_CONTROL, 32'h0000_000F);
@@ -1366,13 +1380,23 @@ module lmon_tb;
     for (int port = 0; port < PORTS; port++)
       lane_expect(port, EV_REALIGN | EV_ALIGNED, width_set(0));
     reg_send(0, ADDR_STALL_LIMIT, 32'd0);
-    repeat (30) @(negedge reg_clk);
+
+    // a second request while the first is held is ignored
+    repeat (3) @(negedge reg_clk);
+    reg_req   = 1'b1;
+    reg_write = 1'b1;
+    reg_addr  = ADDR_STALL_LIMIT;
+    reg_wdata = 32'h0000_0077;
+    @(negedge reg_clk);
+    reg_req   = 1'b0;
+    repeat (26) @(negedge reg_clk);
     if (reg_acked)
       fail("reg_ack during core reset");
     core_restart();
     reg_wait(0, ADDR_STALL_LIMIT, value);
     if (value !== STALL_RESET)
       fail($sformatf("STALL_LIMIT read %08h across a core reset, expected %08h", value, STALL_RESET));
+    reg_expect(ADDR_STALL_LIMIT, STALL_RESET, "STALL_LIMIT after a request during core reset");
     reg_expect(ADDR_CONTROL, CONTROL_RESET, "CONTROL after core reset");
     for (int port = 0; port < PORTS; port++) begin
       tx[port].send_idle(30);
@@ -1508,6 +1532,61 @@ module lmon_tb;
   // Test: width changes
   // ==========================================================================
 
+  // A message that must be rejected: evt_protocol and no change of map.
+  task automatic rejected(int port, string what);
+    void'(tx[port].send_new(3));
+    void'(tx[port].send_gap(1));
+    wait_sent(port);
+    wait_cycles(40);
+    lane_require(port, EV_PROTOCOL, what);
+  endtask
+
+  // One good copy and seven bad ones, each bad copy with a map bit cleared
+  // and so a failing CRC-8. The message is accepted.
+  task automatic one_good_copy(int port, int good, bit [23:0] map);
+    bit [23:0] lowest;
+    lowest = map & (~map + 24'd1);
+    tx[port].send_message(0, map, 0, tx[port].next_seq, 1);
+    for (int lane = 0; lane < 8; lane++)
+      if (lane != good)
+        tx[port].corrupt_message(lane, 1, {8'd0, lowest});
+    void'(tx[port].send_new(3));
+    void'(tx[port].send_gap(1));
+  endtask
+
+  // Checks at x8 that every lane's copy takes part in: maps that name one
+  // lane twice, for every pair of slots, and bad copies beside a good one.
+  task automatic width_copies(int port);
+    lane_expect(port, EV_PROTOCOL, width_set(0));
+    for (int first = 0; first < 8; first++)
+      for (int other = first + 1; other < 8; other++) begin
+        bit [23:0] map;
+        map = MAP_IDENTITY;
+        map[3*other +: 3] = 3'(first);
+        tx[port].send_message(0, map, 0, tx[port].next_seq, 0);
+      end
+    rejected(port, "maps that name a lane twice");
+
+    // one good copy in turn with a map bit cleared and a fitting CRC-8
+    lane_expect(port, EV_PROTOCOL | ev_suspect(8'hFF), width_set(0));
+    for (int lane = 0; lane < 8; lane++) begin
+      bit [23:0] map;
+      map = pack_map(1, 2, 3, 4, 5, 6, 7, 0);
+      tx[port].send_message(0, map, 0, tx[port].next_seq, 0);
+      tx[port].corrupt_message(lane, 1, {8'd0, map & (~map + 24'd1)});
+      tx[port].reseal_message(lane);
+    end
+    rejected(port, "one good copy that disagrees with the others");
+
+    lane_expect(port, EV_WIDTH | ev_suspect(8'hFF), width_set(0));
+    one_good_copy(port, 0, pack_map(7, 6, 5, 4, 3, 2, 1, 0));
+    one_good_copy(port, 7, MAP_IDENTITY);
+    wait_sent(port);
+    wait_cycles(60);
+    lane_require(port, EV_WIDTH | ev_suspect(8'hFF), "one good copy");
+    lane_expect(port, '0, width_set(0));
+  endtask
+
   // x8 to x4 to x2 and back while flits keep arriving, a corrupted copy, a
   // message during a pending change, invalid messages and a wrong sequence
   // number at the switch.
@@ -1538,17 +1617,17 @@ module lmon_tb;
 
     lane_expect(port, EV_PROTOCOL | ev_suspect(8'h03), width_set(2));
     tx[port].send_message(1, map4(0, 1, 1, 3), 0, tx[port].next_seq, 0);
-    void'(tx[port].send_new(3));
+    rejected(port, "a map that names a lane twice");
     tx[port].send_message(3, map2(0, 1), 0, tx[port].next_seq, 0);
-    void'(tx[port].send_new(3));
+    rejected(port, "width 3");
     tx[port].send_message(0, MAP_IDENTITY, 0, tx[port].next_seq, 0);
     for (int lane = 0; lane < 8; lane++)
       tx[port].corrupt_message(lane, 0, {TYPE_MSG0 ^ TYPE_IDLE, 24'd0});
-    void'(tx[port].send_new(3));
-    void'(tx[port].send_gap(1));
-    wait_sent(port);
-    wait_cycles(80);
-    lane_require(port, EV_PROTOCOL, "invalid messages");
+    rejected(port, "words E2 and E3 without E1");
+    tx[port].send_message(1, map4(0, 1, 2, 3), 0, tx[port].next_seq, 0);
+    tx[port].corrupt_message(0, 0, 32'h0000_0001);
+    tx[port].reseal_message(0);
+    rejected(port, "two good copies that disagree");
 
     lane_expect(port, EV_WIDTH | EV_SWITCH, 4'b0101);
     tx[port].send_message(0, MAP_IDENTITY, 2, tx[port].next_seq + 12'd7, 1);
@@ -1557,7 +1636,7 @@ module lmon_tb;
     wait_sent(port);
     wait_cycles(60);
     lane_require(port, EV_WIDTH | EV_SWITCH, "switch with another sequence number");
-    lane_expect(port, '0, width_set(0));
+    width_copies(port);
 
     void'(tx[port].send_replay(start + 12'd10, 40));
     wait_sent(port);
@@ -1595,7 +1674,21 @@ module lmon_tb;
     wait_sent(port);
     wait_cycles(60);
     lane_require(port, EV_WIDTH | ev_suspect(8'h15), "bad copies");
-    lane_expect(port, '0, width_set(0));
+
+    // x4 to x8 with a lead of two, then a message straight after the
+    // boundary, whose copies are on every lane of the new map
+    lane_expect(port, EV_WIDTH, 4'b0011);
+    tx[port].send_message(1, map4(3, 2, 1, 0), 0, tx[port].next_seq, 1);
+    void'(tx[port].send_new(3));
+    tx[port].send_message(0, pack_map(1, 0, 3, 2, 5, 4, 7, 6), 2, tx[port].next_seq + 12'd2, 1);
+    void'(tx[port].send_new(2));
+    tx[port].send_message(0, MAP_IDENTITY, 0, tx[port].next_seq, 1);
+    void'(tx[port].send_new(4));
+    void'(tx[port].send_gap(1));
+    wait_sent(port);
+    wait_cycles(60);
+    lane_require(port, EV_WIDTH, "a message right after a switch");
+    width_copies(port);
     void'(tx[port].send_replay(start + 12'd5, 50));
     wait_sent(port);
   endtask
@@ -1723,7 +1816,7 @@ module lmon_tb;
     stop_lane(port, 1, event_index);
     wait_flit(port, first + 25);
     realign_point(port, event_index);
-    reg_write_word(ADDR_STALL_LIMIT, STALL_RESET);
+    reg_write_word(ADDR_STALL_LIMIT, 32'h0000_0040);
     lane_require_any(port, ev_failed(8'h02), "lane 1 failed");
     lane_seen[port] = '0;
 
@@ -1775,6 +1868,41 @@ module lmon_tb;
     lane_expect(port, '0, width_set(1));
   endtask
 
+  // Each lane clock in turn stops for 30 core cycles on every port while
+  // idles are sent, and the watchdog must fail it. A realignment then takes
+  // every lane back in.
+  task automatic watchdog_lanes();
+    for (int lane = 0; lane < 8; lane++) begin
+      for (int port = 0; port < PORTS; port++) begin
+        lane_expect(port, ev_failed(8'd1 << lane) | ev_overrun(~(8'd1 << lane)) |
+                    EV_REALIGN | EV_ALIGNED, width_set(0));
+        lane_run[8 * port + lane] = 1'b0;
+      end
+      wait_cycles(30);
+      for (int port = 0; port < PORTS; port++)
+        lane_run[8 * port + lane] = 1'b1;
+      wait_cycles(20);
+      for (int port = 0; port < PORTS; port++)
+        lane_require(port, ev_failed(8'd1 << lane), $sformatf("watchdog on lane %0d", lane));
+    end
+
+    for (int port = 0; port < PORTS; port++)
+      lane_expect(port, EV_REALIGN | EV_ALIGNED, width_set(0));
+    write_realign(4'b1111);
+    for (int port = 0; port < PORTS; port++) begin
+      tx[port].realign_at_next_marker();
+      tx[port].send_idle(8);
+      tx[port].send_marker();
+      tx[port].send_idle(8);
+    end
+    wait_all_sent();
+    wait_cycles(40);
+    for (int port = 0; port < PORTS; port++) begin
+      lane_require(port, EV_REALIGN | EV_ALIGNED, "realignment after the watchdog");
+      lane_expect(port, '0, width_set(0));
+    end
+  endtask
+
   task automatic test_failover();
     startup();
     // A running lane never leaves two core cycles without a write, so a limit
@@ -1782,6 +1910,7 @@ module lmon_tb;
     reg_write_word(ADDR_STALL_LIMIT, 32'd2);
     for (int port = 0; port < PORTS; port++)
       tx[port].marker_interval = 0;
+    watchdog_lanes();
     fork
       failover(0, 5, 1, map4(0, 1, 2, 3), 2, 1, 0, 1);
       failover_x2(1);
@@ -1922,6 +2051,115 @@ module lmon_tb;
     check_status(2, 1, 0, 8'hFF, 8'h00, MAP_IDENTITY);
     for (int port = 0; port < PORTS; port++)
       check_counters(port, 8'h5F);
+
+    // Block lock on every lane, with every port back at x8. The watchdog
+    // limit of 64 cycles is far above the few cycles that lost lock takes to
+    // remove a lane, so no lane is failed.
+    lane_expect(1, EV_WIDTH, 4'b0011);
+    tx[1].send_message(0, MAP_IDENTITY, 0, tx[1].next_seq, 1);
+    void'(tx[1].send_new(4));
+    wait_sent(1);
+    wait_cycles(60);
+    lane_require(1, EV_WIDTH, "x4 to x8");
+    lane_expect(1, '0, width_set(0));
+    reg_write_word(ADDR_STALL_LIMIT, 32'h0000_0040);
+    lock_windows(8'h0F);
+    lock_reset(8'hF0);
+    lock_windows(8'hF0);
+    lock_reset(8'h0F);
+    for (int port = 0; port < PORTS; port++) begin
+      check_status(port, 1, 0, 8'hFF, 8'h00, MAP_IDENTITY);
+      check_counters(port, 8'h5F);
+    end
+  endtask
+
+  // ==========================================================================
+  // Block lock
+  // ==========================================================================
+
+  task automatic expect_locked(bit [7:0] locked, string what);
+    for (int port = 0; port < PORTS; port++)
+      reg_expect(port_addr(port, OFFSET_STATUS), {8'd0, ~locked, locked, 5'd0, 2'd0, 1'b1},
+                 $sformatf("port %0d STATUS %s", port, what));
+  endtask
+
+  task automatic wait_header_period(int period);
+    while (tx[0].header_period != period)
+      @(posedge core_clk);
+  endtask
+
+  // The lanes have gained lock again. A lane joins only if its marker is
+  // there when the read set reads its own, which the lane's skew can defeat,
+  // so a realignment takes all eight lanes in at the next marker. New flits
+  // on all eight lanes must then arrive intact.
+  task automatic lanes_back(bit [7:0] lanes, string what);
+    for (int port = 0; port < PORTS; port++) begin
+      lane_require(port, ev_lock(lanes), what);
+      lane_expect(port, EV_REALIGN | EV_ALIGNED, width_set(0));
+    end
+    write_realign(4'b1111);
+    for (int port = 0; port < PORTS; port++) begin
+      tx[port].realign_at_next_marker();
+      tx[port].send_idle(8);
+      tx[port].send_marker();
+      tx[port].send_idle(8);
+      gap_series(port, 4, 2);
+    end
+    drain();
+    for (int port = 0; port < PORTS; port++) begin
+      lane_require(port, EV_REALIGN | EV_ALIGNED, $sformatf("realignment after %s", what));
+      lane_expect(port, '0, width_set(0));
+    end
+  endtask
+
+  // Invalid headers on idle blocks of 'lanes' on every port. One in ten
+  // never costs lock, as a 64-block window holds at most seven of them. One
+  // in eight loses lock within two windows, and one in sixteen never lets it
+  // return. Sixteen valid headers then bring lock back before the
+  // realignment that follows.
+  task automatic lock_windows(bit [7:0] lanes);
+    for (int port = 0; port < PORTS; port++) begin
+      lane_expect(port, '0, width_set(0));
+      tx[port].send_bad_headers(lanes, 10, 320);
+    end
+    wait_all_sent();
+    wait_cycles(20);
+
+    for (int port = 0; port < PORTS; port++) begin
+      lane_expect(port, ev_lock(lanes), width_set(0));
+      tx[port].send_bad_headers(lanes, 8, 256);
+      tx[port].send_bad_headers(lanes, 16, 481);
+      tx[port].send_idle(31);
+    end
+    wait_header_period(16);
+    wait_cycles(40);
+    expect_locked(~lanes, "at one invalid header in sixteen");
+    wait_all_sent();
+    lanes_back(lanes, "one invalid header in eight");
+  endtask
+
+  // A lane reset on 'lanes' of every port, with one invalid header in
+  // sixteen on those lanes: lock is lost at once and does not return after
+  // the reset, because it needs sixteen valid headers in a row.
+  task automatic lock_reset(bit [7:0] lanes);
+    for (int port = 0; port < PORTS; port++) begin
+      lane_expect(port, ev_lock(lanes), width_set(0));
+      tx[port].send_bad_headers(lanes, 16, 1201);
+      tx[port].send_idle(40);
+    end
+    wait_header_period(16);
+    for (int i = 0; i < LANES; i++)
+      if (lanes[i % 8])
+        rx_rst_n[i] = 1'b0;
+    wait_cycles(40);
+    expect_locked(~lanes, "in lane reset");
+    for (int i = 0; i < LANES; i++)
+      if (lanes[i % 8])
+        rx_rst_n[i] = 1'b1;
+    wait_cycles(40);
+    expect_locked(~lanes, "after lane reset at one invalid header in sixteen");
+    wait_all_sent();
+    lanes_back(lanes, "a long lane reset");
   endtask
 
   // ==========================================================================

@@ -37,6 +37,8 @@ package lmon_tx_pkg;
     bit [23:0] map;
     int        lead;
     bit        new_epoch;
+    bit [7:0]  bad_lanes;
+    int        bad_period;
   } item_t;
 
   // ==========================================================================
@@ -71,6 +73,7 @@ package lmon_tx_pkg;
     int            marker_interval;
     int            since_marker;
     int            bad_header [8];
+    int            header_period;
 
     // what the port is expected to do with the flits
     bit            deliver;
@@ -111,6 +114,7 @@ package lmon_tx_pkg;
       this.pushed          = 0;
       this.marker_beat     = -1;
       this.epoch           = 0;
+      this.header_period   = 0;
       foreach (bad_header[l])
         bad_header[l] = 0;
     endfunction
@@ -197,6 +201,17 @@ package lmon_tx_pkg;
       item_t item;
       item.kind  = ITEM_IDLE;
       item.beats = beats;
+      items.push_back(item);
+    endfunction
+
+    // idles whose header is invalid on 'lanes' in the first of every
+    // 'period' beats
+    function void send_bad_headers(bit [7:0] lanes, int period, int beats);
+      item_t item;
+      item.kind       = ITEM_IDLE;
+      item.beats      = beats;
+      item.bad_lanes  = lanes;
+      item.bad_period = period;
       items.push_back(item);
     endfunction
 
@@ -292,9 +307,14 @@ package lmon_tx_pkg;
       lanes[lane].push_back(b);
     endfunction
 
-    function void emit_idle();
-      for (int l = 0; l < 8; l++)
-        push_block(l, idle_block());
+    function void emit_idle(bit [7:0] bad = 8'h00);
+      for (int l = 0; l < 8; l++) begin
+        block_t b;
+        b = idle_block();
+        if (bad[l])
+          b.sync = 2'b00;
+        push_block(l, b);
+      end
     endfunction
 
     function void emit_marker();
@@ -357,13 +377,17 @@ package lmon_tx_pkg;
       end
     endfunction
 
+    // From the switch boundary on, every beat goes out under the new map.
+    function void apply_change();
+      width_code     = change_width;
+      map            = change_map;
+      change_pending = 0;
+    endfunction
+
     function void start_flit();
       flit_entry entry;
-      if (change_pending && change_lead == 0) begin
-        width_code     = change_width;
-        map            = change_map;
-        change_pending = 0;
-      end
+      if (change_pending && change_lead == 0)
+        apply_change();
       entry = model.add_flit(current.flit, width_code, map, beat);
       entry.deliver      = deliver && enabled;
       entry.trace_enable = trace_enable;
@@ -376,8 +400,11 @@ package lmon_tx_pkg;
     endfunction
 
     function void end_flit();
-      if (change_pending)
+      if (change_pending) begin
         change_lead--;
+        if (change_lead == 0)
+          apply_change();
+      end
       flit_open = -1;
     endfunction
 
@@ -389,6 +416,7 @@ package lmon_tx_pkg;
           beat++;
           return;
         end
+        header_period = 0;
         if (items.size() == 0) begin
           emit_idle();
           since_marker++;
@@ -427,11 +455,17 @@ package lmon_tx_pkg;
               change_lead    = current.lead;
               change_width   = current.width_code;
               change_map     = current.map;
+              if (current.lead == 0)
+                apply_change();
             end
           end
         end
         default: begin
-          emit_idle();
+          header_period = current.bad_period;
+          if (current.bad_period > 0 && current_beat % current.bad_period == 0)
+            emit_idle(current.bad_lanes);
+          else
+            emit_idle();
           current_beat++;
           if (current_beat >= current.beats)
             busy = 0;
