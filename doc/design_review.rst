@@ -253,3 +253,27 @@ ran against the datasheet and the RTL, after the plan was fixed.
        (M3), and the overrun check on the synchronized fill level (above
        DEPTH words) acts in every cycle, also while the reader waits.
      - ``+test=failover``
+   * - M6
+     - A lane rejoins the read set only if its marker is already at its
+       head when the read set reads its own marker. A lane that lags the
+       others by one block misses that marker and waits for the next one,
+       a whole marker period later.
+     - low
+     - None yet. The lane joins at the next marker, so nothing is lost
+       beyond the wait, but a lane reset case of the bench passes only
+       because its phase happens to fit (about 1 in 128 of the phases
+       would make it wait). Holding the read set's marker beat for the
+       deskew range before closing the join window would remove it.
+     - open; ``+test=reset_lane``
+   * - M7
+     - Mutants that the bench does not catch: the overrun compare missing
+       a fill of exactly 12, a beat that mixes word 0 of a message with
+       words 1 and 2 on other lanes, the read pointer's reset value for
+       the one cycle after a core reset, the phase of the lock window, a
+       stale word read in the cycles before lost lock reaches the core,
+       gap invalidation of a slot 126 or 127 numbers back, and the overrun
+       flag of a lane whose clock was stopped through a core reset.
+     - low
+     - Most change nothing that the datasheet defines at the ports. The
+       gap case is datasheet behaviour and wants a longer replay test.
+     - mutant check of both levels (27 of 30 and 18 or 19 of 20)
