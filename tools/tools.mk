@@ -44,6 +44,7 @@ $(BUILD)/lmon/synth.v: tools/synth.tcl $(RTL_FILES) constraints/lmon_func.sdc co
 layout_env = LEVEL=$(1) BUILD_DIR=$(abspath $(BUILD)/$(1)) \
              NETLIST=$(abspath $(BUILD)/$(1)/synth.v) \
              SDC=$(abspath constraints/$(1)_func.sdc) \
+             SHIFT_SDC=$(abspath constraints/$(1)_shift.sdc) \
              BLOCK_LEF=$(abspath $(BUILD)/lmon_port/lmon_port.lef) \
              BLOCK_LIB=$(abspath $(BUILD)/lmon_port/lmon_port_ss.lib)
 
