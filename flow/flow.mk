@@ -38,7 +38,7 @@ $(BUILD)/$(1)/8_groute.odb: $(BUILD)/$(1)/7_shift.odb flow/global_route.tcl $(ca
 	$$(call layout_stage,$(1),global_route,8_groute)
 
 $(BUILD)/$(1)/8_shift.odb: $(BUILD)/$(1)/8_groute.odb flow/shift_hold_routed.tcl $(call STAGE_DEPS,$(1))
-	$$(call layout_stage,$(1),shift_hold_routed,8_shift,SDC=$(abspath constraints/$(1)_shift.sdc))
+	$$(call layout_stage,$(1),shift_hold_routed,8_shift)
 
 $(BUILD)/$(1)/9_route.odb: $(BUILD)/$(1)/8_shift.odb flow/detail_route.tcl $(call STAGE_DEPS,$(1))
 	$$(call layout_stage,$(1),detail_route,9_route)

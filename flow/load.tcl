@@ -59,22 +59,32 @@ proc read_timing {} {
 set scene_corners {slow SS fast FF}
 
 proc read_timing_corners {} {
-    global lib_dir level scene_corners
+    global level scene_corners
     define_corners {*}[dict keys $scene_corners]
     dict for {scene view} $scene_corners {
-        foreach vt {LVT RVT SLVT} {
-            read_liberty -corner $scene $lib_dir/asap7sc7p5t_SEQ_${vt}_${view}_nldm_220123.lib
-            read_liberty -corner $scene $lib_dir/asap7sc7p5t_INVBUF_${vt}_${view}_nldm_220122.lib.gz
-            read_liberty -corner $scene $lib_dir/asap7sc7p5t_AO_${vt}_${view}_nldm_211120.lib.gz
-            read_liberty -corner $scene $lib_dir/asap7sc7p5t_OA_${vt}_${view}_nldm_211120.lib.gz
-            read_liberty -corner $scene $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${view}_nldm_211120.lib.gz
-        }
-        if {$level eq "lmon"} {
-            read_liberty -corner $scene $lib_dir/fakeram_256x64.lib
-            read_liberty -corner $scene [block_view [string tolower $view]]
+        foreach file [corner_libraries $view] {
+            read_liberty -corner $scene $file
         }
     }
     set_dont_use {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* DFFHQx4_ASAP7_75t_* DHL* DLL*}
+}
+
+# The Liberty files of one corner, standard cells first.
+proc corner_libraries {view} {
+    global lib_dir level
+    set files {}
+    foreach vt {LVT RVT SLVT} {
+        lappend files \
+            $lib_dir/asap7sc7p5t_SEQ_${vt}_${view}_nldm_220123.lib \
+            $lib_dir/asap7sc7p5t_INVBUF_${vt}_${view}_nldm_220122.lib.gz \
+            $lib_dir/asap7sc7p5t_AO_${vt}_${view}_nldm_211120.lib.gz \
+            $lib_dir/asap7sc7p5t_OA_${vt}_${view}_nldm_211120.lib.gz \
+            $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${view}_nldm_211120.lib.gz
+    }
+    if {$level eq "lmon"} {
+        lappend files $lib_dir/fakeram_256x64.lib [block_view [string tolower $view]]
+    }
+    return $files
 }
 
 # The partition's timing view of one corner, beside the slow one.
@@ -138,10 +148,12 @@ proc adopt_new_cells {} {
 # The HB delay cells are barred with the other xp cells, but a lane input
 # needs about 190 ps of delay, which costs three to four times as many
 # buffers. They are freed for hold repair alone.
-proc repair_hold {margin} {
+# With both modes loaded, setup_margin is the setup slack of every mode
+# that the hold cells must leave in hand.
+proc repair_hold {margin {setup_margin 0}} {
     set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
     unset_dont_use $delay_cells
-    repair_timing -hold -hold_margin $margin
+    repair_timing -hold -hold_margin $margin -setup_margin $setup_margin
     set_dont_use $delay_cells
 }
 
@@ -157,18 +169,53 @@ proc set_wire_estimates {} {
 }
 
 # Behind the tree every clock is propagated, as sign-off times it.
-proc read_constraints {} {
-    read_sdc $::env(SDC)
+proc read_constraints {{modes one}} {
+    if {$modes eq "both"} {
+        read_modes
+    } else {
+        read_sdc $::env(SDC)
+        propagate_clocks
+    }
+    set_wire_estimates
+}
+
+proc propagate_clocks {} {
     if {[info exists ::clock_tree_built] && $::clock_tree_built} {
         set_propagated_clock [all_clocks]
     }
-    set_wire_estimates
+}
+
+# Both modes in one session: the functional constraints (mode func, on the
+# corners' scenes) and the shift constraints (mode shift, on scenes
+# shift_slow and shift_fast), so that a repair under one mode keeps the
+# other's checks. The shift scenes exist before their SDC is read, since
+# its port budgets are taken at the mean scan_clk arrival of the mode.
+proc read_modes {} {
+    global scene_corners
+    read_sdc -mode func $::env(SDC)
+    propagate_clocks
+    set_mode shift
+    dict for {scene view} $scene_corners {
+        define_scene shift_$scene -mode shift -liberty [corner_libraries $view]
+    }
+    set_mode shift
+    read_sdc $::env(SHIFT_SDC)
+    propagate_clocks
+    set_mode func
+}
+
+proc mode_scenes {mode} {
+    global scene_corners
+    if {$mode eq "shift"} {
+        return [lmap scene [dict keys $scene_corners] {string cat shift_ $scene}]
+    }
+    return [dict keys $scene_corners]
 }
 
 # ----------------------------------------------------------------------------
 # Checkpoints
 # ----------------------------------------------------------------------------
-proc open_checkpoint {stage {corners one}} {
+proc open_checkpoint {stage {corners one} {modes one}} {
     global build_dir
     read_physical
     if {$corners eq "both"} {
@@ -177,7 +224,7 @@ proc open_checkpoint {stage {corners one}} {
         read_timing
     }
     read_db $build_dir/$stage.odb
-    read_constraints
+    read_constraints $modes
 }
 
 proc save_checkpoint {stage} {
@@ -203,9 +250,11 @@ proc path_levels {path} {
 }
 
 # Parasitics come from placement, global routes, or an extraction that the
-# stage has already read (none).
-proc report_stage_timing {stage {parasitics placement}} {
+# stage has already read (none). With both modes loaded, scenes names
+# those of the mode of commands, which otherwise times its first alone.
+proc report_stage_timing {stage {parasitics placement} {scenes {}}} {
     global build_dir
+    set where [expr {[llength $scenes] ? [list -scenes $scenes] : {}}]
     if {$parasitics ne "none"} {
         estimate_parasitics -$parasitics
     }
@@ -218,12 +267,12 @@ proc report_stage_timing {stage {parasitics placement}} {
     foreach group $groups {
         set line [format "%-12s" $group]
         foreach side {max min} {
-            set worst [find_timing_paths -path_delay $side -path_group [list $group] -group_path_count 1]
+            set worst [find_timing_paths {*}$where -path_delay $side -path_group [list $group] -group_path_count 1]
             if {![llength $worst]} {
                 append line [format " %10s %12s %8s" -- -- --]
                 continue
             }
-            set failing [find_timing_paths -path_delay $side -path_group [list $group] \
+            set failing [find_timing_paths {*}$where -path_delay $side -path_group [list $group] \
                 -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
             set tns 0.0
             foreach path $failing {
@@ -236,17 +285,17 @@ proc report_stage_timing {stage {parasitics placement}} {
 
     puts $file ""
     puts $file [format "%8s %6s  %-40s %s" slack levels start end]
-    foreach path [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack] {
+    foreach path [find_timing_paths {*}$where -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack] {
         puts $file [format "%8.1f %6d  %-40s %s" [get_property $path slack] [path_levels $path] \
             [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
     }
     close $file
 
     foreach group $groups {
-        report_checks -path_delay max -path_group [list $group] -fields {fanout cap slew} \
+        report_checks {*}$where -path_delay max -path_group [list $group] -fields {fanout cap slew} \
             -digits 1 >> $build_dir/$stage.timing.rpt
     }
-    report_checks -path_delay min -group_path_count 5 -fields {fanout cap slew} \
+    report_checks {*}$where -path_delay min -group_path_count 5 -fields {fanout cap slew} \
         -digits 1 >> $build_dir/$stage.timing.rpt
     report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build_dir/$stage.timing.rpt
     report_design_area >> $build_dir/$stage.timing.rpt

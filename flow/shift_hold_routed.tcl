@@ -4,12 +4,15 @@
 # Setup repair and design repair on the global routes time the functional
 # constraints only, in which the scan outputs have no hold check, and they
 # undid part of the shift repair there. Hold is repaired once more under
-# the shift constraints before detailed routing.
+# the shift constraints before detailed routing. Both modes are loaded, so
+# that the hold cells keep the functional setup margin: timed under the
+# shift constraints alone, whose period is 10 ns, they had taken 380 ps
+# from functional paths and 490 ps from the scan output bounds.
 
 source [file join [file dirname [info script]] load.tcl]
 
 set ::clock_tree_built 1
-open_checkpoint 8_groute both
+open_checkpoint 8_groute both both
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
@@ -17,11 +20,17 @@ global_route -allow_congestion
 estimate_parasitics -global_routing
 
 global_route -start_incremental
-repair_hold $shift_hold_margin
+repair_hold $shift_hold_margin $route_setup_margin
 adopt_new_cells
 detailed_placement
 global_route -end_incremental
 check_placement -verbose
 
-report_stage_timing 8_shift global_routing
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+report_stage_timing 8_shift_func global_routing [mode_scenes func]
+set_mode shift
+report_stage_timing 8_shift none [mode_scenes shift]
+set_mode func
 save_checkpoint 8_shift

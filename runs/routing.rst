@@ -278,11 +278,59 @@ both modes and every electrical check, but the 7,052 buffers of the
 second shift repair lengthened the chains' last hops, and the functional
 bound of 1,000 ps on the scan outputs was missed by 271 ps.
 
-9. Not checked
-==============
+9. Top shift repair in both modes
+=================================
+
+The rebuilt top met core_clk by 18.5 ps on the global routes and missed
+it by 277 ps after detailed routing (140 endpoints, TNS -7,958 ps), and
+the scan output bounds by 409 ps. Neither wires nor the router were the
+cause: the netlist changed between the two reports. The second shift
+repair on the global routes (8_shift) ran under the shift constraints
+alone, whose 10 ns period hid the functional setup checks, and its 4,539
+hold cells went onto functional paths. The worst path carried five of
+them in a row:
+
+.. code-block:: text
+
+   -277.2  u_port3/evt_overrun[0] -> u_port3_stamp.lane_bits[30] (20 levels)
+        1    1.1   34.3   83.6  854.1 v hold41112/Y (HB3xp67_ASAP7_75t_R)
+        1    0.8   34.6  112.3  966.5 v hold41113/Y (HB4xp67_ASAP7_75t_R)
+        1    0.6   27.9   63.4 1526.8 ^ hold41226/Y (HB3xp67_ASAP7_75t_R)
+        1    0.8   27.2   52.2 1579.0 ^ hold41227/Y (HB2xp67_ASAP7_75t_R)
+        1    0.8   32.2   68.7 1647.8 ^ hold45351/Y (HB3xp67_ASAP7_75t_R)
+
+The stage now loads both modes in one session: the functional SDC as
+mode func on the slow and fast scenes, the shift SDC as mode shift on
+scenes shift_slow and shift_fast, whose scenes exist before that SDC is
+read so that its port budgets find the mean scan_clk arrival. The hold
+repair then keeps the functional setup margin of the global routes
+(route_setup_margin, 30 ps) in every mode. The stage writes the shift
+report as before and the functional one as 8_shift_func.timing.rpt. The
+table below gives the flow's figures on extracted wires at SS and FF
+(top-9 from the unchanged 8_groute checkpoint).
+
+==============================================  ==============  ==============
+Figure                                          top-8b          top-9
+==============================================  ==============  ==============
+hold cells of the second shift repair           4,539           2,741
+core_clk setup on global routes after it (ps)   --              -4.1
+core_clk setup, worst and total (ps)            -277.2, -7,958  +9.0, 0
+core_clk setup, failing endpoints               140             0
+core_clk hold (ps)                              +13.5           +12.1
+scan output bounds, worst and total (ps)        -409.5, -11,436 +40.1, 0
+shift hold on extracted wires, SS and FF (ps)   --              +14.9, +12.1
+router markers                                  0               0
+design area (um2)                               47,492          47,315
+==============================================  ==============  ==============
+
+Shift hold on extracted wires was read in a session of its own with both
+modes and the final SPEF; the stage reports time the global routes.
+
+10. Not checked
+===============
 
 No whole sign-off has been run, so DRC, LVS, IR drop, power and the
 levels check are not judged here. The partition's timing views come from
 its routed database, but the top's figures for paths into the partitions
-rest on those views and are estimates. The SRAM model is the kit's
+rest on those views and are estimates. Top-9 has no sign-off run yet. The SRAM model is the kit's
 typical-only view. Flat timing across the hierarchy was not run.

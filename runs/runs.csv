@@ -31,3 +31,6 @@ top-8,lmon,detailed routing,-825.3,-149924,+5.0,0,0,44342,extracted; shift hold 
 route-4,lmon_port,detailed routing,+5.2,0,+11.5,0,0,,changed elastic buffer RTL; second shift repair on the global routes (505 buffers)
 signoff-5,lmon_port,sign-off slack,+15.1,0,+5.7,0,0,,route-4; slack clean; scan_in[22] left without a port buffer
 signoff-6,lmon,sign-off slack,-802.0,-134300,,0,0,44342,top-8; shift hold and electrical clean; scan_out bound missed by 271 ps after the shift hold buffers
+top-8b,lmon,detailed routing,-277.2,-7958,+13.5,0,0,47492,rebuild from current RTL; 4539 shift hold cells timed without the functional mode; scan_out bounds -409.5
+top-9,lmon,global routing,-4.1,-4.1,+18.2,0,,,second shift repair in both modes with 30 ps of functional setup kept (2741 hold cells against 4539); scan_out bounds +30.2; shift hold +3.2
+top-9,lmon,detailed routing,+9.0,0,+12.1,0,0,47315,extracted; scan_out bounds +40.1 (top-8b -409.5 and core_clk -277.2 on 140 endpoints); shift hold +14.9 SS +12.1 FF
