@@ -36,7 +36,7 @@ check-bench:
 	$(SIGNOFF) run signoff/lmon_port.toml --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_lmon_port
 	$(SIGNOFF) run signoff/lmon.toml --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_lmon
 
-check-early: $(BUILD)/lmon_port/6_place.odb $(BUILD)/lmon/synth.v
+check-early: $(BUILD)/lmon_port/6_place.odb $(BUILD)/lmon/synth.v lmon_port-abstract
 	$(SIGNOFF) run signoff/lmon_port.toml --early $(BUILD)/lmon_port/6_place.def -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/lmon.toml --early $(BUILD)/lmon/synth.v -j $(SIGNOFF_JOBS)
 
