@@ -176,3 +176,37 @@ value, a top netlist whose ``trace_valid`` is never reset, and a copy of
 the routed partition netlist under ``build/figures/bad`` with the scan
 input of ``u_check.flit_data[173]`` left open. Every check refused its
 input.
+
+7. Second run (figures-2)
+=========================
+
+The figures were taken again after the depth was set to 12, the top's
+register read was pipelined and the routed shift hold repair kept
+functional setup (partition route-5, top top-9, commit 82598de). The
+table below compares the two runs.
+
+=================================================  ============  ============  ============
+Figure                                             Target        figures-1     figures-2
+=================================================  ============  ============  ============
+flat setup, func, SS (core_clk)                    0 ps          -825.3 ps     +11.8 ps
+flat hold, func, SS (core_clk)                     0 ps          +22.0 ps      -9.5 ps
+flat hold, shift, SS (scan_clk)                    0 ps          -325.7 ps     -526.2 ps
+flat hold, shift, FF (scan_clk)                    0 ps          -144.9 ps     -205.4 ps
+core_clk insertion                                 600 ps        573.7 ps      518.0 ps
+core_clk skew across the hierarchy                 100 ps        164.2 ps      108.0 ps
+lane clock insertion, worst of 32                  350 ps        182.2 ps      202.8 ps
+lane clock skew, worst of 32                       80 ps         18.1 ps       20.4 ps
+Gray bus delay, worst of 64                        600 ps        331.0 ps      402.2 ps
+Gray bus arrival spread, worst of 64               120 ps        59.2 ps       89.4 ps
+buffer read to flit output                         5 cycles      4 cycles      4 cycles
+SLVT share, whole                                  35 %          4.7 %         3.7 %
+cells, partition / top / whole                     --            24,472 /      27,104 /
+                                                                 73,955 /      64,713 /
+                                                                 171,843       173,129
+=================================================  ============  ============  ============
+
+Functional setup across the hierarchy now closes. Functional hold misses
+by 9.5 ps on one core_clk endpoint at SS, and the shift-mode misses at
+the partitions' lane inputs remain, for the reason given in section 4.
+The core_clk skew is 8 ps over its target. These misses stand in the
+open-items list under figure-flat-timing and figure-core-clock.

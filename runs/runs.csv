@@ -34,3 +34,7 @@ signoff-6,lmon,sign-off slack,-802.0,-134300,,0,0,44342,top-8; shift hold and el
 top-8b,lmon,detailed routing,-277.2,-7958,+13.5,0,0,47492,rebuild from current RTL; 4539 shift hold cells timed without the functional mode; scan_out bounds -409.5
 top-9,lmon,global routing,-4.1,-4.1,+18.2,0,,,second shift repair in both modes with 30 ps of functional setup kept (2741 hold cells against 4539); scan_out bounds +30.2; shift hold +3.2
 top-9,lmon,detailed routing,+9.0,0,+12.1,0,0,47315,extracted; scan_out bounds +40.1 (top-8b -409.5 and core_clk -277.2 on 140 endpoints); shift hold +14.9 SS +12.1 FF
+route-5,lmon_port,detailed routing,+36.1,0,+9.6,0,0,4836,DEPTH 12 (21116 cells at synthesis); extracted; 36 global-route edges over the derated capacity with free tracks
+signoff-7,lmon_port,whole sign-off,+32.7,0,+7.8,0,0,4810,route-5; every check passed on its items; stale pending rows and no recorded figures failed the run
+figures-2,both,project figures,+11.8,0,-9.5,,,,route-5 and top-9; flat func SS; core_clk skew 108.0 ps; shift hold -526.2 ps at SS
+signoff-8,lmon_port,whole sign-off,+32.7,0,+7.8,0,0,4810,route-5; SIGNOFF PASS; IR drop 0.86 %; figures recorded in runs/signoff.csv

@@ -1,0 +1,79 @@
+.. ==========================================================================
+.. signoff.rst : whole sign-off runs of the partition
+.. ==========================================================================
+
+==========================================
+Broomcorn-LMON partition sign-off runs
+==========================================
+
+1. Runs
+=======
+
+The partition ``lmon_port`` was taken through the whole sign-off command
+twice on the routed layout of route-5 (DEPTH 12, commit 95499b5 for its
+RTL), with ``signoff run signoff/lmon_port.toml -j 6`` and then with
+``-j 8 --record``. The top has had no whole run.
+
+2. signoff-7
+============
+
+Every check of the partition passed on its own items. The run failed
+only on the open-items list and on the record of figures:
+
+.. code-block:: text
+
+   FAIL  antenna      0 of 1 items passed, 25 s
+           fail pending/*: nothing fails under the pending row lmon_port:antenna: remove the row
+   ...
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for lmon_port: run once with --record, and commit it
+   figures: bench_port_gbps=240.07 synth_cells=21116 die_area_um2=7032.3 core_area_um2=6669.2
+            cell_area_um2=4810.4 wire_length_um=1.7561e+05 power_mw=12.949 period_ns=1
+            setup_slack_ns=0.032658 hold_slack_ns=0.00775 timed_endpoints=31556
+
+The pending rows of the partition had been written before the first
+layout and named every layout check. They were removed, and the run was
+repeated with ``--record`` so that ``runs/signoff.csv`` holds the
+partition's figures.
+
+3. signoff-8
+============
+
+The second run passed every check. Its last lines were:
+
+.. code-block:: text
+
+   PASS  gatesim      ...
+   PASS  mutants      2 of 2 items passed
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   figures: bench_port_gbps=240.07 synth_cells=21116 die_area_um2=7032.3 core_area_um2=6669.2
+            cell_area_um2=4810.4 wire_length_um=1.7561e+05 power_mw=12.949 period_ns=1
+            setup_slack_ns=0.032658 hold_slack_ns=0.00775 timed_endpoints=31556
+   SIGNOFF PASS lmon_port: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+The main figures of the two runs are given below. They are the same,
+because both read the same layout (taken from each run's report).
+
+==============================  ============  ============
+Figure                          signoff-7     signoff-8
+==============================  ============  ============
+verdict                         FAIL          PASS
+setup slack (ns)                0.0327        0.0327
+hold slack (ns)                 0.0078        0.0078
+clock latency (ns)              0.304         0.304
+clock skew (ns)                 0.127         0.127
+power (mW)                      12.95         12.95
+static IR drop (%)              0.86          0.86
+router markers                  0             0
+==============================  ============  ============
+
+The antenna check is not applicable, because the ASAP7 technology LEF has
+no antenna rules.
+
+4. Not checked
+==============
+
+The partition's whole run judges the partition alone. Flat timing with
+the top, the top's clock skew across the hierarchy and the top's share of
+the IR-drop budget are not part of it (see the figures record). The run
+took about 50 minutes on a machine shared with other jobs.
