@@ -3,7 +3,7 @@
 # ============================================================================
 # The constraints are read as sign-off reads them in MODE, with the test
 # inputs held, and written out whole with the tree's reference pins, so
-# that the integrator needs neither the project's SDC files nor helpers.
+# that the integrator needs neither the project's SDC files nor the procs they source.
 
 source [file join [file dirname [info script]] load.tcl]
 
