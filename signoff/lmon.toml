@@ -95,3 +95,16 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
+
+# ============================================================================
+# Structure
+# ============================================================================
+[[allow]]
+what   = "constant_output"
+names  = ["trace_data[40]", "trace_data[41]", "trace_data[42]", "trace_data[43]", "trace_data[44]", "trace_data[45]", "trace_data[46]", "trace_data[47]", "trace_data[48]", "trace_data[49]", "trace_data[50]", "trace_data[51]", "trace_data[52]", "trace_data[53]", "trace_data[54]", "trace_data[55]", "trace_data[56]", "trace_data[57]", "trace_data[58]", "trace_data[59]"]
+reason = "bits [59:40] of the lane-event record detail are zero by the interface datasheet, section 7.2"
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "reg_addr[1:0] is ignored (byte addresses of 32-bit registers) and no register has a writable bit above 8 (interface datasheet, section 8)"
