@@ -77,3 +77,28 @@ The partition's whole run judges the partition alone. Flat timing with
 the top, the top's clock skew across the hierarchy and the top's share of
 the IR-drop budget are not part of it (see the figures record). The run
 took about 50 minutes on a machine shared with other jobs.
+
+5. Top, signoff-9
+=================
+
+The top's first whole run read the routed top of top-9 with the routed
+partition of route-5. It had passed lock, size, design, bench, crossings,
+equivalence, LVS, the RTL check, coverage, parasitics, slack, corners,
+routing, macros, power and gate-level simulation when the session ended,
+and had not reached DRC, the clock checks, the constraint checks, levels
+or the record. It failed three items of its own:
+
+.. code-block:: text
+
+   fail constant_output: 20 constant outputs not listed under [[allow]] what = "constant_output": trace_data[40] ...
+   fail unread_input: 25 unread inputs not listed under [[allow]] what = "unread_input": reg_addr[0], reg_addr[1] ...
+   fail port_buffers: 2 ports meet logic with no buffer or pad between: scan_in[17], scan_in[18]
+   fail drop/VDD: 2.1573 % (at most 2), 15.1 mV at u_port0_shadow.u_bank2.u_ram (69.326, 116.496)
+
+The constant outputs are the zero bits [59:40] of the lane-event record
+and the unread inputs are reg_addr[1:0] and reg_wdata above bit 8, both as
+the interface datasheet defines them, so they are now listed under
+``[[allow]]`` with that reason. The IR drop is read with the grid fed over
+its block pins, because the configuration names no bump points yet, and
+the two scan inputs were skipped by the flow's port buffering. Both stand
+in the open-items list.

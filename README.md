@@ -15,9 +15,12 @@ request/acknowledge register port for configuration and counters.
 ![Routed top level](runs/lmon_routed.png)
 
 **Status: not signed off.** The partition `lmon_port` gives SIGNOFF PASS in a whole run of the
-sign-off command (run signoff-8); the top `lmon` is routed but has had no
-whole sign-off run yet, and two of the project's own figures miss their targets
-(flat timing and core_clk skew). Every open item stands in
+sign-off command (run signoff-8). The top `lmon` is routed, and its first
+whole run (signoff-9) had passed timing, equivalence, LVS, routing, power
+and gate-level simulation, and missed static IR drop (2.16 % against its
+2 % share) and two port buffers, when the session ended before its DRC and
+clock checks. Two of the project's own figures miss their targets (flat
+timing and core_clk skew). Every open item stands in
 [signoff/pending](signoff/pending). Figures are from the layouts of commit 82598de and the
 runs named in the table; runs are recorded in [runs/](runs/).
 
@@ -33,7 +36,7 @@ layouts of both levels.
 | Target | Limit | Measured | Run | Met |
 |---|---|---|---|---|
 | core_clk at 1.0 GHz, partition (setup / hold) | 0 ps | +32.7 / +7.8 ps | signoff-8 | yes |
-| core_clk at 1.0 GHz, top (setup / hold, flow report) | 0 ps | +9.0 / +12.1 ps | top-9 | not signed off |
+| core_clk at 1.0 GHz, top (setup / hold, flow report) | 0 ps | +9.0 / +12.1 ps | top-9 | slack check passed in signoff-9 |
 | flat timing, functional SS (setup / hold) | 0 ps | +11.8 / -9.5 ps | figures-2 | no |
 | flat timing, shift hold at SS / FF | 0 ps | -526.2 / -205.4 ps | figures-2 | no |
 | core_clk insertion, corner pin to any flop or SRAM | 600 ps | 518.0 ps | figures-2 | yes |
@@ -45,7 +48,7 @@ layouts of both levels.
 | elastic-buffer read to partition flit output | 5 cycles | 4 cycles | figures-2 | yes |
 | SLVT share of cells (partition / top / whole) | 35 % | 3.5 / 4.1 / 3.7 % | figures-2 | yes |
 | static IR drop, partition share of 3 % | 1 % | 0.86 % | signoff-8 | yes |
-| static IR drop, top share | 2 % | not measured | - | open |
+| static IR drop, top share | 2 % | 2.16 % | signoff-9 | no |
 | sustained throughput of the slowest port at x8 | 240 Gb/s | 240.07 Gb/s | bench, +test=workload | yes |
 | scan shift through every chain (partition / top) | all | 32 of 32 / 152 of 152 | figures-2 | yes |
 | control outputs known after reset | all | 50 of 50 | figures-2 | yes |
@@ -79,7 +82,11 @@ Closed:
 Open (each with its figure in [signoff/pending](signoff/pending) or
 [doc/design_review.rst](doc/design_review.rst)):
 
-- The top's whole sign-off run has not been made.
+- The top's whole sign-off run (signoff-9) is incomplete: static IR drop
+  is 2.16 % against 2 % (no bump points are named yet, so the grid is fed
+  over its block pins), scan_in[17] and scan_in[18] have no port buffer,
+  and DRC, clock and constraint checks had not reported when the session
+  ended.
 - Flat timing across the hierarchy misses functional hold at SS by 9.5 ps
   on one endpoint and shift-mode hold by up to 526 ps, because the
   partition's timing views carry no scan_clk arcs and the top is repaired
