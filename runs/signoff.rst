@@ -84,7 +84,7 @@ took about 50 minutes on a machine shared with other jobs.
 The top's first whole run read the routed top of top-9 with the routed
 partition of route-5. It had passed lock, size, design, bench, crossings,
 equivalence, LVS, the RTL check, coverage, parasitics, slack, corners,
-routing, macros, power and gate-level simulation when the session ended,
+routing, macros, power and gate-level simulation when the run was stopped,
 and had not reached DRC, the clock checks, the constraint checks, levels
 or the record. It failed three items of its own:
 

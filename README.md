@@ -18,7 +18,7 @@ request/acknowledge register port for configuration and counters.
 sign-off command (run signoff-8). The top `lmon` is routed, and its first
 whole run (signoff-9) had passed timing, equivalence, LVS, routing, power
 and gate-level simulation, and missed static IR drop (2.16 % against its
-2 % share) and two port buffers, when the session ended before its DRC and
+2 % share) and two port buffers, when it was stopped before its DRC and
 clock checks. Two of the project's own figures miss their targets (flat
 timing and core_clk skew). Every open item stands in
 [signoff/pending](signoff/pending). Figures are from the layouts of commit 82598de and the
@@ -85,7 +85,7 @@ Open (each with its figure in [signoff/pending](signoff/pending) or
 - The top's whole sign-off run (signoff-9) is incomplete: static IR drop
   is 2.16 % against 2 % (no bump points are named yet, so the grid is fed
   over its block pins), scan_in[17] and scan_in[18] have no port buffer,
-  and DRC, clock and constraint checks had not reported when the session
+  and DRC, clock and constraint checks had not reported when the run was
   ended.
 - Flat timing across the hierarchy misses functional hold at SS by 9.5 ps
   on one endpoint and shift-mode hold by up to 526 ps, because the
