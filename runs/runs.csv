@@ -38,4 +38,4 @@ route-5,lmon_port,detailed routing,+36.1,0,+9.6,0,0,4836,DEPTH 12 (21116 cells a
 signoff-7,lmon_port,whole sign-off,+32.7,0,+7.8,0,0,4810,route-5; every check passed on its items; stale pending rows and no recorded figures failed the run
 figures-2,both,project figures,+11.8,0,-9.5,,,,route-5 and top-9; flat func SS; core_clk skew 108.0 ps; shift hold -526.2 ps at SS
 signoff-8,lmon_port,whole sign-off,+32.7,0,+7.8,0,0,4810,route-5; SIGNOFF PASS; IR drop 0.86 %; figures recorded in runs/signoff.csv
-signoff-9,lmon,whole sign-off (incomplete),,,,0,,47315,top-9; slack, equiv, lvs, routing, power, gatesim, coverage passed; IR drop 2.16 % (share 2 %); 2 scan inputs without port buffer; drc and clock checks not reached
+signoff-9,lmon,whole sign-off,+25.8,0,+14.1,0,0,47315,top-9; IR drop 2.16 % (share 2 %); 2 scan inputs without port buffer; one clock pin slew 121.8 ps at TT; drc lvs equiv gatesim passed

@@ -82,11 +82,11 @@ took about 50 minutes on a machine shared with other jobs.
 =================
 
 The top's first whole run read the routed top of top-9 with the routed
-partition of route-5. It had passed lock, size, design, bench, crossings,
-equivalence, LVS, the RTL check, coverage, parasitics, slack, corners,
-routing, macros, power and gate-level simulation when the run was stopped,
-and had not reached DRC, the clock checks, the constraint checks, levels
-or the record. It failed three items of its own:
+partition of route-5. It passed lock, size, design, bench, mutants,
+coverage, crossings, equivalence, LVS, DRC, the RTL check, parasitics,
+slack (setup +25.8 ps, hold +14.1 ps), corners, routing, macros, power
+(195.6 mW), gate-level simulation, the constraint checks and levels. It
+failed these items of its own:
 
 .. code-block:: text
 
@@ -94,11 +94,14 @@ or the record. It failed three items of its own:
    fail unread_input: 25 unread inputs not listed under [[allow]] what = "unread_input": reg_addr[0], reg_addr[1] ...
    fail port_buffers: 2 ports meet logic with no buffer or pad between: scan_in[17], scan_in[18]
    fail drop/VDD: 2.1573 % (at most 2), 15.1 mV at u_port0_shadow.u_bank2.u_ram (69.326, 116.496)
+   fail slew/func/TT: 121.8 ps (at most 60), u_trace.trace_record[101]$_DFFE_PP_/CLK; 1 of 7460 pins over
+   error run: runs/signoff.csv has no row for lmon: run once with --record, and commit it
 
 The constant outputs are the zero bits [59:40] of the lane-event record
 and the unread inputs are reg_addr[1:0] and reg_wdata above bit 8, both as
 the interface datasheet defines them, so they are now listed under
 ``[[allow]]`` with that reason. The IR drop is read with the grid fed over
-its block pins, because the configuration names no bump points yet, and
-the two scan inputs were skipped by the flow's port buffering. Both stand
-in the open-items list.
+its block pins, because the configuration names no bump points yet. The
+two scan inputs were skipped by the flow's port buffering, and one leaf of
+the trace register's clock is left with a slow edge. These three stand in
+the open-items list and are the next layout work.
