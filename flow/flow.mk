@@ -74,7 +74,7 @@ endef
 # inputs, GDS of hardened blocks.
 BLOCK_VIEWS = $(BUILD)/lmon_port/lmon_port.lef $(addprefix $(BUILD)/lmon_port/lmon_port_,ss.lib tt.lib ff.lib)
 
-$(eval $(call level_stages,lmon_port,,,640))
+$(eval $(call level_stages,lmon_port,,,640,flow/clock_trunk_lmon_port.tcl))
 $(eval $(call level_stages,lmon,$(BUILD)/lmon_port/lmon_port.lef,flow/power_grid_lmon.tcl,1800,flow/clock_trunk_lmon.tcl $(BLOCK_VIEWS),$(BUILD)/lmon_port/final.gds))
 
 # ----------------------------------------------------------------------------

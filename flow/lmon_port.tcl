@@ -101,7 +101,10 @@ set clock_cluster_span 12
 # ----------------------------------------------------------------------------
 set cts_setup_margin   10
 set cts_hold_margin    5
-set shift_hold_margin  10
+# Extraction read the scan inputs' paths to the first flip-flops of the
+# lane chains 15 ps faster than the global routes, and shift hold missed
+# by 5 ps there (signoff-10), so shift hold keeps 20 ps in hand.
+set shift_hold_margin  20
 
 # ----------------------------------------------------------------------------
 # Routing
