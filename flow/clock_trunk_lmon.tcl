@@ -153,6 +153,61 @@ foreach place [trunk_places $pin_x $pin_y] {
 }
 puts "clock_trunk: $stage scan clock repeaters to the core mux"
 
+# ----------------------------------------------------------------------------
+# Scan clock bus to the partitions
+# ----------------------------------------------------------------------------
+# In shift each partition's registers are clocked from its scan_clk pin.
+# Left on the port net, the pins were reached over a chain of repair
+# buffers, port 3 at 970 ps against 450 ps at the top's registers, and
+# flat shift timing missed hold by 526 ps. The pins therefore hang on a bus
+# of repeaters from the port along the foot of the band, each pin on the
+# last repeater west of it, so that every pin is reached well before the
+# top's registers. The shift repair then delays each pin to the others.
+set scan_port_net [$scan_port getNet]
+set scan_pins {}
+foreach iterm $partition_pins {
+    set scan_pin [[$iterm getInst] findITerm scan_clk]
+    $scan_pin disconnect
+    $scan_pin connect $scan_port_net
+    lappend scan_pins [list [lindex [box_center [$scan_pin getBBox]] 0] [[$iterm getInst] getName]/scan_clk]
+}
+set scan_pins [lsort -real -index 0 $scan_pins]
+set bus_y [expr {$band_bottom + $branch_rise}]
+set bus_end [lindex $scan_pins end 0]
+set repeater 0
+for {set x $pin_x} {$x < $bus_end} {set x [expr {$x + $trunk_spacing}]} {
+    set loads {}
+    foreach entry $scan_pins {
+        if {[lindex $entry 0] >= $x} {
+            lappend loads [lindex $entry 1]
+        }
+    }
+    set buffer [insert_buffer -buffer_cell $trunk_buffer -load_pins [get_pins $loads] \
+        -location [list [expr {max($x, $pin_x + 2.0)}] $bus_y] \
+        -buffer_name scan_clk_bus_$repeater -net_name scan_clk_bus_$repeater]
+    lappend trunk_cells [$buffer getName]
+    incr repeater
+}
+
+# The repair buffers that fed the pins now drive nothing.
+set removed 0
+set found 1
+while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+        if {[$inst isFixed] || ![string match BUF* [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm Y] getNet]
+        if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} continue
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} {
+            odb::dbNet_destroy $net
+        }
+        incr removed
+        set found 1
+    }
+}
+puts "clock_trunk: partition scan pins on a bus of $repeater repeaters, $removed idle buffers removed"
+
 set trunk_cells [get_cells $trunk_cells]
 set_dont_touch $trunk_cells
 foreach cell $trunk_cells {
@@ -208,9 +263,52 @@ proc first_register_pin {net} {
     error "clock_trunk: net [$net getName] reaches no register"
 }
 
+# A clock gate hangs on the nearest tree net at gate_depth buffers below
+# the mux. Placement estimates put the tree's levels in another order than
+# extraction, and the gates taken by estimate sat a level early or late,
+# their registers from 442 to 549 ps (top-12). Two buffers below the mux
+# they came together, at 531 to 558 ps, but 75 ps after the median of the
+# core registers (top-13): the gated branch is about 130 ps deep, more
+# than the tree below its first buffer.
+proc tree_depth {net} {
+    set depth 0
+    while 1 {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match clkbuf* [$driver getName]]} {
+            return $depth
+        }
+        incr depth
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
+proc nearest_at_depth {iterm depth candidates} {
+    lassign [box_center [$iterm getBBox]] x y
+    set best ""
+    set best_distance 1e9
+    foreach {net arrival place} $candidates {
+        if {[tree_depth $net] != $depth} continue
+        lassign $place net_x net_y
+        set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set best $net
+        }
+    }
+    if {$best eq ""} {
+        error "clock_trunk: the core tree has no net $depth buffers below its mux"
+    }
+    return $best
+}
+
 # Only tree buffers within reach are taken, so that no driver gets a far
 # load; where none is that near, the nearest one is.
-proc nearest_arrival {iterm target candidates reach} {
+proc nearest_arrival {iterm target candidates reach {taken {}}} {
     global wire_delay_per_um
     lassign [box_center [$iterm getBBox]] x y
     set best ""
@@ -218,6 +316,7 @@ proc nearest_arrival {iterm target candidates reach} {
     set nearest ""
     set nearest_distance 1e9
     foreach {net arrival place} $candidates {
+        if {$net in $taken} continue
         lassign $place net_x net_y
         set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
         if {$distance < $nearest_distance} {
@@ -235,7 +334,9 @@ proc nearest_arrival {iterm target candidates reach} {
 }
 
 proc attach_after_tree {} {
-    global block sram_pins gate_reach sram_reach clock_root_buffer
+    global block sram_pins gate_depth sram_reach clock_root_buffer
+    global partition_insertion branch_delay_cell branch_delay_step branch_delay_max
+    global branch_wire_lead
     set tapped {}
     estimate_parasitics -placement
     # Tree nets of the core mux and their arrivals; the mux itself is a weak
@@ -264,18 +365,52 @@ proc attach_after_tree {} {
         if {[tree_root [$clock_pin getNet]] ne "u_core_clock_mux.u_select"} continue
         set branch [expr {[late_arrival [first_register_pin [[$inst findITerm GCLK] getNet]]] \
                           - [late_arrival [get_pins [$inst getName]/CLK]]}]
-        set net [nearest_arrival $clock_pin [expr {$mean - $branch}] $candidates $gate_reach]
+        set net [nearest_at_depth $clock_pin $gate_depth $candidates]
         $clock_pin disconnect
         $clock_pin connect $net
         lappend tapped $net
         puts [format "clock_trunk: %s (branch %.1f ps) on %s" [$inst getName] $branch [$net getName]]
     }
 
+    # No two SRAM clock pins share a tree net: a leaf that drove four of
+    # them gave the register on it 122 ps of clock slew at TT (signoff-9).
+    set taken {}
     foreach iterm $sram_pins {
-        set net [nearest_arrival $iterm $mean $candidates $sram_reach]
+        set net [nearest_arrival $iterm $mean $candidates $sram_reach $taken]
         $iterm connect $net
+        lappend taken $net
         lappend tapped $net
         puts "clock_trunk: [[$iterm getInst] getName] on [$net getName]"
+    }
+
+    # The partitions' registers sit partition_insertion behind their pins
+    # (SS, late). Tapped straight off the trunk they came 55 ps before the
+    # top's registers, and core_clk skew across the hierarchy was 108 ps, so
+    # each branch is delayed until that sum reaches the top's mean, plus the
+    # lead that the long branch wires gain on extraction.
+    estimate_parasitics -placement
+    foreach branch [lsort [lmap cell [get_cells core_clk_branch_*] {get_full_name $cell}]] {
+        set output [[[$block findInst $branch] findITerm Y] getNet]
+        set pins {}
+        foreach iterm [$output getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            }
+        }
+        set held [list [get_cells $branch] [get_nets -of_objects [get_pins $branch/A]]]
+        unset_dont_touch $held
+        for {set stage 0} {$stage < $branch_delay_max} {incr stage} {
+            set arrival [expr {[tcl::mathop::+ {*}[lmap pin $pins {late_arrival $pin}]] / [llength $pins]}]
+            if {$arrival + $partition_insertion + $branch_delay_step / 2.0 >= $mean + $branch_wire_lead} break
+            set name ${branch}_delay_$stage
+            set cell [insert_buffer -buffer_cell $branch_delay_cell -load_pins [get_pins $branch/A] \
+                -buffer_name $name -net_name $name]
+            set_dont_touch [get_cells [$cell getName]]
+            estimate_parasitics -placement
+        }
+        set_dont_touch $held
+        puts [format "clock_trunk: %s pins at %.1f ps after %d delay stages, registers at %.1f ps" \
+            $branch $arrival $stage [expr {$arrival + $partition_insertion}]]
     }
 
     # A tapped net drives more wire than the builder sized it for: a BUFx4

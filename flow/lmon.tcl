@@ -63,14 +63,22 @@ set m7_strap_width     0.544
 set m7_strap_spacing   0.544
 set m7_strap_pitch     21.6
 set m7_strap_offset    2.0
-set m8_strap_width     1.600
+# Over the SRAMs and partitions M7 carries no signal, and one strap pair
+# for each SRAM left 2.9 mA in a 0.544 um strap and 2.16 % of drop
+# (signoff-9), so the macro grids take M7 four times as dense.
+set m7_macro_pitch     5.4
+set m7_macro_offset    1.0
+# M8 and M9 carry power only. At 0.4 ohm a square a 1.6 um strap lost
+# 3.6 mV over 6.6 um at 2.2 mA, so they cover half the die. At 1.8 um the
+# straps stay under the width from which M8 wants two cuts in every via.
+set m8_strap_width     1.800
 set m8_strap_spacing   1.000
-set m8_strap_pitch     16.0
-set m8_strap_offset    4.0
-set m9_strap_width     1.600
+set m8_strap_pitch     7.2
+set m8_strap_offset    3.0
+set m9_strap_width     1.800
 set m9_strap_spacing   1.000
-set m9_strap_pitch     16.0
-set m9_strap_offset    4.0
+set m9_strap_pitch     7.2
+set m9_strap_offset    3.0
 set m6_m7_cut_pitch    0.078
 set m8_m9_cut_pitch    0.114
 set supply_pin_layer   M9
@@ -115,9 +123,23 @@ set branch_buffer      BUFx12f_ASAP7_75t_L
 set branch_rise        3.0
 set sram_clock_pin     clk
 set wire_delay_per_um  0.4
-# A clock gate is a single load and may reach further up the tree for an
-# early enough tap than an SRAM pin, which stays near a leaf.
-set gate_reach         150.0
+# Mean late insertion of the partition's registers behind its core_clk pin
+# at SS, read on route-6 (189.9 ps). Delay stages on the branches bring the
+# partitions' registers near the top's mean.
+set partition_insertion 190.0
+set branch_delay_cell  BUFx6f_ASAP7_75t_L
+set branch_delay_step  18.0
+set branch_delay_max   8
+# Against placement estimates, extraction read the branches to the
+# partition pins 90 ps faster and the top's tree 45 ps faster (top-9). Aimed
+# 35 ps after the top's mean on estimates, the partitions' registers came
+# 21 ps ahead of the top's median on extracted wires (top-11), and paths
+# from the partitions into the top missed setup by 33 ps. Aimed 20 ps
+# after it, they came 24 ps ahead (top-13) and setup was met.
+set branch_wire_lead   20.0
+# An SRAM pin stays near a leaf. A clock gate hangs on the nearest net two
+# buffers below the mux.
+set gate_depth         2
 set sram_reach         80.0
 
 set clock_root_buffer  BUFx12f_ASAP7_75t_L
@@ -134,14 +156,27 @@ set cts_setup_margin   10
 set cts_hold_margin    5
 set shift_hold_margin  10
 
-# The register port's tree is a fifth of the core tree, which in shift
-# took thousands of hold buffers, so its mux's scan input is delayed.
+# In shift every branch of scan_clk is delayed up to the latest one. The
+# register port's tree is a fifth of the core tree, which in shift took
+# thousands of hold buffers. The partitions' registers sit 229 ps behind
+# their scan_clk pins at SS (route-6), which the top sees as pins alone.
+# Extraction read the partition pins' bus 80 ps faster than placement
+# estimates and the top's own tree 40 ps faster (top-12), so the pins are
+# counted with 190 ps.
 set shift_delays {
-    u_reg_clock_mux.u_select/B1  u_reg_block.*/CLK  0
+    u_core_clock_mux.u_select/B1  u_trace.*/CLK      0
+    u_reg_clock_mux.u_select/B1   u_reg_block.*/CLK  0
+    u_port0/scan_clk              u_port0/scan_clk   190
+    u_port1/scan_clk              u_port1/scan_clk   190
+    u_port2/scan_clk              u_port2/scan_clk   190
+    u_port3/scan_clk              u_port3/scan_clk   190
 }
 set shift_delay_cell   HB4xp67_ASAP7_75t_L
+set shift_trim_cell    BUFx2_ASAP7_75t_L
+set shift_trim_step    20.0
+set shift_free_scan_enable 1
 set shift_delay_step   70.0
-set shift_delay_max    16
+set shift_delay_max    24
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -149,11 +184,11 @@ set shift_delay_max    16
 set route_adjustment   0.25
 # Setup is about 20 ps worse on extracted wires than on global routes.
 set route_setup_margin 30
-# Extraction reads hold at the gated shadow registers about 20 ps worse
-# than the global routes, and the top has no repair on extracted wires.
-set route_hold_margin  25
+# A hold margin of 25 ps on the global routes took 9,683 hold buffers at
+# once (top-11), most of them on ends that met hold, and those on the
+# partition outputs' paths into the SRAMs cost setup. The margin is 10 ps,
+# and two repair rounds on extracted wires mend what extraction reads worse.
+set route_hold_margin  10
 set routed_hold_margin 5
-# Rerouting the repairs of a round left the crowded band with thousands of
-# router markers, so the top has no repair round on extracted wires.
-set route_rounds       0
+set route_rounds       2
 set filler_cells       {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

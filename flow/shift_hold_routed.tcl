@@ -14,6 +14,13 @@ source [file join [file dirname [info script]] load.tcl]
 set ::clock_tree_built 1
 open_checkpoint 8_groute both both
 
+# As in the first shift repair, scan_en is left free where the level says.
+if {[info exists shift_free_scan_enable] && $shift_free_scan_enable} {
+    set_mode shift
+    unset_case_analysis [get_ports scan_en]
+    set_mode func
+}
+
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 global_route -allow_congestion
