@@ -37,6 +37,18 @@ gds  = "build/lmon_port/final.gds"
 lib  = { slow = "build/lmon_port/lmon_port_ss.lib", typical = "build/lmon_port/lmon_port_tt.lib", fast = "build/lmon_port/lmon_port_ff.lib" }
 
 # ----------------------------------------------------------------------------
+# Supply bumps
+# ----------------------------------------------------------------------------
+# The top is fed by a checkerboard of supply bumps at a 40 um pitch over the
+# die, VDD and VSS alternating. Each bump feeds its rail's M9 straps under
+# its 16 um pad, at points 3 um apart along them.
+[power]
+# bump points: begin (written by scripts/bump_points.py)
+sources.VDD = [["M9", 28.480, 23.255], ["M9", 28.480, 26.255], ["M9", 28.480, 29.255], ["M9", 28.480, 32.255], ["M9", 28.480, 35.255], ["M9", 21.280, 23.255], ["M9", 21.280, 26.255], ["M9", 21.280, 29.255], ["M9", 21.280, 32.255], ["M9", 21.280, 35.255], ["M9", 107.680, 23.255], ["M9", 107.680, 26.255], ["M9", 107.680, 29.255], ["M9", 107.680, 32.255], ["M9", 107.680, 35.255], ["M9", 100.480, 23.255], ["M9", 100.480, 26.255], ["M9", 100.480, 29.255], ["M9", 100.480, 32.255], ["M9", 100.480, 35.255], ["M9", 186.880, 23.255], ["M9", 186.880, 26.255], ["M9", 186.880, 29.255], ["M9", 186.880, 32.255], ["M9", 186.880, 35.255], ["M9", 179.680, 23.255], ["M9", 179.680, 26.255], ["M9", 179.680, 29.255], ["M9", 179.680, 32.255], ["M9", 179.680, 35.255], ["M9", 266.080, 23.255], ["M9", 266.080, 26.255], ["M9", 266.080, 29.255], ["M9", 266.080, 32.255], ["M9", 266.080, 35.255], ["M9", 258.880, 23.255], ["M9", 258.880, 26.255], ["M9", 258.880, 29.255], ["M9", 258.880, 32.255], ["M9", 258.880, 35.255], ["M9", 352.480, 23.255], ["M9", 352.480, 26.255], ["M9", 352.480, 29.255], ["M9", 352.480, 32.255], ["M9", 352.480, 35.255], ["M9", 345.280, 23.255], ["M9", 345.280, 26.255], ["M9", 345.280, 29.255], ["M9", 345.280, 32.255], ["M9", 345.280, 35.255], ["M9", 431.680, 23.255], ["M9", 431.680, 26.255], ["M9", 431.680, 29.255], ["M9", 431.680, 32.255], ["M9", 431.680, 35.255], ["M9", 424.480, 23.255], ["M9", 424.480, 26.255], ["M9", 424.480, 29.255], ["M9", 424.480, 32.255], ["M9", 424.480, 35.255], ["M9", 71.680, 63.255], ["M9", 71.680, 66.255], ["M9", 71.680, 69.255], ["M9", 71.680, 72.255], ["M9", 71.680, 75.255], ["M9", 64.480, 63.255], ["M9", 64.480, 66.255], ["M9", 64.480, 69.255], ["M9", 64.480, 72.255], ["M9", 64.480, 75.255], ["M9", 150.880, 63.255], ["M9", 150.880, 66.255], ["M9", 150.880, 69.255], ["M9", 150.880, 72.255], ["M9", 150.880, 75.255], ["M9", 143.680, 63.255], ["M9", 143.680, 66.255], ["M9", 143.680, 69.255], ["M9", 143.680, 72.255], ["M9", 143.680, 75.255], ["M9", 230.080, 63.255], ["M9", 230.080, 66.255], ["M9", 230.080, 69.255], ["M9", 230.080, 72.255], ["M9", 230.080, 75.255], ["M9", 222.880, 63.255], ["M9", 222.880, 66.255], ["M9", 222.880, 69.255], ["M9", 222.880, 72.255], ["M9", 222.880, 75.255], ["M9", 309.280, 63.255], ["M9", 309.280, 66.255], ["M9", 309.280, 69.255], ["M9", 309.280, 72.255], ["M9", 309.280, 75.255], ["M9", 302.080, 63.255], ["M9", 302.080, 66.255], ["M9", 302.080, 69.255], ["M9", 302.080, 72.255], ["M9", 302.080, 75.255], ["M9", 388.480, 63.255], ["M9", 388.480, 66.255], ["M9", 388.480, 69.255], ["M9", 388.480, 72.255], ["M9", 388.480, 75.255], ["M9", 381.280, 63.255], ["M9", 381.280, 66.255], ["M9", 381.280, 69.255], ["M9", 381.280, 72.255], ["M9", 381.280, 75.255], ["M9", 28.480, 103.255], ["M9", 28.480, 106.255], ["M9", 28.480, 109.255], ["M9", 28.480, 112.255], ["M9", 28.480, 115.255], ["M9", 21.280, 103.255], ["M9", 21.280, 106.255], ["M9", 21.280, 109.255], ["M9", 21.280, 112.255], ["M9", 21.280, 115.255], ["M9", 107.680, 103.255], ["M9", 107.680, 106.255], ["M9", 107.680, 109.255], ["M9", 107.680, 112.255], ["M9", 107.680, 115.255], ["M9", 100.480, 103.255], ["M9", 100.480, 106.255], ["M9", 100.480, 109.255], ["M9", 100.480, 112.255], ["M9", 100.480, 115.255], ["M9", 186.880, 103.255], ["M9", 186.880, 106.255], ["M9", 186.880, 109.255], ["M9", 186.880, 112.255], ["M9", 186.880, 115.255], ["M9", 179.680, 103.255], ["M9", 179.680, 106.255], ["M9", 179.680, 109.255], ["M9", 179.680, 112.255], ["M9", 179.680, 115.255], ["M9", 266.080, 103.255], ["M9", 266.080, 106.255], ["M9", 266.080, 109.255], ["M9", 266.080, 112.255], ["M9", 266.080, 115.255], ["M9", 258.880, 103.255], ["M9", 258.880, 106.255], ["M9", 258.880, 109.255], ["M9", 258.880, 112.255], ["M9", 258.880, 115.255], ["M9", 352.480, 103.255], ["M9", 352.480, 106.255], ["M9", 352.480, 109.255], ["M9", 352.480, 112.255], ["M9", 352.480, 115.255], ["M9", 345.280, 103.255], ["M9", 345.280, 106.255], ["M9", 345.280, 109.255], ["M9", 345.280, 112.255], ["M9", 345.280, 115.255], ["M9", 431.680, 103.255], ["M9", 431.680, 106.255], ["M9", 431.680, 109.255], ["M9", 431.680, 112.255], ["M9", 431.680, 115.255], ["M9", 424.480, 103.255], ["M9", 424.480, 106.255], ["M9", 424.480, 109.255], ["M9", 424.480, 112.255], ["M9", 424.480, 115.255]]
+sources.VSS = [["M9", 68.880, 23.255], ["M9", 68.880, 26.255], ["M9", 68.880, 29.255], ["M9", 68.880, 32.255], ["M9", 68.880, 35.255], ["M9", 61.680, 23.255], ["M9", 61.680, 26.255], ["M9", 61.680, 29.255], ["M9", 61.680, 32.255], ["M9", 61.680, 35.255], ["M9", 148.080, 23.255], ["M9", 148.080, 26.255], ["M9", 148.080, 29.255], ["M9", 148.080, 32.255], ["M9", 148.080, 35.255], ["M9", 140.880, 23.255], ["M9", 140.880, 26.255], ["M9", 140.880, 29.255], ["M9", 140.880, 32.255], ["M9", 140.880, 35.255], ["M9", 227.280, 23.255], ["M9", 227.280, 26.255], ["M9", 227.280, 29.255], ["M9", 227.280, 32.255], ["M9", 227.280, 35.255], ["M9", 220.080, 23.255], ["M9", 220.080, 26.255], ["M9", 220.080, 29.255], ["M9", 220.080, 32.255], ["M9", 220.080, 35.255], ["M9", 306.480, 23.255], ["M9", 306.480, 26.255], ["M9", 306.480, 29.255], ["M9", 306.480, 32.255], ["M9", 306.480, 35.255], ["M9", 299.280, 23.255], ["M9", 299.280, 26.255], ["M9", 299.280, 29.255], ["M9", 299.280, 32.255], ["M9", 299.280, 35.255], ["M9", 385.680, 23.255], ["M9", 385.680, 26.255], ["M9", 385.680, 29.255], ["M9", 385.680, 32.255], ["M9", 385.680, 35.255], ["M9", 25.680, 63.255], ["M9", 25.680, 66.255], ["M9", 25.680, 69.255], ["M9", 25.680, 72.255], ["M9", 25.680, 75.255], ["M9", 112.080, 63.255], ["M9", 112.080, 66.255], ["M9", 112.080, 69.255], ["M9", 112.080, 72.255], ["M9", 112.080, 75.255], ["M9", 104.880, 63.255], ["M9", 104.880, 66.255], ["M9", 104.880, 69.255], ["M9", 104.880, 72.255], ["M9", 104.880, 75.255], ["M9", 191.280, 63.255], ["M9", 191.280, 66.255], ["M9", 191.280, 69.255], ["M9", 191.280, 72.255], ["M9", 191.280, 75.255], ["M9", 184.080, 63.255], ["M9", 184.080, 66.255], ["M9", 184.080, 69.255], ["M9", 184.080, 72.255], ["M9", 184.080, 75.255], ["M9", 270.480, 63.255], ["M9", 270.480, 66.255], ["M9", 270.480, 69.255], ["M9", 270.480, 72.255], ["M9", 270.480, 75.255], ["M9", 263.280, 63.255], ["M9", 263.280, 66.255], ["M9", 263.280, 69.255], ["M9", 263.280, 72.255], ["M9", 263.280, 75.255], ["M9", 349.680, 63.255], ["M9", 349.680, 66.255], ["M9", 349.680, 69.255], ["M9", 349.680, 72.255], ["M9", 349.680, 75.255], ["M9", 342.480, 63.255], ["M9", 342.480, 66.255], ["M9", 342.480, 69.255], ["M9", 342.480, 72.255], ["M9", 342.480, 75.255], ["M9", 428.880, 63.255], ["M9", 428.880, 66.255], ["M9", 428.880, 69.255], ["M9", 428.880, 72.255], ["M9", 428.880, 75.255], ["M9", 421.680, 63.255], ["M9", 421.680, 66.255], ["M9", 421.680, 69.255], ["M9", 421.680, 72.255], ["M9", 421.680, 75.255], ["M9", 68.880, 103.255], ["M9", 68.880, 106.255], ["M9", 68.880, 109.255], ["M9", 68.880, 112.255], ["M9", 68.880, 115.255], ["M9", 61.680, 103.255], ["M9", 61.680, 106.255], ["M9", 61.680, 109.255], ["M9", 61.680, 112.255], ["M9", 61.680, 115.255], ["M9", 148.080, 103.255], ["M9", 148.080, 106.255], ["M9", 148.080, 109.255], ["M9", 148.080, 112.255], ["M9", 148.080, 115.255], ["M9", 140.880, 103.255], ["M9", 140.880, 106.255], ["M9", 140.880, 109.255], ["M9", 140.880, 112.255], ["M9", 140.880, 115.255], ["M9", 227.280, 103.255], ["M9", 227.280, 106.255], ["M9", 227.280, 109.255], ["M9", 227.280, 112.255], ["M9", 227.280, 115.255], ["M9", 220.080, 103.255], ["M9", 220.080, 106.255], ["M9", 220.080, 109.255], ["M9", 220.080, 112.255], ["M9", 220.080, 115.255], ["M9", 306.480, 103.255], ["M9", 306.480, 106.255], ["M9", 306.480, 109.255], ["M9", 306.480, 112.255], ["M9", 306.480, 115.255], ["M9", 299.280, 103.255], ["M9", 299.280, 106.255], ["M9", 299.280, 109.255], ["M9", 299.280, 112.255], ["M9", 299.280, 115.255], ["M9", 385.680, 103.255], ["M9", 385.680, 106.255], ["M9", 385.680, 109.255], ["M9", 385.680, 112.255], ["M9", 385.680, 115.255]]
+# bump points: end
+
+# ----------------------------------------------------------------------------
 # Port budgets beyond the specification's
 # ----------------------------------------------------------------------------
 # Clocks, resets and scan ports in functional mode: drivers and loads only.
