@@ -88,6 +88,13 @@ set ::clock_tree_built 1
 read_sdc $flat_sdc
 set_propagated_clock [all_clocks]
 
+# The timer passes no clock edge through a clock gate whose test enable is
+# held at 1, which in shift would leave every gated register untimed. scan_en
+# is therefore left free, and both inputs of every scan flip-flop are timed.
+if {$flat_mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+}
+
 # The top's constraints see each partition as a cell, so the partition's own
 # crossing bounds are applied here to every copy. Copy N takes the lane
 # clocks pN_rx_clk_*, and the bounds are those of the partition's
