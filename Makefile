@@ -20,11 +20,11 @@ include model/model.mk
 # ============================================================================
 # Checks of every landing
 # ============================================================================
-# The bench, its mutants and the lock at both levels, the partition through
-# placement with its equivalence proof, the floorplan and scan targets, and
-# the early constraint check of each level.
+# The bench, its mutants, its coverage and the lock at both levels, the
+# partition through placement with its equivalence proof, the floorplan and
+# scan targets, and the early constraint check of each level.
 
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: check check-bench check-early
 
