@@ -15,7 +15,7 @@ its rail's M9 straps under its pad, at points every POINT_STEP along them.
 import re
 import sys
 
-BUMP_PITCH = 40.0
+BUMP_PITCH = 30.0
 PAD_SIZE = 16.0
 POINT_STEP = 3.0
 LAYER = "M9"

@@ -39,13 +39,13 @@ lib  = { slow = "build/lmon_port/lmon_port_ss.lib", typical = "build/lmon_port/l
 # ----------------------------------------------------------------------------
 # Supply bumps
 # ----------------------------------------------------------------------------
-# The top is fed by a checkerboard of supply bumps at a 40 um pitch over the
+# The top is fed by a checkerboard of supply bumps at a 30 um pitch over the
 # die, VDD and VSS alternating. Each bump feeds its rail's M9 straps under
 # its 16 um pad, at points 3 um apart along them.
 [power]
 # bump points: begin (written by scripts/bump_points.py)
-sources.VDD = [["M9", 28.480, 23.255], ["M9", 28.480, 26.255], ["M9", 28.480, 29.255], ["M9", 28.480, 32.255], ["M9", 28.480, 35.255], ["M9", 21.280, 23.255], ["M9", 21.280, 26.255], ["M9", 21.280, 29.255], ["M9", 21.280, 32.255], ["M9", 21.280, 35.255], ["M9", 107.680, 23.255], ["M9", 107.680, 26.255], ["M9", 107.680, 29.255], ["M9", 107.680, 32.255], ["M9", 107.680, 35.255], ["M9", 100.480, 23.255], ["M9", 100.480, 26.255], ["M9", 100.480, 29.255], ["M9", 100.480, 32.255], ["M9", 100.480, 35.255], ["M9", 186.880, 23.255], ["M9", 186.880, 26.255], ["M9", 186.880, 29.255], ["M9", 186.880, 32.255], ["M9", 186.880, 35.255], ["M9", 179.680, 23.255], ["M9", 179.680, 26.255], ["M9", 179.680, 29.255], ["M9", 179.680, 32.255], ["M9", 179.680, 35.255], ["M9", 266.080, 23.255], ["M9", 266.080, 26.255], ["M9", 266.080, 29.255], ["M9", 266.080, 32.255], ["M9", 266.080, 35.255], ["M9", 258.880, 23.255], ["M9", 258.880, 26.255], ["M9", 258.880, 29.255], ["M9", 258.880, 32.255], ["M9", 258.880, 35.255], ["M9", 352.480, 23.255], ["M9", 352.480, 26.255], ["M9", 352.480, 29.255], ["M9", 352.480, 32.255], ["M9", 352.480, 35.255], ["M9", 345.280, 23.255], ["M9", 345.280, 26.255], ["M9", 345.280, 29.255], ["M9", 345.280, 32.255], ["M9", 345.280, 35.255], ["M9", 431.680, 23.255], ["M9", 431.680, 26.255], ["M9", 431.680, 29.255], ["M9", 431.680, 32.255], ["M9", 431.680, 35.255], ["M9", 424.480, 23.255], ["M9", 424.480, 26.255], ["M9", 424.480, 29.255], ["M9", 424.480, 32.255], ["M9", 424.480, 35.255], ["M9", 71.680, 63.255], ["M9", 71.680, 66.255], ["M9", 71.680, 69.255], ["M9", 71.680, 72.255], ["M9", 71.680, 75.255], ["M9", 64.480, 63.255], ["M9", 64.480, 66.255], ["M9", 64.480, 69.255], ["M9", 64.480, 72.255], ["M9", 64.480, 75.255], ["M9", 150.880, 63.255], ["M9", 150.880, 66.255], ["M9", 150.880, 69.255], ["M9", 150.880, 72.255], ["M9", 150.880, 75.255], ["M9", 143.680, 63.255], ["M9", 143.680, 66.255], ["M9", 143.680, 69.255], ["M9", 143.680, 72.255], ["M9", 143.680, 75.255], ["M9", 230.080, 63.255], ["M9", 230.080, 66.255], ["M9", 230.080, 69.255], ["M9", 230.080, 72.255], ["M9", 230.080, 75.255], ["M9", 222.880, 63.255], ["M9", 222.880, 66.255], ["M9", 222.880, 69.255], ["M9", 222.880, 72.255], ["M9", 222.880, 75.255], ["M9", 309.280, 63.255], ["M9", 309.280, 66.255], ["M9", 309.280, 69.255], ["M9", 309.280, 72.255], ["M9", 309.280, 75.255], ["M9", 302.080, 63.255], ["M9", 302.080, 66.255], ["M9", 302.080, 69.255], ["M9", 302.080, 72.255], ["M9", 302.080, 75.255], ["M9", 388.480, 63.255], ["M9", 388.480, 66.255], ["M9", 388.480, 69.255], ["M9", 388.480, 72.255], ["M9", 388.480, 75.255], ["M9", 381.280, 63.255], ["M9", 381.280, 66.255], ["M9", 381.280, 69.255], ["M9", 381.280, 72.255], ["M9", 381.280, 75.255], ["M9", 28.480, 103.255], ["M9", 28.480, 106.255], ["M9", 28.480, 109.255], ["M9", 28.480, 112.255], ["M9", 28.480, 115.255], ["M9", 21.280, 103.255], ["M9", 21.280, 106.255], ["M9", 21.280, 109.255], ["M9", 21.280, 112.255], ["M9", 21.280, 115.255], ["M9", 107.680, 103.255], ["M9", 107.680, 106.255], ["M9", 107.680, 109.255], ["M9", 107.680, 112.255], ["M9", 107.680, 115.255], ["M9", 100.480, 103.255], ["M9", 100.480, 106.255], ["M9", 100.480, 109.255], ["M9", 100.480, 112.255], ["M9", 100.480, 115.255], ["M9", 186.880, 103.255], ["M9", 186.880, 106.255], ["M9", 186.880, 109.255], ["M9", 186.880, 112.255], ["M9", 186.880, 115.255], ["M9", 179.680, 103.255], ["M9", 179.680, 106.255], ["M9", 179.680, 109.255], ["M9", 179.680, 112.255], ["M9", 179.680, 115.255], ["M9", 266.080, 103.255], ["M9", 266.080, 106.255], ["M9", 266.080, 109.255], ["M9", 266.080, 112.255], ["M9", 266.080, 115.255], ["M9", 258.880, 103.255], ["M9", 258.880, 106.255], ["M9", 258.880, 109.255], ["M9", 258.880, 112.255], ["M9", 258.880, 115.255], ["M9", 352.480, 103.255], ["M9", 352.480, 106.255], ["M9", 352.480, 109.255], ["M9", 352.480, 112.255], ["M9", 352.480, 115.255], ["M9", 345.280, 103.255], ["M9", 345.280, 106.255], ["M9", 345.280, 109.255], ["M9", 345.280, 112.255], ["M9", 345.280, 115.255], ["M9", 431.680, 103.255], ["M9", 431.680, 106.255], ["M9", 431.680, 109.255], ["M9", 431.680, 112.255], ["M9", 431.680, 115.255], ["M9", 424.480, 103.255], ["M9", 424.480, 106.255], ["M9", 424.480, 109.255], ["M9", 424.480, 112.255], ["M9", 424.480, 115.255]]
-sources.VSS = [["M9", 68.880, 23.255], ["M9", 68.880, 26.255], ["M9", 68.880, 29.255], ["M9", 68.880, 32.255], ["M9", 68.880, 35.255], ["M9", 61.680, 23.255], ["M9", 61.680, 26.255], ["M9", 61.680, 29.255], ["M9", 61.680, 32.255], ["M9", 61.680, 35.255], ["M9", 148.080, 23.255], ["M9", 148.080, 26.255], ["M9", 148.080, 29.255], ["M9", 148.080, 32.255], ["M9", 148.080, 35.255], ["M9", 140.880, 23.255], ["M9", 140.880, 26.255], ["M9", 140.880, 29.255], ["M9", 140.880, 32.255], ["M9", 140.880, 35.255], ["M9", 227.280, 23.255], ["M9", 227.280, 26.255], ["M9", 227.280, 29.255], ["M9", 227.280, 32.255], ["M9", 227.280, 35.255], ["M9", 220.080, 23.255], ["M9", 220.080, 26.255], ["M9", 220.080, 29.255], ["M9", 220.080, 32.255], ["M9", 220.080, 35.255], ["M9", 306.480, 23.255], ["M9", 306.480, 26.255], ["M9", 306.480, 29.255], ["M9", 306.480, 32.255], ["M9", 306.480, 35.255], ["M9", 299.280, 23.255], ["M9", 299.280, 26.255], ["M9", 299.280, 29.255], ["M9", 299.280, 32.255], ["M9", 299.280, 35.255], ["M9", 385.680, 23.255], ["M9", 385.680, 26.255], ["M9", 385.680, 29.255], ["M9", 385.680, 32.255], ["M9", 385.680, 35.255], ["M9", 25.680, 63.255], ["M9", 25.680, 66.255], ["M9", 25.680, 69.255], ["M9", 25.680, 72.255], ["M9", 25.680, 75.255], ["M9", 112.080, 63.255], ["M9", 112.080, 66.255], ["M9", 112.080, 69.255], ["M9", 112.080, 72.255], ["M9", 112.080, 75.255], ["M9", 104.880, 63.255], ["M9", 104.880, 66.255], ["M9", 104.880, 69.255], ["M9", 104.880, 72.255], ["M9", 104.880, 75.255], ["M9", 191.280, 63.255], ["M9", 191.280, 66.255], ["M9", 191.280, 69.255], ["M9", 191.280, 72.255], ["M9", 191.280, 75.255], ["M9", 184.080, 63.255], ["M9", 184.080, 66.255], ["M9", 184.080, 69.255], ["M9", 184.080, 72.255], ["M9", 184.080, 75.255], ["M9", 270.480, 63.255], ["M9", 270.480, 66.255], ["M9", 270.480, 69.255], ["M9", 270.480, 72.255], ["M9", 270.480, 75.255], ["M9", 263.280, 63.255], ["M9", 263.280, 66.255], ["M9", 263.280, 69.255], ["M9", 263.280, 72.255], ["M9", 263.280, 75.255], ["M9", 349.680, 63.255], ["M9", 349.680, 66.255], ["M9", 349.680, 69.255], ["M9", 349.680, 72.255], ["M9", 349.680, 75.255], ["M9", 342.480, 63.255], ["M9", 342.480, 66.255], ["M9", 342.480, 69.255], ["M9", 342.480, 72.255], ["M9", 342.480, 75.255], ["M9", 428.880, 63.255], ["M9", 428.880, 66.255], ["M9", 428.880, 69.255], ["M9", 428.880, 72.255], ["M9", 428.880, 75.255], ["M9", 421.680, 63.255], ["M9", 421.680, 66.255], ["M9", 421.680, 69.255], ["M9", 421.680, 72.255], ["M9", 421.680, 75.255], ["M9", 68.880, 103.255], ["M9", 68.880, 106.255], ["M9", 68.880, 109.255], ["M9", 68.880, 112.255], ["M9", 68.880, 115.255], ["M9", 61.680, 103.255], ["M9", 61.680, 106.255], ["M9", 61.680, 109.255], ["M9", 61.680, 112.255], ["M9", 61.680, 115.255], ["M9", 148.080, 103.255], ["M9", 148.080, 106.255], ["M9", 148.080, 109.255], ["M9", 148.080, 112.255], ["M9", 148.080, 115.255], ["M9", 140.880, 103.255], ["M9", 140.880, 106.255], ["M9", 140.880, 109.255], ["M9", 140.880, 112.255], ["M9", 140.880, 115.255], ["M9", 227.280, 103.255], ["M9", 227.280, 106.255], ["M9", 227.280, 109.255], ["M9", 227.280, 112.255], ["M9", 227.280, 115.255], ["M9", 220.080, 103.255], ["M9", 220.080, 106.255], ["M9", 220.080, 109.255], ["M9", 220.080, 112.255], ["M9", 220.080, 115.255], ["M9", 306.480, 103.255], ["M9", 306.480, 106.255], ["M9", 306.480, 109.255], ["M9", 306.480, 112.255], ["M9", 306.480, 115.255], ["M9", 299.280, 103.255], ["M9", 299.280, 106.255], ["M9", 299.280, 109.255], ["M9", 299.280, 112.255], ["M9", 299.280, 115.255], ["M9", 385.680, 103.255], ["M9", 385.680, 106.255], ["M9", 385.680, 109.255], ["M9", 385.680, 112.255], ["M9", 385.680, 115.255]]
+sources.VDD = [["M9", 50.080, 3.255], ["M9", 50.080, 6.255], ["M9", 50.080, 9.255], ["M9", 50.080, 12.255], ["M9", 50.080, 15.255], ["M9", 42.880, 3.255], ["M9", 42.880, 6.255], ["M9", 42.880, 9.255], ["M9", 42.880, 12.255], ["M9", 42.880, 15.255], ["M9", 107.680, 3.255], ["M9", 107.680, 6.255], ["M9", 107.680, 9.255], ["M9", 107.680, 12.255], ["M9", 107.680, 15.255], ["M9", 100.480, 3.255], ["M9", 100.480, 6.255], ["M9", 100.480, 9.255], ["M9", 100.480, 12.255], ["M9", 100.480, 15.255], ["M9", 172.480, 3.255], ["M9", 172.480, 6.255], ["M9", 172.480, 9.255], ["M9", 172.480, 12.255], ["M9", 172.480, 15.255], ["M9", 165.280, 3.255], ["M9", 165.280, 6.255], ["M9", 165.280, 9.255], ["M9", 165.280, 12.255], ["M9", 165.280, 15.255], ["M9", 230.080, 3.255], ["M9", 230.080, 6.255], ["M9", 230.080, 9.255], ["M9", 230.080, 12.255], ["M9", 230.080, 15.255], ["M9", 222.880, 3.255], ["M9", 222.880, 6.255], ["M9", 222.880, 9.255], ["M9", 222.880, 12.255], ["M9", 222.880, 15.255], ["M9", 287.680, 3.255], ["M9", 287.680, 6.255], ["M9", 287.680, 9.255], ["M9", 287.680, 12.255], ["M9", 287.680, 15.255], ["M9", 280.480, 3.255], ["M9", 280.480, 6.255], ["M9", 280.480, 9.255], ["M9", 280.480, 12.255], ["M9", 280.480, 15.255], ["M9", 352.480, 3.255], ["M9", 352.480, 6.255], ["M9", 352.480, 9.255], ["M9", 352.480, 12.255], ["M9", 352.480, 15.255], ["M9", 345.280, 3.255], ["M9", 345.280, 6.255], ["M9", 345.280, 9.255], ["M9", 345.280, 12.255], ["M9", 345.280, 15.255], ["M9", 410.080, 3.255], ["M9", 410.080, 6.255], ["M9", 410.080, 9.255], ["M9", 410.080, 12.255], ["M9", 410.080, 15.255], ["M9", 402.880, 3.255], ["M9", 402.880, 6.255], ["M9", 402.880, 9.255], ["M9", 402.880, 12.255], ["M9", 402.880, 15.255], ["M9", 21.280, 33.255], ["M9", 21.280, 36.255], ["M9", 21.280, 39.255], ["M9", 21.280, 42.255], ["M9", 21.280, 45.255], ["M9", 14.080, 33.255], ["M9", 14.080, 36.255], ["M9", 14.080, 39.255], ["M9", 14.080, 42.255], ["M9", 14.080, 45.255], ["M9", 78.880, 33.255], ["M9", 78.880, 36.255], ["M9", 78.880, 39.255], ["M9", 78.880, 42.255], ["M9", 78.880, 45.255], ["M9", 71.680, 33.255], ["M9", 71.680, 36.255], ["M9", 71.680, 39.255], ["M9", 71.680, 42.255], ["M9", 71.680, 45.255], ["M9", 136.480, 33.255], ["M9", 136.480, 36.255], ["M9", 136.480, 39.255], ["M9", 136.480, 42.255], ["M9", 136.480, 45.255], ["M9", 129.280, 33.255], ["M9", 129.280, 36.255], ["M9", 129.280, 39.255], ["M9", 129.280, 42.255], ["M9", 129.280, 45.255], ["M9", 201.280, 33.255], ["M9", 201.280, 36.255], ["M9", 201.280, 39.255], ["M9", 201.280, 42.255], ["M9", 201.280, 45.255], ["M9", 194.080, 33.255], ["M9", 194.080, 36.255], ["M9", 194.080, 39.255], ["M9", 194.080, 42.255], ["M9", 194.080, 45.255], ["M9", 258.880, 33.255], ["M9", 258.880, 36.255], ["M9", 258.880, 39.255], ["M9", 258.880, 42.255], ["M9", 258.880, 45.255], ["M9", 251.680, 33.255], ["M9", 251.680, 36.255], ["M9", 251.680, 39.255], ["M9", 251.680, 42.255], ["M9", 251.680, 45.255], ["M9", 316.480, 33.255], ["M9", 316.480, 36.255], ["M9", 316.480, 39.255], ["M9", 316.480, 42.255], ["M9", 316.480, 45.255], ["M9", 309.280, 33.255], ["M9", 309.280, 36.255], ["M9", 309.280, 39.255], ["M9", 309.280, 42.255], ["M9", 309.280, 45.255], ["M9", 381.280, 33.255], ["M9", 381.280, 36.255], ["M9", 381.280, 39.255], ["M9", 381.280, 42.255], ["M9", 381.280, 45.255], ["M9", 374.080, 33.255], ["M9", 374.080, 36.255], ["M9", 374.080, 39.255], ["M9", 374.080, 42.255], ["M9", 374.080, 45.255], ["M9", 438.880, 33.255], ["M9", 438.880, 36.255], ["M9", 438.880, 39.255], ["M9", 438.880, 42.255], ["M9", 438.880, 45.255], ["M9", 431.680, 33.255], ["M9", 431.680, 36.255], ["M9", 431.680, 39.255], ["M9", 431.680, 42.255], ["M9", 431.680, 45.255], ["M9", 50.080, 63.255], ["M9", 50.080, 66.255], ["M9", 50.080, 69.255], ["M9", 50.080, 72.255], ["M9", 50.080, 75.255], ["M9", 42.880, 63.255], ["M9", 42.880, 66.255], ["M9", 42.880, 69.255], ["M9", 42.880, 72.255], ["M9", 42.880, 75.255], ["M9", 107.680, 63.255], ["M9", 107.680, 66.255], ["M9", 107.680, 69.255], ["M9", 107.680, 72.255], ["M9", 107.680, 75.255], ["M9", 100.480, 63.255], ["M9", 100.480, 66.255], ["M9", 100.480, 69.255], ["M9", 100.480, 72.255], ["M9", 100.480, 75.255], ["M9", 172.480, 63.255], ["M9", 172.480, 66.255], ["M9", 172.480, 69.255], ["M9", 172.480, 72.255], ["M9", 172.480, 75.255], ["M9", 165.280, 63.255], ["M9", 165.280, 66.255], ["M9", 165.280, 69.255], ["M9", 165.280, 72.255], ["M9", 165.280, 75.255], ["M9", 230.080, 63.255], ["M9", 230.080, 66.255], ["M9", 230.080, 69.255], ["M9", 230.080, 72.255], ["M9", 230.080, 75.255], ["M9", 222.880, 63.255], ["M9", 222.880, 66.255], ["M9", 222.880, 69.255], ["M9", 222.880, 72.255], ["M9", 222.880, 75.255], ["M9", 287.680, 63.255], ["M9", 287.680, 66.255], ["M9", 287.680, 69.255], ["M9", 287.680, 72.255], ["M9", 287.680, 75.255], ["M9", 280.480, 63.255], ["M9", 280.480, 66.255], ["M9", 280.480, 69.255], ["M9", 280.480, 72.255], ["M9", 280.480, 75.255], ["M9", 352.480, 63.255], ["M9", 352.480, 66.255], ["M9", 352.480, 69.255], ["M9", 352.480, 72.255], ["M9", 352.480, 75.255], ["M9", 345.280, 63.255], ["M9", 345.280, 66.255], ["M9", 345.280, 69.255], ["M9", 345.280, 72.255], ["M9", 345.280, 75.255], ["M9", 410.080, 63.255], ["M9", 410.080, 66.255], ["M9", 410.080, 69.255], ["M9", 410.080, 72.255], ["M9", 410.080, 75.255], ["M9", 402.880, 63.255], ["M9", 402.880, 66.255], ["M9", 402.880, 69.255], ["M9", 402.880, 72.255], ["M9", 402.880, 75.255], ["M9", 21.280, 93.255], ["M9", 21.280, 96.255], ["M9", 21.280, 99.255], ["M9", 21.280, 102.255], ["M9", 21.280, 105.255], ["M9", 14.080, 93.255], ["M9", 14.080, 96.255], ["M9", 14.080, 99.255], ["M9", 14.080, 102.255], ["M9", 14.080, 105.255], ["M9", 78.880, 93.255], ["M9", 78.880, 96.255], ["M9", 78.880, 99.255], ["M9", 78.880, 102.255], ["M9", 78.880, 105.255], ["M9", 71.680, 93.255], ["M9", 71.680, 96.255], ["M9", 71.680, 99.255], ["M9", 71.680, 102.255], ["M9", 71.680, 105.255], ["M9", 136.480, 93.255], ["M9", 136.480, 96.255], ["M9", 136.480, 99.255], ["M9", 136.480, 102.255], ["M9", 136.480, 105.255], ["M9", 129.280, 93.255], ["M9", 129.280, 96.255], ["M9", 129.280, 99.255], ["M9", 129.280, 102.255], ["M9", 129.280, 105.255], ["M9", 201.280, 93.255], ["M9", 201.280, 96.255], ["M9", 201.280, 99.255], ["M9", 201.280, 102.255], ["M9", 201.280, 105.255], ["M9", 194.080, 93.255], ["M9", 194.080, 96.255], ["M9", 194.080, 99.255], ["M9", 194.080, 102.255], ["M9", 194.080, 105.255], ["M9", 258.880, 93.255], ["M9", 258.880, 96.255], ["M9", 258.880, 99.255], ["M9", 258.880, 102.255], ["M9", 258.880, 105.255], ["M9", 251.680, 93.255], ["M9", 251.680, 96.255], ["M9", 251.680, 99.255], ["M9", 251.680, 102.255], ["M9", 251.680, 105.255], ["M9", 316.480, 93.255], ["M9", 316.480, 96.255], ["M9", 316.480, 99.255], ["M9", 316.480, 102.255], ["M9", 316.480, 105.255], ["M9", 309.280, 93.255], ["M9", 309.280, 96.255], ["M9", 309.280, 99.255], ["M9", 309.280, 102.255], ["M9", 309.280, 105.255], ["M9", 381.280, 93.255], ["M9", 381.280, 96.255], ["M9", 381.280, 99.255], ["M9", 381.280, 102.255], ["M9", 381.280, 105.255], ["M9", 374.080, 93.255], ["M9", 374.080, 96.255], ["M9", 374.080, 99.255], ["M9", 374.080, 102.255], ["M9", 374.080, 105.255], ["M9", 438.880, 93.255], ["M9", 438.880, 96.255], ["M9", 438.880, 99.255], ["M9", 438.880, 102.255], ["M9", 438.880, 105.255], ["M9", 431.680, 93.255], ["M9", 431.680, 96.255], ["M9", 431.680, 99.255], ["M9", 431.680, 102.255], ["M9", 431.680, 105.255], ["M9", 50.080, 123.255], ["M9", 50.080, 126.255], ["M9", 50.080, 129.255], ["M9", 50.080, 132.255], ["M9", 50.080, 135.255], ["M9", 42.880, 123.255], ["M9", 42.880, 126.255], ["M9", 42.880, 129.255], ["M9", 42.880, 132.255], ["M9", 42.880, 135.255], ["M9", 107.680, 123.255], ["M9", 107.680, 126.255], ["M9", 107.680, 129.255], ["M9", 107.680, 132.255], ["M9", 107.680, 135.255], ["M9", 100.480, 123.255], ["M9", 100.480, 126.255], ["M9", 100.480, 129.255], ["M9", 100.480, 132.255], ["M9", 100.480, 135.255], ["M9", 172.480, 123.255], ["M9", 172.480, 126.255], ["M9", 172.480, 129.255], ["M9", 172.480, 132.255], ["M9", 172.480, 135.255], ["M9", 165.280, 123.255], ["M9", 165.280, 126.255], ["M9", 165.280, 129.255], ["M9", 165.280, 132.255], ["M9", 165.280, 135.255], ["M9", 230.080, 123.255], ["M9", 230.080, 126.255], ["M9", 230.080, 129.255], ["M9", 230.080, 132.255], ["M9", 230.080, 135.255], ["M9", 222.880, 123.255], ["M9", 222.880, 126.255], ["M9", 222.880, 129.255], ["M9", 222.880, 132.255], ["M9", 222.880, 135.255], ["M9", 287.680, 123.255], ["M9", 287.680, 126.255], ["M9", 287.680, 129.255], ["M9", 287.680, 132.255], ["M9", 287.680, 135.255], ["M9", 280.480, 123.255], ["M9", 280.480, 126.255], ["M9", 280.480, 129.255], ["M9", 280.480, 132.255], ["M9", 280.480, 135.255], ["M9", 352.480, 123.255], ["M9", 352.480, 126.255], ["M9", 352.480, 129.255], ["M9", 352.480, 132.255], ["M9", 352.480, 135.255], ["M9", 345.280, 123.255], ["M9", 345.280, 126.255], ["M9", 345.280, 129.255], ["M9", 345.280, 132.255], ["M9", 345.280, 135.255], ["M9", 410.080, 123.255], ["M9", 410.080, 126.255], ["M9", 410.080, 129.255], ["M9", 410.080, 132.255], ["M9", 410.080, 135.255], ["M9", 402.880, 123.255], ["M9", 402.880, 126.255], ["M9", 402.880, 129.255], ["M9", 402.880, 132.255], ["M9", 402.880, 135.255]]
+sources.VSS = [["M9", 18.480, 3.255], ["M9", 18.480, 6.255], ["M9", 18.480, 9.255], ["M9", 18.480, 12.255], ["M9", 18.480, 15.255], ["M9", 11.280, 3.255], ["M9", 11.280, 6.255], ["M9", 11.280, 9.255], ["M9", 11.280, 12.255], ["M9", 11.280, 15.255], ["M9", 76.080, 3.255], ["M9", 76.080, 6.255], ["M9", 76.080, 9.255], ["M9", 76.080, 12.255], ["M9", 76.080, 15.255], ["M9", 68.880, 3.255], ["M9", 68.880, 6.255], ["M9", 68.880, 9.255], ["M9", 68.880, 12.255], ["M9", 68.880, 15.255], ["M9", 140.880, 3.255], ["M9", 140.880, 6.255], ["M9", 140.880, 9.255], ["M9", 140.880, 12.255], ["M9", 140.880, 15.255], ["M9", 133.680, 3.255], ["M9", 133.680, 6.255], ["M9", 133.680, 9.255], ["M9", 133.680, 12.255], ["M9", 133.680, 15.255], ["M9", 198.480, 3.255], ["M9", 198.480, 6.255], ["M9", 198.480, 9.255], ["M9", 198.480, 12.255], ["M9", 198.480, 15.255], ["M9", 191.280, 3.255], ["M9", 191.280, 6.255], ["M9", 191.280, 9.255], ["M9", 191.280, 12.255], ["M9", 191.280, 15.255], ["M9", 256.080, 3.255], ["M9", 256.080, 6.255], ["M9", 256.080, 9.255], ["M9", 256.080, 12.255], ["M9", 256.080, 15.255], ["M9", 248.880, 3.255], ["M9", 248.880, 6.255], ["M9", 248.880, 9.255], ["M9", 248.880, 12.255], ["M9", 248.880, 15.255], ["M9", 320.880, 3.255], ["M9", 320.880, 6.255], ["M9", 320.880, 9.255], ["M9", 320.880, 12.255], ["M9", 320.880, 15.255], ["M9", 313.680, 3.255], ["M9", 313.680, 6.255], ["M9", 313.680, 9.255], ["M9", 313.680, 12.255], ["M9", 313.680, 15.255], ["M9", 378.480, 3.255], ["M9", 378.480, 6.255], ["M9", 378.480, 9.255], ["M9", 378.480, 12.255], ["M9", 378.480, 15.255], ["M9", 371.280, 3.255], ["M9", 371.280, 6.255], ["M9", 371.280, 9.255], ["M9", 371.280, 12.255], ["M9", 371.280, 15.255], ["M9", 436.080, 3.255], ["M9", 436.080, 6.255], ["M9", 436.080, 9.255], ["M9", 436.080, 12.255], ["M9", 436.080, 15.255], ["M9", 428.880, 3.255], ["M9", 428.880, 6.255], ["M9", 428.880, 9.255], ["M9", 428.880, 12.255], ["M9", 428.880, 15.255], ["M9", 47.280, 33.255], ["M9", 47.280, 36.255], ["M9", 47.280, 39.255], ["M9", 47.280, 42.255], ["M9", 47.280, 45.255], ["M9", 40.080, 33.255], ["M9", 40.080, 36.255], ["M9", 40.080, 39.255], ["M9", 40.080, 42.255], ["M9", 40.080, 45.255], ["M9", 112.080, 33.255], ["M9", 112.080, 36.255], ["M9", 112.080, 39.255], ["M9", 112.080, 42.255], ["M9", 112.080, 45.255], ["M9", 104.880, 33.255], ["M9", 104.880, 36.255], ["M9", 104.880, 39.255], ["M9", 104.880, 42.255], ["M9", 104.880, 45.255], ["M9", 169.680, 33.255], ["M9", 169.680, 36.255], ["M9", 169.680, 39.255], ["M9", 169.680, 42.255], ["M9", 169.680, 45.255], ["M9", 162.480, 33.255], ["M9", 162.480, 36.255], ["M9", 162.480, 39.255], ["M9", 162.480, 42.255], ["M9", 162.480, 45.255], ["M9", 227.280, 33.255], ["M9", 227.280, 36.255], ["M9", 227.280, 39.255], ["M9", 227.280, 42.255], ["M9", 227.280, 45.255], ["M9", 220.080, 33.255], ["M9", 220.080, 36.255], ["M9", 220.080, 39.255], ["M9", 220.080, 42.255], ["M9", 220.080, 45.255], ["M9", 292.080, 33.255], ["M9", 292.080, 36.255], ["M9", 292.080, 39.255], ["M9", 292.080, 42.255], ["M9", 292.080, 45.255], ["M9", 284.880, 33.255], ["M9", 284.880, 36.255], ["M9", 284.880, 39.255], ["M9", 284.880, 42.255], ["M9", 284.880, 45.255], ["M9", 349.680, 33.255], ["M9", 349.680, 36.255], ["M9", 349.680, 39.255], ["M9", 349.680, 42.255], ["M9", 349.680, 45.255], ["M9", 342.480, 33.255], ["M9", 342.480, 36.255], ["M9", 342.480, 39.255], ["M9", 342.480, 42.255], ["M9", 342.480, 45.255], ["M9", 407.280, 33.255], ["M9", 407.280, 36.255], ["M9", 407.280, 39.255], ["M9", 407.280, 42.255], ["M9", 407.280, 45.255], ["M9", 400.080, 33.255], ["M9", 400.080, 36.255], ["M9", 400.080, 39.255], ["M9", 400.080, 42.255], ["M9", 400.080, 45.255], ["M9", 18.480, 63.255], ["M9", 18.480, 66.255], ["M9", 18.480, 69.255], ["M9", 18.480, 72.255], ["M9", 18.480, 75.255], ["M9", 11.280, 63.255], ["M9", 11.280, 66.255], ["M9", 11.280, 69.255], ["M9", 11.280, 72.255], ["M9", 11.280, 75.255], ["M9", 76.080, 63.255], ["M9", 76.080, 66.255], ["M9", 76.080, 69.255], ["M9", 76.080, 72.255], ["M9", 76.080, 75.255], ["M9", 68.880, 63.255], ["M9", 68.880, 66.255], ["M9", 68.880, 69.255], ["M9", 68.880, 72.255], ["M9", 68.880, 75.255], ["M9", 140.880, 63.255], ["M9", 140.880, 66.255], ["M9", 140.880, 69.255], ["M9", 140.880, 72.255], ["M9", 140.880, 75.255], ["M9", 133.680, 63.255], ["M9", 133.680, 66.255], ["M9", 133.680, 69.255], ["M9", 133.680, 72.255], ["M9", 133.680, 75.255], ["M9", 198.480, 63.255], ["M9", 198.480, 66.255], ["M9", 198.480, 69.255], ["M9", 198.480, 72.255], ["M9", 198.480, 75.255], ["M9", 191.280, 63.255], ["M9", 191.280, 66.255], ["M9", 191.280, 69.255], ["M9", 191.280, 72.255], ["M9", 191.280, 75.255], ["M9", 256.080, 63.255], ["M9", 256.080, 66.255], ["M9", 256.080, 69.255], ["M9", 256.080, 72.255], ["M9", 256.080, 75.255], ["M9", 248.880, 63.255], ["M9", 248.880, 66.255], ["M9", 248.880, 69.255], ["M9", 248.880, 72.255], ["M9", 248.880, 75.255], ["M9", 320.880, 63.255], ["M9", 320.880, 66.255], ["M9", 320.880, 69.255], ["M9", 320.880, 72.255], ["M9", 320.880, 75.255], ["M9", 313.680, 63.255], ["M9", 313.680, 66.255], ["M9", 313.680, 69.255], ["M9", 313.680, 72.255], ["M9", 313.680, 75.255], ["M9", 378.480, 63.255], ["M9", 378.480, 66.255], ["M9", 378.480, 69.255], ["M9", 378.480, 72.255], ["M9", 378.480, 75.255], ["M9", 371.280, 63.255], ["M9", 371.280, 66.255], ["M9", 371.280, 69.255], ["M9", 371.280, 72.255], ["M9", 371.280, 75.255], ["M9", 436.080, 63.255], ["M9", 436.080, 66.255], ["M9", 436.080, 69.255], ["M9", 436.080, 72.255], ["M9", 436.080, 75.255], ["M9", 428.880, 63.255], ["M9", 428.880, 66.255], ["M9", 428.880, 69.255], ["M9", 428.880, 72.255], ["M9", 428.880, 75.255], ["M9", 47.280, 93.255], ["M9", 47.280, 96.255], ["M9", 47.280, 99.255], ["M9", 47.280, 102.255], ["M9", 47.280, 105.255], ["M9", 40.080, 93.255], ["M9", 40.080, 96.255], ["M9", 40.080, 99.255], ["M9", 40.080, 102.255], ["M9", 40.080, 105.255], ["M9", 112.080, 93.255], ["M9", 112.080, 96.255], ["M9", 112.080, 99.255], ["M9", 112.080, 102.255], ["M9", 112.080, 105.255], ["M9", 104.880, 93.255], ["M9", 104.880, 96.255], ["M9", 104.880, 99.255], ["M9", 104.880, 102.255], ["M9", 104.880, 105.255], ["M9", 169.680, 93.255], ["M9", 169.680, 96.255], ["M9", 169.680, 99.255], ["M9", 169.680, 102.255], ["M9", 169.680, 105.255], ["M9", 162.480, 93.255], ["M9", 162.480, 96.255], ["M9", 162.480, 99.255], ["M9", 162.480, 102.255], ["M9", 162.480, 105.255], ["M9", 227.280, 93.255], ["M9", 227.280, 96.255], ["M9", 227.280, 99.255], ["M9", 227.280, 102.255], ["M9", 227.280, 105.255], ["M9", 220.080, 93.255], ["M9", 220.080, 96.255], ["M9", 220.080, 99.255], ["M9", 220.080, 102.255], ["M9", 220.080, 105.255], ["M9", 292.080, 93.255], ["M9", 292.080, 96.255], ["M9", 292.080, 99.255], ["M9", 292.080, 102.255], ["M9", 292.080, 105.255], ["M9", 284.880, 93.255], ["M9", 284.880, 96.255], ["M9", 284.880, 99.255], ["M9", 284.880, 102.255], ["M9", 284.880, 105.255], ["M9", 349.680, 93.255], ["M9", 349.680, 96.255], ["M9", 349.680, 99.255], ["M9", 349.680, 102.255], ["M9", 349.680, 105.255], ["M9", 342.480, 93.255], ["M9", 342.480, 96.255], ["M9", 342.480, 99.255], ["M9", 342.480, 102.255], ["M9", 342.480, 105.255], ["M9", 407.280, 93.255], ["M9", 407.280, 96.255], ["M9", 407.280, 99.255], ["M9", 407.280, 102.255], ["M9", 407.280, 105.255], ["M9", 400.080, 93.255], ["M9", 400.080, 96.255], ["M9", 400.080, 99.255], ["M9", 400.080, 102.255], ["M9", 400.080, 105.255], ["M9", 18.480, 123.255], ["M9", 18.480, 126.255], ["M9", 18.480, 129.255], ["M9", 18.480, 132.255], ["M9", 18.480, 135.255], ["M9", 11.280, 123.255], ["M9", 11.280, 126.255], ["M9", 11.280, 129.255], ["M9", 11.280, 132.255], ["M9", 11.280, 135.255], ["M9", 76.080, 123.255], ["M9", 76.080, 126.255], ["M9", 76.080, 129.255], ["M9", 76.080, 132.255], ["M9", 76.080, 135.255], ["M9", 68.880, 123.255], ["M9", 68.880, 126.255], ["M9", 68.880, 129.255], ["M9", 68.880, 132.255], ["M9", 68.880, 135.255], ["M9", 140.880, 123.255], ["M9", 140.880, 126.255], ["M9", 140.880, 129.255], ["M9", 140.880, 132.255], ["M9", 140.880, 135.255], ["M9", 133.680, 123.255], ["M9", 133.680, 126.255], ["M9", 133.680, 129.255], ["M9", 133.680, 132.255], ["M9", 133.680, 135.255], ["M9", 198.480, 123.255], ["M9", 198.480, 126.255], ["M9", 198.480, 129.255], ["M9", 198.480, 132.255], ["M9", 198.480, 135.255], ["M9", 191.280, 123.255], ["M9", 191.280, 126.255], ["M9", 191.280, 129.255], ["M9", 191.280, 132.255], ["M9", 191.280, 135.255], ["M9", 256.080, 123.255], ["M9", 256.080, 126.255], ["M9", 256.080, 129.255], ["M9", 256.080, 132.255], ["M9", 256.080, 135.255], ["M9", 248.880, 123.255], ["M9", 248.880, 126.255], ["M9", 248.880, 129.255], ["M9", 248.880, 132.255], ["M9", 248.880, 135.255], ["M9", 320.880, 123.255], ["M9", 320.880, 126.255], ["M9", 320.880, 129.255], ["M9", 320.880, 132.255], ["M9", 320.880, 135.255], ["M9", 313.680, 123.255], ["M9", 313.680, 126.255], ["M9", 313.680, 129.255], ["M9", 313.680, 132.255], ["M9", 313.680, 135.255], ["M9", 378.480, 123.255], ["M9", 378.480, 126.255], ["M9", 378.480, 129.255], ["M9", 378.480, 132.255], ["M9", 378.480, 135.255], ["M9", 371.280, 123.255], ["M9", 371.280, 126.255], ["M9", 371.280, 129.255], ["M9", 371.280, 132.255], ["M9", 371.280, 135.255], ["M9", 436.080, 123.255], ["M9", 436.080, 126.255], ["M9", 436.080, 129.255], ["M9", 436.080, 132.255], ["M9", 436.080, 135.255], ["M9", 428.880, 123.255], ["M9", 428.880, 126.255], ["M9", 428.880, 129.255], ["M9", 428.880, 132.255], ["M9", 428.880, 135.255]]
 # bump points: end
 
 # ----------------------------------------------------------------------------
