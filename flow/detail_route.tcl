@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] load.tcl]
 
 set ::clock_tree_built 1
-open_checkpoint 8_shift both
+open_checkpoint 8_shift both both
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 detailed_route \
@@ -17,7 +17,9 @@ detailed_route \
 # Repair on extracted wires
 # ----------------------------------------------------------------------------
 # Extraction reads scan hops and short paths a few ps faster than the
-# global routes did, so hold is repaired once more on the routed design.
+# global routes did, so hold is repaired once more on the routed design, in
+# both modes: a scan input's path to a lane chain kept 20 ps of shift hold
+# on the global routes and 0.2 ps on extracted wires (signoff-11).
 repair_routed_timing \
     -rounds       $route_rounds \
     -setup_margin 0 \

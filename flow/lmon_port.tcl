@@ -44,7 +44,10 @@ set rail_width         0.018
 set m5_strap_width     0.120
 set m5_strap_spacing   0.072
 set m5_strap_pitch     5.40
-set m5_strap_offset    0.300
+# Straps centred on the core: at an offset of 0.3 um the last pair stood
+# 5.1 um from the east edge, and a clock buffer there dropped 1.34 %
+# against the partition's 1 % (signoff-11).
+set m5_strap_offset    2.600
 set m6_strap_width     0.288
 set m6_strap_spacing   0.096
 set m6_strap_pitch     5.40
