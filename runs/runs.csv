@@ -39,3 +39,16 @@ signoff-7,lmon_port,whole sign-off,+32.7,0,+7.8,0,0,4810,route-5; every check pa
 figures-2,both,project figures,+11.8,0,-9.5,,,,route-5 and top-9; flat func SS; core_clk skew 108.0 ps; shift hold -526.2 ps at SS
 signoff-8,lmon_port,whole sign-off,+32.7,0,+7.8,0,0,4810,route-5; SIGNOFF PASS; IR drop 0.86 %; figures recorded in runs/signoff.csv
 signoff-9,lmon,whole sign-off,+25.8,0,+14.1,0,0,47315,top-9; IR drop 2.16 % (share 2 %); 2 scan inputs without port buffer; one clock pin slew 121.8 ps at TT; drc lvs equiv gatesim passed
+route-6,lmon_port,detailed routing,+31.2,0,+9.9,0,0,,scan clock buffers to the clock muxes; a buffer on every scan input
+signoff-10,lmon_port,whole sign-off,,,-5.1,0,,,route-6; stopped after slack: shift hold -5.1 ps at SS from scan_in[26] to a lane chain
+route-7,lmon_port,detailed routing,+27.7,0,+18.1,0,0,,shift hold kept 20 ps in hand on the global routes
+top-10,lmon,detailed routing,-33.5,-283.7,+13.2,0,0,,trial on route-5 views; scan bus and branch delays; shift repair added about 13000 hold cells for the timing views' shift clocking
+top-11,lmon,detailed routing,-33.4,-137.7,+17.7,0,0,,route-6 views; ICGx4 gates and SRAM clock buffers; 9683 hold cells at a 25 ps margin on global routes
+top-12,lmon,detailed routing,+9.1,0,+10.3,0,0,,hold margin 10 ps and two routed repair rounds; core_clk skew 114 ps; shadow registers 439 to 553 ps
+top-13,lmon,detailed routing,+33.9,0,+10.7,0,0,47358,gates two buffers below the mux; shift delays at the pins; 61915 cells
+signoff-11,lmon_port,whole sign-off,+30.7,0,+0.2,0,0,5061,route-7; failed on IR drop 1.34 % (share 1 %) at the east edge; all else passed
+figures-3,both,project figures,+33.9,0,-67.3,,,,route-7 and top-13; shift hold -67.3 ps SS at trace_ready; core_clk skew 133.5 ps
+route-8,lmon_port,detailed routing,+25.1,0,+16.8,0,0,,M5 straps centred; routed repair in both modes
+top-14,lmon,detailed routing,+17.1,0,+9.3,0,0,47051,route-8 views; routed repair in both modes; 59001 cells
+figures-4,both,project figures,+18.8,0,-10.4,,,,route-8 and top-14; flat func met; shift hold -10.4 ps SS -4.6 ps FF; core_clk skew 96.2 ps
+signoff-12,lmon_port,whole sign-off,+27.2,0,+7.1,0,0,5067,route-8; SIGNOFF PASS; IR drop 0.70 %; figures recorded in runs/signoff.csv
