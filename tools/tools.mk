@@ -41,12 +41,16 @@ $(BUILD)/lmon/synth.v: tools/synth.tcl $(RTL_FILES) constraints/lmon_func.sdc co
 # ----------------------------------------------------------------------------
 # A stage fails on a constraint that names nothing (the timer's "not
 # found" warnings), because the timer itself only warns.
+# The router's own repair on extracted wires is a hook of this folder.
+ROUTED_REPAIR ?= tools/routed_repair.tcl
+
 layout_env = LEVEL=$(1) BUILD_DIR=$(abspath $(BUILD)/$(1)) \
              NETLIST=$(abspath $(BUILD)/$(1)/synth.v) \
              SDC=$(abspath constraints/$(1)_func.sdc) \
              SHIFT_SDC=$(abspath constraints/$(1)_shift.sdc) \
              BLOCK_LEF=$(abspath $(BUILD)/lmon_port/lmon_port.lef) \
-             BLOCK_LIB=$(abspath $(BUILD)/lmon_port/lmon_port_ss.lib)
+             BLOCK_LIB=$(abspath $(BUILD)/lmon_port/lmon_port_ss.lib) \
+             ROUTED_REPAIR=$(abspath $(ROUTED_REPAIR))
 
 define layout_stage
 	@mkdir -p $(BUILD)/$(1)

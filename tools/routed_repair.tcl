@@ -1,0 +1,12 @@
+# ============================================================================
+# routed_repair.tcl : laypnr's repair rounds on extracted wires
+# ============================================================================
+# Sourced by flow/detail_route.tcl through ROUTED_REPAIR. repair_routed_timing
+# is laypnr's own command: it repairs on extracted parasitics, routes the
+# changes and extracts again, and keeps a round only where it gained.
+
+repair_routed_timing \
+    -rounds       $route_rounds \
+    -setup_margin 0 \
+    -hold_margin  $routed_hold_margin \
+    -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
