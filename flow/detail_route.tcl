@@ -19,12 +19,13 @@ detailed_route \
 # Extraction reads scan hops and short paths a few ps faster than the
 # global routes did, so hold is repaired once more on the routed design, in
 # both modes: a scan input's path to a lane chain kept 20 ps of shift hold
-# on the global routes and 0.2 ps on extracted wires (signoff-11).
-repair_routed_timing \
-    -rounds       $route_rounds \
-    -setup_margin 0 \
-    -hold_margin  $routed_hold_margin \
-    -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+# on the global routes and 0.2 ps on extracted wires (signoff-11). The
+# repair rounds (route_rounds, routed_hold_margin) are the router's own
+# step, a hook named by ROUTED_REPAIR; without it the routes stand as they
+# are.
+if {[info exists ::env(ROUTED_REPAIR)] && $::env(ROUTED_REPAIR) ne ""} {
+    source $::env(ROUTED_REPAIR)
+}
 
 check_antennas -report_file $build_dir/9_route.antenna.rpt
 

@@ -40,7 +40,7 @@ $(BUILD)/$(1)/8_groute.odb: $(BUILD)/$(1)/7_shift.odb flow/global_route.tcl $(ca
 $(BUILD)/$(1)/8_shift.odb: $(BUILD)/$(1)/8_groute.odb flow/shift_hold_routed.tcl $(call STAGE_DEPS,$(1))
 	$$(call layout_stage,$(1),shift_hold_routed,8_shift)
 
-$(BUILD)/$(1)/9_route.odb: $(BUILD)/$(1)/8_shift.odb flow/detail_route.tcl $(call STAGE_DEPS,$(1))
+$(BUILD)/$(1)/9_route.odb: $(BUILD)/$(1)/8_shift.odb flow/detail_route.tcl $(ROUTED_REPAIR) $(call STAGE_DEPS,$(1))
 	$$(call layout_stage,$(1),detail_route,9_route)
 
 $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef &: $(BUILD)/$(1)/9_route.odb flow/finish.tcl $(call STAGE_DEPS,$(1))
