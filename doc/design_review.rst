@@ -277,3 +277,58 @@ ran against the datasheet and the RTL, after the plan was fixed.
      - Most change nothing that the datasheet defines at the ports. The
        gap case is datasheet behaviour and wants a longer replay test.
      - mutant check of both levels (27 of 30 and 18 or 19 of 20)
+
+4. Findings of the layout runs
+==============================
+
+The rows below were found by the whole sign-off runs and the project's
+figure scripts on the routed layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 31 22
+
+   * - No
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - L1
+     - In shift the partitions' scan_clk pins were reached over about
+       twenty repair buffers, and inside each partition the clock muxes'
+       scan inputs over small data buffers. Partition 3's registers were
+       clocked 800 ps after the top's, and flat shift hold missed by
+       526 ps. The partitions' timing views carry no scan_clk arcs, so the
+       top's own timing could not show it.
+     - high
+     - Clock buffers on the partition's scan clock, a repeater bus to the
+       partition pins at the top, and delay cells that bring every scan_clk
+       branch to the latest. Four scan inputs and twelve lane-reset
+       removal checks of partition 0 still miss by up to 10.4 ps, because
+       the balance rests on placement estimates.
+     - flat shift timing at SS and FF (open, figure-flat-timing)
+   * - L2
+     - The timer passes no clock edge through a clock gate whose test
+       enable is held at 1, so every register behind a clock gate went
+       untimed in the flat shift timing and in the top's shift repair.
+     - medium
+     - Both leave scan_en free in shift, which times the data and scan
+       inputs of every scan flip-flop.
+     - flat shift timing; shift hold in the top's sign-off
+   * - L3
+     - Fed at bump points instead of over all its M9 pins, the top's grid
+       drops most at the SRAMs, where one M7 strap pair served each SRAM,
+       and at the die edges far from a bump of the same rail.
+     - medium
+     - M7 at 5.4 um over the macros, a mesh of 1.8 um M8 and M9 straps at
+       7.2 um, and supply bumps at a 30 um pitch (2.24 % on VSS at 40 um).
+     - static IR drop in the top's sign-off run
+   * - L4
+     - The shadow registers behind the four clock gates are about 130 ps
+       behind the gates' clock pins, more than the core tree below its
+       first buffer, so no tap point holds them to the core registers'
+       median. They sit 40 to 65 ps late on top-14.
+     - low
+     - None kept. The core_clk skew across the hierarchy meets its target
+       with 4 ps to spare (96.2 ps), which depends on the tree.
+     - core_clk skew across the hierarchy (figures-4)

@@ -14,8 +14,7 @@ Broomcorn-LMON is delivered as one hard block (``lmon``) in ASAP7, about
 north edge. Each partition faces its PHY quad. The ports, registers,
 formats and reset effects are defined in the Broomcorn-LMON interface
 datasheet. These notes cover what the block needs from the chip around
-it. Figures that come from a later layout run are marked "to be measured"
-until that run exists.
+it. Figures name the layout run that gave them.
 
 2. Clocks
 =========
@@ -23,16 +22,18 @@ until that run exists.
 The block needs the clocks below. The trace and register-port budgets are
 counted from the mean arrival of the clock at the block's port registers,
 so the chip must balance its tree to the block's insertion given here.
+The means are those of the top's whole sign-off run (signoff-13), and the
+range over all core_clk sinks is that of figures-4.
 
 ==============  ===================  =============================  ===========================================
 Clock           Pin                  Insertion to balance against   Notes
 ==============  ===================  =============================  ===========================================
-core_clk        northeast corner     to be measured (plan 480 ps    1.0 GHz, from the chip clock generator
-                                     at SS, 504 ps with OCV)
-reg_clk         west edge            to be measured                 100 MHz, asynchronous to every other clock
+core_clk        northeast corner     443 ps mean at SS, 426 to      1.0 GHz, from the chip clock generator
+                                     522 ps over all sinks
+reg_clk         west edge            176 ps mean at SS              100 MHz, asynchronous to every other clock
 lane clocks     south edge, under    none                           937.5 MHz recovered clocks, straight from
                 the lane pin group                                  the PHY
-scan_clk        west edge            to be measured                 100 MHz, shift mode only
+scan_clk        west edge            468 ps mean at SS              100 MHz, shift mode only
 ==============  ===================  =============================  ===========================================
 
 Lane data is timed against its lane clock at the block pin, with no
@@ -111,15 +112,17 @@ scan_clk period on each side of the scan ports.
 
 The block has 152 chains. Each chain stays in one clock domain, and each
 holds at most 400 flip-flops. The chain lengths and output polarities
-below are to be measured from the stitched netlist.
+below are read from the stitched netlists of route-8 and top-14.
 
 =====================  =======================================  ==============  ================
 Scan ports             Chains                                   Length          Polarity
 =====================  =======================================  ==============  ================
-32N to 32N+15          port N, two chains per lane domain       to be measured  to be measured
-32N+16 to 32N+31       port N, core_clk                         to be measured  to be measured
-128 to 129             top, reg_clk                             to be measured  to be measured
-130 to 151             top, core_clk                            to be measured  to be measured
+32N to 32N+15          port N, two chains per lane domain       269             inverting
+32N+16 to 32N+30       port N, core_clk                         200             non-inverting
+32N+31                 port N, core_clk                         185             inverting
+128 to 129             top, reg_clk                             31              inverting
+130 to 150             top, core_clk                            337             inverting
+151                    top, core_clk                            317             inverting
 =====================  =======================================  ==============  ================
 
 The ASAP7 scan flip-flop has only an inverting output, so a chain inverts
@@ -129,19 +132,21 @@ generation must read it from the netlist.
 7. Power
 ========
 
-The block's supply pins are on its M9 straps, at bump points named in the
-top's sign-off configuration. The specification allows 3 % of static IR
-drop per rail from those points to any cell, shared as 2 % across the
-top's grid and 1 % inside each partition. The chip's own drop up to the
+The block's supply pins are on its M9 straps. It is fed by a checkerboard
+of supply bumps at a 30 um pitch, centred on the die, with VDD and VSS
+alternating and 16 um pads over the M9 straps. The feed points are named
+in the top's sign-off configuration. The specification allows 3 % of
+static IR drop per rail from those points to any cell, shared as 2 %
+across the top's grid and 1 % inside each partition. The chip's own drop up to the
 bump points is not part of that budget.
 
 ===================================  ======================================
 Figure                               Value
 ===================================  ======================================
 SRAMs (16 at 5 mW)                   80 mW, about 114 mA at 0.70 V
-logic power, workload activity       to be measured
-worst static IR drop, top            to be measured
-worst static IR drop, partition      to be measured
+total power, workload activity       197 mW (signoff-13)
+worst static IR drop, top            1.02 % (signoff-13)
+worst static IR drop, partition      0.70 % (signoff-12)
 ===================================  ======================================
 
 8. Hand-off
@@ -167,16 +172,17 @@ word, so chip-level simulation must use the project's model, in which a
 write replaces the word.
 
 The figures below come from the project's own scripts on the routed
-layout and are handed over with the views.
+layouts (figures-4, at SS with 5 % OCV) and are handed over with the
+views.
 
 ============================================  ==========  ==============
 Figure                                        Target      Value
 ============================================  ==========  ==============
-core_clk insertion, corner pin to any sink    600 ps      to be measured
-core_clk skew across the hierarchy            100 ps      to be measured
-lane clock insertion                          350 ps      to be measured
-lane clock skew in one lane domain            80 ps       to be measured
-pointer bus delay                             600 ps      to be measured
-pointer bus arrival spread                    120 ps      to be measured
-buffer read to partition flit output          5 cycles    to be measured
+core_clk insertion, corner pin to any sink    600 ps      522.0 ps
+core_clk skew across the hierarchy            100 ps      96.2 ps
+lane clock insertion                          350 ps      214.2 ps
+lane clock skew in one lane domain            80 ps       27.1 ps
+pointer bus delay                             600 ps      319.9 ps
+pointer bus arrival spread                    120 ps      61.0 ps
+buffer read to partition flit output          5 cycles    4 cycles
 ============================================  ==========  ==============

@@ -398,15 +398,43 @@ The register handshake crosses between reg_clk and core_clk through
 ``sync_cell`` in the same way, with every path bounded at one core_clk
 period.
 
+8.4 Scan clock
+--------------
+
+In shift every domain takes scan_clk through its own clock mux, so the
+scan clock must reach the top's muxes and each partition's scan_clk pin
+with the same balance as the core clock in function. Inside a partition
+the scan_clk pin drives two clock buffers, one beside the core mux and one
+among the eight lane muxes, which puts the partition's registers about
+230 ps behind the pin at SS, against 190 ps behind core_clk in function.
+
+At the top a repeated trunk runs from the west pin along the band to the
+core mux, and a second run of repeaters along the foot of the band reaches
+the four partition pins, each from the last repeater west of it. After the
+tree is built, each branch (the core mux, the register-port mux and each
+partition pin) gets delay cells until its registers' mean arrival meets
+the latest branch. The partitions' timing views place their registers
+behind core_clk, which the shift constraints also clock by scan_clk, so
+that arrival counts as a branch too and sets the aim in practice. The
+sign-off command, which reads the timing views, and flat timing, which
+reads the partitions' netlists, then see the same shift clocking.
+
 9. Power
 ========
 
 The partitions have M1 and M2 rails and M5 and M6 straps at a 5.4 um
 pitch, with their supply pins on M6. The top has the same lower grid in its
-band, M5 straps over the SRAMs' M4 supply stripes, M7 straps at 21.6 um,
-and an M8 and M9 mesh at 16 um over the whole die that joins the
-partitions and the SRAMs. The top is fed at bump points on its M9 straps,
-named in its sign-off configuration.
+band, M5 straps over the SRAMs' M4 supply stripes, M7 straps at 21.6 um
+over the band and at 5.4 um over the SRAMs and partitions, where M7 carries
+no signal, and an M8 and M9 mesh of 1.8 um straps at 7.2 um over the
+whole die that joins the partitions and the SRAMs. M8 and M9 carry only
+power, and at 0.4 ohm a square they cover half the die.
+
+The top is fed at supply bumps on its M9 straps. The bumps form a
+checkerboard at a 30 um pitch centred on the die, VDD and VSS alternating,
+with 16 um pads. Each pad feeds the straps of its rail under it, at points
+3 um apart, and these points are named in the top's sign-off
+configuration (written by ``scripts/bump_points.py`` from the routed DEF).
 
 The static IR drop of a cell in a partition is the drop across the top's
 mesh to the partition's pins plus the drop across the partition's own
@@ -428,16 +456,17 @@ chains are stitched by location after global placement. A chain stays in
 one clock domain, so no lockup latches are needed, and a chain holds at
 most 400 flip-flops.
 
-The chains are allotted as shown below. Partition chains reach top ports
+The chains are allotted as shown below, with the lengths of the stitched
+netlists of route-8 and top-14. Partition chains reach top ports
 directly, 32 for each port.
 
 =========  =============  ==========  ===============  ======================
-Level      Domain         Chains      Flip-flops       Length (estimate)
+Level      Domain         Chains      Flip-flops       Length
 =========  =============  ==========  ===============  ======================
-partition  each lane      2           about 350        about 175
-partition  core_clk       16          about 3,200      about 200
-top        core_clk       22          about 4,500      about 200
-top        reg_clk        2           about 200        about 100
+partition  each lane      2           538             269
+partition  core_clk       16          3,185           200 (one of 185)
+top        core_clk       22          7,394           337 (one of 317)
+top        reg_clk        2           62              31
 =========  =============  ==========  ===============  ======================
 
 Clock gates are the wrapper ``clock_gate`` on an ICG cell, with the test

@@ -329,8 +329,8 @@ modes and the final SPEF; the stage reports time the global routes.
 10. Not checked
 ===============
 
-No whole sign-off has been run, so DRC, LVS, IR drop, power and the
-levels check are not judged here. The partition's timing views come from
-its routed database, but the top's figures for paths into the partitions
-rest on those views and are estimates. Top-9 has no sign-off run yet. The SRAM model is the kit's
-typical-only view. Flat timing across the hierarchy was not run.
+This record ends with top-9. The whole sign-off runs are recorded in
+``runs/signoff.csv`` and ``runs/signoff.rst``, and the layouts that
+followed, with flat timing across the hierarchy, in ``runs/hierarchy.rst``.
+The SRAM model is the kit's typical-only view, so figures at the SRAM pins
+are estimates.

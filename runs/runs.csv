@@ -52,3 +52,4 @@ route-8,lmon_port,detailed routing,+25.1,0,+16.8,0,0,,M5 straps centred; routed 
 top-14,lmon,detailed routing,+17.1,0,+9.3,0,0,47051,route-8 views; routed repair in both modes; 59001 cells
 figures-4,both,project figures,+18.8,0,-10.4,,,,route-8 and top-14; flat func met; shift hold -10.4 ps SS -4.6 ps FF; core_clk skew 96.2 ps
 signoff-12,lmon_port,whole sign-off,+27.2,0,+7.1,0,0,5067,route-8; SIGNOFF PASS; IR drop 0.70 %; figures recorded in runs/signoff.csv
+signoff-13,lmon,whole sign-off,+26.0,0,+9.1,0,0,47051,top-14 with route-8; SIGNOFF PASS; IR drop 1.02 % at bumps of 30 um; figures recorded in runs/signoff.csv

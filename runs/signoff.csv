@@ -1,4 +1,18 @@
 name,figure,value
+lmon,bench_port_gbps,240.072
+lmon,cell_area_um2,7480.4
+lmon,core_area_um2,61259.3
+lmon,die_area_um2,62529
+lmon,excepted_endpoints,500
+lmon,exceptions,17
+lmon,hold_slack_ns,0.009116
+lmon,max_delays_ns,1
+lmon,period_ns,1
+lmon,power_mw,196.689
+lmon,setup_slack_ns,0.025962
+lmon,synth_cells,29412
+lmon,timed_endpoints,35104
+lmon,wire_length_um,545109
 lmon_port,bench_port_gbps,240.072
 lmon_port,cell_area_um2,5066.97
 lmon_port,core_area_um2,6669.24
