@@ -243,7 +243,7 @@ of twelve lane resets of partition 0 (``scan_in[8]`` to the first flip-flop
 of a lane chain, -10.4 ps at SS, ``p0_rx_rst_n_6``, -4.6 ps at FF). They
 come from the port budgets counted from the mean scan_clk arrival over
 both levels (section 2). The whole block holds 184,345 cells against the
-specification's estimate of about 116,000, for 113,849 at synthesis. The
+specification's estimate of about 116,000, for 113,876 at synthesis. The
 growth is hold cells (10,245 at the top and 8,018 in each partition) and
 wire repair buffers across the band.
 

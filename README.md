@@ -17,10 +17,10 @@ request/acknowledge register port for configuration and counters.
 **Status: both levels give SIGNOFF PASS** in whole runs of the sign-off
 command (signoff-12 for the partition, signoff-13 for the top). The block
 is not yet signed off as a whole, because flat shift timing, one of the
-project's own figure scripts, still misses by up to 10.4 ps. Figures are from the layouts built by the flow of
-commit f19f58c (route-8 for the partition, top-14 for the top) and the runs
-named in the table; runs are recorded in [runs/](runs/). The RTL is frozen
-at commit 0bea6ad.
+project's own figure scripts, still misses by up to 10.4 ps. Figures are
+from the layouts built by the flow of commit f19f58c (route-8 for the
+partition, top-14 for the top) and the runs named in the table; runs are
+recorded in [runs/](runs/). The RTL is frozen at commit 0bea6ad.
 
 ## Targets and results
 
@@ -52,9 +52,9 @@ figure scripts (`make figures`) on the routed layouts of both levels.
 | control outputs known after reset | all | 50 of 50 | figures-4 | yes |
 
 Sizes: the partition synthesizes to 21,116 cells at DEPTH 12 (31,336
-after layout, utilization 76.0 %), the top's own logic to 29,385 cells
+after layout, utilization 76.0 %), the top's own logic to 29,412 cells
 (59,001 after layout), and the whole block holds 184,345 cells against
-the specification's estimate of about 116,000 (113,849 at synthesis). The
+the specification's estimate of about 116,000 (113,876 at synthesis). The
 growth is hold cells (8,018 in each partition, 10,245 at the top) and wire
 repair buffers across the band. The elastic-buffer depth is 12, the one of
 the accepted 6 to 12 that brings the partition nearest 25,000 cells.
