@@ -12,7 +12,7 @@ Broomcorn-LMON clocks and supply across the levels
 The top's first whole sign-off run (signoff-9) and the project's figures
 on top-9 with route-5 (figures-2) left the misses listed below. This record
 covers the runs that followed, all on the RTL of commit 0bea6ad, which is
-the frozen RTL (section 8).
+the frozen RTL (section 9).
 
 =============  ==========  ===============================================
 Run            Level       What changed
@@ -247,8 +247,18 @@ specification's estimate of about 116,000, for 113,876 at synthesis. The
 growth is hold cells (10,245 at the top and 8,018 in each partition) and
 wire repair buffers across the band.
 
-7. Not checked
-==============
+7. Rebuild from a clean checkout
+================================
+
+``make lmon_port-gds lmon_port-abstract lmon-gds`` on a clean clone of
+commit 9722326, with an empty build folder and four threads, took 8 min
+45 s. It gave the same final DEF and netlist as the layouts of this
+record at both levels, byte for byte. The top's GDS files have the same
+size and differ in 1,674 bytes, beginning in the library header's date
+record; that was not examined further.
+
+8. Not checked
+===============
 
 The whole sign-off runs of the partition on route-8 (signoff-12) and of
 the top on top-14 (signoff-13) gave SIGNOFF PASS and are recorded in
@@ -258,7 +268,7 @@ typical-only view, derated by 10 %, so figures at the SRAM pins are
 estimates. The shift clock balance rests on placement estimates, which
 section 2 shows to be 40 to 80 ps off.
 
-8. RTL freeze
+9. RTL freeze
 =============
 
 The RTL is frozen at commit 0bea6ad, the last commit that changed
