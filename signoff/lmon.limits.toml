@@ -86,3 +86,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_port_gbps"
 min = 240.0
+
+# Outline at RTL freeze: four partitions in a row with channels of at most
+# 12 um, the SRAM row on the north edge, about 3:1.
+[[goal]]
+figure = "die_area_um2"
+max = 62600.0

@@ -35,3 +35,9 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.300]
+
+# Outline at RTL freeze: the core sized from the frozen netlist's area at the
+# specification's 56 % starting utilization, eight lane columns wide.
+[[goal]]
+figure = "die_area_um2"
+max = 7050.0
