@@ -29,10 +29,13 @@ set_clock_uncertainty -hold  10 [get_clocks p*_rx_clk_*]
 # ----------------------------------------------------------------------------
 # Test inputs
 # ----------------------------------------------------------------------------
-# Sign-off holds scan_en and test_mode at 0. The layout flow reads this file
-# with no SIGNOFF_MODE and leaves both free, so that shift paths get hold repair.
+# Functional mode holds scan_en at 0. The scan paths are repaired in the
+# layout flow's own shift stages, so the flow holds it too.
+set_case_analysis 0 [get_ports scan_en]
+
+# Sign-off holds test_mode at 0 as well. The layout flow reads this file
+# with no SIGNOFF_MODE and leaves it free.
 if {[info exists ::env(SIGNOFF_MODE)]} {
-    set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports test_mode]
 }
 

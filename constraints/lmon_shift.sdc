@@ -7,11 +7,9 @@ set constraints_dir [file dirname [info script]]
 # ----------------------------------------------------------------------------
 # Clock
 # ----------------------------------------------------------------------------
-# The partitions' timing views know their functional clock pins only. In
-# shift each partition clocks every domain from scan_clk through its own
-# clock muxes, so the scan clock is applied to the ports that feed those
-# pins as well.
-create_clock -name scan_clk -period 10000 [get_ports {scan_clk core_clk p*_rx_clk_*}]
+# The partitions' timing views carry their shift clocking from their own
+# scan_clk pins, so the clock exists at its port alone.
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 set_clock_uncertainty -setup 300 [get_clocks scan_clk]
 set_clock_uncertainty -hold  10  [get_clocks scan_clk]
 

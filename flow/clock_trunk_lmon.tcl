@@ -334,7 +334,7 @@ proc nearest_arrival {iterm target candidates reach {taken {}}} {
 }
 
 proc attach_after_tree {} {
-    global block sram_pins gate_depth sram_reach clock_root_buffer
+    global block sram_pins gate_depth sram_reach sram_clock_lead clock_root_buffer
     global partition_insertion branch_delay_cell branch_delay_step branch_delay_max
     global branch_wire_lead
     set tapped {}
@@ -376,7 +376,7 @@ proc attach_after_tree {} {
     # them gave the register on it 122 ps of clock slew at TT (signoff-9).
     set taken {}
     foreach iterm $sram_pins {
-        set net [nearest_arrival $iterm $mean $candidates $sram_reach $taken]
+        set net [nearest_arrival $iterm [expr {$mean - $sram_clock_lead}] $candidates $sram_reach $taken]
         $iterm connect $net
         lappend taken $net
         lappend tapped $net
@@ -389,6 +389,9 @@ proc attach_after_tree {} {
     # each branch is delayed until that sum reaches the top's mean, plus the
     # lead that the long branch wires gain on extraction.
     estimate_parasitics -placement
+    if {$partition_insertion eq "view"} {
+        set partition_insertion [block_insertion core_clk ss func]
+    }
     foreach branch [lsort [lmap cell [get_cells core_clk_branch_*] {get_full_name $cell}]] {
         set output [[[$block findInst $branch] findITerm Y] getNet]
         set pins {}

@@ -6,6 +6,9 @@ source [file join [file dirname [info script]] load.tcl]
 
 set ::clock_tree_built 1
 open_checkpoint 8_shift both both
+set_mode shift
+prepare_shift_timing 0
+set_mode func
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 detailed_route \

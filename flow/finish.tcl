@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] load.tcl]
 
 set ::clock_tree_built 1
-open_checkpoint 9_route both
+open_checkpoint 10_eco both
 
 # ----------------------------------------------------------------------------
 # Fillers

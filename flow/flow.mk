@@ -31,7 +31,7 @@ $(BUILD)/$(1)/6_place.odb: $(BUILD)/$(1)/5_stitch.odb flow/detail_place.tcl $(ca
 $(BUILD)/$(1)/7_cts.odb: $(BUILD)/$(1)/6_place.odb flow/clock_tree.tcl $(call STAGE_DEPS,$(1)) $(5)
 	$$(call layout_stage,$(1),clock_tree,7_cts)
 
-$(BUILD)/$(1)/7_shift.odb: $(BUILD)/$(1)/7_cts.odb flow/shift_hold.tcl $(call STAGE_DEPS,$(1))
+$(BUILD)/$(1)/7_shift.odb: $(BUILD)/$(1)/7_cts.odb flow/shift_hold.tcl flow/scan_reorder.tcl $(call STAGE_DEPS,$(1))
 	$$(call layout_stage,$(1),shift_hold,7_shift,SDC=$(abspath constraints/$(1)_shift.sdc))
 
 $(BUILD)/$(1)/8_groute.odb: $(BUILD)/$(1)/7_shift.odb flow/global_route.tcl $(call STAGE_DEPS,$(1))
@@ -43,7 +43,10 @@ $(BUILD)/$(1)/8_shift.odb: $(BUILD)/$(1)/8_groute.odb flow/shift_hold_routed.tcl
 $(BUILD)/$(1)/9_route.odb: $(BUILD)/$(1)/8_shift.odb flow/detail_route.tcl $(ROUTED_REPAIR) $(call STAGE_DEPS,$(1))
 	$$(call layout_stage,$(1),detail_route,9_route)
 
-$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef &: $(BUILD)/$(1)/9_route.odb flow/finish.tcl $(call STAGE_DEPS,$(1))
+$(BUILD)/$(1)/10_eco.odb: $(BUILD)/$(1)/9_route.odb flow/eco.tcl $(ROUTED_REPAIR) $(call STAGE_DEPS,$(1))
+	$$(call layout_stage,$(1),eco,10_eco)
+
+$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef &: $(BUILD)/$(1)/10_eco.odb flow/finish.tcl $(call STAGE_DEPS,$(1))
 	$$(call layout_stage,$(1),finish,final)
 
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def flow/gds_merge.py $(6)
@@ -58,13 +61,14 @@ runs/$(1)_placed.png: $(BUILD)/$(1)/6_place.odb flow/picture.tcl
 runs/$(1)_routed.png: $(BUILD)/$(1)/final.def flow/picture.tcl
 	$$(call layout_picture,$(1),$(BUILD)/$(1)/final.def,$$@,$(4))
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-groute $(1)-route $(1)-gds $(1)-equivalence
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-groute $(1)-route $(1)-eco $(1)-gds $(1)-equivalence
 $(1)-synth: $(BUILD)/$(1)/synth.v
 $(1)-floorplan: $(BUILD)/$(1)/2_grid.odb
 $(1)-place: $(BUILD)/$(1)/6_place.odb runs/$(1)_placed.png
 $(1)-cts: $(BUILD)/$(1)/7_cts.odb
 $(1)-groute: $(BUILD)/$(1)/8_groute.odb
 $(1)-route: $(BUILD)/$(1)/final.def
+$(1)-eco: $(BUILD)/$(1)/10_eco.odb
 $(1)-gds: $(BUILD)/$(1)/final.gds runs/$(1)_routed.png
 $(1)-equivalence: $(BUILD)/$(1)/5_stitch.odb
 	$$(call equivalence,$(1),$(BUILD)/$(1)/5_stitch.v)
@@ -82,13 +86,13 @@ $(eval $(call level_stages,lmon,$(BUILD)/lmon_port/lmon_port.lef,flow/power_grid
 # ----------------------------------------------------------------------------
 # The top reads the partition's views; the top's own are hand-off views.
 define level_views
-$(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_ss.lib &: $(BUILD)/$(1)/final.odb flow/abstract.tcl
+$(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_ss.lib &: $(BUILD)/$(1)/final.odb flow/abstract.tcl flow/merge_views.py
 	$$(call block_view,$(1),ss)
 
-$(BUILD)/$(1)/$(1)_ff.lib: $(BUILD)/$(1)/final.odb flow/abstract.tcl
+$(BUILD)/$(1)/$(1)_ff.lib: $(BUILD)/$(1)/final.odb flow/abstract.tcl flow/merge_views.py
 	$$(call block_view,$(1),ff)
 
-$(BUILD)/$(1)/$(1)_tt.lib: $(BUILD)/$(1)/final.odb flow/abstract.tcl
+$(BUILD)/$(1)/$(1)_tt.lib: $(BUILD)/$(1)/final.odb flow/abstract.tcl flow/merge_views.py
 	$$(call block_view,$(1),tt)
 
 $(VIEWS)/$(1)/$(1)_%.sdc: $(BUILD)/$(1)/final.odb flow/views.tcl

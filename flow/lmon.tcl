@@ -106,6 +106,11 @@ set scan_enable_buffer BUFx4_ASAP7_75t_R
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
+# On the platform's wire values the long clock branches read 40 to 90 ps
+# slower than extraction, and repair spent thousands of hold cells on
+# crossings that met hold by 100 ps once extracted (top-15). Estimates at
+# this level foretell extraction from the kit's rules.
+set estimate_from_rules 1
 set place_density      0.60
 set setup_margin       0
 set max_wire_length    80
@@ -123,24 +128,30 @@ set branch_buffer      BUFx12f_ASAP7_75t_L
 set branch_rise        3.0
 set sram_clock_pin     clk
 set wire_delay_per_um  0.4
-# Mean late insertion of the partition's registers behind its core_clk pin
-# at SS, read on route-6 (189.9 ps). Delay stages on the branches bring the
-# partitions' registers near the top's mean.
-set partition_insertion 190.0
+# The partitions' registers sit behind their core_clk pins by the mean
+# insertion that their SS view gives. Delay stages on the branches bring
+# them to the top's mean register arrival.
+set partition_insertion view
 set branch_delay_cell  BUFx6f_ASAP7_75t_L
 set branch_delay_step  18.0
 set branch_delay_max   8
-# Against placement estimates, extraction read the branches to the
-# partition pins 90 ps faster and the top's tree 45 ps faster (top-9). Aimed
-# 35 ps after the top's mean on estimates, the partitions' registers came
-# 21 ps ahead of the top's median on extracted wires (top-11), and paths
-# from the partitions into the top missed setup by 33 ps. Aimed 20 ps
-# after it, they came 24 ps ahead (top-13) and setup was met.
-set branch_wire_lead   20.0
-# An SRAM pin stays near a leaf. A clock gate hangs on the nearest net two
-# buffers below the mux.
-set gate_depth         2
+# The estimates read the trunk to the partition pins slower than
+# extraction: 90 ps on the platform's wire values (top-9), and 44 ps with
+# the kit's extraction rules, where aimed at the top's mean the partitions'
+# registers came 48 ps ahead of the top's median (top-16). The branches
+# are aimed that much later.
+set branch_wire_lead   45.0
+# An SRAM pin stays near a leaf. A clock gate hangs on the nearest net one
+# buffer below the mux: two below, the shadow registers behind the gates
+# came 40 to 65 ps after the median (top-14), and core_clk skew across the
+# hierarchy was 96.2 ps.
+set gate_depth         1
 set sram_reach         80.0
+# The SRAM wants 50 ps of hold on every input, and its clock pins sat 8 ps
+# after the top's median register (top-16), which took 3,089 hold cells on
+# their inputs. The pins are taken 20 ps ahead of the mean, which the write
+# paths' setup, 65 ps in hand (top-14), can give.
+set sram_clock_lead    20.0
 
 set clock_root_buffer  BUFx12f_ASAP7_75t_L
 set clock_buffers      {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
@@ -154,22 +165,20 @@ set clock_cluster_span 12
 # ----------------------------------------------------------------------------
 set cts_setup_margin   10
 set cts_hold_margin    5
-set shift_hold_margin  10
+set shift_hold_margin  5
+set scan_input_margin  15
 
 # In shift every branch of scan_clk is delayed up to the latest one. The
 # register port's tree is a fifth of the core tree, which in shift took
-# thousands of hold buffers. The partitions' registers sit 229 ps behind
-# their scan_clk pins at SS (route-6), which the top sees as pins alone.
-# Extraction read the partition pins' bus 80 ps faster than placement
-# estimates and the top's own tree 40 ps faster (top-12), so the pins are
-# counted with 190 ps.
+# thousands of hold buffers. The partitions' registers sit behind their
+# scan_clk pins by the figure that their views give.
 set shift_delays {
     u_core_clock_mux.u_select/B1  u_trace.*/CLK      0
     u_reg_clock_mux.u_select/B1   u_reg_block.*/CLK  0
-    u_port0/scan_clk              u_port0/scan_clk   190
-    u_port1/scan_clk              u_port1/scan_clk   190
-    u_port2/scan_clk              u_port2/scan_clk   190
-    u_port3/scan_clk              u_port3/scan_clk   190
+    u_port0/scan_clk              u_port0/scan_clk   view
+    u_port1/scan_clk              u_port1/scan_clk   view
+    u_port2/scan_clk              u_port2/scan_clk   view
+    u_port3/scan_clk              u_port3/scan_clk   view
 }
 set shift_delay_cell   HB4xp67_ASAP7_75t_L
 set shift_trim_cell    BUFx2_ASAP7_75t_L

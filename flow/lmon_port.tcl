@@ -83,6 +83,11 @@ set scan_enable_buffer BUFx4_ASAP7_75t_R
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
+# Estimates from the kit's extraction rules took 2,560 hold cells on scan
+# chain hops here against 799 on the platform's wire values (route-10
+# against route-9), with the same shift hold at the end, so the partition
+# keeps the platform's values.
+set estimate_from_rules 0
 set place_density      0.66
 set setup_margin       0
 set max_wire_length    60
@@ -104,10 +109,34 @@ set clock_cluster_span 12
 # ----------------------------------------------------------------------------
 set cts_setup_margin   10
 set cts_hold_margin    5
-# Extraction read the scan inputs' paths to the first flip-flops of the
-# lane chains 15 ps faster than the global routes, and shift hold missed
-# by 5 ps there (signoff-10), so shift hold keeps 20 ps in hand.
-set shift_hold_margin  20
+# Shift hold is repaired without a margin on estimates, since the repair
+# rounds on extracted wires keep routed_hold_margin on every hop: a margin
+# of 5 ps here took 1,835 hold cells in the first shift repair and 0 took
+# 1,177, with the same shift hold at the end (route-11, route-12).
+set shift_hold_margin  0
+set scan_input_margin  15
+set shift_free_scan_enable 1
+
+# In shift the core registers sat 23 ps ahead of the lane registers at FF
+# (route-8), and the outputs that they launch missed hold against the mean
+# scan_clk arrival. The core mux's scan input and each lane mux's are
+# delayed up to the latest branch.
+set shift_delays {
+    u_core_clock_mux.u_select/B1     {u_check.*/CLK u_tracker.*/CLK u_destripe.*/CLK u_deskew.*/CLK}  0
+    u_lane0.u_clock_mux.u_select/B1  u_lane0.*/CLK  0
+    u_lane1.u_clock_mux.u_select/B1  u_lane1.*/CLK  0
+    u_lane2.u_clock_mux.u_select/B1  u_lane2.*/CLK  0
+    u_lane3.u_clock_mux.u_select/B1  u_lane3.*/CLK  0
+    u_lane4.u_clock_mux.u_select/B1  u_lane4.*/CLK  0
+    u_lane5.u_clock_mux.u_select/B1  u_lane5.*/CLK  0
+    u_lane6.u_clock_mux.u_select/B1  u_lane6.*/CLK  0
+    u_lane7.u_clock_mux.u_select/B1  u_lane7.*/CLK  0
+}
+set shift_delay_cell   HB4xp67_ASAP7_75t_L
+set shift_delay_step   70.0
+set shift_trim_cell    BUFx2_ASAP7_75t_L
+set shift_trim_step    20.0
+set shift_delay_max    8
 
 # ----------------------------------------------------------------------------
 # Routing

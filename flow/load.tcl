@@ -87,6 +87,23 @@ proc corner_libraries {view} {
     return $files
 }
 
+# Mean insertion of a clock behind the partition's pin at a corner, which
+# the partition's view sessions write beside its views.
+proc block_insertion {clock view mode} {
+    set path [file join [file dirname $::env(BLOCK_LIB)] lmon_port_$view.$mode.insertion]
+    if {[catch {open $path} file]} {
+        error "load: no partition insertion file $path"
+    }
+    set figures [read $file]
+    close $file
+    foreach {name value} $figures {
+        if {$name eq $clock} {
+            return $value
+        }
+    }
+    error "load: no $clock insertion in $path"
+}
+
 # The partition's timing view of one corner, beside the slow one.
 proc block_view {view} {
     set path [file join [file dirname $::env(BLOCK_LIB)] lmon_port_$view.lib]
@@ -161,11 +178,17 @@ proc repair_hold {margin {setup_margin 0}} {
 # Wire estimates
 # ----------------------------------------------------------------------------
 # Clock wires are estimated as M5, where the tree is to be built. The
-# platform's clock figure has nearly three times M5's resistance.
+# platform's clock figure has nearly three times M5's resistance. Where the
+# level sets estimate_from_rules and the router can foretell extraction
+# from the kit's rules, a hook named by WIRE_ESTIMATES has it do so.
 proc set_wire_estimates {} {
-    global platform
+    global platform estimate_from_rules
     source $platform/setRC.tcl
     set_wire_rc -clock -layer M5
+    if {[info exists estimate_from_rules] && $estimate_from_rules
+        && [info exists ::env(WIRE_ESTIMATES)] && $::env(WIRE_ESTIMATES) ne ""} {
+        source $::env(WIRE_ESTIMATES)
+    }
 }
 
 # Behind the tree every clock is propagated, as sign-off times it.
@@ -175,8 +198,20 @@ proc read_constraints {{modes one}} {
     } else {
         read_sdc $::env(SDC)
         propagate_clocks
+        if {[string match *_func.sdc $::env(SDC)]} {
+            leave_out_scan_input_checks
+        }
     }
     set_wire_estimates
+}
+
+# A chain hop is the same path in both modes, below the clock mux that
+# both clocks share, and the shift stages repair it against scan_clk. In
+# function scan_en deselects the SI inputs, so the functional repair
+# leaves their checks out rather than spend a second margin on every hop.
+# Sign-off times them in both modes.
+proc leave_out_scan_input_checks {} {
+    set_disable_timing -from CLK -to SI [get_lib_cells */SDFH*]
 }
 
 proc propagate_clocks {} {
@@ -194,6 +229,7 @@ proc read_modes {} {
     global scene_corners
     read_sdc -mode func $::env(SDC)
     propagate_clocks
+    leave_out_scan_input_checks
     set_mode shift
     dict for {scene view} $scene_corners {
         define_scene shift_$scene -mode shift -liberty [corner_libraries $view]
@@ -202,6 +238,130 @@ proc read_modes {} {
     read_sdc $::env(SHIFT_SDC)
     propagate_clocks
     set_mode func
+}
+
+# ----------------------------------------------------------------------------
+# Shift constraints in the flow
+# ----------------------------------------------------------------------------
+# The timer passes no clock edge through a clock gate whose test enable is
+# held at 1, which would leave the gated registers untimed in shift. Where
+# the level sets shift_free_scan_enable, scan_en is left free and the scan
+# flip-flops' own SE pins are held at 1 in its place, so that the gated
+# registers are timed and the deselected D inputs are not.
+# Extraction read the scan inputs' paths into the first flip-flops up to
+# 15 ps faster than the global routes (signoff-10), so those paths alone
+# keep scan_input_margin in hand before detailed routing: their minimum
+# input delay is lowered by it for the repair, and the general margin
+# covers the rest.
+proc prepare_shift_timing {{estimated 1}} {
+    global shift_free_scan_enable scan_input_margin
+    if {[info exists shift_free_scan_enable] && $shift_free_scan_enable} {
+        unset_case_analysis [get_ports scan_en]
+        set scan_cells [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
+        set_case_analysis 1 [get_pins -of_objects $scan_cells -filter "name == SE"]
+    }
+    if {$estimated && [info exists scan_input_margin] && $scan_input_margin > 0} {
+        set_input_delay {*}[at_mean_arrival scan_clk] -min [expr {-$scan_input_margin}] [get_ports scan_in*]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Shift clock balance
+# ----------------------------------------------------------------------------
+# In shift every clock mux passes scan_clk, so a short tree, such as the
+# register port's, meets the core registers with hundreds of ps of skew.
+# Each entry of shift_delays (pin, registers, insertion behind them) is a
+# branch of scan_clk, and gets delay cells on that pin alone until its
+# registers' mean arrival reaches that of the latest branch, the last few
+# picoseconds by smaller trim cells. An insertion of "view" is the
+# partition's own figure at the scene's corner. Parasitics come from
+# placement, from the global routes, or (none) from an extraction already
+# read. Shift timing is a matter of hold, so the branches are balanced at
+# the fast corner. A delay cell goes in only where 1.2 of its steps are
+# missing, because one HB4 at a partition pin gave 140 ps where 70 were
+# asked (top-15).
+proc shift_late_arrival {pin scene} {
+    with_output_to_variable report {report_arrival -scene $scene -digits 2 $pin}
+    if {[regexp {\(scan_clk \^\) r [-\d.]+:([-\d.]+)} $report -> late]} {
+        return $late
+    }
+    return ""
+}
+
+proc shift_mean_arrival {pins scene} {
+    set sum 0.0
+    set count 0
+    foreach pin $pins {
+        set late [shift_late_arrival $pin $scene]
+        if {$late ne ""} {
+            set sum [expr {$sum + $late}]
+            incr count
+        }
+    }
+    if {!$count} {
+        error "shift balance: no scan_clk arrival at the sampled registers"
+    }
+    expr {$sum / $count}
+}
+
+# Delay cells stand at the pin that they delay, so that the wire to it is
+# driven by the branch's own buffer: an HB4 at the driver of a partition
+# pin's net gave 150 ps in place of 70.
+proc pin_location {name} {
+    set block [ord::get_db_block]
+    set split [string last / $name]
+    set inst [$block findInst [string range $name 0 [expr {$split - 1}]]]
+    set box [[$inst findITerm [string range $name [expr {$split + 1}] end]] getBBox]
+    set dbu [$block getDbUnitsPerMicron]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+proc balance_shift_branches {scene {parasitics placement} {tag ""}} {
+    global shift_delays shift_delay_cell shift_trim_cell shift_delay_step shift_trim_step shift_delay_max
+    if {![info exists shift_delays]} return
+    set view [expr {[string match *fast $scene] ? "ff" : "ss"}]
+    set branches {}
+    set target 0.0
+    foreach {delay_pin pattern insertion} $shift_delays {
+        if {$insertion eq "view"} {
+            set insertion [block_insertion scan_clk $view shift]
+        }
+        set domain [get_pins $pattern]
+        lappend branches $delay_pin $domain $insertion
+        set target [expr {max($target, [shift_mean_arrival $domain $scene] + $insertion)}]
+    }
+    puts [format "shift balance: latest branch at %.1f ps" $target]
+
+    # A pin on the trunk, such as the core mux's scan input, is freed for the
+    # insertion with its cell and net, which are held again after it.
+    set cells {}
+    foreach {delay_pin domain insertion} $branches {
+        set held [list [get_cells -of_objects [get_pins $delay_pin]] [get_nets -of_objects [get_pins $delay_pin]]]
+        unset_dont_touch $held
+        for {set stage 0} {$stage < $shift_delay_max} {incr stage} {
+            set mean [expr {[shift_mean_arrival $domain $scene] + $insertion}]
+            if {$target - $mean >= $shift_delay_step * 1.2} {
+                set delay_cell $shift_delay_cell
+            } elseif {$target - $mean >= $shift_trim_step / 2.0} {
+                set delay_cell $shift_trim_cell
+            } else {
+                break
+            }
+            set name shift_delay${tag}_[string map {. _ / _} $delay_pin]_$stage
+            set cell [insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $delay_pin] \
+                -location [pin_location $delay_pin] -buffer_name $name -net_name $name]
+            lappend cells [$cell getName]
+        }
+        set_dont_touch $held
+        puts [format "shift balance: %s at %.1f ps after %d delay cells" $delay_pin $mean $stage]
+    }
+    if {[llength $cells]} {
+        set_dont_touch [get_cells $cells]
+        detailed_placement
+        if {$parasitics ne "none"} {
+            estimate_parasitics -$parasitics
+        }
+    }
 }
 
 proc mode_scenes {mode} {

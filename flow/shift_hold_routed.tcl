@@ -14,12 +14,9 @@ source [file join [file dirname [info script]] load.tcl]
 set ::clock_tree_built 1
 open_checkpoint 8_groute both both
 
-# As in the first shift repair, scan_en is left free where the level says.
-if {[info exists shift_free_scan_enable] && $shift_free_scan_enable} {
-    set_mode shift
-    unset_case_analysis [get_ports scan_en]
-    set_mode func
-}
+set_mode shift
+prepare_shift_timing
+set_mode func
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
@@ -27,6 +24,13 @@ global_route -allow_congestion
 estimate_parasitics -global_routing
 
 global_route -start_incremental
+
+# The branches are balanced again on the global routes before the repair.
+set_mode shift
+balance_shift_branches shift_fast global_routing _routed
+set_mode func
+estimate_parasitics -global_routing
+
 repair_hold $shift_hold_margin $route_setup_margin
 adopt_new_cells
 detailed_placement
