@@ -35,6 +35,31 @@ figure-flat-timing:
 	@$(MAKE) --no-print-directory -k $(foreach mode,$(FIGURE_MODES),$(foreach corner,$(FIGURE_CORNERS),figure-flat-timing-$(mode)-$(corner)))
 
 # ----------------------------------------------------------------------------
+# Shift hold of the top against flat timing
+# ----------------------------------------------------------------------------
+define shift_compare_rule
+.PHONY: figure-shift-compare-$(1)
+figure-shift-compare-$(1):
+	$$(call figure_run,shift_compare_flat_$(1),$$(call flat_env,shift,$(1)) COMPARE_SIDE=flat \
+	    COMPARE_FILE=$(FIGURES)/shift_compare_$(1).csv $(LAYOUT) -threads $(TOOL_THREADS) -no_init -exit scripts/shift_compare.tcl)
+	$$(call figure_run,shift_compare_$(1),$$(call top_env,shift,$(1)) COMPARE_SIDE=top \
+	    COMPARE_FILE=$(FIGURES)/shift_compare_$(1).csv $(LAYOUT) -threads $(TOOL_THREADS) -no_init -exit scripts/shift_compare.tcl)
+endef
+$(foreach corner,$(FIGURE_CORNERS),$(eval $(call shift_compare_rule,$(corner))))
+
+.PHONY: figure-shift-compare
+figure-shift-compare:
+	@$(MAKE) --no-print-directory -k $(foreach corner,$(FIGURE_CORNERS),figure-shift-compare-$(corner))
+
+# The flat list of SS with every slack 50 ps better must be refused.
+.PHONY: bad-shift-compare
+bad-shift-compare: figure-shift-compare-ss
+	@mkdir -p $(FIGURES)/bad
+	awk -F, -v OFS=, '{ $$3 = $$3 + 50; print }' $(FIGURES)/shift_compare_ss.csv > $(FIGURES)/bad/shift_compare_ss.csv
+	$(call figure_refused,shift_compare,$(call top_env,shift,ss) COMPARE_SIDE=top \
+	    COMPARE_FILE=$(FIGURES)/bad/shift_compare_ss.csv $(LAYOUT) -threads $(TOOL_THREADS) -no_init -exit scripts/shift_compare.tcl)
+
+# ----------------------------------------------------------------------------
 # Clocks and crossings at SS in functional mode
 # ----------------------------------------------------------------------------
 .PHONY: figure-core-clock figure-lane-clocks figure-gray-buses

@@ -43,6 +43,8 @@ $(BUILD)/lmon/synth.v: tools/synth.tcl $(RTL_FILES) constraints/lmon_func.sdc co
 # found" warnings), because the timer itself only warns.
 # The router's own repair on extracted wires is a hook of this folder.
 ROUTED_REPAIR ?= tools/routed_repair.tcl
+# Estimates that foretell extraction are a hook of this folder too.
+WIRE_ESTIMATES ?= tools/wire_estimates.tcl
 
 layout_env = LEVEL=$(1) BUILD_DIR=$(abspath $(BUILD)/$(1)) \
              NETLIST=$(abspath $(BUILD)/$(1)/synth.v) \
@@ -50,7 +52,8 @@ layout_env = LEVEL=$(1) BUILD_DIR=$(abspath $(BUILD)/$(1)) \
              SHIFT_SDC=$(abspath constraints/$(1)_shift.sdc) \
              BLOCK_LEF=$(abspath $(BUILD)/lmon_port/lmon_port.lef) \
              BLOCK_LIB=$(abspath $(BUILD)/lmon_port/lmon_port_ss.lib) \
-             ROUTED_REPAIR=$(abspath $(ROUTED_REPAIR))
+             ROUTED_REPAIR=$(abspath $(ROUTED_REPAIR)) \
+             WIRE_ESTIMATES=$(abspath $(WIRE_ESTIMATES))
 
 define layout_stage
 	@mkdir -p $(BUILD)/$(1)
@@ -63,10 +66,14 @@ endef
 # ----------------------------------------------------------------------------
 # Abstract and timing views: $(call block_view,LEVEL,CORNER)
 # ----------------------------------------------------------------------------
-# One session for each corner, from the constraints without driving cells.
+# One session for each corner and mode, from the constraints without
+# driving cells; the two modes' views of a corner are then joined.
 define block_view
-	$(call layout_env,$(1)) CORNER=$(2) SDC_NO_DRIVERS=1 $(LAYOUT) -threads $(TOOL_THREADS) -exit flow/abstract.tcl \
-	    > $(BUILD)/$(1)/abstract_$(2).log 2>&1 || { tail -30 $(BUILD)/$(1)/abstract_$(2).log; exit 1; }
+	$(call layout_env,$(1)) CORNER=$(2) VIEW_MODE=func SDC_NO_DRIVERS=1 $(LAYOUT) -threads $(TOOL_THREADS) -exit flow/abstract.tcl \
+	    > $(BUILD)/$(1)/abstract_$(2)_func.log 2>&1 || { tail -30 $(BUILD)/$(1)/abstract_$(2)_func.log; exit 1; }
+	$(call layout_env,$(1)) CORNER=$(2) VIEW_MODE=shift SDC_NO_DRIVERS=1 $(LAYOUT) -threads $(TOOL_THREADS) -exit flow/abstract.tcl \
+	    > $(BUILD)/$(1)/abstract_$(2)_shift.log 2>&1 || { tail -30 $(BUILD)/$(1)/abstract_$(2)_shift.log; exit 1; }
+	$(PYTHON) flow/merge_views.py $(BUILD)/$(1)/$(1)_$(2).func.lib $(BUILD)/$(1)/$(1)_$(2).shift.lib $(BUILD)/$(1)/$(1)_$(2).lib
 endef
 
 # ----------------------------------------------------------------------------
