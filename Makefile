@@ -6,6 +6,7 @@ FLOW_HOME    ?= /opt/orfs/flow
 BUILD        ?= build
 SIGNOFF      ?= signoff
 SIGNOFF_JOBS ?= 8
+SIGNOFF_ARGS ?=
 
 export FLOW_HOME
 
@@ -14,6 +15,7 @@ export FLOW_HOME
 include tools/tools.mk
 include tools/figures.mk
 include scripts/figures.mk
+include scripts/views.mk
 include flow/flow.mk
 include model/model.mk
 
@@ -44,20 +46,22 @@ check-early: $(BUILD)/lmon_port/6_place.odb $(BUILD)/lmon/synth.v lmon_port-abst
 # Hand-off views and sign-off
 # ============================================================================
 # make views writes GDS, LEF, Liberty, netlist, SPEF and the SDC of both
-# modes of each level into build/views.
+# modes of each level into build/views, and make check-views compares the
+# partition's Liberty with flat timing of its layout and each LEF's pins
+# with the GDS labels.
 # The whole command at each level, partition first. A level without a
 # routed layout fails its layout checks, as it should.
 
 .PHONY: signoff signoff-lmon_port signoff-lmon
 
 signoff: signoff-lmon_port signoff-lmon
-	$(MAKE) figures
+	$(MAKE) -k figures views check-views
 
 signoff-lmon_port: lmon_port-gds lmon_port-abstract
-	$(SIGNOFF) run signoff/lmon_port.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/lmon_port.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 signoff-lmon: lmon-gds signoff-lmon_port
-	$(SIGNOFF) run signoff/lmon.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/lmon.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 .PHONY: clean
 clean:

@@ -21,6 +21,46 @@ proc drives_clock {cell} {
     return 0
 }
 
+# A top register is gated when a clock gate drives its clock through
+# buffers alone.
+proc behind_gate {pin} {
+    for {set depth 0} {$depth < 16} {incr depth} {
+        set cell ""
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+            set candidate [get_cells -of_objects $driver]
+            if {![get_property $candidate is_hierarchical]} {
+                set cell $candidate
+            }
+        }
+        if {$cell eq ""} {
+            return 0
+        }
+        set master [get_property $cell ref_name]
+        if {[string match ICG* $master]} {
+            return 1
+        }
+        if {![string match BUF* $master] && ![string match HB* $master]} {
+            return 0
+        }
+        set pin [get_pins -of_objects $cell -filter "direction == input"]
+    }
+    return 0
+}
+
+proc sink_class {pin sram_pins} {
+    set name [get_full_name [get_cells -of_objects $pin]]
+    if {[regexp {^(u_port\d)/} $name -> copy]} {
+        return "$copy registers"
+    }
+    if {$pin in $sram_pins} {
+        return "SRAM clock pins"
+    }
+    if {[behind_gate $pin]} {
+        return "gated top registers"
+    }
+    return "top registers"
+}
+
 run_figure core_clk {
     set sinks {}
     foreach pin [clock_sinks core_clk] {
@@ -33,7 +73,12 @@ run_figure core_clk {
     if {[llength $sram_pins] != [llength $srams]} {
         error "[llength $srams] SRAMs but [llength $sram_pins] SRAM clock pins"
     }
-    lappend sinks {*}$sram_pins
+    set names [lmap pin $sinks {get_full_name $pin}]
+    foreach pin $sram_pins {
+        if {[get_full_name $pin] ni $names} {
+            lappend sinks $pin
+        }
+    }
 
     set partition_sinks 0
     foreach pin $sinks {
@@ -66,6 +111,19 @@ run_figure core_clk {
             set earliest_pin $pin
         }
         set least [expr {min($least, $early)}]
+    }
+
+    # Insertion of each sink class
+    set classes {}
+    foreach pin $sinks {
+        dict lappend classes [sink_class $pin $sram_pins] [expr {[late_arrival $pin] - $source}]
+    }
+    puts [format "  %-20s %6s %8s %8s %8s %8s" class sinks min median mean max]
+    foreach class [lsort [dict keys $classes]] {
+        set values [lsort -real [dict get $classes $class]]
+        set count [llength $values]
+        puts [format "  %-20s %6d %8.1f %8.1f %8.1f %8.1f" $class $count [lindex $values 0] \
+            [lindex $values [expr {$count / 2}]] [expr {[tcl::mathop::+ {*}$values] / $count}] [lindex $values end]]
     }
 
     report_figure core_clk_sinks [llength $sinks] pins

@@ -50,6 +50,11 @@ flat_env = env FLOW_HOME=$(FLOW_HOME) FLAT_TOP=lmon FLAT_MODE=$(1) FLAT_CORNER=$
                FLAT_SPEF=$(TOP_DIR)/final.spef BLOCK_SPEF=$(PORT_DIR)/final.spef \
                BLOCK_INSTANCES="$(PORT_COPIES)" FLAT_SDC=constraints/lmon_$(1).sdc
 
+# The top alone, with the partitions' timing views of the corner.
+top_env = env FLOW_HOME=$(FLOW_HOME) FLAT_TOP=lmon FLAT_MODE=$(1) FLAT_CORNER=$(2) \
+              FLAT_NETLISTS="$(TOP_DIR)/final.v" FLAT_SPEF=$(TOP_DIR)/final.spef \
+              BLOCK_LIB=$(PORT_DIR)/lmon_port_$(2).lib FLAT_SDC=constraints/lmon_$(1).sdc
+
 # The small two-level case of tests/cases, in its own mode, so that the
 # partition crossing bounds are not applied.
 flat_case_env = env FLOW_HOME=$(FLOW_HOME) FLAT_TOP=lmon FLAT_MODE=case FLAT_CORNER=ss \
@@ -112,7 +117,8 @@ figure-slvt:
 # All figures
 # ----------------------------------------------------------------------------
 FIGURE_TARGETS = figure-flat-timing figure-core-clock figure-lane-clocks figure-gray-buses \
-                 figure-latency figure-slvt figure-clock-slew figure-scan-shift figure-unknown-outputs
+                 figure-latency figure-slvt figure-clock-slew figure-scan-shift figure-unknown-outputs \
+                 figure-shift-compare
 
 # The routed inputs are listed with their times, because the flow may
 # rewrite them while the figures run.
@@ -129,7 +135,7 @@ figures:
 # ----------------------------------------------------------------------------
 # Each check is shown to fail on an input of its own.
 BAD_TARGETS = bad-flat-timing bad-core-clock bad-lane-clocks bad-gray-buses bad-latency bad-slvt \
-              bad-clock-slew bad-clock-slew-limit bad-scan-shift bad-unknown-outputs
+              bad-clock-slew bad-clock-slew-limit bad-scan-shift bad-unknown-outputs bad-shift-compare
 
 .PHONY: figures-bad bad-latency bad-slvt
 figures-bad:

@@ -59,6 +59,12 @@ foreach vt {LVT RVT SLVT} {
 # The SRAM has a typical view only. The constraints derate it at every corner.
 read_liberty $lib_dir/fakeram_256x64.lib
 
+# With BLOCK_LIB and the top's netlist alone, the partitions are linked to
+# their timing view, as the top's own timing sees them.
+if {[info exists ::env(BLOCK_LIB)] && $::env(BLOCK_LIB) ne ""} {
+    read_liberty [need_file $::env(BLOCK_LIB)]
+}
+
 # ----------------------------------------------------------------------------
 # Netlists and parasitics
 # ----------------------------------------------------------------------------
@@ -90,9 +96,12 @@ set_propagated_clock [all_clocks]
 
 # The timer passes no clock edge through a clock gate whose test enable is
 # held at 1, which in shift would leave every gated register untimed. scan_en
-# is therefore left free, and both inputs of every scan flip-flop are timed.
+# is therefore left free, and the scan flip-flops' own SE pins are held at 1
+# in its place, as the layout flow does.
 if {$flat_mode eq "shift"} {
     unset_case_analysis [get_ports scan_en]
+    set scan_cells [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
+    set_case_analysis 1 [get_pins -of_objects $scan_cells -filter "name == SE"]
 }
 
 # The top's constraints see each partition as a cell, so the partition's own
