@@ -33,6 +33,11 @@ set_clock_uncertainty -hold  10 [get_clocks p*_rx_clk_*]
 # layout flow's own shift stages, so the flow holds it too.
 set_case_analysis 0 [get_ports scan_en]
 
+# scan_clk runs in scan shift only and is held at 0 in function. Left
+# free, the partitions' shift arcs from their scan_clk pins to scan_out
+# fell under the scan outputs' bound below (top-18).
+set_case_analysis 0 [get_ports scan_clk]
+
 # Sign-off holds test_mode at 0 as well. The layout flow reads this file
 # with no SIGNOFF_MODE and leaves it free.
 if {[info exists ::env(SIGNOFF_MODE)]} {
@@ -96,6 +101,13 @@ set_output_delay {*}$reg_side -min 0    $reg_outputs
 set reset_inputs [get_ports {core_rst_n reg_rst_n p*_rx_rst_n_*}]
 set_max_delay 1000 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
+
+# A partition's own constraints give its reset pins 500 ps to its
+# synchronizers. Its timing view counts its clock insertion against that,
+# which the bound above ignores, so the top's share ends at the partition
+# pins 500 ps after the ports. Without it the top's part grew to 717 ps and
+# the flat hierarchy missed the bound by 7.5 ps (top-17).
+set_max_delay 500 -ignore_clock_latency -from $reset_inputs -to [get_pins {u_port*/core_rst_n u_port*/rx_rst_n_*}]
 
 # ----------------------------------------------------------------------------
 # Register handshake between reg_clk and core_clk

@@ -63,11 +63,11 @@ set_output_delay {*}$core_side -min 0   $top_outputs
 # Asynchronous resets
 # ----------------------------------------------------------------------------
 # core_rst_n and the lane resets are asynchronous to every clock and enter
-# through reset synchronizers. Their paths are bounded at 600 ps from the pin
-# with no hold check, so that a release reaches every synchronizer of a
-# domain within one cycle.
+# through reset synchronizers. Their paths are bounded at 500 ps from the pin
+# with no hold check. The top takes the other 500 ps of its one-cycle bound
+# between its ports and these pins, across up to 450 um of the die.
 set reset_inputs [get_ports {core_rst_n rx_rst_n_*}]
-set_max_delay 600 -ignore_clock_latency -from $reset_inputs
+set_max_delay 500 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
 # ----------------------------------------------------------------------------

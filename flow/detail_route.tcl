@@ -27,6 +27,16 @@ detailed_route \
 # step, a hook named by ROUTED_REPAIR; without it the routes stand as they
 # are.
 if {[info exists ::env(ROUTED_REPAIR)] && $::env(ROUTED_REPAIR) ne ""} {
+    # The scan_clk branches are balanced on extracted wires first, so that
+    # the repair does not pad paths for a skew that the balance removes:
+    # balanced after it, the top kept 2,118 hold cells that it no longer
+    # needed (top-17).
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $build_dir/9_route.spef
+    read_spef $build_dir/9_route.spef
+    set_mode shift
+    balance_shift_branches shift_fast none _extracted
+    set_mode func
     source $::env(ROUTED_REPAIR)
 }
 

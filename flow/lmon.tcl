@@ -147,11 +147,11 @@ set branch_wire_lead   45.0
 # hierarchy was 96.2 ps.
 set gate_depth         1
 set sram_reach         80.0
-# The SRAM wants 50 ps of hold on every input, and its clock pins sat 8 ps
-# after the top's median register (top-16), which took 3,089 hold cells on
-# their inputs. The pins are taken 20 ps ahead of the mean, which the write
-# paths' setup, 65 ps in hand (top-14), can give.
-set sram_clock_lead    20.0
+# The SRAM wants 50 ps of hold on every input. Its clock pins taken 20 ps
+# ahead of the mean spread from 432 to 516 ps on extracted wires, and the
+# earliest set core_clk skew across the hierarchy at 91.7 ps (top-17), so
+# they are taken at the mean.
+set sram_clock_lead    0.0
 
 set clock_root_buffer  BUFx12f_ASAP7_75t_L
 set clock_buffers      {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
@@ -171,7 +171,10 @@ set scan_input_margin  15
 # In shift every branch of scan_clk is delayed up to the latest one. The
 # register port's tree is a fifth of the core tree, which in shift took
 # thousands of hold buffers. The partitions' registers sit behind their
-# scan_clk pins by the figure that their views give.
+# scan_clk pins by the figure that their views give. The core mux's branch
+# is measured on the trace registers: measured on the gated shadow
+# registers too, it left the trace registers early, and their outputs
+# missed shift hold in flat timing (top-18).
 set shift_delays {
     u_core_clock_mux.u_select/B1  u_trace.*/CLK      0
     u_reg_clock_mux.u_select/B1   u_reg_block.*/CLK  0
