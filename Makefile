@@ -16,6 +16,7 @@ include tools/tools.mk
 include tools/figures.mk
 include scripts/figures.mk
 include scripts/views.mk
+include scripts/integration.mk
 include flow/flow.mk
 include model/model.mk
 
