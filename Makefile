@@ -24,21 +24,26 @@ include model/model.mk
 # partition through placement with its equivalence proof, the floorplan and
 # scan targets, and the early constraint check of each level.
 
-CI_CHECKS ?= lock,design,bench,mutants,coverage
+CI_CHECKS   ?= lock,design,bench,mutants,coverage
+CHECK_TIMES ?= $(BUILD)/check_times.txt
+STEP_TIME    = scripts/step_time.sh $(CHECK_TIMES)
 
 .PHONY: check check-bench check-early
 
-check: check-bench ci-flow check-floorplan check-floorplan-bad check-early
+check:
+	@mkdir -p $(BUILD)
+	@echo "start $$(date +%s) load $$(cut -d' ' -f1 /proc/loadavg)" > $(CHECK_TIMES)
+	$(MAKE) --no-print-directory check-bench ci-flow check-floorplan check-floorplan-bad check-early
 	@echo "PASS check"
 
 check-bench:
-	$(SIGNOFF) lock
-	$(SIGNOFF) run signoff/lmon_port.toml --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_lmon_port
-	$(SIGNOFF) run signoff/lmon.toml --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_lmon
+	$(STEP_TIME) lock $(SIGNOFF) lock
+	$(STEP_TIME) bench-lmon_port $(SIGNOFF) run signoff/lmon_port.toml --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_lmon_port
+	$(STEP_TIME) bench-lmon $(SIGNOFF) run signoff/lmon.toml --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_lmon
 
 check-early: $(BUILD)/lmon_port/6_place.odb $(BUILD)/lmon/synth.v lmon_port-abstract
-	$(SIGNOFF) run signoff/lmon_port.toml --early $(BUILD)/lmon_port/6_place.def -j $(SIGNOFF_JOBS)
-	$(SIGNOFF) run signoff/lmon.toml --early $(BUILD)/lmon/synth.v -j $(SIGNOFF_JOBS)
+	$(STEP_TIME) early-lmon_port $(SIGNOFF) run signoff/lmon_port.toml --early $(BUILD)/lmon_port/6_place.def -j $(SIGNOFF_JOBS)
+	$(STEP_TIME) early-lmon $(SIGNOFF) run signoff/lmon.toml --early $(BUILD)/lmon/synth.v -j $(SIGNOFF_JOBS)
 
 # ============================================================================
 # Hand-off views and sign-off
