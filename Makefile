@@ -37,7 +37,6 @@ check:
 	@echo "PASS check"
 
 check-bench:
-	$(STEP_TIME) lock $(SIGNOFF) lock
 	$(STEP_TIME) bench-lmon_port $(SIGNOFF) run signoff/lmon_port.toml --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_lmon_port
 	$(STEP_TIME) bench-lmon $(SIGNOFF) run signoff/lmon.toml --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_lmon
 
