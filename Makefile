@@ -29,6 +29,7 @@ CHECK_TIMES ?= $(BUILD)/check_times.txt
 STEP_TIME    = scripts/step_time.sh $(CHECK_TIMES)
 
 .PHONY: check check-bench check-early
+.PHONY: $(addprefix check-bench-,lmon_port lmon) $(addprefix check-early-,lmon_port lmon)
 
 check:
 	@mkdir -p $(BUILD)
@@ -36,12 +37,18 @@ check:
 	$(MAKE) --no-print-directory check-bench ci-flow check-floorplan check-floorplan-bad check-early
 	@echo "PASS check"
 
-check-bench:
-	$(STEP_TIME) bench-lmon_port $(SIGNOFF) run signoff/lmon_port.toml --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_lmon_port
-	$(STEP_TIME) bench-lmon $(SIGNOFF) run signoff/lmon.toml --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_lmon
+check-bench: check-bench-lmon_port check-bench-lmon
 
-check-early: $(BUILD)/lmon_port/6_place.odb $(BUILD)/lmon/synth.v lmon_port-abstract
+$(addprefix check-bench-,lmon_port lmon): check-bench-%:
+	$(STEP_TIME) bench-$* $(SIGNOFF) run signoff/$*.toml --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_$*
+
+check-early: check-early-lmon_port check-early-lmon
+
+check-early-lmon_port: $(BUILD)/lmon_port/6_place.odb
 	$(STEP_TIME) early-lmon_port $(SIGNOFF) run signoff/lmon_port.toml --early $(BUILD)/lmon_port/6_place.def -j $(SIGNOFF_JOBS)
+
+# The top's configuration names the partition's views of every corner.
+check-early-lmon: $(BUILD)/lmon/synth.v lmon_port-abstract
 	$(STEP_TIME) early-lmon $(SIGNOFF) run signoff/lmon.toml --early $(BUILD)/lmon/synth.v -j $(SIGNOFF_JOBS)
 
 # ============================================================================

@@ -115,9 +115,13 @@ views: lmon_port-views lmon-views
 # ----------------------------------------------------------------------------
 # Floorplan and scan check
 # ----------------------------------------------------------------------------
-.PHONY: check-floorplan check-floorplan-bad
-check-floorplan: $(BUILD)/lmon_port/6_place.odb $(BUILD)/lmon/6_place.odb
+.PHONY: check-floorplan check-floorplan-bad $(addprefix check-floorplan-,lmon_port lmon)
+check-floorplan: check-floorplan-lmon_port check-floorplan-lmon
+
+check-floorplan-lmon_port: $(BUILD)/lmon_port/6_place.odb
 	$(call floorplan_check,lmon_port,$(BUILD)/lmon_port/6_place.def,$(BUILD)/lmon_port/1_floorplan.def,constraints/lmon_port_func.sdc)
+
+check-floorplan-lmon: $(BUILD)/lmon/6_place.odb
 	$(call floorplan_check,lmon,$(BUILD)/lmon/6_place.def,$(BUILD)/lmon/1_floorplan.def,constraints/lmon_func.sdc)
 
 # The deliberately bad case must be refused.
@@ -132,6 +136,5 @@ check-floorplan-bad:
 # CI: the partition through global placement and stitching, then equivalence
 # ----------------------------------------------------------------------------
 .PHONY: ci-flow
-ci-flow: $(BUILD)/lmon_port/checks_func.rpt $(BUILD)/lmon_port/checks_shift.rpt
-	$(call equivalence,lmon_port,$(BUILD)/lmon_port/5_stitch.v)
+ci-flow: $(BUILD)/lmon_port/checks_func.rpt $(BUILD)/lmon_port/checks_shift.rpt lmon_port-equivalence
 	@echo "PASS ci-flow"
