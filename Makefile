@@ -24,17 +24,24 @@ include model/model.mk
 # partition through placement with its equivalence proof, the floorplan and
 # scan targets, and the early constraint check of each level.
 
-CI_CHECKS   ?= lock,design,bench,mutants,coverage
-CHECK_TIMES ?= $(BUILD)/check_times.txt
-STEP_TIME    = scripts/step_time.sh $(CHECK_TIMES)
+CI_CHECKS     ?= lock,design,bench,mutants,coverage
+CHECK_JOBS    ?= 4
+CHECK_THREADS ?= 4
+CHECK_TIMES   ?= $(BUILD)/check_times.txt
+STEP_TIME      = scripts/step_time.sh $(CHECK_TIMES)
 
 .PHONY: check check-bench check-early
 .PHONY: $(addprefix check-bench-,lmon_port lmon) $(addprefix check-early-,lmon_port lmon)
 
+# The two sign-off runs take most of the time, so they start first and the
+# layout and its checks share the other two jobs. The job count and every
+# tool's threads are fixed, so that runs on an idle machine repeat. With -k
+# every step runs, and any failure still fails the check.
 check:
 	@mkdir -p $(BUILD)
 	@echo "start $$(date +%s) load $$(cut -d' ' -f1 /proc/loadavg)" > $(CHECK_TIMES)
-	$(MAKE) --no-print-directory check-bench ci-flow check-floorplan check-floorplan-bad check-early
+	$(MAKE) --no-print-directory -k -j $(CHECK_JOBS) TOOL_THREADS=$(CHECK_THREADS) SIGNOFF_JOBS=$(CHECK_THREADS) \
+	    check-bench ci-flow check-floorplan check-floorplan-bad check-early
 	@echo "PASS check"
 
 check-bench: check-bench-lmon_port check-bench-lmon
