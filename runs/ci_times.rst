@@ -1,0 +1,151 @@
+.. ==========================================================================
+.. ci_times.rst : wall time of the CI check, before and after
+.. ==========================================================================
+
+===============================
+Broomcorn-LMON CI check times
+===============================
+
+1. Check
+========
+
+CI runs ``make check`` through ``.ci/run``. The check holds both levels to
+the sign-off command's lock, design, bench, mutant and coverage checks,
+takes the partition through scan stitching with its flow checks and
+equivalence proof, builds the partition through routing and the top
+through placement for the floorplan and scan check, shows that the bad
+floorplan case is refused, and runs the early constraint check of each
+level.
+
+Every run below started from a clean clone with an empty build folder
+(``build`` linked to ``/var/cache/lmon-ci``), with four threads for each
+layout, synthesis and equivalence session and four jobs for each sign-off
+run (``TOOL_THREADS=4``, ``SIGNOFF_JOBS=4``). Other sessions' sign-off and
+layout runs shared the 15-core machine throughout. The load given is the
+one-minute load average, which includes the check's own jobs. A few
+minutes after the last run ended, the other sessions alone held it at
+about 6.
+
+2. Before
+=========
+
+The check of commit 2a86759 ran its steps one after another. The table
+below gives each step as the Makefile ran it, from 17:05:24 UTC.
+
+=======================================  ==========  ==========  ==============
+Step                                     Start       Wall (s)    Load at start
+=======================================  ==========  ==========  ==============
+``signoff lock``                         17:05:25    0           0.47
+Sign-off run of ``lmon_port`` (--only)   17:05:25    1,041       0.47
+Sign-off run of ``lmon`` (--only)        17:22:46    1,582       9.56
+``ci-flow``                              17:49:08    47          9.30
+``check-floorplan``                      17:49:55    304         11.56
+``check-floorplan-bad``                  17:54:59    11          6.05
+``check-early``                          17:55:10    523         5.50
+Whole check                              17:05:24    3,509       7.7 (mean)
+=======================================  ==========  ==========  ==============
+
+The two sign-off runs took 75 % of the time. Inside each run the checks
+run beside each other, and the mutant check sets its length, as the
+run reports show (seconds).
+
+===========  ======  =====  ========  =======
+Level        design  bench  coverage  mutants
+===========  ======  =====  ========  =======
+lmon_port    8       721    728       1,038
+lmon         9       620    629       1,579
+===========  ======  =====  ========  =======
+
+The layout is short by comparison. ``check-floorplan`` holds the
+partition from detailed placement to its routed views (about 160 s), the
+top from synthesis to placement (65 s) and the two floorplan checks
+(about 80 s). ``check-early`` holds the partition's TT and FF views
+(20 s) and the early checks of the partition (293 s) and the top (210 s).
+
+3. Changes
+==========
+
+The changes are these:
+
+* The separate ``signoff lock`` step is dropped. Every sign-off run of the
+  check starts with the lock check, which compares the same two locked
+  files and also the included limits, so the lock is still checked four
+  times at every landing.
+* The sign-off runs, floorplan checks and early checks are split by level,
+  and the partition's flow checks and equivalence proof are targets of
+  their own. Each step starts as soon as its own inputs exist, so the
+  partition's floorplan and early checks no longer wait for the top.
+* ``make check`` runs the steps in a make of its own with four jobs
+  (``-k -j 4``) and passes four threads to every tool. The two sign-off
+  runs start at once, and the layout, its checks and the early checks
+  share the other two jobs.
+* The check writes its start and load and the time of each sign-off step
+  to ``build/check_times.txt``. ``.ci/run`` prints these with the layout
+  stage times from the logs when it ends, after a failure too.
+
+Every check that ran before runs with the same command and options.
+A run with ``SIGNOFF=false`` showed that a failing step still fails the
+check. All four sign-off steps failed, the layout steps ran to their end,
+and ``make check`` exited with 2.
+
+No other work was found twice. Each level is synthesized once. Every
+layout stage built is read by a check, since the partition's routed
+stages give the LEF and SS view that the top's synthesis and floorplan
+read, and the top's early check loads the partition's TT and FF views. No
+picture or GDS is built.
+
+4. After
+========
+
+``.ci/run`` ran once on a clean clone of commit 9c2c545 with an empty
+HOME (``env -i HOME=$(mktemp -d) PATH=$PATH bash .ci/run``), from
+18:06:13 UTC, and passed. The table below gives each step.
+
+=========================================  ==========  ==========  ==============
+Step                                       Start       Wall (s)    Load at start
+=========================================  ==========  ==========  ==============
+Sign-off run of ``lmon_port`` (--only)     18:06:13    1,199       4.10
+Sign-off run of ``lmon`` (--only)          18:06:13    1,540       4.10
+``check-floorplan-bad``                    18:06:13    10          4.10
+``ci-flow`` (ends 18:06:54)                18:06:13    41          4.10
+Partition placement to its views           18:06:40    222
+Top synthesis to placement                 18:09:46    181
+Early check of ``lmon_port``               18:07:39    258         10.65
+Early check of ``lmon``                    18:10:55    220         10.27
+Whole ``.ci/run``                          18:06:13    1,540       9.0 (mean)
+=========================================  ==========  ==========  ==============
+
+The two layout rows run from the end of the stage that each reads to the
+last log that it writes. The floorplan checks write no log, and both had
+ended before the top's early check. Every step but the two sign-off runs
+had ended by 18:14:35, about 8 min into the run. The load stood between
+4.3 and 14.6 and was 8.31 at the end. The table below sets the two runs
+side by side.
+
+=======================================  ===========  ==========
+Step                                     Before (s)   After (s)
+=======================================  ===========  ==========
+Sign-off run of ``lmon_port``            1,041        1,199
+Sign-off run of ``lmon``                 1,582        1,540
+Layout to the top's placement            272          395
+Early checks, first start to last end    523          416
+Whole check                              3,509        1,540
+=======================================  ===========  ==========
+
+The check fell from 58 min 29 s to 25 min 40 s and now lasts as long as
+the top's sign-off run. The partition's sign-off run and the layout took
+longer beside the rest, which costs nothing while they end first.
+
+5. Open
+=======
+
+The top's mutant check (1,537 s) holds the time. Each bench build inside
+the sign-off command compiles the bench's main C++ file on one core, and
+one such compile was seen running for almost 6 min. The mutant check
+shares the run's four jobs with the bench and coverage checks until these
+end, after about 630 s. Two changes were not tried, more jobs for the
+top's run and its mutant check as a run of its own beside the other
+groups.
+
+No idle window was found, so the time on an idle machine was not
+measured. Both runs met other sessions' load of about 4 to 6.
