@@ -27,21 +27,39 @@ include model/model.mk
 # partition through placement with its equivalence proof, the floorplan and
 # scan targets, and the early constraint check of each level.
 
-CI_CHECKS ?= lock,design,bench,mutants,coverage
+CI_CHECKS     ?= lock,design,bench,mutants,coverage
+CHECK_JOBS    ?= 4
+CHECK_THREADS ?= 4
+CHECK_TIMES   ?= $(BUILD)/check_times.txt
+STEP_TIME      = scripts/step_time.sh $(CHECK_TIMES)
 
 .PHONY: check check-bench check-early
+.PHONY: $(addprefix check-bench-,lmon_port lmon) $(addprefix check-early-,lmon_port lmon)
 
-check: check-bench ci-flow check-floorplan check-floorplan-bad check-early
+# The two sign-off runs take most of the time, so they start first and the
+# layout and its checks share the other two jobs. The job count and every
+# tool's threads are fixed, so that runs on an idle machine repeat. With -k
+# every step runs, and any failure still fails the check.
+check:
+	@mkdir -p $(BUILD)
+	@echo "start $$(date +%s) load $$(cut -d' ' -f1 /proc/loadavg)" > $(CHECK_TIMES)
+	$(MAKE) --no-print-directory -k -j $(CHECK_JOBS) TOOL_THREADS=$(CHECK_THREADS) SIGNOFF_JOBS=$(CHECK_THREADS) \
+	    check-bench ci-flow check-floorplan check-floorplan-bad check-early
 	@echo "PASS check"
 
-check-bench:
-	$(SIGNOFF) lock
-	$(SIGNOFF) run signoff/lmon_port.toml --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_lmon_port
-	$(SIGNOFF) run signoff/lmon.toml --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_lmon
+check-bench: check-bench-lmon_port check-bench-lmon
 
-check-early: $(BUILD)/lmon_port/6_place.odb $(BUILD)/lmon/synth.v lmon_port-abstract
-	$(SIGNOFF) run signoff/lmon_port.toml --early $(BUILD)/lmon_port/6_place.def -j $(SIGNOFF_JOBS)
-	$(SIGNOFF) run signoff/lmon.toml --early $(BUILD)/lmon/synth.v -j $(SIGNOFF_JOBS)
+$(addprefix check-bench-,lmon_port lmon): check-bench-%:
+	$(STEP_TIME) bench-$* $(SIGNOFF) run signoff/$*.toml --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_$*
+
+check-early: check-early-lmon_port check-early-lmon
+
+check-early-lmon_port: $(BUILD)/lmon_port/6_place.odb
+	$(STEP_TIME) early-lmon_port $(SIGNOFF) run signoff/lmon_port.toml --early $(BUILD)/lmon_port/6_place.def -j $(SIGNOFF_JOBS)
+
+# The top's configuration names the partition's views of every corner.
+check-early-lmon: $(BUILD)/lmon/synth.v lmon_port-abstract
+	$(STEP_TIME) early-lmon $(SIGNOFF) run signoff/lmon.toml --early $(BUILD)/lmon/synth.v -j $(SIGNOFF_JOBS)
 
 # ============================================================================
 # Hand-off views and sign-off
