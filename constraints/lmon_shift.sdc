@@ -21,6 +21,11 @@ set_clock_uncertainty -hold  10  [get_clocks scan_clk]
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# The functional clocks are held at 0 in shift. Every domain then runs on
+# scan_clk through its own clock mux, and the partitions' functional clock
+# pins, which their views mark as clocks, carry a constant.
+set_case_analysis 0 [get_ports {core_clk p*_rx_clk_*}]
+
 source [file join $constraints_dir lmon_common.sdc]
 
 # ----------------------------------------------------------------------------
