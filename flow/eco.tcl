@@ -14,6 +14,8 @@ set_mode shift
 prepare_shift_timing 0
 set_mode func
 
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
 set report $build_dir/10_eco.rpt
 set rules  $platform/rcx_patterns.rules
 

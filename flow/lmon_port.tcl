@@ -83,10 +83,10 @@ set scan_enable_buffer BUFx4_ASAP7_75t_R
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-# Estimates from the kit's extraction rules took 2,560 hold cells on scan
-# chain hops here against 799 on the platform's wire values (route-10
-# against route-9), with the same shift hold at the end, so the partition
-# keeps the platform's values.
+# Estimates from the kit's extraction rules changed little here: 4,441
+# hold cells against 4,772 on the platform's wire values, with the same
+# shift hold at the end (route-10 against route-11). The partition keeps
+# the platform's values, on which its runs were closed.
 set estimate_from_rules 0
 set place_density      0.66
 set setup_margin       0

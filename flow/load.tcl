@@ -280,6 +280,24 @@ proc prepare_shift_timing {{estimated 1}} {
 # the fast corner. A delay cell goes in only where 1.2 of its steps are
 # missing, because one HB4 at a partition pin gave 140 ps where 70 were
 # asked (top-15).
+# On a routed level only the new cells may move: a legalizer that moved
+# routed cells left 353 opens and shorts behind it (route-16). Their nets
+# are then routed incrementally.
+proc place_new_cells_only {names} {
+    set block [ord::get_db_block]
+    set moved {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $names} {
+            $inst setPlacementStatus LOCKED
+            lappend moved $inst
+        }
+    }
+    detailed_placement
+    foreach inst $moved {
+        $inst setPlacementStatus PLACED
+    }
+}
+
 proc shift_late_arrival {pin scene} {
     with_output_to_variable report {report_arrival -scene $scene -digits 2 $pin}
     if {[regexp {\(scan_clk \^\) r [-\d.]+:([-\d.]+)} $report -> late]} {
@@ -331,6 +349,9 @@ proc balance_shift_branches {scene {parasitics placement} {tag ""}} {
         set target [expr {max($target, [shift_mean_arrival $domain $scene] + $insertion)}]
     }
     puts [format "shift balance: latest branch at %.1f ps" $target]
+    if {$parasitics eq "none"} {
+        global_route -start_incremental
+    }
 
     # A pin on the trunk, such as the core mux's scan input, is freed for the
     # insertion with its cell and net, which are held again after it.
@@ -355,10 +376,17 @@ proc balance_shift_branches {scene {parasitics placement} {tag ""}} {
         set_dont_touch $held
         puts [format "shift balance: %s at %.1f ps after %d delay cells" $delay_pin $mean $stage]
     }
+    if {![llength $cells] && $parasitics eq "none"} {
+        global_route -end_incremental
+    }
     if {[llength $cells]} {
         set_dont_touch [get_cells $cells]
-        detailed_placement
-        if {$parasitics ne "none"} {
+        if {$parasitics eq "none"} {
+            place_new_cells_only $cells
+            global_route -end_incremental
+            detailed_route -droute_end_iter 64 -verbose 0
+        } else {
+            detailed_placement
             estimate_parasitics -$parasitics
         }
     }

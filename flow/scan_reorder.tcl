@@ -67,28 +67,6 @@ foreach inst [$block getInsts] {
     dict set successor $source [$inst getName]
 }
 
-# The net that a chain's end drives into its scan output, through repeaters.
-proc output_entry {bit} {
-    global block
-    set net [[$block findBTerm "scan_out\[$bit\]"] getNet]
-    set load ""
-    while {1} {
-        set driver [net_driver $net]
-        if {$driver eq ""} {
-            error "scan_reorder: scan_out\[$bit\] has no driver"
-        }
-        set inst [$driver getInst]
-        if {[string match SDFH* [[$inst getMaster] getName]]} {
-            return [list $net $load]
-        }
-        if {![is_repeater $inst]} {
-            error "scan_reorder: scan_out\[$bit\] is driven by [$inst getName]"
-        }
-        set load [$inst findITerm A]
-        set net [$load getNet]
-    }
-}
-
 set report [open $build_dir/scan_chains.rpt w]
 puts $report [format "%-10s %-6s %6s  %s" domain chain flops "first -> last"]
 set moved 0
@@ -110,33 +88,19 @@ foreach {clock ports} $scan_chains {
         # ----------------------------------------------------------------
         # Order by leaf
         # ----------------------------------------------------------------
+        # The last register stays last: its output reaches scan_out through
+        # cells that may drive functional loads as well.
         set groups {}
-        foreach inst $members {
+        foreach inst [lrange $members 0 end-1] {
             dict lappend groups [leaf_net $inst] $inst
         }
-        set order [concat {*}[dict values $groups]]
-
-        # A chain never ends on the first stage of a synchronizer.
-        set last [expr {[llength $order] - 1}]
-        set index $last
-        while {$index >= 0 && [string match $sync_first_stage [string map {\\ {}} [[lindex $order $index] getName]]]} {
-            incr index -1
-        }
-        if {$index < 0} {
-            error "scan_reorder: chain $bit holds only synchronizer first stages"
-        }
-        if {$index != $last} {
-            set swap [lindex $order $index]
-            lset order $index [lindex $order $last]
-            lset order $last $swap
-        }
+        set order [concat {*}[dict values $groups] [list [lindex $members end]]]
 
         # ----------------------------------------------------------------
         # Stitch again
         # ----------------------------------------------------------------
-        # The first register keeps the net at its scan input, and the
-        # scan output keeps its repeaters, now fed by the new last register.
-        lassign [output_entry $bit] end_net end_load
+        # The first register of the new order takes the net at the old first
+        # register's scan input.
         set first_net [[[lindex $members 0] findITerm SI] getNet]
         set inputs [lmap inst $order {$inst findITerm SI}]
         foreach iterm $inputs {
@@ -149,14 +113,6 @@ foreach {clock ports} $scan_chains {
             if {$inst ne $old} {
                 incr moved
             }
-        }
-        if {$end_load eq ""} {
-            set port [$block findBTerm "scan_out\[$bit\]"]
-            $port disconnect
-            $port connect $previous
-        } else {
-            $end_load disconnect
-            $end_load connect $previous
         }
         puts $report [format "%-10s %-6d %6d  %s -> %s" $clock $bit [llength $order] \
             [[lindex $order 0] getName] [[lindex $order end] getName]]
