@@ -26,15 +26,28 @@ include model/model.mk
 
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 
-.PHONY: check check-bench check-early
+.PHONY: check check-bench check-bench-bad check-early
 
-check: check-bench ci-flow check-floorplan check-floorplan-bad check-early
+check: check-bench check-bench-bad ci-flow check-floorplan check-floorplan-bad check-early
 	@echo "PASS check"
 
 check-bench:
 	$(SIGNOFF) lock
 	$(SIGNOFF) run signoff/lmon_port.toml --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_lmon_port
 	$(SIGNOFF) run signoff/lmon.toml --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_lmon
+
+# The elastic buffer's pointer check must stop a reader that steps past
+# its write pointer.
+POINTER_FAULT_FILES = $(CELL_MODELS) rtl/elastic_buffer.v rtl/sync_cell.v rtl/clock_gate.v \
+                      tests/cases/pointer_fault_tb.sv
+
+check-bench-bad: $(CELL_MODELS)
+	@mkdir -p $(BUILD)
+	@if $(call netlist_sim,pointer_fault_tb,$(POINTER_FAULT_FILES)) > $(BUILD)/check_bench_bad.log 2>&1; then \
+	    echo "FAIL check-bench-bad: the pointer fault passed"; exit 1; fi
+	@grep -m 1 'read pointer passed the write pointer' $(BUILD)/check_bench_bad.log \
+	    || { echo "FAIL check-bench-bad: refused for another reason"; exit 1; }
+	@echo "PASS check-bench-bad: the pointer fault was refused"
 
 check-early: $(BUILD)/lmon_port/6_place.odb $(BUILD)/lmon/synth.v lmon_port-abstract
 	$(SIGNOFF) run signoff/lmon_port.toml --early $(BUILD)/lmon_port/6_place.def -j $(SIGNOFF_JOBS)
