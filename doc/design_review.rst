@@ -255,16 +255,20 @@ ran against the datasheet and the RTL, after the plan was fixed.
      - ``+test=failover``
    * - M6
      - A lane rejoins the read set only if its marker is already at its
-       head when the read set reads its own marker. A lane that lags the
-       others by one block misses that marker and waits for the next one,
-       a whole marker period later.
-     - low
-     - None yet. The lane joins at the next marker, so nothing is lost
-       beyond the wait, but a lane reset case of the bench passes only
-       because its phase happens to fit (about 1 in 128 of the phases
-       would make it wait). Holding the read set's marker beat for the
-       deskew range before closing the join window would remove it.
-     - open; ``+test=reset_lane``
+       head when the read set reads its own marker. A lane that lags every
+       lane of the read set by one block misses that marker, and every
+       later one for the same reason, so it stays out until the port
+       realigns. A lane of the map then reads zero and every flit fails
+       its CRC.
+     - high
+     - The read set holds its marker beat while a lane that may join is
+       still searching, until that lane holds its marker or a lane of the
+       read set reaches ``DEPTH`` - 3 words. A lane that trails by up to
+       the deskew range joins at the first marker. The cost is a stall of
+       at most about nine core cycles at such a marker, and no flit.
+     - ``+test=reset_lane`` (port 3, lane 6 one block behind the others
+       at the latest phase, lane reset, join at the next marker), which
+       failed before the fix with every later flit a CRC error
    * - M7
      - Mutants that the bench does not catch: the overrun compare missing
        a fill of exactly 12, a beat that mixes word 0 of a message with

@@ -237,7 +237,11 @@ While the port is aligned, a lane that is locked but outside the read set
 (after a lane reset, a returning clock, an overrun or a failure) discards
 words until a marker is at its head and holds it. When the read set next
 reads a marker beat, a lane holding a marker is read with it and joins the
-read set. A lane of the active map that leaves the read set makes the port
+read set. While such a lane has no marker at its head yet, the read set
+holds its own marker beat, until the lane holds its marker or a lane of the
+read set reaches ``DEPTH`` - 3 words. A lane that trails the read set by up
+to the deskew range therefore joins at the first marker after it regained
+lock. A lane of the active map that leaves the read set makes the port
 realign only if it is not failed by the watchdog or by lost lock. A failed
 lane of the active map has its slots filled with zeros until a map
 without it lands. A spare lane that leaves never realigns the port.

@@ -76,7 +76,15 @@ module deskew_ctrl (
   // Lockstep reads and joining
   // ==========================================================================
 
-  wire       lockstep    = aligned & any_member & ~realign_now & (&(~in_set | has_word));
+  // The read set holds its marker beat while a searching lane has no marker
+  // at its head yet, so that a lane a few words behind still joins there.
+  // The hold ends when a member reaches the skew limit, which keeps the
+  // deskew range.
+  wire [7:0] trailing    = eligible & searching & ~holding;
+  wire       set_marker  = &(~in_set | holding);
+  wire       join_hold   = aligned & set_marker & (|trailing) & ~(|(in_set & skew_limit));
+
+  wire       lockstep    = aligned & any_member & ~realign_now & (&(~in_set | has_word)) & ~join_hold;
   wire       marker_beat = &(~in_set | head_marker);
   wire [7:0] joiner      = eligible & searching & holding;
   wire [7:0] joining     = ({8{lockstep & marker_beat}} & joiner & ~skew_limit) |

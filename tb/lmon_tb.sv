@@ -1999,6 +1999,38 @@ module lmon_tb;
     lane_expect(port, '0, width_set(tx[port].width_code));
   endtask
 
+  // One lane trails every other lane of the port by a block and has the
+  // latest clock phase, so its marker always reaches the core after those of
+  // the read set. After a lane reset it must still join at the next marker.
+  task automatic late_join(int port);
+    int late;
+    int most;
+    int add [8];
+    late = (15 - 3 * port) % 8;
+    wait_sent(port);
+    wait_cycles(10);
+    most = 0;
+    for (int lane = 0; lane < 8; lane++)
+      if (tx[port].lane_delay[lane] > most)
+        most = tx[port].lane_delay[lane];
+    for (int lane = 0; lane < 8; lane++)
+      add[lane] = most - tx[port].lane_delay[lane] + (lane == late ? 1 : 0);
+    for (int lane = 0; lane < 8; lane++)
+      tx[port].delay_lane(lane, add[lane]);
+
+    lane_expect(port, EV_REALIGN | EV_ALIGNED, width_set(tx[port].width_code));
+    write_realign(4'b0001 << port);
+    tx[port].realign_at_next_marker();
+    tx[port].send_idle(20);
+    tx[port].send_marker();
+    void'(tx[port].send_new(10));
+    wait_sent(port);
+    wait_cycles(60);
+    lane_require(port, EV_REALIGN | EV_ALIGNED, "realignment with a lane one block late");
+    lane_expect(port, '0, width_set(tx[port].width_code));
+    lane_reset_case(port, late, 4, 0.5);
+  endtask
+
   task automatic test_reset_lane();
     startup();
     reg_write_word(ADDR_STALL_LIMIT, 32'd2);
@@ -2024,6 +2056,7 @@ module lmon_tb;
                         (k + 4) * lane_period[2] / 8.0);
       for (int k = 0; k < 3; k++)
         lane_reset_case(1, 4 + random_range(0, 3), 4, 0.3);
+      late_join(3);
     join
     drain();
 

@@ -74,6 +74,7 @@ package lmon_tx_pkg;
     int            since_marker;
     int            bad_header [8];
     int            header_period;
+    int            lane_delay [8];
 
     // what the port is expected to do with the flits
     bit            deliver;
@@ -115,8 +116,10 @@ package lmon_tx_pkg;
       this.marker_beat     = -1;
       this.epoch           = 0;
       this.header_period   = 0;
-      foreach (bad_header[l])
+      foreach (bad_header[l]) begin
         bad_header[l] = 0;
+        lane_delay[l] = 0;
+      end
     endfunction
 
     // ------------------------------------------------------------------------
@@ -267,6 +270,7 @@ package lmon_tx_pkg;
 
     // delay one lane by whole blocks
     function void delay_lane(int lane, int blocks);
+      lane_delay[lane] += blocks;
       for (int k = 0; k < blocks; k++) begin
         block_t idle;
         idle.sync      = SYNC_CONTROL;
