@@ -223,11 +223,17 @@ ran against the datasheet and the RTL, after the plan was fixed.
        the port destripes under the old map and every flit fails its CRC
        until the next accepted message.
      - medium
-     - None in this design. Markers carry no map, so the port cannot learn
-       the link's map at a realignment. The limit is stated in the
-       datasheet, and the model leaves the case out. A marker that carries
-       the map would remove it.
-     - open; width-change model with the case switched off
+     - The specification moves the map at the named boundary while flits
+       keep arriving, so a REALIGN request now waits while a message is
+       received or a change is pending, and the port realigns after the
+       map has moved. A realignment forced by an overrun of a lane of the
+       map still cancels the change, because words were lost and the lead
+       can no longer be counted. That case stays a limit of the datasheet
+       (section 6.3), and the width-change model still leaves it out.
+     - ``+test=width`` (REALIGN write between a message with lead 4 and
+       its boundary on port 2, which failed before the fix with no width
+       change and CRC errors after the boundary); width-change model with
+       the overrun case switched off
    * - M3
      - A lane clock stops at the watchdog's old reset value of 64 cycles.
        The other lanes fill their buffers within about DEPTH - 5 cycles,

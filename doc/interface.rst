@@ -361,11 +361,17 @@ change. When the first flit under the new map passes its CRC and its
 sequence number differs from the message's, ``evt_switch_mismatch`` is
 raised. A map may name a failed lane, whose slots then read zero.
 
-A realignment cancels a pending change and keeps the old map. If the link
-switched while the port was realigning, the port destripes under the old
-map, every flit fails its CRC, and the map is corrected only by the next
-accepted message. Markers carry no map, so this case cannot be recovered
-sooner.
+A ``cfg_realign`` request (register REALIGN) that arrives while a message
+is being received or a change is pending is held until the message is
+rejected or the new map has applied, and the port then realigns. The map
+therefore moves at the named boundary.
+
+A realignment caused by an overrun of a lane of the active map cancels a
+pending change and keeps the old map, because words were lost and the lead
+can no longer be counted. If the link switched meanwhile, the port
+destripes under the old map, every flit fails its CRC, and the map is
+corrected only by the next accepted message. Markers carry no map, so this
+case cannot be recovered sooner.
 
 7. Top operation
 ================
@@ -482,7 +488,7 @@ Offset   Name            Type  Reset        Fields
 0x0000   ID              RO    0x4C4D4F4E   block identifier
 0x0004   CONTROL         RW    0x0000010F   [3:0] port enable (cfg_enable), [8] trace enable
 0x0008   STALL_LIMIT     RW    0x00000004   [7:0] watchdog limit (cfg_stall_limit)
-0x000C   REALIGN         WO    -            [3:0] write 1 to realign port N; reads 0
+0x000C   REALIGN         WO    -            [3:0] write 1 to realign port N (section 6.3); reads 0
 0x0010   TIME_LO         RO    -            timestamp [31:0]; the read also captures [47:32]
 0x0014   TIME_HI         RO    -            timestamp [47:32] as captured by the last TIME_LO read
 =======  ==============  ====  ===========  ================================================

@@ -9,6 +9,7 @@ module deskew_ctrl (
   input            cfg_enable,
   input            cfg_realign,
   input      [7:0] cfg_stall_limit,
+  input            change_busy,
 
   input      [7:0] locked,
   input      [7:0] has_word,
@@ -56,9 +57,21 @@ module deskew_ctrl (
   // Realignment
   // ==========================================================================
 
+  // A REALIGN request waits while a width change is in progress, so that
+  // the lead is still counted and the map moves at the named boundary.
+  reg  realign_request;
+  wire realign_asked = cfg_realign | realign_request;
+
   wire any_member  = |in_set;
-  wire realign_now = cfg_enable & (cfg_realign | skew_flag |
+  wire realign_now = cfg_enable & ((realign_asked & ~change_busy) | skew_flag |
                                    (aligned & (|(overrun_flag & active_lanes) | ~any_member)));
+
+  always @(posedge clk) begin
+    if (!rst_n || !cfg_enable || realign_now)
+      realign_request <= 1'b0;
+    else if (cfg_realign)
+      realign_request <= 1'b1;
+  end
 
   // ==========================================================================
   // Alignment

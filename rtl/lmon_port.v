@@ -392,6 +392,7 @@ module lmon_port #(
   wire [23:0]  map_next;
   wire [1:0]   width_next;
   wire [11:0]  switch_sequence;
+  wire         change_busy;
   wire [255:0] slot_word;
   wire         flit_end;
   wire         flit_ready;
@@ -406,6 +407,7 @@ module lmon_port #(
     .cfg_enable      (cfg_enable),
     .cfg_realign     (cfg_realign),
     .cfg_stall_limit (cfg_stall_limit),
+    .change_busy     (change_busy),
     .locked          (lane_locked),
     .has_word        (lane_has_word),
     .head_marker     (lane_marker),
@@ -475,6 +477,7 @@ module lmon_port #(
     .active_map       (stat_map),
     .active_width     (stat_width),
     .switch_sequence  (switch_sequence),
+    .change_busy      (change_busy),
     .evt_width_change (evt_width_change),
     .evt_protocol     (evt_protocol),
     .evt_suspect      (evt_suspect)

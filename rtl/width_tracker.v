@@ -21,6 +21,7 @@ module width_tracker (
   output reg [23:0]  active_map,
   output reg [1:0]   active_width,
   output reg [11:0]  switch_sequence,
+  output             change_busy,
 
   output reg         evt_width_change,
   output reg         evt_protocol,
@@ -147,6 +148,8 @@ module width_tracker (
   wire        accept     = evaluate & ~pending & (|good) & agree &
                            map_valid(message_width, message_map);
   wire        immediate  = accept & (message_lead == 4'd0);
+
+  assign change_busy = pending | (state != STATE_IDLE);
 
   // ==========================================================================
   // Message sequence

@@ -1693,6 +1693,30 @@ module lmon_tb;
     wait_sent(port);
   endtask
 
+  // A REALIGN write lands while a change is pending. The lead still counts,
+  // the map moves at the named boundary, and the port realigns after it.
+  task automatic realign_pending(int port);
+    int first;
+    lane_expect(port, EV_WIDTH | EV_REALIGN | EV_ALIGNED, 4'b0011);
+    void'(tx[port].send_new(4));
+    tx[port].send_message(1, map4(2, 3, 0, 1), 4, tx[port].next_seq + 12'd4, 1);
+    first = tx[port].send_new(1);
+    tx[port].send_idle(150);
+    void'(tx[port].send_new(3));
+    tx[port].send_idle(20);
+    tx[port].send_marker();
+    void'(tx[port].send_new(10));
+    void'(tx[port].send_gap(1));
+    wait_flit(port, first);
+    write_realign(4'b0001 << port);
+    wait_flit(port, first + 3);
+    tx[port].realign_at_next_marker();
+    wait_sent(port);
+    wait_cycles(60);
+    lane_require(port, EV_WIDTH | EV_REALIGN | EV_ALIGNED, "REALIGN while a change is pending");
+    lane_expect(port, '0, width_set(1));
+  endtask
+
   task automatic test_width();
     startup();
     fork
@@ -1701,6 +1725,7 @@ module lmon_tb;
       width_sequence(2);
       width_permuted(3);
     join
+    realign_pending(2);
     drain();
     check_status(0, 1, 0, 8'hFF, 8'h00, MAP_IDENTITY);
     check_status(1, 1, 0, 8'hFF, 8'h00, MAP_IDENTITY);
