@@ -345,7 +345,10 @@ not good, or differs from the accepted one, gets an ``evt_suspect`` pulse.
 A message that is not accepted raises ``evt_protocol`` and changes nothing.
 A message that arrives while an accepted change is still pending also
 raises ``evt_protocol`` and changes nothing. Words E2 or E3 that do not
-follow E1 and E2 are protocol errors too.
+follow E1 and E2 are protocol errors too. The order is taken over the
+considered lanes as a whole: a beat in which any considered lane carries E1
+starts a message, and a lane that carries another word in that beat only
+has a bad copy.
 
 6.3 Switching
 -------------

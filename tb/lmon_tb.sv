@@ -1085,6 +1085,12 @@ module lmon_tb;
     void'(tx[3].send_replay(12'd60, 1));
     void'(tx[3].send_replay(12'd276, 1));
     void'(tx[3].send_replay(12'd150, 2));
+
+    // Every slot valid, then a gap of 127: each skipped number replayed
+    // must find its slot cleared and be stored.
+    void'(tx[3].send_new(130));
+    void'(tx[3].send_gap(127));
+    void'(tx[3].send_replay(tx[3].next_seq - 12'd128, 127));
     wait_sent(3);
     drain();
 
@@ -1577,6 +1583,16 @@ module lmon_tb;
       tx[port].reseal_message(lane);
     end
     rejected(port, "one good copy that disagrees with the others");
+
+    // a first beat with E2 on one lane and E1 on the others starts the
+    // message; that lane's copy is bad and no protocol error is raised
+    lane_expect(port, EV_WIDTH | ev_suspect(8'h20), width_set(0));
+    tx[port].send_message(0, MAP_IDENTITY, 0, tx[port].next_seq, 1);
+    tx[port].corrupt_message(5, 0, {TYPE_MSG0 ^ TYPE_MSG1, 24'd0});
+    void'(tx[port].send_new(2));
+    wait_sent(port);
+    wait_cycles(40);
+    lane_require(port, EV_WIDTH | ev_suspect(8'h20), "E2 beside E1 in the first beat");
 
     lane_expect(port, EV_WIDTH | ev_suspect(8'hFF), width_set(0));
     one_good_copy(port, 0, pack_map(7, 6, 5, 4, 3, 2, 1, 0));
