@@ -268,10 +268,11 @@ ran against the datasheet and the RTL, after the plan was fixed.
        its CRC.
      - high
      - The read set holds its marker beat while a lane that may join is
-       still searching, until that lane holds its marker or a lane of the
-       read set reaches ``DEPTH`` - 3 words. A lane that trails by up to
-       the deskew range joins at the first marker. The cost is a stall of
-       at most about nine core cycles at such a marker, and no flit.
+       still searching, for up to four core cycles and not once a lane of
+       the read set holds ``DEPTH`` - 3 words. A lane that trails by up to
+       about four words joins at the first marker. The cost is a stall of
+       at most four core cycles at such a marker, and no flit. A lane
+       further behind still waits for a realignment.
      - ``+test=reset_lane`` (port 3, lane 6 one block behind the others
        at the latest phase, lane reset, join at the next marker), which
        failed before the fix with every later flit a CRC error

@@ -238,10 +238,10 @@ While the port is aligned, a lane that is locked but outside the read set
 words until a marker is at its head and holds it. When the read set next
 reads a marker beat, a lane holding a marker is read with it and joins the
 read set. While such a lane has no marker at its head yet, the read set
-holds its own marker beat, until the lane holds its marker or a lane of the
-read set reaches ``DEPTH`` - 3 words. A lane that trails the read set by up
-to the deskew range therefore joins at the first marker after it regained
-lock. A lane of the active map that leaves the read set makes the port
+holds its own marker beat for up to four core cycles, and not once a lane
+of the read set holds ``DEPTH`` - 3 words. A lane that trails the read set
+by up to about four words therefore joins at the first marker after it
+regained lock. A lane of the active map that leaves the read set makes the port
 realign only if it is not failed by the watchdog or by lost lock. A failed
 lane of the active map has its slots filled with zeros until a map
 without it lands. A spare lane that leaves never realigns the port.
@@ -364,9 +364,10 @@ change. When the first flit under the new map passes its CRC and its
 sequence number differs from the message's, ``evt_switch_mismatch`` is
 raised. A map may name a failed lane, whose slots then read zero.
 
-A ``cfg_realign`` request (register REALIGN) that arrives while a message
-is being received or a change is pending is held until the message is
-rejected or the new map has applied, and the port then realigns. The map
+A ``cfg_realign`` request (register REALIGN) takes effect one core cycle
+after its pulse. One that arrives while a message is being received or a
+change is pending is held until the message is rejected or the new map has
+applied, and the port then realigns. The map
 therefore moves at the named boundary.
 
 A realignment caused by an overrun of a lane of the active map cancels a

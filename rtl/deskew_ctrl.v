@@ -57,20 +57,23 @@ module deskew_ctrl (
   // Realignment
   // ==========================================================================
 
-  // A REALIGN request waits while a width change is in progress, so that
-  // the lead is still counted and the map moves at the named boundary.
+  // A REALIGN request is registered and then waits while a width change is
+  // in progress, so that the lead is still counted and the map moves at the
+  // named boundary. The register also keeps the late cfg_realign input off
+  // the read-pointer paths.
   reg  realign_request;
-  wire realign_asked = cfg_realign | realign_request;
 
   wire any_member  = |in_set;
-  wire realign_now = cfg_enable & ((realign_asked & ~change_busy) | skew_flag |
+  wire realign_now = cfg_enable & ((realign_request & ~change_busy) | skew_flag |
                                    (aligned & (|(overrun_flag & active_lanes) | ~any_member)));
 
   always @(posedge clk) begin
-    if (!rst_n || !cfg_enable || realign_now)
+    if (!rst_n || !cfg_enable)
       realign_request <= 1'b0;
     else if (cfg_realign)
       realign_request <= 1'b1;
+    else if (realign_now)
+      realign_request <= 1'b0;
   end
 
   // ==========================================================================
@@ -91,11 +94,27 @@ module deskew_ctrl (
 
   // The read set holds its marker beat while a searching lane has no marker
   // at its head yet, so that a lane a few words behind still joins there.
-  // The hold ends when a member reaches the skew limit, which keeps the
-  // deskew range.
-  wire [7:0] trailing    = eligible & searching & ~holding;
+  // The hold lasts at most JOIN_CYCLES and ends early once a member has
+  // reached the skew limit, which keeps the members inside the deskew range.
+  localparam [2:0] JOIN_CYCLES = 3'd4;
+
+  reg  [2:0] join_count;
+  reg        member_at_limit;
+  wire [7:0] trailing    = searching & ~holding;
   wire       set_marker  = &(~in_set | holding);
-  wire       join_hold   = aligned & set_marker & (|trailing) & ~(|(in_set & skew_limit));
+  wire       join_hold   = aligned & set_marker & (|trailing) & ~member_at_limit &
+                           (join_count != JOIN_CYCLES);
+
+  always @(posedge clk) begin
+    if (!rst_n || !aligned || !set_marker)
+      join_count <= 3'd0;
+    else if (join_hold)
+      join_count <= join_count + 3'd1;
+  end
+
+  always @(posedge clk) begin
+    member_at_limit <= |(in_set & skew_limit);
+  end
 
   wire       lockstep    = aligned & any_member & ~realign_now & (&(~in_set | has_word)) & ~join_hold;
   wire       marker_beat = &(~in_set | head_marker);
