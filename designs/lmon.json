@@ -79,7 +79,7 @@
     "top": "lmon_tb",
     "files": ["model/lmon_ref_pkg.sv", "tb/lmon_tx_pkg.sv", "tb/lmon_tb.sv"],
     "inc": [],
-    "plusargs": ["+test=workload", "+test=replay", "+test=stamps", "+test=trace", "+test=regs", "+test=skew", "+test=width", "+test=failover", "+test=reset_lane", "+test=reset_core"]
+    "plusargs": ["+test=workload", "+test=replay", "+test=stamps", "+test=trace", "+test=regs", "+test=skew", "+test=width", "+test=failover", "+test=reset_lane", "+test=reset_core", "+test=reset_start +verilator+rand+reset+2"]
   },
   "spec": "doc/interface.rst",
   "model": "model/lmon_ref_pkg.sv",

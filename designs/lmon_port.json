@@ -60,7 +60,7 @@
     ],
     "inc": [],
     "instance": "dut.u_port0",
-    "plusargs": ["+test=workload", "+test=replay", "+test=stamps", "+test=trace", "+test=regs", "+test=skew", "+test=width", "+test=failover", "+test=reset_lane", "+test=reset_core"]
+    "plusargs": ["+test=workload", "+test=replay", "+test=stamps", "+test=trace", "+test=regs", "+test=skew", "+test=width", "+test=failover", "+test=reset_lane", "+test=reset_core", "+test=reset_start +verilator+rand+reset+2"]
   },
   "spec": "doc/interface.rst",
   "model": "model/lmon_ref_pkg.sv",

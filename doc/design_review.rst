@@ -67,8 +67,15 @@ The table below gives each finding with its fix and the run that covers it.
        the synchronized write pointer, and the lane joins at a marker. Only
        the core reset clears both pointers, the write side through a
        synchronized copy in the lane domain.
-     - ``+test=reset_lane`` (every phase of the lane clock, minimum
-       length); ``+test=reset_core`` (lane clock stopped during the reset)
+     - pointer-distance check of every elastic buffer in every run (the
+       write pointer at most ``DEPTH`` ahead unless overrun reports it,
+       the reader never past the writer, the write pointer cleared only
+       by a core reset), refused on a reader stepping on an empty buffer
+       (``make check-bench-bad``); ``+test=reset_lane`` (every phase of
+       the lane clock, minimum length); ``+test=reset_core`` (lane clock
+       stopped during the reset, core resets in each cycle of a pointer
+       transfer alone and with a lane reset); ``+test=reset_start``
+       (random start state)
    * - R4
      - Flits 0 to 299 are stored, so slot 42 holds flit 298. A replay of
        flit 170 (170 mod 128 = 42) is compared with flit 298 and reported
@@ -249,7 +256,10 @@ ran against the datasheet and the RTL, after the plan was fixed.
        side spent one more cycle in its flush state.
      - medium
      - The flush state takes a request once the acknowledge is seen low.
-     - ``+test=reset_core``
+     - ``+test=reset_core`` (register reset in each cycle of a write, core
+       reset in each cycle of a read, both together in each cycle of a
+       read); ``+test=reset_start`` (register reset alone after a random
+       start state)
    * - M5
      - A lane clock stops while the reader waits for it. The other lanes'
        buffers wrapped past twice the depth before the lane was failed,

@@ -365,14 +365,21 @@ module lmon_tb;
     return (when - core_release) / core_ns;
   endfunction
 
-  task automatic hold_lane_reset(int port, int lane, int cycles);
-    int i;
-    i = 8 * port + lane;
-    @(negedge rx_clk[i]);
-    rx_rst_n[i] = 1'b0;
-    repeat (cycles) @(negedge rx_clk[i]);
-    rx_rst_n[i] = 1'b1;
-  endtask
+  // A lane reset asserted at once and held for the given number of lane
+  // cycles. Each lane has its own process, because processes forked in a
+  // loop do not keep their own copy of the loop variable in every
+  // simulator.
+  int lane_reset_length [LANES] = '{default: 0};
+
+  for (genvar i = 0; i < LANES; i++) begin : lane_reset_driver
+    initial forever begin
+      wait (lane_reset_length[i] != 0);
+      rx_rst_n[i] = 1'b0;
+      repeat (lane_reset_length[i]) @(negedge rx_clk[i]);
+      rx_rst_n[i] = 1'b1;
+      lane_reset_length[i] = 0;
+    end
+  end
 
   // ==========================================================================
   // Lane-event expectations
@@ -848,7 +855,8 @@ module lmon_tb;
   // All ports run at one lane rate, within 300 ppm of nominal, and the lanes
   // of a port sit at eight phases that the other ports share. Lane edges that
   // coincide across ports keep the simulation several times faster.
-  task automatic startup(int ppm_fast = -1000, int skew_blocks = 1, real phase_spread = 1.0);
+  task automatic startup(int ppm_fast = -1000, int skew_blocks = 1, real phase_spread = 1.0,
+                         bit shortest = 0);
     int ppm;
     ppm = ppm_fast == -1000 ? random_range(-300, 300) : ppm_fast;
     for (int port = 0; port < PORTS; port++) begin
@@ -887,20 +895,39 @@ module lmon_tb;
       rx_rst_n[i] = 1'b0;
     clocks_go = 1;
 
-    #60;
-    foreach (rx_rst_n[i])
-      rx_rst_n[i] = 1'b1;
-    fork
-      begin
-        @(negedge core_clk);
-        core_rst_n   = 1'b1;
-        core_release = $realtime;
-      end
-      begin
-        @(negedge reg_clk);
-        reg_rst_n = 1'b1;
-      end
-    join
+    // Every reset at its minimum length, counted in cycles of its own clock
+    // from the first edge, or a long common reset.
+    if (shortest) begin
+      foreach (lane_reset_length[i])
+        lane_reset_length[i] = 4;
+      fork
+        begin
+          repeat (16) @(negedge core_clk);
+          core_rst_n   = 1'b1;
+          core_release = $realtime;
+        end
+        begin
+          repeat (4) @(negedge reg_clk);
+          reg_rst_n = 1'b1;
+        end
+      join
+      repeat (4) @(negedge rx_clk[0]);
+    end else begin
+      #60;
+      foreach (rx_rst_n[i])
+        rx_rst_n[i] = 1'b1;
+      fork
+        begin
+          @(negedge core_clk);
+          core_rst_n   = 1'b1;
+          core_release = $realtime;
+        end
+        begin
+          @(negedge reg_clk);
+          reg_rst_n = 1'b1;
+        end
+      join
+    end
     core_checking = 1;
     reg_checking  = 1;
 
@@ -2390,12 +2417,8 @@ module lmon_tb;
         repeat (4) @(negedge reg_clk);
         reg_rst_n = 1'b1;
       end
-      for (int i = 0; i < LANES; i++) begin
-        automatic int lane = i;
-        fork
-          hold_lane_reset(lane / 8, lane % 8, 4);
-        join_none
-      end
+      foreach (lane_reset_length[i])
+        lane_reset_length[i] = 4;
     join
     core_restart();
     wait_cycles(10);
@@ -2411,6 +2434,152 @@ module lmon_tb;
       check_status(port, 1, 0, 8'hFF, 8'h00, MAP_IDENTITY);
       check_counters(port, port == 0 ? ALL_COUNTERS : 8'h0B);
     end
+
+    reset_transfers();
+    reset_handshake();
+  endtask
+
+  // Traffic after a core reset, and the state of the port it hit.
+  task automatic traffic_after_reset(int checked, string what);
+    for (int port = 0; port < PORTS; port++) begin
+      tx[port].send_idle(40);
+      tx[port].send_marker();
+      gap_series(port, 3, 2);
+    end
+    drain();
+    for (int port = 0; port < PORTS; port++) begin
+      lane_require(port, EV_ALIGNED, what);
+      lane_expect(port, '0, width_set(0));
+    end
+    check_status(checked, 1, 0, 8'hFF, 8'h00, MAP_IDENTITY);
+  endtask
+
+  // Core resets in each core cycle of a write-pointer transfer (a lane edge
+  // and the two synchronizer edges after it) and in each lane cycle of a
+  // read-pointer transfer, alone and then together with a lane reset of the
+  // same lane, while flits arrive.
+  task automatic reset_transfers();
+    for (int k = 0; k < 8; k++) begin
+      int  port;
+      int  lane;
+      int  step;
+      bit  with_lane;
+      port      = k % PORTS;
+      lane      = 8 * port + (k + 3) % 8;
+      step      = k % 4;
+      with_lane = k >= 4;
+      for (int p = 0; p < PORTS; p++) begin
+        lane_expect(p, EV_REALIGN | EV_ALIGNED | ev_lock(8'hFF) | ev_failed(8'hFF) |
+                    ev_overrun(8'hFF), width_set(0));
+        gap_series(p, 8, 2);
+      end
+      wait_flit(port, tx[port].last_flit + 4);
+      if (with_lane) begin
+        @(posedge core_clk);
+        repeat (step) @(posedge rx_clk[lane]);
+      end else begin
+        @(posedge rx_clk[lane]);
+        repeat (step) @(posedge core_clk);
+      end
+      #(0.15 + 0.2 * step);
+      core_rst_n = 1'b0;
+      if (with_lane)
+        lane_reset_length[lane] = 4;
+      wait_cycles(16);
+      core_restart();
+      traffic_after_reset(port, $sformatf("alignment after a core reset %0d cycles into a pointer transfer",
+                                          step));
+    end
+    check_counters(0, ALL_COUNTERS);
+  endtask
+
+  // Core and register resets together in each register cycle of a read.
+  task automatic reset_handshake();
+    bit [31:0] value;
+    for (int port = 0; port < PORTS; port++)
+      lane_expect(port, EV_REALIGN | EV_ALIGNED, width_set(0));
+    for (int k = 0; k < 12; k++) begin
+      reg_send(0, ADDR_ID, 32'd0);
+      repeat (k) @(negedge reg_clk);
+      #(random_range(0, 9));
+      reg_pending  = 0;
+      reg_optional = 1;
+      fork
+        begin
+          @(negedge core_clk);
+          core_rst_n = 1'b0;
+          wait_cycles(16);
+        end
+        begin
+          @(negedge reg_clk);
+          reg_rst_n = 1'b0;
+          repeat (4) @(negedge reg_clk);
+          reg_rst_n = 1'b1;
+        end
+      join
+      core_restart();
+      repeat (12) @(negedge reg_clk);
+      reg_optional = 0;
+      reg_read(ADDR_ID, value);
+      if (value !== ID_VALUE)
+        fail($sformatf("ID read %08h after both resets %0d cycles into a read", value, k));
+    end
+    traffic_after_reset(1, "alignment after core and register resets");
+    check_counters(1, ALL_COUNTERS);
+  endtask
+
+  // ==========================================================================
+  // Test: resets from a random start state
+  // ==========================================================================
+
+  // The run starts from random register contents. Every reset is applied
+  // together at its minimum length, then each alone in mid-traffic.
+  task automatic test_reset_start();
+    bit [31:0] value;
+    startup(-1000, 1, 1.0, 1);
+    reg_expect(ADDR_ID, ID_VALUE, "ID after the first reset");
+    reg_expect(ADDR_CONTROL, CONTROL_RESET, "CONTROL after the first reset");
+    reg_expect(ADDR_STALL_LIMIT, STALL_RESET, "STALL_LIMIT after the first reset");
+    check_status(0, 1, 0, 8'hFF, 8'h00, MAP_IDENTITY);
+    check_counters(0, ALL_COUNTERS);
+    for (int port = 0; port < PORTS; port++) begin
+      gap_series(port, 10, 3);
+      void'(tx[port].send_replay(tx[port].next_seq - 12'd12, 6));
+    end
+    drain();
+    check_counters(2, FLIT_COUNTERS);
+
+    // core reset alone
+    for (int port = 0; port < PORTS; port++) begin
+      lane_expect(port, EV_REALIGN | EV_ALIGNED, width_set(0));
+      gap_series(port, 20, 2);
+    end
+    wait_flit(1, tx[1].last_flit + 6);
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    wait_cycles(16);
+    core_restart();
+    traffic_after_reset(3, "alignment after a core reset from a random start");
+
+    // register reset alone
+    for (int port = 0; port < PORTS; port++)
+      gap_series(port, 10, 2);
+    @(negedge reg_clk);
+    reg_rst_n = 1'b0;
+    repeat (4) @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    repeat (2) @(negedge reg_clk);
+    reg_read(ADDR_STALL_LIMIT, value);
+    if (value !== STALL_RESET)
+      fail($sformatf("STALL_LIMIT read %08h after a register reset", value));
+    drain();
+
+    // lane reset alone
+    reg_write_word(ADDR_STALL_LIMIT, 32'd2);
+    lane_reset_case(2, 5, 4, 0.2);
+    drain();
+    check_status(2, 1, 0, 8'hFF, 8'h00, MAP_IDENTITY);
+    check_counters(2, FLIT_COUNTERS);
   endtask
 
   // ==========================================================================
@@ -2446,6 +2615,7 @@ module lmon_tb;
       "failover":    test_failover();
       "reset_lane":  test_reset_lane();
       "reset_core":  test_reset_core();
+      "reset_start": test_reset_start();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
