@@ -49,6 +49,19 @@ check-bench-bad: $(CELL_MODELS)
 	    || { echo "FAIL check-bench-bad: refused for another reason"; exit 1; }
 	@echo "PASS check-bench-bad: the pointer fault was refused"
 
+# A reader that stops for eight lane blocks and then catches up must see
+# overrun when its writer has lapped it. The run stops on the pointer check
+# when overrun stays low.
+OVERRUN_LAP_FILES = $(CELL_MODELS) rtl/elastic_buffer.v rtl/sync_cell.v rtl/clock_gate.v \
+                    tests/cases/overrun_lap_tb.sv
+
+.PHONY: check-overrun-lap
+check-overrun-lap: $(CELL_MODELS)
+	@mkdir -p $(BUILD)
+	@if $(call netlist_sim,overrun_lap_tb,$(OVERRUN_LAP_FILES)) > $(BUILD)/check_overrun_lap.log 2>&1; then \
+	    echo "PASS check-overrun-lap"; \
+	else grep -m 1 'without overrun' $(BUILD)/check_overrun_lap.log; echo "FAIL check-overrun-lap"; exit 1; fi
+
 check-early: $(BUILD)/lmon_port/6_place.odb $(BUILD)/lmon/synth.v lmon_port-abstract
 	$(SIGNOFF) run signoff/lmon_port.toml --early $(BUILD)/lmon_port/6_place.def -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/lmon.toml --early $(BUILD)/lmon/synth.v -j $(SIGNOFF_JOBS)

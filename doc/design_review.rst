@@ -68,9 +68,10 @@ The table below gives each finding with its fix and the run that covers it.
        the core reset clears both pointers, the write side through a
        synchronized copy in the lane domain.
      - pointer-distance check of every elastic buffer in every run (the
-       write pointer at most ``DEPTH`` ahead unless overrun reports it,
-       the reader never past the writer, the write pointer cleared only
-       by a core reset), refused on a reader stepping on an empty buffer
+       write pointer at most ``DEPTH`` ahead unless overrun reports it or
+       the lane is dropped, the reader never past the writer, the write
+       pointer cleared only by a core reset), refused on a reader stepping
+       on an empty buffer
        (``make check-bench-bad``); ``+test=reset_lane`` (every phase of
        the lane clock, minimum length); ``+test=reset_core`` (lane clock
        stopped during the reset, core resets in each cycle of a pointer
@@ -298,6 +299,21 @@ ran against the datasheet and the RTL, after the plan was fixed.
      - Most change nothing that the datasheet defines at the ports. The
        gap case is datasheet behaviour and wants a longer replay test.
      - mutant check of both levels (27 of 30 and 18 or 19 of 20)
+   * - M8
+     - The reader waits for a stalled lane, as it does under a raised
+       STALL_LIMIT, and resumes when the writer has lapped it by one or two
+       words. The overrun compare takes the write pointer two synchronizer
+       stages late, so the fill it sees peaks at ``DEPTH``, the lost words
+       are read as if in order and no overrun is raised. This came from a
+       surviving mutant of the overrun compare.
+     - medium
+     - None yet. An overrun compare lowered by the synchronizer lag
+       (``DEPTH`` - 2) would report it, but takes two words from the room
+       left above the deskew range and the join hold of M6. With the reset
+       STALL_LIMIT of 4 a stopped lane is failed before the others fill,
+       so only a raised limit reaches the case.
+     - open; ``make check-overrun-lap`` (a lone buffer whose reader stops
+       for eight lane blocks, stopped by the pointer check)
 
 4. Findings of the layout runs
 ==============================

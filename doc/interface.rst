@@ -208,7 +208,10 @@ clears whenever the pointer moves. A running lane never misses two cycles
 in a row, so a limit of 2 or more never fails it. A stopped lane must be
 failed before the other lanes fill their buffers, which takes about
 ``DEPTH`` - 5 core cycles, so the limit resets to 4. With a larger limit
-a stopped lane of the active map makes the port overrun and realign. A lane outside the read set has its
+a stopped lane of the active map makes the port overrun and realign. The
+overrun compare sees the write pointer two synchronizer stages late, so a
+stop that ends when the other lanes are one or two words past full loses
+those words without ``evt_overrun``. A lane outside the read set has its
 buffer emptied by taking its synchronized write pointer as its read
 pointer.
 
@@ -241,10 +244,12 @@ read set. While such a lane has no marker at its head yet, the read set
 holds its own marker beat for up to four core cycles, and not once a lane
 of the read set holds ``DEPTH`` - 3 words. A lane that trails the read set
 by up to about four words therefore joins at the first marker after it
-regained lock. A lane of the active map that leaves the read set makes the port
-realign only if it is not failed by the watchdog or by lost lock. A failed
-lane of the active map has its slots filled with zeros until a map
-without it lands. A spare lane that leaves never realigns the port.
+regained lock.
+
+A lane of the active map that leaves the read set makes the port realign
+only if it is not failed by the watchdog or by lost lock. A failed lane of
+the active map has its slots filled with zeros until a map without it
+lands. A spare lane that leaves never realigns the port.
 
 5.4 Beats, destriping and flits
 -------------------------------
@@ -367,8 +372,8 @@ raised. A map may name a failed lane, whose slots then read zero.
 A ``cfg_realign`` request (register REALIGN) takes effect one core cycle
 after its pulse. One that arrives while a message is being received or a
 change is pending is held until the message is rejected or the new map has
-applied, and the port then realigns. The map
-therefore moves at the named boundary.
+applied, and the port then realigns. The map therefore moves at the named
+boundary.
 
 A realignment caused by an overrun of a lane of the active map cancels a
 pending change and keeps the old map, because words were lost and the lead

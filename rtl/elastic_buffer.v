@@ -291,10 +291,12 @@ module elastic_buffer #(
 
 `ifndef SYNTHESIS
   // Both pointers are sampled on the read clock. A distance over DEPTH is
-  // either a writer that laps the reader, which must raise overrun within
-  // the synchronizer delay, or a reader that passed the writer, which is
-  // never allowed. Only a core reset may clear the write pointer, and the
-  // check restarts a few cycles after both resets have ended.
+  // either a writer that laps the reader or a reader that passed the writer,
+  // which is never allowed. A lap must raise overrun within OVERRUN_CYCLES,
+  // even when the reader has caught up since, unless the reader drops the
+  // buffer by following the write pointer in that time, as it does when a
+  // realignment discards the lane. Only a core reset may clear the write
+  // pointer, and the check restarts a few cycles after both resets end.
   localparam integer SETTLE_CYCLES  = 6;
   localparam integer OVERRUN_CYCLES = 4;
 
@@ -302,10 +304,10 @@ module elastic_buffer #(
   wire [PW:0] pointer_gap  = pointer_span[PW] ? pointer_span + SPAN : pointer_span;
 
   integer settle_count     = SETTLE_CYCLES;
-  integer lapped_cycles    = 0;
+  integer lap_cycles       = 0;
   integer gap_last         = 0;
   reg     read_reset_seen  = 1'b1;
-  reg     overrun_seen     = 1'b0;
+  reg     lap_unreported   = 1'b0;
 
   always @(posedge read_clk) begin
     if (!read_rst_n) begin
@@ -321,27 +323,30 @@ module elastic_buffer #(
       settle_count = settle_count - 1;
       if (settle_count == 0) begin
         read_reset_seen = 1'b0;
-        lapped_cycles   = 0;
-        overrun_seen    = 1'b0;
+        lap_unreported  = 1'b0;
         gap_last        = pointer_gap;
         assert (pointer_gap <= DEPTH)
           else $error("elastic buffer %m: pointers %0d apart after reset", pointer_gap);
       end
     end
     else begin
-      if (pointer_gap <= DEPTH) begin
-        lapped_cycles = 0;
-        overrun_seen  = 1'b0;
-      end
-      else begin
+      if (pointer_gap > DEPTH) begin
         assert (gap_last > DEPTH || (gap_last == DEPTH && pointer_gap == DEPTH + 1))
           else $error("elastic buffer %m: read pointer passed the write pointer (distance %0d after %0d)",
                       pointer_gap, gap_last);
-        lapped_cycles = lapped_cycles + 1;
-        overrun_seen  = overrun_seen | overrun;
-        assert (overrun_seen || lapped_cycles <= OVERRUN_CYCLES)
-          else $error("elastic buffer %m: write pointer %0d ahead for %0d cycles without overrun",
-                      pointer_gap, lapped_cycles);
+        if (gap_last <= DEPTH && !lap_unreported) begin
+          lap_unreported = 1'b1;
+          lap_cycles     = 0;
+        end
+      end
+      if (overrun || follow)
+        lap_unreported = 1'b0;
+      if (lap_unreported) begin
+        lap_cycles = lap_cycles + 1;
+        assert (lap_cycles <= OVERRUN_CYCLES)
+          else $error("elastic buffer %m: write pointer more than %0d ahead without overrun", DEPTH);
+        if (lap_cycles > OVERRUN_CYCLES)
+          lap_unreported = 1'b0;
       end
       gap_last = pointer_gap;
     end
