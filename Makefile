@@ -33,7 +33,7 @@ CHECK_THREADS ?= 4
 CHECK_TIMES   ?= $(BUILD)/check_times.txt
 STEP_TIME      = scripts/step_time.sh $(CHECK_TIMES)
 
-.PHONY: check check-bench check-early
+.PHONY: check check-bench check-bench-bad check-early
 .PHONY: $(addprefix check-bench-,lmon_port lmon) $(addprefix check-early-,lmon_port lmon)
 
 # The two sign-off runs take most of the time, so they start first and the
@@ -44,13 +44,39 @@ check:
 	@mkdir -p $(BUILD)
 	@echo "start $$(date +%s) load $$(cut -d' ' -f1 /proc/loadavg)" > $(CHECK_TIMES)
 	$(MAKE) --no-print-directory -k -j $(CHECK_JOBS) TOOL_THREADS=$(CHECK_THREADS) SIGNOFF_JOBS=$(CHECK_THREADS) \
-	    check-bench ci-flow check-floorplan check-floorplan-bad check-early
+	    check-bench check-bench-bad ci-flow check-floorplan check-floorplan-bad check-early
 	@echo "PASS check"
 
 check-bench: check-bench-lmon_port check-bench-lmon
 
 $(addprefix check-bench-,lmon_port lmon): check-bench-%:
 	$(STEP_TIME) bench-$* $(SIGNOFF) run signoff/$*.toml --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_$*
+
+# The elastic buffer's pointer check must stop a reader that steps past
+# its write pointer.
+POINTER_FAULT_FILES = $(CELL_MODELS) rtl/elastic_buffer.v rtl/sync_cell.v rtl/clock_gate.v \
+                      tests/cases/pointer_fault_tb.sv
+
+check-bench-bad: $(CELL_MODELS)
+	@mkdir -p $(BUILD)
+	@if $(call netlist_sim,pointer_fault_tb,$(POINTER_FAULT_FILES)) > $(BUILD)/check_bench_bad.log 2>&1; then \
+	    echo "FAIL check-bench-bad: the pointer fault passed"; exit 1; fi
+	@grep -m 1 'read pointer passed the write pointer' $(BUILD)/check_bench_bad.log \
+	    || { echo "FAIL check-bench-bad: refused for another reason"; exit 1; }
+	@echo "PASS check-bench-bad: the pointer fault was refused"
+
+# A reader that stops for eight lane blocks and then catches up must see
+# overrun when its writer has lapped it. The run stops on the pointer check
+# when overrun stays low.
+OVERRUN_LAP_FILES = $(CELL_MODELS) rtl/elastic_buffer.v rtl/sync_cell.v rtl/clock_gate.v \
+                    tests/cases/overrun_lap_tb.sv
+
+.PHONY: check-overrun-lap
+check-overrun-lap: $(CELL_MODELS)
+	@mkdir -p $(BUILD)
+	@if $(call netlist_sim,overrun_lap_tb,$(OVERRUN_LAP_FILES)) > $(BUILD)/check_overrun_lap.log 2>&1; then \
+	    echo "PASS check-overrun-lap"; \
+	else grep -m 1 'without overrun' $(BUILD)/check_overrun_lap.log; echo "FAIL check-overrun-lap"; exit 1; fi
 
 check-early: check-early-lmon_port check-early-lmon
 

@@ -67,8 +67,16 @@ The table below gives each finding with its fix and the run that covers it.
        the synchronized write pointer, and the lane joins at a marker. Only
        the core reset clears both pointers, the write side through a
        synchronized copy in the lane domain.
-     - ``+test=reset_lane`` (every phase of the lane clock, minimum
-       length); ``+test=reset_core`` (lane clock stopped during the reset)
+     - pointer-distance check of every elastic buffer in every run (the
+       write pointer at most ``DEPTH`` ahead unless overrun reports it or
+       the lane is dropped, the reader never past the writer, the write
+       pointer cleared only by a core reset), refused on a reader stepping
+       on an empty buffer
+       (``make check-bench-bad``); ``+test=reset_lane`` (every phase of
+       the lane clock, minimum length); ``+test=reset_core`` (lane clock
+       stopped during the reset, core resets in each cycle of a pointer
+       transfer alone and with a lane reset); ``+test=reset_start``
+       (random start state)
    * - R4
      - Flits 0 to 299 are stored, so slot 42 holds flit 298. A replay of
        flit 170 (170 mod 128 = 42) is compared with flit 298 and reported
@@ -223,11 +231,17 @@ ran against the datasheet and the RTL, after the plan was fixed.
        the port destripes under the old map and every flit fails its CRC
        until the next accepted message.
      - medium
-     - None in this design. Markers carry no map, so the port cannot learn
-       the link's map at a realignment. The limit is stated in the
-       datasheet, and the model leaves the case out. A marker that carries
-       the map would remove it.
-     - open; width-change model with the case switched off
+     - The specification moves the map at the named boundary while flits
+       keep arriving, so a REALIGN request now waits while a message is
+       received or a change is pending, and the port realigns after the
+       map has moved. A realignment forced by an overrun of a lane of the
+       map still cancels the change, because words were lost and the lead
+       can no longer be counted. That case stays a limit of the datasheet
+       (section 6.3), and the width-change model still leaves it out.
+     - ``+test=width`` (REALIGN write between a message with lead 4 and
+       its boundary on port 2, which failed before the fix with no width
+       change and CRC errors after the boundary); width-change model with
+       the overrun case switched off
    * - M3
      - A lane clock stops at the watchdog's old reset value of 64 cycles.
        The other lanes fill their buffers within about DEPTH - 5 cycles,
@@ -243,7 +257,10 @@ ran against the datasheet and the RTL, after the plan was fixed.
        side spent one more cycle in its flush state.
      - medium
      - The flush state takes a request once the acknowledge is seen low.
-     - ``+test=reset_core``
+     - ``+test=reset_core`` (register reset in each cycle of a write, core
+       reset in each cycle of a read, both together in each cycle of a
+       read); ``+test=reset_start`` (register reset alone after a random
+       start state)
    * - M5
      - A lane clock stops while the reader waits for it. The other lanes'
        buffers wrapped past twice the depth before the lane was failed,
@@ -255,16 +272,21 @@ ran against the datasheet and the RTL, after the plan was fixed.
      - ``+test=failover``
    * - M6
      - A lane rejoins the read set only if its marker is already at its
-       head when the read set reads its own marker. A lane that lags the
-       others by one block misses that marker and waits for the next one,
-       a whole marker period later.
-     - low
-     - None yet. The lane joins at the next marker, so nothing is lost
-       beyond the wait, but a lane reset case of the bench passes only
-       because its phase happens to fit (about 1 in 128 of the phases
-       would make it wait). Holding the read set's marker beat for the
-       deskew range before closing the join window would remove it.
-     - open; ``+test=reset_lane``
+       head when the read set reads its own marker. A lane that lags every
+       lane of the read set by one block misses that marker, and every
+       later one for the same reason, so it stays out until the port
+       realigns. A lane of the map then reads zero and every flit fails
+       its CRC.
+     - high
+     - The read set holds its marker beat while a lane that may join is
+       still searching, for up to four core cycles and not once a lane of
+       the read set holds ``DEPTH`` - 3 words. A lane that trails by up to
+       about four words joins at the first marker. The cost is a stall of
+       at most four core cycles at such a marker, and no flit. A lane
+       further behind still waits for a realignment.
+     - ``+test=reset_lane`` (port 3, lane 6 one block behind the others
+       at the latest phase, lane reset, join at the next marker), which
+       failed before the fix with every later flit a CRC error
    * - M7
      - Mutants that the bench does not catch: the overrun compare missing
        a fill of exactly 12, a beat that mixes word 0 of a message with
@@ -277,6 +299,21 @@ ran against the datasheet and the RTL, after the plan was fixed.
      - Most change nothing that the datasheet defines at the ports. The
        gap case is datasheet behaviour and wants a longer replay test.
      - mutant check of both levels (27 of 30 and 18 or 19 of 20)
+   * - M8
+     - The reader waits for a stalled lane, as it does under a raised
+       STALL_LIMIT, and resumes when the writer has lapped it by one or two
+       words. The overrun compare takes the write pointer two synchronizer
+       stages late, so the fill it sees peaks at ``DEPTH``, the lost words
+       are read as if in order and no overrun is raised. This came from a
+       surviving mutant of the overrun compare.
+     - medium
+     - None yet. An overrun compare lowered by the synchronizer lag
+       (``DEPTH`` - 2) would report it, but takes two words from the room
+       left above the deskew range and the join hold of M6. With the reset
+       STALL_LIMIT of 4 a stopped lane is failed before the others fill,
+       so only a raised limit reaches the case.
+     - open; ``make check-overrun-lap`` (a lone buffer whose reader stops
+       for eight lane blocks, stopped by the pointer check)
 
 4. Findings of the layout runs
 ==============================

@@ -208,7 +208,10 @@ clears whenever the pointer moves. A running lane never misses two cycles
 in a row, so a limit of 2 or more never fails it. A stopped lane must be
 failed before the other lanes fill their buffers, which takes about
 ``DEPTH`` - 5 core cycles, so the limit resets to 4. With a larger limit
-a stopped lane of the active map makes the port overrun and realign. A lane outside the read set has its
+a stopped lane of the active map makes the port overrun and realign. The
+overrun compare sees the write pointer two synchronizer stages late, so a
+stop that ends when the other lanes are one or two words past full loses
+those words without ``evt_overrun``. A lane outside the read set has its
 buffer emptied by taking its synchronized write pointer as its read
 pointer.
 
@@ -237,10 +240,16 @@ While the port is aligned, a lane that is locked but outside the read set
 (after a lane reset, a returning clock, an overrun or a failure) discards
 words until a marker is at its head and holds it. When the read set next
 reads a marker beat, a lane holding a marker is read with it and joins the
-read set. A lane of the active map that leaves the read set makes the port
-realign only if it is not failed by the watchdog or by lost lock. A failed
-lane of the active map has its slots filled with zeros until a map
-without it lands. A spare lane that leaves never realigns the port.
+read set. While such a lane has no marker at its head yet, the read set
+holds its own marker beat for up to four core cycles, and not once a lane
+of the read set holds ``DEPTH`` - 3 words. A lane that trails the read set
+by up to about four words therefore joins at the first marker after it
+regained lock.
+
+A lane of the active map that leaves the read set makes the port realign
+only if it is not failed by the watchdog or by lost lock. A failed lane of
+the active map has its slots filled with zeros until a map without it
+lands. A spare lane that leaves never realigns the port.
 
 5.4 Beats, destriping and flits
 -------------------------------
@@ -341,7 +350,10 @@ not good, or differs from the accepted one, gets an ``evt_suspect`` pulse.
 A message that is not accepted raises ``evt_protocol`` and changes nothing.
 A message that arrives while an accepted change is still pending also
 raises ``evt_protocol`` and changes nothing. Words E2 or E3 that do not
-follow E1 and E2 are protocol errors too.
+follow E1 and E2 are protocol errors too. The order is taken over the
+considered lanes as a whole: a beat in which any considered lane carries E1
+starts a message, and a lane that carries another word in that beat only
+has a bad copy.
 
 6.3 Switching
 -------------
@@ -357,11 +369,18 @@ change. When the first flit under the new map passes its CRC and its
 sequence number differs from the message's, ``evt_switch_mismatch`` is
 raised. A map may name a failed lane, whose slots then read zero.
 
-A realignment cancels a pending change and keeps the old map. If the link
-switched while the port was realigning, the port destripes under the old
-map, every flit fails its CRC, and the map is corrected only by the next
-accepted message. Markers carry no map, so this case cannot be recovered
-sooner.
+A ``cfg_realign`` request (register REALIGN) takes effect one core cycle
+after its pulse. One that arrives while a message is being received or a
+change is pending is held until the message is rejected or the new map has
+applied, and the port then realigns. The map therefore moves at the named
+boundary.
+
+A realignment caused by an overrun of a lane of the active map cancels a
+pending change and keeps the old map, because words were lost and the lead
+can no longer be counted. If the link switched meanwhile, the port
+destripes under the old map, every flit fails its CRC, and the map is
+corrected only by the next accepted message. Markers carry no map, so this
+case cannot be recovered sooner.
 
 7. Top operation
 ================
@@ -478,7 +497,7 @@ Offset   Name            Type  Reset        Fields
 0x0000   ID              RO    0x4C4D4F4E   block identifier
 0x0004   CONTROL         RW    0x0000010F   [3:0] port enable (cfg_enable), [8] trace enable
 0x0008   STALL_LIMIT     RW    0x00000004   [7:0] watchdog limit (cfg_stall_limit)
-0x000C   REALIGN         WO    -            [3:0] write 1 to realign port N; reads 0
+0x000C   REALIGN         WO    -            [3:0] write 1 to realign port N (section 6.3); reads 0
 0x0010   TIME_LO         RO    -            timestamp [31:0]; the read also captures [47:32]
 0x0014   TIME_HI         RO    -            timestamp [47:32] as captured by the last TIME_LO read
 =======  ==============  ====  ===========  ================================================
