@@ -100,7 +100,7 @@ check-early-lmon: $(BUILD)/lmon/synth.v lmon_port-abstract
 .PHONY: signoff signoff-lmon_port signoff-lmon
 
 signoff: signoff-lmon_port signoff-lmon
-	$(MAKE) -k figures views check-views
+	$(MAKE) -k figures views check-views check-overrun-lap
 
 signoff-lmon_port: lmon_port-gds lmon_port-abstract
 	$(SIGNOFF) run signoff/lmon_port.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
