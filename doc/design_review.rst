@@ -284,28 +284,48 @@ ran against the datasheet and the RTL, after the plan was fixed.
        about four words joins at the first marker. The cost is a stall of
        at most four core cycles at such a marker, and no flit. A lane
        further behind still waits for a realignment.
-     - ``+test=reset_lane`` (port 3, lane 6 one block behind the others
-       at the latest phase, lane reset, join at the next marker), which
-       failed before the fix with every later flit a CRC error
+     - ``+test=reset_lane`` (on each port the lane at the latest phase
+       one block behind the others, lane reset, join at the next marker),
+       which on port 3 alone failed before the fix with every later flit a
+       CRC error
    * - M7
      - Mutants that the bench does not catch: the overrun compare missing
-       a fill of exactly 12, a beat that mixes word 0 of a message with
-       words 1 and 2 on other lanes, the read pointer's reset value for
-       the one cycle after a core reset, the phase of the lock window, a
-       stale word read in the cycles before lost lock reaches the core,
-       gap invalidation of a slot 126 or 127 numbers back, and the overrun
-       flag of a lane whose clock was stopped through a core reset.
+       a fill of 13 to 15, a first message beat with E2 beside E1, the
+       read pointer's reset value for the one cycle after a core reset,
+       the phase of the lock window, the write code one step ahead while
+       a lane is idle, gap invalidation of slot 91 of port 3, the overrun
+       flag of a lane outside the read set, a lane writing before its
+       reader has caught up, and lock cleared one lane cycle late at a
+       lane reset.
      - low
-     - Most change nothing that the datasheet defines at the ports. The
-       gap case is datasheet behaviour and wants a longer replay test.
-     - mutant check of both levels (27 of 30 and 18 or 19 of 20)
+     - The mixed first beat and the gap invalidation have their own
+       cases now, and the overrun compare led to M8. The rest change
+       nothing that the datasheet defines at the ports in a short run:
+       the read pointer's reset value and a lane's lock are replaced
+       within a cycle, the lock window's phase is not defined, the one-step
+       write code is overwritten when the reader follows before any read
+       (the pointer check stops it, but the mutant runs leave assertions
+       out), the overrun flag of a lane outside the read set needs a write
+       pointer value at a clock stop that the pins do not set, and a lane
+       that writes early is still followed by its reader. The join hold of
+       M6 drew three survivors. A hold that never times out shows only
+       with a lane five to eight words behind the read set, which no case
+       has. A hold switched off on one port of the top, and the gap case
+       whose head slot left slot 91 to the other bound, led to the late
+       lane on every port and the gap from a head in slot 0.
+     - ``+test=width`` (E2 beside E1 in a first beat); ``+test=replay``
+       (gap of 127 over a full shadow from a head in slot 0);
+       ``+test=reset_lane`` (late lane on every port); mutant check of
+       both levels, port 27 of 30 and 18 of 20 before, 28 of 30 and 17 of
+       20 after; top 27 of 30 and 19 of 20 before, 26 of 30 and 18 of 20
+       after. The last two bench changes came after those runs.
    * - M8
      - The reader waits for a stalled lane, as it does under a raised
        STALL_LIMIT, and resumes when the writer has lapped it by one or two
        words. The overrun compare takes the write pointer two synchronizer
-       stages late, so the fill it sees peaks at ``DEPTH``, the lost words
-       are read as if in order and no overrun is raised. This came from a
-       surviving mutant of the overrun compare.
+       stages late, so the fill it sees peaks at ``DEPTH``. The reader
+       takes a newer word in place of each lost one and no overrun is
+       raised. This came from a surviving mutant of the overrun compare.
      - medium
      - None yet. An overrun compare lowered by the synchronizer lag
        (``DEPTH`` - 2) would report it, but takes two words from the room

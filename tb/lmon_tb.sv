@@ -1113,9 +1113,10 @@ module lmon_tb;
     void'(tx[3].send_replay(12'd276, 1));
     void'(tx[3].send_replay(12'd150, 2));
 
-    // Every slot valid, then a gap of 127: each skipped number replayed
-    // must find its slot cleared and be stored.
-    void'(tx[3].send_new(130));
+    // Every slot valid, then a gap of 127 from a head in slot 0, so that
+    // every other slot is cleared only as lying above the head: each
+    // skipped number replayed must find its slot cleared and be stored.
+    void'(tx[3].send_new(130 + (128 - (int'(tx[3].next_seq) + 129) % 128) % 128));
     void'(tx[3].send_gap(127));
     void'(tx[3].send_replay(tx[3].next_seq - 12'd128, 127));
     wait_sent(3);
@@ -2067,36 +2068,49 @@ module lmon_tb;
     lane_expect(port, '0, width_set(tx[port].width_code));
   endtask
 
-  // One lane trails every other lane of the port by a block and has the
+  // On every port one lane trails the other lanes by a block and has the
   // latest clock phase, so its marker always reaches the core after those of
   // the read set. After a lane reset it must still join at the next marker.
-  task automatic late_join(int port);
-    int late;
-    int most;
-    int add [8];
-    late = (15 - 3 * port) % 8;
-    wait_sent(port);
-    wait_cycles(10);
-    most = 0;
-    for (int lane = 0; lane < 8; lane++)
-      if (tx[port].lane_delay[lane] > most)
-        most = tx[port].lane_delay[lane];
-    for (int lane = 0; lane < 8; lane++)
-      add[lane] = most - tx[port].lane_delay[lane] + (lane == late ? 1 : 0);
-    for (int lane = 0; lane < 8; lane++)
-      tx[port].delay_lane(lane, add[lane]);
+  function automatic int late_lane(int port);
+    return (15 - 3 * port) % 8;
+  endfunction
 
-    lane_expect(port, EV_REALIGN | EV_ALIGNED, width_set(tx[port].width_code));
-    write_realign(4'b0001 << port);
-    tx[port].realign_at_next_marker();
-    tx[port].send_idle(20);
-    tx[port].send_marker();
-    void'(tx[port].send_new(10));
-    wait_sent(port);
+  task automatic late_join();
+    wait_all_sent();
+    wait_cycles(10);
+    for (int port = 0; port < PORTS; port++) begin
+      int most;
+      int add [8];
+      most = 0;
+      for (int lane = 0; lane < 8; lane++)
+        if (tx[port].lane_delay[lane] > most)
+          most = tx[port].lane_delay[lane];
+      for (int lane = 0; lane < 8; lane++)
+        add[lane] = most - tx[port].lane_delay[lane] + (lane == late_lane(port) ? 1 : 0);
+      for (int lane = 0; lane < 8; lane++)
+        tx[port].delay_lane(lane, add[lane]);
+      lane_expect(port, EV_REALIGN | EV_ALIGNED, width_set(tx[port].width_code));
+    end
+
+    write_realign(4'b1111);
+    for (int port = 0; port < PORTS; port++) begin
+      tx[port].realign_at_next_marker();
+      tx[port].send_idle(20);
+      tx[port].send_marker();
+      void'(tx[port].send_new(10));
+    end
+    wait_all_sent();
     wait_cycles(60);
-    lane_require(port, EV_REALIGN | EV_ALIGNED, "realignment with a lane one block late");
-    lane_expect(port, '0, width_set(tx[port].width_code));
-    lane_reset_case(port, late, 4, 0.5);
+    for (int port = 0; port < PORTS; port++) begin
+      lane_require(port, EV_REALIGN | EV_ALIGNED, "realignment with a lane one block late");
+      lane_expect(port, '0, width_set(tx[port].width_code));
+    end
+    fork
+      lane_reset_case(0, late_lane(0), 4, 0.5);
+      lane_reset_case(1, late_lane(1), 4, 0.5);
+      lane_reset_case(2, late_lane(2), 4, 0.5);
+      lane_reset_case(3, late_lane(3), 4, 0.5);
+    join
   endtask
 
   task automatic test_reset_lane();
@@ -2124,8 +2138,8 @@ module lmon_tb;
                         (k + 4) * lane_period[2] / 8.0);
       for (int k = 0; k < 3; k++)
         lane_reset_case(1, 4 + random_range(0, 3), 4, 0.3);
-      late_join(3);
     join
+    late_join();
     drain();
 
     // seven invalid headers never cost lock; sixteen in a row always do
