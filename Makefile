@@ -13,8 +13,8 @@ export FLOW_HOME
 .DEFAULT_GOAL := check
 
 include tools/tools.mk
-include tools/figures.mk
 include scripts/figures.mk
+include tools/figures.mk
 include scripts/views.mk
 include scripts/integration.mk
 include flow/flow.mk
