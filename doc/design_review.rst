@@ -360,17 +360,19 @@ figure scripts on the routed layouts.
      - high
      - Clock buffers on the partition's scan clock, a repeater bus to the
        partition pins at the top, and delay cells that bring every scan_clk
-       branch to the latest. Four scan inputs and twelve lane-reset
-       removal checks of partition 0 still miss by up to 10.4 ps, because
-       the balance rests on placement estimates.
-     - flat shift timing at SS and FF (open, figure-flat-timing)
+       branch to the latest. The partition's views now carry its shift
+       clocking from its scan_clk pin, and the branches are balanced on
+       extracted wires (L5).
+     - flat shift timing at SS and FF (met on top-16, top-17 and top-19;
+       the release layout misses at FF on trace_data outputs, L5)
    * - L2
      - The timer passes no clock edge through a clock gate whose test
        enable is held at 1, so every register behind a clock gate went
        untimed in the flat shift timing and in the top's shift repair.
      - medium
-     - Both leave scan_en free in shift, which times the data and scan
-       inputs of every scan flip-flop.
+     - Both leave scan_en free in shift and hold the scan flip-flops' own
+       SE pins at 1, which times every gated register and both inputs of
+       every scan flip-flop as sign-off does.
      - flat shift timing; shift hold in the top's sign-off
    * - L3
      - Fed at bump points instead of over all its M9 pins, the top's grid
@@ -386,6 +388,54 @@ figure scripts on the routed layouts.
        first buffer, so no tap point holds them to the core registers'
        median. They sit 40 to 65 ps late on top-14.
      - low
-     - None kept. The core_clk skew across the hierarchy meets its target
-       with 4 ps to spare (96.2 ps), which depends on the tree.
-     - core_clk skew across the hierarchy (figures-4)
+     - The gates hang one buffer below the core mux, which brings the
+       gated registers to 17 to 36 ps after the median, and the
+       partitions' branches are aimed 45 ps later to make up for the
+       estimates. Skew 80.8 ps on top-19 and 85.0 ps on the release
+       layout, 15.0 ps in hand.
+     - core_clk skew across the hierarchy (figure-core-clock)
+   * - L5
+     - The top's shift constraints created scan_clk on the partitions'
+       functional clock ports, because their views carried no shift
+       clocking, so the top's shift repair and sign-off timed a clocking
+       that the chip does not have.
+     - high
+     - Each partition view joins a functional and a shift view, and
+       scan_clk exists at its own port only. The top's shift hold and flat
+       shift timing still differ by up to 37.2 ps on the trace port
+       paths, because the port budgets count from the mean arrival over
+       different registers, and on the release layout flat shift hold
+       misses by 15.0 ps at FF on 34 trace_data outputs (open,
+       figure-shift-compare and figure-flat-timing).
+     - figure-shift-compare; flat shift timing at SS and FF
+   * - L6
+     - 8,018 hold cells in each partition and 11,650 at the top (route-8,
+       top-14), most of them on scan chain hops that met hold by 5 to
+       25 ps, on crossings padded on slow clock estimates, and on SRAM
+       inputs.
+     - medium
+     - Chains regrouped by clock leaf, the shift margin kept on the scan
+       inputs alone, SI checks left to the shift stages, estimates from
+       the kit's extraction rules at the top, scan_clk balanced on
+       extracted wires before the repair rounds. 2,539 and 10,152 hold
+       cells on the release layouts (9.7 % and 18.4 %), against an aim of
+       5 % of each level's cells, which is not met. The limits of each class are in the
+       closure record.
+     - scripts/repair_classes.tcl on the routed levels
+   * - L7
+     - The reset bound of one cycle from the top's ports is ignored by the
+       partition's view, which counts the partition's clock insertion
+       against its own bound, and flat timing missed it by 7.5 ps
+       (top-17).
+     - medium
+     - 500 ps at the partition pins and 500 ps from the top's ports to
+       them, each level's constraints holding its share.
+     - flat functional timing at SS
+   * - L8
+     - Turning off the library's unconditional checks of the scan
+       flip-flops would leave only the SE-conditioned ones, but the
+       sign-off timer then drops every unconditional arc of a cell that
+       has conditional ones, AO21 included.
+     - high
+     - Not used. The D inputs stay timed in shift, as sign-off times them.
+     - a three-gate case under both timers (closure record, section 4)

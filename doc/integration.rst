@@ -1,188 +1,359 @@
 .. ==========================================================================
-.. integration.rst : integration notes for the chip team
+.. integration.rst : integration datasheet for the chip team
 .. ==========================================================================
 
-===================================
-Broomcorn-LMON integration notes
-===================================
+=======================================
+Broomcorn-LMON integration datasheet
+=======================================
 
 1. Block
 ========
 
-Broomcorn-LMON is delivered as one hard block (``lmon``) in ASAP7, about
-3.3:1, with four port partitions on its south edge and 16 SRAMs on its
-north edge. Each partition faces its PHY quad. The ports, registers,
-formats and reset effects are defined in the Broomcorn-LMON interface
-datasheet. These notes cover what the block needs from the chip around
-it. Figures name the layout run that gave them.
+Broomcorn-LMON is delivered as one hard block (``lmon``) in ASAP7 at
+1.0 GHz. Its four port partitions (``u_port0`` to ``u_port3``, one hardened
+``lmon_port`` placed four times) stand in a row on the south edge, each over
+its PHY quad, and its 16 SRAMs (``fakeram_256x64``) stand in a row on the
+north edge. What is seen at the ports and registers is defined in the
+Broomcorn-LMON interface datasheet. This datasheet gives what the chip
+around the block must provide and can expect.
 
-2. Clocks
+The measured tables are written by ``scripts/integration_tables.py`` from
+a routed build into ``doc/integration_tables.rst`` and included here, so
+that they can be taken again from the release run (section 11). Every
+measured table names its run. A figure that rests on the partition's
+timing view or on the SRAM model is marked as an estimate. Figures that
+the generator does not measure (IR drop, power) name the sign-off run that
+gave them.
+
+2. Outline and pins
+===================
+
+2.1 Outline
+-----------
+
+.. include:: integration_tables.rst
+   :start-after: .. begin outline
+   :end-before: .. end outline
+
+The partitions are separated by plain channels that hold no rows and carry
+only the top's supply straps. Every pin of a partition is on its north or
+south edge.
+
+2.2 Pin map
+-----------
+
+The top has pins on three sides. The lane pins of each port are on the
+south edge directly below the matching pins of its partition, the trace
+port and ``core_clk`` are on the north edge, and the register and test
+ports are on the west edge. No pin is on the east edge.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin pin-sides
+   :end-before: .. end pin-sides
+
+.. include:: integration_tables.rst
+   :start-after: .. begin pins-top
+   :end-before: .. end pins-top
+
+The partition's pins are listed for the top's own integration. The chip
+never connects to them.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin pins-partition
+   :end-before: .. end pins-partition
+
+3. Clocks
 =========
 
-The block needs the clocks below. The trace and register-port budgets are
-counted from the mean arrival of the clock at the block's port registers,
-so the chip must balance its tree to the block's insertion given here.
-The means are those of the top's whole sign-off run (signoff-13), and the
-range over all core_clk sinks is that of figures-4.
+3.1 Clock pins
+--------------
 
-==============  ===================  =============================  ===========================================
-Clock           Pin                  Insertion to balance against   Notes
-==============  ===================  =============================  ===========================================
-core_clk        northeast corner     443 ps mean at SS, 426 to      1.0 GHz, from the chip clock generator
-                                     522 ps over all sinks
-reg_clk         west edge            176 ps mean at SS              100 MHz, asynchronous to every other clock
-lane clocks     south edge, under    none                           937.5 MHz recovered clocks, straight from
-                the lane pin group                                  the PHY
-scan_clk        west edge            468 ps mean at SS              100 MHz, shift mode only
-==============  ===================  =============================  ===========================================
+The block takes the clocks below, all asynchronous to each other. Setup
+uncertainty is 3 % of each period and hold uncertainty is 10 ps, with a
+5 % OCV derate each way. ``scan_clk`` is defined in shift mode only, and
+the others in functional mode only.
 
-Lane data is timed against its lane clock at the block pin, with no
-balancing. The PHY must present each word valid 430 ps after the lane
-clock edge at the pin and hold it until that edge, so that the earliest
-change is at 0 ps. The block adds the hold delay that its own lane-clock
-insertion needs.
+==============  ===========  ===========  ====================================
+Clock           Frequency    Period       Source
+==============  ===========  ===========  ====================================
+core_clk        1000 MHz     1000 ps      chip clock generator
+pN_rx_clk_L     937.5 MHz    1066.7 ps    PHY, one recovered clock per lane
+reg_clk         100 MHz      10 ns        control processor
+scan_clk        100 MHz      10 ns        tester, shift only
+==============  ===========  ===========  ====================================
 
-3. Resets
+The clock pins are placed as follows.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin clock-pins
+   :end-before: .. end clock-pins
+
+3.2 Insertion and balance
+-------------------------
+
+The trace, register and shift budgets (section 4) count from the mean
+arrival of their clock at the block's own registers, as the sign-off
+command times them. The chip must therefore balance its own tree to the
+block's mean insertion, not to the pin. The lane inputs count from the
+lane clock at the pin and need no balance. The figures to balance against
+are listed below.
+
+==============  =====  ===================================================
+Clock           Mode   The chip balances against
+==============  =====  ===================================================
+core_clk        func   the mean at the top's registers, from the
+                       northeast corner pin
+pN_rx_clk_L     func   nothing, since lane data is timed at the pin
+reg_clk         func   the mean at the top's registers
+scan_clk        shift  the mean at the top's registers
+==============  =====  ===================================================
+
+The means and ranges are measured at SS, TT and FF in the table below. The
+partitions and SRAMs are macros to the sign-off command, so their
+registers do not enter the mean. Their arrivals are given as well, because
+a path between the chip and a partition register sees them.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin clock-insertion
+   :end-before: .. end clock-insertion
+
+The partition's own insertion behind its pins is given below. The
+partition rows of the table above add it to the top's arrival at each
+partition pin.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin clock-partition
+   :end-before: .. end clock-partition
+
+Lane data is timed against its lane clock at the pin. The block adds the
+hold delay that its own lane-clock insertion needs, so the PHY needs no
+delay of its own.
+
+4. Port budgets
+===============
+
+The budgets below are those of the block's constraints for each mode and
+of the top's sign-off limits. A budget is the share of the period that
+lies outside the block. One counted from the mean register arrival is
+taken against the register whose arrival is nearest the mean of its
+clock's registers (section 3.2). One counted from the pin is taken against
+the clock edge at the block's pin.
+
+=====  ======================================  ===========  =========================================  ===============
+Mode   Ports                                   Clock        Outside the block                          Counted from
+=====  ======================================  ===========  =========================================  ===============
+func   ``pN_rx_data_L``, ``pN_rx_sync_L``      pN_rx_clk_L  valid at most 430 ps after the edge, may   the pin
+                                                            change from 0 ps after it
+func   ``trace_valid``, ``trace_data``         core_clk     required 500 ps before the next edge,      mean arrival
+                                                            hold 0 ps
+func   ``trace_ready``                         core_clk     valid at most 500 ps after the edge, may   mean arrival
+                                                            change from 0 ps after it
+func   ``reg_req``, ``reg_write``,             reg_clk      valid at most 5.5 ns after the edge, may   mean arrival
+       ``reg_addr``, ``reg_wdata``                          change from 0 ns after it
+func   ``reg_ack``, ``reg_rdata``              reg_clk      required 5.5 ns before the next edge,      mean arrival
+                                                            hold 0 ns
+func   ``core_rst_n``, ``reg_rst_n``,          none         asynchronous (section 5)                   the pin
+       ``pN_rx_rst_n_L``
+func   ``scan_in``, ``scan_en``,               none         held at 0                                  --
+       ``test_mode``
+func   ``scan_out``                            none         not timed to a clock                       --
+shift  every input but the clocks,             scan_clk     valid at most 4 ns after the edge, may     mean arrival
+       ``scan_en`` and ``test_mode``                        change from 0 ns after it
+shift  every output                            scan_clk     required 4 ns before the next edge,        mean arrival
+                                                            hold 0 ns
+shift  ``scan_en``, ``test_mode``              none         held at 1                                  --
+=====  ======================================  ===========  =========================================  ===============
+
+Inside the block the trace output keeps 1000 - 500 - 30 = 470 ps and the
+register port 10 - 5.5 - 0.3 = 4.2 ns for each direction. A reset pin is
+bounded at one core_clk period from the pin to every synchronizer it
+reaches, with no hold check, so that a release reaches all synchronizers
+of a domain in the same cycle.
+
+The register port answers a one-cycle ``reg_req`` with a one-cycle
+``reg_ack`` about 7 ``reg_clk`` cycles later, and at most 10, and the
+requester must wait for the acknowledge before its next request. The trace
+output moves one record in each cycle where ``trace_valid`` and
+``trace_ready`` are both high. A slow sink loses records, counted in loss
+records, but never stalls the block. Both protocols are defined in the
+interface datasheet, sections 7.3 and 8.
+
+5. Resets
 =========
 
 Each clock domain has its own active-low reset input, synchronized inside
-the block. Assertion may be asynchronous. A reset is counted only while
-its clock runs, and each must be held for at least the length below.
+the block. Assertion is asynchronous and release is synchronous to the
+domain clock. A reset is counted only while its clock runs, and must be
+held for at least the length below.
 
-=====================  ============================  ==================================================
-Reset                  Minimum length                Sequencing
-=====================  ============================  ==================================================
-``pN_rx_rst_n_L``      4 cycles of its lane clock    free, alone or with the others, in traffic too
-``core_rst_n``         16 cycles of core_clk         free. A register request made during it
-                                                     completes after it ends.
-``reg_rst_n``          4 cycles of reg_clk           free. An access in flight may or may not take
-                                                     effect.
-=====================  ============================  ==================================================
+=========================  ============================  ==================================================
+Reset                      Minimum length                Effect of this reset alone
+=========================  ============================  ==================================================
+``pN_rx_rst_n_L``          4 cycles of its lane clock    Clears the aligner of that lane, which loses block
+                                                         lock and stops writing until lock returns. Neither
+                                                         Gray pointer is cleared. The core side empties the
+                                                         lane's buffer, and the lane rejoins the read set at
+                                                         the next marker.
+``core_rst_n``             16 cycles of core_clk         Clears all core_clk logic of the partitions and the
+                                                         top (shadow valid bits, counters, configuration and
+                                                         the timestamp included) and both Gray pointers of
+                                                         every lane whose clock runs. Lane aligners keep
+                                                         their lock. A register request made during the
+                                                         reset completes after it ends.
+``reg_rst_n``              4 cycles of reg_clk           Clears the register port's state machine. An access
+                                                         in flight may or may not take effect, and a request
+                                                         is ignored for two reg_clk cycles after the release.
+=========================  ============================  ==================================================
 
-No order between the resets is required. At power-up the chip should
-assert all resets, start core_clk and reg_clk, hold each reset for its
-minimum length, and release them in any order. Lanes need no reset for
-alignment, since a lane gains block lock on its own data, and a lane whose
-clock starts late is emptied and joins at the next marker.
+No order between the resets is required, and each may be asserted alone,
+in traffic too. At power-up the chip asserts every reset, starts core_clk
+and reg_clk, holds each reset for its minimum length and releases them in
+any order. Lanes need no reset for alignment, because a lane gains block
+lock on its own data. A lane whose clock stops during a core reset is
+emptied and rejoins at a marker when its clock returns. ``trace_valid``
+stays low while ``core_rst_n`` is asserted and for the synchronizer delay
+after it.
 
-4. Register port
-================
+6. Supply
+=========
 
-The register port is on reg_clk at the west edge. A request is a one-cycle
-pulse on ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata``
-valid in that cycle. The block answers with a one-cycle ``reg_ack`` some
-8 to 12 reg_clk cycles later, with ``reg_rdata`` valid in that cycle. The
-requester must wait for the acknowledge before the next request, and the
-block ignores a request sent earlier. The chip has 5.5 ns on each side of
-the port.
+The block's supply pins are on the top's M9 straps, which with the M8
+straps form a mesh over the whole die. The partitions and SRAMs are joined
+to that mesh through their own grids, the partitions at their M6 pins. M8
+and M9 carry power only.
 
-The reset values enable all four ports and the trace output, so the block
-records events without any register write. ``STALL_LIMIT`` sets how many
-core cycles a stopped lane may hold up the port before it is failed. Its
-reset value of 4 fails a stopped lane before the other lanes of the port
-fill their buffers. A larger value makes a stopped lane of the active map
-overrun the other lanes and realign the port.
+.. include:: integration_tables.rst
+   :start-after: .. begin grid
+   :end-before: .. end grid
 
-5. Trace sink
-=============
+The top is fed at supply bumps whose feed points are named in its sign-off
+configuration. The chip's own drop up to the bumps is not part of the
+block's budget. The specification allows 3 % of static IR drop per rail
+from the bumps to any cell (Broomcorn-LMON block implementation
+specification, Targets), counting 5 mW for each SRAM, and the drops of
+the two levels add.
 
-The trace output carries one 128-bit record per core_clk cycle at most,
-with ``trace_valid`` and ``trace_ready`` on core_clk. A record moves in a
-cycle where both are high, and ``trace_data`` is held while
-``trace_valid`` is high and ``trace_ready`` low. The block drives
-``trace_valid`` and ``trace_data`` valid 500 ps before the next clock
-edge, and the sink must drive ``trace_ready`` valid 500 ps after the
-edge.
+.. include:: integration_tables.rst
+   :start-after: .. begin bumps
+   :end-before: .. end bumps
 
-Records are made for events, not for every flit. Each port has a
-four-entry FIFO. When a port's FIFO is full its new records are dropped
-and counted, and a loss record follows when space returns, so a slow sink
-loses records but never stalls the block. A sink that keeps
-``trace_ready`` high loses none while the four ports together make no more
-than one record per cycle. Replays on every port at once can make up to
-two records per cycle, and then some are lost.
+The drop and power of the release run's whole sign-off runs are given
+below. They were taken on the partition of route-17 and the top of top-20,
+and are not measured by the generator.
 
-6. Scan
+===================================  ====================  ============
+Figure                               Value                 Run
+===================================  ====================  ============
+worst static IR drop, top            1.02 % (share 2 %)    signoff-15
+worst static IR drop, partition      0.73 % (share 1 %)    signoff-14
+total power, workload activity       197.2 mW              signoff-15
+partition power, workload activity   13.5 mW               signoff-14
+===================================  ====================  ============
+
+7. SRAM
+=======
+
+Each port's replay shadow uses four ``fakeram_256x64`` macros
+(``u_portN_shadow.u_bankB.u_ram``, bank B from 0 to 3). The kit gives the
+macro a typical timing view only. The constraints read that view at every
+corner and derate its delays by 10 % each way, so every figure on a path
+through an SRAM is an estimate.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin sram
+   :end-before: .. end sram
+
+The kit's simulation model of the macro ORs each write into the old word.
+Chip-level simulation must use the project's model
+(``models/fakeram_256x64.v``), in which a write replaces the word and a
+read returns the old contents.
+
+8. Scan
 =======
 
 Scan shift runs on scan_clk at 100 MHz with ``test_mode`` and ``scan_en``
-at 1. Every clock domain is then clocked by scan_clk through its own clock
-mux and every reset synchronizer is bypassed. The tester has 4 ns of the
-scan_clk period on each side of the scan ports.
+held at 1. Every clock domain is then clocked by scan_clk through its own
+clock mux, and every reset synchronizer is bypassed. The chains are read
+from the chain reports of the routed levels.
 
-The block has 152 chains. Each chain stays in one clock domain, and each
-holds at most 400 flip-flops. The chain lengths and output polarities
-below are read from the stitched netlists of route-8 and top-14.
+.. include:: integration_tables.rst
+   :start-after: .. begin scan
+   :end-before: .. end scan
 
-=====================  =======================================  ==============  ================
-Scan ports             Chains                                   Length          Polarity
-=====================  =======================================  ==============  ================
-32N to 32N+15          port N, two chains per lane domain       269             inverting
-32N+16 to 32N+30       port N, core_clk                         200             non-inverting
-32N+31                 port N, core_clk                         185             inverting
-128 to 129             top, reg_clk                             31              inverting
-130 to 150             top, core_clk                            337             inverting
-151                    top, core_clk                            317             inverting
-=====================  =======================================  ==============  ================
+Every chain lies in one clock domain, so no chain has a lockup point. Each
+chain is at most 400 flip-flops long. The ASAP7 scan flip-flop has only an
+inverting output, so a chain inverts once for each flip-flop, and a chain
+of odd length is inverting. Pattern generation must take the polarity
+from the table above or from the netlist.
 
-The ASAP7 scan flip-flop has only an inverting output, so a chain inverts
-once per flip-flop and its polarity depends on its length. Pattern
-generation must read it from the netlist.
+9. Release figures
+==================
 
-7. Power
-========
+The project's figure scripts measure the clock, Gray-bus and latency
+targets of the specification (Broomcorn-LMON block implementation
+specification, Targets and Hand-off) on the routed layouts of both levels,
+with flat timing across the hierarchy.
 
-The block's supply pins are on its M9 straps. It is fed by a checkerboard
-of supply bumps at a 30 um pitch, centred on the die, with VDD and VSS
-alternating and 16 um pads over the M9 straps. The feed points are named
-in the top's sign-off configuration. The specification allows 3 % of
-static IR drop per rail from those points to any cell, shared as 2 %
-across the top's grid and 1 % inside each partition. The chip's own drop up to the
-bump points is not part of that budget.
+.. include:: integration_tables.rst
+   :start-after: .. begin figures
+   :end-before: .. end figures
 
-===================================  ======================================
-Figure                               Value
-===================================  ======================================
-SRAMs (16 at 5 mW)                   80 mW, about 114 mA at 0.70 V
-total power, workload activity       197 mW (signoff-13)
-worst static IR drop, top            1.02 % (signoff-13)
-worst static IR drop, partition      0.70 % (signoff-12)
-===================================  ======================================
+Flat shift timing across the hierarchy meets hold at SS (+18.7 ps) and
+misses it by 15.0 ps at FF on 34 trace_data outputs in the release run
+(figures-5), which the top's own shift timing meets. Because the block's
+output budget counts from the mean scan_clk arrival of the top's own
+registers, the chip must take the trace outputs' shift hold from flat
+timing, or allow 15 ps at FF more than the budget gives. That miss stands
+in ``signoff/pending`` under ``figure-flat-timing``.
 
-8. Hand-off
-===========
+10. Hand-off views
+==================
 
-The views below are handed over with each release. Netlists and
-constraints cover both modes, func and shift.
+The views below are handed over with each release (``make views``).
+Netlists and constraints cover both modes.
 
-==================================  ===============================================================
-View                                Content
-==================================  ===============================================================
-GDS                                 the top, with the partitions and SRAM views merged
-LEF                                 abstract of the top, and of the partition
-Liberty                             timing views of the top and of the partition at SS, TT and FF
-netlist                             Verilog of the top and of the partition
-SPEF                                extracted parasitics of the top and of the partition
-SDC                                 constraints of the top for func and shift
-SRAM model                          the project's simulation model of fakeram_256x64
-==================================  ===============================================================
+==================  ==========================================================
+View                Content
+==================  ==========================================================
+GDS                 the top, with the partitions merged and the SRAMs as
+                    black boxes
+LEF                 abstract of the top and of the partition
+Liberty             timing views of the top and of the partition at SS, TT
+                    and FF
+netlist             Verilog of the top and of the partition
+SPEF                extracted parasitics of the top and of the partition
+SDC                 constraints of the top for func and shift
+SRAM model          ``models/fakeram_256x64.v``
+==================  ==========================================================
 
-The kit's simulation model of fakeram_256x64 ORs each write into the old
-word, so chip-level simulation must use the project's model, in which a
-write replaces the word.
+11. Regenerating the tables
+===========================
 
-The figures below come from the project's own scripts on the routed
-layouts (figures-4, at SS with 5 % OCV) and are handed over with the
-views.
+The tables are taken from a routed build, with both levels routed and the
+partition's timing views written. Twelve layout sessions (each level, at
+SS, TT and FF, in func and shift) load a level with its own parasitics and
+write their figures to a work folder. The Python script then joins them
+with the routed DEFs, the chain reports, the SRAM view, the sign-off
+configuration and the figure logs. The run is named with ``RUN``, and the
+figure run with ``FIGURE_RUN``, which defaults to ``RUN``.
 
-============================================  ==========  ==============
-Figure                                        Target      Value
-============================================  ==========  ==============
-core_clk insertion, corner pin to any sink    600 ps      522.0 ps
-core_clk skew across the hierarchy            100 ps      96.2 ps
-lane clock insertion                          350 ps      214.2 ps
-lane clock skew in one lane domain            80 ps       27.1 ps
-pointer bus delay                             600 ps      319.9 ps
-pointer bus arrival spread                    120 ps      61.0 ps
-buffer read to partition flit output          5 cycles    4 cycles
-============================================  ==========  ==============
+.. code-block:: text
+
+   make -f Makefile -f scripts/integration.mk integration-tables BUILD=build RUN=name
+
+``FIGURES`` names the folder of figure logs (``$(BUILD)/figures`` by
+default), and ``INTEGRATION_WORK`` the work folder
+(``/tmp/lmon_integration/RUN`` by default). A missing input, a session
+that fails or a table that would be empty stops the rule with a ``FAIL``
+line and a non-zero exit.
+
+12. Not measured
+================
+
+The generator does not measure IR drop, power or flat timing, which
+sections 6 and 9 take from their own runs. The partition rows of the clock
+table add the partition's own insertion to the top's arrival at the
+partition pin, which the top times through the partition's view, so they
+are estimates and not a flat measurement. The SRAM figures rest on the
+typical view, derated. When the figure logs were taken on another layout
+than the tables, the figures table says so.

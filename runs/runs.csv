@@ -53,3 +53,22 @@ top-14,lmon,detailed routing,+17.1,0,+9.3,0,0,47051,route-8 views; routed repair
 figures-4,both,project figures,+18.8,0,-10.4,,,,route-8 and top-14; flat func met; shift hold -10.4 ps SS -4.6 ps FF; core_clk skew 96.2 ps
 signoff-12,lmon_port,whole sign-off,+27.2,0,+7.1,0,0,5067,route-8; SIGNOFF PASS; IR drop 0.70 %; figures recorded in runs/signoff.csv
 signoff-13,lmon,whole sign-off,+26.0,0,+9.1,0,0,47051,top-14 with route-8; SIGNOFF PASS; IR drop 1.02 % at bumps of 30 um; figures recorded in runs/signoff.csv
+route-9,lmon_port,detailed routing,,,,,,,shift margin on scan inputs alone; core and lane shift branches balanced; 4727 hold cells
+route-10,lmon_port,detailed routing,,,,,,,estimates from the extraction rules; 4441 hold cells; not taken up
+route-11,lmon_port,detailed routing,+33.8,0,+10.4,0,,,shift balance at FF; 4772 hold cells
+route-12,lmon_port,detailed routing,+29.9,0,+10.7,0,,,no shift hold margin on estimates; 4082 hold cells
+route-14,lmon_port,detailed routing,+32.7,0,+10.7,0,,,chains regrouped by clock leaf; 2724 hold cells of 26456
+route-15,lmon_port,detailed routing,+30.7,0,+13.6,0,,,reset bound 500 ps at the pins; 2769 hold cells of 26735
+top-15,lmon,detailed routing,+2.9,0,+14.3,0,,,joined partition views; scan_clk at its port only; gates one buffer below the mux; 18990 hold cells; skew 62.9 ps
+top-16,lmon,detailed routing,+39.7,0,+13.3,0,,,estimates from the extraction rules; 11087 hold cells; flat timing met; skew 95.3 ps
+top-17,lmon,detailed routing,+39.1,0,+13.8,0,,,route-14; branch lead 45 ps; SRAM pins 20 ps early; 8270 hold cells; skew 91.7 ps; flat reset bound -7.5 ps
+top-18,lmon,detailed routing,-18.4,-24.5,+14.9,0,,,balance before repair; shadows in the shift balance; setup and flat shift missed; not kept
+top-19,lmon,detailed routing,+38.7,0,+14.8,0,,,route-15; 9749 hold cells of 54705; flat timing met; skew 80.8 ps; ECO nothing to fix
+route-16,lmon_port,detailed routing,+30.7,0,+11.5,0,0,,chain ends kept in place; routed-stage delay cells placed alone and routed; equivalence passes
+route-17,lmon_port,detailed routing,+7.1,0,+10.8,0,0,,release-1.0 at 9af3e62 with the realign and join fixes; 2539 hold cells of 26079; ECO nothing to fix
+top-20,lmon,detailed routing,+33.8,0,+13.9,0,0,,release-1.0 with route-17; 10152 hold cells of 55243; ECO nothing to fix
+signoff-14,lmon_port,whole sign-off,+8.6,0,+5.5,0,0,4749,route-17; SIGNOFF PASS; IR drop 0.73 %; die 7005 um2; figures recorded in runs/signoff.csv
+signoff-15,lmon,whole sign-off,+11.2,0,+9.8,0,0,7187,top-20 with route-17; SIGNOFF PASS; IR drop 1.02 %; die 62407 um2; figures recorded in runs/signoff.csv
+figures-5,both,project figures,+17.1,0,-15.0,,,,route-17 and top-20; flat func met at SS and FF; flat shift FF -15.0 ps on trace_data; skew 85.0 ps; shift comparison beyond 5 ps
+views-1,both,hand-off views,,,,,,,route-17 and top-20; Liberty within 5 ps of flat timing at SS TT FF; LEF pins match GDS labels at both levels
+release-1.0,both,release run,,,,,,,make -k signoff from a clean checkout of 9af3e62; 106 min 47 s; SIGNOFF PASS at both levels; three listed misses

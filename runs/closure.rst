@@ -1,0 +1,312 @@
+.. ==========================================================================
+.. closure.rst : shift clocking, hold cells and clock margins
+.. ==========================================================================
+
+=========================================================
+Closure record: shift clocking, hold cells, clock margins
+=========================================================
+
+This record follows the layouts from route-8 and top-14 (signoff-12,
+signoff-13, figures-4) through the trials route-9 to route-16 and top-15
+to top-19, to the release run (release-1.0), which rebuilt both levels
+from a clean checkout with the RTL fixes of the realign and join cases
+(review rows M2 and M6). Every trial was built by ``make`` into a build
+folder of its own, at four threads. The class tables come from
+``scripts/repair_classes.tcl``, the clock figures from
+``scripts/core_clock.tcl`` (SS, late, extracted wires) and flat timing
+from ``scripts/flat_timing.tcl``.
+
+The runs are summarized below. Hold cells are those of the routed level,
+with fillers and taps left out; flat shift timing is the worst hold slack
+of SS and FF.
+
+========  =========  ===========  ========  ==========  =============  ==========
+Run       Level      Cells        Hold      Hold share  Flat shift     core_clk
+                                  cells                 hold           skew
+========  =========  ===========  ========  ==========  =============  ==========
+route-8   lmon_port  31,336       8,079     25.8 %      --             --
+route-11  lmon_port  about 29,700 4,772     16 %        --             --
+route-12  lmon_port  28,968       4,082     14 %        --             --
+route-14  lmon_port  26,456       2,724     10.3 %      --             --
+route-15  lmon_port  26,735       2,769     10.4 %      --             --
+release   lmon_port  26,079       2,539     9.7 %       --             --
+top-14    lmon       59,021       11,650    19.7 %      -10.4 ps       96.2 ps
+top-15    lmon       --           18,990    --          not run        62.9 ps
+top-16    lmon       56,393       11,087    19.7 %      met            95.3 ps
+top-17    lmon       53,306       8,270     15.5 %      met            91.7 ps
+top-18    lmon       51,491       5,849     11.4 %      missed         90.4 ps
+top-19    lmon       54,705       9,749     17.8 %      met            80.8 ps
+release   lmon       55,243       10,152    18.4 %      -15.0 ps (FF)  85.0 ps
+========  =========  ===========  ========  ==========  =============  ==========
+
+top-18 missed setup by 18.4 ps and flat timing in both modes, and is not
+kept (section 4). Flat functional timing of top-17 missed the reset bound
+by 7.5 ps (section 4). route-16 is the partition of the chain fix and the
+routed-stage placement fix (section 4). The top's cell counts include its
+20 macros.
+
+1. Shift clocking across the levels
+===================================
+
+1.1 Cause
+---------
+
+The partition's timing views carried its functional clock pins only, so
+``lmon_shift.sdc`` created scan_clk on core_clk and on every lane clock
+port as well as on scan_clk. The top's shift repair and its shift sign-off
+therefore timed the partitions through their functional clock pins, a
+clocking that the chip does not have in shift, and saw nothing of the
+partitions' own scan_clk pins. Flat timing (figures-4) saw the real
+clocking and missed hold by 10.4 ps at SS on ``scan_in[8]`` into a lane
+chain of ``u_port0`` and by 4.6 ps at FF on the removal of
+``p0_rx_rst_n_6``. The shift balance of the scan_clk branches was also set
+on placement estimates, which read the long branches to the partition pins
+40 to 90 ps slower than extraction.
+
+1.2 Fix
+-------
+
+* Each partition view session now runs once in each mode
+  (``flow/abstract.tcl``), and ``flow/merge_views.py`` joins the functional
+  and shift views of a corner into the one Liberty file that the top reads.
+  The shift view carries the arcs of every pin against the partition's own
+  scan_clk pin, written with scan_en and test_mode at 1. Each session also
+  writes the mean clock insertion behind each clock pin.
+* ``lmon_shift.sdc`` clocks scan_clk at its own port only. The exception
+  that this removes is the scan_clk definition on the functional clock
+  ports, whose reason no longer holds.
+* The scan_clk branches are balanced to the latest one three times: on
+  placement estimates (7_shift), on the global routes (8_shift) and on
+  extracted wires after detailed routing, before the repair rounds
+  (9_route). The partitions are counted with the insertion that their own
+  views give, at FF, because shift timing is a matter of hold.
+* The ECO stage (``flow/eco.tcl``) balances once more on the extracted
+  routed database and reports what is left.
+
+1.3 Result
+----------
+
+Flat shift timing passed at SS and FF on top-16, top-17 and top-19. On
+the release layout it passes at SS (+18.7 ps) and misses at FF by
+15.0 ps on 34 trace_data outputs, which the top's own shift timing meets
+by 20 ps. The comparison of the top's own shift timing with flat timing on
+the flat list's twenty worst hold endpoints (``figure-shift-compare``)
+gave, on top-19:
+
+========================================  =========  =========  ========
+Endpoint (SS)                             Flat (ps)  Top (ps)   Diff
+========================================  =========  =========  ========
+u_trace.trace_record[86] D                 13.7       31.2       17.5
+u_trace.trace_record[99] D                 14.5       32.0       17.5
+u_trace.trace_valid D                      16.9       34.4       17.5
+u_port1_shadow.result_crc_word[27] SI      26.3       26.3        0.0
+16 endpoints inside the partitions        21 to 27   --         --
+========================================  =========  =========  ========
+
+At FF the same three trace paths differ by 9.1 ps and the other 17
+endpoints are inside the partitions. The partitions' own views agree with
+flat timing within 2 ps at every corner (``make check-views``), and the
+partitions' pins agree exactly. The three paths start at the trace_ready
+port, whose budget counts from the mean scan_clk arrival: the top takes it
+over its own registers, flat timing over both levels, whose partitions
+sit about 20 ps earlier at SS. The comparison therefore fails its 5 ps
+tolerance, with the top the more optimistic, and stays open as
+figure-shift-compare. On the release layout the same paths differ by
+25.1 ps at FF (trace_data outputs, flat -5.0 ps against +20.1 ps at the
+top) and by up to 37.2 ps at SS, while every endpoint on a partition pin
+or in the top's own chains agrees within 0.1 ps. Flat timing is the
+reference, so flat shift timing at FF stays open as figure-flat-timing.
+The fix that remains is a hold margin on the top's shift outputs and
+trace inputs in its shift repairs, as the scan inputs have, or port
+budgets that count from the mean over both levels.
+
+2. Hold and repair cells by cause
+=================================
+
+2.1 Classes before
+------------------
+
+The partition held 8,018 hold cells in 31,336 cells (route-8), the top
+11,650 in 59,021 (top-14). The classes were:
+
+========================================  ==========  ========
+Class (cells added in all stages)         lmon_port   lmon
+========================================  ==========  ========
+Lane inputs against 0 ps at the pin            1,778         0
+Scan chain hops                                5,034     1,602
+D inputs of scan flip-flops                      365       274
+Scan inputs                                       14        31
+Shift outputs                                    267        58
+Resets, removal                                   23         6
+SRAM inputs                                        0     1,862
+Crossings between the levels                       0     7,721
+Wire and slew repair, band under the SRAMs         0     4,052
+========================================  ==========  ========
+
+2.2 Causes and fixes
+--------------------
+
+* Scan chain hops. The shift repair kept 20 ps in hand on every endpoint,
+  because the scan inputs' paths to the lane chains had read 15 ps faster
+  on extracted wires than on the global routes (signoff-10). Most hops
+  met hold by 5 to 25 ps on estimates and took a cell each. The margin is
+  now kept on the scan inputs alone (``scan_input_margin``, by lowering
+  their minimum input delay for the repair), and the chains are regrouped
+  by clock leaf once the tree is built (``flow/scan_reorder.tcl``), so that
+  a hop rarely joins two leaves. 7,119 of 7,653 partition registers moved
+  within their chains, which keep their ends and lengths.
+* Hops timed twice. The functional stages timed the SI inputs against the
+  functional clocks, which the library does through an unconditional check
+  beside the SE-conditioned ones. The functional constraints hold scan_en
+  at 0 in the flow too, and the functional repair leaves the SI checks to
+  the shift stages, where the same hops are timed against scan_clk below
+  the same clock muxes. Sign-off still times them in both modes.
+* Shift outputs. In shift the partition's core registers sat 23 ps ahead of
+  its lane registers at FF, and the outputs that they launch missed hold
+  against the mean scan_clk arrival. The core mux's scan input is delayed
+  up to the lane branches.
+* Crossings between the levels and SRAM inputs. At the top most hold cells
+  were padded on paths that met hold by 100 ps once extracted: placement
+  estimates read the long clock branches slow, and the shift repair ran
+  against a balance of the scan_clk branches that extraction moved. The
+  top's estimates now foretell extraction from the kit's rules (the hook
+  ``tools/wire_estimates.tcl``), its scan_clk balance counts the gated
+  shadow registers, and the branches are balanced on extracted wires
+  before the repair rounds. The partitions' core_clk branches are aimed
+  45 ps after the top's mean, which is what the estimates still read the
+  trunk slow by.
+* Lane inputs. The specification gives the lane inputs a minimum delay of
+  0 ps at the pin, and the lane registers sit about 180 ps behind the lane
+  clock pin at SS, so every lane input bit needs that much delay. This
+  class is set by the constraint and the lane tree, and is not reduced.
+
+2.3 Classes after
+-----------------
+
+The same classes on the release layouts:
+
+========================================  ==========  ========
+Class (cells added in all stages)         lmon_port   lmon
+========================================  ==========  ========
+Lane inputs against 0 ps at the pin            1,689         0
+Scan chain hops                                  205       360
+D inputs of scan flip-flops                      276       487
+Scan inputs                                       62        86
+Shift outputs                                      0        18
+Resets, removal                                   33        96
+SRAM inputs                                        0     2,649
+Crossings between the levels                       0     6,345
+Scan clock balance                                 9        68
+Wire and slew repair, band under the SRAMs         0     3,324
+========================================  ==========  ========
+
+Hold cells are 9.7 % of the partition's cells and 18.4 % of the top's,
+against the aim of 5 %, which is not met. What limits each large class:
+
+* Lane inputs (1,689 in each partition) are set by the specification's
+  0 ps minimum at the lane pins against a lane tree of about 180 ps at SS.
+  Only a lane tree with less insertion, or useful skew on the input
+  registers, which moves the padding to the next stage, would lower them.
+* Crossings between the levels (6,345) are mostly shift-mode hold into the
+  D inputs of the top's shadow registers from the partitions' outputs
+  (2,774 in the first shift repair, 1,746 in the repair rounds). Sign-off
+  times those D inputs in shift through the library's unconditional
+  check, and the shadow registers sit behind their clock gates about 35 ps
+  after the top's median. Balancing the scan_clk branches on the shadow
+  registers instead made the trace registers early and broke flat shift
+  timing (top-18).
+* SRAM inputs (2,649) carry the SRAM model's 50 ps hold, derated to 55 ps.
+  Taking the SRAM clock pins 20 ps early halved them but spread the pins
+  over 84 ps and cost the clock margin (top-17).
+* The wire and slew repair in the band between the partitions and the
+  SRAM row is the partitions' outputs on their way to the shadows and
+  SRAMs, over 20 to 30 um each, and was not reduced.
+
+3. Clock margins
+================
+
+The table gives the insertion of each class of core_clk sinks at SS, late,
+on extracted wires, before (top-14), on top-19 and on the release layout,
+in ps.
+
+=====================  ======  ======================  ======================  ======================
+Class                  Sinks   top-14 min/median/max   top-19 min/median/max   release min/median/max
+=====================  ======  ======================  ======================  ======================
+top registers          5,348   428.6 / 453.7 / 471.3   454.2 / 477.2 / 504.8   444.8 / 488.4 / 526.3
+gated top registers    2,048   494.1 / 515.5 / 522.0   495.8 / 512.9 / 534.9   485.0 / 504.9 / 529.8
+SRAM clock pins        16      452.4 / 457.1 / 481.6   477.0 / 481.9 / 514.3   465.9 / 496.2 / 517.0
+u_port0 registers      3,192   431.5 / 436.2 / 447.5   478.4 / 483.2 / 494.6   465.3 / 473.9 / 481.1
+u_port1 registers      3,192   431.8 / 436.5 / 447.8   481.8 / 486.6 / 498.0   468.3 / 476.9 / 484.0
+u_port2 registers      3,192   426.2 / 430.9 / 442.2   475.0 / 479.8 / 491.2   476.8 / 485.4 / 492.6
+u_port3 registers      3,192   425.8 / 430.5 / 441.8   474.7 / 479.5 / 490.9   476.5 / 485.1 / 492.2
+skew across all        20,180  96.2                    80.8                    85.0
+=====================  ======  ======================  ======================  ======================
+
+On the release layout the skew keeps exactly 15.0 ps of the 100 ps limit
+in hand, set by the top's own tree (444.8 to 529.8 ps), and the insertion
+of 529.8 ps keeps 70.2 ps of the 600 ps limit. On top-19 the skew kept
+19.2 ps. The partitions had 3,187 core_clk sinks each before the RTL fixes
+of the release and 3,192 after.
+
+Two changes made the margin. The clock gates hang one buffer below the
+core mux instead of two, which brought the gated registers from 62 ps
+after the top's median to 36 ps (top-19) and 17 ps (release). The
+partitions' branches are aimed at the top's mean with the 45 ps by which
+the estimates read the trunk slow, which brought the partitions from 23 ps
+before the median to 2 to 9 ps after it (top-19) and 3 to 15 ps before it
+(release).
+
+4. Trials not kept
+==================
+
+========================================  =========  =============================================
+Trial                                     Run        Result
+========================================  =========  =============================================
+A shift hold margin of 5 ps on every      route-11   1,835 hold cells in the first shift repair,
+endpoint                                             against 1,177 with none (route-12). Only the
+                                                     scan inputs keep a margin.
+SE-conditioned checks only, by turning    route-9    The router kept the arcs, but the sign-off
+off the library's unconditional arcs                 timer drops every unconditional arc of a cell
+                                                     that has conditional ones (AO21 lost all its
+                                                     arcs in a three-gate case), so the setting
+                                                     would hide paths at sign-off. Not kept.
+Estimates from the extraction rules at    route-10   4,441 hold cells against 4,772 on the
+the partition                                        platform's values (route-11). Not taken up,
+                                                     for lack of a clean run to judge it on.
+Clock gates one buffer below the mux      top-15     Skew 62.9 ps, but the top's tree moved and
+with the old views and balance                       hold cells rose to 18,990. Kept with the
+                                                     other fixes.
+SRAM clock pins 20 ps ahead of the mean   top-17     SRAM pins spread 432 to 516 ps and set the
+                                                     skew at 91.7 ps. Not kept.
+Balance after the repair rounds           top-17     2,118 hold cells padded for a skew that the
+                                                     balance then removed. Moved ahead of them.
+scan_clk balance measured on the gated    top-18     Trace registers left early, flat shift hold
+shadow registers as well                             missed, setup -18.4 ps. Not kept.
+Reset bound of 400 ps to the partition    top-18     The top's reset path to u_port0 missed it by
+pins                                                 47 ps. 500 ps at each level instead.
+Chains regrouped with a new last          route-15   The repeaters in front of a scan output moved
+register                                             to the new last register, and one also drove
+                                                     flit_data[314]: the sign-off equivalence check
+                                                     failed. The last register now stays last.
+Routed-stage balance with a full          route-16   The legalizer moved routed cells and left 353
+legalization                                         opens and shorts. Only new cells move now, and
+                                                     their nets are routed incrementally.
+========================================  =========  =============================================
+
+5. ECO stage
+============
+
+``flow/eco.tcl`` is the last layout stage of each level (10_eco). It
+extracts the routed database, times both modes at SS and FF, balances the
+scan_clk branches once more and runs the router's repair rounds only when
+something misses. On route-15 and top-19 it found nothing to fix::
+
+    step     mode   setup_ps  failing  hold_ps  failing   slew    cap
+    before   func       38.7        0     12.4        0      0      0
+    before   shift    4683.2        0      9.9        0      0      0
+    eco: 0 delay cells on the scan_clk branches
+    eco: nothing to fix
+
+The lines above are the top's (top-19). On top-17 it placed six delay
+cells on the scan_clk branches and routed them with the repair rounds,
+with 0 misses after.
