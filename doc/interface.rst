@@ -31,36 +31,36 @@ first synthesis gave 18,904 cells at 6, 19,923 at 8, 21,590 at 10 and
 
 The clocks below are asynchronous to each other.
 
-==============  ===========  ===========================================
-Clock           Frequency    Domain
-==============  ===========  ===========================================
-p\ *N*\ _rx_clk_\ *L*   937.5 MHz   lane *L* of port *N*: aligner and buffer write side
-core_clk        1000 MHz     everything after the elastic-buffer read
-reg_clk         100 MHz      register port
-scan_clk        100 MHz      scan shift only
-==============  ===========  ===========================================
+========================  ===========  ===========================================
+Clock                     Frequency    Domain
+========================  ===========  ===========================================
+p\ *N*\ _rx_clk_\ *L*     937.5 MHz    lane *L* of port *N*: aligner and buffer write side
+core_clk                  1000 MHz     everything after the elastic-buffer read
+reg_clk                   100 MHz      register port
+scan_clk                  100 MHz      scan shift only
+========================  ===========  ===========================================
 
 Each domain has its own active-low reset input, synchronized inside the
 block. Assertion is asynchronous and release is synchronous to the domain
 clock. The minimum lengths below are counted in cycles of the named clock
 while that clock runs.
 
-=====================  ==========================  ===================================================
-Reset                  Minimum length              Effect of this reset alone
-=====================  ==========================  ===================================================
-p\ *N*\ _rx_rst_n_\ *L*  4 cycles of its lane clock  Clears the aligner of that lane, which loses block
-                                                   lock. Writes stop until lock is regained. Neither
-                                                   Gray pointer is cleared. The core side empties the
-                                                   buffer and the lane rejoins at a marker (section 5.4).
-core_rst_n             16 cycles of core_clk       Clears all core_clk logic of the partitions and the
-                                                   top, the shadow valid bits, counters, configuration
-                                                   and the timestamp. Both Gray pointers of every lane
-                                                   whose clock runs are cleared, the write pointer
-                                                   through a synchronized copy of the reset in the
-                                                   lane domain. Lane aligners keep their lock.
-reg_rst_n              4 cycles of reg_clk         Clears the register-port state machine. A register
-                                                   access in flight may or may not take effect.
-=====================  ==========================  ===================================================
+=========================  ==========================  ===================================================
+Reset                      Minimum length              Effect of this reset alone
+=========================  ==========================  ===================================================
+p\ *N*\ _rx_rst_n_\ *L*    4 cycles of its lane clock  Clears the aligner of that lane, which loses block
+                                                       lock. Writes stop until lock is regained. Neither
+                                                       Gray pointer is cleared. The core side empties the
+                                                       buffer and the lane rejoins at a marker (section 5.4).
+core_rst_n                 16 cycles of core_clk       Clears all core_clk logic of the partitions and the
+                                                       top, the shadow valid bits, counters, configuration
+                                                       and the timestamp. Both Gray pointers of every lane
+                                                       whose clock runs are cleared, the write pointer
+                                                       through a synchronized copy of the reset in the
+                                                       lane domain. Lane aligners keep their lock.
+reg_rst_n                  4 cycles of reg_clk         Clears the register-port state machine. A register
+                                                       access in flight may or may not take effect.
+=========================  ==========================  ===================================================
 
 A lane whose clock is stopped during a core reset is emptied and rejoins at
 a marker when its clock returns, as after a lane reset.

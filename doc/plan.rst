@@ -476,10 +476,10 @@ directly, 32 for each port.
 =========  =============  ==========  ===============  ======================
 Level      Domain         Chains      Flip-flops       Length
 =========  =============  ==========  ===============  ======================
-partition  each lane      2           538             269
-partition  core_clk       16          3,185           200 (one of 185)
-top        core_clk       22          7,394           337 (one of 317)
-top        reg_clk        2           62              31
+partition  each lane      2           538              269
+partition  core_clk       16          3,185            200 (one of 185)
+top        core_clk       22          7,394            337 (one of 317)
+top        reg_clk        2           62               31
 =========  =============  ==========  ===============  ======================
 
 Clock gates are the wrapper ``clock_gate`` on an ICG cell, with the test

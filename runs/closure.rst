@@ -25,7 +25,7 @@ Run       Level      Cells        Hold      Hold share  Flat shift     core_clk
                                   cells                 hold           skew
 ========  =========  ===========  ========  ==========  =============  ==========
 route-8   lmon_port  31,336       8,079     25.8 %      --             --
-route-11  lmon_port  about 29,700 4,772     16 %        --             --
+route-11  lmon_port  29,658       4,772     16 %        --             --
 route-12  lmon_port  28,968       4,082     14 %        --             --
 route-14  lmon_port  26,456       2,724     10.3 %      --             --
 route-15  lmon_port  26,735       2,769     10.4 %      --             --
@@ -140,7 +140,7 @@ Shift outputs                                    267        58
 Resets, removal                                   23         6
 SRAM inputs                                        0     1,862
 Crossings between the levels                       0     7,721
-Wire and slew repair, band under the SRAMs         0     4,052
+Wire and slew repair, band under SRAMs             0     4,052
 ========================================  ==========  ========
 
 2.2 Causes and fixes
@@ -197,7 +197,7 @@ Resets, removal                                   33        96
 SRAM inputs                                        0     2,649
 Crossings between the levels                       0     6,345
 Scan clock balance                                 9        68
-Wire and slew repair, band under the SRAMs         0     3,324
+Wire and slew repair, band under SRAMs             0     3,324
 ========================================  ==========  ========
 
 Hold cells are 9.7 % of the partition's cells and 18.4 % of the top's,

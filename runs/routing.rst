@@ -314,10 +314,10 @@ Figure                                          top-8b          top-9
 ==============================================  ==============  ==============
 hold cells of the second shift repair           4,539           2,741
 core_clk setup on global routes after it (ps)   --              -4.1
-core_clk setup, worst and total (ps)            -277.2, -7,958  +9.0, 0
+core_clk setup, worst and total (ps)            -277.2 -7,958   +9.0, 0
 core_clk setup, failing endpoints               140             0
 core_clk hold (ps)                              +13.5           +12.1
-scan output bounds, worst and total (ps)        -409.5, -11,436 +40.1, 0
+scan output bounds, worst and total (ps)        -409.5 -11,436  +40.1, 0
 shift hold on extracted wires, SS and FF (ps)   --              +14.9, +12.1
 router markers                                  0               0
 design area (um2)                               47,492          47,315
