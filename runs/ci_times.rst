@@ -149,3 +149,13 @@ groups.
 
 No idle window was found, so the time on an idle machine was not
 measured. Both runs met other sessions' load of about 4 to 6.
+
+6. Later runs
+=============
+
+With the bench cases that the review's open rows added, the check took
+35 min 7 s at commit 9af3e62, beside the release run's sign-off of the
+partition, and 32 min 17 s at commit 27a7c71, with the machine otherwise
+near idle for most of it. The top's mutant check took 1,934 s and the
+partition's 1,623 s, so the mutant checks, not the layout, still hold the
+time above the 20-minute aim.

@@ -107,10 +107,11 @@ Closed:
   LEF's pins to the GDS labels (`make check-views`, each with a bad input
   that is refused). The sign-off command does not judge a block's Liberty
   against its layout, so that check is the project's own.
-- CI (`make check`) on a clean checkout: passed in 35 minutes on a loaded machine at
-  9af3e62 (25 to 26 minutes in earlier runs, against an aim of 20 on an
-  idle machine, which was not measured); the top's mutant check sets its
-  length.
+- CI (`make check`) on a clean checkout: passed in 32 min 17 s at 27a7c71 and in
+  35 minutes at 9af3e62, each beside other runs on the machine (25 to 26
+  minutes in earlier runs), against an aim of 20 minutes on an idle
+  machine, which was not measured. The top's mutant check (about 32
+  minutes) sets its length.
 
 Open (each in [signoff/pending](signoff/pending) or
 [doc/design_review.rst](doc/design_review.rst)):
