@@ -209,9 +209,11 @@ in a row, so a limit of 2 or more never fails it. A stopped lane must be
 failed before the other lanes fill their buffers, which takes about
 ``DEPTH`` - 5 core cycles, so the limit resets to 4. With a larger limit
 a stopped lane of the active map makes the port overrun and realign. The
-overrun compare sees the write pointer two synchronizer stages late, so a
-stop that ends when the other lanes are one or two words past full loses
-those words without ``evt_overrun``. A lane outside the read set has its
+overrun compare sees the write pointer two synchronizer stages late, up to
+two words behind, so it raises ``evt_overrun`` when it sees ``DEPTH`` - 1
+words: a writer that laps its reader by one word is always reported, and a
+buffer that holds ``DEPTH`` - 1 or ``DEPTH`` words is reported before it
+loses one. A lane outside the read set has its
 buffer emptied by taking its synchronized write pointer as its read
 pointer.
 

@@ -56,7 +56,7 @@ module elastic_buffer #(
   localparam integer  LAST_VALUE    = FIRST_VALUE + 2 * DEPTH - 1;
   localparam integer  SPAN_VALUE    = 2 * DEPTH;
   localparam integer  SKEW_VALUE    = DEPTH - 3;
-  localparam integer  FULL_VALUE    = DEPTH;
+  localparam integer  FULL_VALUE    = DEPTH - 2;
 
   localparam [PW-1:0] FIRST         = FIRST_VALUE[PW-1:0];
   localparam [PW-1:0] LAST          = LAST_VALUE[PW-1:0];
@@ -262,6 +262,10 @@ module elastic_buffer #(
 
   // A lane holding a marker with DEPTH-3 words reports skew. At that fill the
   // writer is still clear of the head when the marker beat is read.
+  // The reader sees the write pointer through two synchronizer stages, up to
+  // two words late. Overrun is raised at a fill of DEPTH-1 as seen here, so a
+  // writer that laps the reader by a word is always reported; a buffer that
+  // holds DEPTH-1 or DEPTH words and has lost none is reported too.
   wire [PW:0] difference = {1'b0, write_count_seen} - {1'b0, read_count};
   wire [PW:0] fill       = difference[PW] ? difference + SPAN : difference;
 
