@@ -336,7 +336,7 @@ proc nearest_arrival {iterm target candidates reach {taken {}}} {
 proc attach_after_tree {} {
     global block sram_pins gate_depth sram_reach sram_clock_lead clock_root_buffer
     global partition_insertion branch_delay_cell branch_delay_step branch_delay_max
-    global branch_wire_lead
+    global branch_wire_lead clock_gate_cell
     set tapped {}
     estimate_parasitics -placement
     # Tree nets of the core mux and their arrivals; the mux itself is a weak
@@ -363,6 +363,14 @@ proc attach_after_tree {} {
         if {![string match ICG* [[$inst getMaster] getName]]} continue
         set clock_pin [$inst findITerm CLK]
         if {[tree_root [$clock_pin getNet]] ne "u_core_clock_mux.u_select"} continue
+        if {[info exists clock_gate_cell] && [[$inst getMaster] getName] ne $clock_gate_cell} {
+            set master [[ord::get_db] findMaster $clock_gate_cell]
+            if {$master eq "NULL"} {
+                error "clock_trunk: no cell $clock_gate_cell"
+            }
+            puts "clock_trunk: [$inst getName] from [[$inst getMaster] getName] to $clock_gate_cell"
+            $inst swapMaster $master
+        }
         set branch [expr {[late_arrival [first_register_pin [[$inst findITerm GCLK] getNet]]] \
                           - [late_arrival [get_pins [$inst getName]/CLK]]}]
         set net [nearest_at_depth $clock_pin $gate_depth $candidates]

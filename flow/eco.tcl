@@ -57,6 +57,9 @@ proc report_misses {file label} {
 extract_routed
 set file [open $report w]
 puts $file [format "%-8s %-6s %8s %8s %8s %8s %6s %6s" step mode setup_ps failing hold_ps failing slew cap]
+if {[info exists shift_output_margins]} {
+    puts $file "shift outputs timed with the flow's hold margins (ports, ps): $shift_output_margins"
+}
 set misses [report_misses $file before]
 
 # ----------------------------------------------------------------------------

@@ -152,6 +152,13 @@ set sram_reach         80.0
 # earliest set core_clk skew across the hierarchy at 91.7 ps (top-17), so
 # they are taken at the mean.
 set sram_clock_lead    0.0
+# The RTL's clock gates are ICGx1 (RVT), 103 ps at SS on a gated branch,
+# where the gated shadow registers came 55 ps after the median of the
+# top's registers and core_clk skew across the hierarchy reached 103.3 ps
+# (top-24). The gates on the core tree take this cell once the tree is
+# built: on the same branch it was 36 ps faster, the best of the ICGx2 to
+# ICGx8 cells in LVT and SLVT, since larger gates load their tree net more.
+set clock_gate_cell    ICGx2_ASAP7_75t_SL
 
 set clock_root_buffer  BUFx12f_ASAP7_75t_L
 set clock_buffers      {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
@@ -167,6 +174,23 @@ set cts_setup_margin   10
 set cts_hold_margin    5
 set shift_hold_margin  5
 set scan_input_margin  15
+# The shift port budgets count from the register nearest the mean scan_clk
+# arrival. The top's own timing finds it among the top's registers, and the
+# flow's two-corner sessions on the core mux's branch that the trace
+# registers share, so that the trace outputs are credited with the clock
+# reconvergence pessimism of that shared path (38.9 ps at FF in the top's
+# timing, 46.0 ps in the flow's); flat timing finds it among all registers,
+# inside a partition, and credits 3.7 ps. On top-20 the trace outputs met
+# shift hold by 10.1 ps in the top's timing and missed it by 15.0 ps in flat
+# timing (release-1.0). With the partitions 20 ps late (below) the two
+# differed by 42.6 ps on the trace outputs and by 6.1 ps on the register
+# port's outputs, whose branch shares less with the reference (top-22).
+# Those outputs' hold is repaired that much beyond the top's budget, with
+# a few ps in hand.
+set shift_output_margins {
+    {trace_valid trace_data*} 50
+    {reg_ack reg_rdata*}      15
+}
 
 # In shift every branch of scan_clk is delayed up to the latest one. The
 # register port's tree is a fifth of the core tree, which in shift took
@@ -189,6 +213,14 @@ set shift_trim_step    20.0
 set shift_free_scan_enable 1
 set shift_delay_step   70.0
 set shift_delay_max    24
+# In function the partitions' registers sit about 20 ps after the trace
+# registers at FF (release-1.0), and the shadow registers behind their
+# clock gates later still. Aimed level with the trace registers in shift,
+# the partitions' outputs into the shadow registers took 6,345 hold cells
+# (release-1.0); aimed 20 ps after them, as in function, 3,572 (top-22),
+# and 35 ps after them 5,125 with the register port's outputs missing
+# flat shift hold (top-23).
+set shift_partition_lag 20
 
 # ----------------------------------------------------------------------------
 # Routing

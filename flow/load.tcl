@@ -253,8 +253,12 @@ proc read_modes {} {
 # keep scan_input_margin in hand before detailed routing: their minimum
 # input delay is lowered by it for the repair, and the general margin
 # covers the rest.
+# Each entry of shift_output_margins (ports, margin) lowers those outputs'
+# minimum output delay by its margin at every stage, detailed routes
+# included, since its cause is the reference register of the port budgets
+# and not the wire estimates (see the level's settings).
 proc prepare_shift_timing {{estimated 1}} {
-    global shift_free_scan_enable scan_input_margin
+    global shift_free_scan_enable scan_input_margin shift_output_margins
     if {[info exists shift_free_scan_enable] && $shift_free_scan_enable} {
         unset_case_analysis [get_ports scan_en]
         set scan_cells [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
@@ -262,6 +266,11 @@ proc prepare_shift_timing {{estimated 1}} {
     }
     if {$estimated && [info exists scan_input_margin] && $scan_input_margin > 0} {
         set_input_delay {*}[at_mean_arrival scan_clk] -min [expr {-$scan_input_margin}] [get_ports scan_in*]
+    }
+    if {[info exists shift_output_margins]} {
+        foreach {ports margin} $shift_output_margins {
+            set_output_delay {*}[at_mean_arrival scan_clk] -min [expr {-$margin}] [get_ports $ports]
+        }
     }
 }
 
@@ -274,7 +283,9 @@ proc prepare_shift_timing {{estimated 1}} {
 # branch of scan_clk, and gets delay cells on that pin alone until its
 # registers' mean arrival reaches that of the latest branch, the last few
 # picoseconds by smaller trim cells. An insertion of "view" is the
-# partition's own figure at the scene's corner. Parasitics come from
+# partition's own figure at the scene's corner, less shift_partition_lag
+# where the level sets it, so that the partitions' registers land that
+# much after the latest branch. Parasitics come from
 # placement, from the global routes, or (none) from an extraction already
 # read. Shift timing is a matter of hold, so the branches are balanced at
 # the fast corner. A delay cell goes in only where 1.2 of its steps are
@@ -336,13 +347,15 @@ proc pin_location {name} {
 
 proc balance_shift_branches {scene {parasitics placement} {tag ""}} {
     global shift_delays shift_delay_cell shift_trim_cell shift_delay_step shift_trim_step shift_delay_max
+    global shift_partition_lag
     if {![info exists shift_delays]} return
+    set lag [expr {[info exists shift_partition_lag] ? $shift_partition_lag : 0.0}]
     set view [expr {[string match *fast $scene] ? "ff" : "ss"}]
     set branches {}
     set target 0.0
     foreach {delay_pin pattern insertion} $shift_delays {
         if {$insertion eq "view"} {
-            set insertion [block_insertion scan_clk $view shift]
+            set insertion [expr {[block_insertion scan_clk $view shift] - $lag}]
         }
         set domain [get_pins $pattern]
         lappend branches $delay_pin $domain $insertion
