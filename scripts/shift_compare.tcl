@@ -5,7 +5,13 @@
 # which writes the worst shift hold endpoints to COMPARE_FILE, then on the
 # top with the partitions' timing views (COMPARE_SIDE=top), which times the
 # same endpoints and compares. A flat endpoint inside a partition is met at
-# the top on the partition pin that its path enters by.
+# the top on the partition pin that its path enters by; one whose path
+# never leaves its partition has no counterpart at the top and is passed
+# over, so that the list holds the twenty worst endpoints that the top
+# times. Where the endpoint is the same at both levels, its data arrival
+# and required time are compared too and printed beside the slack, so that
+# a difference in the clock reference of a port budget shows apart from a
+# difference in the paths; the verdict rests on the slack alone.
 
 source [file join [file dirname [info script]] flat_load.tcl]
 
@@ -13,6 +19,7 @@ set side      [need_env COMPARE_SIDE]
 set table     [need_env COMPARE_FILE]
 set count     20
 set tolerance 5.0
+set searched  4000
 
 # The partition pin that a path enters by, or its own endpoint in the top.
 proc top_key {path} {
@@ -55,26 +62,34 @@ proc worst_hold_to {name} {
     if {![llength $paths]} {
         error "no hold path to $name in the top"
     }
-    get_property [lindex $paths 0] slack
+    set path [lindex $paths 0]
+    list [get_property $path slack] [get_property $path arrival] [get_property $path required]
 }
 
 run_figure shift_compare {
     if {$side eq "flat"} {
-        set paths [find_timing_paths -path_delay min -group_path_count $count -endpoint_path_count 1 -sort_by_slack]
-        set paths [lrange $paths 0 [expr {$count - 1}]]
-        if {[llength $paths] < $count} {
-            error "only [llength $paths] hold endpoints"
-        }
-        set file [open $table w]
+        set paths [find_timing_paths -path_delay min -group_path_count $searched -endpoint_path_count 1 -sort_by_slack]
+        set rows {}
+        set inside 0
         foreach path $paths {
             set key [top_key $path]
             if {$key eq ""} {
-                set key internal
+                incr inside
+                continue
             }
-            puts $file [format "%s,%s,%.2f" [get_full_name [get_property $path endpoint]] $key [get_property $path slack]]
+            lappend rows [format "%s,%s,%.2f,%.2f,%.2f" [get_full_name [get_property $path endpoint]] $key \
+                [get_property $path slack] [get_property $path arrival] [get_property $path required]]
+            if {[llength $rows] == $count} {
+                break
+            }
         }
+        if {[llength $rows] < $count} {
+            error "only [llength $rows] of the $searched worst hold endpoints reach the top"
+        }
+        set file [open $table w]
+        puts $file [join $rows \n]
         close $file
-        puts "PASS shift_compare_flat: $count endpoints written to $table"
+        puts "PASS shift_compare_flat: $count endpoints written to $table ($inside worse ones inside the partitions passed over)"
     } else {
         set file [open $table]
         set rows [split [string trim [read $file]] \n]
@@ -84,20 +99,26 @@ run_figure shift_compare {
         }
         set misses 0
         set compared 0
-        puts [format "%-64s %-40s %8s %8s %7s" endpoint "top endpoint" flat top diff]
+        puts [format "%-64s %-40s %8s %8s %7s %8s %8s" endpoint "top endpoint" flat top diff arrival required]
         foreach row $rows {
-            lassign [split $row ,] endpoint key flat
-            if {$key eq "internal"} {
-                puts [format "%-64s %-40s %8.1f %8s %7s" $endpoint "inside the partition" $flat -- --]
-                continue
+            if {[llength [split $row ,]] != 5} {
+                error "$table: cannot read the row '$row'"
             }
-            set top [worst_hold_to $key]
+            lassign [split $row ,] endpoint key flat flat_arrival flat_required
+            lassign [worst_hold_to $key] top top_arrival top_required
             set difference [expr {$top - $flat}]
             incr compared
             if {abs($difference) > $tolerance} {
                 incr misses
             }
-            puts [format "%-64s %-40s %8.1f %8.1f %7.1f" $endpoint $key $flat $top $difference]
+            if {$key eq $endpoint} {
+                set arrival  [format %8.1f [expr {$top_arrival - $flat_arrival}]]
+                set required [format %8.1f [expr {$top_required - $flat_required}]]
+            } else {
+                set arrival  --
+                set required --
+            }
+            puts [format "%-64s %-40s %8.1f %8.1f %7.1f %8s %8s" $endpoint $key $flat $top $difference $arrival $required]
         }
         if {!$compared} {
             error "no endpoint of the flat list reaches the top"
