@@ -30,6 +30,10 @@ include model/model.mk
 CI_CHECKS     ?= lock,design,bench,mutants,coverage
 CHECK_JOBS    ?= 4
 CHECK_THREADS ?= 4
+# Jobs of each sign-off run in the check. At four, the top's mutant check
+# waited 13 minutes for a job while the bench and coverage builds held
+# them, and took 1,934 s (27a7c71); at eight its run took 1,190 s.
+CHECK_SIGNOFF_JOBS ?= 7
 CHECK_TIMES   ?= $(BUILD)/check_times.txt
 STEP_TIME      = scripts/step_time.sh $(CHECK_TIMES)
 
@@ -43,7 +47,7 @@ STEP_TIME      = scripts/step_time.sh $(CHECK_TIMES)
 check:
 	@mkdir -p $(BUILD)
 	@echo "start $$(date +%s) load $$(cut -d' ' -f1 /proc/loadavg)" > $(CHECK_TIMES)
-	$(MAKE) --no-print-directory -k -j $(CHECK_JOBS) TOOL_THREADS=$(CHECK_THREADS) SIGNOFF_JOBS=$(CHECK_THREADS) \
+	$(MAKE) --no-print-directory -k -j $(CHECK_JOBS) TOOL_THREADS=$(CHECK_THREADS) SIGNOFF_JOBS=$(CHECK_SIGNOFF_JOBS) \
 	    check-bench check-bench-bad ci-flow check-floorplan check-floorplan-bad check-early
 	@echo "PASS check"
 
