@@ -51,13 +51,19 @@ $(foreach corner,$(FIGURE_CORNERS),$(eval $(call shift_compare_rule,$(corner))))
 figure-shift-compare:
 	@$(MAKE) --no-print-directory -k $(foreach corner,$(FIGURE_CORNERS),figure-shift-compare-$(corner))
 
-# The flat list of SS with every slack 50 ps better must be refused.
+# The flat list of FF with every slack 50 ps better must be refused. The
+# list is written afresh into bad/, so that the case runs whether or not
+# the comparison itself passes; FF is taken because the comparison there
+# met its tolerance on the release 1.1 layouts, so that the refusal comes
+# from the bad input alone.
 .PHONY: bad-shift-compare
-bad-shift-compare: figure-shift-compare-ss
+bad-shift-compare:
 	@mkdir -p $(FIGURES)/bad
-	awk -F, -v OFS=, '{ $$3 = $$3 + 50; print }' $(FIGURES)/shift_compare_ss.csv > $(FIGURES)/bad/shift_compare_ss.csv
-	$(call figure_refused,shift_compare,$(call top_env,shift,ss) COMPARE_SIDE=top \
-	    COMPARE_FILE=$(FIGURES)/bad/shift_compare_ss.csv $(LAYOUT) -threads $(TOOL_THREADS) -no_init -exit scripts/shift_compare.tcl)
+	$(call figure_run,bad/shift_compare_flat_ff,$(call flat_env,shift,ff) COMPARE_SIDE=flat \
+	    COMPARE_FILE=$(FIGURES)/bad/shift_compare_ff.listed.csv $(LAYOUT) -threads $(TOOL_THREADS) -no_init -exit scripts/shift_compare.tcl)
+	awk -F, -v OFS=, '{ $$3 = $$3 + 50; print }' $(FIGURES)/bad/shift_compare_ff.listed.csv > $(FIGURES)/bad/shift_compare_ff.csv
+	$(call figure_refused,shift_compare,$(call top_env,shift,ff) COMPARE_SIDE=top \
+	    COMPARE_FILE=$(FIGURES)/bad/shift_compare_ff.csv $(LAYOUT) -threads $(TOOL_THREADS) -no_init -exit scripts/shift_compare.tcl)
 
 # ----------------------------------------------------------------------------
 # Clocks and crossings at SS in functional mode
