@@ -318,7 +318,14 @@ ran against the datasheet and the RTL, after the plan was fixed.
        ``+test=reset_lane`` (late lane on every port); mutant check of
        both levels, port 27 of 30 and 18 of 20 before, 28 of 30 and 17 of
        20 after; top 27 of 30 and 19 of 20 before, 26 of 30 and 18 of 20
-       after. The last two bench changes came after those runs.
+       after. The last two bench changes came after those runs. On
+       release 1.1 the partition's survivors are the same five; the
+       overrun compare's one (bit 2 of the fill stuck at 0) now misses a
+       seen fill of 12 to 14 words. The seen fill rises by at most one word
+       a core cycle while the lane clock is slower than the core clock, so
+       it passes 11, where the mutant still raises overrun; no case within
+       the specification's clocks reaches it. This was reasoned, not
+       proved, and the mutant stays a survivor.
    * - M8
      - The reader waits for a stalled lane, as it does under a raised
        STALL_LIMIT, and resumes when the writer has lapped it by one or two
@@ -327,13 +334,18 @@ ran against the datasheet and the RTL, after the plan was fixed.
        takes a newer word in place of each lost one and no overrun is
        raised. This came from a surviving mutant of the overrun compare.
      - medium
-     - None yet. An overrun compare lowered by the synchronizer lag
-       (``DEPTH`` - 2) would report it, but takes two words from the room
-       left above the deskew range and the join hold of M6. With the reset
-       STALL_LIMIT of 4 a stopped lane is failed before the others fill,
-       so only a raised limit reaches the case.
-     - open; ``make check-overrun-lap`` (a lone buffer whose reader stops
-       for eight lane blocks, stopped by the pointer check)
+     - The overrun compare is lowered by the synchronizer lag: overrun is
+       raised when the reader sees ``DEPTH`` - 1 words, so a lap by one
+       word is always reported, and a buffer that holds ``DEPTH`` - 1 or
+       ``DEPTH`` words is reported before it loses one. This takes two
+       words from the room left above the deskew range. The bench's join
+       hold and late-lane cases (M6), the failover overrun cases and every
+       other run pass with it at both levels. With the reset STALL_LIMIT
+       of 4 a stopped lane is still failed before the others fill.
+     - closed (commit 5b6a1e2); ``make check-overrun-lap`` (a lone buffer
+       whose reader stops for eight lane blocks, stopped by the pointer
+       check) failed on release 1.0 and passes; the bench passed at both
+       levels (48 and 23 runs) with the change
 
 4. Findings of the layout runs
 ==============================
@@ -391,8 +403,12 @@ figure scripts on the routed layouts.
      - The gates hang one buffer below the core mux, which brings the
        gated registers to 17 to 36 ps after the median, and the
        partitions' branches are aimed 45 ps later to make up for the
-       estimates. Skew 80.8 ps on top-19 and 85.0 ps on the release
-       layout, 15.0 ps in hand.
+       estimates. Skew 80.8 ps on top-19 and 85.0 ps on release 1.0,
+       15.0 ps in hand. With the partition of the overrun fix the gated
+       registers came 55 ps after the median and skew reached 103.3 ps
+       (top-24): the gates themselves, ICGx1 in RVT, take about 103 ps at
+       SS. They now take ICGx2 in SLVT once the tree is built, 36 ps
+       faster: 70.6 ps on top-25, 70.6 ps on release 1.1.
      - core_clk skew across the hierarchy (figure-core-clock)
    * - L5
      - The top's shift constraints created scan_clk on the partitions'
@@ -402,11 +418,11 @@ figure scripts on the routed layouts.
      - high
      - Each partition view joins a functional and a shift view, and
        scan_clk exists at its own port only. The top's shift hold and flat
-       shift timing still differ by up to 37.2 ps on the trace port
-       paths, because the port budgets count from the mean arrival over
-       different registers, and on the release layout flat shift hold
-       misses by 15.0 ps at FF on 34 trace_data outputs (open,
-       figure-shift-compare and figure-flat-timing).
+       shift timing still differ on the port paths, because the port
+       budgets count from a reference register that each session finds
+       among different registers (L9); on release 1.0 flat shift hold
+       missed by 15.0 ps at FF on 34 trace_data outputs. Every endpoint on
+       a partition pin or inside the top agrees within 0.1 ps.
      - figure-shift-compare; flat shift timing at SS and FF
    * - L6
      - 8,018 hold cells in each partition and 11,650 at the top (route-8,
@@ -418,9 +434,11 @@ figure scripts on the routed layouts.
        inputs alone, SI checks left to the shift stages, estimates from
        the kit's extraction rules at the top, scan_clk balanced on
        extracted wires before the repair rounds. 2,539 and 10,152 hold
-       cells on the release layouts (9.7 % and 18.4 %), against an aim of
-       5 % of each level's cells, which is not met. The limits of each class are in the
-       closure record.
+       cells on the release 1.0 layouts (9.7 % and 18.4 %); with the
+       partitions aimed 20 ps late in shift and faster clock gates,
+       2,722 and 7,695 hold cells (10.4 % and 14.3 %) on release 1.1, against an aim of 5 % of
+       each level's cells, which is not met. The limits of each class are
+       in the closure record.
      - scripts/repair_classes.tcl on the routed levels
    * - L7
      - The reset bound of one cycle from the top's ports is ignored by the
@@ -439,3 +457,21 @@ figure scripts on the routed layouts.
      - high
      - Not used. The D inputs stay timed in shift, as sign-off times them.
      - a three-gate case under both timers (closure record, section 4)
+   * - L9
+     - The shift port budgets count from the register nearest the mean
+       scan_clk arrival. The top's sessions find it among the top's own
+       registers, on the core mux's branch that the trace registers share,
+       and credit the trace outputs with up to 46 ps of clock
+       reconvergence pessimism; flat timing finds it inside a partition.
+       The top met trace output hold by 10.1 ps where flat timing missed
+       it by 15.0 ps (release 1.0).
+     - high
+     - The top's shift repairs keep the trace outputs 50 ps and the
+       register port's outputs 15 ps past the top's budget, and the
+       partitions are aimed 20 ps after the trace registers in shift, as
+       in function. Flat shift timing met at SS and FF on top-22, top-24,
+       top-25 and release 1.1. The comparison of the two still differs on
+       port paths by the reference (6.9 ps on the trace_ready input at SS
+       on top-25); the data paths agree.
+     - flat shift timing; figure-shift-compare with arrival and required
+       times apart (closure record, section 6)

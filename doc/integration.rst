@@ -238,16 +238,16 @@ the two levels add.
    :end-before: .. end bumps
 
 The drop and power of the release run's whole sign-off runs are given
-below. They were taken on the partition of route-17 and the top of top-20,
-and are not measured by the generator.
+below. They were taken on the partition of route-18 and the top of top-25
+(release 1.1), and are not measured by the generator.
 
 ===================================  ====================  ============
 Figure                               Value                 Run
 ===================================  ====================  ============
-worst static IR drop, top            1.02 % (share 2 %)    signoff-15
-worst static IR drop, partition      0.73 % (share 1 %)    signoff-14
-total power, workload activity       197.2 mW              signoff-15
-partition power, workload activity   13.5 mW               signoff-14
+worst static IR drop, top            1.02 % (share 2 %)    signoff-17
+worst static IR drop, partition      0.83 % (share 1 %)    signoff-16
+total power, workload activity       197.1 mW              signoff-17
+partition power, workload activity   13.6 mW               signoff-16
 ===================================  ====================  ============
 
 7. SRAM
@@ -298,13 +298,18 @@ with flat timing across the hierarchy.
    :start-after: .. begin figures
    :end-before: .. end figures
 
-Flat shift timing across the hierarchy meets hold at SS (+18.7 ps) and
-misses it by 15.0 ps at FF on 34 trace_data outputs in the release run
-(figures-5), which the top's own shift timing meets. Because the block's
-output budget counts from the mean scan_clk arrival of the top's own
-registers, the chip must take the trace outputs' shift hold from flat
-timing, or allow 15 ps at FF more than the budget gives. That miss stands
-in ``signoff/pending`` under ``figure-flat-timing``.
+Flat shift timing across the hierarchy meets hold at SS (+14.4 ps) and
+FF (+5.8 ps) in the release run (figures-6). The block's shift port
+budgets count from the register nearest the mean scan_clk arrival, which
+the top's own timing finds among the top's registers and flat timing
+among all registers of both levels; the two references differ by up to
+43 ps on the trace outputs (closure record, section 6). The layout keeps
+the trace outputs' shift hold 50 ps and the register port outputs' 15 ps
+past the top's budget, so that both readings meet it. A chip that times
+the block from its Liberty view reads the top's reference; the
+``trace_ready`` input's paths read 6.9 ps more hold there at SS than in
+flat timing, which stands in ``signoff/pending`` under
+``figure-shift-compare``.
 
 10. Hand-off views
 ==================

@@ -159,3 +159,47 @@ partition, and 32 min 17 s at commit 27a7c71, with the machine otherwise
 near idle for most of it. The top's mutant check took 1,934 s and the
 partition's 1,623 s, so the mutant checks, not the layout, still hold the
 time above the 20-minute aim.
+
+7. Sign-off steps at seven jobs
+===============================
+
+The sign-off steps of the check now run at seven jobs each
+(``CHECK_SIGNOFF_JOBS``, commit 08a9a6b); the layout and early checks keep
+four threads. Alone at eight jobs beside layout runs, the top's step had
+taken 1,190 s, against 1,934 s at four (27a7c71): at four jobs its mutant
+check waited about 13 minutes for a job while the bench and coverage
+builds held them.
+
+``.ci/run`` ran on a clean clone of commit f0dee85 with an empty HOME
+(``env -i HOME=$(mktemp -d) PATH=$PATH bash .ci/run``), from 00:33:08 UTC
+on 26 December, on an otherwise idle machine (load 0.00 at the start), and
+passed.
+
+=========================================  ==========  ==========  ==============
+Step                                       Start       Wall (s)    Load at start
+=========================================  ==========  ==========  ==============
+Sign-off run of ``lmon_port`` (--only)     00:33:08    1,106       0.00
+Sign-off run of ``lmon`` (--only)          00:33:08    1,294       0.00
+Layout, from the start to the top's        00:33:08    299
+placement
+Early check of ``lmon_port``               00:34:24    180         10.48
+Early check of ``lmon``                    00:37:01    170         8.05
+Whole ``.ci/run``                          00:33:08    1,294
+=========================================  ==========  ==========  ==============
+
+Inside the two sign-off runs (seconds):
+
+===========  ======  =====  ========  =======
+Level        design  bench  coverage  mutants
+===========  ======  =====  ========  =======
+lmon_port    7       471    468       1,104
+lmon         8       487    499       1,292
+===========  ======  =====  ========  =======
+
+The check took 21 min 34 s, against 32 min 17 s at 27a7c71 on a machine
+that was near idle for most of that run. It is still 94 s above the
+20-minute aim, which is not met. The top's mutant check holds it: its
+mutated bench is one Verilator build whose compile took about twelve
+minutes beside the other builds and layout runs in the experiment above
+(22:29 to 22:42 UTC), before any mutant ran. The mutants and the way they
+are built are the sign-off command's.

@@ -10,7 +10,8 @@ This record follows the layouts from route-8 and top-14 (signoff-12,
 signoff-13, figures-4) through the trials route-9 to route-16 and top-15
 to top-19, to the release run (release-1.0), which rebuilt both levels
 from a clean checkout with the RTL fixes of the realign and join cases
-(review rows M2 and M6). Every trial was built by ``make`` into a build
+(review rows M2 and M6). Section 6 follows release 1.0 through the
+trials top-21 to top-25 and route-18 to the closing run (release-1.1). Every trial was built by ``make`` into a build
 folder of its own, at four threads. The class tables come from
 ``scripts/repair_classes.tcl``, the clock figures from
 ``scripts/core_clock.tcl`` (SS, late, extracted wires) and flat timing
@@ -118,7 +119,9 @@ or in the top's own chains agrees within 0.1 ps. Flat timing is the
 reference, so flat shift timing at FF stays open as figure-flat-timing.
 The fix that remains is a hold margin on the top's shift outputs and
 trace inputs in its shift repairs, as the scan inputs have, or port
-budgets that count from the mean over both levels.
+budgets that count from the mean over both levels. Section 6 traces the
+difference to the budgets' reference register and gives the fix and its
+result on release 1.1, where flat shift timing passes at SS and FF.
 
 2. Hold and repair cells by cause
 =================================
@@ -310,3 +313,189 @@ something misses. On route-15 and top-19 it found nothing to fix::
 The lines above are the top's (top-19). On top-17 it placed six delay
 cells on the scan_clk branches and routed them with the repair rounds,
 with 0 misses after.
+
+6. Shift port budgets, the partitions' shift aim and the clock gates
+====================================================================
+
+This section follows release 1.0 (top-20) through the trials top-21 to
+top-25 to the closing run (release-1.1). top-21 to top-23 were built on
+the release partition (route-17) from its 7_cts or 7_shift database;
+route-18 is the partition of the overrun fix (commit 5b6a1e2, review row
+M8), and top-24 and top-25 were built on it.
+
+6.1 Cause of the flat shift miss
+--------------------------------
+
+On the release layouts the worst trace output, ``trace_data[79]``, was
+timed in the top's own session (the partitions by their FF view) and in
+flat timing, at FF in shift:
+
+==========================================  ==================  ==================
+Item (ps)                                   Top                 Flat
+==========================================  ==================  ==================
+Data arrival                                436.5               436.5
+Reference register (nearest the mean)       u_port2_shadow      a lane register
+                                            .flit_hold[103]     of u_port1
+Its scan_clk arrival                        455.2               445.1
+Clock reconvergence pessimism credited      38.9                3.7
+Required time                               426.3               451.5
+Slack                                       +10.1               -15.0
+==========================================  ==================  ==================
+
+Both sessions read the same constraints, whose shift port budgets count
+from the register nearest the mean scan_clk arrival (the sign-off
+command's ``at_mean_arrival``). The top finds it among its own 7,476
+registers, whose mean is 425.8 ps, on the core mux's branch that the trace
+registers share, so the shared clock path earns the trace outputs 38.9 ps
+of reconvergence pessimism. Flat timing finds it among all 37,588
+registers (mean 415.7 ps), inside a partition, where the trace registers
+share only the first buffers of the trunk. The flow's sessions, which
+load SS and FF together, took ``u_port0_stamp.flit_record[78]`` and
+credited 46.0 ps. The data paths agree to the picosecond. The mean
+scan_clk arrival of each group of registers at FF, flat, on the release
+layouts, against core_clk in function:
+
+====================  ========  ===============  ===============
+Group                 Sinks     shift, scan_clk  func, core_clk
+====================  ========  ===============  ===============
+u_trace               1,897     408.8            253.7
+u_port0 to u_port3    7,528     411.2 to 416.4   270.1 to 276.4
+                      (3,192)
+u_port0_shadow to     819       421.8 to 452.3   266.7 to 297.2
+u_port3_shadow
+u_counters            1,024     434.4            279.3
+====================  ========  ===============  ===============
+
+In function the partitions' registers sit about 20 ps after the trace
+registers; in shift the balance aimed them level with them, so the
+shadow registers, which sit behind their clock gates, were further
+behind the partitions' outputs that they capture in shift than in
+function.
+
+6.2 Fixes
+---------
+
+* The top's shift repairs (7_shift, 8_shift, the repair rounds on
+  extracted wires and the ECO stage) lower the minimum output delay of
+  the trace outputs by 50 ps and of the register port's outputs by 15 ps
+  (``shift_output_margins`` in ``flow/lmon.tcl``), so that their hold
+  holds against the reference that flat timing takes. The figures are the
+  differences measured on top-22, 42.6 ps and 6.1 ps, with a few ps in
+  hand. The hand-off constraints and the sign-off runs are unchanged, and
+  so is the top's Liberty view: its FF shift view, written again from the
+  release 1.1 layout without the margins, was the same file.
+* The partitions are aimed 20 ps after the trace registers in shift
+  (``shift_partition_lag``), as in function.
+* ``scripts/shift_compare.tcl`` passes over endpoints whose paths never
+  leave a partition and keeps the twenty worst that the top times: on
+  top-22 at SS all twenty of the old list lay inside the partitions and
+  the check could not run. It prints the data arrival and required time
+  of each endpoint that is the same at both levels beside the slack.
+* With the partition of the overrun fix, core_clk skew across the
+  hierarchy reached 103.3 ps (top-24): the gated shadow registers came at
+  507.4 to 538.3 ps, 55 ps after the median of the top's registers,
+  behind ICGx1 gates (RVT) of about 103 ps at SS. The same branch was
+  timed with each gate in its place: ICGx2, ICGx3, ICGx4, ICGx5 and ICGx8DC
+  in LVT gave 513.5, 516.5, 519.8, 524.0 and 515.7 ps at the latest
+  register, ICGx2, ICGx3 and ICGx2p67DC in SLVT 502.3, 505.0 and
+  505.3 ps, against 538.3 ps. The gates on the core tree now take ICGx2
+  in SLVT once the tree is built (``clock_gate_cell``).
+
+6.3 Trials
+----------
+
+Flat timing and clock figures come from the project's scripts on each
+layout; hold cells from ``scripts/repair_classes.tcl``.
+
+=========  =========  ==============================  ===============  =========  ======  ===============
+Run        Partition  Settings                        Flat shift hold  Flat func  Skew    Hold cells
+                                                      SS / FF (ps)     hold FF    (ps)    (share)
+=========  =========  ==============================  ===============  =========  ======  ===============
+top-20     route-17   release 1.0                     +18.7 / -15.0    +1.7       85.0    10,152 (18.4 %)
+top-21     route-17   trace outputs 40 ps             +7.2 / +5.9      +6.7       84.5    10,396 (18.8 %)
+top-22     route-17   trace outputs 50 ps, lag 20 ps  +23.8 / +3.1     +6.7       76.8    7,169 (13.8 %)
+top-23     route-17   trace outputs 60 ps, lag 35 ps  +23.8 / -8.8     +6.7       83.0    8,789 (16.3 %)
+top-24     route-18   trace 50, register port 15,     +25.5 / +5.8     +5.8       103.3   7,696 (14.5 %)
+                      lag 20 ps
+top-25     route-18   as top-24, ICGx2 SLVT gates     +14.4 / +5.8     +5.8       70.6    7,695 (14.3 %)
+=========  =========  ==============================  ===============  =========  ======  ===============
+
+The closing run (release-1.1) rebuilt route-18 and top-25 from a clean
+checkout with the same netlists, and the whole sign-off gave SIGNOFF PASS
+at both levels (signoff-16, signoff-17; ``runs/release_1_1.rst``).
+
+top-23 missed flat shift hold on ``reg_ack`` and ``reg_rdata``, which had
+no margin: the later partitions moved the flat reference later. Its
+partition-pin hold cells fell in the first shift repair (817 against
+2,080 on top-22) and rose in the functional repair on the global routes
+(2,259 against 717), so the lag was kept at 20 ps. On top-25 the shift
+comparison met its 5 ps at FF on twenty endpoints and missed at SS on 13
+of them, all ``u_trace.trace_record`` D inputs behind the ``trace_ready``
+input, whose data arrival differs by 6.9 ps between the two sessions
+while the required time agrees: the input budget counts from the
+reference register too. Every other endpoint agreed within 0.1 ps.
+
+6.4 Classes on release 1.1
+--------------------------
+
+The classes of section 2 on the release 1.1 layouts (route-18, top-25),
+against release 1.0 (cells added in all stages):
+
+========================================  =================  =================
+Class                                     lmon_port          lmon
+                                          1.0 / 1.1          1.0 / 1.1
+========================================  =================  =================
+Lane inputs against 0 ps at the pin       1,689 / 1,702      0 / 0
+Scan chain hops                           205 / 211          360 / 386
+D inputs of scan flip-flops               276 / 334          487 / 417
+Scan inputs                               62 / 32            86 / 71
+Shift outputs                             0 / 1              18 / 359
+Resets, removal                           33 / 19            96 / 104
+SRAM inputs                               0 / 0              2,649 / 1,266
+Crossings between the levels              0 / 0              6,345 / 5,003
+Scan clock balance                        9 / 9              68 / 71
+Wire and slew repair, band under SRAMs    0 / 0              3,324 / 3,180
+Hold cells of the routed level (share)    2,539 / 2,722      10,152 / 7,695
+                                          (9.7 / 10.4 %)     (18.4 / 14.3 %)
+========================================  =================  =================
+
+The top's hold cells fell by a quarter. Crossings fell by 1,342 with the
+partitions 20 ps late in shift. The SRAM inputs fell by 1,383: the SRAM
+clock pins are taken at the mean of the top's registers, which came
+earlier with the new tree, and sat at 464.8 ps at the median against
+496.2 ps on release 1.0 (SS, late). The shift outputs rose by 341 for the
+margins of section 6.2.
+Of the 5,003 crossing cells, 4,631 stand on the partitions' flit_data
+outputs into the D inputs of the shadow registers (``u_port*/flit_data[*]
+-> SDFH/D``), 1,569 placed in the first shift repair and 2,881 in the
+second: in shift those D inputs are deselected by SE, but the library's
+unconditional check times them and sign-off reads it (review row L8), and
+the partitions' registers sit 20 ps after the trace registers there.
+The partition moved little with the overrun fix. The aim of 5 % is not
+met at either level: lane inputs (1,702, set by the specification's 0 ps
+minimum at the lane pins) hold 6.5 % of the partition's cells on their
+own, and the shift D checks of the flit_data crossings 8.6 % of the top's.
+
+6.5 Clock margins on release 1.1
+--------------------------------
+
+Insertion of each class of core_clk sinks at SS, late, on extracted wires
+(``scripts/core_clock.tcl``, ps):
+
+=====================  ======  ======================  ======================
+Class                  Sinks   top-24 min/median/max   release 1.1 (top-25)
+                                                       min/median/max
+=====================  ======  ======================  ======================
+top registers          5,348   435.0 / 468.3 / 492.2   431.4 / 464.3 / 489.9
+gated top registers    2,048   507.4 / 522.9 / 538.3   463.0 / 472.7 / 501.9
+SRAM clock pins        16      451.1 / 468.9 / 486.3   449.8 / 464.8 / 483.5
+u_port0 registers      3,192   476.6 / 485.6 / 496.6   473.9 / 482.9 / 493.8
+u_port1 registers      3,192   476.6 / 485.6 / 496.5   474.2 / 483.2 / 494.1
+u_port2 registers      3,192   475.2 / 484.2 / 495.1   473.5 / 482.5 / 493.4
+u_port3 registers      3,192   474.8 / 483.8 / 494.7   473.0 / 482.0 / 493.0
+=====================  ======  ======================  ======================
+
+Skew across the hierarchy is 70.6 ps against the limit of 100 ps (29.4 ps
+in hand) and insertion 501.9 ps against 600 ps (98.1 ps in hand). The
+earliest sink is a trace FIFO register at 431.4 ps; the latest are the
+partitions' and the gated shadow registers, within 8 ps of each other.

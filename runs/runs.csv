@@ -72,3 +72,14 @@ signoff-15,lmon,whole sign-off,+11.2,0,+9.8,0,0,7187,top-20 with route-17; SIGNO
 figures-5,both,project figures,+17.1,0,-15.0,,,,route-17 and top-20; flat func met at SS and FF; flat shift FF -15.0 ps on trace_data; skew 85.0 ps; shift comparison beyond 5 ps
 views-1,both,hand-off views,,,,,,,route-17 and top-20; Liberty within 5 ps of flat timing at SS TT FF; LEF pins match GDS labels at both levels
 release-1.0,both,release run,,,,,,,make -k signoff from a clean checkout of 9af3e62; 106 min 47 s; SIGNOFF PASS at both levels; three listed misses
+top-21,lmon,detailed routing,+13.7,0,+13.0,0,0,,route-17; trace outputs repaired 40 ps past the shift budget; flat shift +7.2 SS / +5.9 FF; skew 84.5 ps; 10396 hold cells of 55429
+top-22,lmon,detailed routing,+42.4,0,+14.1,0,0,,route-17; trace outputs 50 ps; partitions 20 ps late in shift; flat shift +23.8 / +3.1; skew 76.8 ps; 7169 hold cells of 52035
+top-23,lmon,detailed routing,+65.7,0,+13.4,0,0,,route-17; trace outputs 60 ps; partitions 35 ps late; flat shift FF -8.8 ps on reg_ack; 8789 hold cells of 53768; not kept
+route-18,lmon_port,detailed routing,+22.2,0,+10.6,0,0,,overrun compare at DEPTH-2 (5b6a1e2); 2722 hold cells of 26275; ECO nothing left; same layout as release-1.1
+top-24,lmon,detailed routing,+36.8,0,+14.0,0,0,,route-18; trace 50 and register port 15 ps; lag 20 ps; flat timing met; core_clk skew 103.3 ps over the limit; 7696 hold cells of 53167
+top-25,lmon,detailed routing,+31.9,0,+14.3,0,0,,route-18; as top-24 with ICGx2 SLVT gates; skew 70.6 ps; flat timing met; 7695 hold cells of 53636; same layout as release-1.1
+signoff-16,lmon_port,whole sign-off,+28.4,0,+5.2,0,0,4773,route-18; SIGNOFF PASS; IR drop 0.83 %; die 7032 um2; figures recorded in runs/signoff.csv
+signoff-17,lmon,whole sign-off,+37.5,0,+8.7,0,0,7028,top-25 with route-18; SIGNOFF PASS; IR drop 1.02 %; die 62529 um2; figures recorded in runs/signoff.csv
+figures-6,both,project figures,+23.3,0,+5.8,,,,route-18 and top-25; flat timing met in both modes at SS and FF; skew 70.6 ps; shift comparison beyond 5 ps at SS on 13 trace_ready paths
+views-2,both,hand-off views,,,,,,,route-18 and top-25; Liberty within 5 ps of flat timing at SS TT FF; LEF pins match GDS labels at both levels
+release-1.1,both,release run,,,,,,,make -k signoff from a clean checkout of de63515; 100 min 3 s; SIGNOFF PASS at both levels; one listed miss
