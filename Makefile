@@ -27,34 +27,43 @@ include model/model.mk
 # partition through placement with its equivalence proof, the floorplan and
 # scan targets, and the early constraint check of each level.
 
-CI_CHECKS     ?= lock,design,bench,mutants,coverage
-CHECK_JOBS    ?= 4
+CI_CHECKS     ?= lock,design,bench,coverage
+CI_MUTANTS    ?= mutants
+CHECK_JOBS    ?= 6
 CHECK_THREADS ?= 4
-# Jobs of each sign-off run in the check. At four, the top's mutant check
-# waited 13 minutes for a job while the bench and coverage builds held
-# them, and took 1,934 s (27a7c71); at eight its run took 1,190 s.
-CHECK_SIGNOFF_JOBS ?= 7
+# Each level's mutant check is a sign-off run of its own beside the run of
+# its lock, design, bench and coverage checks. In one run at seven jobs the
+# top's mutant check waited 7 minutes for its first job while the bench and
+# coverage builds held them, and the check took 1,294 s (f0dee85). The
+# mutant runs take most jobs once their bench is built.
+CHECK_BENCH_JOBS  ?= 3
+CHECK_MUTANT_JOBS ?= 8
 CHECK_TIMES   ?= $(BUILD)/check_times.txt
 STEP_TIME      = scripts/step_time.sh $(CHECK_TIMES)
 
-.PHONY: check check-bench check-bench-bad check-early
-.PHONY: $(addprefix check-bench-,lmon_port lmon) $(addprefix check-early-,lmon_port lmon)
+.PHONY: check check-bench check-mutants check-bench-bad check-early
+.PHONY: $(addprefix check-bench-,lmon_port lmon) $(addprefix check-mutants-,lmon_port lmon)
+.PHONY: $(addprefix check-early-,lmon_port lmon)
 
-# The two sign-off runs take most of the time, so they start first and the
-# layout and its checks share the other two jobs. The job count and every
+# The four sign-off runs take most of the time, so they start first and the
+# layout and its checks share the other two jobs. The job counts and every
 # tool's threads are fixed, so that runs on an idle machine repeat. With -k
 # every step runs, and any failure still fails the check.
 check:
 	@mkdir -p $(BUILD)
 	@echo "start $$(date +%s) load $$(cut -d' ' -f1 /proc/loadavg)" > $(CHECK_TIMES)
-	$(MAKE) --no-print-directory -k -j $(CHECK_JOBS) TOOL_THREADS=$(CHECK_THREADS) SIGNOFF_JOBS=$(CHECK_SIGNOFF_JOBS) \
-	    check-bench check-bench-bad ci-flow check-floorplan check-floorplan-bad check-early
+	$(MAKE) --no-print-directory -k -j $(CHECK_JOBS) TOOL_THREADS=$(CHECK_THREADS) SIGNOFF_JOBS=$(CHECK_THREADS) \
+	    check-bench check-mutants check-bench-bad ci-flow check-floorplan check-floorplan-bad check-early
 	@echo "PASS check"
 
 check-bench: check-bench-lmon_port check-bench-lmon
+check-mutants: check-mutants-lmon_port check-mutants-lmon
 
 $(addprefix check-bench-,lmon_port lmon): check-bench-%:
-	$(STEP_TIME) bench-$* $(SIGNOFF) run signoff/$*.toml --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_$*
+	$(STEP_TIME) bench-$* $(SIGNOFF) run signoff/$*.toml --only $(CI_CHECKS) -j $(CHECK_BENCH_JOBS) --out $(BUILD)/signoff/ci_$*
+
+$(addprefix check-mutants-,lmon_port lmon): check-mutants-%:
+	$(STEP_TIME) mutants-$* $(SIGNOFF) run signoff/$*.toml --only $(CI_MUTANTS) -j $(CHECK_MUTANT_JOBS) --out $(BUILD)/signoff/ci_mutants_$*
 
 # The elastic buffer's pointer check must stop a reader that steps past
 # its write pointer.
