@@ -203,3 +203,42 @@ mutated bench is one Verilator build whose compile took about twelve
 minutes beside the other builds and layout runs in the experiment above
 (22:29 to 22:42 UTC), before any mutant ran. The mutants and the way they
 are built are the sign-off command's.
+
+8. Mutant checks as runs of their own
+=====================================
+
+In the run of section 7 the top's mutant check queued its first step (a
+two-second Yosys call) at 00:33:40 and ran it at 00:40:46, once the bench
+and coverage builds of the same run freed a job; its mutated bench then
+built until 00:47:04 and the mutant runs ended at 00:54:41. Each level's
+mutant check is now a sign-off run of its own (``--only mutants`` at eight
+jobs, ``CHECK_MUTANT_JOBS``) beside the run of its lock, design, bench and
+coverage checks (three jobs, ``CHECK_BENCH_JOBS``), and the check's make
+runs six jobs (commit 626dd45). Every check runs once, as before.
+
+``.ci/run`` ran on a clean clone of that change (9b063f7 with the new
+Makefile, whose content is that of 626dd45) with an empty HOME, from
+00:59:55 UTC, with a load of 0.61 at the start from the end of other
+work, and passed.
+
+=========================================  ==========  ==========
+Step                                       Start       Wall (s)
+=========================================  ==========  ==========
+Mutants of ``lmon_port``                   00:59:55    783
+Lock, design, bench, coverage of           00:59:55    864
+``lmon_port``
+Mutants of ``lmon``                        00:59:55    867
+Lock, design, bench, coverage of ``lmon``  00:59:55    894
+Layout, from the start to the top's        00:59:55    350
+placement
+Early check of ``lmon_port``               01:01:16    231
+Early check of ``lmon``                    01:04:29    186
+Whole ``.ci/run``                          00:59:55    894
+=========================================  ==========  ==========
+
+The check took 14 min 54 s, within the 20-minute aim. The load peaked
+at about 15 on the 15 cores while all four sign-off runs and the layout
+ran. Mutants caught (86.7 and 95.0 % at the top, 93.3 and 85.0 % in the
+partition) and coverage (100 and 97.8 %, 100 and 97.0 %) are those of the
+single runs. The bench and coverage runs now set the length, at three
+jobs each.

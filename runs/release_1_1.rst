@@ -29,7 +29,8 @@ Against release 1.0 (commit 9af3e62) it carries:
   (commit de63515).
 
 Later commits change the bad case of the shift comparison (f0dee85), the
-job count of the CI check's sign-off steps, and the documents and records.
+CI check's sign-off steps (08a9a6b, 626dd45), and the documents and
+records.
 
 ==============  =========  ==================================================
 Run             Level      What it is

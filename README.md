@@ -26,9 +26,9 @@ repairs held past the port budgets' reference register, the partitions
 aimed 20 ps after the trace registers in shift, and faster clock gates on
 the core tree ([runs/closure.rst](runs/closure.rst), section 6). Its
 layouts are those of the trials route-18 and top-25 (the same routed
-netlists). Later
-commits change the bad case of the shift comparison, the job count of the
-CI check's sign-off steps, and the documents and records only.
+netlists). Later commits change the bad case of the shift comparison, the
+CI check's sign-off steps (job counts, and the mutant checks in runs of
+their own), and the documents and records only.
 
 Every one of the project's scripts passes on the release layouts but one:
 the top's own shift hold and flat shift timing differ by 6.9 ps at SS on
@@ -117,11 +117,10 @@ Closed:
   LEF's pins to the GDS labels (`make check-views`, each with a bad input
   that is refused). The sign-off command does not judge a block's Liberty
   against its layout, so that check is the project's own.
-- CI (`make check`) on a clean checkout: passed in 21 min 34 s at f0dee85
-  on an otherwise idle machine, with the sign-off steps at seven jobs
-  (32 min 17 s at 27a7c71), against an aim of 20 minutes, which is not
-  met. The top's mutant check (1,292 s) sets its length
-  ([runs/ci_times.rst](runs/ci_times.rst)).
+- CI (`make check`) on a clean checkout: passed in 14 min 54 s with each
+  level's mutant check as a sign-off run of its own (commit 626dd45), from
+  an idle start, within the 20-minute aim (21 min 34 s at f0dee85, 32 min
+  17 s at 27a7c71; [runs/ci_times.rst](runs/ci_times.rst)).
 
 Open (each in [signoff/pending](signoff/pending) or
 [doc/design_review.rst](doc/design_review.rst)):
@@ -146,7 +145,7 @@ Open (each in [signoff/pending](signoff/pending) or
 
 The test command is `make check`, which CI runs through `.ci/run`. It runs
 the sign-off command's lock, design, bench, mutant and coverage checks at
-both levels, takes the partition through global placement and scan stitching
+both levels (the mutants in sign-off runs of their own), takes the partition through global placement and scan stitching
 and proves the stitched netlist equal to the RTL, holds both placed levels
 to the floorplan and scan targets (and shows that a bad case is refused),
 shows the pointer check refusing a fault, and runs the early constraint
