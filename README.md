@@ -35,8 +35,8 @@ the top's own shift hold and flat shift timing differ by 6.9 ps at SS on
 the D inputs of 13 trace registers behind the `trace_ready` input, beyond
 the comparison's 5 ps, because the input budget counts from a reference
 register that the top's timing finds among its own registers and flat
-timing among all of them. The data paths agree, and flat shift timing
-itself passes at SS and FF. The block is therefore **not signed off as a
+timing among all of them. The paths' own delays agree, and flat shift
+timing itself passes at SS and FF. The block is therefore **not signed off as a
 whole**; the item is in [signoff/pending](signoff/pending).
 
 ## Targets and results
@@ -111,7 +111,9 @@ Closed:
   Gray buses, latency, SLVT share, scan shift through every chain, the
   four-state check and the elastic-buffer lap case all pass on the release
   layouts (figures-6), and each refuses its bad input (`make
-  figures-bad`). The ECO stage left nothing to fix at either level.
+  figures-bad`). Clock-path slew is skipped, as the constraints set no
+  clock-path limit; sign-off's clock-pin slew check passes. The ECO stage
+  placed one scan_clk delay cell at each level and left no miss.
 - Hand-off views of both levels (`make views`), with the partition's
   Liberty held to flat timing of its layout at SS, TT and FF and every
   LEF's pins to the GDS labels (`make check-views`, each with a bad input
@@ -129,8 +131,9 @@ Open (each in [signoff/pending](signoff/pending) or
   on 13 trace register inputs behind `trace_ready` (figure-shift-compare),
   beyond the comparison's 5 ps. The port budgets count from the register
   nearest the mean scan_clk arrival, which each session finds among the
-  registers that it sees; the data arrivals agree and every endpoint on a
-  partition pin or inside the top agrees within 0.1 ps (review row L9).
+  registers that it sees. The whole difference lies in the input's
+  arrival, which counts from that register; the required times agree,
+  and every other endpoint agrees within 0.1 ps (review row L9).
   The trace and register port outputs are repaired past the difference,
   so flat shift timing passes; the comparison itself stays a listed miss.
 - Hold cells are 10.4 % of the partition's cells and 14.3 % of the top's,
