@@ -94,6 +94,19 @@ set ::clock_tree_built 1
 read_sdc $flat_sdc
 set_propagated_clock [all_clocks]
 
+# A script that sets record_port_reference before sourcing this file gets
+# the register that the shift port budgets count from, found again here in
+# the state in which the constraints found it (scan_en still held).
+if {[info exists ::record_port_reference] && $flat_mode eq "shift"} {
+    set reference_words [at_mean_arrival scan_clk]
+    set at [lsearch -exact $reference_words -reference_pin]
+    if {$at < 0} {
+        puts "FAIL setup: the shift port budgets have no reference register"
+        exit 1
+    }
+    set ::port_reference [lindex $reference_words [expr {$at + 1}]]
+}
+
 # The timer passes no clock edge through a clock gate whose test enable is
 # held at 1, which in shift would leave every gated register untimed. scan_en
 # is therefore left free, and the scan flip-flops' own SE pins are held at 1

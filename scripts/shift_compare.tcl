@@ -11,8 +11,12 @@
 # times. Where the endpoint is the same at both levels, its data arrival
 # and required time are compared too and printed beside the slack, so that
 # a difference in the clock reference of a port budget shows apart from a
-# difference in the paths; the verdict rests on the slack alone.
+# difference in the paths; the verdict rests on the slack alone. Each side
+# also names the register that its port budgets count from (the register
+# nearest the mean scan_clk arrival among the registers that it sees) with
+# that register's early and late clock arrival, in COMPARE_FILE.reference.
 
+set record_port_reference 1
 source [file join [file dirname [info script]] flat_load.tcl]
 
 set side      [need_env COMPARE_SIDE]
@@ -66,8 +70,17 @@ proc worst_hold_to {name} {
     list [get_property $path slack] [get_property $path arrival] [get_property $path required]
 }
 
+# Name, early and late scan_clk arrival of the budgets' reference register.
+proc reference_row {side} {
+    set pin $::port_reference
+    format "%s,%s,%.2f,%.2f" $side [get_full_name $pin] [early_arrival $pin] [late_arrival $pin]
+}
+
 run_figure shift_compare {
     if {$side eq "flat"} {
+        set file [open $table.reference w]
+        puts $file [reference_row flat]
+        close $file
         set paths [find_timing_paths -path_delay min -group_path_count $searched -endpoint_path_count 1 -sort_by_slack]
         set rows {}
         set inside 0
@@ -94,6 +107,19 @@ run_figure shift_compare {
         set file [open $table]
         set rows [split [string trim [read $file]] \n]
         close $file
+        set file [open $table.reference]
+        set references [list [string trim [read $file]] [reference_row top]]
+        close $file
+        foreach row $references {
+            if {[llength [split $row ,]] != 4} {
+                error "$table.reference: cannot read the row '$row'"
+            }
+            lassign [split $row ,] where pin early late
+            puts [format "reference register, %-4s %-60s early %8.1f late %8.1f" $where $pin $early $late]
+        }
+        set flat_early [lindex [split [lindex $references 0] ,] 2]
+        set top_early  [lindex [split [lindex $references 1] ,] 2]
+        puts [format "reference register, early arrival top - flat: %.1f ps" [expr {$top_early - $flat_early}]]
         if {[llength $rows] < $count} {
             error "$table holds [llength $rows] rows, not $count"
         }
