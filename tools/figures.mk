@@ -62,6 +62,7 @@ bad-shift-compare:
 	$(call figure_run,bad/shift_compare_flat_ff,$(call flat_env,shift,ff) COMPARE_SIDE=flat \
 	    COMPARE_FILE=$(FIGURES)/bad/shift_compare_ff.listed.csv $(LAYOUT) -threads $(TOOL_THREADS) -no_init -exit scripts/shift_compare.tcl)
 	awk -F, -v OFS=, '{ $$3 = $$3 + 50; print }' $(FIGURES)/bad/shift_compare_ff.listed.csv > $(FIGURES)/bad/shift_compare_ff.csv
+	cp $(FIGURES)/bad/shift_compare_ff.listed.csv.reference $(FIGURES)/bad/shift_compare_ff.csv.reference
 	$(call figure_refused,shift_compare,$(call top_env,shift,ff) COMPARE_SIDE=top \
 	    COMPARE_FILE=$(FIGURES)/bad/shift_compare_ff.csv $(LAYOUT) -threads $(TOOL_THREADS) -no_init -exit scripts/shift_compare.tcl)
 
