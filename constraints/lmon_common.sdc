@@ -9,6 +9,14 @@ set_timing_derate -early 0.95
 set_timing_derate -late  1.05
 
 # ----------------------------------------------------------------------------
+# Clock-path slew
+# ----------------------------------------------------------------------------
+# A tenth of the core clock's period, on every pin of every clock network
+# at every corner. The trees are built to it at SS, and the project's
+# clock-slew figure reads every clock pin of the routed hierarchy against it.
+set_max_transition -clock_path 100 [all_clocks]
+
+# ----------------------------------------------------------------------------
 # Port drivers and loads
 # ----------------------------------------------------------------------------
 # Timing views are written with SDC_NO_DRIVERS set, because a view would

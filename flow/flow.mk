@@ -4,7 +4,10 @@
 # Included by the top Makefile after tools/tools.mk. Each stage reads the
 # checkpoint of the stage before it and writes its own .odb, .def and .v.
 
-STAGE_DEPS = flow/load.tcl flow/$(1).tcl
+STAGE_DEPS = flow/load.tcl flow/$(1).tcl $(LEVEL_CONSTRAINTS)
+
+# Every stage reads its level's constraints of both modes.
+LEVEL_CONSTRAINTS = constraints/lmon_common.sdc $(wildcard constraints/$(1)_func.sdc constraints/$(1)_shift.sdc)
 
 # ----------------------------------------------------------------------------
 # Stages of one level
