@@ -333,6 +333,37 @@ proc nearest_arrival {iterm target candidates reach {taken {}}} {
     return [expr {$best eq "" ? $nearest : $best}]
 }
 
+# The one net below the mux spans the die, and a gate at its far end saw
+# 169 to 218 ps of clock slew at SS on release 1.1 (the rest of the tree
+# 76 ps at most). Repeaters, evenly spaced on the straight line from the
+# net's driver, cut each gate's wire into pieces of gate_wire_reach at most.
+proc repeat_gate_wire {inst net} {
+    global gate_wire_reach gate_repeater
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq ""} {
+        error "clock_trunk: net [$net getName] has no driver"
+    }
+    lassign [box_center [$driver getBBox]] from_x from_y
+    lassign [box_center [$inst getBBox]] to_x to_y
+    set distance [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+    set count [expr {int(ceil($distance / $gate_wire_reach)) - 1}]
+    set load [get_pins [$inst getName]/CLK]
+    for {set index 1} {$index <= $count} {incr index} {
+        set share [expr {double($index) / ($count + 1)}]
+        set place [list [expr {$to_x + ($from_x - $to_x) * $share}] [expr {$to_y + ($from_y - $to_y) * $share}]]
+        set name [$inst getName]_clock_repeater_$index
+        set buffer [insert_buffer -buffer_cell $gate_repeater -load_pins $load -location $place \
+            -buffer_name $name -net_name $name]
+        set load [get_pins [$buffer getName]/A]
+    }
+    puts [format "clock_trunk: %s %.1f um from %s, %d repeaters" [$inst getName] $distance [$driver getName] $count]
+}
+
 proc attach_after_tree {} {
     global block sram_pins gate_depth sram_reach sram_clock_lead clock_root_buffer
     global partition_insertion branch_delay_cell branch_delay_step branch_delay_max
@@ -378,6 +409,7 @@ proc attach_after_tree {} {
         $clock_pin connect $net
         lappend tapped $net
         puts [format "clock_trunk: %s (branch %.1f ps) on %s" [$inst getName] $branch [$net getName]]
+        repeat_gate_wire $inst $net
     }
 
     # No two SRAM clock pins share a tree net: a leaf that drove four of

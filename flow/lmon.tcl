@@ -159,6 +159,13 @@ set sram_clock_lead    0.0
 # built: on the same branch it was 36 ps faster, the best of the ICGx2 to
 # ICGx8 cells in LVT and SLVT, since larger gates load their tree net more.
 set clock_gate_cell    ICGx2_ASAP7_75t_SL
+# The wire from the tree net to a gate is cut by repeaters into pieces of
+# gate_wire_reach at most: unrepeated, the gates 99 to 218 um from the net's
+# driver saw 169 to 218 ps of clock slew at SS (release 1.1). Repeaters in
+# LVT brought the farthest gate's registers to 500.7 ps and core_clk skew
+# across the hierarchy to 89.1 ps; in SLVT to 488.9 and 72.9 ps.
+set gate_wire_reach    80.0
+set gate_repeater      BUFx12f_ASAP7_75t_SL
 
 set clock_root_buffer  BUFx12f_ASAP7_75t_L
 set clock_buffers      {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
