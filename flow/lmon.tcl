@@ -139,8 +139,12 @@ set branch_delay_max   8
 # extraction: 90 ps on the platform's wire values (top-9), and 44 ps with
 # the kit's extraction rules, where aimed at the top's mean the partitions'
 # registers came 48 ps ahead of the top's median (top-16). The branches
-# are aimed that much later.
-set branch_wire_lead   45.0
+# are aimed that much later, and 18 ps (one delay stage) later again, so
+# that the partitions' outputs reach the gated shadow registers later than
+# those registers' clock: with the shift lag below, the hold cells on the
+# partitions' outputs fell from 4,773 to 3,604 (top-27 to top-28), and
+# core_clk skew across the hierarchy rose from 72.9 to 75.9 ps.
+set branch_wire_lead   63.0
 # An SRAM pin stays near a leaf. A clock gate hangs on the nearest net one
 # buffer below the mux: two below, the shadow registers behind the gates
 # came 40 to 65 ps after the median (top-14), and core_clk skew across the
@@ -226,8 +230,10 @@ set shift_delay_max    24
 # the partitions' outputs into the shadow registers took 6,345 hold cells
 # (release-1.0); aimed 20 ps after them, as in function, 3,572 (top-22),
 # and 35 ps after them 5,125 with the register port's outputs missing
-# flat shift hold (top-23).
-set shift_partition_lag 20
+# flat shift hold (top-23). With the register port's outputs held 15 ps
+# past their budget and the clock gates' wires repeated, 35 ps met flat
+# shift timing (top-28).
+set shift_partition_lag 35
 
 # ----------------------------------------------------------------------------
 # Routing
