@@ -62,7 +62,11 @@ set over 0
 set pins 0
 run_figure clock_slew {
     foreach pin [get_pins -hierarchical *] {
-        if {![get_property $pin is_clock]} continue
+        # A pin carries a clock where the timer finds one at it: every
+        # buffer, gate, mux and register clock pin of a tree. The pin
+        # property is_clock marks the cells' clock pins alone, which left
+        # the buffers between them unread.
+        if {![llength [get_property $pin clocks]]} continue
         incr pins
         set slew [get_property $pin slew_max]
         if {$slew > $worst} {
