@@ -408,7 +408,9 @@ figure scripts on the routed layouts.
        registers came 55 ps after the median and skew reached 103.3 ps
        (top-24): the gates themselves, ICGx1 in RVT, take about 103 ps at
        SS. They now take ICGx2 in SLVT once the tree is built, 36 ps
-       faster: 70.6 ps on top-25, 70.6 ps on release 1.1.
+       faster: 70.6 ps on top-25, 70.6 ps on release 1.1. With repeaters
+       on the gates' wires (L10) and the partitions aimed one delay stage
+       later, 75.9 ps on top-28 (24.1 ps in hand).
      - core_clk skew across the hierarchy (figure-core-clock)
    * - L5
      - The top's shift constraints created scan_clk on the partitions'
@@ -436,9 +438,11 @@ figure scripts on the routed layouts.
        extracted wires before the repair rounds. 2,539 and 10,152 hold
        cells on the release 1.0 layouts (9.7 % and 18.4 %); with the
        partitions aimed 20 ps late in shift and faster clock gates,
-       2,722 and 7,695 hold cells (10.4 % and 14.3 %) on release 1.1, against an aim of 5 % of
-       each level's cells, which is not met. The limits of each class are
-       in the closure record.
+       2,722 and 7,695 hold cells (10.4 % and 14.3 %) on release 1.1;
+       with the partitions later than the gated shadow registers in both
+       modes, 2,525 and 5,711 (9.6 % and 11.2 %) on route-19 and top-28,
+       against an aim of 5 % of each level's cells, which is not met. The
+       limits of each class are in the closure record.
      - scripts/repair_classes.tcl on the routed levels
    * - L7
      - The reset bound of one cycle from the top's ports is ignored by the
@@ -470,8 +474,29 @@ figure scripts on the routed layouts.
        register port's outputs 15 ps past the top's budget, and the
        partitions are aimed 20 ps after the trace registers in shift, as
        in function. Flat shift timing met at SS and FF on top-22, top-24,
-       top-25 and release 1.1. The comparison of the two still differs on
+       top-25 and release 1.1. The comparison of the two differed on
        port paths by the reference (6.9 ps on the trace_ready input at SS
-       on top-25); the data paths agree.
+       on top-25); the data paths agree. It now names both references:
+       with the partitions later (top-28) the top's reference is 33.7 ps
+       (SS) and 18.6 ps (FF) earlier than flat timing's, so the top's own
+       shift timing of port paths is that much pessimistic on inputs and
+       optimistic on outputs. The comparison's twenty worst endpoints lie
+       inside the top there and agree within 0.1 ps; flat shift timing,
+       which counts from all registers, passes. Open as a limit of the
+       hierarchical budgets: the top cannot see the partitions' registers.
      - flat shift timing; figure-shift-compare with arrival and required
-       times apart (closure record, section 6)
+       times and both references apart (closure record, sections 6 and 7)
+   * - L10
+     - The four shadow clock gates hang on the one tree net below the core
+       mux, attached after the tree was built; their wires of 99 to 225 um
+       loaded that net, and on release 1.1 195 pins of the root net, its
+       subtree and the gates saw 105 to 218 ps of slew at SS. The
+       constraints set no clock-path limit, so the clock-slew figure
+       skipped, and its first form read the cells' clock pins only.
+     - medium
+     - A clock-path limit of 100 ps in the constraints of both levels, the
+       figure reading every pin that carries a clock, and SLVT repeaters
+       cutting each gate's wire into pieces of 80 um at most: 84.8 ps in
+       function and 91.6 ps in shift at SS on top-28.
+     - figure-clock-slew at SS, TT and FF in both modes; sign-off's
+       electrical check against the constraints' limit

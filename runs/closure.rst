@@ -11,7 +11,9 @@ signoff-13, figures-4) through the trials route-9 to route-16 and top-15
 to top-19, to the release run (release-1.0), which rebuilt both levels
 from a clean checkout with the RTL fixes of the realign and join cases
 (review rows M2 and M6). Section 6 follows release 1.0 through the
-trials top-21 to top-25 and route-18 to the closing run (release-1.1). Every trial was built by ``make`` into a build
+trials top-21 to top-25 and route-18 to the closing run (release-1.1),
+section 7 release 1.1 through route-19 and top-26 to top-28 to the
+closing run (release-1.2). Every trial was built by ``make`` into a build
 folder of its own, at four threads. The class tables come from
 ``scripts/repair_classes.tcl``, the clock figures from
 ``scripts/core_clock.tcl`` (SS, late, extracted wires) and flat timing
@@ -499,3 +501,211 @@ Skew across the hierarchy is 70.6 ps against the limit of 100 ps (29.4 ps
 in hand) and insertion 501.9 ps against 600 ps (98.1 ps in hand). The
 earliest sink is a trace FIFO register at 431.4 ps; the latest are the
 partitions' and the gated shadow registers, within 8 ps of each other.
+
+7. Clock-path slew and the shadow clock gates' wires
+====================================================
+
+This section follows release 1.1 (route-18, top-25) through the trials
+route-19 and top-26 to top-28 to the closing run (release-1.2). route-19
+is the partition built with the constraints of section 7.2 (the netlist
+is unchanged); top-26 to top-28 were built on it.
+
+7.1 Finding
+-----------
+
+The constraints set no clock-path slew limit, so the project's
+clock-slew figure had skipped on every release (the requirements ask for
+it where the SDC sets one), and sign-off's own clock check reads the
+registers' clock pins at TT only (47.1 ps on release 1.1). With a limit of
+100 ps, a tenth of the core clock's period, the figure was run on the
+release 1.1 layouts at SS in function:
+
+==============================================  =============  ==========
+Figure on release 1.1, SS, function             Pins read      Worst
+==============================================  =============  ==========
+clock pins of cells only (is_clock)             38,112         218.1 ps
+every pin that carries a clock                  43,834         218.1 ps
+pins above 100 ps, every pin read               195            --
+==============================================  =============  ==========
+
+The 195 pins are the core tree's root net below the core mux and the
+buffers of its subtree (``clkbuf_0`` output at 105.6 ps, the inputs of
+the eight buffers on its net up to 214.2 ps, 161 BUFx4 inputs below
+them) and the four shadow clock gates' CLK pins (169.1 to 218.1 ps). The
+gates hang on that one net (``gate_depth`` 1), whose driver sits at the
+die's centre: 11 loads and 468 um of wire, the gates 99 to 225 um from the
+driver, attached after the tree builder had sized the net. The figure's
+first form, which took a pin as part of the tree by its ``is_clock``
+property, read the cells' clock pins alone and would have missed the
+buffers; it now reads every pin at which the timer finds a clock (commit
+b06a55d).
+
+7.2 Fixes
+---------
+
+* The constraints set ``set_max_transition -clock_path 100`` on every
+  clock (``lmon_common.sdc``, both levels and both modes), so sign-off
+  judges every clock pin against it and the clock-slew figure runs at SS,
+  TT and FF in both modes.
+* Each layout stage depends on its level's constraints (``flow.mk``); a
+  change of the SDC had rebuilt nothing before. The limit changed the
+  timing-driven placement of both levels (the placer's repair read
+  it), so route-19 and top-26 differ from route-18 and top-25 from global
+  placement on.
+* The wire from the tree net to each shadow clock gate is cut by BUFx12f
+  repeaters into pieces of 80 um at most (``gate_wire_reach``,
+  ``gate_repeater``): one for the gates of ports 1 and 2, two for those of
+  ports 0 and 3. In LVT (top-26) the farthest gate's registers came
+  12 ps later than with SLVT repeaters (top-27).
+* With the gates' registers earlier, the partitions' core_clk branches
+  are aimed one delay stage (18 ps) later (``branch_wire_lead`` 63 ps) and
+  their scan_clk 35 ps after the trace registers (``shift_partition_lag``),
+  so that the partitions' outputs reach the shadow registers later than
+  their clock (top-28).
+
+The core_clk arrivals in function at SS, late, on extracted wires, at the
+four gates (ps; the repeater inputs as arrival / slew):
+
+======  =====================  ==================================  ======================
+Port    release 1.1: gate CLK  top-28: repeater inputs             top-28: gate CLK
+        arrival / slew                                             arrival / slew
+======  =====================  ==================================  ======================
+root    272.5 (clkbuf_0 out)   262.4 (clkbuf_0 out, slew 59.9)     --
+0       341.6 / 218.1          282.0 / 80.9, 316.8 / 33.6          345.4 / 28.5
+1       323.4 / 178.2          279.3 / 76.1                        312.5 / 30.4
+2       319.0 / 169.1          276.7 / 71.8                        306.0 / 22.4
+3       328.3 / 188.7          277.0 / 72.3, 306.8 / 23.4          331.1 / 21.6
+======  =====================  ==================================  ======================
+
+7.3 Trials
+----------
+
+=========  ==============================  =========  ===========  ======  ===============  ===============
+Run        Settings                        Setup /    Worst clock  Skew    Flat shift hold  Hold cells
+                                           hold ECO   slew, SS     (ps)    SS / FF (ps)     (share)
+                                           (ps)       (ps)
+=========  ==============================  =========  ===========  ======  ===============  ===============
+route-19   partition, clock-path limit     +21.9 /    --           --      --               2,525 (9.6 %)
+                                           +10.7
+top-26     LVT repeaters                   +68.3 /    70.1 (clock  89.1    +23.9 / +5.1     5,429 (10.8 %)
+                                           +13.9      pins only)
+top-27     SLVT repeaters                  +37.6 /    69.5 (clock  72.9    +23.9 / +5.1     7,040 (13.4 %)
+                                           +12.6      pins only)
+top-28     as top-27, branches 18 ps       +51.6 /    84.8 func,   75.9    +21.4 / +5.1     5,711 (11.2 %)
+           later, shift lag 35 ps          +12.9      91.6 shift
+=========  ==============================  =========  ===========  ======  ===============  ===============
+
+Every trial met flat timing in both modes at SS and FF and passed every
+figure script. top-26 left 10.9 ps of skew in hand, under the 15 ps that
+the closure asks for; top-27 met it. On top-27 the partitions' outputs
+into the shadow registers' D inputs took 4,773 hold cells (3,194 on
+top-26); aimed later in both modes (top-28) they took 3,604, at 3 ps more
+skew. The flat hold figures at FF (+5.1 ps) are those of a lane domain
+inside the partitions. The clock slew of top-26 and top-27 was read by the
+figure's first form (clock pins only); top-28 by the corrected one.
+
+7.4 The shift comparison's references
+-------------------------------------
+
+The comparison now names the register that each session's port budgets
+count from (section 6.1) with its early scan_clk arrival (commit fd2761e):
+
+==========  =====================================================  ====================
+Run         Reference registers, early arrival (ps)                Top - flat
+==========  =====================================================  ====================
+top-25      SS: flat u_port1 lane register 685.4,                  SS +6.9; FF -1.8
+(rel. 1.1)  top u_port3_shadow.slot_valid_bits[101] 692.3
+top-27      --                                                     SS -21.6; FF -10.0
+top-28      --                                                     SS -33.7; FF -18.6
+==========  =====================================================  ====================
+
+On release 1.1 the 6.9 ps at SS was the whole of the miss on the 13
+``trace_record`` inputs behind ``trace_ready``. On top-27 and top-28 the
+twenty worst endpoints at both corners are scan inputs and D inputs inside
+the top, which no port budget reaches, and they agree within 0.1 ps, so
+the comparison passes there. The references themselves now differ more:
+with the partitions later, the mean of all registers (four fifths of them
+in the partitions) is later than the top's, so the top's own shift timing
+of a port path counts from a register 18.6 to 33.7 ps earlier than flat
+timing does. Its input hold is that much pessimistic against flat timing
+and its output hold that much optimistic; flat shift timing, which counts
+from the mean of all registers, passes at SS and FF (review row L9).
+
+7.5 Classes on release 1.2
+--------------------------
+
+The classes of section 2 on the release 1.2 layouts (route-19, top-28),
+against release 1.1 (cells added in all stages):
+
+========================================  =================  =================
+Class                                     lmon_port          lmon
+                                          1.1 / 1.2          1.1 / 1.2
+========================================  =================  =================
+Lane inputs against 0 ps at the pin       1,702 / 1,727      0 / 0
+Scan chain hops                           211 / 228          386 / 313
+D inputs of scan flip-flops               334 / 257          417 / 179
+Scan inputs                               32 / 41            71 / 81
+Shift outputs                             1 / 0              359 / 359
+Resets, removal                           19 / 25            104 / 76
+SRAM inputs                               0 / 0              1,266 / 1,029
+Crossings between the levels              0 / 0              5,003 / 3,604
+Scan clock balance                        9 / 6              71 / 55
+Wire and slew repair, band under SRAMs    0 / 0              3,180 / 2,782
+Hold cells of the routed level (share)    2,722 / 2,525      7,695 / 5,711
+                                          (10.4 / 9.6 %)     (14.3 / 11.2 %)
+========================================  =================  =================
+
+Of the 3,604 crossing cells, 3,601 stand on the partitions' flit_data
+outputs into the shadow registers' D inputs (``u_port*/flit_data[*] ->
+SDFH/D``): 938 in the first shift repair, 599 in the functional repair on
+the global routes, 742 in the second shift repair and 1,322 in the repair
+rounds on extracted wires. Another 980 of the SRAM-input cells sit on
+flit_data on its way to the SRAMs' write data. What limits the class:
+
+* The launching registers (the partitions') and the capturing ones (the
+  gated shadow registers) share only the core_clk trunk up to the branch
+  buffers; below it each side has its own 200 ps or so of tree (the root
+  net below the core mux is at 262.4 ps at SS, the registers at 440 to
+  490 ps). With 5 % OCV each way on those branches, a hold check between
+  them carries about 20 ps of pessimism, which a path of one wire and no
+  logic does not cover unless the launch comes that much later. This is
+  an estimate from those figures, not a per-path report.
+* In shift the library's D check of the scan flip-flop is unconditional,
+  so the same paths are timed with scan_en at 1 (review row L8). Those
+  checks are also the only timing of the capture cycle under scan_clk
+  (scan_en at 0), which has no mode of its own, so the cells are kept.
+* Aiming the partitions later lowers the class (4,773 on top-27, 3,604 on
+  top-28) but moves the latest core_clk sinks later: on top-28 the latest
+  is a gated shadow register at 489.4 ps and the partitions' registers
+  reach 484.1 ps, against the earliest top register at 413.6 ps, so
+  another stage of 18 ps would leave under 15 ps of skew in hand.
+
+The lane inputs (1,727, the specification's 0 ps minimum at the lane
+pins) hold 6.6 % of the partition's cells on their own. Neither level
+meets the aim of 5 %.
+
+7.6 Clock margins on release 1.2
+--------------------------------
+
+Insertion of each class of core_clk sinks at SS, late, on extracted wires
+(``scripts/core_clock.tcl``, ps):
+
+=====================  ======  ======================  ======================
+Class                  Sinks   release 1.1 (top-25)    release 1.2 (top-28)
+                               min/median/max          min/median/max
+=====================  ======  ======================  ======================
+top registers          5,348   431.4 / 464.3 / 489.9   413.6 / 442.1 / 456.4
+gated top registers    2,048   463.0 / 472.7 / 501.9   439.5 / 459.6 / 489.4
+SRAM clock pins        16      449.8 / 464.8 / 483.5   427.4 / 449.2 / 461.2
+u_port0 registers      3,192   473.9 / 482.9 / 493.8   458.4 / 466.3 / 484.1
+u_port1 registers      3,192   474.2 / 483.2 / 494.1   458.2 / 466.0 / 483.8
+u_port2 registers      3,192   473.5 / 482.5 / 493.4   456.2 / 464.1 / 481.9
+u_port3 registers      3,192   473.0 / 482.0 / 493.0   456.0 / 463.9 / 481.7
+=====================  ======  ======================  ======================
+
+Skew across the hierarchy is 75.9 ps against the limit of 100 ps (24.1 ps
+in hand) and insertion 489.4 ps against 600 ps (110.6 ps in hand). The
+earliest sink is a trace FIFO register at 413.6 ps, the latest a shadow
+register of port 0 behind its gate's two repeaters. The whole tree came
+about 20 ps earlier than on release 1.1, with the root net relieved of the
+gates' wires.
