@@ -71,7 +71,11 @@ never connects to them.
 The block takes the clocks below, all asynchronous to each other. Setup
 uncertainty is 3 % of each period and hold uncertainty is 10 ps, with a
 5 % OCV derate each way. ``scan_clk`` is defined in shift mode only, and
-the others in functional mode only.
+the others in functional mode only. The constraints limit the slew on
+every pin of every clock network to 100 ps; on release 1.2 the worst
+clock pin inside the block is 84.8 ps in function and 91.6 ps in shift at
+SS (figures-7), so the chip's clock at each clock port should reach it
+with a slew well under that.
 
 ==============  ===========  ===========  ====================================
 Clock           Frequency    Period       Source
@@ -238,16 +242,16 @@ the two levels add.
    :end-before: .. end bumps
 
 The drop and power of the release run's whole sign-off runs are given
-below. They were taken on the partition of route-18 and the top of top-25
-(release 1.1), and are not measured by the generator.
+below. They were taken on the partition of route-19 and the top of top-28
+(release 1.2), and are not measured by the generator.
 
 ===================================  ====================  ============
 Figure                               Value                 Run
 ===================================  ====================  ============
-worst static IR drop, top            1.02 % (share 2 %)    signoff-17
-worst static IR drop, partition      0.83 % (share 1 %)    signoff-16
-total power, workload activity       197.1 mW              signoff-17
-partition power, workload activity   13.6 mW               signoff-16
+worst static IR drop, top            1.02 % (share 2 %)    signoff-19
+worst static IR drop, partition      0.84 % (share 1 %)    signoff-18
+total power, workload activity       198.1 mW              signoff-19
+partition power, workload activity   13.8 mW               signoff-18
 ===================================  ====================  ============
 
 7. SRAM

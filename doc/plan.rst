@@ -31,27 +31,27 @@ formats and protocol rules.
 
 The level names below are used by the sign-off configurations, the design
 descriptions and the build folders. The estimates are the specification's,
-and the measured sizes are standard cells of the closing run (release-1.1),
+and the measured sizes are standard cells of the closing run (release-1.2),
 macros, fillers and taps left out.
 
 =========  ==========  ======================  ============  ==========  ============  ==========================================
 Level      Module      Instances               Estimate      Synthesis   After layout  Contents
 =========  ==========  ======================  ============  ==========  ============  ==========================================
-partition  lmon_port   u_port0 to u_port3      25,000 cells  20,889      26,275        lane alignment, elastic buffers, deskew,
+partition  lmon_port   u_port0 to u_port3      25,000 cells  20,889      26,310        lane alignment, elastic buffers, deskew,
                                                                                        remap, destripe, width tracking, CRC and
                                                                                        sequence check
-top        lmon        one                     16,000 cells  29,425      53,616        16 SRAMs, replay shadow, event stamps,
+top        lmon        one                     16,000 cells  29,419      50,775        16 SRAMs, replay shadow, event stamps,
                                                of its own                              trace merge, counters, register port
-whole      lmon        one                     116,000       112,981     158,716       four partitions and the top
+whole      lmon        one                     116,000       112,975     156,015       four partitions and the top
 =========  ==========  ======================  ============  ==========  ============  ==========================================
 
 The partition synthesizes about 16 % under its estimate at the largest
 accepted buffer depth (section 4.1). The top's own logic synthesizes near
 twice its estimate, because the replay shadows (815 registers per port
 beside their SRAMs) and the trace merge hold most of its registers. Layout
-adds 26 % to the partition (2,722 hold cells, 1,702 of them on the lane
-inputs, and the clock trees) and 82 % to the top (7,695 hold cells and
-4,370 wire and slew repair buffers, most of them in the band between the
+adds 26 % to the partition (2,525 hold cells, 1,727 of them on the lane
+inputs, and the clock trees) and 73 % to the top (5,711 hold cells and
+3,926 wire and slew repair buffers, most of them in the band between the
 partitions and the SRAM row). The classes are counted in the closure
 record.
 

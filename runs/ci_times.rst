@@ -242,3 +242,33 @@ ran. Mutants caught (86.7 and 95.0 % at the top, 93.3 and 85.0 % in the
 partition) and coverage (100 and 97.8 %, 100 and 97.0 %) are those of the
 single runs. The bench and coverage runs now set the length, at three
 jobs each.
+
+9. CI on release 1.2
+====================
+
+``.ci/run`` ran on a clean clone of commit b06a55d (release 1.2) with an
+empty HOME (``env -i HOME=$(mktemp -d) PATH=$PATH bash .ci/run``), from
+04:19:18 UTC on 26 December, and passed. The load was 2.12 at the start;
+in its first four minutes the machine also ran the release's bad-input
+figures (23 s) and the integration tables (78 s, six sessions).
+
+=========================================  ==========  ==========  ==============
+Step                                       Start       Wall (s)    Load at start
+=========================================  ==========  ==========  ==============
+Mutants of ``lmon_port``                   04:19:18    797         2.12
+Mutants of ``lmon``                        04:19:18    979         2.12
+Lock, design, bench, coverage of ``lmon``  04:19:18    1,042       2.12
+Lock, design, bench, coverage of           04:19:18    1,044       2.12
+``lmon_port``
+Layout, from the start to the top's        04:19:18    348
+placement
+Early check of ``lmon_port``               04:20:44    222         13.23
+Early check of ``lmon``                    04:23:50    185         9.41
+Whole ``.ci/run``                          04:19:18    1,044
+=========================================  ==========  ==========  ==============
+
+The check took 17 min 24 s, within the 20-minute aim, against 14 min 54 s
+in section 8 on a near-idle machine; the bench and coverage runs set its
+length again. The commit's changes (constraints, the top's clock tree,
+figure scripts) touch no step of the check but the layout's stage
+dependencies.

@@ -83,3 +83,12 @@ signoff-17,lmon,whole sign-off,+37.5,0,+8.7,0,0,7028,top-25 with route-18; SIGNO
 figures-6,both,project figures,+23.3,0,+5.8,,,,route-18 and top-25; flat timing met in both modes at SS and FF; skew 70.6 ps; shift comparison beyond 5 ps at SS on 13 trace_ready paths
 views-2,both,hand-off views,,,,,,,route-18 and top-25; Liberty within 5 ps of flat timing at SS TT FF; LEF pins match GDS labels at both levels
 release-1.1,both,release run,,,,,,,make -k signoff from a clean checkout of de63515; 100 min 3 s; SIGNOFF PASS at both levels; one listed miss
+route-19,lmon_port,detailed routing,+21.9,0,+10.7,0,0,,route-18 netlist with the 100 ps clock-path limit in the constraints (placement changed); 2525 hold cells of 26310; ECO nothing left; same layout as release-1.2
+top-26,lmon,detailed routing,+68.3,0,+13.9,0,0,,route-19; LVT repeaters on the shadow gates' wires; flat timing met; skew 89.1 ps (10.9 in hand); 5429 hold cells of 50365; not kept
+top-27,lmon,detailed routing,+37.6,0,+12.6,0,0,,route-19; SLVT repeaters; flat timing met; skew 72.9 ps; 7040 hold cells of 52473
+top-28,lmon,detailed routing,+51.6,0,+12.9,0,0,,route-19; as top-27 with partitions one stage later in function and 35 ps after the trace registers in shift; flat timing met; skew 75.9 ps; 5711 hold cells of 50795; same layout as release-1.2
+signoff-18,lmon_port,whole sign-off,+23.9,0,+4.4,0,0,4776,route-19; SIGNOFF PASS; IR drop 0.84 %; die 7032 um2; figures recorded in runs/signoff.csv
+signoff-19,lmon,whole sign-off,+48.0,0,+9.7,0,0,6791,top-28 with route-19; SIGNOFF PASS; IR drop 1.02 %; die 62529 um2; figures recorded in runs/signoff.csv
+figures-7,both,project figures,+28.9,0,+5.1,,,,route-19 and top-28; every script passes; flat timing met in both modes at SS and FF; skew 75.9 ps; clock-path slew 84.8 / 91.6 ps at SS; shift comparison within 5 ps at SS and FF
+views-3,both,hand-off views,,,,,,,route-19 and top-28; Liberty within 5 ps of flat timing at SS TT FF on 3796 arcs; LEF pins match GDS labels at both levels
+release-1.2,both,release run,,,,,,,make -k signoff from a clean checkout of b06a55d; 109 min 49 s; SIGNOFF PASS at both levels; every project script passes

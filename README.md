@@ -14,70 +14,73 @@ request/acknowledge register port for configuration and counters.
 
 ![Routed top level](runs/lmon_routed.png)
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit de63515, built from a clean checkout and signed off
-by the closing run (release-1.1, recorded in
-[runs/release_1_1.rst](runs/release_1_1.rst)): **SIGNOFF PASS at both
-levels**, the partition in signoff-16 and the top in signoff-17. It adds
-to release 1.0 (commit 9af3e62, [runs/release.rst](runs/release.rst)) the
-overrun fix of review row M8, and in the top's layout flow the shift
-repairs held past the port budgets' reference register, the partitions
-aimed 20 ps after the trace registers in shift, and faster clock gates on
-the core tree ([runs/closure.rst](runs/closure.rst), section 6). Its
-layouts are those of the trials route-18 and top-25 (the same routed
-netlists). Later commits change the bad case of the shift comparison, the
-CI check's sign-off steps (job counts, and the mutant checks in runs of
-their own), and the documents and records only.
+Release 1.2 is commit b06a55d, built from a clean checkout and signed off
+by the closing run (release-1.2, recorded in
+[runs/release_1_2.rst](runs/release_1_2.rst)): **SIGNOFF PASS at both
+levels**, the partition in signoff-18 and the top in signoff-19, and
+**every one of the project's scripts passing** on the same layouts, so
+the block is signed off as a whole. The make run (`make -k signoff`)
+ended with exit 0 in 109 min 49 s.
 
-Every one of the project's scripts passes on the release layouts but one:
-the top's own shift hold and flat shift timing differ by 6.9 ps at SS on
-the D inputs of 13 trace registers behind the `trace_ready` input, beyond
-the comparison's 5 ps, because the input budget counts from a reference
-register that the top's timing finds among its own registers and flat
-timing among all of them. The paths' own delays agree, and flat shift
-timing itself passes at SS and FF. The block is therefore **not signed off as a
-whole**; the item is in [signoff/pending](signoff/pending).
+Against release 1.1 (commit de63515,
+[runs/release_1_1.rst](runs/release_1_1.rst)) the constraints limit
+clock-path slew to 100 ps, the top's clock tree has repeaters on the
+wires to the four shadow clock gates (on release 1.1, 195 pins of the
+core tree's root net, its subtree and those gates were at 105 to 218 ps
+at SS), the partitions are clocked one delay stage later in function and
+35 ps after the trace registers in shift, the clock-slew figure reads
+every pin of the clock networks, and the shift comparison names the
+register that each session's port budgets count from
+([runs/closure.rst](runs/closure.rst), section 7). Its layouts are those
+of the trials route-19 and top-28 (the same routed netlists). Later
+commits change the documents and records only.
 
 ## Targets and results
 
 The specification's targets are given below against the measured results
 of the closing run (SS, 0.63 V, 100 C, 5 % OCV; hold also at FF). The runs
-are those of [runs/runs.csv](runs/runs.csv): signoff-16 and signoff-17 are
-the whole sign-off runs of the partition and the top, and figures-6 the
+are those of [runs/runs.csv](runs/runs.csv): signoff-18 and signoff-19 are
+the whole sign-off runs of the partition and the top, and figures-7 the
 project's scripts (`make figures`) on the release layouts. A figure marked
 (est.) rests on the SRAM's typical-only model, derated 10 % each way, or on
 the partition's timing view.
 
 | Target | Limit | Measured | Run | Met |
 |---|---|---|---|---|
-| core_clk at 1.0 GHz, partition (setup / hold) | 0 ps | +28.4 / +5.2 ps | signoff-16 | yes |
-| core_clk at 1.0 GHz, top (setup / hold) | 0 ps | +37.5 / +8.7 ps (est.) | signoff-17 | yes |
-| flat timing, functional at SS (setup / hold) | 0 ps | +23.3 / +24.2 ps (est.) | figures-6 | yes |
-| flat timing, functional hold at FF | 0 ps | +5.8 ps (est.) | figures-6 | yes |
-| flat timing, shift hold at SS / FF | 0 ps | +14.4 / +5.8 ps (est.) | figures-6 | yes |
-| core_clk insertion, corner pin to any flop or SRAM | 600 ps | 501.9 ps (est.) | figures-6 | yes |
-| core_clk skew across the hierarchy | 100 ps | 70.6 ps (est.) | figures-6 | yes |
-| lane clock insertion, worst of 32 domains | 350 ps | 215.0 ps | figures-6 | yes |
-| lane clock skew, worst of 32 domains | 80 ps | 14.6 ps | figures-6 | yes |
-| Gray pointer bus delay, worst of 64 | 600 ps | 203.8 ps | figures-6 | yes |
-| Gray pointer bus arrival spread, worst of 64 | 120 ps | 44.6 ps | figures-6 | yes |
-| elastic-buffer read to partition flit output | 5 cycles | 4 cycles | figures-6 | yes |
-| SLVT share of cells (partition / top / whole) | 35 % | 3.6 / 4.7 / 4.0 % | figures-6 | yes |
-| static IR drop, partition share of 3 % | 1 % | 0.83 % | signoff-16 | yes |
-| static IR drop, top share (bumps at 30 um) | 2 % | 1.02 % | signoff-17 | yes |
-| die area at RTL freeze (partition / top) | 7,050 / 62,600 um2 | 7,032 / 62,529 um2 | signoff-16, signoff-17 | yes |
-| sustained throughput of the slowest port at x8 | 240 Gb/s | 240.07 Gb/s | signoff-16 (bench) | yes |
-| scan shift through every chain (partition / top) | all | 32 of 32 / 152 of 152 | figures-6 | yes |
-| control outputs known after reset | all | 50 of 50 | figures-6 | yes |
+| core_clk at 1.0 GHz, partition (setup / hold) | 0 ps | +23.9 / +4.4 ps | signoff-18 | yes |
+| core_clk at 1.0 GHz, top (setup / hold) | 0 ps | +48.0 / +9.7 ps (est.) | signoff-19 | yes |
+| flat timing, functional at SS (setup / hold) | 0 ps | +28.9 / +21.4 ps (est.) | figures-7 | yes |
+| flat timing, functional hold at FF | 0 ps | +5.1 ps (est.) | figures-7 | yes |
+| flat timing, shift hold at SS / FF | 0 ps | +21.4 / +5.1 ps (est.) | figures-7 | yes |
+| core_clk insertion, corner pin to any flop or SRAM | 600 ps | 489.4 ps (est.) | figures-7 | yes |
+| core_clk skew across the hierarchy | 100 ps | 75.9 ps (est.) | figures-7 | yes |
+| clock-path slew, every clock pin, SS (function / shift) | 100 ps (constraints) | 84.8 / 91.6 ps | figures-7 | yes |
+| lane clock insertion, worst of 32 domains | 350 ps | 206.5 ps | figures-7 | yes |
+| lane clock skew, worst of 32 domains | 80 ps | 15.8 ps | figures-7 | yes |
+| Gray pointer bus delay, worst of 64 | 600 ps | 226.9 ps | figures-7 | yes |
+| Gray pointer bus arrival spread, worst of 64 | 120 ps | 45.1 ps | figures-7 | yes |
+| elastic-buffer read to partition flit output | 5 cycles | 4 cycles | figures-7 | yes |
+| SLVT share of cells (partition / top / whole) | 35 % | 4.0 / 4.0 / 4.0 % | figures-7 | yes |
+| static IR drop, partition share of 3 % | 1 % | 0.84 % | signoff-18 | yes |
+| static IR drop, top share (bumps at 30 um) | 2 % | 1.02 % | signoff-19 | yes |
+| die area at RTL freeze (partition / top) | 7,050 / 62,600 um2 | 7,032 / 62,529 um2 | signoff-18, signoff-19 | yes |
+| sustained throughput of the slowest port at x8 | 240 Gb/s | 240.07 Gb/s | signoff-18 (bench) | yes |
+| scan shift through every chain (partition / top) | all | 32 of 32 / 152 of 152 | figures-7 | yes |
+| control outputs known after reset | all | 50 of 50 | figures-7 | yes |
+
+The clock-path slew limit is the constraints' own (a tenth of the core
+clock's period), not a limit of the specification.
 
 Sizes (standard cells, macros, fillers and taps left out): the partition
-synthesizes to 20,889 cells and holds 26,275 after layout, the top's own
-logic 29,425 and 53,616, and the whole block 112,981 and 158,716,
+synthesizes to 20,889 cells and holds 26,310 after layout, the top's own
+logic 29,419 and 50,775, and the whole block 112,975 and 156,015,
 against the specification's estimate of about 116,000. Hold cells are
-10.4 % of the partition's cells and 14.3 % of the top's (9.7 % and 18.4 %
-on release 1.0), against an aim of 5 %; their classes and what limits
-each are in [runs/closure.rst](runs/closure.rst), sections 2 and 6.
+9.6 % of the partition's cells and 11.2 % of the top's (10.4 % and 14.3 %
+on release 1.1, 9.7 % and 18.4 % on release 1.0), against an aim of 5 %;
+their classes and what limits each are in
+[runs/closure.rst](runs/closure.rst), sections 2, 6 and 7.
 
 ## Closed and open
 
@@ -88,7 +91,7 @@ Closed:
   interface datasheet, plan, integration datasheet and review table in
   [doc/](doc/). The realign, join and overrun cases of the review (M2, M6,
   M8) were fixed in the RTL after the first freeze, each with its directed
-  case; the overrun compare now reports a reader lapped by one word
+  case; the overrun compare reports a reader lapped by one word
   (`make check-overrun-lap`, which failed on release 1.0).
 - The self-checking testbench and reference model with the elastic
   buffers' pointer-distance check in every run (refused once on a pointer
@@ -97,50 +100,49 @@ Closed:
 - The layout flow of both levels from synthesis through an ECO stage to
   routed DEF and GDS, with the partition's timing views carrying its shift
   clocking, scan chains regrouped by clock leaf, the scan_clk branches
-  balanced on extracted wires, and the top's shift outputs repaired past
-  the reference register of their budgets.
+  balanced on extracted wires, the top's shift outputs repaired past the
+  reference register of their budgets, and the clock gates' wires
+  repeated.
 - Whole sign-off runs with SIGNOFF PASS at both levels on the release
-  layouts: the partition in signoff-16 (setup +28.4 ps, hold +5.2 ps, IR
-  drop 0.83 % of its 1 % share) and the top in signoff-17 (setup +37.5 ps,
-  hold +8.7 ps, IR drop 1.02 % of its 2 % share at supply bumps of a 30 um
-  pitch, 0 DRC markers),
-  both within the die-area goals set at RTL freeze. Their figures are in
-  [runs/signoff.csv](runs/signoff.csv).
-- The project's own scripts: flat timing in both modes at SS and FF,
-  core_clk insertion and skew (70.6 ps, 29.4 ps in hand), lane clocks,
-  Gray buses, latency, SLVT share, scan shift through every chain, the
-  four-state check and the elastic-buffer lap case all pass on the release
-  layouts (figures-6), and each refuses its bad input (`make
-  figures-bad`). Clock-path slew is skipped, as the constraints set no
-  clock-path limit; sign-off's clock-pin slew check passes. The ECO stage
-  placed one scan_clk delay cell at each level and left no miss.
+  layouts: the partition in signoff-18 (setup +23.9 ps, hold +4.4 ps, IR
+  drop 0.84 % of its 1 % share) and the top in signoff-19 (setup +48.0 ps,
+  hold +9.7 ps, IR drop 1.02 % of its 2 % share at supply bumps of a
+  30 um pitch, 0 DRC markers), both within the die-area goals set at RTL
+  freeze. Their figures are in [runs/signoff.csv](runs/signoff.csv).
+- The project's own scripts, all passing on the release layouts
+  (figures-7): flat timing in both modes at SS and FF, core_clk insertion
+  and skew (75.9 ps, 24.1 ps in hand), clock-path slew on every clock pin
+  at SS, TT and FF in both modes, lane clocks, Gray buses, latency, SLVT
+  share, scan shift through every chain, the four-state check, the top's
+  shift hold against flat timing (twenty endpoints within 5 ps at SS and
+  FF) and the elastic-buffer lap case; each refuses its bad input (`make
+  figures-bad`). The ECO stage found nothing to fix at either level.
 - Hand-off views of both levels (`make views`), with the partition's
   Liberty held to flat timing of its layout at SS, TT and FF and every
   LEF's pins to the GDS labels (`make check-views`, each with a bad input
   that is refused). The sign-off command does not judge a block's Liberty
   against its layout, so that check is the project's own.
-- CI (`make check`) on a clean checkout: passed in 14 min 54 s with each
-  level's mutant check as a sign-off run of its own (commit 626dd45), from
-  an idle start, within the 20-minute aim (21 min 34 s at f0dee85, 32 min
-  17 s at 27a7c71; [runs/ci_times.rst](runs/ci_times.rst)).
+- CI (`make check`) on a clean checkout of the release commit b06a55d
+  passed in 17 min 24 s, within the 20-minute aim (14 min 54 s at 626dd45
+  on a near-idle machine; [runs/ci_times.rst](runs/ci_times.rst),
+  sections 8 and 9).
 
-Open (each in [signoff/pending](signoff/pending) or
-[doc/design_review.rst](doc/design_review.rst)):
+Open (each in [doc/design_review.rst](doc/design_review.rst) or the
+closure record; [signoff/pending](signoff/pending) is empty):
 
-- The top's own shift hold differs from flat shift timing by 6.9 ps at SS
-  on 13 trace register inputs behind `trace_ready` (figure-shift-compare),
-  beyond the comparison's 5 ps. The port budgets count from the register
-  nearest the mean scan_clk arrival, which each session finds among the
-  registers that it sees. The whole difference lies in the input's
-  arrival, which counts from that register; the required times agree,
-  and every other endpoint agrees within 0.1 ps (review row L9).
-  The trace and register port outputs are repaired past the difference,
-  so flat shift timing passes; the comparison itself stays a listed miss.
-- Hold cells are 10.4 % of the partition's cells and 14.3 % of the top's,
-  against an aim of 5 %. The lane inputs (0 ps at the pin) and the
-  partitions' flit_data outputs into the shadow registers' D inputs in
-  shift, which the library's unconditional check times, hold most of them
-  ([runs/closure.rst](runs/closure.rst)).
+- Hold cells are 9.6 % of the partition's cells and 11.2 % of the top's,
+  against an aim of 5 %. The lane inputs (0 ps at the pin) hold 6.6 % of
+  the partition; the partitions' flit_data outputs into the shadow
+  registers' D inputs, whose launching and capturing registers share only
+  the clock trunk, hold 3,601 of the top's 5,711
+  ([runs/closure.rst](runs/closure.rst), section 7.5).
+- The two levels' shift port budgets count from different registers: the
+  register nearest the mean scan_clk arrival among the top's own
+  registers is 33.7 ps (SS) and 18.6 ps (FF) earlier than the one among
+  all registers that flat timing finds, so the top's own shift timing of
+  port paths is that much pessimistic on inputs and optimistic on
+  outputs. Flat shift timing passes at both corners, and the shift
+  comparison's twenty worst endpoints lie inside the top (review row L9).
 - Surviving mutants without a better test, and the limits of the realign
   and join fixes, are listed in the review table (M6, M7).
 
@@ -183,8 +185,9 @@ The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 | [doc/design_review.rst](doc/design_review.rst) | review findings, their fixes and the runs that cover them |
 | [tb/README.rst](tb/README.rst) | testbench runs |
 | [model/README.rst](model/README.rst) | protocol models |
-| [runs/release_1_1.rst](runs/release_1_1.rst) | the closing run (release 1.1) |
+| [runs/release_1_2.rst](runs/release_1_2.rst) | the closing run (release 1.2) |
+| [runs/release_1_1.rst](runs/release_1_1.rst) | the release 1.1 run |
 | [runs/release.rst](runs/release.rst) | the release 1.0 run |
-| [runs/closure.rst](runs/closure.rst) | shift clocking, hold cells by cause, clock margins, ECO stage, shift port budgets and clock gates (section 6) |
+| [runs/closure.rst](runs/closure.rst) | shift clocking, hold cells by cause, clock margins, ECO stage, shift port budgets and clock gates (section 6), clock-path slew and the gates' wires (section 7) |
 | [runs/](runs/) | run table (`runs.csv`), sign-off figures (`signoff.csv`), run records, layout pictures |
 | [signoff/pending](signoff/pending) | every open item with its figure or cause |
