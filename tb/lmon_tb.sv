@@ -1119,6 +1119,13 @@ module lmon_tb;
     void'(tx[3].send_new(130 + (128 - (int'(tx[3].next_seq) + 129) % 128) % 128));
     void'(tx[3].send_gap(127));
     void'(tx[3].send_replay(tx[3].next_seq - 12'd128, 127));
+
+    // Every slot valid again, then a gap of 20 from a head in slot 80, so
+    // that slots 81 to 100 are cleared as lying above the head and below
+    // the new slot (101): each skipped number replayed must be stored.
+    void'(tx[3].send_new(128 + (81 + 128 - int'(tx[3].next_seq) % 128) % 128));
+    void'(tx[3].send_gap(20));
+    void'(tx[3].send_replay(tx[3].next_seq - 12'd21, 20));
     wait_sent(3);
     drain();
 
