@@ -325,7 +325,20 @@ ran against the datasheet and the RTL, after the plan was fixed.
        a core cycle while the lane clock is slower than the core clock, so
        it passes 11, where the mutant still raises overrun; no case within
        the specification's clocks reaches it. This was reasoned, not
-       proved, and the mutant stays a survivor.
+       proved, and the mutant stays a survivor. On release 1.2 the
+       top's survivors are five: the gap invalidation of slot 91 of port
+       3 (``up_to_head`` stuck at 1), the overrun flag of lane 7 outside
+       the read set, a lane writing before its reader has caught up, the
+       join hold's marker (M6) and lock cleared late at a lane reset.
+       The slot-91 mutant survived ``+test=replay``, whose gap of 127
+       from a head in slot 0 was written for it: rerun with the mutant on
+       and ``+verbose``, the replay of 0x25b (slot 91) was recorded as
+       stored. That gap clears through the branch for a new slot at or
+       below the head, and the mutant sits in the other one. A gap of 20
+       from a head in slot 80 (slots 81 to 100 cleared, then replayed)
+       now catches it: the top's mutant check on that bench gave 27 of 30
+       and 19 of 20, against 26 of 30 and 19 of 20 in signoff-19. The
+       other four top survivors and the partition's five stay listed.
    * - M8
      - The reader waits for a stalled lane, as it does under a raised
        STALL_LIMIT, and resumes when the writer has lapped it by one or two

@@ -32,7 +32,10 @@ Against release 1.1 (commit de63515) it carries:
   b06a55d), and the shift comparison naming both sessions' reference
   registers (commits fd2761e, 7f94087).
 
-Later commits change the documents and records only.
+Later commits add one bench case to ``+test=replay`` (a gap of 20 from a
+head in slot 80, commit fe8300a), with which the top's mutant check
+catches 27 of 30 mutants (26 in signoff-19), and change the documents
+and records.
 
 ==============  =========  ==================================================
 Run             Level      What it is

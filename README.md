@@ -35,7 +35,9 @@ every pin of the clock networks, and the shift comparison names the
 register that each session's port budgets count from
 ([runs/closure.rst](runs/closure.rst), section 7). Its layouts are those
 of the trials route-19 and top-28 (the same routed netlists). Later
-commits change the documents and records only.
+commits add one bench case (a gap from a head in slot 80, commit
+fe8300a), which catches a mutant that survived signoff-19 (review
+row M7), and change the documents and records.
 
 ## Targets and results
 
