@@ -272,3 +272,28 @@ in section 8 on a near-idle machine; the bench and coverage runs set its
 length again. The commit's changes (constraints, the top's clock tree,
 figure scripts) touch no step of the check but the layout's stage
 dependencies.
+
+``.ci/run`` ran again on a clean clone of commit 83026b7, which adds the
+bench case of review row M7, with an empty HOME, from 05:01:07 UTC on an
+otherwise idle machine (load 0.22 at the start), and passed in 1,144 s
+(19 min 4 s), within the 20-minute aim but close to it:
+
+=========================================  ==========  ==========  ==============
+Step                                       Start       Wall (s)    Load at start
+=========================================  ==========  ==========  ==============
+Mutants of ``lmon_port``                   05:01:07    911         0.22
+Mutants of ``lmon``                        05:01:07    977         0.22
+Lock, design, bench, coverage of           05:01:07    1,102       0.22
+``lmon_port``
+Lock, design, bench, coverage of ``lmon``  05:01:07    1,144       0.22
+Layout, from the start to the top's        05:01:07    378
+placement
+Early check of ``lmon_port``               05:02:37    244         11.11
+Early check of ``lmon``                    05:05:38    200         9.26
+Whole ``.ci/run``                          05:01:07    1,144
+=========================================  ==========  ==========  ==============
+
+The bench and coverage runs, at three jobs each, set the length; the new
+case adds about 150 flits to ``+test=replay``, and the same steps took
+1,042 and 1,044 s on b06a55d with other work in its first minutes. The
+aim is met by 56 s; a longer bench would need more jobs for those runs.

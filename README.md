@@ -124,9 +124,9 @@ Closed:
   LEF's pins to the GDS labels (`make check-views`, each with a bad input
   that is refused). The sign-off command does not judge a block's Liberty
   against its layout, so that check is the project's own.
-- CI (`make check`) on a clean checkout of the release commit b06a55d
-  passed in 17 min 24 s, within the 20-minute aim (14 min 54 s at 626dd45
-  on a near-idle machine; [runs/ci_times.rst](runs/ci_times.rst),
+- CI (`make check`) on a clean checkout passed in 19 min 4 s at 83026b7
+  (with the new bench case) and in 17 min 24 s at the release commit
+  b06a55d, within the 20-minute aim ([runs/ci_times.rst](runs/ci_times.rst),
   sections 8 and 9).
 
 Open (each in [doc/design_review.rst](doc/design_review.rst) or the
