@@ -12,6 +12,7 @@ export FLOW_HOME
 
 .DEFAULT_GOAL := check
 
+include eco/eco.mk
 include tools/tools.mk
 include scripts/figures.mk
 include tools/figures.mk
