@@ -139,3 +139,27 @@ define simulate
 	$(SIMULATOR) sim --top $(1) --seed $(3) --threads $(TOOL_THREADS) $(2) $(4) > $(5) 2>&1 \
 	    || { tail -30 $(5); exit 1; }
 endef
+
+# ----------------------------------------------------------------------------
+# Synthesis of the ECO's patched copy (eco/eco.mk), with the release's script
+# ----------------------------------------------------------------------------
+$(ECO_DIR)/synth.v: tools/synth.tcl $(ECO_STAMP) constraints/lmon_func.sdc constraints/lmon_common.sdc \
+                    $(BUILD)/lmon_port/lmon_port_ss.lib
+	@mkdir -p $(@D)
+	$(SYNTH) tools/synth.tcl lmon $(@D) constraints/lmon_func.sdc $(BUILD)/lmon_port/lmon_port_ss.lib $(ECO_RTL_FILES) \
+	    > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+	@grep -E 'FLOW-040|PROOF-001' $(@D)/synth.log
+
+# ----------------------------------------------------------------------------
+# Layout stage in a folder of its own:
+# $(call folder_stage,LEVEL,FOLDER,SCRIPT,LOG[,VARIABLES])
+# ----------------------------------------------------------------------------
+# As layout_stage, for a stage that reads one level's released folder and
+# writes another, such as the ECO.
+define folder_stage
+	@mkdir -p $(2)
+	$(call layout_env,$(1)) BUILD_DIR=$(abspath $(2)) $(5) $(LAYOUT) -threads $(TOOL_THREADS) -exit flow/$(3).tcl \
+	    > $(2)/$(4).log 2>&1 || { tail -30 $(2)/$(4).log; exit 1; }
+	@if grep -E '\[WARNING STA-[0-9]+\] .* not found' $(2)/$(4).log; then \
+	    echo "FAIL $(2) $(4): a constraint matches nothing"; exit 1; fi
+endef
