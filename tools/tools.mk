@@ -43,6 +43,7 @@ $(BUILD)/lmon/synth.v: tools/synth.tcl $(RTL_FILES) constraints/lmon_func.sdc co
 # found" warnings), because the timer itself only warns.
 # The router's own repair on extracted wires is a hook of this folder.
 ROUTED_REPAIR ?= tools/routed_repair.tcl
+ECO_REPAIR    ?= tools/eco_repair.tcl
 # Estimates that foretell extraction are a hook of this folder too.
 WIRE_ESTIMATES ?= tools/wire_estimates.tcl
 
@@ -64,16 +65,22 @@ define layout_stage
 endef
 
 # ----------------------------------------------------------------------------
-# Abstract and timing views: $(call block_view,LEVEL,CORNER)
+# Abstract and timing views: $(call block_view,LEVEL,CORNER[,FOLDER])
 # ----------------------------------------------------------------------------
 # One session for each corner and mode, from the constraints without
-# driving cells; the two modes' views of a corner are then joined.
+# driving cells; the two modes' views of a corner are then joined. FOLDER
+# is the level's own unless given, as for the ECO top.
+view_folder = $(or $(3),$(BUILD)/$(1))
+
 define block_view
-	$(call layout_env,$(1)) CORNER=$(2) VIEW_MODE=func SDC_NO_DRIVERS=1 $(LAYOUT) -threads $(TOOL_THREADS) -exit flow/abstract.tcl \
-	    > $(BUILD)/$(1)/abstract_$(2)_func.log 2>&1 || { tail -30 $(BUILD)/$(1)/abstract_$(2)_func.log; exit 1; }
-	$(call layout_env,$(1)) CORNER=$(2) VIEW_MODE=shift SDC_NO_DRIVERS=1 $(LAYOUT) -threads $(TOOL_THREADS) -exit flow/abstract.tcl \
-	    > $(BUILD)/$(1)/abstract_$(2)_shift.log 2>&1 || { tail -30 $(BUILD)/$(1)/abstract_$(2)_shift.log; exit 1; }
-	$(PYTHON) flow/merge_views.py $(BUILD)/$(1)/$(1)_$(2).func.lib $(BUILD)/$(1)/$(1)_$(2).shift.lib $(BUILD)/$(1)/$(1)_$(2).lib
+	$(call layout_env,$(1)) BUILD_DIR=$(abspath $(call view_folder,$(1),$(2),$(3))) CORNER=$(2) VIEW_MODE=func SDC_NO_DRIVERS=1 \
+	    $(LAYOUT) -threads $(TOOL_THREADS) -exit flow/abstract.tcl > $(call view_folder,$(1),$(2),$(3))/abstract_$(2)_func.log 2>&1 \
+	    || { tail -30 $(call view_folder,$(1),$(2),$(3))/abstract_$(2)_func.log; exit 1; }
+	$(call layout_env,$(1)) BUILD_DIR=$(abspath $(call view_folder,$(1),$(2),$(3))) CORNER=$(2) VIEW_MODE=shift SDC_NO_DRIVERS=1 \
+	    $(LAYOUT) -threads $(TOOL_THREADS) -exit flow/abstract.tcl > $(call view_folder,$(1),$(2),$(3))/abstract_$(2)_shift.log 2>&1 \
+	    || { tail -30 $(call view_folder,$(1),$(2),$(3))/abstract_$(2)_shift.log; exit 1; }
+	$(PYTHON) flow/merge_views.py $(call view_folder,$(1),$(2),$(3))/$(1)_$(2).func.lib \
+	    $(call view_folder,$(1),$(2),$(3))/$(1)_$(2).shift.lib $(call view_folder,$(1),$(2),$(3))/$(1)_$(2).lib
 endef
 
 # ----------------------------------------------------------------------------
@@ -91,10 +98,11 @@ define layout_picture
 endef
 
 # ----------------------------------------------------------------------------
-# GDS merge: $(call gds_merge,LEVEL,BLOCK_GDS)
+# GDS merge: $(call gds_merge,LEVEL,BLOCK_GDS[,FOLDER])
 # ----------------------------------------------------------------------------
 # KLayout streams the routed DEF with the kit's cell layouts, a hardened
-# block's GDS first. The SRAM has no layout and stays a black box.
+# block's GDS first. The SRAM has no layout and stays a black box. FOLDER
+# is the level's own unless given, as for the ECO top.
 KLAYOUT      ?= klayout
 ASAP7        = $(FLOW_HOME)/platforms/asap7
 CELL_LEFS    = $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -102,10 +110,10 @@ CELL_GDS     = $(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds
 level_lefs   = $(CELL_LEFS) $(if $(filter lmon,$(1)),$(ASAP7)/lef/fakeram_256x64.lef $(abspath $(BUILD)/lmon_port/lmon_port.lef))
 
 define gds_merge
-	$(KLAYOUT) -zz -rd tech_file=$(ASAP7)/KLayout/asap7.lyt -rd def_file=$(abspath $(BUILD)/$(1)/final.def) \
+	$(KLAYOUT) -zz -rd tech_file=$(ASAP7)/KLayout/asap7.lyt -rd def_file=$(abspath $(or $(3),$(BUILD)/$(1))/final.def) \
 	    -rd lef_files="$(call level_lefs,$(1))" -rd gds_files="$(abspath $(2)) $(CELL_GDS)" \
-	    -rd top_name=$(1) -rd out_file=$(abspath $(BUILD)/$(1)/final.gds) -rd allow_empty="fakeram_.*" \
-	    -r flow/gds_merge.py > $(BUILD)/$(1)/gds_merge.log 2>&1 || { tail -30 $(BUILD)/$(1)/gds_merge.log; exit 1; }
+	    -rd top_name=$(1) -rd out_file=$(abspath $(or $(3),$(BUILD)/$(1))/final.gds) -rd allow_empty="fakeram_.*" \
+	    -r flow/gds_merge.py > $(or $(3),$(BUILD)/$(1))/gds_merge.log 2>&1 || { tail -30 $(or $(3),$(BUILD)/$(1))/gds_merge.log; exit 1; }
 endef
 
 # ----------------------------------------------------------------------------
