@@ -43,7 +43,9 @@ CHECK_TIMES   ?= $(BUILD)/check_times.txt
 STEP_TIME      = scripts/step_time.sh $(CHECK_TIMES)
 
 .PHONY: check check-bench check-mutants check-bench-bad check-early
-.PHONY: $(addprefix check-bench-,lmon_port lmon) $(addprefix check-mutants-,lmon_port lmon)
+CHECK_LEVELS  = lmon_port lmon lmon_match_filter
+
+.PHONY: $(addprefix check-bench-,$(CHECK_LEVELS)) $(addprefix check-mutants-,$(CHECK_LEVELS))
 .PHONY: $(addprefix check-early-,lmon_port lmon)
 
 # The four sign-off runs take most of the time, so they start first and the
@@ -57,13 +59,16 @@ check:
 	    check-bench check-mutants check-bench-bad ci-flow check-floorplan check-floorplan-bad check-early
 	@echo "PASS check"
 
-check-bench: check-bench-lmon_port check-bench-lmon
-check-mutants: check-mutants-lmon_port check-mutants-lmon
+check-bench: $(addprefix check-bench-,$(CHECK_LEVELS))
+check-mutants: $(addprefix check-mutants-,$(CHECK_LEVELS))
 
-$(addprefix check-bench-,lmon_port lmon): check-bench-%:
+# The ECO's configuration reads the patched copy of the sources.
+check-bench-lmon_match_filter check-mutants-lmon_match_filter: $(ECO_STAMP)
+
+$(addprefix check-bench-,$(CHECK_LEVELS)): check-bench-%:
 	$(STEP_TIME) bench-$* $(SIGNOFF) run signoff/$*.toml --only $(CI_CHECKS) -j $(CHECK_BENCH_JOBS) --out $(BUILD)/signoff/ci_$*
 
-$(addprefix check-mutants-,lmon_port lmon): check-mutants-%:
+$(addprefix check-mutants-,$(CHECK_LEVELS)): check-mutants-%:
 	$(STEP_TIME) mutants-$* $(SIGNOFF) run signoff/$*.toml --only $(CI_MUTANTS) -j $(CHECK_MUTANT_JOBS) --out $(BUILD)/signoff/ci_mutants_$*
 
 # The elastic buffer's pointer check must stop a reader that steps past
@@ -108,13 +113,16 @@ check-early-lmon: $(BUILD)/lmon/synth.v lmon_port-abstract
 # modes of each level into build/views, and make check-views compares the
 # partition's Liberty with flat timing of its layout and each LEF's pins
 # with the GDS labels.
-# The whole command at each level, partition first. A level without a
-# routed layout fails its layout checks, as it should.
+# The whole command at each level, partition first, then the ECO top of
+# release 1.3. The project's figures, views and view checks then run on the
+# top handed off (RELEASE=1.2 gives the released top and leaves the ECO
+# out). A level without a routed layout fails its layout checks, as it
+# should.
 
-.PHONY: signoff signoff-lmon_port signoff-lmon
+.PHONY: signoff signoff-lmon_port signoff-lmon signoff-lmon_match_filter
 
-signoff: signoff-lmon_port signoff-lmon
-	$(MAKE) -k figures views check-views check-overrun-lap
+signoff: signoff-lmon_port signoff-lmon $(if $(filter 1.2,$(RELEASE)),,signoff-lmon_match_filter)
+	$(MAKE) -k figures views check-views check-overrun-lap RELEASE=$(RELEASE)
 
 signoff-lmon_port: lmon_port-gds lmon_port-abstract
 	$(SIGNOFF) run signoff/lmon_port.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
@@ -122,6 +130,9 @@ signoff-lmon_port: lmon_port-gds lmon_port-abstract
 signoff-lmon: lmon-gds signoff-lmon_port
 	$(SIGNOFF) run signoff/lmon.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
+signoff-lmon_match_filter: eco-gds signoff-lmon
+	$(SIGNOFF) run signoff/lmon_match_filter.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
 .PHONY: clean
 clean:
-	rm -rf $(BUILD)/lmon_port $(BUILD)/lmon $(BUILD)/signoff $(BUILD)/views $(BUILD)/figures
+	rm -rf $(BUILD)/lmon_port $(BUILD)/lmon $(ECO_DIR) $(BUILD)/signoff $(BUILD)/views $(BUILD)/figures

@@ -30,5 +30,27 @@ $(ECO_STAMP): $(ECO_PATCHES) $(ECO_COPIED) eco/eco.mk
 
 $(ECO_RTL_FILES): $(ECO_STAMP)
 
+# ----------------------------------------------------------------------------
+# Top handed off
+# ----------------------------------------------------------------------------
+# Release 1.3 hands off the ECO top, whose folder the figures, views and
+# integration tables read. RELEASE=1.2 names the released top's folder.
+RELEASE         ?= 1.3
+HANDOFF_TOP_DIR  = $(if $(filter 1.2,$(RELEASE)),$(BUILD)/lmon,$(ECO_DIR))
+
 .PHONY: eco-source
 eco-source: $(ECO_STAMP)
+
+# ----------------------------------------------------------------------------
+# Registers of the change
+# ----------------------------------------------------------------------------
+# The registers whose next state the patch changes, and for each new
+# register the released register whose clock leaf it takes (a neighbour
+# in the same module on the same clock net, never one behind another
+# clock gate).
+ECO_CHANGED    = 'u_port0_stamp.flit_record_valid$$_SDFFE_PP0P_' 'u_port1_stamp.flit_record_valid$$_SDFFE_PP0P_' \
+                 'u_port2_stamp.flit_record_valid$$_SDFFE_PP0P_' 'u_port3_stamp.flit_record_valid$$_SDFFE_PP0P_' \
+                 'u_reg_core.global_word[9]$$_DFFE_PP_'
+ECO_NEIGHBOURS = 'u_reg_block.request_write_data[9]$$_DFFE_PP_=u_reg_block.request_write_data[8]$$_DFFE_PP_' \
+                 'u_reg_core.access_data[9]$$_DFFE_PP_=u_reg_core.access_data[8]$$_DFFE_PP_' \
+                 'u_reg_core.match_filter$$_SDFFE_PP0P_=u_reg_core.trace_enable$$_SDFFE_PP1P_'

@@ -87,34 +87,36 @@ $(eval $(call level_stages,lmon,$(BUILD)/lmon_port/lmon_port.lef,flow/power_grid
 # ----------------------------------------------------------------------------
 # Abstracts and timing views of the routed levels
 # ----------------------------------------------------------------------------
-# The top reads the partition's views; the top's own are hand-off views.
+# The top reads the partition's views; the top's own are hand-off views,
+# written from the folder of the top handed off (the ECO top from release
+# 1.3 on).
 define level_views
-$(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_ss.lib &: $(BUILD)/$(1)/final.odb flow/abstract.tcl flow/merge_views.py
-	$$(call block_view,$(1),ss)
+$(2)/$(1).lef $(2)/$(1)_ss.lib &: $(2)/final.odb flow/abstract.tcl flow/merge_views.py
+	$$(call block_view,$(1),ss,$(2))
 
-$(BUILD)/$(1)/$(1)_ff.lib: $(BUILD)/$(1)/final.odb flow/abstract.tcl flow/merge_views.py
-	$$(call block_view,$(1),ff)
+$(2)/$(1)_ff.lib: $(2)/final.odb flow/abstract.tcl flow/merge_views.py
+	$$(call block_view,$(1),ff,$(2))
 
-$(BUILD)/$(1)/$(1)_tt.lib: $(BUILD)/$(1)/final.odb flow/abstract.tcl flow/merge_views.py
-	$$(call block_view,$(1),tt)
+$(2)/$(1)_tt.lib: $(2)/final.odb flow/abstract.tcl flow/merge_views.py
+	$$(call block_view,$(1),tt,$(2))
 
-$(VIEWS)/$(1)/$(1)_%.sdc: $(BUILD)/$(1)/final.odb flow/views.tcl
-	$$(call layout_stage,$(1),views,views_$$*,VIEW_MODE=$$* VIEWS_DIR=$(abspath $(VIEWS)/$(1)))
+$(VIEWS)/$(1)/$(1)_%.sdc: $(2)/final.odb flow/views.tcl
+	$$(call folder_stage,$(1),$(2),views,views_$$*,VIEW_MODE=$$* VIEWS_DIR=$(abspath $(VIEWS)/$(1)))
 
-$(VIEWS)/$(1)/%: $(BUILD)/$(1)/%
+$(VIEWS)/$(1)/%: $(2)/%
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
 .PHONY: $(1)-abstract $(1)-views
-$(1)-abstract: $(BUILD)/$(1)/$(1).lef $(addprefix $(BUILD)/$(1)/$(1)_,ss.lib ff.lib tt.lib)
+$(1)-abstract: $(2)/$(1).lef $(addprefix $(2)/$(1)_,ss.lib ff.lib tt.lib)
 $(1)-views: $(addprefix $(VIEWS)/$(1)/,final.gds final.v final.spef final.def $(1).lef \
             $(1)_ss.lib $(1)_tt.lib $(1)_ff.lib $(1)_func.sdc $(1)_shift.sdc)
 endef
 
 VIEWS ?= $(BUILD)/views
 
-$(eval $(call level_views,lmon_port))
-$(eval $(call level_views,lmon))
+$(eval $(call level_views,lmon_port,$(BUILD)/lmon_port))
+$(eval $(call level_views,lmon,$(HANDOFF_TOP_DIR)))
 
 .PHONY: views
 views: lmon_port-views lmon-views
@@ -145,3 +147,35 @@ check-floorplan-bad:
 .PHONY: ci-flow
 ci-flow: $(BUILD)/lmon_port/checks_func.rpt $(BUILD)/lmon_port/checks_shift.rpt lmon_port-equivalence
 	@echo "PASS ci-flow"
+
+# ----------------------------------------------------------------------------
+# Match filter ECO on the released top
+# ----------------------------------------------------------------------------
+# The released top's folder stays as it is; the ECO writes its own.
+$(ECO_DIR)/cones.tcl: $(ECO_DIR)/synth.v $(BUILD)/lmon/synth.v flow/eco_cones.py eco/eco.mk
+	$(PYTHON) flow/eco_cones.py --netlist $(ECO_DIR)/synth.v --released $(BUILD)/lmon/synth.v \
+	    --changed $(ECO_CHANGED) --neighbours $(ECO_NEIGHBOURS) --out $@
+
+# The edit, placement and routing first, then repair and the final files
+# in a session of their own, whose constraints see the new registers.
+ECO_SCRIPTS = flow/eco_common.tcl $(call STAGE_DEPS,lmon) flow/lmon.tcl $(BLOCK_VIEWS)
+
+$(ECO_DIR)/eco_edit.odb $(ECO_DIR)/eco_new_cells.txt &: $(BUILD)/lmon/final.odb $(BUILD)/lmon/final.spef \
+        $(ECO_DIR)/cones.tcl flow/eco_match_filter.tcl $(ECO_SCRIPTS)
+	$(call folder_stage,lmon,$(ECO_DIR),eco_match_filter,eco_edit,RELEASED_DIR=$(abspath $(BUILD)/lmon) \
+	    CONE_FILE=$(abspath $(ECO_DIR)/cones.tcl) NETLIST=$(abspath $(ECO_DIR)/synth.v))
+
+$(ECO_DIR)/final.odb $(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/final.spef $(ECO_DIR)/scan_chains.rpt &: \
+        $(ECO_DIR)/eco_edit.odb flow/eco_match_filter_repair.tcl $(ECO_REPAIR) $(ECO_SCRIPTS)
+	$(call folder_stage,lmon,$(ECO_DIR),eco_match_filter_repair,eco_repair,NETLIST=$(abspath $(ECO_DIR)/synth.v) \
+	    ROUTED_REPAIR=$(abspath $(ECO_REPAIR)))
+
+$(ECO_DIR)/final.gds: $(ECO_DIR)/final.def flow/gds_merge.py $(BUILD)/lmon_port/final.gds
+	$(call gds_merge,lmon,$(BUILD)/lmon_port/final.gds,$(ECO_DIR))
+
+runs/lmon_match_filter_routed.png: $(ECO_DIR)/final.def flow/picture.tcl
+	$(call layout_picture,lmon,$(ECO_DIR)/final.def,$@,1800)
+
+.PHONY: eco-route eco-gds
+eco-route: $(ECO_DIR)/final.def
+eco-gds: $(ECO_DIR)/final.gds runs/lmon_match_filter_routed.png

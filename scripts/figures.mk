@@ -14,7 +14,7 @@ STA           ?= sta
 PYTHON        ?= python3
 ASAP7_DIR      = $(FLOW_HOME)/platforms/asap7
 PORT_DIR       = $(BUILD)/lmon_port
-TOP_DIR        = $(BUILD)/lmon
+TOP_DIR        = $(HANDOFF_TOP_DIR)
 PORT_COPIES    = u_port0 u_port1 u_port2 u_port3
 
 # ----------------------------------------------------------------------------

@@ -12,7 +12,7 @@ PYTHON           ?= python3
 
 INTEGRATION_INPUTS = $(addprefix $(BUILD)/lmon_port/,final.odb final.spef final.def scan_chains.rpt lmon_port.lef \
                          lmon_port_ss.lib lmon_port_tt.lib lmon_port_ff.lib) \
-                     $(addprefix $(BUILD)/lmon/,final.odb final.spef final.def scan_chains.rpt)
+                     $(addprefix $(HANDOFF_TOP_DIR)/,final.odb final.spef final.def scan_chains.rpt)
 
 # ----------------------------------------------------------------------------
 # Layout session: $(call integration_session,LEVEL,CORNER,MODE)
@@ -22,7 +22,7 @@ INTEGRATION_INPUTS = $(addprefix $(BUILD)/lmon_port/,final.odb final.spef final.
 define integration_session
 $(INTEGRATION_WORK)/$(1)_$(2)_$(3).txt: integration-inputs
 	@mkdir -p $$(@D)
-	@$(call layout_env,$(1)) CORNER=$(2) VIEW_MODE=$(3) INTEGRATION_OUT=$$(abspath $$@) \
+	@$(call layout_env,$(1)) $(if $(filter lmon,$(1)),BUILD_DIR=$(abspath $(HANDOFF_TOP_DIR))) CORNER=$(2) VIEW_MODE=$(3) INTEGRATION_OUT=$$(abspath $$@) \
 	    $$(LAYOUT) -threads $$(TOOL_THREADS) -exit scripts/integration_tables.tcl > $$(@:.txt=.log) 2>&1 \
 	    || { grep -h '^FAIL' $$(@:.txt=.log) || tail -20 $$(@:.txt=.log); \
 	         echo "FAIL integration-tables: $(1) $(2) $(3) session, see $$(@:.txt=.log)"; rm -f $$@; exit 1; }
@@ -48,6 +48,6 @@ integration-inputs:
 	    test -r $$file || { echo "FAIL integration-tables: cannot read $$file"; exit 1; }; done
 
 integration-tables: $(INTEGRATION_SESSIONS)
-	@$(PYTHON) scripts/integration_tables.py --build $(BUILD) --run $(RUN) --measured $(INTEGRATION_WORK) \
+	@$(PYTHON) scripts/integration_tables.py --build $(BUILD) --top $(HANDOFF_TOP_DIR) --run $(RUN) --measured $(INTEGRATION_WORK) \
 	    --figures $(FIGURES) --figure-run $(FIGURE_RUN) --platform $(FLOW_HOME)/platforms/asap7 \
 	    --signoff signoff --out $(INTEGRATION_OUT)

@@ -483,16 +483,17 @@ def figure_rows(folder, run):
     return [(*row, run) for row in rows]
 
 
-def figure_layouts(folder, build):
+def figure_layouts(folder, folders):
     """True when the figures read this build's routed DEFs, by size and time."""
     listing = need(Path(folder) / "inputs.txt").read_text().splitlines()
     same = True
     for level in LEVELS:
-        found = [line.split() for line in listing if line.rstrip().endswith(f"{level}/final.def")]
+        name = f"{folders[level].name}/final.def"
+        found = [line.split() for line in listing if line.rstrip().endswith("/" + name)]
         if not found:
-            raise Refused(f"{folder}/inputs.txt lists no {level}/final.def")
+            raise Refused(f"{folder}/inputs.txt lists no {name}")
         words = found[0]
-        stat = need(Path(build) / level / "final.def").stat()
+        stat = need(folders[level] / "final.def").stat()
         written = time.strftime("%Y-%m-%d.%H:%M:%S", time.localtime(stat.st_mtime))
         if int(words[4]) != stat.st_size or words[5] != written:
             same = False
@@ -579,6 +580,7 @@ def part(name, *blocks):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", required=True)
+    parser.add_argument("--top", help="folder of the top's routed files, the build's lmon unless given")
     parser.add_argument("--run", required=True)
     parser.add_argument("--measured", required=True)
     parser.add_argument("--figures", required=True)
@@ -592,15 +594,18 @@ def main():
         raise Refused("the run names are empty")
 
     build = Path(args.build)
-    layouts = {level: read_def(build / level / "final.def") for level in LEVELS}
+    folders = {level: build / level for level in LEVELS}
+    if args.top:
+        folders["lmon"] = Path(args.top)
+    layouts = {level: read_def(folders[level] / "final.def") for level in LEVELS}
     port_size = lef_size(build / "lmon_port" / "lmon_port.lef", "lmon_port")
     sram_size = lef_size(Path(args.platform) / "lef" / "fakeram_256x64.lef", "fakeram_256x64")
     sessions = read_sessions(args.measured)
     model = sram_model(Path(args.platform) / "lib" / "NLDM" / "fakeram_256x64.lib")
     port_chains = read_chains(build / "lmon_port" / "scan_chains.rpt")
-    top_chains = read_chains(build / "lmon" / "scan_chains.rpt")
+    top_chains = read_chains(folders["lmon"] / "scan_chains.rpt")
     figures = figure_rows(args.figures, figure_run)
-    same_layouts = figure_layouts(args.figures, build)
+    same_layouts = figure_layouts(args.figures, folders)
     bump_sites, row_pitch, column_pitch = bumps(Path(args.signoff) / "lmon.toml")
     shares = ir_limits(args.signoff)
 

@@ -12,7 +12,7 @@ VIEW_PYTHON     ?= python3
 LEF_PYTHON      ?= $(or $(PYTHON_EXE),python3)
 VIEW_TECH        = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 VIEW_PORT_DIR    = $(BUILD)/lmon_port
-VIEW_TOP_DIR     = $(BUILD)/lmon
+VIEW_TOP_DIR     = $(HANDOFF_TOP_DIR)
 
 # The top's abstract is checked once it has been written.
 VIEW_LEF_LEVELS  = lmon_port $(if $(wildcard $(VIEW_TOP_DIR)/lmon.lef),lmon)

@@ -125,3 +125,40 @@ reason = "bits [59:40] of the lane-event record detail are zero by the interface
 what   = "unread_input"
 names  = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "reg_addr[1:0] is ignored (byte addresses of 32-bit registers) and no register has a writable bit above 9: release 1.3 reads reg_wdata[9] as the match filter (interface datasheet, section 8)"
+
+# ============================================================================
+# Frozen against the released top
+# ============================================================================
+# The ECO starts from release 1.2's routed top. Ports, pin shapes, pin order,
+# outline and the place of every released cell are kept. The cells that the
+# ECO adds are all named eco_mf_* (cone gates, the repair's buffers and the
+# delay cells for hold), beside the three new registers, and may stand
+# anywhere free. The cells removed are the gates of the old data cones of
+# the four flit_record_valid registers that nothing reads once their new
+# cones drive them, named below as the ECO reports them.
+[frozen]
+start  = "build/lmon/final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement"]
+except = ["_35575_", "_35577_", "_54074_", "_54097_", "_54116_", "_54117_", "_54139_", "_54140_", "max_length13811"]
+reason = "match filter ECO: gates of the old flit_record_valid data cones that the new cones leave unread are removed; added cells are new"
+
+# Bounds from the changed registers (implementation plan, section 13): 81
+# new cone gates and 3 new registers, with up to 60 repair cells for the
+# match filter's die-wide net and the ECO's hold, 9 dead gates, no released
+# cell moved, and the nets of the edit and the repair with the neighbours
+# that the router moves aside.
+[[goal]]
+figure = "cells_added"
+max    = 144
+
+[[goal]]
+figure = "cells_removed"
+max    = 9
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 450
