@@ -71,7 +71,7 @@ bad-shift-compare:
 # ----------------------------------------------------------------------------
 .PHONY: figure-core-clock figure-lane-clocks figure-gray-buses
 figure-core-clock:
-	$(call figure_run,core_clock,$(call flat_session,func,ss,core_clock))
+	$(call figure_run,core_clock,env CLOCK_LISTED='$(CLOCK_LISTED)' $(call flat_session,func,ss,core_clock))
 
 figure-lane-clocks:
 	$(call figure_run,lane_clocks,$(call flat_session,func,ss,lane_clocks))
@@ -122,6 +122,11 @@ bad-flat-timing:
 
 bad-core-clock:
 	$(call figure_refused,core_clock,$(call case_session,core_clock))
+
+# A listed register behind a clock gate must be refused.
+.PHONY: bad-core-clock-listed
+bad-core-clock-listed:
+	$(call figure_refused,core_clock_listed,env CLOCK_LISTED='$(CLOCK_GATED_REGISTER)' $(call flat_session,func,ss,core_clock))
 
 bad-lane-clocks:
 	$(call figure_refused,lane_clocks,$(call case_session,lane_clocks))

@@ -125,14 +125,16 @@ define floorplan_check
 endef
 
 # ----------------------------------------------------------------------------
-# Equivalence: $(call equivalence,LEVEL,NETLIST)
+# Equivalence: $(call equivalence,LEVEL,NETLIST[,FOLDER,RTL])
 # ----------------------------------------------------------------------------
 # The laid-out netlist is proved against the RTL with scan_en held at 0.
-# Only exit 0 is a pass; 2 means no answer within the budget.
+# Only exit 0 is a pass; 2 means no answer within the budget. FOLDER (with
+# synthesis's stages) and RTL are the level's own unless given, as for the
+# ECO top against the patched copy.
 define equivalence
-	$(TCLSH) tools/eq_job.tcl $(1) $(2) $(BUILD)/$(1)/stages $(BUILD)/$(1)/eq $(EQ_BUDGET_S) $(RTL_FILES) \
-	    > $(BUILD)/$(1)/eq_job.log 2>&1 || { tail -30 $(BUILD)/$(1)/eq_job.log; exit 1; }
-	cd $$(realpath $(BUILD)/$(1)/eq) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
+	$(TCLSH) tools/eq_job.tcl $(1) $(2) $(or $(3),$(BUILD)/$(1))/stages $(or $(3),$(BUILD)/$(1))/eq $(EQ_BUDGET_S) \
+	    $(or $(4),$(RTL_FILES)) > $(or $(3),$(BUILD)/$(1))/eq_job.log 2>&1 || { tail -30 $(or $(3),$(BUILD)/$(1))/eq_job.log; exit 1; }
+	cd $$(realpath $(or $(3),$(BUILD)/$(1))/eq) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
 	    grep 'Verdict' eqcheck.log run.log | tail -1; \
 	    if [ $$status -eq 0 ]; then echo "PASS $(1) equivalence"; else echo "FAIL $(1) equivalence (exit $$status)"; exit 1; fi
 endef
