@@ -513,3 +513,82 @@ figure scripts on the routed layouts.
        function and 91.6 ps in shift at SS on top-28.
      - figure-clock-slew at SS, TT and FF in both modes; sign-off's
        electrical check against the constraints' limit
+
+5. Findings on the match filter ECO
+===================================
+
+The change of release 1.3 (implementation plan, section 13) was reviewed
+by reading, against the specification, the plan and the release 1.2
+datasheet, before the ECO was made. Rows E1 to E5 were checked against the
+released RTL and sign-off configuration, and the plan carries each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 31 22
+
+   * - No
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - event_stamp loads flit_record on the shadow's record valid and sets
+       flit_record_valid on the same term. Masked there, a filtered match
+       no longer loads flit_record, so all 97 bits of each port change
+       their next state, and the ECO must copy the stamp subtraction and
+       the detail muxes of four ports (388 registers) or fail equivalence.
+     - medium
+     - Only the set term of flit_record_valid is masked, beside trace
+       enable, and the load of flit_record stays. The changed registers
+       are the four flit_record_valid, the CONTROL read word's bit 9 and
+       the three new registers.
+     - sign-off equivalence of the ECO netlist with the patched copy's
+       synthesis; the frozen check's cells added and nets rerouted against
+       goals counted from that list
+   * - E2
+     - Port 0's shadow and its flit_hold clock gate lie beside reg_core.
+       A new reg_core flip-flop hung on the nearest clock leaf can land
+       behind u_port0_shadow.u_flit_gate, and with port 0 idle a CONTROL
+       write of bit 9 is acknowledged but never loads.
+     - medium
+     - Each new flip-flop takes the clock leaf of its released neighbour
+       (request_write_data[8], access_data[8], trace_enable), which the
+       ECO stage checks in the patched netlist, never a gated leaf.
+     - sign-off equivalence (a gated register fails as an enable);
+       ``+test=match_filter`` writes and reads bit 9 with port 0
+       disabled and idle; figure-core-clock lists each new flip-flop's
+       leaf and driver and fails on a gated one (refused on a flit_hold
+       register in figures-bad)
+   * - E3
+     - A chain that takes access_data[9] grows from 337 to 338 flip-flops,
+       and the scan bench that reads the release's chain report expects
+       the old length and inversion. Flat timing, views and integration
+       tables read the released top's folder and would describe release
+       1.2.
+     - medium
+     - The ECO writes database, DEF, netlist, SPEF, GDS and a chain report
+       traced from the patched database into its own folder, which
+       release 1.3's figures, views and integration tables read. The
+       released top keeps its folder.
+     - figure-scan-shift through every chain of the ECO top with its own
+       report; flat timing on the ECO netlist and SPEF
+   * - E4
+     - At x8 two replaying ports make 0.94 records a cycle, three 1.41 and
+       four 1.875, against one sent. The filter removes only match
+       records, so three or more ports replaying mismatching flits still
+       lose records.
+     - low
+     - The plan's figures are corrected, and the datasheet states that the
+       filter removes match records only and that mismatch records can
+       still be lost with three or more ports replaying at x8.
+     - ``+test=match_filter`` with three and four ports replaying at x8,
+       filter off and on, matching and mismatching, against the bench's
+       own count of records, REPLAYS, MISMATCHES and LOST
+   * - E5
+     - The released configuration allows reg_wdata[9] to [31] as unread
+       inputs. After the ECO reg_wdata[9] is read, so a copied allowance
+       names a finding that does not exist and the structure check fails.
+     - low
+     - The ECO's configuration lists reg_wdata[10] to [31] with its own
+       reason, and the released configuration keeps its entry.
+     - the structure check of the ECO top's sign-off run

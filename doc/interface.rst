@@ -26,6 +26,15 @@ asks for the depth that brings the partition nearest 25,000 cells. The
 first synthesis gave 18,904 cells at 6, 19,923 at 8, 21,590 at 10 and
 22,924 at 12, so ``DEPTH`` is 12 and the deskew range is 7 words.
 
+This datasheet describes release 1.3. The releases differ as listed below.
+
+=======  ================================================================
+Release  Change
+=======  ================================================================
+1.2      baseline
+1.3      replay match filter, CONTROL bit 9 (sections 7.4 and 8.2)
+=======  ================================================================
+
 2. Clocks and resets
 ====================
 
@@ -453,9 +462,11 @@ Code    Record             Detail
 3F      loss               [15:0] number of records lost, saturating
 ======  =================  =============================================================
 
-Lane-event pulses of one port that arrive in one cycle give one record.
-Pulses that arrive while the port's record path is busy are merged (ORed)
-into the next lane record, which takes the stamp of the first of them.
+While the match filter is set, a replay match makes no record (section
+7.4). Lane-event pulses of one port that arrive in one cycle give one
+record. Pulses that arrive while the port's record path is busy are merged
+(ORed) into the next lane record, which takes the stamp of the first of
+them.
 
 7.3 Trace merge
 ---------------
@@ -469,6 +480,59 @@ returns, a loss record with the count goes into the FIFO before the next
 record of that port. Records of one port leave in the order they were
 made. Records of different ports that are ready in the same cycle leave in
 round-robin order, starting after the port served last.
+
+7.4 Match filter
+----------------
+
+The match filter is bit 9 of CONTROL (section 8.2), added in release 1.3.
+While it is 1, a replayed flit that matches its stored copy makes no
+replay match record (code 01), and REPLAYS still counts the flit. Every
+other record is made as before: replay mismatch, outside and stored, gap,
+CRC error, lane event and loss.
+
+The filter is meant for replays on several ports at once. At x8 a port
+delivers a flit every 2.13 core cycles (240 Gb/s in 512-bit flits), and
+every replayed flit whose slot is valid makes a match or mismatch record.
+The trace output moves at most one record a cycle. The record rate of
+replays at x8 is listed below against it.
+
+=================  =================  ==========================================
+Ports replaying    Records a cycle    Trace output
+=================  =================  ==========================================
+1                  0.47               carries them
+2                  0.94               carries them
+3                  1.41               record FIFOs fill and records are dropped
+4                  1.875              record FIFOs fill and records are dropped
+=================  =================  ==========================================
+
+Dropped records are counted in LOST and reported by loss records (section
+7.3). The filter removes match records only. Mismatch records can still be
+lost when three or more ports replay mismatching flits at x8, and
+MISMATCHES and LOST still count them. A match record that the filter
+removes is never made, so it is not counted in LOST either.
+
+The filter is applied on core_clk where the flit record is made, in core
+cycle F + 4 for a flit whose ``flit_valid`` cycle at the partition is F. A
+CONTROL write reaches it at a fixed core cycle. The core side takes a
+register request in core cycle S, the first core cycle in which it sees
+the request through its synchronizer with the handshake idle (section
+8.1). A CONTROL write then proceeds as listed below.
+
+=========  ====================================================================
+Cycle      Core side of a CONTROL write
+=========  ====================================================================
+S          request taken, access register loaded at the end of the cycle
+S + 1      access decoded
+S + 2      write pulse, CONTROL loaded at the end of the cycle
+S + 3      new CONTROL value holds (port enable, trace enable, match filter)
+S + 4      new port enable at the partitions' ``cfg_enable`` inputs
+=========  ====================================================================
+
+A flit record made in cycle S + 3 or later, that is for a flit with
+F >= S - 1, sees the new trace enable and match filter. A record made in
+S + 2 or earlier is unchanged, whether it waits in its FIFO or has left.
+A match record that was filtered is not made later when the filter is
+cleared. The new value holds well before the ``reg_ack`` of the write.
 
 8. Register port
 ================
@@ -493,16 +557,21 @@ nothing. Addresses are byte addresses of 32-bit registers, and
 
 The global registers are listed below.
 
-=======  ==============  ====  ===========  ================================================
+=======  ==============  ====  ===========  ======================================================
 Offset   Name            Type  Reset        Fields
-=======  ==============  ====  ===========  ================================================
+=======  ==============  ====  ===========  ======================================================
 0x0000   ID              RO    0x4C4D4F4E   block identifier
-0x0004   CONTROL         RW    0x0000010F   [3:0] port enable (cfg_enable), [8] trace enable
+0x0004   CONTROL         RW    0x0000010F   [3:0] port enable (cfg_enable), [8] trace enable,
+                                            [9] match filter (cfg_match_filter, release 1.3)
 0x0008   STALL_LIMIT     RW    0x00000004   [7:0] watchdog limit (cfg_stall_limit)
 0x000C   REALIGN         WO    -            [3:0] write 1 to realign port N (section 6.3); reads 0
 0x0010   TIME_LO         RO    -            timestamp [31:0]; the read also captures [47:32]
 0x0014   TIME_HI         RO    -            timestamp [47:32] as captured by the last TIME_LO read
-=======  ==============  ====  ===========  ================================================
+=======  ==============  ====  ===========  ======================================================
+
+CONTROL bit 9 was added in release 1.3 and resets to 0, so the reset value
+of CONTROL is that of release 1.2. In release 1.2 the bit reads 0 and a
+write to it has no effect.
 
 Each port *N* has a block of registers at 0x0100 + 0x40 * *N*.
 
@@ -525,4 +594,5 @@ Offset   Name            Type  Fields
 Counters are 32 bits and wrap. RC counters are read normally and cleared by
 any write. A write that meets an increment in the same core cycle clears
 the counter, and that increment is lost. When trace enable is 0, no records
-are made and the counters still count.
+are made and the counters still count. The match filter then has no effect
+on any counter.

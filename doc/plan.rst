@@ -539,7 +539,167 @@ port throughput at x8                               240 Gb/s          240.07 Gb/
 Flip-flops are taken from LVT only, and synthesis mixes LVT, RVT and SLVT
 for the logic. SLVT is expected mainly on the remap and CRC paths.
 
-13. Verification
+13. Replay match filter
+=======================
+
+Release 1.3 is release 1.2 with one added function, the replay match
+filter (CONTROL bit 9, interface datasheet, sections 7.4 and 8.2). It is
+made as an ECO on the released top's routed database. The partition does
+not change, and its layout, abstract and views are those of release 1.2.
+
+13.1 Reason
+-----------
+
+At x8 a port delivers a flit every 2.13 core cycles, and every replayed
+flit whose slot is valid makes a match or mismatch record. Two ports
+replaying at once make 0.94 records a cycle, which the trace output
+carries. Three make 1.41 and four make 1.875 against the output's one, so
+the four-entry record FIFOs fill and records are dropped. With the filter
+set, a replay that matches its stored copy is counted in REPLAYS and makes
+no record, which leaves the output to the other records. Mismatch records
+can still be lost when three or more ports replay mismatching flits at x8.
+
+13.2 Change
+-----------
+
+The RTL change is listed below by module.
+
+===========  ================================================================
+Module       Change
+===========  ================================================================
+reg_block    held write data of the register handshake (``request_write_data``,
+             reg_clk) widened from 9 to 10 bits
+reg_core     access register (``access_data``, core_clk) widened from 9 to 10
+             bits, bit 9 stored in ``match_filter`` (reset 0) by a CONTROL
+             write and returned in bit 9 of a CONTROL read
+lmon         ``match_filter`` carried from reg_core to the four event_stamp
+             instances
+event_stamp  set term of ``flit_record_valid`` masked for code 01, beside
+             ``trace_enable``
+===========  ================================================================
+
+The load of ``flit_record`` stays as released. Masking the shadow's record
+valid instead would change the next state of all 97 ``flit_record`` bits of
+each port, 388 registers, and pull the stamp and detail logic into the ECO.
+The change therefore alters the next state of five released registers and
+adds three, as listed below, where N is the port (0 to 3). Each new
+register takes the clock leaf of a released neighbour in the same module
+on the same clock net.
+
+======================================  ===========  =======================================
+Register                                Change       Clock leaf
+======================================  ===========  =======================================
+``u_portN_stamp.flit_record_valid``     next state   released
+``u_reg_core.global_word[9]``           next state   released (CONTROL read word, bit 9)
+``u_reg_block.request_write_data[9]``   new          that of ``request_write_data[8]``
+``u_reg_core.access_data[9]``           new          that of ``access_data[8]``
+``u_reg_core.match_filter``             new          that of ``trace_enable``
+======================================  ===========  =======================================
+
+13.3 Procedure
+--------------
+
+The released sources stay as they are. The patches of ``eco/match_filter``
+are applied by make to a copy of ``rtl/``, ``tb/`` and ``model/`` under the
+build folder, and the bench, synthesis and sign-off of release 1.3 read
+that copy. The copy is synthesized with the release's synthesis script.
+Registers are matched by name between the patched netlist and the released
+database, but gates and nets are not, so the fan-in cone of the data input
+of each changed or new register is taken whole from the patched netlist,
+down to registers, ports and macro pins.
+
+The ECO stage opens the released top's routed database and takes these
+steps in order:
+
+* Each new register is placed beside its neighbour as a scan flip-flop, on
+  the neighbour's clock leaf and scan enable.
+* A cone gate that the database already holds, with the same kind and the
+  same source nets, is reused. Repair's sizes, buffers and pin swaps are
+  allowed for. Every other cone gate is new.
+* The changed registers' data inputs move to their new cones, and gates of
+  the old cones that nothing reads any more are removed.
+* Each new register joins the scan chain of the nearest scan register of
+  its neighbour's domain.
+* New gates settle between their drivers and loads, and each input then
+  takes the nearest tap of its net's repeater tree. Only new cells are
+  legalized, so no released cell moves.
+* The wires of every net whose pins changed are removed and routed again.
+
+Repair runs in a second session on the edited netlist. The constraints
+must be read there, because read before the edit they do not reach the new
+``access_data[9]``, and repair then pads the reg_clk crossing for hold.
+Setup and limits are repaired by the router's repair rounds. Hold is
+mended by one delay cell at each endpoint under the margin, sized to its
+deficit, because the general hold repair was seen to put 82 delay cells on
+released scan hops that met hold by 12 ps and more, to mend two endpoints
+of the ECO.
+
+The ECO has its own build folder, with the database, DEF, netlist, SPEF,
+GDS and scan chain report traced from the patched database. The released
+top keeps its folder. Release 1.3's figures, views and integration tables
+read the ECO folder, and ``RELEASE=1.2`` gives the released top. The ECO's
+sign-off configuration checks the routed top against the released DEF. It
+keeps the ports, pins, pin order, outline and place of every released
+cell, and allows only the dead gates of the old cones to be removed.
+
+13.4 Counts
+-----------
+
+The counts of the ECO are listed below, derived from the change and
+measured in the ECO run eco-1 on the release 1.2 build. The bounds are
+those of the frozen check, which allows the 84 cells of the edit and up to
+60 repair cells for the match filter's die-wide net and the ECO's hold.
+
+==============================================  =============  ==============================
+Figure                                          Derived        eco-1
+==============================================  =============  ==============================
+registers whose next state changes              5              5
+new registers                                   3              3
+cells after synthesis of the patched copy                      29,471 (release 1.2: 29,419)
+cone gates in the patched netlist                              157, down to 192 boundary nets
+cone gates reused from the released database                   76
+new cone gates                                                 81
+cells of the edit (new gates and registers)                    84
+dead gates of the old cones removed                            9
+nets with changed pins, routed again                           275
+gate inputs moved to a nearer tap                              60
+scan chains grown by one                        3              128, 130 and 134
+repair buffers on long wires                                   40
+repair delay cells for hold                                    2
+repair cells                                    at most 60     42
+frozen check, cells added                       at most 144    126
+frozen check, cells removed                     at most 9      9
+frozen check, cells moved                       0              0
+frozen check, cells resized                                    0
+frozen check, nets rerouted                     at most 450    380
+==============================================  =============  ==============================
+
+The new registers join their chains as follows. ``request_write_data[9]``
+follows ``request_write_data[8]`` on chain 128 (reg_clk),
+``access_data[9]`` follows ``access_data[8]`` on chain 130 (core_clk), and
+``match_filter`` follows ``trace_enable`` on chain 134. The 60 gate inputs
+were moved to the nearest tap of a buffered net, such as the tree of trace
+enable. The repair buffers are on long wires, such as the match filter's
+net, which runs from reg_core to all four ports.
+
+The worst slack of eco-1 in the flow's own extraction is listed below.
+
+======================  ====================  ====================
+Top                     Function (ps)         Shift (ps)
+                        setup / hold          setup / hold
+======================  ====================  ====================
+released                +51.6 / +12.9         +4605.8 / +9.4
+after the edit          -37.8 / +4.7          +4597.7 / -65.4
+after repair            +28.0 / +12.8         +4597.5 / +9.4
+======================  ====================  ====================
+
+After the edit two endpoints failed setup in function, from
+``trace_enable`` and ``match_filter`` into the ``flit_record_valid`` of
+port 3 and of port 0, and two failed hold in shift. Repair put an HB4 on
+the ``reg_wdata[9]`` input (-65.4 ps before) and an HB2 on
+``access_data[9]`` (-12.6 ps before), both for shift.
+
+14. Verification
 ================
 
 The interface datasheet and the reference model come before the RTL. Two

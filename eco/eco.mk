@@ -31,6 +31,14 @@ $(ECO_STAMP): $(ECO_PATCHES) $(ECO_COPIED) eco/eco.mk
 $(ECO_RTL_FILES): $(ECO_STAMP)
 
 # ----------------------------------------------------------------------------
+# Registers that the ECO adds, whose clock leaves the core clock figure lists
+# ----------------------------------------------------------------------------
+ECO_NEW_REGISTERS    = u_reg_block.request_write_data[9]$$_DFFE_PP_ u_reg_core.access_data[9]$$_DFFE_PP_ \
+                       u_reg_core.match_filter$$_SDFFE_PP0P_
+CLOCK_LISTED         = $(if $(filter 1.2,$(RELEASE)),,$(ECO_NEW_REGISTERS))
+CLOCK_GATED_REGISTER = u_port0_shadow.flit_hold[0]$$_DFF_P_
+
+# ----------------------------------------------------------------------------
 # Top handed off
 # ----------------------------------------------------------------------------
 # Release 1.3 hands off the ECO top, whose folder the figures, views and

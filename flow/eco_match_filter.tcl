@@ -16,6 +16,9 @@ set eco_prefix   eco_mf
 # Rounds of the placement of new gates between their drivers and loads
 set eco_place_rounds 40
 
+# Port buffer of an input that the release left unread, as the flow's own
+set eco_input_buffer BUFx2_ASAP7_75t_L
+
 set ::clock_tree_built 1
 read_physical
 read_timing_corners
@@ -293,6 +296,36 @@ foreach entry $eco_roots {
 }
 
 # ----------------------------------------------------------------------------
+# Input buffers
+# ----------------------------------------------------------------------------
+# An input that the release left unread (reg_wdata[9]) has no port buffer,
+# so the new gates would load the port directly: a port whose loads are
+# all new gets the buffer that the flow gives every read input, at its pin.
+foreach entry $eco_boundary {
+    lassign $entry - kind name
+    if {$kind ne "port"} continue
+    set port [$block findBTerm $name]
+    set net [$port getNet]
+    set new_names [lmap inst $new_cells {$inst getName}]
+    set released 0
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getInst] getName] ni $new_names} {
+            set released 1
+        }
+    }
+    if {$released} continue
+    set box [$port getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set buffer [insert_buffer -buffer_cell $eco_input_buffer -net [get_nets [$net getName]] -location [list $x $y] \
+        -buffer_name ${eco_prefix}_input -net_name ${eco_prefix}_input]
+    set inst $buffer
+    lappend new_cells $inst
+    lappend touched_nets [$net getName] [[[$inst findITerm Y] getNet] getName]
+    puts $report "input buffer [$inst getName] on port $name"
+}
+
+# ----------------------------------------------------------------------------
 # Dead gates of the old cones
 # ----------------------------------------------------------------------------
 # Nets are kept by name from here, since a removed gate takes its net.
@@ -519,9 +552,10 @@ foreach inst $gates {
 puts $report "placement: $retapped gate inputs moved to a nearer tap of their net"
 
 remove_fillers
+set new_names [lmap inst $new_cells {$inst getName}]
 set before {}
 foreach inst [$block getInsts] {
-    if {$inst ni $new_cells} {
+    if {[$inst getName] ni $new_names} {
         dict set before [$inst getName] [$inst getOrigin]
     }
 }

@@ -176,6 +176,10 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/final.def flow/gds_merge.py $(BUILD)/lmon_port/
 runs/lmon_match_filter_routed.png: $(ECO_DIR)/final.def flow/picture.tcl
 	$(call layout_picture,lmon,$(ECO_DIR)/final.def,$@,1800)
 
-.PHONY: eco-route eco-gds
+.PHONY: eco-route eco-gds eco-equivalence
 eco-route: $(ECO_DIR)/final.def
 eco-gds: $(ECO_DIR)/final.gds runs/lmon_match_filter_routed.png
+
+# The ECO's netlist against the patched copy's RTL
+eco-equivalence: $(ECO_DIR)/final.v
+	$(call equivalence,lmon,$(ECO_DIR)/final.v,$(ECO_DIR),$(ECO_RTL_FILES))

@@ -139,7 +139,42 @@ run_figure core_clk {
     report_figure core_clk_skew_late_to_early [expr {$latest - $least}]
 }
 
+# ----------------------------------------------------------------------------
+# Listed registers
+# ----------------------------------------------------------------------------
+# Registers named in CLOCK_LISTED, such as those an ECO added, are listed
+# with the clock net at their clock pin and its driver, and must not sit
+# behind a clock gate.
 set failures 0
+set listed [expr {[info exists ::env(CLOCK_LISTED)] ? $::env(CLOCK_LISTED) : ""}]
+if {[llength $listed]} {
+    set by_name {}
+    foreach cell [get_cells *] {
+        dict set by_name [string map {\\ {}} [get_full_name $cell]] $cell
+    }
+}
+foreach name $listed {
+    if {![dict exists $by_name $name]} {
+        puts "FAIL core_clk_listed: no register $name"
+        incr failures
+        continue
+    }
+    set pin [get_pins -of_objects [dict get $by_name $name] -filter "name == CLK"]
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    set driver_cell [get_cells -of_objects $driver]
+    set class [sink_class $pin {}]
+    puts [format "  listed %s: clock net %s, driven by %s (%s), %s, insertion %.1f ps" $name [get_full_name $net] \
+        [get_full_name $driver_cell] [get_property $driver_cell ref_name] $class [expr {[late_arrival $pin] - $source}]]
+    if {$class ne "top registers"} {
+        puts "FAIL core_clk_listed: $name is among the $class"
+        incr failures
+    }
+}
+if {[llength $listed] && !$failures} {
+    puts "PASS core_clk_listed: [llength $listed] registers on ungated leaves"
+}
+
 if {$latest > $insertion_limit} {
     puts [format "FAIL core_clk_insertion: %.1f ps above the limit of %.0f ps" $latest $insertion_limit]
     incr failures

@@ -134,7 +134,7 @@ figures:
 # Bad inputs
 # ----------------------------------------------------------------------------
 # Each check is shown to fail on an input of its own.
-BAD_TARGETS = bad-flat-timing bad-core-clock bad-lane-clocks bad-gray-buses bad-latency bad-slvt \
+BAD_TARGETS = bad-flat-timing bad-core-clock bad-core-clock-listed bad-lane-clocks bad-gray-buses bad-latency bad-slvt \
               bad-clock-slew bad-clock-slew-limit bad-scan-shift bad-unknown-outputs bad-shift-compare
 
 .PHONY: figures-bad bad-latency bad-slvt
