@@ -62,6 +62,20 @@ close $copy
 
 file copy $stages $in_dir/stages
 
+# The top's synthesis stages instantiate the partition without defining
+# it, and eqcheck leaves out a ladder it cannot read (no proof was found
+# without it on the ECO top), so each stage gets the reference's boxes.
+if {$level eq "lmon"} {
+    set boxes [open $in_dir/ref.v.boxes r]
+    set text [read $boxes]
+    close $boxes
+    foreach stage [glob $in_dir/stages/*.v] {
+        set file [open $stage a]
+        puts -nonewline $file $text
+        close $file
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Job
 # ----------------------------------------------------------------------------
