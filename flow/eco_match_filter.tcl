@@ -314,14 +314,19 @@ foreach entry $eco_boundary {
         }
     }
     if {$released} continue
+    set inst [odb::dbInst_create $block [$db findMaster $eco_input_buffer] ${eco_prefix}_input_[llength $new_cells]]
+    set buffered [odb::dbNet_create $block ${eco_prefix}_input_net_[llength $new_cells]]
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $buffered
+    }
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $buffered
     set box [$port getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    set buffer [insert_buffer -buffer_cell $eco_input_buffer -net [get_nets [$net getName]] -location [list $x $y] \
-        -buffer_name ${eco_prefix}_input -net_name ${eco_prefix}_input]
-    set inst $buffer
+    $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $inst setPlacementStatus PLACED
     lappend new_cells $inst
-    lappend touched_nets [$net getName] [[[$inst findITerm Y] getNet] getName]
+    lappend touched_nets [$net getName] [$buffered getName]
     puts $report "input buffer [$inst getName] on port $name"
 }
 
@@ -429,12 +434,12 @@ foreach entry $eco_neighbours {
 # the die. Clock, supply and wide nets do not pull. Fillers are taken out
 # for the ECO and put back at its end, and only new cells are legalized, so
 # that released cells keep their places.
-proc taps {net} {
+proc taps {net gate} {
     set found [list $net]
     for {set index 0} {$index < [llength $found]} {incr index} {
         foreach iterm [[lindex $found $index] getITerms] {
             set inst [$iterm getInst]
-            if {[$iterm isInputSignal] && [is_repeater $inst]} {
+            if {[$iterm isInputSignal] && [is_repeater $inst] && [$inst getName] ne [$gate getName]} {
                 set out [[$inst findITerm Y] getNet]
                 if {$out ne "NULL"} {
                     lappend found $out
@@ -445,9 +450,9 @@ proc taps {net} {
     return $found
 }
 
-proc nearest_tap {net x y} {
+proc nearest_tap {net gate x y} {
     set best ""
-    foreach tap [taps $net] {
+    foreach tap [taps $net $gate] {
         set driver [net_driver $tap]
         if {$driver eq ""} continue
         lassign [instance_centre [$driver getInst]] dx dy
@@ -464,7 +469,7 @@ proc pull {iterm} {
     set inst [$iterm getInst]
     if {[$iterm isInputSignal]} {
         lassign [instance_centre $inst] x y
-        set tap [nearest_tap $net $x $y]
+        set tap [nearest_tap $net $inst $x $y]
         if {![llength $tap]} {
             return {}
         }
@@ -540,7 +545,7 @@ foreach inst $gates {
     lassign [instance_centre $inst] x y
     foreach iterm [$inst getITerms] {
         if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-        set tap [lindex [nearest_tap [$iterm getNet] $x $y] 0]
+        set tap [lindex [nearest_tap [$iterm getNet] $inst $x $y] 0]
         if {$tap ne "" && $tap ne [$iterm getNet]} {
             lappend touched_nets [[$iterm getNet] getName] [$tap getName]
             $iterm disconnect
