@@ -618,6 +618,9 @@ steps in order:
   allowed for. Every other cone gate is new.
 * The changed registers' data inputs move to their new cones, and gates of
   the old cones that nothing reads any more are removed.
+* An input that the release left unread and the change reads
+  (``reg_wdata[9]``) gets a port buffer at its pin, as the flow gives every
+  read input.
 * Each new register joins the scan chain of the nearest scan register of
   its neighbour's domain.
 * New gates settle between their drivers and loads, and each input then
@@ -646,12 +649,13 @@ cell, and allows only the dead gates of the old cones to be removed.
 -----------
 
 The counts of the ECO are listed below, derived from the change and
-measured in the ECO run eco-1 on the release 1.2 build. The bounds are
-those of the frozen check, which allows the 84 cells of the edit and up to
-60 repair cells for the match filter's die-wide net and the ECO's hold.
+measured in the ECO run eco-4 on the release 1.2 build (ECO record,
+section 3). The bounds are those of the frozen check, which allows the 85
+cells of the edit and up to 59 repair cells for the match filter's
+die-wide net and the ECO's hold.
 
 ==============================================  =============  ==============================
-Figure                                          Derived        eco-1
+Figure                                          Derived        eco-4
 ==============================================  =============  ==============================
 registers whose next state changes              5              5
 new registers                                   3              3
@@ -659,19 +663,20 @@ cells after synthesis of the patched copy                      29,471 (release 1
 cone gates in the patched netlist                              157, down to 192 boundary nets
 cone gates reused from the released database                   76
 new cone gates                                                 81
-cells of the edit (new gates and registers)                    84
+input buffer of the newly read reg_wdata[9]     1              1
+cells of the edit (gates, registers, buffer)                    85
 dead gates of the old cones removed                            9
-nets with changed pins, routed again                           275
+nets with changed pins, routed again                           276
 gate inputs moved to a nearer tap                              60
 scan chains grown by one                        3              128, 130 and 134
 repair buffers on long wires                                   40
 repair delay cells for hold                                    2
-repair cells                                    at most 60     42
-frozen check, cells added                       at most 144    126
+repair cells                                    at most 59     42
+frozen check, cells added                       at most 144    127
 frozen check, cells removed                     at most 9      9
 frozen check, cells moved                       0              0
 frozen check, cells resized                                    0
-frozen check, nets rerouted                     at most 450    380
+frozen check, nets rerouted                     at most 450    382
 ==============================================  =============  ==============================
 
 The new registers join their chains as follows. ``request_write_data[9]``
@@ -682,22 +687,22 @@ were moved to the nearest tap of a buffered net, such as the tree of trace
 enable. The repair buffers are on long wires, such as the match filter's
 net, which runs from reg_core to all four ports.
 
-The worst slack of eco-1 in the flow's own extraction is listed below.
+The worst slack of eco-4 in the flow's own extraction is listed below.
 
 ======================  ====================  ====================
 Top                     Function (ps)         Shift (ps)
                         setup / hold          setup / hold
 ======================  ====================  ====================
 released                +51.6 / +12.9         +4605.8 / +9.4
-after the edit          -37.8 / +4.7          +4597.7 / -65.4
-after repair            +28.0 / +12.8         +4597.5 / +9.4
+after the edit          -37.7 / +12.8         +4597.9 / -48.0
+after repair            +28.0 / +12.8         +4597.7 / +9.4
 ======================  ====================  ====================
 
 After the edit two endpoints failed setup in function, from
 ``trace_enable`` and ``match_filter`` into the ``flit_record_valid`` of
 port 3 and of port 0, and two failed hold in shift. Repair put an HB4 on
-the ``reg_wdata[9]`` input (-65.4 ps before) and an HB2 on
-``access_data[9]`` (-12.6 ps before), both for shift.
+the ``reg_wdata[9]`` input (-48.0 ps before) and an HB2 on
+``access_data[9]`` (-12.7 ps before), both for shift.
 
 14. Verification
 ================
