@@ -79,7 +79,7 @@
     "top": "lmon_tb",
     "files": ["build/lmon_match_filter/src/model/lmon_ref_pkg.sv", "build/lmon_match_filter/src/tb/lmon_tx_pkg.sv", "build/lmon_match_filter/src/tb/lmon_tb.sv"],
     "inc": [],
-    "plusargs": ["+test=workload", "+test=replay", "+test=stamps", "+test=trace", "+test=regs", "+test=skew", "+test=width", "+test=failover", "+test=reset_lane", "+test=reset_core", "+test=reset_start +verilator+rand+reset+2"]
+    "plusargs": ["+test=workload", "+test=replay", "+test=stamps", "+test=trace", "+test=regs", "+test=skew", "+test=width", "+test=failover", "+test=reset_lane", "+test=reset_core", "+test=reset_start +verilator+rand+reset+2", "+test=match_filter"]
   },
   "spec": "doc/interface.rst",
   "model": "build/lmon_match_filter/src/model/lmon_ref_pkg.sv",
