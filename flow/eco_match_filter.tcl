@@ -594,6 +594,11 @@ foreach name $touched_nets {
 global_route -end_incremental
 detailed_route -output_drc $build_dir/eco_route.drc.rpt -droute_end_iter 64 -verbose 1
 
+set file [open $build_dir/eco_registers.txt w]
+foreach entry $eco_roots {
+    puts $file [db_name [lindex $entry 0]]
+}
+close $file
 set file [open $build_dir/eco_new_cells.txt w]
 foreach inst $new_cells {
     puts $file [$inst getName]

@@ -22,6 +22,16 @@ set eco_prefix eco_mf
 # the ECO has 45 ps in this flow's timing, so only the ECO's paths lie under.
 set eco_setup_margin 20
 
+# Hold slack that the ECO's own paths are mended to. Sign-off read the new
+# register port bit's shift hold 5 ps below this flow's extraction (eco-1),
+# so these paths keep more than the flow's routed margin of 5 ps.
+set eco_hold_margin 12
+
+# Registers that the ECO added or changed, whose paths alone are mended
+set file [open $build_dir/eco_registers.txt]
+set eco_registers [lmap name [split [string trim [read $file]] "\n"] {string map {\\ {}} $name}]
+close $file
+
 # Delay cells for hold, each from the deficit (ps) that it is used for
 set eco_hold_cells {30 HB4xp67_ASAP7_75t_R 18 HB3xp67_ASAP7_75t_R 8 HB2xp67_ASAP7_75t_R 0 HB1xp67_ASAP7_75t_R}
 set report [open $build_dir/eco_repair.rpt w]
@@ -53,12 +63,22 @@ proc extract_routed {} {
 # endpoints of the ECO. Each endpoint under the margin gets a delay cell at
 # its pin, sized to its deficit, until it meets the margin; the cells are
 # then placed and routed incrementally.
+proc path_register {pin} {
+    if {[catch {get_full_name [get_cells -of_objects $pin]} name]} {
+        return ""
+    }
+    return [string map {\\ {}} $name]
+}
+
 proc hold_endpoints {margin} {
+    global eco_registers
     set pins {}
     foreach mode {func shift} {
         set_mode $mode
         foreach path [find_timing_paths -scenes [mode_scenes $mode] -path_delay min -slack_max $margin \
                           -group_path_count 1000 -endpoint_path_count 1] {
+            if {[path_register [get_property $path endpoint]] ni $eco_registers
+                && [path_register [get_property $path startpoint]] ni $eco_registers} continue
             set pin [get_full_name [get_property $path endpoint]]
             if {![dict exists $pins $pin] || [get_property $path slack] < [dict get $pins $pin]} {
                 dict set pins $pin [get_property $path slack]
@@ -104,7 +124,7 @@ if {$misses && [info exists ::env(ROUTED_REPAIR)] && $::env(ROUTED_REPAIR) ne ""
     extract_routed
 
     global_route -start_incremental
-    set hold_cells [mend_hold $routed_hold_margin]
+    set hold_cells [mend_hold $eco_hold_margin]
     if {[llength $hold_cells]} {
         detailed_placement
         global_route -end_incremental

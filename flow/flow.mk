@@ -160,7 +160,7 @@ $(ECO_DIR)/cones.tcl: $(ECO_DIR)/synth.v $(BUILD)/lmon/synth.v flow/eco_cones.py
 # in a session of their own, whose constraints see the new registers.
 ECO_SCRIPTS = flow/eco_common.tcl $(call STAGE_DEPS,lmon) flow/lmon.tcl $(BLOCK_VIEWS)
 
-$(ECO_DIR)/eco_edit.odb $(ECO_DIR)/eco_new_cells.txt &: $(BUILD)/lmon/final.odb $(BUILD)/lmon/final.spef \
+$(ECO_DIR)/eco_edit.odb $(ECO_DIR)/eco_new_cells.txt $(ECO_DIR)/eco_registers.txt &: $(BUILD)/lmon/final.odb $(BUILD)/lmon/final.spef \
         $(ECO_DIR)/cones.tcl flow/eco_match_filter.tcl $(ECO_SCRIPTS)
 	$(call folder_stage,lmon,$(ECO_DIR),eco_match_filter,eco_edit,RELEASED_DIR=$(abspath $(BUILD)/lmon) \
 	    CONE_FILE=$(abspath $(ECO_DIR)/cones.tcl) NETLIST=$(abspath $(ECO_DIR)/synth.v))
