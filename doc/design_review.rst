@@ -339,6 +339,10 @@ ran against the datasheet and the RTL, after the plan was fixed.
        now catches it: the top's mutant check on that bench gave 27 of 30
        and 19 of 20, against 26 of 30 and 19 of 20 in signoff-19. The
        other four top survivors and the partition's five stay listed.
+       On the patched copy of release 1.3 the top's mutant check gave 27
+       of 30 and 19 of 20, with the same four survivors; none of its
+       drawn mutants fell in the match filter's logic (ECO record,
+       section 4).
    * - M8
      - The reader waits for a stalled lane, as it does under a raised
        STALL_LIMIT, and resumes when the writer has lapped it by one or two

@@ -38,7 +38,11 @@ eco-2    0a4d70b  input buffer at the newly read port, made by insert_buffer,
 eco-3    (none)   buffer wired by hand, but its input then took the nearest tap
                   of the port's net, its own output: a loop again
 eco-4    89cd98a  no gate its own tap; the equivalence check passes against the
-                  patched RTL
+                  patched RTL; a partial sign-off (frozen, electrical, equiv,
+                  structure, slack) passes, with shift hold at FF of the new
+                  register port bit at +0.5 ps
+eco-5    6ba94a6  the ECO's own paths mended for hold to 12 ps: the same partial
+                  sign-off passes with hold +9.7 ps, a released path's
 =======  =======  ================================================================
 
 2. How the stage came to its form
@@ -71,11 +75,11 @@ by a repair that ran without that hold, and none since.
 3. Figures of the stage
 =======================
 
-The figures of eco-4 are listed below, from the stage's reports
-(``eco_edit.rpt``, ``eco_repair.rpt``).
+The figures of eco-5 are listed below, from the stage's reports
+(``eco_edit.rpt``, ``eco_repair.rpt``) and the frozen check.
 
 ==============================================  ==============
-Figure                                          eco-4
+Figure                                          eco-5
 ==============================================  ==============
 cone gates in the patched netlist               157
 cone gates reused from the released database    76
@@ -87,6 +91,11 @@ nets with changed pins, routed again            276
 gate inputs moved to a nearer tap               60
 repair buffers on long wires                    40
 delay cells for hold                            2
+frozen check: cells added (goal at most 144)    127
+frozen check: cells removed (at most 9)         9
+frozen check: cells moved (0)                   0
+frozen check: cells resized                     0
+frozen check: nets rerouted (at most 450)       382
 ==============================================  ==============
 
 Worst slack in the flow's own extraction is listed below (ps).
@@ -103,7 +112,10 @@ Before repair the two setup misses ran from ``trace_enable`` and
 ``match_filter`` into the ``flit_record_valid`` of ports 3 and 0, and the
 two hold misses were the new register port bit in shift: ``reg_wdata[9]``
 into ``request_write_data[9]`` (-48.0 ps, an HB4) and
-``request_write_data[9]`` into ``access_data[9]`` (-12.7 ps, an HB2).
+``request_write_data[9]`` into ``access_data[9]`` (-12.7 ps, an HB3 for
+the 12 ps margin of the ECO's own paths). Sign-off reads the latter
+5 ps below this flow's extraction: on eco-4, mended there past 5 ps, it
+was +0.5 ps at FF in shift.
 
 The new registers, their chains and their clock leaves are listed below.
 
@@ -117,3 +129,71 @@ u_reg_core.access_data[9]           130 (core_clk), 338    clknet_leaf_113__1089
 u_reg_core.match_filter             134 (core_clk), 338    clknet_leaf_32__10898_
                                                            (trace_enable)
 ==================================  =====================  ============================
+
+4. Bench on the patched copy
+============================
+
+The bench and model patch adds one run, ``+test=match_filter``, in four
+parts. It drives the lanes at exactly 15/16 of the core clock with no
+skew, so that record cycles can be counted from the pins.
+
+===========  ==================================================================  ========
+Part         Covers                                                              Findings
+===========  ==================================================================  ========
+regs         reset value 0, bit 9 set, cleared and read back with port 0         E2
+             disabled and idle (also with the upper bits set and trace enable
+             off), then every other record kind made with the filter on
+loss         three and four ports replaying at x8, filter off and on, matching,  E4
+             mismatching and alternating; per port, records made equal
+             records sent plus the loss records' counts, REPLAYS, MISMATCHES
+             and LOST against the bench's own count; four ports of matching
+             replays with the filter on lose no record
+timing       CONTROL written on and off during a replay on port 0 until a
+             record has been made in each cycle from S to S + 6 of writes in
+             both directions; each record present exactly when the filter of
+             its cycle is 0
+reset        core reset alone, register reset alone and both, asserted with a
+             CONTROL write's handshake up, then an access in the first cycle
+             after; CONTROL reads the written or the reset value, and port 0's
+             records follow the value read
+===========  ==================================================================  ========
+
+The released register case writes all ones to CONTROL and expects bit 9 to
+read 0, so on the patched RTL it expects 0x30F and writes the reset value
+back. On the patched copy the bench passed 49 of 49 items (12 runs,
+39.6 s together on a loaded machine, against the 40 s the sign-off command
+asks for), coverage 100 % of lines and 97.8 % of branches, and mutants 27 of
+30 and 19 of 20 in control logic. The four survivors are the release's
+own (review row M7). None of the fifty drawn mutants fell in the filter's
+logic, so ten faults of it were also planted by hand in simulation (filter
+a cycle early or late, every code or mismatches filtered, no filter, bit 9
+not loaded with port 0 disabled, reset value 1, lost reset, bit 9 lost in
+the handshake, no read-back), and the run caught all ten. These planted
+faults are not kept in the project.
+
+Not covered: each reset case asserts its reset at one point of the
+handshake only (after the core side has loaded CONTROL, before the
+acknowledge rises); a core reset after the register side has seen the
+acknowledge, which loses the write, is not run.
+
+5. Sign-off trial on eco-1
+==========================
+
+The whole sign-off command ran once on eco-1 with the released bench
+(signoff-20, not recorded, since the partition had no run of its own in
+that build). Every layout check passed (DRC, LVS, routing, frozen, equiv,
+rtl, slack, IR, power, clocks, crossings), and it failed where expected:
+
+.. code-block:: text
+
+   FAIL  electrical   12 of 13 items passed, 272 s
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: reg_wdata[9]
+   FAIL  bench        47 of 48 items passed, 1977 s
+           fail run/test=regs: BENCH FAIL at 4758.100 ns in test regs: CONTROL (0004) read 0000030f, expected 0000010f
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail lmon_port: no run of its own has judged this GDS
+   ERROR record       0 of 1 items passed, 0 s
+
+The register case is the released bench on the patched RTL (section 4),
+the port buffer was added in eco-2, the partition's own run is part of the
+release run, and the record is written by it.

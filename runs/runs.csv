@@ -92,3 +92,10 @@ signoff-19,lmon,whole sign-off,+48.0,0,+9.7,0,0,6791,top-28 with route-19; SIGNO
 figures-7,both,project figures,+28.9,0,+5.1,,,,route-19 and top-28; every script passes; flat timing met in both modes at SS and FF; skew 75.9 ps; clock-path slew 84.8 / 91.6 ps at SS; shift comparison within 5 ps at SS and FF
 views-3,both,hand-off views,,,,,,,route-19 and top-28; Liberty within 5 ps of flat timing at SS TT FF on 3796 arcs; LEF pins match GDS labels at both levels
 release-1.2,both,release run,,,,,,,make -k signoff from a clean checkout of b06a55d; 109 min 49 s; SIGNOFF PASS at both levels; every project script passes
+eco-1,lmon,match filter ECO,+28.0,0,+9.4,,,,top-28 with the patched copy at 15e9f26; 76 of 157 cone gates reused; 84 cells of the edit and 42 of repair; flow's extraction
+signoff-20,lmon_match_filter,whole sign-off,+40.6,0,+0.6,0,0,6803,eco-1 with the released bench; fails port_buffers on reg_wdata[9] and the released register case on the patched RTL; not recorded
+eco-2,lmon,match filter ECO,+30.6,0,+9.4,,,,input buffer on reg_wdata[9]; the equivalence job refused a loop through it
+eco-4,lmon,match filter ECO,+28.0,0,+9.4,,,,input buffer wired by hand; equivalent to the patched RTL; frozen 127 added 9 removed 0 moved 382 nets
+signoff-21,lmon_match_filter,partial sign-off,+40.6,0,+0.5,,,,eco-4; frozen electrical equiv structure slack pass; new port bit's shift hold at FF +0.5 ps
+eco-5,lmon,match filter ECO,+28.0,0,+9.4,,,,ECO's own paths mended for hold to 12 ps (6ba94a6)
+signoff-22,lmon_match_filter,partial sign-off,+40.6,0,+9.7,,,,eco-5; frozen electrical equiv slack pass; worst hold a released path's
