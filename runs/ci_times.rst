@@ -297,3 +297,41 @@ The bench and coverage runs, at three jobs each, set the length; the new
 case adds about 150 flits to ``+test=replay``, and the same steps took
 1,042 and 1,044 s on b06a55d with other work in its first minutes. The
 aim is met by 56 s; a longer bench would need more jobs for those runs.
+
+10. CI with the match filter ECO
+================================
+
+The ECO's bench, coverage and mutant checks on the patched copy joined the
+check as two more sign-off runs (``check-bench-lmon_match_filter``,
+``check-mutants-lmon_match_filter``), beside the four of the released
+levels. ``.ci/run`` ran on a clean clone of commit 42a8c02 with an empty
+HOME from 08:55:45 UTC and passed in 1,558 s (25 min 58 s). The machine was
+not idle: the release 1.3 run started ten minutes in and shared it to the
+end (load 15 to 26).
+
+=========================================  ==========  ==========  ==============
+Step                                       Start       Wall (s)    Load at start
+=========================================  ==========  ==========  ==============
+Mutants of ``lmon_port``                   08:55:45    828         0.36
+Mutants of ``lmon``                        08:55:45    1,190       0.36
+Lock, design, bench, coverage of           08:55:45    1,240       0.36
+``lmon_port``
+Lock, design, bench, coverage of ``lmon``  08:55:45    1,257       0.36
+Mutants of ``lmon_match_filter``           08:55:55    1,271       1.77
+Lock, design, bench, coverage of           08:55:50    1,414       1.14
+``lmon_match_filter``
+Early check of ``lmon_port``               09:12:40    288         25.92
+Early check of ``lmon``                    09:18:05    217         13.34
+Layout, from the start to the top's        08:55:45    1,382
+placement
+Whole ``.ci/run``                          08:55:45    1,558
+=========================================  ==========  ==========  ==============
+
+The 20-minute aim is missed. The ECO's bench and coverage run holds the
+length: it builds the bench of the patched copy with and without coverage
+as the top's own run does, and adds the twelfth run, ``+test=match_filter``.
+The six sign-off runs start together and share the machine's 15 cores with
+the layout, so each of the released levels' runs took 100 to 280 s longer
+than in section 9 as well. How much of the 7 minutes over section 9 is the
+ECO's own cost and how much the release run's was not measured: CI was not
+run again on an idle machine in this session.
