@@ -116,13 +116,15 @@ check-early-lmon: $(BUILD)/lmon/synth.v lmon_port-abstract
 # The whole command at each level, partition first, then the ECO top of
 # release 1.3. The project's figures, views and view checks then run on the
 # top handed off, with the ECO netlist's equivalence to the patched RTL
-# (RELEASE=1.2 gives the released top and leaves the ECO out). A level
-# without a routed layout fails its layout checks, as it should.
+# (RELEASE=1.2 gives the released top and leaves the ECO out). These run
+# one at a time, since the view checks read the views as they are when
+# they start. A level without a routed layout fails its layout checks, as
+# it should.
 
 .PHONY: signoff signoff-lmon_port signoff-lmon signoff-lmon_match_filter
 
 signoff: signoff-lmon_port signoff-lmon $(if $(filter 1.2,$(RELEASE)),,signoff-lmon_match_filter)
-	$(MAKE) -k figures views check-views check-overrun-lap $(if $(filter 1.2,$(RELEASE)),,eco-equivalence) RELEASE=$(RELEASE)
+	$(MAKE) -j 1 -k figures views check-views check-overrun-lap $(if $(filter 1.2,$(RELEASE)),,eco-equivalence) RELEASE=$(RELEASE)
 
 signoff-lmon_port: lmon_port-gds lmon_port-abstract
 	$(SIGNOFF) run signoff/lmon_port.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)

@@ -25,6 +25,32 @@ timing view or on the SRAM model is marked as an estimate. Figures that
 the generator does not measure (IR drop, power) name the sign-off run that
 gave them.
 
+1.1 Release 1.3
+---------------
+
+Release 1.3 adds the replay match filter, CONTROL bit 9 (interface
+datasheet, sections 7.4 and 8.2), to release 1.2. It was made as an ECO on
+release 1.2's routed top, so the chip sees the changes below and nothing
+else.
+
+=============================  ================================================
+Item                           Release 1.3 against release 1.2
+=============================  ================================================
+registers                      CONTROL bit 9 (match filter), reset 0, so
+                               CONTROL still resets to 0x0000010F
+ports                          ``reg_wdata[9]`` is now read; the port list,
+                               pin shapes, pin order and outline are kept
+top's layout                   127 cells added, 9 removed and none moved
+                               (ECO record)
+top's views                    GDS, LEF, Liberty, netlist, SPEF and SDC written
+                               anew from the ECO top
+partition                      unchanged: layout, abstract and timing views of
+                               release 1.2
+=============================  ================================================
+
+The tables of this datasheet are taken from the release 1.3 run, on the
+ECO top.
+
 2. Outline and pins
 ===================
 
