@@ -341,8 +341,8 @@ ran against the datasheet and the RTL, after the plan was fixed.
        other four top survivors and the partition's five stay listed.
        On the patched copy of release 1.3 the top's mutant check gave 27
        of 30 and 19 of 20, with the same four survivors; none of its
-       drawn mutants fell in the match filter's logic (ECO record,
-       section 4).
+       drawn mutants fell in the match filter's logic (record "Match filter
+       ECO on the released top", section 4).
    * - M8
      - The reader waits for a stalled lane, as it does under a raised
        STALL_LIMIT, and resumes when the writer has lapped it by one or two

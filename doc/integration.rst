@@ -41,7 +41,7 @@ registers                      CONTROL bit 9 (match filter), reset 0, so
 ports                          ``reg_wdata[9]`` is now read; the port list,
                                pin shapes, pin order and outline are kept
 top's layout                   127 cells added, 9 removed and none moved
-                               (ECO record)
+                               (record "Match filter ECO on the released top")
 top's views                    GDS, LEF, Liberty, netlist, SPEF and SDC written
                                anew from the ECO top
 partition                      unchanged: layout, abstract and timing views of

@@ -649,8 +649,8 @@ cell, and allows only the dead gates of the old cones to be removed.
 -----------
 
 The counts of the ECO are listed below, derived from the change and
-measured in the ECO run eco-4 on the release 1.2 build (ECO record,
-section 3). The bounds are those of the frozen check, which allows the 85
+measured in the ECO run eco-4 on the release 1.2 build (record "Match
+filter ECO on the released top", section 3). The bounds are those of the frozen check, which allows the 85
 cells of the edit and up to 59 repair cells for the match filter's
 die-wide net and the ECO's hold.
 
