@@ -98,9 +98,9 @@ The block takes the clocks below, all asynchronous to each other. Setup
 uncertainty is 3 % of each period and hold uncertainty is 10 ps, with a
 5 % OCV derate each way. ``scan_clk`` is defined in shift mode only, and
 the others in functional mode only. The constraints limit the slew on
-every pin of every clock network to 100 ps; on release 1.2 the worst
+every pin of every clock network to 100 ps; on release 1.3 the worst
 clock pin inside the block is 84.8 ps in function and 91.6 ps in shift at
-SS (figures-7), so the chip's clock at each clock port should reach it
+SS (figures-8), so the chip's clock at each clock port should reach it
 with a slew well under that.
 
 ==============  ===========  ===========  ====================================
@@ -268,16 +268,16 @@ the two levels add.
    :end-before: .. end bumps
 
 The drop and power of the release run's whole sign-off runs are given
-below. They were taken on the partition of route-19 and the top of top-28
-(release 1.2), and are not measured by the generator.
+below. They were taken on the partition of route-20 and the ECO top eco-6
+(release 1.3), and are not measured by the generator.
 
 ===================================  ====================  ============
 Figure                               Value                 Run
 ===================================  ====================  ============
-worst static IR drop, top            1.02 % (share 2 %)    signoff-19
-worst static IR drop, partition      0.84 % (share 1 %)    signoff-18
-total power, workload activity       198.1 mW              signoff-19
-partition power, workload activity   13.8 mW               signoff-18
+worst static IR drop, top            1.02 % (share 2 %)    signoff-25
+worst static IR drop, partition      0.84 % (share 1 %)    signoff-23
+total power, workload activity       198.1 mW              signoff-25
+partition power, workload activity   13.8 mW               signoff-23
 ===================================  ====================  ============
 
 7. SRAM
@@ -328,18 +328,19 @@ with flat timing across the hierarchy.
    :start-after: .. begin figures
    :end-before: .. end figures
 
-Flat shift timing across the hierarchy meets hold at SS (+14.4 ps) and
-FF (+5.8 ps) in the release run (figures-6). The block's shift port
+Flat shift timing across the hierarchy meets hold at SS (+21.5 ps) and
+FF (+5.1 ps) in the release run (figures-8). The block's shift port
 budgets count from the register nearest the mean scan_clk arrival, which
-the top's own timing finds among the top's registers and flat timing
-among all registers of both levels; the two references differ by up to
-43 ps on the trace outputs (closure record, section 6). The layout keeps
-the trace outputs' shift hold 50 ps and the register port outputs' 15 ps
-past the top's budget, so that both readings meet it. A chip that times
-the block from its Liberty view reads the top's reference; the
-``trace_ready`` input's paths read 6.9 ps more hold there at SS than in
-flat timing, which stands in ``signoff/pending`` under
-``figure-shift-compare``.
+the top's own timing finds among the top's registers and flat timing among
+all registers of both levels. On the release 1.3 layout the top's
+reference is 33.5 ps (SS) and 18.4 ps (FF) earlier than flat timing's
+(figures-8; 33.7 and 18.6 ps on release 1.2, closure record, section 7),
+so a chip that times the block from its Liberty view
+reads its port paths' shift hold that much pessimistic on inputs and
+optimistic on outputs. The layout keeps the trace outputs' shift hold
+50 ps and the register port outputs' 15 ps past the top's budget, so that
+both readings meet it, and the twenty worst endpoints of the two timings
+agree within 5 ps at SS and FF.
 
 10. Hand-off views
 ==================

@@ -649,13 +649,14 @@ cell, and allows only the dead gates of the old cones to be removed.
 -----------
 
 The counts of the ECO are listed below, derived from the change and
-measured in the ECO run eco-4 on the release 1.2 build (record "Match
-filter ECO on the released top", section 3). The bounds are those of the frozen check, which allows the 85
+measured in the ECO run of the release 1.3 run, eco-6, on the rebuilt
+release 1.2 top (record "Match filter ECO on the released top", section
+3). The bounds are those of the frozen check, which allows the 85
 cells of the edit and up to 59 repair cells for the match filter's
 die-wide net and the ECO's hold.
 
 ==============================================  =============  ==============================
-Figure                                          Derived        eco-4
+Figure                                          Derived        eco-6
 ==============================================  =============  ==============================
 registers whose next state changes              5              5
 new registers                                   3              3
@@ -687,7 +688,7 @@ were moved to the nearest tap of a buffered net, such as the tree of trace
 enable. The repair buffers are on long wires, such as the match filter's
 net, which runs from reg_core to all four ports.
 
-The worst slack of eco-4 in the flow's own extraction is listed below.
+The worst slack of eco-6 in the flow's own extraction is listed below.
 
 ======================  ====================  ====================
 Top                     Function (ps)         Shift (ps)
@@ -701,8 +702,10 @@ after repair            +28.0 / +12.8         +4597.7 / +9.4
 After the edit two endpoints failed setup in function, from
 ``trace_enable`` and ``match_filter`` into the ``flit_record_valid`` of
 port 3 and of port 0, and two failed hold in shift. Repair put an HB4 on
-the ``reg_wdata[9]`` input (-48.0 ps before) and an HB2 on
-``access_data[9]`` (-12.7 ps before), both for shift.
+the ``reg_wdata[9]`` input (-48.0 ps before) and an HB3 on
+``access_data[9]`` (-12.7 ps before), both for shift. The ECO's own paths
+are mended to 12 ps of hold, because sign-off read the latter path about
+5 ps below this flow's extraction.
 
 14. Verification
 ================

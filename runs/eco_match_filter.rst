@@ -197,3 +197,44 @@ rtl, slack, IR, power, clocks, crossings), and it failed where expected:
 The register case is the released bench on the patched RTL (section 4),
 the port buffer was added in eco-2, the partition's own run is part of the
 release run, and the record is written by it.
+
+6. Sign-off of release 1.3
+==========================
+
+In the release 1.3 run the ECO stage ran on the released top that the run
+built (top-29, the same DEF and netlist as top-28) and gave eco-6, whose
+DEF and netlist equal those of eco-5. Its sign-off (signoff-25) passed::
+
+    SIGNOFF PASS lmon_match_filter: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+    frozen     ports, pins, pin_order, outline, placement: 0 changes; 0 frozen.except names that match no change
+    goals      cells_added 127 (at most 144), cells_removed 9 (at most 9),
+               cells_moved 0 (at most 0), nets_rerouted 382 (at most 450)
+    equiv      6 of 6 items passed
+    structure  unread_input: 0 unlisted unread inputs
+    mutants    27 of 30 caught, control 19 of 20
+    bench      49 of 49 items passed
+
+The worst slack of each mode and corner in sign-off is listed below for
+the released top (signoff-24) and the ECO top (signoff-25), in ps.
+
+======================  ==============  ==============  ==============  ==============
+Mode, corner            setup, 1.2      setup, ECO      hold, 1.2       hold, ECO
+======================  ==============  ==============  ==============  ==============
+function, SS            +48.0           +40.6           +23.5           +23.7
+function, TT            +174.1          +174.2          +16.5           +16.4
+function, FF            +234.6          +234.7          +9.7            +9.7
+shift, SS               +4632.2         +4622.6         +23.5           +23.7
+shift, TT               +4982.2         +4976.5         +16.5           +16.4
+shift, FF               +5173.0         +5168.6         +9.7            +9.7
+======================  ==============  ==============  ==============  ==============
+
+Setup at SS in function is the ECO's own: the trace enable and match
+filter paths into port 3's ``flit_record_valid``. Every other figure is
+within 10 ps of the released top's, and the worst hold at each corner is a
+released path's. The ECO netlist was also proved equal to the patched RTL
+by the equivalence check, and every project script passed on the ECO top
+(figures-8; release record, section 3).
+
+Nothing failed or went unchecked in that run. The figure scripts' bad
+inputs were refused afterwards in the same build (``make figures-bad``).

@@ -99,3 +99,12 @@ eco-4,lmon,match filter ECO,+28.0,0,+9.4,,,,input buffer wired by hand; equivale
 signoff-21,lmon_match_filter,partial sign-off,+40.6,0,+0.5,,,,eco-4; frozen electrical equiv structure slack pass; new port bit's shift hold at FF +0.5 ps
 eco-5,lmon,match filter ECO,+28.0,0,+9.4,,,,ECO's own paths mended for hold to 12 ps (6ba94a6)
 signoff-22,lmon_match_filter,partial sign-off,+40.6,0,+9.7,,,,eco-5; frozen electrical equiv slack pass; worst hold a released path's
+route-20,lmon_port,release run layout,,,,,,,release-1.3; DEF and netlist identical to route-19
+top-29,lmon,release run layout,,,,,,,release-1.3; DEF and netlist identical to top-28
+eco-6,lmon,match filter ECO,+28.0,0,+9.4,,,,release-1.3 on top-29; DEF and netlist identical to eco-5; 127 cells added 9 removed 0 moved
+signoff-23,lmon_port,whole sign-off,+23.9,0,+4.4,0,0,4776,route-20; SIGNOFF PASS; IR drop 0.84 %; die 7032 um2
+signoff-24,lmon,whole sign-off,+48.0,0,+9.7,0,0,6791,top-29 with route-20; SIGNOFF PASS; IR drop 1.02 %; mutants 27 of 30
+signoff-25,lmon_match_filter,whole sign-off,+40.6,0,+9.7,0,0,6803,eco-6 with route-20; SIGNOFF PASS; frozen 127 added 9 removed 0 moved 382 nets; IR drop 1.02 %
+figures-8,both,project figures,+28.0,0,+5.1,,,,route-20 and eco-6; every script passes; new registers on ungated leaves; skew 76.0 ps; shift comparison within 5 ps
+views-4,both,hand-off views,,,,,,,route-20 and eco-6; Liberty within 5 ps of flat timing at SS TT FF; LEF pins match GDS labels at both levels
+release-1.3,both,release run,,,,,,,make -j 2 -k signoff from a clean checkout of 50f7d4a; 150 min 30 s; SIGNOFF PASS for lmon_port lmon lmon_match_filter; every project script passes on the ECO top

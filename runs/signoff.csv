@@ -13,6 +13,20 @@ lmon,setup_slack_ns,0.048034
 lmon,synth_cells,29419
 lmon,timed_endpoints,35232
 lmon,wire_length_um,512721
+lmon_match_filter,bench_port_gbps,240.072
+lmon_match_filter,cell_area_um2,6802.66
+lmon_match_filter,core_area_um2,61259.3
+lmon_match_filter,die_area_um2,62529
+lmon_match_filter,excepted_endpoints,538
+lmon_match_filter,exceptions,20
+lmon_match_filter,hold_slack_ns,0.009657
+lmon_match_filter,max_delays_ns,1.5
+lmon_match_filter,period_ns,1
+lmon_match_filter,power_mw,198.133
+lmon_match_filter,setup_slack_ns,0.040563
+lmon_match_filter,synth_cells,29451
+lmon_match_filter,timed_endpoints,35244
+lmon_match_filter,wire_length_um,515430
 lmon_port,bench_port_gbps,240.072
 lmon_port,cell_area_um2,4776.39
 lmon_port,core_area_um2,6669.24
