@@ -24,7 +24,8 @@ that is handed off** (`lmon_match_filter`, signoff-25), with **every one of
 the project's scripts passing on the ECO top** (figures-8), its hand-off
 views and their checks (views-4), the elastic-buffer lap case, and the ECO
 netlist proved equal to the patched RTL. The make run
-(`make -j 2 -k signoff`) ended with exit 0 in 150 min 30 s.
+(`make -j 2 -k signoff`) ended with exit 0 in 150 min 30 s. Later commits
+change documents and records only.
 
 Release 1.3 is release 1.2 with one added function, the replay match
 filter: CONTROL bit 9, which stops replay match records, so that replays
@@ -50,7 +51,8 @@ release 1.3 run built both of release 1.2's layouts again from their
 unchanged sources: their DEFs and netlists have the same checksums as those
 of the release 1.2 run, and signoff-23 and signoff-24 gave the layout
 figures of signoff-18 and signoff-19 (the top's mutant check caught 27 of
-30 against 26, with the bench case added after release 1.2).
+30 against 26, with the bench case added after release 1.2). The figures
+and views of `RELEASE=1.2` were not run again since release 1.2's own run.
 
 ## Targets and results
 
