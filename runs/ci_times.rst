@@ -327,11 +327,36 @@ placement
 Whole ``.ci/run``                          08:55:45    1,558
 =========================================  ==========  ==========  ==============
 
-The 20-minute aim is missed. The ECO's bench and coverage run holds the
-length: it builds the bench of the patched copy with and without coverage
-as the top's own run does, and adds the twelfth run, ``+test=match_filter``.
-The six sign-off runs start together and share the machine's 15 cores with
-the layout, so each of the released levels' runs took 100 to 280 s longer
-than in section 9 as well. How much of the 7 minutes over section 9 is the
-ECO's own cost and how much the release run's was not measured: CI was not
-run again on an idle machine in this session.
+``.ci/run`` ran again on a clean clone of commit 21b6080 (the release 1.3
+records) with an empty HOME from 11:58:08 UTC on an otherwise idle machine
+(load 1.13 at the start), and passed in 1,464 s (24 min 24 s):
+
+=========================================  ==========  ==========  ==============
+Step                                       Start       Wall (s)    Load at start
+=========================================  ==========  ==========  ==============
+Mutants of ``lmon_port``                   11:58:08    854         1.13
+Mutants of ``lmon``                        11:58:08    1,043       1.13
+Mutants of ``lmon_match_filter``           11:58:18    1,065       2.12
+Lock, design, bench, coverage of           11:58:08    1,148       1.13
+``lmon_port``
+Lock, design, bench, coverage of ``lmon``  11:58:08    1,299       1.13
+Lock, design, bench, coverage of           11:58:13    1,458       1.52
+``lmon_match_filter``
+Early check of ``lmon_port``               12:14:52    238         14.50
+Early check of ``lmon``                    12:17:50    201         9.34
+Layout, from the start to the top's        11:58:08    1,236
+placement
+Whole ``.ci/run``                          11:58:08    1,464
+=========================================  ==========  ==========  ==============
+
+The 20-minute aim is missed by 4 min 24 s on an idle machine. The ECO's
+bench and coverage run holds the length (1,458 s): it builds the bench of
+the patched copy with and without coverage as the top's own run does, and
+adds the twelfth run, ``+test=match_filter``. The six sign-off runs start
+together and share the machine's 15 cores with the layout, so the released
+levels' runs took longer than in section 9 as well (the top's bench and
+coverage 1,299 s against 1,144 s, its mutants 1,043 s against 977 s). The
+ECO's two runs thus cost about 5 minutes of the check's length. Keeping the
+aim would need fewer or shorter bench builds, such as one bench build
+shared by the released top and the patched copy, which the sign-off
+command does not offer, and was not tried.

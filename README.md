@@ -150,9 +150,9 @@ Closed:
   and every LEF's pins to the GDS labels (`make check-views`, each with a
   bad input that is refused). The sign-off command does not judge a
   block's Liberty against its layout, so that check is the project's own.
-- CI (`make check`) on a clean checkout passed in 25 min 58 s at 42a8c02,
-  with the ECO's bench and mutants, while the release run shared the
-  machine ([runs/ci_times.rst](runs/ci_times.rst), section 10).
+- CI (`make check`) on a clean checkout passed in 24 min 24 s at 21b6080
+  on an idle machine, with the ECO's bench and mutants
+  ([runs/ci_times.rst](runs/ci_times.rst), section 10).
 
 Open (each in [doc/design_review.rst](doc/design_review.rst) or the
 closure record; [signoff/pending](signoff/pending) is empty):
@@ -173,9 +173,8 @@ closure record; [signoff/pending](signoff/pending) is empty):
 - Surviving mutants without a better test, and the limits of the realign
   and join fixes, are listed in the review table (M6, M7). The patched
   copy leaves the same four top survivors.
-- CI missed its 20-minute aim in its one run with the ECO's checks (25 min
-  58 s, beside the release run): the ECO's bench and coverage run sets the
-  length. It was not run again on an idle machine.
+- CI misses its 20-minute aim by 4 min 24 s with the ECO's checks: the
+  ECO's bench and coverage run (1,458 s) sets the length.
 - The patched bench's reset cases assert each reset at one point of a
   CONTROL write's handshake only, and its twelve runs took 39.6 s together
   on a loaded machine, against the 40 s that the sign-off command asks for.
