@@ -148,6 +148,29 @@ foreach iterm $partition_pins {
     lappend trunk_cells [$buffer getName]
 }
 
+# The trunk's last repeater at the centre reached the outer branch buffers,
+# 166 um away, with 143 ps of slew at SS (release 1.4). Each half of the
+# band therefore gets a repeater of its own, midway to its outer branch,
+# which drives the branch buffers of that half.
+foreach side {west east} {
+    set loads {}
+    set reach 0.0
+    foreach iterm $partition_pins {
+        set index [port_index [[$iterm getInst] getName]]
+        lassign [box_center [$iterm getBBox]] x y
+        if {($side eq "west") != ($x < $centre_x)} continue
+        lappend loads core_clk_branch_$index/A
+        set reach [expr {max($reach, abs($x - $centre_x))}]
+    }
+    if {![llength $loads]} continue
+    set x [expr {$centre_x + ($side eq "west" ? -1 : 1) * $reach / 2.0}]
+    set buffer [insert_buffer -buffer_cell $trunk_buffer -load_pins [get_pins $loads] \
+        -location [list $x $band_y] -buffer_name core_clk_$side -net_name core_clk_$side]
+    $buffer rename core_clk_$side
+    lappend trunk_cells [$buffer getName]
+    puts [format "clock_trunk: core_clk_%s at %.1f um drives %s" $side $x $loads]
+}
+
 set mux [$block findInst u_core_clock_mux.u_select]
 $mux setLocation [to_dbu $centre_x] [to_dbu [expr {$band_y - 1.0}]]
 $mux setPlacementStatus PLACED
