@@ -47,6 +47,8 @@ $(BUILD)/lmon/synth.v: tools/synth.tcl $(RTL_FILES) constraints/lmon_func.sdc co
 ROUTED_REPAIR ?= tools/routed_repair.tcl
 # Estimates that foretell extraction are a hook of this folder too.
 WIRE_ESTIMATES ?= tools/wire_estimates.tcl
+# So is the choice of the ends that hold repair pads.
+HOLD_REPAIR ?= tools/hold_repair.tcl
 
 layout_env = LEVEL=$(1) BUILD_DIR=$(abspath $(BUILD)/$(1)) \
              NETLIST=$(abspath $(BUILD)/$(1)/synth.v) \
@@ -55,7 +57,8 @@ layout_env = LEVEL=$(1) BUILD_DIR=$(abspath $(BUILD)/$(1)) \
              BLOCK_LEF=$(abspath $(BUILD)/lmon_port/lmon_port.lef) \
              BLOCK_LIB=$(abspath $(BUILD)/lmon_port/lmon_port_ss.lib) \
              ROUTED_REPAIR=$(abspath $(ROUTED_REPAIR)) \
-             WIRE_ESTIMATES=$(abspath $(WIRE_ESTIMATES))
+             WIRE_ESTIMATES=$(abspath $(WIRE_ESTIMATES)) \
+             HOLD_REPAIR=$(abspath $(HOLD_REPAIR))
 
 define layout_stage
 	@mkdir -p $(BUILD)/$(1)
