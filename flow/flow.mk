@@ -31,16 +31,16 @@ $(BUILD)/$(1)/5_stitch.odb: $(BUILD)/$(1)/4_gplace.odb flow/scan_stitch.tcl $(ca
 $(BUILD)/$(1)/6_place.odb: $(BUILD)/$(1)/5_stitch.odb flow/detail_place.tcl $(call STAGE_DEPS,$(1))
 	$$(call layout_stage,$(1),detail_place,6_place)
 
-$(BUILD)/$(1)/7_cts.odb: $(BUILD)/$(1)/6_place.odb flow/clock_tree.tcl $(call STAGE_DEPS,$(1)) $(5)
+$(BUILD)/$(1)/7_cts.odb: $(BUILD)/$(1)/6_place.odb flow/clock_tree.tcl $(call STAGE_DEPS,$(1)) $(HOLD_REPAIR) $(5)
 	$$(call layout_stage,$(1),clock_tree,7_cts)
 
-$(BUILD)/$(1)/7_shift.odb: $(BUILD)/$(1)/7_cts.odb flow/shift_hold.tcl flow/scan_reorder.tcl $(call STAGE_DEPS,$(1))
+$(BUILD)/$(1)/7_shift.odb: $(BUILD)/$(1)/7_cts.odb flow/shift_hold.tcl flow/scan_reorder.tcl $(call STAGE_DEPS,$(1)) $(HOLD_REPAIR)
 	$$(call layout_stage,$(1),shift_hold,7_shift,SDC=$(abspath constraints/$(1)_shift.sdc))
 
-$(BUILD)/$(1)/8_groute.odb: $(BUILD)/$(1)/7_shift.odb flow/global_route.tcl $(call STAGE_DEPS,$(1))
+$(BUILD)/$(1)/8_groute.odb: $(BUILD)/$(1)/7_shift.odb flow/global_route.tcl $(call STAGE_DEPS,$(1)) $(HOLD_REPAIR)
 	$$(call layout_stage,$(1),global_route,8_groute)
 
-$(BUILD)/$(1)/8_shift.odb: $(BUILD)/$(1)/8_groute.odb flow/shift_hold_routed.tcl $(call STAGE_DEPS,$(1))
+$(BUILD)/$(1)/8_shift.odb: $(BUILD)/$(1)/8_groute.odb flow/shift_hold_routed.tcl $(call STAGE_DEPS,$(1)) $(HOLD_REPAIR)
 	$$(call layout_stage,$(1),shift_hold_routed,8_shift)
 
 $(BUILD)/$(1)/9_route.odb: $(BUILD)/$(1)/8_shift.odb flow/detail_route.tcl $(ROUTED_REPAIR) $(call STAGE_DEPS,$(1))

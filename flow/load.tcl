@@ -166,11 +166,17 @@ proc adopt_new_cells {} {
 # needs about 190 ps of delay, which costs three to four times as many
 # buffers. They are freed for hold repair alone.
 # With both modes loaded, setup_margin is the setup slack of every mode
-# that the hold cells must leave in hand.
+# that the hold cells must leave in hand. Where the router can be told to
+# pad only the ends that miss the margin, a hook named by HOLD_REPAIR runs
+# the repair in its place.
 proc repair_hold {margin {setup_margin 0}} {
     set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
     unset_dont_use $delay_cells
-    repair_timing -hold -hold_margin $margin -setup_margin $setup_margin
+    if {[info exists ::env(HOLD_REPAIR)] && $::env(HOLD_REPAIR) ne ""} {
+        source $::env(HOLD_REPAIR)
+    } else {
+        repair_timing -hold -hold_margin $margin -setup_margin $setup_margin
+    }
     set_dont_use $delay_cells
 }
 
