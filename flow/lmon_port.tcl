@@ -115,6 +115,11 @@ set cts_hold_margin    5
 # 1,177, with the same shift hold at the end (route-11, route-12).
 set shift_hold_margin  0
 set scan_input_margin  15
+# The lane resets' removal checks in shift read up to 2.7 ps short at
+# sign-off against 5 ps on the flow's routed timing (route-29), once the
+# hold repair padded only the ends that missed; they keep the scan inputs'
+# margin too.
+set scan_input_ports   {scan_in* rx_rst_n_*}
 set shift_free_scan_enable 1
 
 # In shift the core registers sat 23 ps ahead of the lane registers at FF

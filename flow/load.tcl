@@ -258,20 +258,22 @@ proc read_modes {} {
 # 15 ps faster than the global routes (signoff-10), so those paths alone
 # keep scan_input_margin in hand before detailed routing: their minimum
 # input delay is lowered by it for the repair, and the general margin
-# covers the rest.
+# covers the rest. A level that lists scan_input_ports gives the same
+# margin to those inputs in place of the scan inputs alone.
 # Each entry of shift_output_margins (ports, margin) lowers those outputs'
 # minimum output delay by its margin at every stage, detailed routes
 # included, since its cause is the reference register of the port budgets
 # and not the wire estimates (see the level's settings).
 proc prepare_shift_timing {{estimated 1}} {
-    global shift_free_scan_enable scan_input_margin shift_output_margins
+    global shift_free_scan_enable scan_input_margin scan_input_ports shift_output_margins
     if {[info exists shift_free_scan_enable] && $shift_free_scan_enable} {
         unset_case_analysis [get_ports scan_en]
         set scan_cells [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
         set_case_analysis 1 [get_pins -of_objects $scan_cells -filter "name == SE"]
     }
     if {$estimated && [info exists scan_input_margin] && $scan_input_margin > 0} {
-        set_input_delay {*}[at_mean_arrival scan_clk] -min [expr {-$scan_input_margin}] [get_ports scan_in*]
+        set ports [expr {[info exists scan_input_ports] ? $scan_input_ports : {scan_in*}}]
+        set_input_delay {*}[at_mean_arrival scan_clk] -min [expr {-$scan_input_margin}] [get_ports $ports]
     }
     if {[info exists shift_output_margins]} {
         foreach {ports margin} $shift_output_margins {
