@@ -7,9 +7,16 @@
 # hold repair pads only the ends that miss the margin, as in
 # tools/hold_repair.tcl.
 
+# Where the level sets routed_hold_setup_margin, the hold cells leave that
+# much setup slack in hand.
+set hold_args {-hold_missed_only}
+if {[info exists routed_hold_setup_margin]} {
+    lappend hold_args -setup_margin $routed_hold_setup_margin
+}
+
 repair_routed_timing \
     -rounds       $route_rounds \
     -setup_margin 0 \
     -hold_margin  $routed_hold_margin \
-    -hold_args    {-hold_missed_only} \
+    -hold_args    $hold_args \
     -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
