@@ -125,6 +125,12 @@ proc port_mux {partition} {
     return $mux
 }
 
+# The buffer behind a port's mux, named so that the tree's own buffers and
+# it are traced back to the mux alike.
+proc port_drive {partition} {
+    return clkbuf_[port_index $partition]_port_drive
+}
+
 proc port_index {partition} {
     if {![regexp {(\d+)$} $partition -> index]} {
         error "clock_trunk: no port number in $partition"
@@ -146,6 +152,14 @@ foreach iterm $partition_pins {
         -buffer_name core_clk_branch_$index -net_name core_clk_branch_$index]
     $buffer rename core_clk_branch_$index
     lappend trunk_cells [$buffer getName]
+
+    # The mux drives its port's shadow logic through a buffer of its own.
+    set net [[$mux findITerm Y] getNet]
+    set drive [insert_buffer -buffer_cell $port_drive_buffer -net [get_nets [$net getName]] \
+        -location [list [expr {$x + $port_mux_offset}] [expr {$band_bottom + $branch_rise + 1.0}]] \
+        -buffer_name [port_drive $partition] -net_name [port_drive $partition]]
+    $drive rename [port_drive $partition]
+    set_dont_touch [get_cells [$drive getName]]
 }
 
 # The trunk's last repeater at the centre reached the outer branch buffers,
@@ -281,7 +295,7 @@ detailed_placement
 # each port's shadow logic has a clock gate, whose output is listed too.
 set clock_nets [list [pin_net u_core_clock_mux.u_select Y] [pin_net u_reg_clock_mux.u_select Y]]
 foreach iterm $partition_pins {
-    lappend clock_nets [[[port_mux [[$iterm getInst] getName]] findITerm Y] getNet]
+    lappend clock_nets [[[$block findInst [port_drive [[$iterm getInst] getName]]] findITerm Y] getNet]
 }
 foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -435,11 +449,12 @@ proc attach_after_tree {} {
     set tapped {}
     estimate_parasitics -placement
     # Tree nets below each core mux and their arrivals; a mux itself is a
-    # weak driver and takes no more loads.
+    # weak driver and takes no more loads, nor does the buffer behind a
+    # port's mux.
     set candidates {}
     set leaf_arrivals {}
     foreach inst [$block getInsts] {
-        if {![string match clkbuf* [$inst getName]]} continue
+        if {![string match clkbuf* [$inst getName]] || [string match *_port_drive [$inst getName]]} continue
         set net [[$inst findITerm Y] getNet]
         if {$net eq "NULL"} continue
         set root [tree_root $net]
@@ -484,7 +499,8 @@ proc attach_after_tree {} {
             set net [nearest_at_depth $clock_pin $gate_depth [dict get $candidates $root]]
             lappend tapped $net
         } else {
-            set net [[[$block findInst $root] findITerm Y] getNet]
+            regexp {^(u_port\d+)_clock_mux} $root -> partition
+            set net [[[$block findInst [port_drive $partition]] findITerm Y] getNet]
         }
         set old_net [$clock_pin getNet]
         $clock_pin disconnect
