@@ -39,6 +39,7 @@ if {[info commands attach_after_tree] ne ""} {
 # constraints take from the built tree when they are read again.
 set ::clock_tree_built 1
 read_constraints
+prepare_func_timing
 report_stage_clocks 7_cts
 
 # ----------------------------------------------------------------------------

@@ -130,6 +130,10 @@ set branch_buffer      BUFx12f_ASAP7_75t_L
 set branch_rise        3.0
 set port_mux_offset    2.0
 set port_mux_cell      AO22x2_ASAP7_75t_L
+# The port mux drives its port's tree through a buffer beside it. Driving
+# the tree's root and the gate's wire itself, it gave them 101 to 103 ps
+# of clock slew at SS (top-40).
+set port_drive_buffer  BUFx16f_ASAP7_75t_L
 set sram_clock_pin     clk
 set wire_delay_per_um  0.4
 # The partitions' registers sit behind their core_clk pins by the mean
@@ -196,6 +200,9 @@ set cts_setup_margin   10
 set cts_hold_margin    5
 set shift_hold_margin  5
 set scan_input_margin  15
+# The lanes' resets at the partition pins keep the margin too: their
+# removal arcs in shift read 1.7 ps short at sign-off (top-42).
+set scan_input_ports   {scan_in* p*_rx_rst_n_*}
 # The shift port budgets count from the register nearest the mean scan_clk
 # arrival. The top's own timing finds it among the top's registers, and the
 # flow's two-corner sessions on the core mux's branch that the trace
@@ -209,6 +216,14 @@ set scan_input_margin  15
 # port's outputs, whose branch shares less with the reference (top-22).
 # Those outputs' hold is repaired that much beyond the top's budget, with
 # a few ps in hand.
+# In function the trace port's budgets count from the same kind of
+# reference, which the flow picks before wires are extracted and the
+# sign-off after. On top-44 the sign-off's came later, and trace_ready's
+# paths into the trace FIFOs, met in the flow's timing, missed setup by
+# 7.7 ps. The layout stages time trace_ready 25 ps later than its budget.
+set func_input_margins {
+    trace_ready core_clk 500 25
+}
 set shift_output_margins {
     {trace_valid trace_data*} 50
     {reg_ack reg_rdata*}      15
@@ -261,6 +276,14 @@ set recover_margin     30
 # partition outputs' paths into the SRAMs cost setup. The margin is 10 ps,
 # and two repair rounds on extracted wires mend what extraction reads worse.
 set route_hold_margin  10
-set routed_hold_margin 5
+# With only missed ends padded, scan hops from the ports' shadow registers
+# into the top's core registers kept 4.1 ps of shift hold at FF on the
+# router's extraction and read -3.3 ps at sign-off (top-43). The routed
+# rounds keep 12 ps.
+set routed_hold_margin 12
+# Hold cells on the extracted wires keep 10 ps of setup in hand: without
+# it a hold buffer on trace_ready's fanout left the input's paths 4.3 ps
+# short at sign-off, where the router's timing read them as met (top-42).
+set routed_hold_setup_margin 10
 set route_rounds       2
 set filler_cells       {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -434,6 +434,26 @@ proc open_checkpoint {stage {corners one} {modes one}} {
     }
     read_db $build_dir/$stage.odb
     read_constraints $modes
+    if {$stage ne "final"} {
+        prepare_func_timing
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Functional input margins in the layout stages
+# ----------------------------------------------------------------------------
+# Each entry of func_input_margins (ports, clock, late input delay of the
+# constraints, margin) raises those inputs' late input delay by its margin
+# in the layout stages behind the tree. Its cause is the reference register
+# of the port budgets, which the flow picks before any wire is extracted,
+# so the views and sign-off keep the constraints' figure.
+proc prepare_func_timing {} {
+    global func_input_margins
+    if {![info exists func_input_margins] || ![info exists ::clock_tree_built] || !$::clock_tree_built} return
+    if {![string match *_func.sdc $::env(SDC)]} return
+    foreach {ports clock delay margin} $func_input_margins {
+        set_input_delay {*}[at_mean_arrival $clock] -max [expr {$delay + $margin}] [get_ports $ports]
+    }
 }
 
 proc save_checkpoint {stage} {
