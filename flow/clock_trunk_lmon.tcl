@@ -384,6 +384,54 @@ proc nearest_at_depth {iterm depth candidates} {
     return $best
 }
 
+# An SRAM clock pin is tried on the sram_trials nets within reach whose
+# arrival and distance come nearest the target, each with its driver at the
+# root buffer's size, and stays on the one whose arrival at the pin itself
+# comes nearest. Picked by the estimate alone, one pin came 58 ps after its
+# port's mean on extracted wires and core_clk skew across the hierarchy was
+# 100.1 ps (top-45); picked so, skew was 97.5 ps, with the same pin still
+# 56 ps late, since the placement estimates read its wire shorter (top-46).
+proc sram_pick {iterm target candidates reach taken} {
+    global wire_delay_per_um clock_root_buffer sram_trials
+    lassign [box_center [$iterm getBBox]] x y
+    set ranked {}
+    foreach {net arrival place} $candidates {
+        if {$net in $taken} continue
+        lassign $place net_x net_y
+        set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+        if {$distance > $reach} continue
+        lappend ranked [list [expr {abs($arrival + $wire_delay_per_um * $distance - $target)}] $net]
+    }
+    if {![llength $ranked]} {
+        return [nearest_arrival $iterm $target $candidates $reach $taken]
+    }
+    set strong [[ord::get_db] findMaster $clock_root_buffer]
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set best ""
+    set best_error 1e9
+    foreach entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$sram_trials - 1}]] {
+        set net [lindex $entry 1]
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+            }
+        }
+        set master [$driver getMaster]
+        $driver swapMaster $strong
+        $iterm connect $net
+        estimate_parasitics -placement
+        set error [expr {abs([late_arrival $pin] - $target)}]
+        $iterm disconnect
+        $driver swapMaster $master
+        if {$error < $best_error} {
+            set best_error $error
+            set best $net
+        }
+    }
+    return $best
+}
+
 # Only tree buffers within reach are taken, so that no driver gets a far
 # load; where none is that near, the nearest one is.
 proc nearest_arrival {iterm target candidates reach {taken {}}} {
@@ -531,7 +579,7 @@ proc attach_after_tree {} {
         if {![dict exists $means $root]} {
             error "clock_trunk: the tree below $root has no leaf buffers"
         }
-        set net [nearest_arrival $iterm [expr {[dict get $means $root] - $sram_clock_lead}] \
+        set net [sram_pick $iterm [expr {[dict get $means $root] - $sram_clock_lead}] \
             [dict get $candidates $root] $sram_reach $taken]
         $iterm connect $net
         lappend taken $net

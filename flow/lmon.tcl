@@ -166,6 +166,7 @@ set partition_gate_lead 5.0
 # hierarchy was 96.2 ps.
 set gate_depth         1
 set sram_reach         80.0
+set sram_trials        6
 # The SRAM wants 50 ps of hold on every input. Its clock pins taken 20 ps
 # ahead of the mean spread from 432 to 516 ps on extracted wires, and the
 # earliest set core_clk skew across the hierarchy at 91.7 ps (top-17), so
