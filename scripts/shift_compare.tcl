@@ -31,6 +31,12 @@ proc top_key {path} {
     if {![regexp {^(u_port\d+)/} $endpoint -> copy]} {
         return $endpoint
     }
+    # A path that starts in the copy never leaves it. Its points are not
+    # walked: the layout tool could not read the pin of a point of such a
+    # path on the release layouts.
+    if {[string match $copy/* [get_full_name [get_property $path startpoint]]]} {
+        return ""
+    }
     # The last point outside the copy drives the net of the pin crossed.
     set outside ""
     foreach point [get_property $path points] {
