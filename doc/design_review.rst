@@ -630,7 +630,12 @@ and what it gave, as recorded in the power and area recovery record.
        and carried in both levels' constraints. Two attempts on the
        padding itself (estimates from the extraction rules, the repair
        deferred to the global routes) left the class at 1,602 and 1,614
-       cells. The target stays open.
+       cells. The padding beyond the need came from the router's hold
+       repair, which kept slack in hand at ends that met its margin. With
+       only missed ends padded, the partition's hold cells are 1,451
+       (5.7 %) on route-30, about four delay cells on each lane input, and
+       its power and area goals are still missed (13.21 mW, 4,714.4 um2).
+       The target stays open.
      - the frozen testbench on route-21 (fails); lane-input hold and setup
        at SS and FF in the release sign-off; the hold class count
        (recovery record, section 2); scan shift through every chain

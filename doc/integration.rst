@@ -46,7 +46,9 @@ partition                      new layout, abstract and timing views; the
                                the top's share
 top's clock structure          one core clock mux for each port's shadow
                                logic and SRAMs, fed by core_clk and scan_clk
-                               branch buffers over that partition's pins
+                               branch buffers over that partition's pins,
+                               with a buffer behind each mux; a core_clk
+                               repeater for each half of the band
 ports, outline, pin order      unchanged
 top's views                    GDS, LEF, Liberty, netlist, SPEF and SDC
                                written anew
@@ -104,10 +106,9 @@ uncertainty is 3 % of each period and hold uncertainty is 10 ps, with a
 5 % OCV derate each way. ``scan_clk`` is defined in shift mode only, and
 the others in functional mode only. The constraints limit the slew on
 every pin of every clock network to 100 ps; on release 1.4 the worst
-clock pin inside the block is 91.1 ps in shift at SS, and in function
-three pins at the inputs of the core_clk branch buffers reach up to
-143.3 ps at SS (figures-9, listed as open). The chip's clock at each clock
-port should reach the block with a slew well under 100 ps. A lane clock may have a duty cycle of 45 to
+clock pin inside the block is 89.4 ps at SS in both modes (figures-10).
+The chip's clock at each clock port should reach the block with a slew
+well under 100 ps. A lane clock may have a duty cycle of 45 to
 55 %.
 
 ==============  ===========  ===========  ====================================
@@ -275,16 +276,16 @@ the two levels add.
    :end-before: .. end bumps
 
 The drop and power of the release run's whole sign-off runs are given
-below. They were taken on the partition of route-28 and the top top-37
+below. They were taken on the partition of route-33 and the top top-47
 (release 1.4), and are not measured by the generator.
 
 ===================================  ====================  ============
 Figure                               Value                 Run
 ===================================  ====================  ============
-worst static IR drop, top            1.02 % (share 2 %)    signoff-27
-worst static IR drop, partition      0.81 % (share 1 %)    signoff-26
-total power, workload activity       197.3 mW              signoff-27
-partition power, workload activity   13.6 mW               signoff-26
+worst static IR drop, top            1.02 % (share 2 %)    signoff-29
+worst static IR drop, partition      0.81 % (share 1 %)    signoff-28
+total power, workload activity       195.8 mW              signoff-29
+partition power, workload activity   13.2 mW               signoff-28
 ===================================  ====================  ============
 
 7. SRAM
@@ -335,13 +336,13 @@ with flat timing across the hierarchy.
    :start-after: .. begin figures
    :end-before: .. end figures
 
-Flat shift timing across the hierarchy meets hold at SS (+21.5 ps) and
-FF (+7.2 ps) in the release run (figures-9). The block's shift port
+Flat shift timing across the hierarchy meets hold at SS (+17.6 ps) and
+FF (+5.0 ps) in the release run (figures-10). The block's shift port
 budgets count from the register nearest the mean scan_clk arrival, which
 the top's own timing finds among the top's registers and flat timing among
 all registers of both levels. On the release 1.4 layout the top's
-reference is 22.4 ps (SS) and 18.4 ps (FF) earlier than flat timing's
-(figures-9; 33.5 and 18.4 ps on release 1.3), so a chip that times the
+reference is 26.6 ps (SS) and 18.5 ps (FF) earlier than flat timing's
+(figures-10; 33.5 and 18.4 ps on release 1.3), so a chip that times the
 block from its Liberty view reads its port paths' shift hold that much
 pessimistic on inputs and optimistic on outputs. The layout keeps the
 trace outputs' shift hold 50 ps and the register port outputs' 15 ps past

@@ -763,28 +763,38 @@ core clock mux for each port            in the RTL; core_clk and scan_clk branch
                                         each partition's pins feed the partition and its
                                         port's mux
 SRAM inputs, one sized cell each        tried at two stages, not kept
-power recovery on the global routes     at the top; the partition's layout grew with it
+power recovery on the global routes     at the top; the partition's layout grew with it,
+                                        and found nothing to give once hold cells were
+                                        cut (route-31, route-32)
 flit_data pins under their loads        not tried
 SRAM clocks                             free-running, as planned
+hold repair of missed ends only         every hold repair pads only the ends under its
+                                        margin: hold cells 2,728 to 1,451 (partition),
+                                        3,843 to 1,307 (top)
+core_clk repeaters and port drivers     a repeater for each half of the band, a buffer
+                                        behind each port mux, and SRAM clock pins kept
+                                        on the tree net of nearest arrival at the pin
+layout margins at the top               lane resets 15 ps in shift, trace_ready 25 ps
+                                        late, routed hold 12 ps with 10 ps of setup kept
 ======================================  =====================================================
 
 14.3 Measured sizes
 -------------------
 
-The sizes and figures of the release run (route-28 and top-37, sign-off
-runs signoff-26 and signoff-27, figures-9) are listed below.
+The sizes and figures of the release run (route-33 and top-47, sign-off
+runs signoff-28 and signoff-29, figures-10) are listed below.
 
 ======================================  ==============  =============
 Figure                                  lmon_port       lmon
 ======================================  ==============  =============
-cells after synthesis                   20,947          29,423
-cells after layout                      26,352          47,292
-hold cells (share)                      2,728 (10.4 %)  3,843 (8.1 %)
-of them on the lane inputs / crossings  1,725           931
-cell area (um2)                         4,777.5         6,498.5
-power_mw                                13.61           197.30
-SLVT share of cells                     4.3 %           0.8 %
-core_clk insertion / skew across the                    489.8 / 92.6
+cells after synthesis                   20,947          29,683
+cells after layout                      25,279          45,206
+hold cells (share)                      1,451 (5.7 %)   1,307 (2.9 %)
+of them on the lane inputs / crossings  1,086           5
+cell area (um2)                         4,714.4         6,384.3
+power_mw                                13.21           195.84
+SLVT share of cells                     4.8 %           0.7 %
+core_clk insertion / skew across the                    492.1 / 97.5
 hierarchy (ps)
 ======================================  ==============  =============
 
@@ -792,11 +802,19 @@ The clock budgets of the top change as follows. The branches are aimed 33
 ps after the mean of the top's own registers, on placement estimates, in
 place of 63. Each partition's pin is then delayed behind its branch buffer
 until its registers come 5 ps after its port's gated shadow registers,
-which took one to three stages of 18 ps on top-37. A larger lead (20 ps)
+which took one or two stages of 18 ps on top-47. A larger lead (20 ps)
 cut the crossings to 333 hold cells, but put the partitions' registers
 108 ps after the earliest SRAM clock pin. The partition's own budgets are
 those of release 1.3 but for the core reset, whose paths to its
 synchronizers are held to 300 ps of the partition's 500.
+
+Every hold repair pads only the ends under its margin. The top's layout
+stages keep margins beyond the budgets where its timing and the
+sign-off's differ: the lanes' resets keep 15 ps of shift hold on
+estimates, trace_ready is timed 25 ps later than its 500 ps budget, and
+the repair rounds on extracted wires keep 12 ps of hold and leave 10 ps
+of setup. The margins act in the layout stages only, and the views and
+the sign-off keep the constraints' figures.
 
 15. Verification
 ================

@@ -390,3 +390,30 @@ The layout took 375 s against 1,236 s at 21b6080, which was not looked
 into. The top's bench and coverage run sets the length, 5 min 37 s over
 the 20-minute aim on a loaded machine. It was not run again on an idle
 machine.
+
+12. CI on the second release run of release 1.4
+===============================================
+
+``.ci/run`` ran on a clean clone of commit a94c852 (the commit of the
+second release run) with an empty HOME from 19:54:09 UTC and passed in
+1,206 s (20 min 6 s). The release run's layouts and the partition's
+sign-off shared the machine throughout.
+
+=========================================  ==========  ==========  ==============
+Step                                       Start       Wall (s)    Load at start
+=========================================  ==========  ==========  ==============
+Mutants of ``lmon_port``                   19:54:10    989         1.85
+Mutants of ``lmon``                        19:54:10    1,129       1.85
+Lock, design, bench, coverage of ``lmon``  19:54:10    1,177       1.85
+Lock, design, bench, coverage of           19:54:10    1,205       1.85
+``lmon_port``
+Early check of ``lmon_port``               19:55:39    261         14.06
+Early check of ``lmon``                    20:00:08    225         20.52
+Layout, from the start to the top's        19:54:09    442
+placement
+Whole ``.ci/run``                          19:54:09    1,206
+=========================================  ==========  ==========  ==============
+
+The partition's bench and coverage run sets the length, 6 s over the
+20-minute aim on a loaded machine. It was not run again on an idle
+machine.

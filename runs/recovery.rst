@@ -290,6 +290,12 @@ earlier clock branch for the input registers moves the padding to the
 buffer's write entry (review row P1), and the 35 ps that the lane skew
 limit leaves would take about a sixth of the class.
 
+The cause of the padding beyond the need was found later: the router's
+hold repair keeps slack in hand at ends that already meet its margin.
+Told to pad only the ends that miss, it leaves the lane inputs at about
+four delay cells each, and the partition's hold cells fell from 2,728 to
+1,451 (section 8).
+
 2.3 The core reset paths in the partition
 -----------------------------------------
 
@@ -424,7 +430,10 @@ margin of 30 ps it resized 6,100 cells (2,994 down and 2,343 to another
 threshold) for 0.2 % less cell area on top-32, and on top-36 it removed
 2,928 buffers and resized 6,641 cells (2,707 down, 2,268 to another
 threshold) for 0.6 % less, with the worst end at +35.5 ps on the global
-routes after it.
+routes after it. With hold repair padding only missed ends, the partition
+was tried once more: recovery on the global routes at 10 ps found nothing
+to give (route-31), and recovery in the first routed repair round was taken
+back by the round (route-32, section 8).
 
 6. Band repair and SRAM clocks
 ==============================
@@ -437,11 +446,11 @@ release 1.3, and the band took 3,029 wire and slew cells on top-32 against
 counts 125.4 mW for the SRAMs at the top, of which the sign-off's
 allowance is 80 mW, so their gating would not show in power_mw.
 
-7. Release 1.4
-==============
+7. First release run
+====================
 
-The release run (release-1.4, commit ad48614, record "Release 1.4 of the
-block") built route-28 and top-37, byte-identical to route-27 and top-36,
+The first release run (release-1.4, commit ad48614, record "Release 1.4 of
+the block") built route-28 and top-37, byte-identical to route-27 and top-36,
 and signed both off. The figures below are from its sign-off runs
 (signoff-26, signoff-27) and from the breakdown of those runs (power-3,
 power-4), against release 1.3 (signoff-23, signoff-25, power-1, power-2).
@@ -510,26 +519,222 @@ goal of 6,550 um2: the hold cells and the 2,928 buffers that the recovery
 removed on the global routes. The SLVT share fell from 4.0 to 0.8 %, and
 the standard cells' leakage at SS from 0.493 to 0.314 mW.
 
-8. Not met, not tried, not checked
-==================================
+8. Second round: hold repair, clock slew and port margins
+=========================================================
 
-* The partition's power and cell area goals and the top's power goal are
-  missed, and stand in the pending list. The lane inputs' hold cells,
-  which the plan removes, stay (section 2). At the top the groups that
-  the plan acts on are too small for the goal (section 1.3).
-* Hold cells are 10.4 % of the partition's cells and 8.1 % of the top's,
-  against the project's own limit of 5 % (figure-hold-share fails).
-* In function the core_clk trunk's last net reaches the outer branch
-  buffers with up to 143.3 ps of slew at SS, over the constraints' 100 ps
-  (figure-clock-slew fails on three pins). No repeater was added on that
-  net for the release.
+8.1 Hold repair pads only the ends that miss
+--------------------------------------------
+
+A probe of route-27 timed the partition's 256 rx_data inputs at each step
+of the global-route stage. On the global routes, before repair, the
+inputs had a mean hold slack of 15.8 ps at FF, 21 of them under the stage's
+10 ps margin. The hold repair found 46 ends under the margin in all and
+inserted 496 hold buffers, after which the same inputs had 46.8 ps on
+average. The router's hold repair keeps slack in hand at ends that already
+meet its margin, unless it is told to pad only the ends that miss it. With
+that option the same repair inserted 36 buffers. On the routed partition
+the lane inputs had kept +60 to +85 ps of hold at FF and +145 to +170 ps
+in shift, behind about 6.5 delay cells each, where four meet the need.
+
+Every hold repair of the flow, the repair rounds on extracted wires
+included, now pads only the ends that miss its margin (the hook of the
+make include, see ``tools/``). The trials below show what that took, and
+the three differences between the flow's timing and the sign-off's that
+it uncovered, which the spare hold slack had hidden before.
+
+8.2 Runs
+--------
+
+The partition trials are route-29 to route-32, the top trials top-38 to
+top-46. Slack is that of a sign-off timing run (``--only slack,electrical``)
+where one was made, and the flow's otherwise. The hold cells and their
+share are the project's figure, the skew and clock-path slew the core clock
+and slew figures.
+
+========  ====================================  ==============  ===========  =========  ========================
+Run       Change                                Hold cells      Slack (ps)   Skew /     Result
+                                                (share)         setup /      slew (ps)
+                                                                hold
+========  ====================================  ==============  ===========  =========  ========================
+top-38    route-27 partition; a core_clk        3,717 (7.9 %)   --           96.8 /     slew met; kept
+          repeater for each half of the band                                 90.3
+route-29  hold repair pads only missed ends     1,465 (5.8 %)   +36.1 /      --         lane resets miss
+                                                                -2.7                    removal in shift
+top-39    route-29                              1,218 (2.7 %)   +31.1 /      93.6 /     passes
+                                                                +1.9         93.4
+route-30  lane resets keep the scan inputs'     1,451 (5.7 %)   +35.2 /      --         kept
+          15 ps margin in shift                                 +3.7
+top-40    route-30                              --              --           -- /       port gates and a port
+                                                                             103.0      tree root over 100 ps
+top-41    gate wires from a port mux cut at     --              --           -- /       mux output 103.8 ps;
+          30 um                                                              105.3      not kept
+route-31  power recovery on the global routes   --              --           --         nothing recovered;
+          at 10 ps                                                                      not kept
+route-32  recovery in the routed repair         --              --           --         taken back; not kept
+          rounds
+top-42    a buffer behind each port mux         1,154 (2.5 %)   -4.3 /       97.1 /     trace_ready setup,
+                                                                -1.7         91.3       lane resets in shift
+top-43    routed hold cells keep 10 ps of       1,068 (2.4 %)   +7.7 /       98.4 /     scan hops miss
+          setup; lane resets keep 15 ps                         -3.3         --         shift hold at FF
+top-44    routed repair rounds keep 12 ps of    --              -7.7 /       -- /       trace_ready setup
+          hold                                                  +4.5         --
+top-45    trace_ready timed 25 ps late in the   1,207 (2.7 %)   +14.1 /      100.1 /    skew over 100 ps
+          layout stages                                         +3.4         --
+top-46    SRAM clock pins kept on the net       1,307 (2.9 %)   +9.1 /       97.5 /     passes; release
+          whose arrival at the pin is nearest                   +2.6         --         layout
+========  ====================================  ==============  ===========  =========  ========================
+
+8.3 What each trial showed
+--------------------------
+
+Clock-path slew. Release 1.4's first run drove all four core_clk branch
+buffers from the trunk's last repeater at the die centre, and the outer
+ones, 166 um away, saw 143.3 ps at SS. A repeater for each half of the
+band, midway to its outer branch, brought the worst clock pin to 90.3 ps
+(top-38). With the hold cells gone, the weak AO22 port muxes that drive
+their ports' trees and clock gates then showed 100.7 to 103.0 ps at two
+gates and a tree root (top-40). Repeaters on the gate wires alone left the
+mux output at 103.8 ps (top-41). A BUFx16f behind each mux now drives the
+port's tree, and the worst clock pin is 91.3 ps (top-42).
+
+Partition. Once only missed ends were padded, the lane resets' removal
+checks in shift read -2.7 ps at sign-off against +5 ps in the flow
+(route-29). They now keep the scan inputs' 15 ps margin in the shift
+repairs on estimates, and the partition passes sign-off timing at +35.2 /
++3.7 ps with 1,451 hold cells, 5.7 % of its cells (route-30). Its power is
+13.21 mW in a sign-off power run and its cell area 4,714.4 um2, against
+goals of 13.12 mW and 4,650 um2. Power recovery on the global routes at
+a 10 ps margin found nothing to give, since the worst end there was 3.1 ps
+(route-31). Recovery in the first routed repair round resized 1,731 cells
+for 0.4 % of area, took the worst end to 2.8 ps and four ends below zero,
+and was taken back by the round itself (route-32).
+
+Top. Three differences between the flow's timing and the sign-off's showed
+at the top. The lanes' resets at the partition pins missed removal in
+shift by 1.7 ps, and now keep the 15 ps margin too. A hold buffer that
+the routed repair put on trace_ready's fanout left its paths into the
+trace FIFOs 4.3 ps short of setup (top-42). The routed hold cells now keep
+10 ps of setup in hand, but the trace_ready paths still missed by 7.7 ps
+(top-44), because the port budgets count from the register nearest the
+mean clock arrival, which the flow picks before any wire is extracted and
+the sign-off picks later. trace_ready is therefore timed 25 ps later than
+its budget in the layout stages behind the tree (top-45), as the shift
+outputs already were. The scan hops from the ports' shadow registers
+into the top's core registers read +4.1 ps of shift hold at FF on the
+flow's extraction and -3.3 ps at sign-off (top-43), and the routed repair
+rounds now keep 12 ps of hold.
+
+Skew. The ports' free-running registers come first (down to 394 ps) and
+one SRAM clock pin of port 1 last, on a leaf net far from it. On top-45
+that pin came at 493.7 ps and skew was 100.1 ps. Each SRAM pin is now
+tried on the six nets that the estimate ranks nearest and kept on the one
+whose arrival at the pin comes nearest its port's mean. Skew is 97.5 ps
+(top-46), with the same pin still 56 ps late, since the placement
+estimates read its wire shorter than extraction does. top-46 and route-30
+are the layouts of the release run.
+
+9. Release 1.4
+==============
+
+The second release run (release-1.4-2, commit a94c852, record "Release 1.4
+of the block") built route-33 and top-47, byte-identical to route-30 and
+top-46. The figures below are from its sign-off runs (signoff-28,
+signoff-29), the project's scripts (figures-10) and the breakdown of those
+runs (power-5, power-6), against the first release run and release 1.3.
+
+=======================  ============  ============  ============  =====  ============  ============  ============  =====
+Figure                   lmon_port     lmon_port     lmon_port     Goal   lmon          lmon          lmon          Goal
+                         1.3           first run     release       Goal   1.3           first run     release       Goal
+=======================  ============  ============  ============  =====  ============  ============  ============  =====
+power_mw                 13.81         13.61         13.21         13.12  198.13        197.30        195.84        188.2
+cell_area_um2            4,776.4       4,777.5       4,714.4       4,650  6,802.7       6,498.5       6,384.3       6,550
+hold cells (share)       2,525         2,728         1,451         5 %    5,711         3,843         1,307         5 %
+                         (9.6 %)       (10.4 %)      (5.7 %)              (11.2 %)      (8.1 %)       (2.9 %)
+cells after layout       26,310        26,352        25,279               50,893        47,292        45,206
+SLVT share of cells      4.0 %         4.3 %         4.8 %         35 %   4.0 %         0.8 %         0.7 %         35 %
+setup / hold slack (ps)  +23.9 / +4.4  +34.1 / +6.5  +35.2 / +3.7  0      +40.6 / +9.7  +31.0 / +9.1  +9.1 / +2.6   0
+static IR drop           0.84 %        0.81 %        0.81 %        1 %    1.02 %        1.02 %        1.02 %        2 %
+=======================  ============  ============  ============  =====  ============  ============  ============  =====
+
+The partition's power by group (power-1, power-3 and power-5, TT, mW):
+
+================================  =======  =======  =======
+Group                             power-1  power-3  power-5
+================================  =======  =======  =======
+lane clock trees                  1.398    1.417    1.414
+core clock trees and clock gates  1.942    1.723    1.722
+register clock pins               3.749    3.752    3.752
+other sequential                  2.530    2.517    2.510
+combinational                     2.394    2.438    2.628
+hold and delay cells              1.384    1.386    0.806
+repair buffers                    0.413    0.375    0.381
+total                             13.810   13.609   13.213
+================================  =======  =======  =======
+
+The hold and delay cells gave up 0.580 mW against the first run, and the
+combinational cells took 0.190 mW more, so the partition's figure is
+4.3 % under release 1.3's, against the goal's 5 %. The top's own cells
+take 17.54 mW (power-6) against 17.48 on release 1.3: the hold cells fell
+to 0.031 mW, and the clock trees rose to 4.414 mW with the port muxes'
+buffers and the repeaters. The top's figure is 1.2 % under release 1.3's,
+most of it from the partitions.
+
+The hold cells of both levels by class, counted as in section 1.6 (cells
+added in all stages; the first run's top classes are those of top-36):
+
+======================================  ========  ========  ======  ======
+Class                                   route-27  route-33  top-36  top-47
+======================================  ========  ========  ======  ======
+Lane inputs against 0 ps at the pin     1,725     1,086     0       0
+Crossings between the levels            0         0         931     5
+SRAM inputs                             0         0         505     103
+Scan chain hops                         189       60        920     426
+D inputs of scan flip-flops             468       189       707     245
+Shift outputs                           0         0         540     365
+Scan inputs                             59        24        84      61
+Resets, removal                         31        20        70      44
+Scan clock balance                      9         9         51      46
+Hold cells of the routed level          2,728     1,451     3,843   1,307
+======================================  ========  ========  ======  ======
+
+The lane inputs keep about four delay cells each. In flat timing at FF
+the worst hold path of each lane clock group keeps 5.0 to 7.3 ps
+(figures-10), so what remains is close to their need: the lane clock
+reaches their registers about 113 ps after the pin at FF (route-27),
+against an earliest change of 0 ps at the pin.
+
+10. Not met, not tried, not checked
+===================================
+
+* The partition's power (13.21 against 13.12 mW) and cell area (4,714.4
+  against 4,650 um2) goals and the top's power goal (195.84 against
+  188.2 mW) are missed, and stand in the pending list. The lane inputs'
+  delay cells, which the plan removes with a falling-edge capture that the
+  frozen bench does not allow, stay (sections 2 and 9). At the top the
+  groups that the plan acts on are too small for the goal (section 1.3).
+* Hold cells are 5.7 % of the partition's cells, against the project's own
+  limit of 5 % (figure-hold-share fails at the partition; the top's share
+  is 2.9 %).
+* The flow does not remove the differences between its timing and the
+  sign-off's at their cause, the reference register of the port budgets
+  that it picks before wires are extracted: margins stand in for them
+  (section 8). The top's sign-off hold slack is +2.6 ps and its setup
+  slack +9.1 ps, against +9.1 and +31.0 ps on the first run.
+* core_clk skew across the hierarchy is 97.5 ps against 100 ps. One SRAM
+  clock pin of port 1 comes 56 ps after its port's mean, which the
+  placement estimates did not foretell.
+* The shift comparison failed in the release run on a path point that the
+  flat session could not read, and passed when run again with the script
+  changed (record "Release 1.4 of the block", section 3).
 * The one sized delay cell for each SRAM input was tried twice and not
   kept, and the partition's flit_data pins were not moved under their
   loads (sections 4 and 6).
 * The layouts repeat only at the thread count that made them (eight).
   The trials route-21 to route-25 were made from the flow of their time,
   some at different settings at once (route-24 has both the estimates and
-  the recovery), and each was made once.
+  the recovery), and each trial was made once. The trials of section 8
+  changed one thing at a time, except top-43, which added the setup kept
+  by routed hold cells and the lane resets' margin together.
 * The breakdown's clock pin split was not compared with a per-pin report,
   and the SS leakage of the SRAM and of the partition as a block was not
   taken.

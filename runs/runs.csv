@@ -133,3 +133,25 @@ power-4,lmon,power breakdown,,,,,,,top-37 with signoff-27; 197.295 mW; own cells
 figures-9,both,project figures,+4.8,0,+7.2,,,,route-28 and top-37; skew 92.6 ps; clock-path slew fails in function (143.3 ps at SS); hold-cell share fails (10.4 and 8.1 %); every other script passes
 views-5,both,hand-off views,,,,,,,route-28 and top-37; Liberty agrees with flat timing on 3796 arcs at SS TT FF; LEF pins match GDS labels at both levels
 release-1.4,both,release run,,,,,,,make -j 2 -k signoff from a clean checkout of ad48614; 137 min 7 s; exit 2 on the figures step; SIGNOFF OPEN for lmon_port and lmon on the goals in signoff/pending; views and checks pass; both levels EQUIVALENT
+top-38,lmon,core_clk repeaters for each half of the band,,,,,,,with route-27; worst clock-path slew 90.3 ps at SS (143.3 on top-36); core_clk skew 96.8 ps; insertion 497.1 ps; 3717 hold cells (7.9 %)
+route-29,lmon_port,hold repair pads only missed ends,+36.1,0,-2.7,,,,sign-off timing trial; removal in shift at FF misses on the lane resets (rx_rst_n_3); 1465 hold cells (5.8 %)
+top-39,lmon,hold repair pads only missed ends,+31.1,0,+1.9,,,,with route-29; sign-off timing trial passes; 1218 hold cells (2.7 %); skew 93.6 ps; clock-path slew 93.4 ps
+route-30,lmon_port,lane resets keep the shift input margin,+35.2,0,+3.7,,,4714,sign-off timing trial passes; sign-off power 13.213 mW (13.12); 1451 hold cells (5.7 %); release layout
+top-40,lmon,hold repair pads only missed ends,,,,,,,with route-30; flow's ECO report: 3 clock pins over 100 ps at SS (two port gates and a port tree root; 100.7 to 103.0 ps); not signed
+top-41,lmon,repeaters on the port gate wires,,,,,,,gate wires from a port mux cut at 30 um; the port 2 mux output stays at 103.8 ps; port 0 registers 571.5 ps at the tree stage; not kept
+route-31,lmon_port,recovery on the global routes,,,,,,,recovery at 10 ps found nothing to give (worst end 3.1 ps on the global routes); not kept
+route-32,lmon_port,recovery in the routed repair rounds,,,,,,,first round resized 1731 cells for -0.4 % area and took the worst end to 2.8 ps with 4 ends below zero; taken back by the round; not kept
+top-42,lmon,buffer behind each port mux,-4.3,-13.2,-1.7,,,,with route-30; sign-off timing trial: trace_ready setup (a routed hold buffer on its fanout) and lane resets' removal in shift; clock-path slew 91.3 ps; skew 97.1 ps; 1154 hold cells (2.5 %)
+top-43,lmon,routed hold cells keep setup; lane resets keep the shift margin,+7.7,0,-3.3,,,,sign-off timing trial: scan hops from the port 0 shadow into the top's core registers miss shift hold at FF (+4.1 in the flow); skew 98.4 ps; 1068 hold cells (2.4 %)
+top-44,lmon,routed repair rounds keep 12 ps of hold,-7.7,-7.7,+4.5,,,,sign-off timing trial: trace_ready into a trace FIFO misses setup behind two routed hold buffers
+top-45,lmon,trace_ready timed 25 ps late in the layout stages,+14.1,0,+3.4,,,,sign-off timing trial passes; core_clk skew 100.1 ps fails (an SRAM clock pin of port 1 at 493.7 ps); 1207 hold cells (2.7 %)
+top-46,lmon,SRAM clock pins on the net of nearest arrival at the pin,+9.1,0,+2.6,,,,sign-off timing trial passes; skew 97.5 ps; clock-path slew passes; 1307 hold cells (2.9 %); release layout
+route-33,lmon_port,release run layout,,,,,,,release-1.4-2; DEF byte-identical to route-30
+top-47,lmon,release run layout,,,,,,,release-1.4-2; DEF byte-identical to top-46
+signoff-28,lmon_port,whole sign-off,+35.2,0,+3.7,0,0,4714,route-33; SIGNOFF OPEN on the goals power_mw 13.213 (13.12) and cell_area_um2 4714.4 (4650); IR drop 0.81 %; mutants 28 of 30 and 17 of 20
+signoff-29,lmon,whole sign-off,+9.1,0,+2.6,0,0,6384,top-47 with route-33; SIGNOFF OPEN on the goal power_mw 195.84 (188.2) and the partition's open run; cell_area_um2 met; IR drop 1.02 %; faults 10 of 10; mutants 27 of 30 and 19 of 20
+power-5,lmon_port,power breakdown,,,,,,,route-33 with signoff-28; 13.213 mW; hold and delay cells 0.806 mW (1.386 on power-3)
+power-6,lmon,power breakdown,,,,,,,top-47 with signoff-29; 195.839 mW; own cells 17.54 mW; hold and delay cells 0.031 mW (0.150); core clock trees 4.414 mW (4.233)
+figures-10,both,project figures,+35.9,0,+5.0,,,,route-33 and top-47; skew 97.5 ps; clock-path slew 89.4 ps at SS; hold-cell share fails at the partition (5.7 %; top 2.9 %); the shift comparison could not read a path point and failed; it passed at SS and FF when run again with the script of 6c81549
+views-6,both,hand-off views,,,,,,,route-33 and top-47; Liberty agrees with flat timing on 3796 arcs at SS TT FF; LEF pins match GDS labels at both levels
+release-1.4-2,both,release run,,,,,,,make -j 2 -k signoff from a clean checkout of a94c852; 125 min 23 s; exit 2 on the figures step; SIGNOFF OPEN for lmon_port and lmon on the goals in signoff/pending; views and checks pass; both levels EQUIVALENT

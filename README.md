@@ -16,22 +16,24 @@ request/acknowledge register port for configuration and counters.
 
 ## Release 1.4
 
-Release 1.4 is commit ad48614, built from a clean checkout by the closing
-run (release-1.4, recorded in [runs/release_1_4.rst](runs/release_1_4.rst)):
-`make -j 2 -k signoff SIGNOFF_ARGS=--record`, 137 min 7 s, exit 2, because
-the figures step failed on two project figures listed below. It
-has the function of release 1.3, the replay match filter included, in a
-new layout of both levels that recovers power and area
+Release 1.4 is commit a94c852, built from a clean checkout by the closing
+run (release-1.4-2, recorded in [runs/release_1_4.rst](runs/release_1_4.rst)):
+`make -j 2 -k signoff SIGNOFF_ARGS=--record`, 125 min 23 s, exit 2,
+because the figures step failed on the partition's hold-cell share and on
+the shift comparison, whose script could not read a path point (it passed
+when run again after commit 6c81549, in the same build). It has the
+function of release 1.3, the replay match filter included, in a new
+layout of both levels that recovers power and area
 ([runs/recovery.rst](runs/recovery.rst)). The sign-off command gives
-**SIGNOFF OPEN** for the partition (signoff-26) and the top (signoff-27):
+**SIGNOFF OPEN** for the partition (signoff-28) and the top (signoff-29):
 every check passes but the goals of release 1.4 listed in
 [signoff/pending](signoff/pending) and, at the top, the levels check that
 the partition's open run leaves open. The checks give at the partition
-and the top: setup +34.1 and +31.0 ps, hold +6.5 and +9.1 ps, IR drop 0.81 % and
-1.02 % of their shares, 0 DRC markers, the bench 23 of 23 and 49 of 49,
-mutants 27 of 30 (17 of 20 in control logic) and 27 of 30 (19 of 20), and
-the ten match filter faults all caught at the top. Later commits
-change documents and records only.
+and the top: setup +35.2 and +9.1 ps, hold +3.7 and +2.6 ps, IR drop
+0.81 % and 1.02 % of their shares, 0 DRC markers, the bench 23 of 23 and
+49 of 49, mutants 28 of 30 (17 of 20 in control logic) and 27 of 30
+(19 of 20), and the ten match filter faults all caught at the top. Later
+commits change documents, records and the shift comparison script only.
 
 What release 1.4 changes:
 
@@ -39,18 +41,23 @@ What release 1.4 changes:
   frozen bench with its patch (`eco/match_filter/bench.patch`) from a copy
   under `build/bench/src`. The ten filter faults of the ECO record are
   the top's sign-off faults.
+- Every hold repair of the layout pads only the ends that miss its margin.
+  The router's repair had kept slack in hand at ends that met it, which
+  gave the lane inputs about 2.4 delay cells each beyond their need. The
+  partition's hold cells fell from 2,525 on release 1.3 to 1,451 and the
+  top's from 5,711 to 1,307.
 - Each port's shadow logic, clock gate and SRAMs take the core clock
   through a mux of their own, fed by core_clk and scan_clk branch buffers
-  over that partition's pins, and each partition's pin is delayed until
-  its registers come just after the gated shadow registers that capture
-  its outputs. The top's hold cells fell from 5,711 to 3,843 (11.2 to
-  8.1 %), those on the partitions' outputs from 3,604 to 931, with
-  core_clk skew across the hierarchy at 92.6 ps.
+  over that partition's pins, with a buffer behind each mux, and each
+  partition's pin is delayed until its registers come just after the
+  gated shadow registers that capture its outputs. A core_clk repeater
+  for each half of the band keeps the clock-path slew at 89.4 ps.
 - The lane clocks' duty-cycle allowance (45 to 55 %) is stated in the
   interface datasheet and carried in both levels' constraints. The planned
   falling-edge capture of the lane inputs fails the frozen bench, whose
   lane drivers put an invalid block on the pins from the falling edge, so
-  the lane inputs stay on the rising edge with their hold cells.
+  the lane inputs stay on the rising edge with the delay cells that their
+  hold needs.
 - The partition bounds every path from core_rst_n to its synchronizers at
   300 ps, so that its timing view's arcs stay within the top's share.
 
@@ -59,18 +66,18 @@ implementation plan; power at TT on the sign-off's workload):
 
 | Figure | lmon_port 1.3 | lmon_port 1.4 | Goal | lmon 1.3 | lmon 1.4 | Goal |
 |---|---|---|---|---|---|---|
-| power_mw | 13.81 | 13.61 | 13.12 | 198.13 | 197.30 | 188.2 |
-| cell_area_um2 | 4,776.4 | 4,777.5 | 4,650 | 6,802.7 | 6,498.5 | 6,550 |
-| hold cells, share of the level's cells | 2,525 (9.6 %) | 2,728 (10.4 %) | 5 % | 5,711 (11.2 %) | 3,843 (8.1 %) | 5 % |
-| SLVT share of cells | 4.0 % | 4.3 % | 35 % | 4.0 % | 0.8 % | 35 % |
+| power_mw | 13.81 | 13.21 | 13.12 | 198.13 | 195.84 | 188.2 |
+| cell_area_um2 | 4,776.4 | 4,714.4 | 4,650 | 6,802.7 | 6,384.3 | 6,550 |
+| hold cells, share of the level's cells | 2,525 (9.6 %) | 1,451 (5.7 %) | 5 % | 5,711 (11.2 %) | 1,307 (2.9 %) | 5 % |
+| SLVT share of cells | 4.0 % | 4.8 % | 35 % | 4.0 % | 0.7 % | 35 % |
 
-Only the top's cell area meets its goal. The partitions' power counts four
-times in the top's, and the lane inputs' hold cells, which the plan
-removes with a falling-edge capture that the frozen bench does not allow,
-hold most of what the partition would give up. The top's hold cells take
-0.47 mW of its 198 mW on release 1.3 (breakdown power-2), so
-the top's power goal cannot be met by its own cells (implementation plan,
-section 14).
+The top meets its cell area and hold-share goals. The partition misses
+its power goal by 0.7 % and its area goal by 1.4 %: its lane inputs keep
+the delay cells that their hold at FF needs, and power recovery found no
+setup slack to give. The partitions' power counts four times in the top's,
+and the top's own cells are 17.5 mW of its 195.8 mW (breakdown power-6),
+so the top's power goal cannot be met by its own cells (implementation
+plan, section 14).
 
 ## Earlier releases
 
@@ -86,45 +93,45 @@ was run again for release 1.4.
 
 The specification's targets are given below against the measured results
 of the closing run (SS, 0.63 V, 100 C, 5 % OCV; hold also at FF). The runs
-are those of [runs/runs.csv](runs/runs.csv): signoff-26 and signoff-27 are
-the whole sign-off runs of the partition and the top, and figures-9 the
+are those of [runs/runs.csv](runs/runs.csv): signoff-28 and signoff-29 are
+the whole sign-off runs of the partition and the top, and figures-10 the
 project's scripts (`make figures`) on the release layouts. A figure marked
 (est.) rests on the SRAM's typical-only model, derated 10 % each way, or on
 the partition's timing view.
 
 | Target | Limit | Measured | Run | Met |
 |---|---|---|---|---|
-| core_clk at 1.0 GHz, partition (setup / hold) | 0 ps | +34.1 / +6.5 ps | signoff-26 | yes |
-| core_clk at 1.0 GHz, top (setup / hold) | 0 ps | +31.0 / +9.1 ps (est.) | signoff-27 | yes |
-| flat timing, functional at SS (setup / hold) | 0 ps | +4.8 / +21.5 ps (est.) | figures-9 | yes |
-| flat timing, functional hold at FF | 0 ps | +7.2 ps (est.) | figures-9 | yes |
-| flat timing, shift hold at SS / FF | 0 ps | +21.5 / +7.2 ps (est.) | figures-9 | yes |
-| core_clk insertion, corner pin to any flop or SRAM | 600 ps | 489.8 ps (est.) | figures-9 | yes |
-| core_clk skew across the hierarchy | 100 ps | 92.6 ps (est.) | figures-9 | yes |
-| clock-path slew, every clock pin, SS (function / shift) | 100 ps (constraints) | 143.3 / 91.1 ps | figures-9 | no (function) |
-| lane clock insertion, worst of 32 domains | 350 ps | 208.2 ps | figures-9 | yes |
-| lane clock skew, worst of 32 domains | 80 ps | 21.2 ps | figures-9 | yes |
-| Gray pointer bus delay, worst of 64 | 600 ps | 231.5 ps | figures-9 | yes |
-| Gray pointer bus arrival spread, worst of 64 | 120 ps | 45.1 ps | figures-9 | yes |
-| elastic-buffer read to partition flit output | 5 cycles | 4 cycles | figures-9 | yes |
-| SLVT share of cells (partition / top / whole) | 35 % | 4.3 / 0.8 / 3.2 % | figures-9 | yes |
-| static IR drop, partition share of 3 % | 1 % | 0.81 % | signoff-26 | yes |
-| static IR drop, top share (bumps at 30 um) | 2 % | 1.02 % | signoff-27 | yes |
-| die area at RTL freeze (partition / top) | 7,050 / 62,600 um2 | 7,032 / 62,529 um2 | signoff-26, signoff-27 | yes |
-| sustained throughput of the slowest port at x8 | 240 Gb/s | 240.07 Gb/s | signoff-26 (bench) | yes |
-| scan shift through every chain (partition / top) | all | 32 of 32 / 152 of 152 | figures-9 | yes |
-| control outputs known after reset | all | 50 of 50 | figures-9 | yes |
-| power, partition / top (release 1.4 goals) | 13.12 / 188.2 mW | 13.61 / 197.30 mW | signoff-26, signoff-27 | no |
-| cell area, partition / top (release 1.4 goals) | 4,650 / 6,550 um2 | 4,777.5 / 6,498.5 um2 | signoff-26, signoff-27 | partition no, top yes |
-| hold cells, share of each level's cells | 5 % (project) | 10.4 / 8.1 % | figures-9 | no |
+| core_clk at 1.0 GHz, partition (setup / hold) | 0 ps | +35.2 / +3.7 ps | signoff-28 | yes |
+| core_clk at 1.0 GHz, top (setup / hold) | 0 ps | +9.1 / +2.6 ps (est.) | signoff-29 | yes |
+| flat timing, functional at SS (setup / hold) | 0 ps | +35.9 / +17.6 ps (est.) | figures-10 | yes |
+| flat timing, functional hold at FF | 0 ps | +5.0 ps (est.) | figures-10 | yes |
+| flat timing, shift hold at SS / FF | 0 ps | +17.6 / +5.0 ps (est.) | figures-10 | yes |
+| core_clk insertion, corner pin to any flop or SRAM | 600 ps | 492.1 ps (est.) | figures-10 | yes |
+| core_clk skew across the hierarchy | 100 ps | 97.5 ps (est.) | figures-10 | yes |
+| clock-path slew, every clock pin, SS (function and shift) | 100 ps (constraints) | 89.4 ps | figures-10 | yes |
+| lane clock insertion, worst of 32 domains | 350 ps | 209.5 ps | figures-10 | yes |
+| lane clock skew, worst of 32 domains | 80 ps | 21.5 ps | figures-10 | yes |
+| Gray pointer bus delay, worst of 64 | 600 ps | 178.9 ps | figures-10 | yes |
+| Gray pointer bus arrival spread, worst of 64 | 120 ps | 64.2 ps | figures-10 | yes |
+| elastic-buffer read to partition flit output | 5 cycles | 4 cycles | figures-10 | yes |
+| SLVT share of cells (partition / top / whole) | 35 % | 4.8 / 0.7 / 3.5 % | figures-10 | yes |
+| static IR drop, partition share of 3 % | 1 % | 0.81 % | signoff-28 | yes |
+| static IR drop, top share (bumps at 30 um) | 2 % | 1.02 % | signoff-29 | yes |
+| die area at RTL freeze (partition / top) | 7,050 / 62,600 um2 | 7,032 / 62,529 um2 | signoff-28, signoff-29 | yes |
+| sustained throughput of the slowest port at x8 | 240 Gb/s | 240.07 Gb/s | signoff-28 (bench) | yes |
+| scan shift through every chain (partition / top) | all | 32 of 32 / 152 of 152 | figures-10 | yes |
+| control outputs known after reset | all | 50 of 50 | figures-10 | yes |
+| power, partition / top (release 1.4 goals) | 13.12 / 188.2 mW | 13.21 / 195.84 mW | signoff-28, signoff-29 | no |
+| cell area, partition / top (release 1.4 goals) | 4,650 / 6,550 um2 | 4,714.4 / 6,384.3 um2 | signoff-28, signoff-29 | partition no, top yes |
+| hold cells, share of each level's cells | 5 % (project) | 5.7 / 2.9 % | figures-10 | partition no, top yes |
 
 The clock-path slew limit is the constraints' own (a tenth of the core
 clock's period), not a limit of the specification. The sign-off's own
-clock slew figure is 37.7 ps at the top.
+clock slew figure is 37.9 ps at the top.
 
 Sizes (standard cells, macros, fillers and taps left out): the partition
-synthesizes to 20,947 cells and holds 26,352 after layout, the top's own
-logic 29,423 and 47,292, and the whole block 113,211 and 152,700, against
+synthesizes to 20,947 cells and holds 25,279 after layout, the top's own
+logic 29,683 and 45,206, and the whole block 113,471 and 146,322, against
 the specification's estimate of about 116,000.
 
 ## Closed and open
@@ -146,9 +153,9 @@ Closed:
   routed DEF and GDS, with the partition's timing views carrying its shift
   clocking, scan chains regrouped by clock leaf, the scan_clk branches
   balanced on extracted wires, a clock mux for each port's shadow logic on
-  branch buffers over the partitions' pins, and power recovery on the
-  top's global routes.
-- Whole sign-off runs of release 1.4 (signoff-26, signoff-27) in which
+  branch buffers over the partitions' pins, hold repair of the ends that
+  miss its margin only, and power recovery on the top's global routes.
+- Whole sign-off runs of release 1.4 (signoff-28, signoff-29) in which
   every check passes but the goals listed below and the top's levels
   check, which the partition's open goals leave open. Their figures are in
   [runs/signoff.csv](runs/signoff.csv).
@@ -156,36 +163,42 @@ Closed:
   (`make figure-power`) and the hold-cell share (`make figure-hold-share`),
   with the hold classes of release 1.3 and 1.4 in
   [runs/recovery.rst](runs/recovery.rst). Every other project script
-  passes on the release layouts (figures-9): flat timing in both modes at
-  SS and FF, core_clk insertion and skew, lane clocks, Gray buses,
-  latency, SLVT share, scan shift through every chain, the four-state
-  check and the top's shift hold against flat timing; each refuses its
-  bad input (`make figures-bad`).
+  passes on the release layouts (figures-10): flat timing in both modes at
+  SS and FF, core_clk insertion and skew, clock-path slew, lane clocks,
+  Gray buses, latency, SLVT share, scan shift through every chain, the
+  four-state check and the top's shift hold against flat timing (after
+  its script was changed, see above); each refuses its bad input
+  (`make figures-bad`).
 - Hand-off views of both levels (`make views`), with the partition's
   Liberty held to flat timing of its layout at SS, TT and FF and every
-  LEF's pins to the GDS labels (`make check-views`, views-5), and both
+  LEF's pins to the GDS labels (`make check-views`, views-6), and both
   levels' stitched netlists proved equal to the RTL.
-- CI (`make check`) on a clean checkout passed at ad48614 in 25 min 37 s
-  on a loaded machine ([runs/ci_times.rst](runs/ci_times.rst), section
-  11), over the 20-minute aim, which is missed.
+- CI (`make check`) on a clean checkout passed at a94c852 in 20 min 6 s
+  on a machine that the release run loaded
+  ([runs/ci_times.rst](runs/ci_times.rst), section 12), 6 s over the
+  20-minute aim.
 
 Open ([signoff/pending](signoff/pending), the recovery record and the
 review table):
 
 - The goals of release 1.4 that the attempts of the recovery record missed:
-  the partition's power (13.61 against 13.12 mW) and cell area (4,777.5
-  against 4,650 um2), and the top's power (197.30 against 188.2 mW).
-- Hold cells stay above the project's limit of 5 % at both levels: 10.4 %
-  in the partition (the lane inputs) and 8.1 % at the top, where the ports'
-  own clock trees added scan hops, D inputs and shift outputs
-  ([runs/recovery.rst](runs/recovery.rst), sections 2 and 3).
-- The clock-path slew figure fails in function: the core_clk trunk's last
-  net reaches the outer branch buffers with up to 143.3 ps at SS against
-  the constraints' 100 ps.
-- The lane inputs keep their hold padding: falling-edge capture fails the
-  frozen bench (review row P1), and the routed layout meets their hold
-  with 47 to 74 ps to spare at FF behind chains that the placement and
-  global-route estimates asked for.
+  the partition's power (13.21 against 13.12 mW) and cell area (4,714.4
+  against 4,650 um2), and the top's power (195.84 against 188.2 mW).
+- The partition's hold cells are 5.7 % of its cells, above the project's
+  limit of 5 %: the lane inputs keep about four delay cells each, which
+  their hold at FF needs, since falling-edge capture fails the frozen
+  bench (review row P1; [runs/recovery.rst](runs/recovery.rst), sections 2
+  and 8).
+- The shift comparison failed in the release run itself, on a path point
+  that the flat session could not read; it passed at SS and FF when run
+  again in the same build with the script of commit 6c81549.
+- Margins stand in for three differences between the flow's timing and
+  the sign-off's at the top (the lanes' resets in shift, trace_ready's
+  setup, the scan hops into the top's core registers), which the flow
+  does not remove at their cause, the reference register of the port
+  budgets that it picks before extraction (recovery record, section 8).
+  The top's sign-off hold slack is +2.6 ps and core_clk skew 97.5 ps,
+  with one SRAM clock pin 56 ps after its port's mean.
 - The one sized delay cell for each SRAM input (P3) and the partition's
   flit_data pins under their loads were not carried into the release.
 - The two levels' shift port budgets count from different registers (review
@@ -193,7 +206,8 @@ review table):
   table (M6, M7).
 - The frozen bench's reset cases assert each reset at one point of a
   CONTROL write's handshake only. The top's twelve bench runs took
-  34.2 s together against the 40 s that the sign-off command asks for.
+  34.2 s together in signoff-29 against the 40 s that the sign-off command
+  asks for.
 
 ## Building and checking
 
@@ -236,7 +250,7 @@ The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 | [doc/design_review.rst](doc/design_review.rst) | review findings, their fixes and the runs that cover them |
 | [tb/README.rst](tb/README.rst) | testbench runs |
 | [model/README.rst](model/README.rst) | protocol models |
-| [runs/release_1_4.rst](runs/release_1_4.rst) | the closing run (release 1.4) |
+| [runs/release_1_4.rst](runs/release_1_4.rst) | the closing run (release 1.4) and its first run |
 | [runs/recovery.rst](runs/recovery.rst) | power and area recovery of release 1.4: the power breakdown, the hold classes and each run's result |
 | [runs/release_1_3.rst](runs/release_1_3.rst) | the release 1.3 run |
 | [runs/eco_match_filter.rst](runs/eco_match_filter.rst) | the match filter ECO: its stage, runs, figures and the patched copy's bench |
