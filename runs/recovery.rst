@@ -735,6 +735,9 @@ against an earliest change of 0 ps at the pin.
   the recovery), and each trial was made once. The trials of section 8
   changed one thing at a time, except top-43, which added the setup kept
   by routed hold cells and the lane resets' margin together.
+* The class tables refused route-29, whose routed stage added 43 hold
+  cells where the repair's log reports 42, so its classes were not
+  counted; they were counted on route-33 and top-47.
 * The breakdown's clock pin split was not compared with a per-pin report,
   and the SS leakage of the SRAM and of the partition as a block was not
   taken.
