@@ -417,3 +417,22 @@ Whole ``.ci/run``                          19:54:09    1,206
 The partition's bench and coverage run sets the length, 6 s over the
 20-minute aim on a loaded machine. It was not run again on an idle
 machine.
+
+It ran again on a clean clone of commit 55226bd, which changes the shift
+comparison script and records only, from 22:08:01 UTC on a machine that
+nothing else loaded, and passed in 1,076 s (17 min 56 s), within the aim.
+
+=========================================  ==========  ==========  ==============
+Step                                       Start       Wall (s)    Load at start
+=========================================  ==========  ==========  ==============
+Mutants of ``lmon_port``                   22:08:02    763         1.16
+Mutants of ``lmon``                        22:08:02    934         1.54
+Lock, design, bench, coverage of           22:08:02    1,063       1.16
+``lmon_port``
+Lock, design, bench, coverage of ``lmon``  22:08:02    1,075       1.16
+Early check of ``lmon_port``               22:09:09    204         10.33
+Early check of ``lmon``                    22:11:48    176         8.92
+Layout, from the start to the top's        22:08:01    310
+placement
+Whole ``.ci/run``                          22:08:01    1,076
+=========================================  ==========  ==========  ==============

@@ -174,9 +174,9 @@ Closed:
   LEF's pins to the GDS labels (`make check-views`, views-6), and both
   levels' stitched netlists proved equal to the RTL.
 - CI (`make check`) on a clean checkout passed at a94c852 in 20 min 6 s
-  on a machine that the release run loaded
-  ([runs/ci_times.rst](runs/ci_times.rst), section 12), 6 s over the
-  20-minute aim.
+  on a machine that the release run loaded, and at 55226bd in 17 min 56 s
+  on an otherwise idle machine, within the 20-minute aim
+  ([runs/ci_times.rst](runs/ci_times.rst), section 12).
 
 Open ([signoff/pending](signoff/pending), the recovery record and the
 review table):
