@@ -5,6 +5,7 @@
 module event_stamp (
   input              clk,
   input              rst_n,
+  input              scan_en,
   input              trace_enable,
   input              match_filter,
   input      [47:0]  now,
@@ -65,9 +66,18 @@ module event_stamp (
       flit_record_valid <= 1'b0;
   end
 
-  always @(posedge clk) begin
-    if (shadow_record_valid)
-      flit_record <= {shadow_record_code, flit_stamp, shadow_record_sequence, shadow_record_detail};
+  // The record's clock runs only in cycles that load it.
+  wire flit_record_clk;
+
+  clock_gate u_flit_gate (
+    .clk         (clk),
+    .enable      (shadow_record_valid),
+    .test_enable (scan_en),
+    .gclk        (flit_record_clk)
+  );
+
+  always @(posedge flit_record_clk) begin
+    flit_record <= {shadow_record_code, flit_stamp, shadow_record_sequence, shadow_record_detail};
   end
 
   // ==========================================================================
@@ -98,13 +108,32 @@ module event_stamp (
       lane_record_valid <= 1'b0;
   end
 
-  always @(posedge clk) begin
-    if (any_pulse) begin
-      lane_bits  <= lane_free ? pulses : lane_bits | pulses;
-      lane_width <= active_width;
-    end
-    if (lane_record_made)
-      lane_stamp <= now;
+  // The bits' clock runs only in cycles with a pulse, and the stamp's only
+  // in cycles that make a record.
+  wire lane_bits_clk;
+  wire lane_stamp_clk;
+
+  clock_gate u_lane_gate (
+    .clk         (clk),
+    .enable      (any_pulse),
+    .test_enable (scan_en),
+    .gclk        (lane_bits_clk)
+  );
+
+  clock_gate u_stamp_gate (
+    .clk         (clk),
+    .enable      (lane_record_made),
+    .test_enable (scan_en),
+    .gclk        (lane_stamp_clk)
+  );
+
+  always @(posedge lane_bits_clk) begin
+    lane_bits  <= lane_free ? pulses : lane_bits | pulses;
+    lane_width <= active_width;
+  end
+
+  always @(posedge lane_stamp_clk) begin
+    lane_stamp <= now;
   end
 
 endmodule

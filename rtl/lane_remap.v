@@ -5,6 +5,7 @@
 module lane_remap (
   input          clk,
   input          rst_n,
+  input          scan_en,
   input          map_update,
   input  [23:0]  map_next,
   input  [255:0] lane_word,
@@ -30,10 +31,20 @@ module lane_remap (
         select_next[8*slot+lane] = ({29'd0, map_next[3*slot +: 3]} == lane);
   end
 
-  always @(posedge clk) begin
+  // The select's clock runs only in cycles that reset or switch it.
+  wire select_clk;
+
+  clock_gate u_gate (
+    .clk         (clk),
+    .enable      (!rst_n | map_update),
+    .test_enable (scan_en),
+    .gclk        (select_clk)
+  );
+
+  always @(posedge select_clk) begin
     if (!rst_n)
       select <= IDENTITY;
-    else if (map_update)
+    else
       select <= select_next;
   end
 

@@ -397,6 +397,7 @@ module lmon (
   event_stamp u_port0_stamp (
     .clk                    (core_clock),
     .rst_n                  (core_reset_n),
+    .scan_en                (scan_en),
     .trace_enable           (trace_enable),
     .match_filter           (match_filter),
     .now                    (now),
@@ -524,6 +525,7 @@ module lmon (
   event_stamp u_port1_stamp (
     .clk                    (core_clock),
     .rst_n                  (core_reset_n),
+    .scan_en                (scan_en),
     .trace_enable           (trace_enable),
     .match_filter           (match_filter),
     .now                    (now),
@@ -651,6 +653,7 @@ module lmon (
   event_stamp u_port2_stamp (
     .clk                    (core_clock),
     .rst_n                  (core_reset_n),
+    .scan_en                (scan_en),
     .trace_enable           (trace_enable),
     .match_filter           (match_filter),
     .now                    (now),
@@ -778,6 +781,7 @@ module lmon (
   event_stamp u_port3_stamp (
     .clk                    (core_clock),
     .rst_n                  (core_reset_n),
+    .scan_en                (scan_en),
     .trace_enable           (trace_enable),
     .match_filter           (match_filter),
     .now                    (now),
@@ -823,6 +827,7 @@ module lmon (
   trace_merge u_trace (
     .clk               (core_clock),
     .rst_n             (core_reset_n),
+    .scan_en           (scan_en),
     .now               (now),
     .flit_record_valid (flit_record_valid),
     .flit_record       (flit_record),
@@ -839,6 +844,7 @@ module lmon (
   counters u_counters (
     .clk       (core_clock),
     .rst_n     (core_reset_n),
+    .scan_en   (scan_en),
     .increment (counter_increment),
     .clear     (counter_clear),
     .value     (counter_value)

@@ -434,6 +434,7 @@ module lmon_port #(
   lane_remap u_remap (
     .clk        (core_clock),
     .rst_n      (core_reset_n),
+    .scan_en    (scan_en),
     .map_update (map_update),
     .map_next   (map_next),
     .lane_word  (lane_word),

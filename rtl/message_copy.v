@@ -117,7 +117,11 @@ module message_copy (
   // Copy fields
   // ==========================================================================
 
+  // The remainder loads with every word, the fields only with a first
+  // word and the map only with a second: each has a clock gate of its own.
   wire copy_clk;
+  wire fields_clk;
+  wire map_clk;
 
   clock_gate u_gate (
     .clk         (clk),
@@ -126,12 +130,30 @@ module message_copy (
     .gclk        (copy_clk)
   );
 
+  clock_gate u_fields_gate (
+    .clk         (clk),
+    .enable      (load & is_first),
+    .test_enable (scan_en),
+    .gclk        (fields_clk)
+  );
+
+  clock_gate u_map_gate (
+    .clk         (clk),
+    .enable      (load & is_second),
+    .test_enable (scan_en),
+    .gclk        (map_clk)
+  );
+
   always @(posedge copy_clk) begin
     remainder <= remainder_next;
-    if (is_first)
-      fields <= {head[23:18], head[11:0]};
-    if (is_second)
-      map <= head[23:0];
+  end
+
+  always @(posedge fields_clk) begin
+    fields <= {head[23:18], head[11:0]};
+  end
+
+  always @(posedge map_clk) begin
+    map <= head[23:0];
   end
 
 endmodule

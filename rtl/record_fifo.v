@@ -7,6 +7,7 @@ module record_fifo #(
 ) (
   input              clk,
   input              rst_n,
+  input              scan_en,
   input              push,
   input  [WIDTH-1:0] push_data,
   input              pop,
@@ -15,10 +16,10 @@ module record_fifo #(
   output             full
 );
 
-  reg [WIDTH-1:0] entry [0:3];
-  reg [1:0]       write_pointer;
-  reg [1:0]       read_pointer;
-  reg [2:0]       count;
+  wire [WIDTH-1:0] entry [0:3];
+  reg  [1:0]       write_pointer;
+  reg  [1:0]       read_pointer;
+  reg  [2:0]       count;
 
   assign head_data = entry[read_pointer];
   assign empty     = count == 3'd0;
@@ -42,9 +43,27 @@ module record_fifo #(
     end
   end
 
-  always @(posedge clk) begin
-    if (push)
-      entry[write_pointer] <= push_data;
-  end
+  // Each entry's clock runs only in the cycle that writes it.
+  genvar index;
+
+  generate
+    for (index = 0; index < 4; index = index + 1) begin : g_entry
+      wire            entry_clk;
+      reg [WIDTH-1:0] data;
+
+      assign entry[index] = data;
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (push & (write_pointer == index)),
+        .test_enable (scan_en),
+        .gclk        (entry_clk)
+      );
+
+      always @(posedge entry_clk) begin
+        data <= push_data;
+      end
+    end
+  endgenerate
 
 endmodule

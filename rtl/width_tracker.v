@@ -192,10 +192,6 @@ module width_tracker (
     if (!rst_n) begin
       pending          <= 1'b0;
       lead_count       <= 4'd0;
-      active_map       <= MAP_RESET;
-      active_width     <= WIDTH_X8;
-      active_lanes     <= 8'hFF;
-      switch_sequence  <= 12'd0;
       evt_width_change <= 1'b0;
       evt_protocol     <= 1'b0;
       evt_suspect      <= 8'd0;
@@ -211,26 +207,51 @@ module width_tracker (
       else if (pending && flit_end)
         lead_count <= lead_count - 4'd1;
 
-      if (map_update) begin
-        active_map      <= map_next;
-        active_width    <= width_next;
-        active_lanes    <= lanes_of(width_next, map_next);
-        switch_sequence <= count_switch ? pending_sequence : message_sequence;
-      end
-
       evt_width_change <= map_update;
       evt_protocol     <= out_of_order | (evaluate & ~accept);
       evt_suspect      <= {8{accept}} & counted & ~good;
     end
   end
 
-  always @(posedge clk) begin
-    if (accept) begin
-      pending_map      <= message_map;
-      pending_width    <= message_width;
-      pending_sequence <= message_sequence;
-      pending_lanes    <= lanes_of(message_width, message_map);
+  // The active map's clock runs only in cycles that reset or switch it, and
+  // the pending message's only in cycles that accept one.
+  wire active_clk;
+  wire pending_clk;
+
+  clock_gate u_active_gate (
+    .clk         (clk),
+    .enable      (!rst_n | map_update),
+    .test_enable (scan_en),
+    .gclk        (active_clk)
+  );
+
+  clock_gate u_pending_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gclk        (pending_clk)
+  );
+
+  always @(posedge active_clk) begin
+    if (!rst_n) begin
+      active_map      <= MAP_RESET;
+      active_width    <= WIDTH_X8;
+      active_lanes    <= 8'hFF;
+      switch_sequence <= 12'd0;
     end
+    else begin
+      active_map      <= map_next;
+      active_width    <= width_next;
+      active_lanes    <= lanes_of(width_next, map_next);
+      switch_sequence <= count_switch ? pending_sequence : message_sequence;
+    end
+  end
+
+  always @(posedge pending_clk) begin
+    pending_map      <= message_map;
+    pending_width    <= message_width;
+    pending_sequence <= message_sequence;
+    pending_lanes    <= lanes_of(message_width, message_map);
   end
 
 endmodule
