@@ -46,7 +46,7 @@ set sram_row    [expr {8 * $pair_pitch - $sram_pair_gap + $trace_gap}]
 set die_width   [snap [expr {max($part_row, $sram_row) + 2 * $side_margin}] 0.216]
 
 set core_width  [expr {$die_width - 2 * $core_margin}]
-set band_height [expr {max($band_min_height, $cell_area / $band_utilization / $core_width)}]
+set band_height [expr {max($band_min_height, $outline_cell_area / $band_utilization / $core_width)}]
 set die_height  [snap [expr {$south_margin + $part_height + $band_height + $sram_height + $north_margin}] 0.27]
 
 set macro_area  [expr {4 * $part_width * $part_height + 16 * $sram_width * $sram_height}]

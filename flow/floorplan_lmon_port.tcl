@@ -5,11 +5,12 @@
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-# The core is sized from the netlist's area at the starting utilization,
-# wider than tall so that eight lane columns fit along the south edge.
-set core_width  [expr {sqrt($cell_area / $core_utilization / $core_aspect)}]
+# The core is sized from the frozen netlist's area at the starting
+# utilization, wider than tall so that eight lane columns fit along the
+# south edge.
+set core_width  [expr {sqrt($outline_cell_area / $core_utilization / $core_aspect)}]
 set sites       [expr {int(ceil($core_width / $site_width / $lane_count)) * $lane_count}]
-set rows        [expr {int(ceil($cell_area / $core_utilization / ($sites * $site_width) / $row_height))}]
+set rows        [expr {int(ceil($outline_cell_area / $core_utilization / ($sites * $site_width) / $row_height))}]
 set macro_halo_x 0
 set macro_halo_y 0
 set macro_area  0.0

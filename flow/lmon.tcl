@@ -14,6 +14,9 @@ set partition_channel  10.80
 set sram_pin_channel   14.00
 set sram_pair_gap      5.40
 set band_utilization   0.45
+# The band is sized from the netlist frozen for release 1.3 (4,394.6 um2 of
+# cells), so that a smaller netlist keeps the die's outline.
+set outline_cell_area  4394.6
 set band_min_height    20.0
 # Rows are cut half a partition channel beside every macro, so the plain
 # channels between partitions hold no rows and no cells.
