@@ -43,25 +43,37 @@ module record_fifo #(
     end
   end
 
-  // Each entry's clock runs only in the cycle that writes it.
+  // Each entry's clock runs only in the cycle that writes it. An entry has
+  // one gate for each slice of SLICE bits or fewer: behind a single gate,
+  // its registers' clock branch was about 150 ps deep.
+  localparam SLICE = (WIDTH + 2) / 3;
+
   genvar index;
+  genvar slice;
 
   generate
     for (index = 0; index < 4; index = index + 1) begin : g_entry
-      wire            entry_clk;
-      reg [WIDTH-1:0] data;
+      wire write = push & (write_pointer == index);
 
-      assign entry[index] = data;
+      for (slice = 0; slice * SLICE < WIDTH; slice = slice + 1) begin : g_slice
+        localparam LOW  = slice * SLICE;
+        localparam HIGH = (LOW + SLICE > WIDTH) ? WIDTH - 1 : LOW + SLICE - 1;
 
-      clock_gate u_gate (
-        .clk         (clk),
-        .enable      (push & (write_pointer == index)),
-        .test_enable (scan_en),
-        .gclk        (entry_clk)
-      );
+        wire               slice_clk;
+        reg  [HIGH-LOW:0]  data;
 
-      always @(posedge entry_clk) begin
-        data <= push_data;
+        assign entry[index][HIGH:LOW] = data;
+
+        clock_gate u_gate (
+          .clk         (clk),
+          .enable      (write),
+          .test_enable (scan_en),
+          .gclk        (slice_clk)
+        );
+
+        always @(posedge slice_clk) begin
+          data <= push_data[HIGH:LOW];
+        end
       end
     end
   endgenerate
