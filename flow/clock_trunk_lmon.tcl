@@ -337,53 +337,6 @@ proc first_register_pin {net} {
     error "clock_trunk: net [$net getName] reaches no register"
 }
 
-# A clock gate hangs on the nearest tree net at gate_depth buffers below
-# the mux. Placement estimates put the tree's levels in another order than
-# extraction, and the gates taken by estimate sat a level early or late,
-# their registers from 442 to 549 ps (top-12). Two buffers below the mux
-# they came together, at 531 to 558 ps, but 75 ps after the median of the
-# core registers (top-13): the gated branch is about 130 ps deep, more
-# than the tree below its first buffer.
-proc tree_depth {net} {
-    set depth 0
-    while 1 {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
-        if {$driver eq "" || ![string match clkbuf* [$driver getName]]} {
-            return $depth
-        }
-        incr depth
-        set net [[$driver findITerm A] getNet]
-    }
-}
-
-proc nearest_at_depth {iterm depth candidates} {
-    lassign [box_center [$iterm getBBox]] x y
-    set best ""
-    set best_distance 1e9
-    foreach {net arrival place} $candidates {
-        if {[tree_depth $net] != $depth} continue
-        lassign $place net_x net_y
-        set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
-        if {$distance < $best_distance} {
-            set best_distance $distance
-            set best $net
-        }
-    }
-    # A port's tree may be shallower than the top's.
-    if {$best eq "" && $depth > 0} {
-        return [nearest_at_depth $iterm [expr {$depth - 1}] $candidates]
-    }
-    if {$best eq ""} {
-        error "clock_trunk: the tree has no net $depth buffers below its mux"
-    }
-    return $best
-}
-
 # An SRAM clock pin is tried on the sram_trials nets within reach whose
 # arrival and distance come nearest the target, each with its driver at the
 # root buffer's size, and stays on the one whose arrival at the pin itself
@@ -435,8 +388,12 @@ proc sram_pick {iterm target candidates reach taken} {
 # Only tree buffers within reach are taken, so that no driver gets a far
 # load; where none is that near, the nearest one is.
 proc nearest_arrival {iterm target candidates reach {taken {}}} {
-    global wire_delay_per_um
     lassign [box_center [$iterm getBBox]] x y
+    nearest_arrival_at $x $y $target $candidates $reach $taken
+}
+
+proc nearest_arrival_at {x y target candidates reach {taken {}}} {
+    global wire_delay_per_um
     set best ""
     set best_error 1e9
     set nearest ""
@@ -463,7 +420,7 @@ proc nearest_arrival {iterm target candidates reach {taken {}}} {
 # 169 to 218 ps of clock slew at SS on release 1.1 (the rest of the tree
 # 76 ps at most). Repeaters, evenly spaced on the straight line from the
 # net's driver, cut each gate's wire into pieces of gate_wire_reach at most.
-proc repeat_gate_wire {inst net} {
+proc repeat_gate_wire {inst net {pin CLK}} {
     global gate_wire_reach gate_repeater
     set driver ""
     foreach iterm [$net getITerms] {
@@ -478,11 +435,13 @@ proc repeat_gate_wire {inst net} {
     lassign [box_center [$inst getBBox]] to_x to_y
     set distance [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
     set count [expr {int(ceil($distance / $gate_wire_reach)) - 1}]
-    set load [get_pins [$inst getName]/CLK]
+    set load [get_pins [$inst getName]/$pin]
+    # Escaped brackets of a gate's name broke the parasitics file's names.
+    regsub -all {[^A-Za-z0-9_]+} [$inst getName] _ base
     for {set index 1} {$index <= $count} {incr index} {
         set share [expr {double($index) / ($count + 1)}]
         set place [list [expr {$to_x + ($from_x - $to_x) * $share}] [expr {$to_y + ($from_y - $to_y) * $share}]]
-        set name [$inst getName]_clock_repeater_$index
+        set name ${base}_clock_repeater_$index
         set buffer [insert_buffer -buffer_cell $gate_repeater -load_pins $load -location $place \
             -buffer_name $name -net_name $name]
         set load [get_pins [$buffer getName]/A]
@@ -490,8 +449,33 @@ proc repeat_gate_wire {inst net} {
     puts [format "clock_trunk: %s %.1f um from %s, %d repeaters" [$inst getName] $distance [$driver getName] $count]
 }
 
+# A tree buffer that fed a moved gate alone drives nothing afterwards. It
+# goes, and later gates must not pick its net.
+proc move_gate {inst net root candidates_name removed_name} {
+    upvar $candidates_name candidates $removed_name removed_nets
+    set clock_pin [$inst findITerm CLK]
+    set old_net [$clock_pin getNet]
+    $clock_pin disconnect
+    $clock_pin connect $net
+    if {[llength [$old_net getITerms]] != 1 || [llength [$old_net getBTerms]]} return
+    set idle [[lindex [$old_net getITerms] 0] getInst]
+    if {![string match clkbuf* [$idle getName]]} return
+    puts "clock_trunk: [$idle getName] removed, it fed [$inst getName] alone"
+    odb::dbInst_destroy $idle
+    odb::dbNet_destroy $old_net
+    lappend removed_nets $old_net
+    set kept {}
+    foreach {candidate arrival place} [dict get $candidates $root] {
+        if {$candidate ne $old_net} {
+            lappend kept $candidate $arrival $place
+        }
+    }
+    dict set candidates $root $kept
+}
+
 proc attach_after_tree {} {
-    global block sram_pins gate_depth sram_reach sram_clock_lead clock_root_buffer
+    global block sram_pins sram_reach sram_clock_lead clock_root_buffer wire_delay_per_um
+    global gate_tap_span gate_tap_window gate_tap_delay gate_repeater
     global partition_insertion branch_delay_cell branch_delay_step branch_delay_max
     global branch_wire_lead clock_gate_cell partition_pins partition_gate_lead
     set tapped {}
@@ -523,6 +507,7 @@ proc attach_after_tree {} {
     }
     set mean [dict get $means u_core_clock_mux.u_select]
     set removed_nets {}
+    set core_gates {}
 
     set gates [lmap inst [$block getInsts] {
         expr {[string match ICG* [[$inst getMaster] getName]] ? $inst : [continue]}
@@ -541,31 +526,79 @@ proc attach_after_tree {} {
         }
         set branch [expr {[late_arrival [first_register_pin [[$inst findITerm GCLK] getNet]]] \
                           - [late_arrival [get_pins [$inst getName]/CLK]]}]
-        # A port's gate takes its mux's output itself, ahead of that port's
-        # tree, since its own branch is longer than the tree.
+        # The gates on the core tree are tapped in groups below. A port's
+        # gate takes its mux's output itself, ahead of that port's tree,
+        # since its own branch is longer than the tree.
         if {$root eq "u_core_clock_mux.u_select"} {
-            set net [nearest_at_depth $clock_pin $gate_depth [dict get $candidates $root]]
-            lappend tapped $net
-        } else {
-            regexp {^(u_port\d+)_clock_mux} $root -> partition
-            set net [[[$block findInst [port_drive $partition]] findITerm Y] getNet]
+            lappend core_gates [list $inst $branch]
+            continue
         }
-        set old_net [$clock_pin getNet]
-        $clock_pin disconnect
-        $clock_pin connect $net
-
-        # A tree buffer that fed the gate alone now drives nothing.
-        if {[llength [$old_net getITerms]] == 1 && ![llength [$old_net getBTerms]]} {
-            set idle [[lindex [$old_net getITerms] 0] getInst]
-            if {[string match clkbuf* [$idle getName]]} {
-                puts "clock_trunk: [$idle getName] removed, it fed [$inst getName] alone"
-                odb::dbInst_destroy $idle
-                odb::dbNet_destroy $old_net
-                lappend removed_nets $old_net
-            }
-        }
+        regexp {^(u_port\d+)_clock_mux} $root -> partition
+        set net [[[$block findInst [port_drive $partition]] findITerm Y] getNet]
+        move_gate $inst $net $root candidates removed_nets
         puts [format "clock_trunk: %s (branch %.1f ps) on %s" [$inst getName] $branch [$net getName]]
         repeat_gate_wire $inst $net
+    }
+
+    # Hung on the nearest leaf, the gates of the counters, trace FIFOs and
+    # stamps clocked their registers 50 to 185 ps after the mean, and the
+    # top's hold cells tripled (top-50). Gates that lie near each other and
+    # have branches of about the same depth therefore share a tap buffer,
+    # driven from the tree net whose arrival, plus the wire, the tap and
+    # the branch, comes nearest the mean.
+    set tap_index 0
+    while {[llength $core_gates]} {
+        lassign [lindex $core_gates 0] seed seed_branch
+        lassign [box_center [$seed getBBox]] seed_x seed_y
+        set group {}
+        set rest {}
+        foreach entry $core_gates {
+            lassign $entry inst branch
+            lassign [box_center [$inst getBBox]] x y
+            if {abs($x - $seed_x) + abs($y - $seed_y) <= $gate_tap_span
+                && abs($branch - $seed_branch) <= $gate_tap_window} {
+                lappend group $entry
+            } else {
+                lappend rest $entry
+            }
+        }
+        set core_gates $rest
+
+        set sum_x 0.0
+        set sum_y 0.0
+        set sum_branch 0.0
+        foreach entry $group {
+            lassign $entry inst branch
+            lassign [box_center [$inst getBBox]] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            set sum_branch [expr {$sum_branch + $branch}]
+        }
+        set count [llength $group]
+        set tap_x [expr {$sum_x / $count}]
+        set tap_y [expr {$sum_y / $count}]
+        set branch [expr {$sum_branch / $count}]
+        set root u_core_clock_mux.u_select
+        set net [nearest_arrival_at $tap_x $tap_y [expr {$mean - $branch - $gate_tap_delay}] \
+            [dict get $candidates $root] 1e9]
+        foreach entry $group {
+            move_gate [lindex $entry 0] $net $root candidates removed_nets
+        }
+        set name gate_tap_$tap_index
+        set tap [insert_buffer -buffer_cell $gate_repeater \
+            -load_pins [get_pins [lmap entry $group {string cat [[lindex $entry 0] getName] /CLK}]] \
+            -location [list $tap_x $tap_y] -buffer_name $name -net_name $name]
+        incr tap_index
+        lappend tapped $net
+        foreach {candidate arrival place} [dict get $candidates $root] {
+            if {$candidate ne $net} continue
+            lassign $place net_x net_y
+            set due [expr {$arrival + $wire_delay_per_um * (abs($net_x - $tap_x) + abs($net_y - $tap_y))
+                           + $gate_tap_delay + $branch}]
+        }
+        puts [format "clock_trunk: %s drives %d gates from %s, registers due at %.1f ps, mean %.1f ps" \
+            [$tap getName] $count [$net getName] $due $mean]
+        repeat_gate_wire $tap $net A
     }
 
     # No two SRAM clock pins share a tree net: a leaf that drove four of

@@ -14,6 +14,11 @@ set_mode shift
 prepare_shift_timing 0
 set_mode func
 
+# A chain hop from a port's clock tree into the core tree is clocked from
+# two muxes in function, and its scan input missed hold there by 8.7 ps at
+# sign-off (top-50), so the routed design times scan inputs in function too.
+unset_disable_timing -from CLK -to SI [get_lib_cells */SDFH*]
+
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set report $build_dir/10_eco.rpt

@@ -163,11 +163,13 @@ set branch_wire_lead   33.0
 # crossings took 333 cells, but the partitions' registers came up to
 # 108 ps after the earliest SRAM clock pin (top-35).
 set partition_gate_lead 5.0
-# An SRAM pin stays near a leaf. A clock gate hangs on the nearest net one
-# buffer below the mux: two below, the shadow registers behind the gates
-# came 40 to 65 ps after the median (top-14), and core_clk skew across the
-# hierarchy was 96.2 ps.
-set gate_depth         1
+# An SRAM pin stays near a leaf. The gates of the counters, trace FIFOs and
+# stamps, hung on the nearest net one buffer below the mux, had wires of up
+# to 200 um whose repeaters took 1.4 mW (top-48). Gates within the span and
+# window share a tap buffer instead.
+set gate_tap_span      40.0
+set gate_tap_window    25.0
+set gate_tap_delay     20.0
 set sram_reach         80.0
 set sram_trials        6
 # The SRAM wants 50 ps of hold on every input. Its clock pins taken 20 ps
