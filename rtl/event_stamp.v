@@ -5,7 +5,6 @@
 module event_stamp (
   input              clk,
   input              rst_n,
-  input              scan_en,
   input              trace_enable,
   input              match_filter,
   input      [47:0]  now,
@@ -30,7 +29,7 @@ module event_stamp (
   input      [1:0]   active_width,
 
   output reg         flit_record_valid,
-  output     [96:0]  flit_record,
+  output reg [96:0]  flit_record,
   input              flit_record_taken,
 
   output reg         lane_record_valid,
@@ -66,35 +65,10 @@ module event_stamp (
       flit_record_valid <= 1'b0;
   end
 
-  // The record's clock runs only in cycles that load it, with one gate for
-  // each third of it, since behind a single gate the registers' clock
-  // branch was 160 ps deep.
-  wire [96:0] flit_record_next = {shadow_record_code, flit_stamp, shadow_record_sequence, shadow_record_detail};
-
-  genvar slice;
-
-  generate
-    for (slice = 0; slice < 3; slice = slice + 1) begin : g_flit_slice
-      localparam LOW  = 33 * slice;
-      localparam HIGH = (slice == 2) ? 96 : LOW + 32;
-
-      wire              slice_clk;
-      reg  [HIGH-LOW:0] bits;
-
-      assign flit_record[HIGH:LOW] = bits;
-
-      clock_gate u_gate (
-        .clk         (clk),
-        .enable      (shadow_record_valid),
-        .test_enable (scan_en),
-        .gclk        (slice_clk)
-      );
-
-      always @(posedge slice_clk) begin
-        bits <= flit_record_next[HIGH:LOW];
-      end
-    end
-  endgenerate
+  always @(posedge clk) begin
+    if (shadow_record_valid)
+      flit_record <= {shadow_record_code, flit_stamp, shadow_record_sequence, shadow_record_detail};
+  end
 
   // ==========================================================================
   // Lane record
@@ -110,9 +84,7 @@ module event_stamp (
 
   reg  [37:0] lane_bits;
   reg  [1:0]  lane_width;
-  reg  [23:0] lane_stamp_low;
-  reg  [23:0] lane_stamp_high;
-  wire [47:0] lane_stamp = {lane_stamp_high, lane_stamp_low};
+  reg  [47:0] lane_stamp;
 
   assign lane_record_made = any_pulse & lane_free;
   assign lane_record      = {lane_stamp, lane_width, lane_bits};
@@ -126,44 +98,13 @@ module event_stamp (
       lane_record_valid <= 1'b0;
   end
 
-  // The bits' clock runs only in cycles with a pulse, and the stamp's only
-  // in cycles that make a record, through a gate for each half.
-  wire lane_bits_clk;
-  wire lane_stamp_low_clk;
-  wire lane_stamp_high_clk;
-
-  clock_gate u_lane_gate (
-    .clk         (clk),
-    .enable      (any_pulse),
-    .test_enable (scan_en),
-    .gclk        (lane_bits_clk)
-  );
-
-  clock_gate u_stamp_low_gate (
-    .clk         (clk),
-    .enable      (lane_record_made),
-    .test_enable (scan_en),
-    .gclk        (lane_stamp_low_clk)
-  );
-
-  clock_gate u_stamp_high_gate (
-    .clk         (clk),
-    .enable      (lane_record_made),
-    .test_enable (scan_en),
-    .gclk        (lane_stamp_high_clk)
-  );
-
-  always @(posedge lane_bits_clk) begin
-    lane_bits  <= lane_free ? pulses : lane_bits | pulses;
-    lane_width <= active_width;
-  end
-
-  always @(posedge lane_stamp_low_clk) begin
-    lane_stamp_low <= now[23:0];
-  end
-
-  always @(posedge lane_stamp_high_clk) begin
-    lane_stamp_high <= now[47:24];
+  always @(posedge clk) begin
+    if (any_pulse) begin
+      lane_bits  <= lane_free ? pulses : lane_bits | pulses;
+      lane_width <= active_width;
+    end
+    if (lane_record_made)
+      lane_stamp <= now;
   end
 
 endmodule

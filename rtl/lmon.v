@@ -397,7 +397,6 @@ module lmon (
   event_stamp u_port0_stamp (
     .clk                    (core_clock),
     .rst_n                  (core_reset_n),
-    .scan_en                (scan_en),
     .trace_enable           (trace_enable),
     .match_filter           (match_filter),
     .now                    (now),
@@ -525,7 +524,6 @@ module lmon (
   event_stamp u_port1_stamp (
     .clk                    (core_clock),
     .rst_n                  (core_reset_n),
-    .scan_en                (scan_en),
     .trace_enable           (trace_enable),
     .match_filter           (match_filter),
     .now                    (now),
@@ -653,7 +651,6 @@ module lmon (
   event_stamp u_port2_stamp (
     .clk                    (core_clock),
     .rst_n                  (core_reset_n),
-    .scan_en                (scan_en),
     .trace_enable           (trace_enable),
     .match_filter           (match_filter),
     .now                    (now),
@@ -781,7 +778,6 @@ module lmon (
   event_stamp u_port3_stamp (
     .clk                    (core_clock),
     .rst_n                  (core_reset_n),
-    .scan_en                (scan_en),
     .trace_enable           (trace_enable),
     .match_filter           (match_filter),
     .now                    (now),
@@ -827,7 +823,6 @@ module lmon (
   trace_merge u_trace (
     .clk               (core_clock),
     .rst_n             (core_reset_n),
-    .scan_en           (scan_en),
     .now               (now),
     .flit_record_valid (flit_record_valid),
     .flit_record       (flit_record),
@@ -844,7 +839,6 @@ module lmon (
   counters u_counters (
     .clk       (core_clock),
     .rst_n     (core_reset_n),
-    .scan_en   (scan_en),
     .increment (counter_increment),
     .clear     (counter_clear),
     .value     (counter_value)

@@ -7,7 +7,6 @@ module record_fifo #(
 ) (
   input              clk,
   input              rst_n,
-  input              scan_en,
   input              push,
   input  [WIDTH-1:0] push_data,
   input              pop,
@@ -16,10 +15,10 @@ module record_fifo #(
   output             full
 );
 
-  wire [WIDTH-1:0] entry [0:3];
-  reg  [1:0]       write_pointer;
-  reg  [1:0]       read_pointer;
-  reg  [2:0]       count;
+  reg [WIDTH-1:0] entry [0:3];
+  reg [1:0]       write_pointer;
+  reg [1:0]       read_pointer;
+  reg [2:0]       count;
 
   assign head_data = entry[read_pointer];
   assign empty     = count == 3'd0;
@@ -43,39 +42,9 @@ module record_fifo #(
     end
   end
 
-  // Each entry's clock runs only in the cycle that writes it. An entry has
-  // one gate for each slice of SLICE bits or fewer: behind a single gate,
-  // its registers' clock branch was about 150 ps deep.
-  localparam SLICE = (WIDTH + 2) / 3;
-
-  genvar index;
-  genvar slice;
-
-  generate
-    for (index = 0; index < 4; index = index + 1) begin : g_entry
-      wire write = push & (write_pointer == index);
-
-      for (slice = 0; slice * SLICE < WIDTH; slice = slice + 1) begin : g_slice
-        localparam LOW  = slice * SLICE;
-        localparam HIGH = (LOW + SLICE > WIDTH) ? WIDTH - 1 : LOW + SLICE - 1;
-
-        wire               slice_clk;
-        reg  [HIGH-LOW:0]  data;
-
-        assign entry[index][HIGH:LOW] = data;
-
-        clock_gate u_gate (
-          .clk         (clk),
-          .enable      (write),
-          .test_enable (scan_en),
-          .gclk        (slice_clk)
-        );
-
-        always @(posedge slice_clk) begin
-          data <= push_data[HIGH:LOW];
-        end
-      end
-    end
-  endgenerate
+  always @(posedge clk) begin
+    if (push)
+      entry[write_pointer] <= push_data;
+  end
 
 endmodule

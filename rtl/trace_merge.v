@@ -5,7 +5,6 @@
 module trace_merge (
   input              clk,
   input              rst_n,
-  input              scan_en,
   input      [47:0]  now,
 
   input      [3:0]   flit_record_valid,
@@ -88,7 +87,6 @@ module trace_merge (
       ) u_fifo (
         .clk       (clk),
         .rst_n     (rst_n),
-        .scan_en   (scan_en),
         .push      (push),
         .push_data (push_data),
         .pop       (pop[port]),
