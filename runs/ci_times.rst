@@ -436,3 +436,29 @@ Layout, from the start to the top's        22:08:01    310
 placement
 Whole ``.ci/run``                          22:08:01    1,076
 =========================================  ==========  ==========  ==============
+
+13. CI on the clock gates
+=========================
+
+``.ci/run`` ran on a clean clone of commit b64b8e3 (the partition's clock
+gates, with the top's taken back) with an empty HOME from 02:27:46 UTC and
+passed in 1,751 s (29 min 11 s). A whole sign-off run of the partition
+and sign-off timing trials of the top shared the machine throughout.
+
+=========================================  ==========  ==========  ==============
+Step                                       Start       Wall (s)    Load at start
+=========================================  ==========  ==========  ==============
+Mutants of ``lmon_port``                   02:27:46    1,269       3.53
+Mutants of ``lmon``                        02:27:46    1,516       3.53
+Lock, design, bench, coverage of ``lmon``  02:27:46    1,695       3.53
+Lock, design, bench, coverage of           02:27:46    1,750       3.53
+``lmon_port``
+Early check of ``lmon_port``               02:29:41    288         17.32
+Early check of ``lmon``                    02:34:29    239         9.69
+Layout, from the start to the top's        02:27:46    468
+placement
+Whole ``.ci/run``                          02:27:46    1,751
+=========================================  ==========  ==========  ==============
+
+The bench and coverage runs set the length, over the 20-minute aim on a
+loaded machine. CI was not run again on an idle machine at this commit.

@@ -155,3 +155,13 @@ power-6,lmon,power breakdown,,,,,,,top-47 with signoff-29; 195.839 mW; own cells
 figures-10,both,project figures,+35.9,0,+5.0,,,,route-33 and top-47; skew 97.5 ps; clock-path slew 89.4 ps at SS; hold-cell share fails at the partition (5.7 %; top 2.9 %); the shift comparison could not read a path point and failed; it passed at SS and FF when run again with the script of 6c81549
 views-6,both,hand-off views,,,,,,,route-33 and top-47; Liberty agrees with flat timing on 3796 arcs at SS TT FF; LEF pins match GDS labels at both levels
 release-1.4-2,both,release run,,,,,,,make -j 2 -k signoff from a clean checkout of a94c852; 125 min 23 s; exit 2 on the figures step; SIGNOFF OPEN for lmon_port and lmon on the goals in signoff/pending; views and checks pass; both levels EQUIVALENT
+route-34,lmon_port,clock gates on idle registers (outline from the gated netlist),+25.8,0,+8.7,,,4641,sign-off power 12.523 mW and area 4641.3 um2 (goals 13.12 and 4650); die 6918 um2 against release 1.3's 7032; not kept
+route-35,lmon_port,outline of release 1.3 kept,+25.8,0,+8.7,,,4641,sign-off power 12.622 mW and area 4641.4 um2 within both goals; 1250 hold cells (5.03 %); kept (flow's slacks)
+top-48,lmon,top clock gates hung one buffer below the mux,,,,,,6423,route-34 partition; power without the partitions 138.85 mW; gate-wire repeaters 1.4 mW; not kept
+top-49,lmon,release outline,+9.2,0,+12.2,,,,sign-off trial: 17 gate clock pins over the 320 ps slew limit in shift (331 ps); functional hold -12.5 ps at FF on a scan hop; not kept
+top-50,lmon,gates on the best tree net within 80 um,+17.0,0,+12.2,,,6217,power without the partitions 137.12 mW; 3907 hold cells (8.8 %); functional hold -8.7 ps at SS on a scan hop from a port's tree; gated registers 50 to 185 ps after the mean; not kept
+top-51,lmon,gates split by slices; tap buffers for groups of gates,+22.4,0,+12.1,,,6040,sign-off slack/clocks/electrical pass (+8.65/+4.5 ps); power without the partitions 137.20 mW (about 187.7 with four route-35); 2374 hold cells (5.7 %); skew 130.8 ps and clock-path slew 107.1 ps fail; not kept
+top-52,lmon,stamps on their ports' muxes; eight gates to a tap,+36.3,0,+4.2,,,,skew 133.5 ps fails; clock-path slew 99.1 ps; 2899 hold cells (6.7 %); not kept
+top-53,lmon,top-51 with copies of the gates of spread registers,+12.0,0,+12.0,,,,170 gate copies; skew 151.0 ps and clock-path slew 217.9 ps fail; not kept
+top-54,lmon,top gates taken back; partition gates kept,+36.6,0,+12.1,,,,route-35 partition; sign-off slack passes; skew 72.8 ps; clock-path slew 87.7 ps; 1524 hold cells (3.4 %); kept
+figures-11,both,project figures,+36.6,0,+5.1,,,,route-35 and top-54 in the development build of b64b8e3; skew 72.8 ps; clock-path slew 87.7 ps at SS; hold-cell share fails at the partition (5.03 %; top 3.4 %); shift comparison fails at FF (20 outputs 27.2 ps apart; flat +0.8 ps); power breakdown not run

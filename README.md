@@ -32,8 +32,9 @@ the partition's open run leaves open. The checks give at the partition
 and the top: setup +35.2 and +9.1 ps, hold +3.7 and +2.6 ps, IR drop
 0.81 % and 1.02 % of their shares, 0 DRC markers, the bench 23 of 23 and
 49 of 49, mutants 28 of 30 (17 of 20 in control logic) and 27 of 30
-(19 of 20), and the ten match filter faults all caught at the top. Later
-commits change documents, records and the shift comparison script only.
+(19 of 20), and the ten match filter faults all caught at the top. The
+commits after 61e53e1 change the RTL and the flow (section "Since
+release 1.4" below), and no release run has been made of them.
 
 What release 1.4 changes:
 
@@ -76,8 +77,46 @@ its power goal by 0.7 % and its area goal by 1.4 %: its lane inputs keep
 the delay cells that their hold at FF needs, and power recovery found no
 setup slack to give. The partitions' power counts four times in the top's,
 and the top's own cells are 17.5 mW of its 195.8 mW (breakdown power-6),
-so the top's power goal cannot be met by its own cells (implementation
-plan, section 14).
+so the top's goal asks for about 40 % of its own cells' power.
+
+## Since release 1.4
+
+The commits after release 1.4 put clock gates on the registers that hold
+still on the sign-off workload, and keep both levels' outlines at release
+1.3's ([runs/recovery.rst](runs/recovery.rst), section 10). They have not
+had a release run. The figures below come from trial layouts built in a
+development build at commit b64b8e3 (the partition route-35, the top
+top-54) and from the sign-off runs on them named in each row.
+
+- The partition gates the fields and map of each lane's message copy, the
+  width tracker's active and pending map and the lane remap's select. Its
+  sign-off power falls from 13.21 to 12.62 mW and its cell area from
+  4,714.4 to 4,641.4 um2, within both goals of release 1.4 (13.12 mW and
+  4,650 um2).
+- Gates on the top's event counters, trace FIFOs and stamps took its own
+  cells' power down by about 5.8 mW, enough for its goal (about 187.7 mW
+  against 188.2 on top-51), but the clock tree could not clock their
+  registers near the mean: core_clk skew across the hierarchy reached
+  130.8 ps against the specification's 100 ps, and 27 gate clock pins saw
+  107 ps of slew. The top's gates were taken back. With the partition's
+  gates alone the top has 72.8 ps of skew and 87.7 ps of clock-path slew
+  at SS, and its power goal stays open (see below).
+- The frozen bench passes at both levels with line coverage at 100 %, and
+  the mutants pass (28/30 and 16/20 at the partition, 27/30 and 18/20 at
+  the top). One control survivor lies in the new code: the message copy's
+  load stuck at 1 in the fields gate's enable, which the frozen bench
+  cannot be given a test for.
+
+Sign-off on the development build: a whole sign-off run of the
+partition on route-35 (signoff-30) was still running when these records
+were written, with every check that had ended passing (equivalence, LVS,
+DRC, setup and hold slack, clocks, IR drop,
+power, the bench, coverage and the netlist simulations); its end is not
+recorded here. The top has had sign-off trials on top-54 only (slack and
+electrical checks pass, power without the partitions 142.91 mW), and no
+whole sign-off run. The project's scripts on these layouts (figures-11)
+pass but for the partition's hold-cell share (5.03 %), the shift
+comparison at FF, and the power breakdown, which was not run.
 
 ## Earlier releases
 
@@ -176,19 +215,26 @@ Closed:
 - CI (`make check`) on a clean checkout passed at a94c852 in 20 min 6 s
   on a machine that the release run loaded, and at 55226bd in 17 min 56 s
   on an otherwise idle machine, within the 20-minute aim
-  ([runs/ci_times.rst](runs/ci_times.rst), section 12).
+  ([runs/ci_times.rst](runs/ci_times.rst), section 12). At b64b8e3, with
+  the clock gates, it passed in 29 min 11 s on a machine that sign-off
+  runs loaded (section 13), and was not timed on an idle machine.
 
 Open ([signoff/pending](signoff/pending), the recovery record and the
 review table):
 
-- The goals of release 1.4 that the attempts of the recovery record missed:
-  the partition's power (13.21 against 13.12 mW) and cell area (4,714.4
-  against 4,650 um2), and the top's power (195.84 against 188.2 mW).
-- The partition's hold cells are 5.7 % of its cells, above the project's
-  limit of 5 %: the lane inputs keep about four delay cells each, which
-  their hold at FF needs, since falling-edge capture fails the frozen
-  bench (review row P1; [runs/recovery.rst](runs/recovery.rst), sections 2
-  and 8).
+- Release 1.4 itself misses the partition's power and area goals and the
+  top's power goal. The partition's clock gates meet its two goals on
+  route-35, without a release run. The top's power goal stays open: the
+  top's own gates would meet it, but were taken back because the clock
+  tree did not clock their registers within the skew and slew limits
+  ([runs/recovery.rst](runs/recovery.rst), section 10).
+- The partition's hold cells are 5.03 % of its cells on route-35 (5.7 % on
+  release 1.4), above the project's limit of 5 %: the lane inputs keep
+  about four delay cells each, which their hold at FF needs, since
+  falling-edge capture fails the frozen bench (review row P1;
+  [runs/recovery.rst](runs/recovery.rst), sections 2 and 8).
+- A control mutant in the new gate logic (the message copy's load stuck
+  at 1 in the fields gate's enable) survives the frozen bench.
 - The shift comparison failed in the release run itself, on a path point
   that the flat session could not read; it passed at SS and FF when run
   again in the same build with the script of commit 6c81549.
