@@ -165,3 +165,4 @@ top-52,lmon,stamps on their ports' muxes; eight gates to a tap,+36.3,0,+4.2,,,,s
 top-53,lmon,top-51 with copies of the gates of spread registers,+12.0,0,+12.0,,,,170 gate copies; skew 151.0 ps and clock-path slew 217.9 ps fail; not kept
 top-54,lmon,top gates taken back; partition gates kept,+36.6,0,+12.1,,,,route-35 partition; sign-off slack passes; skew 72.8 ps; clock-path slew 87.7 ps; 1524 hold cells (3.4 %); kept
 figures-11,both,project figures,+36.6,0,+5.1,,,,route-35 and top-54 in the development build of b64b8e3; skew 72.8 ps; clock-path slew 87.7 ps at SS; hold-cell share fails at the partition (5.03 %; top 3.4 %); shift comparison fails at FF (20 outputs 27.2 ps apart; flat +0.8 ps); power breakdown not run
+signoff-30,lmon_port,whole sign-off,+23.8,0,+4.1,,0,4641,route-35 in the development build of b64b8e3; SIGNOFF FAIL with 26 checks passed; goals fails only on the pending rows read at its start (since removed); record fails on figures moved from release 1.4 (power 12.622 against 13.213 mW); mutants 28/30 and 17/20

@@ -107,16 +107,22 @@ top-54) and from the sign-off runs on them named in each row.
   load stuck at 1 in the fields gate's enable, which the frozen bench
   cannot be given a test for.
 
-Sign-off on the development build: a whole sign-off run of the
-partition on route-35 (signoff-30) was still running when these records
-were written, with every check that had ended passing (equivalence, LVS,
-DRC, setup and hold slack, clocks, IR drop,
-power, the bench, coverage and the netlist simulations); its end is not
-recorded here. The top has had sign-off trials on top-54 only (slack and
-electrical checks pass, power without the partitions 142.91 mW), and no
-whole sign-off run. The project's scripts on these layouts (figures-11)
-pass but for the partition's hold-cell share (5.03 %), the shift
-comparison at FF, and the power breakdown, which was not run.
+Sign-off on the development build: the whole sign-off run of the
+partition on route-35 (signoff-30, 116 min on a loaded machine) passes 26
+checks, among them equivalence, LVS, DRC, setup and hold (+23.8 and
++4.1 ps), clocks, IR drop (0.80 %), power (12.622 mW), the bench,
+coverage, mutants (28 of 30, 17 of 20 in control logic) and the netlist
+simulations. It ends in SIGNOFF FAIL on two checks only: goals, because
+the run read the pending rows of the partition's goals that these records
+then removed (both goals pass, and the check asks for the rows to go), and
+record, because its figures moved from those recorded for release 1.4
+(power 12.622 against 13.213 mW, 2,258 excepted endpoints against 2,226);
+a release run with `--record` records the new ones. The top has had
+sign-off trials on top-54 only (slack and electrical checks pass, power
+without the partitions 142.91 mW), and no whole sign-off run. The
+project's scripts on these layouts (figures-11) pass but for the
+partition's hold-cell share (5.03 %), the shift comparison at FF, and the
+power breakdown, which was not run.
 
 ## Earlier releases
 
