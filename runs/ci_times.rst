@@ -462,3 +462,26 @@ Whole ``.ci/run``                          02:27:46    1,751
 
 The bench and coverage runs set the length, over the 20-minute aim on a
 loaded machine. CI was not run again on an idle machine at this commit.
+
+It ran again on a clean clone of commit e0fbd0c, which changes records
+only, from 03:51:03 UTC on a machine that nothing else loaded, and passed
+in 2,035 s (33 min 55 s), over the 20-minute aim. The benches set the
+length: their runs took 50 s (``lmon_port``) and 61 s (``lmon``) in all,
+against 28.9 and 34.2 s on release 1.4, since the simulator now runs the
+gated clocks of the partition's new gates, and the sign-off command notes
+that over 40 s slows its netlist simulations and mutants.
+
+=========================================  ==========  ==========  ==============
+Step                                       Start       Wall (s)    Load at start
+=========================================  ==========  ==========  ==============
+Mutants of ``lmon_port``                   03:51:04    1,430       1.15
+Mutants of ``lmon``                        03:51:05    1,578       1.15
+Lock, design, bench, coverage of           03:51:04    2,020       1.15
+``lmon_port``
+Lock, design, bench, coverage of ``lmon``  03:51:04    2,033       1.15
+Early check of ``lmon_port``               03:52:57    351         11.27
+Early check of ``lmon``                    03:57:55    303         8.57
+Layout, from the start to the top's        03:51:03    535
+placement
+Whole ``.ci/run``                          03:51:03    2,035
+=========================================  ==========  ==========  ==============

@@ -223,7 +223,9 @@ Closed:
   on an otherwise idle machine, within the 20-minute aim
   ([runs/ci_times.rst](runs/ci_times.rst), section 12). At b64b8e3, with
   the clock gates, it passed in 29 min 11 s on a machine that sign-off
-  runs loaded (section 13), and was not timed on an idle machine.
+  runs loaded, and at e0fbd0c in 33 min 55 s on an idle one (section 13):
+  over the aim, since the benches' runs now take 50 and 61 s against 28.9
+  and 34.2 s, with the gated clocks of the partition's new gates.
 
 Open ([signoff/pending](signoff/pending), the recovery record and the
 review table):
