@@ -205,8 +205,9 @@ shift  ``scan_en``, ``test_mode``              none         held at 1           
 Inside the block the trace output keeps 1000 - 500 - 30 = 470 ps and the
 register port 10 - 5.5 - 0.3 = 4.2 ns for each direction. A reset pin is
 bounded at one core_clk period from the pin to every synchronizer it
-reaches, with no hold check, so that a release reaches all synchronizers
-of a domain in the same cycle.
+reaches, with no hold check, so that a release reaches every synchronizer
+of a domain within one core_clk period. The synchronizers may still
+release a cycle apart.
 
 The register port answers a one-cycle ``reg_req`` with a one-cycle
 ``reg_ack`` about 7 ``reg_clk`` cycles later, and at most 10, and the
@@ -221,7 +222,9 @@ interface datasheet, sections 7.3 and 8.
 
 Each clock domain has its own active-low reset input, synchronized inside
 the block. Assertion is asynchronous and release is synchronous to the
-domain clock. A reset is counted only while its clock runs, and must be
+domain clock. The logic of a domain is cleared on the edges of its clock,
+and a reset asserted while that clock is stopped takes effect when the
+clock runs again. A reset is counted only while its clock runs, and must be
 held for at least the length below.
 
 =========================  ============================  ==================================================
@@ -248,9 +251,11 @@ in traffic too. At power-up the chip asserts every reset, starts core_clk
 and reg_clk, holds each reset for its minimum length and releases them in
 any order. Lanes need no reset for alignment, because a lane gains block
 lock on its own data. A lane whose clock stops during a core reset is
-emptied and rejoins at a marker when its clock returns. ``trace_valid``
-stays low while ``core_rst_n`` is asserted and for the synchronizer delay
-after it.
+emptied and rejoins at a marker when its clock returns. It keeps block
+lock, but shows its lock lost (``evt_lock_lost``) for two cycles of its
+lane clock while its pointers are cleared. ``trace_valid`` is low from the
+first core_clk edge after ``core_rst_n`` is asserted until the synchronizer
+delay after its release has passed.
 
 6. Supply
 =========

@@ -58,7 +58,9 @@ between the two edges.
 
 Each domain has its own active-low reset input, synchronized inside the
 block. Assertion is asynchronous and release is synchronous to the domain
-clock. The minimum lengths below are counted in cycles of the named clock
+clock. The logic of a domain is cleared on the edges of its clock, and a
+reset asserted while that clock is stopped takes effect when the clock runs
+again. The minimum lengths below are counted in cycles of the named clock
 while that clock runs.
 
 =========================  ==========================  ===================================================
@@ -67,7 +69,7 @@ Reset                      Minimum length              Effect of this reset alon
 p\ *N*\ _rx_rst_n_\ *L*    4 cycles of its lane clock  Clears the aligner of that lane, which loses block
                                                        lock. Writes stop until lock is regained. Neither
                                                        Gray pointer is cleared. The core side empties the
-                                                       buffer and the lane rejoins at a marker (section 5.4).
+                                                       buffer and the lane rejoins at a marker (section 5.3).
 core_rst_n                 16 cycles of core_clk       Clears all core_clk logic of the partitions and the
                                                        top, the shadow valid bits, counters, configuration
                                                        and the timestamp. Both Gray pointers of every lane
@@ -75,17 +77,21 @@ core_rst_n                 16 cycles of core_clk       Clears all core_clk logic
                                                        through a synchronized copy of the reset in the
                                                        lane domain. Lane aligners keep their lock.
 reg_rst_n                  4 cycles of reg_clk         Clears the register-port state machine. A register
-                                                       access in flight may or may not take effect.
+                                                       access in flight may or may not take effect. An
+                                                       acknowledge already on reg_ack finishes its cycle.
 =========================  ==========================  ===================================================
 
 A lane whose clock is stopped during a core reset is emptied and rejoins at
-a marker when its clock returns, as after a lane reset.
+a marker when its clock returns. It keeps block lock, but shows its lock
+lost (``evt_lock_lost``) for two cycles of its lane clock while its pointers
+are cleared.
 
 No interface accepts a transfer while the logic behind it is in reset:
 
 * Lane words are discarded while the lane is in reset or not locked.
-* ``trace_valid`` is low while ``core_rst_n`` is asserted and for the
-  synchronizer delay after it.
+* ``trace_valid`` is low from the first ``core_clk`` edge after
+  ``core_rst_n`` is asserted until the synchronizer delay after its release
+  has passed.
 * ``reg_req`` is ignored while ``reg_rst_n`` is asserted and for two
   ``reg_clk`` cycles after it is released. A request made
   while the core domain is in reset is held and completes, with its
@@ -190,7 +196,8 @@ other       idle, ignored
 ==========  ===============================================================
 
 The transmitter sends markers on all eight lanes in the same block
-position, at flit boundaries, at least once every 4,096 blocks. Lanes
+position, at flit boundaries, at least once every 4,096 blocks. Markers are
+at least 2 x ``DEPTH`` - 7 blocks apart (17 blocks). Lanes
 outside the map carry idle control words between markers. Control words are
 sent only at flit boundaries and in the same block position on every lane
 that carries them.
@@ -200,7 +207,8 @@ that carries them.
 
 A lane gains block lock after 16 consecutive blocks with a valid header. A
 locked lane loses lock when 8 or more of the headers in a window of 64
-blocks are invalid. The window restarts every 64 blocks. A locked lane
+blocks are invalid. The window restarts every 64 blocks, and the first
+window starts with the first block after lock is gained. A locked lane
 writes every block, valid or not, into its elastic buffer.
 
 5. Partition operation
@@ -237,12 +245,12 @@ pointer.
 -------------
 
 After reset, after ``cfg_realign``, after a skew error, and when a lane of
-the active map leaves the read set, the port realigns. Each locked lane
-that is not failed discards words until a marker is at its head and then
-holds. When every such lane holds a marker, the markers are read as one
-beat and lockstep reads begin (``evt_aligned``). The first data beat after
-that marker starts a flit. A partly assembled flit is discarded at
-realignment.
+the active map leaves the read set, the port realigns. While it realigns,
+no lane is in the read set. Each locked lane that is not failed discards
+words until a marker is at its head and then holds. When every such lane
+holds a marker, the markers are read as one beat and lockstep reads begin
+(``evt_aligned``). The first data beat after that marker starts a flit. A
+partly assembled flit is discarded at realignment.
 
 A skew of up to ``DEPTH`` - 5 words between the first and the last marker
 is always absorbed. A skew of ``DEPTH`` - 3 words or more is always
@@ -273,9 +281,10 @@ lands. A spare lane that leaves never realigns the port.
 -------------------------------
 
 A beat is a control beat when, among the lanes of the active map that are
-in the read set, at least half carry a control header. Control beats carry
-markers, messages and idles, and never count as flit beats. Every other
-beat is a data beat.
+in the read set, at least half carry a control header. When no lane of the
+active map is in the read set, every beat is a control beat. Control beats
+carry markers, messages and idles, and never count as flit beats. Every
+other beat is a data beat.
 
 A flit is 16 words. At width *W* (8, 4 or 2) its word *w* is carried by
 beat *w* / *W* (integer division) of the flit, in logical slot *w* mod
@@ -349,6 +358,9 @@ Word    Bits      Field
 2       [7:0]     CRC-8 of word 0 bits [23:0] and word 1 bits [23:0]
 ======  ========  ==========================================================
 
+At x4 and x2 the slots *W* to 7 are not used, and MAP shows them as
+received.
+
 The CRC-8 uses polynomial 07 (x^8 + x^2 + x + 1), initial value 00, no
 reflection and no final inversion, over the 48 bits from word 0 bit 23 down
 to word 0 bit 0 and then word 1 bit 23 down to word 1 bit 0.
@@ -359,7 +371,8 @@ to word 0 bit 0 and then word 1 bit 23 down to word 1 bit 0.
 A copy is one lane's three words. A copy is good when its three headers are
 10, its types are E1, E2 and E3 in order, its zero fields are zero and its
 CRC-8 passes. The copies considered are those of the lanes of the active
-map that are in the read set. The tracker accepts the message when at
+map that are in the read set. A lane that leaves the read set during a
+message is no longer considered. The tracker accepts the message when at
 least one copy is good and every good copy has the same width, lead,
 sequence number and map. The new map must name distinct lanes in slots 0
 to *W* - 1 and the width must not be 3. Each considered lane whose copy is
@@ -369,23 +382,26 @@ A message that is not accepted raises ``evt_protocol`` and changes nothing.
 A message that arrives while an accepted change is still pending also
 raises ``evt_protocol`` and changes nothing. Words E2 or E3 that do not
 follow E1 and E2 are protocol errors too. The order is taken over the
-considered lanes as a whole: a beat in which any considered lane carries E1
-starts a message, and a lane that carries another word in that beat only
-has a bad copy.
+considered lanes as a whole. A beat in which a considered lane carries the
+word that an open message expects continues that message. Otherwise a beat
+in which any considered lane carries E1 starts a message. A lane that
+carries another word in that beat only has a bad copy.
 
 6.3 Switching
 -------------
 
 After an accepted message the tracker counts ``lead`` complete flits by
-their data beats under the old map. The new map applies from the boundary
-where the last of these flits ends, or right after word 2 of the message
-when ``lead`` is 0 (``evt_width_change``). From that boundary the change is
-no longer pending, and every later beat, control beats included, is read
-under the new map. The tracker does not read sequence numbers to find the
-switch point, so a failed lane that corrupts word 0 does not delay the
-change. When the first flit under the new map passes its CRC and its
-sequence number differs from the message's, ``evt_switch_mismatch`` is
-raised. A map may name a failed lane, whose slots then read zero.
+their data beats under the old map. A flit that is partly assembled when
+the message ends counts as the first flit of the lead. The new map applies
+from the boundary where the last of these flits ends, or right after word 2
+of the message when ``lead`` is 0 (``evt_width_change``). From that
+boundary the change is no longer pending, and every later beat, control
+beats included, is read under the new map. The tracker does not read
+sequence numbers to find the switch point, so a failed lane that corrupts
+word 0 does not delay the change. When the first flit under the new map
+passes its CRC and its sequence number differs from the message's,
+``evt_switch_mismatch`` is raised. A map may name a failed lane, whose
+slots then read zero.
 
 A ``cfg_realign`` request (register REALIGN) takes effect one core cycle
 after its pulse. One that arrives while a message is being received or a
@@ -395,8 +411,9 @@ boundary.
 
 A realignment caused by an overrun of a lane of the active map cancels a
 pending change and keeps the old map, because words were lost and the lead
-can no longer be counted. If the link switched meanwhile, the port
-destripes under the old map, every flit fails its CRC, and the map is
+can no longer be counted. Setting ``cfg_enable`` to 0 also cancels a
+pending change and keeps the old map. If the link switched meanwhile, the
+port destripes under the old map, every flit fails its CRC, and the map is
 corrected only by the next accepted message. Markers carry no map, so this
 case cannot be recovered sooner.
 
@@ -451,7 +468,8 @@ Bits        Field
 [59:0]      detail
 ==========  ======================================================
 
-The codes and their detail fields are given below.
+The codes and their detail fields are given below. Detail bits above the
+listed fields are zero.
 
 ======  =================  =============================================================
 Code    Record             Detail
@@ -464,8 +482,7 @@ Code    Record             Detail
 06      CRC error          [31:0] received word 15, [33:32] flit width
 10      lane event         [7:0] lock lost, [15:8] failed, [23:16] overrun, [31:24] suspect,
                            [32] skew, [33] realign, [34] aligned, [35] width change,
-                           [36] protocol, [37] switch mismatch, [39:38] active width,
-                           [59:40] zero
+                           [36] protocol, [37] switch mismatch, [39:38] active width
 3F      loss               [15:0] number of records lost, saturating
 ======  =================  =============================================================
 
@@ -482,11 +499,12 @@ Each port has a record FIFO of four entries. The merge takes the ports in
 round-robin order onto ``trace_data``. A record is transferred in a cycle
 where ``trace_valid`` and ``trace_ready`` are both high. ``trace_data`` is
 held while ``trace_valid`` is high and ``trace_ready`` low. When a port's
-FIFO is full, a new record of that port is dropped and counted. When space
-returns, a loss record with the count goes into the FIFO before the next
-record of that port. Records of one port leave in the order they were
-made. Records of different ports that are ready in the same cycle leave in
-round-robin order, starting after the port served last.
+FIFO is full, a new flit record of that port is dropped and counted. A lane
+record is never dropped. While the FIFO is full it waits and merges further
+pulses. When space returns, a loss record with the count goes into the FIFO
+before the next record of that port. Records of one port leave in the order
+they were made. Records of different ports that are ready in the same cycle
+leave in round-robin order, starting after the port served last.
 
 7.4 Match filter
 ----------------
@@ -551,7 +569,8 @@ A request is a one-cycle pulse on ``reg_req`` with ``reg_write``,
 ``reg_addr`` and ``reg_wdata`` valid in that cycle. The block answers with
 a one-cycle pulse on ``reg_ack``, with ``reg_rdata`` valid in that cycle
 for a read (zero for a write). The requester must not send a new request
-before the acknowledge of the last one. A request sent earlier is ignored.
+before the acknowledge of the last one, but may send it in the cycle of the
+acknowledge. A request sent earlier is ignored.
 Every access is carried out in the core domain through a handshake, so the
 acknowledge comes about 7 ``reg_clk`` cycles after the request (at most 10,
 depending on the phase of the two clocks).
@@ -598,6 +617,7 @@ Offset   Name            Type  Fields
 0x2C     LOST            RC    records dropped at the trace FIFO
 =======  ==============  ====  ===========================================================
 
+Bits outside the listed fields read 0, and writes to them have no effect.
 Counters are 32 bits and wrap. RC counters are read normally and cleared by
 any write. A write that meets an increment in the same core cycle clears
 the counter, and that increment is lost. When trace enable is 0, no records
