@@ -342,6 +342,7 @@ package lmon_ref_pkg;
     int            choice     [$];
     int            next_flit;
     prediction_t   pending    [$];
+    int            unreported;
 
     function new(int port);
       this.port = port;
@@ -360,6 +361,7 @@ package lmon_ref_pkg;
       foreach (count[c])
         count[c] = 0;
       pending.delete();
+      unreported = 0;
     endfunction
 
     function shadow_model copy();
@@ -375,6 +377,7 @@ package lmon_ref_pkg;
       other.choice       = choice;
       other.next_flit    = next_flit;
       other.pending      = pending;
+      other.unreported   = unreported;
       return other;
     endfunction
 
@@ -606,7 +609,8 @@ package lmon_ref_pkg;
     function bit same_state(shadow_model a, shadow_model b);
       if (a.next_flit != b.next_flit || a.expected_set != b.expected_set ||
           a.expected != b.expected || a.head_set != b.head_set || a.head != b.head ||
-          a.count != b.count || a.pending.size() != b.pending.size())
+          a.count != b.count || a.pending.size() != b.pending.size() ||
+          a.unreported != b.unreported)
         return 0;
       foreach (a.pending[k])
         if (!same(a.pending[k], b.pending[k].code, b.pending[k].seq, b.pending[k].detail))
@@ -639,9 +643,31 @@ package lmon_ref_pkg;
       return p.code == code && p.seq == seq && p.detail == detail;
     endfunction
 
-    // 1 matched, 0 not decidable yet, -1 no hypothesis predicts the record
-    function int match(record_t actual, real now, output prediction_t matched);
-      shadow_model kept [$];
+    // A kept record can reach the output ahead of the loss record that
+    // counts records dropped before it. Predictions that differ from the
+    // record are then taken as dropped, up to 'drops' since the last loss
+    // record: 1 found, 0 not decidable yet, -1 not within the limit.
+    function int find(shadow_model h, real now, bit [5:0] code, bit [11:0] seq, bit [59:0] detail,
+                      int drops);
+      forever begin
+        if (!advance(h, now))
+          return 0;
+        if (h.pending.size() == 0)
+          return -1;
+        if (same(h.pending[0], code, seq, detail))
+          return 1;
+        if (h.unreported >= drops)
+          return -1;
+        void'(h.pending.pop_front());
+        h.unreported++;
+      end
+    endfunction
+
+    // 1 matched, 0 not decidable yet, -1 no hypothesis predicts the record.
+    // 'drops' is the count of the next loss record already on the output.
+    function int match(record_t actual, real now, output prediction_t matched, input int drops = 0);
+      shadow_model kept  [$];
+      int          found [$];
       bit [5:0]    code;
       bit [11:0]   seq;
       bit [59:0]   detail;
@@ -651,8 +677,13 @@ package lmon_ref_pkg;
       foreach (hypo[h])
         if (!advance(hypo[h], now))
           return 0;
+      foreach (hypo[h]) begin
+        found.push_back(find(hypo[h], now, code, seq, detail, drops));
+        if (found[h] == 0)
+          return 0;
+      end
       foreach (hypo[h])
-        if (hypo[h].pending.size() != 0 && same(hypo[h].pending[0], code, seq, detail)) begin
+        if (found[h] > 0) begin
           if (kept.size() == 0)
             matched = hypo[h].pending[0];
           void'(hypo[h].pending.pop_front());
@@ -672,10 +703,23 @@ package lmon_ref_pkg;
       return 1;
     endfunction
 
-    // Records lost at the trace FIFO: drop the next predictions.
+    // A loss record of 'number': the records dropped since the last one.
+    // Those taken as dropped ahead of kept records count first, the rest
+    // are the next predictions. 1 done, 0 not decidable yet, -1 no
+    // hypothesis agrees.
     function int skip(int number, real now);
+      shadow_model kept [$];
       foreach (hypo[h])
-        while (hypo[h].pending.size() < number) begin
+        if (hypo[h].unreported <= number)
+          kept.push_back(hypo[h]);
+      if (kept.size() == 0) begin
+        last_error = $sformatf("loss record of %0d after %0d records missing", number,
+                               hypo[0].unreported);
+        return -1;
+      end
+      hypo = kept;
+      foreach (hypo[h])
+        while (hypo[h].pending.size() < number - hypo[h].unreported) begin
           if (hypo[h].next_flit >= log.size()) begin
             if (final_mode)
               break;
@@ -684,9 +728,11 @@ package lmon_ref_pkg;
           if (!advance_all(hypo[h], now))
             return 0;
         end
-      foreach (hypo[h])
-        for (int k = 0; k < number && hypo[h].pending.size() != 0; k++)
+      foreach (hypo[h]) begin
+        for (int k = hypo[h].unreported; k < number && hypo[h].pending.size() != 0; k++)
           void'(hypo[h].pending.pop_front());
+        hypo[h].unreported = 0;
+      end
       return 1;
     endfunction
 
@@ -705,17 +751,22 @@ package lmon_ref_pkg;
             break;
     endfunction
 
-    // Hypotheses that still expect a record are dropped; 0 if none is left.
+    // Hypotheses that still expect a record, or miss records that no loss
+    // record counts, are dropped; 0 if none is left.
     function bit close_records();
       shadow_model kept [$];
       run_all();
       foreach (hypo[h])
-        if (hypo[h].pending.size() == 0)
+        if (hypo[h].pending.size() == 0 && hypo[h].unreported == 0)
           kept.push_back(hypo[h]);
       if (kept.size() == 0) begin
-        last_error = $sformatf("missing record code %02h seq %03h detail %015h (flit %0d)",
-                               hypo[0].pending[0].code, hypo[0].pending[0].seq,
-                               hypo[0].pending[0].detail, hypo[0].pending[0].flit_index);
+        if (hypo[0].pending.size() == 0)
+          last_error = $sformatf("%0d records missing and no loss record counts them",
+                                 hypo[0].unreported);
+        else
+          last_error = $sformatf("missing record code %02h seq %03h detail %015h (flit %0d)",
+                                 hypo[0].pending[0].code, hypo[0].pending[0].seq,
+                                 hypo[0].pending[0].detail, hypo[0].pending[0].flit_index);
         return 0;
       end
       hypo = kept;

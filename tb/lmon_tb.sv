@@ -553,6 +553,16 @@ module lmon_tb;
                models[port].log[i].deliver);
   endfunction
 
+  // count of the first loss record that waits behind the others, 0 if none
+  function automatic int loss_ahead(int port);
+    foreach (actual[port][k])
+      if (record_code(actual[port][k]) == CODE_LOSS)
+        return int'(record_detail(actual[port][k])[15:0]);
+    return 0;
+  endfunction
+
+  // A record that the model cannot place yet waits for the loss record
+  // behind it, which can count records dropped ahead of it.
   function automatic void run_matcher(bit final_pass);
     for (int port = 0; port < PORTS; port++) begin
       models[port].final_mode = final_pass;
@@ -560,14 +570,18 @@ module lmon_tb;
         record_t     r;
         prediction_t p;
         int          status;
+        int          drops;
         r = actual[port][0];
         if (record_code(r) == CODE_LOSS) begin
           status = models[port].skip(int'(record_detail(r)[15:0]), $realtime);
           if (status == 0)
             break;
+          if (status < 0)
+            fail($sformatf("record %s: %s", record_text(r), models[port].last_error));
         end else begin
-          status = models[port].match(r, $realtime, p);
-          if (status == 0)
+          drops  = loss_ahead(port);
+          status = models[port].match(r, $realtime, p, drops);
+          if (status == 0 || (status < 0 && drops == 0 && !final_pass))
             break;
           if (status < 0) begin
             fail($sformatf("record %s: %s", record_text(r), models[port].last_error));
@@ -1256,6 +1270,97 @@ module lmon_tb;
     drain();
     for (int p = 0; p < PORTS; p++)
       check_counters(p, TRACE_COUNTERS);
+
+    overload_share();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Sustained replay on three and four ports
+  // --------------------------------------------------------------------------
+
+  bit share_on = 0;
+  int share_cycles;
+  int share_flits;
+  int share_losses;
+
+  always @(posedge core_clk)
+    if (share_on) begin
+      share_cycles++;
+      if (trace_valid === 1'b1 && trace_ready === 1'b1) begin
+        if (record_code(trace_data) == CODE_LOSS)
+          share_losses++;
+        else if (record_code(trace_data) != CODE_LANE)
+          share_flits++;
+      end
+    end
+
+  // Three and then four ports replay matching flits at x8 with trace_ready
+  // high and the match filter off, which offers 1.41 and 1.875 records a
+  // cycle against the output's one. Every output cycle of a window inside
+  // the burst should then carry a flit record. The bound of 0.8 leaves room
+  // for a few loss records in the window and still fails a merge that
+  // spends freed entries on loss records, which leaves under 0.1.
+  task automatic overload_share();
+    localparam int  REPLAYS = 640;
+    localparam int  WINDOW  = 1000;
+    localparam real BOUND   = 0.8;
+    bit [3:0] port_sets [2];
+    port_sets = '{4'b0111, 4'b1111};
+
+    for (int port = 0; port < PORTS; port++)
+      void'(tx[port].send_new(128));
+    drain();
+
+    foreach (port_sets[set]) begin
+      int  records0 [PORTS];
+      int  lost0    [PORTS];
+      int  made;
+      int  delivered;
+      real share;
+
+      for (int port = 0; port < PORTS; port++) begin
+        records0[port] = flit_records[port];
+        lost0[port]    = lost_records[port];
+        if (port_sets[set][port])
+          for (int k = 0; k < REPLAYS; k += 128)
+            void'(tx[port].send_replay(tx[port].next_seq - 12'd128, 128));
+      end
+
+      wait_cycles(200);
+      share_cycles = 0;
+      share_flits  = 0;
+      share_losses = 0;
+      share_on     = 1;
+      wait_cycles(WINDOW);
+      share_on     = 0;
+      drain();
+
+      made      = 0;
+      delivered = 0;
+      for (int port = 0; port < PORTS; port++) begin
+        int taken;
+        int lost;
+        taken = flit_records[port] - records0[port];
+        lost  = lost_records[port] - lost0[port];
+        if (!port_sets[set][port])
+          continue;
+        if (taken + lost != REPLAYS)
+          fail($sformatf("port %0d: %0d replays, %0d records on the trace output, %0d counted lost",
+                         port, REPLAYS, taken, lost));
+        made      += REPLAYS;
+        delivered += taken;
+      end
+      share = real'(share_flits) / real'(share_cycles);
+      $display("%0d ports replaying: %0d flit and %0d loss records in %0d cycles, share %0.3f, %0d of %0d records delivered",
+               $countones(port_sets[set]), share_flits, share_losses, share_cycles, share,
+               delivered, made);
+      if (share < BOUND)
+        fail($sformatf("%0d ports replaying at x8: flit records on %0.3f of the trace output, at least %0.1f expected",
+                       $countones(port_sets[set]), share, BOUND));
+    end
+
+    for (int port = 0; port < PORTS; port++)
+      check_counters(port, TRACE_COUNTERS | (8'd1 << CNT_REPLAYS));
   endtask
 
   // ==========================================================================
