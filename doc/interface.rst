@@ -501,10 +501,15 @@ where ``trace_valid`` and ``trace_ready`` are both high. ``trace_data`` is
 held while ``trace_valid`` is high and ``trace_ready`` low. When a port's
 FIFO is full, a new flit record of that port is dropped and counted. A lane
 record is never dropped. While the FIFO is full it waits and merges further
-pulses. When space returns, a loss record with the count goes into the FIFO
-before the next record of that port. Records of one port leave in the order
-they were made. Records of different ports that are ready in the same cycle
-leave in round-robin order, starting after the port served last.
+pulses. The count goes into the FIFO as a loss record in a cycle where at
+least two entries are free and no flit record enters, so a loss record
+never takes the entry of a record that would otherwise be kept. A loss
+record counts the records of its port dropped since its previous loss
+record, and kept records made after the first of those drops can leave
+ahead of it. While a port makes records faster than the output takes them,
+its loss record waits until the load falls. Records of one port leave in
+the order they were made. Records of different ports that are ready in the
+same cycle leave in round-robin order, starting after the port served last.
 
 7.4 Match filter
 ----------------

@@ -12,7 +12,8 @@ module record_fifo #(
   input              pop,
   output [WIDTH-1:0] head_data,
   output             empty,
-  output             full
+  output             full,
+  output             almost_full
 );
 
   reg [WIDTH-1:0] entry [0:3];
@@ -20,9 +21,10 @@ module record_fifo #(
   reg [1:0]       read_pointer;
   reg [2:0]       count;
 
-  assign head_data = entry[read_pointer];
-  assign empty     = count == 3'd0;
-  assign full      = count[2];
+  assign head_data   = entry[read_pointer];
+  assign empty       = count == 3'd0;
+  assign full        = count[2];
+  assign almost_full = count[2] | (&count[1:0]);
 
   always @(posedge clk) begin
     if (!rst_n) begin

@@ -37,23 +37,25 @@ module trace_merge (
   // Record entry, one FIFO per port
   // ==========================================================================
 
-  // One record enters a FIFO per cycle: a loss record first, then the flit
-  // record, then the lane record. A flit record that meets a full FIFO is
-  // dropped. Behind a loss record it waits one cycle, which is safe because
-  // the shadow makes at most one flit record every two cycles. A lane record
-  // never drops and keeps merging pulses while it waits.
+  // One record enters a FIFO per cycle: the flit record first, then a loss
+  // record, then the lane record. A flit record enters or is dropped in the
+  // cycle it is offered. A loss record waits for two free entries, so that
+  // it never takes the entry of the next flit record and the drops of an
+  // overload end up in few loss records. A lane record never drops and
+  // keeps merging pulses while it waits.
 
   genvar port;
 
   generate
     for (port = 0; port < 4; port = port + 1) begin : g_port
       wire        full;
+      wire        almost_full;
       reg  [15:0] loss_count;
       wire        loss_pending = loss_count != 16'd0;
-      wire        write_loss   = loss_pending & !full;
-      wire        write_flit   = flit_record_valid[port] & !full & !loss_pending;
+      wire        write_flit   = flit_record_valid[port] & !full;
       wire        drop_flit    = flit_record_valid[port] & full;
-      wire        write_lane   = lane_record_valid[port] & !full & !loss_pending & !flit_record_valid[port];
+      wire        write_loss   = loss_pending & !almost_full & !flit_record_valid[port];
+      wire        write_lane   = lane_record_valid[port] & !full & !flit_record_valid[port] & !write_loss;
       wire        push         = write_loss | write_flit | write_lane;
 
       wire [96:0]      flit_word = flit_record[97 * port + 96:97 * port];
@@ -85,14 +87,15 @@ module trace_merge (
       record_fifo #(
         .WIDTH (WIDTH)
       ) u_fifo (
-        .clk       (clk),
-        .rst_n     (rst_n),
-        .push      (push),
-        .push_data (push_data),
-        .pop       (pop[port]),
-        .head_data (head_data[WIDTH * port + WIDTH - 1:WIDTH * port]),
-        .empty     (empty[port]),
-        .full      (full)
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .push        (push),
+        .push_data   (push_data),
+        .pop         (pop[port]),
+        .head_data   (head_data[WIDTH * port + WIDTH - 1:WIDTH * port]),
+        .empty       (empty[port]),
+        .full        (full),
+        .almost_full (almost_full)
       );
     end
   endgenerate
