@@ -471,6 +471,7 @@ module lmon_port #(
     .head             (lane_head),
     .beat_valid       (beat_valid),
     .flit_end         (flit_end),
+    .members          (beat_members),
     .map_update       (map_update),
     .map_next         (map_next),
     .width_next       (width_next),

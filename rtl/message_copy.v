@@ -7,10 +7,9 @@ module message_copy (
   input             rst_n,
   input             scan_en,
   input             load,
-  input             considered,
+  input             keep,
   input      [33:0] head,
 
-  output reg        counted,
   output reg        start,
   output reg        second,
   output reg        third,
@@ -93,7 +92,6 @@ module message_copy (
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      counted <= 1'b0;
       start   <= 1'b0;
       second  <= 1'b0;
       third   <= 1'b0;
@@ -102,13 +100,12 @@ module message_copy (
       good    <= 1'b0;
     end
     else if (load) begin
-      counted <= considered;
-      start   <= considered & is_first;
-      second  <= considered & is_second;
-      third   <= considered & is_third;
-      opened  <= considered & is_first & first_zero;
-      matched <= considered & is_second & opened;
-      good    <= considered & is_third & matched & third_zero &
+      start   <= keep & is_first;
+      second  <= keep & is_second;
+      third   <= keep & is_third;
+      opened  <= keep & is_first & first_zero;
+      matched <= keep & is_second & opened;
+      good    <= keep & is_third & matched & third_zero &
                  (head[7:0] == remainder);
     end
   end

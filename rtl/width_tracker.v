@@ -13,6 +13,7 @@ module width_tracker (
   input      [271:0] head,
   input              beat_valid,
   input              flit_end,
+  input      [7:0]   members,
 
   output             map_update,
   output     [23:0]  map_next,
@@ -72,21 +73,10 @@ module width_tracker (
   // Lane copies
   // ==========================================================================
 
-  reg         pending;
-  reg  [3:0]  lead_count;
-  reg  [23:0] pending_map;
-  reg  [1:0]  pending_width;
-  reg  [11:0] pending_sequence;
-  reg  [7:0]  pending_lanes;
-
-  wire        count_switch = pending & flit_end & (lead_count == 4'd1);
-  wire [7:0]  lanes_now    = count_switch ? pending_lanes : active_lanes;
-
-  wire [7:0]  counted;
-  wire [7:0]  start;
-  wire [7:0]  second;
-  wire [7:0]  third;
-  wire [7:0]  good;
+  wire [7:0]  read_start;
+  wire [7:0]  read_second;
+  wire [7:0]  read_third;
+  wire [7:0]  read_good;
   wire [41:0] copy [0:7];
 
   genvar lane;
@@ -96,24 +86,32 @@ module width_tracker (
       wire [23:0] map;
 
       message_copy u_copy (
-        .clk        (clk),
-        .rst_n      (rst_n),
-        .scan_en    (scan_en),
-        .load       (load),
-        .considered (keep[lane] & lanes_now[lane]),
-        .head       (head[34*lane +: 34]),
-        .counted    (counted[lane]),
-        .start      (start[lane]),
-        .second     (second[lane]),
-        .third      (third[lane]),
-        .good       (good[lane]),
-        .fields     (fields),
-        .map        (map)
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .scan_en (scan_en),
+        .load    (load),
+        .keep    (keep[lane]),
+        .head    (head[34*lane +: 34]),
+        .start   (read_start[lane]),
+        .second  (read_second[lane]),
+        .third   (read_third[lane]),
+        .good    (read_good[lane]),
+        .fields  (fields),
+        .map     (map)
       );
 
       assign copy[lane] = {fields, map};
     end
   endgenerate
+
+  // Copies are kept for every lane of the read set and selected one cycle
+  // later by the active map. A map that switches in the cycle that loads a
+  // beat is then already the one that judges it.
+  wire [7:0] counted = members & active_lanes;
+  wire [7:0] start   = read_start & active_lanes;
+  wire [7:0] second  = read_second & active_lanes;
+  wire [7:0] third   = read_third & active_lanes;
+  wire [7:0] good    = read_good & active_lanes;
 
   // ==========================================================================
   // Acceptance
@@ -139,6 +137,11 @@ module width_tracker (
   wire [11:0] message_sequence = copy_or[35:24];
   wire [23:0] message_map      = copy_or[23:0];
 
+  reg         pending;
+  reg  [3:0]  lead_count;
+  reg  [23:0] pending_map;
+  reg  [1:0]  pending_width;
+  reg  [11:0] pending_sequence;
   reg  [1:0]  state;
   wire        any_start  = |start;
   wire        any_second = |second;
@@ -148,6 +151,7 @@ module width_tracker (
   wire        accept     = evaluate & ~pending & (|good) & agree &
                            map_valid(message_width, message_map);
   wire        immediate  = accept & (message_lead == 4'd0);
+  wire        count_switch = pending & flit_end & (lead_count == 4'd1);
 
   assign change_busy = pending | (state != STATE_IDLE);
 
@@ -251,7 +255,6 @@ module width_tracker (
     pending_map      <= message_map;
     pending_width    <= message_width;
     pending_sequence <= message_sequence;
-    pending_lanes    <= lanes_of(message_width, message_map);
   end
 
 endmodule

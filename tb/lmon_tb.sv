@@ -1873,6 +1873,23 @@ module lmon_tb;
     lane_expect(port, '0, width_set(1));
   endtask
 
+  // A change with lead 0 on lanes 4 to 7, then at once a change to x2 sent
+  // on those lanes. The beat after word 2 of the first message is read
+  // under its map, so the second message is taken and lands after its lead.
+  task automatic lead_zero_pair(int port);
+    lane_expect(port, EV_WIDTH, 4'b0111);
+    tx[port].send_message(1, map4(0, 1, 2, 3), 0, tx[port].next_seq, 1);
+    void'(tx[port].send_new(6));
+    tx[port].send_message(1, map4(4, 5, 6, 7), 0, tx[port].next_seq, 1);
+    tx[port].send_message(2, map2(5, 4), 2, tx[port].next_seq + 12'd2, 1);
+    void'(tx[port].send_new(12));
+    void'(tx[port].send_gap(1));
+    wait_sent(port);
+    wait_cycles(60);
+    lane_require(port, EV_WIDTH, "a message right after word 2 of a change with lead 0");
+    lane_expect(port, '0, width_set(2));
+  endtask
+
   task automatic test_width();
     startup();
     fork
@@ -1882,6 +1899,7 @@ module lmon_tb;
       width_permuted(3);
     join
     realign_pending(2);
+    lead_zero_pair(3);
     drain();
     check_status(0, 1, 0, 8'hFF, 8'h00, MAP_IDENTITY);
     check_status(1, 1, 0, 8'hFF, 8'h00, MAP_IDENTITY);
