@@ -87,6 +87,11 @@ module message_copy (
   // Copy state
   // ==========================================================================
 
+  // The head of a lane outside the read set may be the entry that its lane
+  // clock is writing. Every register and clock-gate enable here therefore
+  // takes the head only through keep.
+  wire taken = load & keep;
+
   reg opened;
   reg matched;
 
@@ -114,29 +119,32 @@ module message_copy (
   // Copy fields
   // ==========================================================================
 
-  // The remainder loads with every word, the fields only with a first
-  // word and the map only with a second: each has a clock gate of its own.
+  // The remainder loads with every word read from the lane, the fields only
+  // with a first word and the map only with a second. Each has a clock gate
+  // of its own.
   wire copy_clk;
   wire fields_clk;
   wire map_clk;
+  wire fields_enable = taken & is_first;
+  wire map_enable    = taken & is_second;
 
   clock_gate u_gate (
     .clk         (clk),
-    .enable      (load),
+    .enable      (taken),
     .test_enable (scan_en),
     .gclk        (copy_clk)
   );
 
   clock_gate u_fields_gate (
     .clk         (clk),
-    .enable      (load & is_first),
+    .enable      (fields_enable),
     .test_enable (scan_en),
     .gclk        (fields_clk)
   );
 
   clock_gate u_map_gate (
     .clk         (clk),
-    .enable      (load & is_second),
+    .enable      (map_enable),
     .test_enable (scan_en),
     .gclk        (map_clk)
   );
@@ -152,5 +160,16 @@ module message_copy (
   always @(posedge map_clk) begin
     map <= head[23:0];
   end
+
+`ifndef SYNTHESIS
+  // No clock gate of the copy may open in a cycle where the lane is outside
+  // the read set, because its enable and data would then come from an entry
+  // that is not behind the synchronized write pointer.
+  always @(posedge clk) begin
+    if (rst_n && !keep)
+      assert (!(taken | fields_enable | map_enable))
+        else $error("message copy %m: clock gate opened on a lane outside the read set");
+  end
+`endif
 
 endmodule

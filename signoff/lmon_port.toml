@@ -88,7 +88,7 @@ reason = "block lock of each lane into core_clk, two stages in sync_cell"
 [[crossing]]
 scheme = "qualified"
 from   = ["u_lane*.u_buffer.g_entry*"]
-reason = "buffer entries are read only behind the synchronized write pointer"
+reason = "buffer entries reach core_clk registers and clock gates only behind the synchronized write pointer, each lane's head masked by its keep or has_word"
 
 [[crossing]]
 scheme = "reset"
