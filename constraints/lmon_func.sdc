@@ -118,11 +118,12 @@ set reset_inputs [get_ports {core_rst_n reg_rst_n p*_rx_rst_n_*}]
 set_max_delay 1000 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
-# A partition's own constraints give its reset pins 500 ps to its
-# synchronizers. Its timing view counts its clock insertion against that,
-# which the bound above ignores, so the top's share ends at the partition
-# pins 500 ps after the ports. Without it the top's part grew to 717 ps and
-# the flat hierarchy missed the bound by 7.5 ps (top-17).
+# A partition's own constraints give its lane reset pins 500 ps to their
+# synchronizers and hold core_rst_n to 300 ps. Its timing view counts its
+# clock insertion against that, which the bound above ignores, so the top's
+# share ends at the partition pins 500 ps after the ports. Without it the
+# top's part grew to 717 ps and the flat hierarchy missed the bound by
+# 7.5 ps (top-17).
 set_max_delay 500 -ignore_clock_latency -from $reset_inputs -to [get_pins {u_port*/core_rst_n u_port*/rx_rst_n_*}]
 
 # ----------------------------------------------------------------------------
