@@ -390,16 +390,23 @@ carries another word in that beat only has a bad copy.
 6.3 Switching
 -------------
 
-After an accepted message the tracker counts ``lead`` complete flits by
-their data beats under the old map. A flit that is partly assembled when
-the message ends counts as the first flit of the lead. The new map applies
-from the boundary where the last of these flits ends, or right after word 2
-of the message when ``lead`` is 0 (``evt_width_change``). From that
-boundary the change is no longer pending, and every later beat, control
-beats included, is read under the new map. The tracker does not read
-sequence numbers to find the switch point, so a failed lane that corrupts
-word 0 does not delay the change. When the first flit under the new map
-passes its CRC and its sequence number differs from the message's,
+After an accepted message the tracker counts ``lead`` complete flits of the
+map that the message was sent under. Its lanes are taken to be those of the
+read set that carry word 2 of the message as an E3 control word. A beat is
+counted when fewer than half of them carry a control header, and a flit is
+16 / *W* counted beats. *W* is the active width when these lanes are
+exactly the considered lanes (section 6.2). Otherwise the port's map
+differs from the link's, as after a core reset or a cancelled change, and
+*W* is their number rounded up to 2, 4 or 8, so that a failed lane does not
+shorten the flit. Beats are counted from the one after word 2, so a flit
+that is partly assembled when the message ends is not counted. The new map
+applies from the boundary where the last of these flits ends, or right
+after word 2 of the message when ``lead`` is 0 (``evt_width_change``). From
+that boundary the change is no longer pending, and every later beat,
+control beats included, is read under the new map. The tracker does not
+read sequence numbers to find the switch point, so a failed lane that
+corrupts word 0 does not delay the change. When the first flit under the
+new map passes its CRC and its sequence number differs from the message's,
 ``evt_switch_mismatch`` is raised. A map may name a failed lane, whose
 slots then read zero.
 

@@ -167,8 +167,10 @@ The handshake arrives as three control words in the same block positions
 on every lane of the active map. Each copy carries a CRC-8, and one good
 copy suffices when every good copy agrees. The message names the new width
 and map, and a lead, the number of flits after it that still use the old
-map. The tracker counts the lead flits by their data beats and never reads
-word 0 to find the switch point, because word 0 may sit on a failed lane.
+map. The tracker counts the lead flits by their data beats on the lanes
+that carried the message, so it also finds the boundary when the port's
+map differs from the link's. It never reads word 0 to find the switch
+point, because word 0 may sit on a failed lane.
 The message's sequence number is only checked against the first flit under
 the new map.
 

@@ -394,7 +394,6 @@ module lmon_port #(
   wire [11:0]  switch_sequence;
   wire         change_busy;
   wire [255:0] slot_word;
-  wire         flit_end;
   wire         flit_ready;
   wire [511:0] flit;
   wire [4:0]   flit_ready_age;
@@ -453,7 +452,7 @@ module lmon_port #(
     .slot_word    (slot_word),
     .map_update   (map_update),
     .width_next   (width_next),
-    .flit_end     (flit_end),
+    .flit_end     (),
     .flit_ready   (flit_ready),
     .flit         (flit),
     .flit_age     (flit_ready_age),
@@ -470,8 +469,8 @@ module lmon_port #(
     .keep             (lane_keep),
     .head             (lane_head),
     .beat_valid       (beat_valid),
-    .flit_end         (flit_end),
     .members          (beat_members),
+    .lane_sync        (lane_sync),
     .map_update       (map_update),
     .map_next         (map_next),
     .width_next       (width_next),

@@ -12,8 +12,8 @@ module width_tracker (
   input      [7:0]   keep,
   input      [271:0] head,
   input              beat_valid,
-  input              flit_end,
   input      [7:0]   members,
+  input      [15:0]  lane_sync,
 
   output             map_update,
   output     [23:0]  map_next,
@@ -35,7 +35,9 @@ module width_tracker (
   localparam [23:0] MAP_RESET    = 24'hFAC688;
   localparam [1:0]  WIDTH_X8     = 2'd0;
   localparam [1:0]  WIDTH_X4     = 2'd1;
+  localparam [1:0]  WIDTH_X2     = 2'd2;
   localparam [1:0]  WIDTH_INVALID = 2'd3;
+  localparam [1:0]  SYNC_CONTROL = 2'b10;
 
   // ==========================================================================
   // Map checks
@@ -138,7 +140,6 @@ module width_tracker (
   wire [23:0] message_map      = copy_or[23:0];
 
   reg         pending;
-  reg  [3:0]  lead_count;
   reg  [23:0] pending_map;
   reg  [1:0]  pending_width;
   reg  [11:0] pending_sequence;
@@ -151,7 +152,6 @@ module width_tracker (
   wire        accept     = evaluate & ~pending & (|good) & agree &
                            map_valid(message_width, message_map);
   wire        immediate  = accept & (message_lead == 4'd0);
-  wire        count_switch = pending & flit_end & (lead_count == 4'd1);
 
   assign change_busy = pending | (state != STATE_IDLE);
 
@@ -185,6 +185,53 @@ module width_tracker (
   end
 
   // ==========================================================================
+  // Lead count
+  // ==========================================================================
+
+  // The lead counts flits of the far end's map, whose lanes are those that
+  // carried word 2. When they are the active map's lanes of the read set,
+  // the flit length is that of the active width. Otherwise the port's map is
+  // out of step with the link's (after a core reset or a cancelled change),
+  // and the width is taken from the number of carriers, rounded up to 2, 4
+  // or 8 so that a failed lane does not shorten the flit.
+  function [3:0] lane_count;
+    input [7:0] lanes;
+    integer     slot;
+    begin
+      lane_count = 4'd0;
+      for (slot = 0; slot < 8; slot = slot + 1)
+        lane_count = lane_count + {3'd0, lanes[slot]};
+    end
+  endfunction
+
+  reg  [6:0] lead_beats;
+  reg  [7:0] lead_lanes;
+
+  wire [3:0] carriers   = lane_count(read_third);
+  wire [1:0] lead_width = (read_third == counted) ? active_width :
+                          (carriers > 4'd4)        ? WIDTH_X8 :
+                          (carriers > 4'd2)        ? WIDTH_X4 : WIDTH_X2;
+  wire [6:0] lead_total = (lead_width == WIDTH_X8) ? {2'd0, message_lead, 1'b0} :
+                          (lead_width == WIDTH_X4) ? {1'd0, message_lead, 2'b0} :
+                                                     {message_lead, 3'b0};
+
+  // A beat counts when fewer than half of the carriers read with it have a
+  // control header, as destripe judges beats under the active map.
+  reg [7:0] lead_read;
+  reg [7:0] lead_control;
+  integer   carrier;
+
+  always @(*) begin
+    lead_read = members & lead_lanes;
+    for (carrier = 0; carrier < 8; carrier = carrier + 1)
+      lead_control[carrier] = lead_read[carrier] && (lane_sync[2*carrier +: 2] == SYNC_CONTROL);
+  end
+
+  wire lead_beat    = aligned & beat_valid &
+                      ({lane_count(lead_control), 1'b0} < {1'b0, lane_count(lead_read)});
+  wire count_switch = pending & lead_beat & (lead_beats == 7'd1);
+
+  // ==========================================================================
   // Switching
   // ==========================================================================
 
@@ -195,7 +242,7 @@ module width_tracker (
   always @(posedge clk) begin
     if (!rst_n) begin
       pending          <= 1'b0;
-      lead_count       <= 4'd0;
+      lead_beats       <= 7'd0;
       evt_width_change <= 1'b0;
       evt_protocol     <= 1'b0;
       evt_suspect      <= 8'd0;
@@ -207,9 +254,9 @@ module width_tracker (
         pending <= 1'b1;
 
       if (accept)
-        lead_count <= message_lead;
-      else if (pending && flit_end)
-        lead_count <= lead_count - 4'd1;
+        lead_beats <= lead_total;
+      else if (pending && lead_beat)
+        lead_beats <= lead_beats - 7'd1;
 
       evt_width_change <= map_update;
       evt_protocol     <= out_of_order | (evaluate & ~accept);
@@ -255,6 +302,7 @@ module width_tracker (
     pending_map      <= message_map;
     pending_width    <= message_width;
     pending_sequence <= message_sequence;
+    lead_lanes       <= read_third;
   end
 
 endmodule

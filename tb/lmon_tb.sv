@@ -1890,6 +1890,157 @@ module lmon_tb;
     lane_expect(port, '0, width_set(2));
   endtask
 
+  // Lane 6 misses sixteen blocks in the lead of a change to x2, with the
+  // watchdog off. The other lanes overrun and the port realigns, which
+  // cancels the change, but the link moves to x2 all the same. The port,
+  // still at x8, must apply the link's next change, from x2 to x4, at the
+  // boundary it names, and is then taken back to x8.
+  task automatic change_after_cancel(int port);
+    localparam int LANE = 6;
+    int          first;
+    int          delivered;
+    int          pause_beat;
+    link_event_t drop;
+
+    lane_expect(port, ev_overrun(~(8'd1 << LANE)) | EV_REALIGN | EV_ALIGNED | EV_WIDTH |
+                ev_suspect(8'hDB), 4'b0011);
+    reg_write_word(ADDR_STALL_LIMIT, 32'd0);
+    tx[port].send_message(2, map2(2, 5), 15, tx[port].next_seq + 12'd15, 1);
+    first = tx[port].send_new(30);
+    tx[port].send_idle(20);
+    tx[port].send_marker();
+    void'(tx[port].send_new(4));
+    tx[port].send_message(1, map4(5, 2, 7, 0), 3, tx[port].next_seq + 12'd3, 1);
+    void'(tx[port].send_new(3));
+    delivered = tx[port].send_new(10);
+    void'(tx[port].send_gap(1));
+
+    wait_flit(port, first + 4);
+    @(posedge rx_clk[8 * port + LANE]);
+    #0.1;
+    pause_beat = lane_beat[8 * port + LANE];
+    lane_run[8 * port + LANE] = 1'b0;
+    tx[port].realign_at_next_marker();
+    drop.kind       = LINK_DROP;
+    drop.lane       = LANE;
+    drop.first      = first_flit_from(port, pause_beat - PIPE_BLOCKS - 1) - 1;
+    drop.last       = first_flit_from(port, pause_beat + 1) - 1;
+    drop.stop       = delivered;
+    drop.drop_first = -1;
+    drop.drop_last  = -1;
+    drop.drop_stop  = UNKNOWN;
+    models[port].add_event(drop);
+    mark_stalled(port, pause_beat - PIPE_BLOCKS - 1);
+    mark_uncertain(port, 200.0);
+    repeat (16) @(posedge rx_clk[8 * port]);
+    lane_run[8 * port + LANE] = 1'b1;
+    reg_write_word(ADDR_STALL_LIMIT, STALL_RESET);
+    wait_sent(port);
+    wait_cycles(80);
+    lane_require_any(port, ev_overrun(~(8'd1 << LANE)), "overrun in the lead of a change");
+    lane_require(port, EV_REALIGN | EV_ALIGNED | EV_WIDTH | ev_suspect(8'hDB),
+                 "a change from x2 taken at x8");
+
+    lane_expect(port, EV_WIDTH, 4'b0011);
+    tx[port].send_message(0, MAP_IDENTITY, 0, tx[port].next_seq, 1);
+    void'(tx[port].send_new(3));
+    void'(tx[port].send_gap(1));
+    wait_sent(port);
+    wait_cycles(60);
+    lane_require(port, EV_WIDTH, "x4 back to x8");
+    lane_expect(port, '0, width_set(0));
+  endtask
+
+  // A core reset alone in traffic while port 2 runs at x4 and port 3 at
+  // x2. Each comes back at x8 with slot s on lane s and its link keeps its
+  // map. The link's next change, to the same width on another map, must
+  // land at its boundary, and a REALIGN write while it is pending is served
+  // after it.
+  task automatic change_after_core_reset();
+    int        width_code [PORTS];
+    bit [23:0] map        [PORTS];
+    bit [23:0] new_map    [PORTS];
+    int        first      [PORTS];
+    bit [7:0]  idle_lanes [PORTS];
+
+    new_map[2] = map4(1, 0, 3, 2);
+    new_map[3] = map2(4, 5);
+    for (int port = 0; port < PORTS; port++) begin
+      lane_expect(port, EV_REALIGN | EV_ALIGNED, width_set(0));
+      gap_series(port, 10, 2);
+    end
+    wait_flit(1, tx[1].last_flit + 6);
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    wait_cycles(16);
+    for (int port = 2; port < PORTS; port++) begin
+      width_code[port] = tx[port].width_code;
+      map[port]        = tx[port].map;
+    end
+    core_restart();
+
+    for (int port = 0; port < PORTS; port++) begin
+      tx[port].send_idle(40);
+      tx[port].send_marker();
+      if (port < 2)
+        gap_series(port, 3, 2);
+    end
+    for (int port = 2; port < PORTS; port++) begin
+      link_event_t drop;
+      tx[port].width_code = width_code[port];
+      tx[port].map        = map[port];
+      idle_lanes[port]    = ~map_lanes(map[port], width_code[port]);
+      lane_expect(port, EV_REALIGN | EV_ALIGNED | EV_WIDTH | ev_suspect(idle_lanes[port]),
+                  width_set(0) | width_set(width_code[port]));
+      drop.kind       = LINK_DROP;
+      drop.lane       = 0;
+      drop.first      = tx[port].send_new(2 * width_lanes(width_code[port])) - 1;
+      drop.last       = drop.first;
+      drop.drop_first = -1;
+      drop.drop_last  = -1;
+      drop.drop_stop  = UNKNOWN;
+      tx[port].send_message(width_code[port], new_map[port], 2, tx[port].next_seq + 12'd2, 1);
+      first[port] = tx[port].send_new(1);
+      tx[port].send_idle(200);
+      void'(tx[port].send_new(1));
+      tx[port].send_idle(20);
+      tx[port].send_marker();
+      drop.stop = tx[port].send_new(10);
+      void'(tx[port].send_gap(1));
+      models[port].add_event(drop);
+    end
+
+    fork
+      begin
+        wait_flit(2, first[2]);
+        wait_flit(3, first[3]);
+        write_realign(4'b1100);
+      end
+      begin
+        wait_flit(2, first[2] + 1);
+        tx[2].realign_at_next_marker();
+      end
+      begin
+        wait_flit(3, first[3] + 1);
+        tx[3].realign_at_next_marker();
+      end
+    join
+    drain();
+    for (int port = 0; port < 2; port++) begin
+      lane_require(port, EV_ALIGNED, "alignment after a core reset");
+      lane_expect(port, '0, width_set(0));
+    end
+    for (int port = 2; port < PORTS; port++) begin
+      lane_require(port, EV_ALIGNED | EV_WIDTH | EV_REALIGN | ev_suspect(idle_lanes[port]),
+                   "a change after a core reset, and REALIGN while it is pending");
+      lane_expect(port, '0, width_set(width_code[port]));
+    end
+    check_status(2, 1, 1, 8'hFF, 8'h00, new_map[2]);
+    check_status(3, 1, 2, 8'hFF, 8'h00, new_map[3]);
+    check_counters(2, FLIT_COUNTERS);
+    check_counters(3, FLIT_COUNTERS);
+  endtask
+
   task automatic test_width();
     startup();
     fork
@@ -1899,12 +2050,16 @@ module lmon_tb;
       width_permuted(3);
     join
     realign_pending(2);
-    lead_zero_pair(3);
+    fork
+      change_after_cancel(1);
+      lead_zero_pair(3);
+    join
     drain();
     check_status(0, 1, 0, 8'hFF, 8'h00, MAP_IDENTITY);
     check_status(1, 1, 0, 8'hFF, 8'h00, MAP_IDENTITY);
     for (int port = 0; port < PORTS; port++)
       check_counters(port, 8'h5F);
+    change_after_core_reset();
   endtask
 
   // ==========================================================================
