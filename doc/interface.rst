@@ -247,10 +247,12 @@ pointer.
 After reset, after ``cfg_realign``, after a skew error, and when a lane of
 the active map leaves the read set, the port realigns. While it realigns,
 no lane is in the read set. Each locked lane that is not failed discards
-words until a marker is at its head and then holds. When every such lane
-holds a marker, the markers are read as one beat and lockstep reads begin
-(``evt_aligned``). The first data beat after that marker starts a flit. A
-partly assembled flit is discarded at realignment.
+words until a marker is at its head and then holds. The lanes search on
+from their read pointers, which stand at one beat in the read set. After a
+skew error or an overrun every buffer is emptied first. When every such
+lane holds a marker, the markers are read as one beat and lockstep reads
+begin (``evt_aligned``). The first data beat after that marker starts a
+flit. A partly assembled flit is discarded at realignment.
 
 A skew of up to ``DEPTH`` - 5 words between the first and the last marker
 is always absorbed. A skew of ``DEPTH`` - 3 words or more is always

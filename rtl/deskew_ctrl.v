@@ -76,6 +76,13 @@ module deskew_ctrl (
       realign_request <= 1'b0;
   end
 
+  // A realignment leaves the read pointers where they are, so every lane
+  // searches on from the same beat and no buffer drops a marker that a later
+  // lane has still to write. After a skew error or an overrun the pointers
+  // no longer stand at one beat, and every buffer is emptied first.
+  wire       realign_flush = skew_flag | (|(overrun_flag | (in_set & overrun)));
+  wire [7:0] search_on     = (in_set | searching) & {8{~realign_flush}};
+
   // ==========================================================================
   // Alignment
   // ==========================================================================
@@ -141,9 +148,13 @@ module deskew_ctrl (
     end
     else begin
       for (lane = 0; lane < 8; lane = lane + 1) begin
-        if (!eligible[lane] || realign_now) begin
+        if (!eligible[lane]) begin
           in_set[lane]    <= 1'b0;
           searching[lane] <= 1'b0;
+        end
+        else if (realign_now) begin
+          in_set[lane]    <= 1'b0;
+          searching[lane] <= search_on[lane];
         end
         else if (in_set[lane]) begin
           in_set[lane]    <= ~overrun_flag[lane];

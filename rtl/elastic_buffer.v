@@ -186,7 +186,6 @@ module elastic_buffer #(
   wire [PW-1:0]    write_code_synced;
   wire [PW-1:0]    write_count_seen = to_count(write_code_synced);
   reg  [PW-1:0]    write_count_read;
-  reg  [DEPTH-1:0] write_select_read;
 
   sync_cell #(.WIDTH(PW)) u_write_sync (
     .clk   (read_clk),
@@ -197,14 +196,12 @@ module elastic_buffer #(
 
   always @(posedge read_clk) begin
     if (!read_rst_n) begin
-      write_count_read  <= FIRST;
-      write_select_read <= {{(DEPTH-1){1'b0}}, 1'b1};
-      moved             <= 1'b0;
+      write_count_read <= FIRST;
+      moved            <= 1'b0;
     end
     else begin
-      write_count_read  <= write_count_seen;
-      write_select_read <= to_select(write_count_seen);
-      moved             <= write_count_seen != write_count_read;
+      write_count_read <= write_count_seen;
+      moved            <= write_count_seen != write_count_read;
     end
   end
 
@@ -218,8 +215,8 @@ module elastic_buffer #(
 
   always @(*) begin
     if (follow) begin
-      read_count_next  = write_count_read;
-      read_select_next = write_select_read;
+      read_count_next  = write_count_seen;
+      read_select_next = to_select(write_count_seen);
     end
     else if (advance) begin
       read_count_next  = step(read_count);

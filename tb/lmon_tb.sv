@@ -830,6 +830,21 @@ module lmon_tb;
     models[port].events[event_index].drop_stop = tx[port].pushed;
   endfunction
 
+  // Every lane of the port is given the same delay, then 'lane' is moved
+  // 'blocks' behind the others, or with 'ahead' the others behind it.
+  function automatic void set_skew(int port, int lane, int blocks, bit ahead);
+    int most;
+    int add [8];
+    most = 0;
+    for (int l = 0; l < 8; l++)
+      if (tx[port].lane_delay[l] > most)
+        most = tx[port].lane_delay[l];
+    for (int l = 0; l < 8; l++)
+      add[l] = most - tx[port].lane_delay[l] + ((l == lane) != ahead ? blocks : 0);
+    for (int l = 0; l < 8; l++)
+      tx[port].delay_lane(l, add[l]);
+  endfunction
+
   // Flits already on the link from 'beat' on may be read after a stall.
   function automatic void mark_stalled(int port, int beat);
     for (int index = first_flit_from(port, beat); index < models[port].log.size(); index++)
@@ -1668,10 +1683,46 @@ module lmon_tb;
       drain();
     end
 
+    realign_sweep();
     for (int port = 0; port < PORTS; port++) begin
       check_status(port, 1, 0, 8'hFF, 8'h00, MAP_IDENTITY);
       check_counters(port, 8'h0D);
     end
+  endtask
+
+  // The deskew steps leave lane 4 of port 1 six blocks behind the others.
+  // On the other ports the lane at the latest phase is moved four to six
+  // blocks behind. The far end sends a marker every 24 blocks, and REALIGN
+  // is written 40 times at random points between them. Each realignment
+  // must absorb the skew without a skew error.
+  task automatic realign_sweep();
+    wait_all_sent();
+    wait_cycles(10);
+    set_skew(0, late_lane(0), 4, 0);
+    set_skew(2, late_lane(2), 5, 0);
+    set_skew(3, late_lane(3), 6, 0);
+    for (int port = 0; port < PORTS; port++) begin
+      lane_expect(port, EV_REALIGN | EV_ALIGNED, width_set(0));
+      tx[port].realign_at_next_marker();
+      tx[port].marker_interval = 24;
+    end
+    write_realign(4'b1111);
+    wait_cycles(80);
+
+    for (int k = 0; k < 40; k++) begin
+      wait_cycles(random_range(20, 60));
+      write_realign(4'b1111);
+    end
+    wait_cycles(80);
+
+    for (int port = 0; port < PORTS; port++) begin
+      lane_require(port, EV_REALIGN | EV_ALIGNED, "REALIGN around a marker");
+      lane_expect(port, '0, width_set(0));
+      tx[port].marker_interval = 0;
+      void'(tx[port].send_new(10));
+      void'(tx[port].send_gap(1));
+    end
+    drain();
   endtask
 
   // ==========================================================================
