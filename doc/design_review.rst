@@ -279,15 +279,16 @@ ran against the datasheet and the RTL, after the plan was fixed.
        its CRC.
      - high
      - The read set holds its marker beat while a lane that may join is
-       still searching, for up to four core cycles and not once a lane of
-       the read set holds ``DEPTH`` - 3 words. A lane that trails by up to
-       about four words joins at the first marker. The cost is a stall of
-       at most four core cycles at such a marker, and no flit. A lane
-       further behind still waits for a realignment.
+       still searching, until a lane of the read set holds ``DEPTH`` - 3
+       words. A lane whose marker trails the first of the read set by up
+       to ``DEPTH`` - 5 words joins at the first marker. The cost is a
+       stall at such a marker, which ends before a lane of the read set
+       passes the skew limit, and no flit. A lane further behind is outside
+       the deskew range and stays out until the port realigns.
      - ``+test=reset_lane`` (on each port the lane at the latest phase
        one block behind the others, lane reset, join at the next marker),
        which on port 3 alone failed before the fix with every later flit a
-       CRC error
+       CRC error; the same with the lane three to six blocks behind
    * - M7
      - Mutants that the bench does not catch: the overrun compare missing
        a fill of 13 to 15, a first message beat with E2 beside E1, the

@@ -269,9 +269,9 @@ While the port is aligned, a lane that is locked but outside the read set
 words until a marker is at its head and holds it. When the read set next
 reads a marker beat, a lane holding a marker is read with it and joins the
 read set. While such a lane has no marker at its head yet, the read set
-holds its own marker beat for up to four core cycles, and not once a lane
-of the read set holds ``DEPTH`` - 3 words. A lane that trails the read set
-by up to about four words therefore joins at the first marker after it
+holds its own marker beat until a lane of the read set holds ``DEPTH`` - 3
+words. A lane whose marker trails the first marker of the read set by up
+to ``DEPTH`` - 5 words therefore joins at the first marker after it
 regained lock.
 
 A lane of the active map that leaves the read set makes the port realign

@@ -100,24 +100,13 @@ module deskew_ctrl (
   // ==========================================================================
 
   // The read set holds its marker beat while a searching lane has no marker
-  // at its head yet, so that a lane a few words behind still joins there.
-  // The hold lasts at most JOIN_CYCLES and ends early once a member has
-  // reached the skew limit, which keeps the members inside the deskew range.
-  localparam [2:0] JOIN_CYCLES = 3'd4;
-
-  reg  [2:0] join_count;
+  // at its head yet, so that a lane behind the read set still joins there.
+  // The hold ends once a member has reached the skew limit, which keeps the
+  // members inside the deskew range.
   reg        member_at_limit;
   wire [7:0] trailing    = searching & ~holding;
   wire       set_marker  = &(~in_set | holding);
-  wire       join_hold   = aligned & set_marker & (|trailing) & ~member_at_limit &
-                           (join_count != JOIN_CYCLES);
-
-  always @(posedge clk) begin
-    if (!rst_n || !aligned || !set_marker)
-      join_count <= 3'd0;
-    else if (join_hold)
-      join_count <= join_count + 3'd1;
-  end
+  wire       join_hold   = aligned & set_marker & (|trailing) & ~member_at_limit;
 
   always @(posedge clk) begin
     member_at_limit <= |(in_set & skew_limit);

@@ -2404,27 +2404,19 @@ module lmon_tb;
     lane_expect(port, '0, width_set(tx[port].width_code));
   endtask
 
-  // On every port one lane trails the other lanes by a block and has the
-  // latest clock phase, so its marker always reaches the core after those of
-  // the read set. After a lane reset it must still join at the next marker.
+  // On every port one lane trails the other lanes by 'blocks' + 'step' *
+  // port blocks and has the latest clock phase, so its marker always reaches
+  // the core after those of the read set. After a lane reset it must still
+  // join at the next marker.
   function automatic int late_lane(int port);
     return (15 - 3 * port) % 8;
   endfunction
 
-  task automatic late_join();
+  task automatic late_join(int blocks, int step);
     wait_all_sent();
     wait_cycles(10);
     for (int port = 0; port < PORTS; port++) begin
-      int most;
-      int add [8];
-      most = 0;
-      for (int lane = 0; lane < 8; lane++)
-        if (tx[port].lane_delay[lane] > most)
-          most = tx[port].lane_delay[lane];
-      for (int lane = 0; lane < 8; lane++)
-        add[lane] = most - tx[port].lane_delay[lane] + (lane == late_lane(port) ? 1 : 0);
-      for (int lane = 0; lane < 8; lane++)
-        tx[port].delay_lane(lane, add[lane]);
+      set_skew(port, late_lane(port), blocks + step * port, 0);
       lane_expect(port, EV_REALIGN | EV_ALIGNED, width_set(tx[port].width_code));
     end
 
@@ -2438,7 +2430,7 @@ module lmon_tb;
     wait_all_sent();
     wait_cycles(60);
     for (int port = 0; port < PORTS; port++) begin
-      lane_require(port, EV_REALIGN | EV_ALIGNED, "realignment with a lane one block late");
+      lane_require(port, EV_REALIGN | EV_ALIGNED, "realignment with a late lane");
       lane_expect(port, '0, width_set(tx[port].width_code));
     end
     fork
@@ -2475,7 +2467,7 @@ module lmon_tb;
       for (int k = 0; k < 3; k++)
         lane_reset_case(1, 4 + random_range(0, 3), 4, 0.3);
     join
-    late_join();
+    late_join(1, 0);
     drain();
 
     // seven invalid headers never cost lock; sixteen in a row always do
@@ -2518,6 +2510,14 @@ module lmon_tb;
     lock_reset(8'hF0);
     lock_windows(8'hF0);
     lock_reset(8'h0F);
+    for (int port = 0; port < PORTS; port++) begin
+      check_status(port, 1, 0, 8'hFF, 8'h00, MAP_IDENTITY);
+      check_counters(port, 8'h5F);
+    end
+
+    // late lanes three to six blocks behind, inside the deskew range
+    late_join(3, 1);
+    drain();
     for (int port = 0; port < PORTS; port++) begin
       check_status(port, 1, 0, 8'hFF, 8'h00, MAP_IDENTITY);
       check_counters(port, 8'h5F);
