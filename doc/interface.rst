@@ -230,9 +230,15 @@ lane's synchronized write pointer has not moved while another lane's has.
 When the count reaches ``cfg_stall_limit`` the lane is failed. The count
 clears whenever the pointer moves. A running lane never misses two cycles
 in a row, so a limit of 2 or more never fails it. A stopped lane must be
-failed before the other lanes fill their buffers, which takes about
-``DEPTH`` - 5 core cycles, so the limit resets to 4. With a larger limit
-a stopped lane of the active map makes the port overrun and realign. The
+failed before the other lanes fill their buffers. Without skew they fill
+in about ``DEPTH`` - 5 core cycles, so the limit resets to 4, but a lane
+that leads by *s* words fills *s* cycles sooner. With a limit of
+``DEPTH`` - 5 or less, a lane of the read set that has no word while
+another lane of the read set holds ``DEPTH`` - 3 words is therefore failed
+at once. A running lane inside the deskew range never meets that
+condition. A failed lane stays failed until its write pointer moves again.
+With a larger limit a stopped lane of the active map makes the port
+overrun and realign. The
 overrun compare sees the write pointer two synchronizer stages late, up to
 two words behind, so it raises ``evt_overrun`` when it sees ``DEPTH`` - 1
 words: a writer that laps its reader by one word is always reported, and a

@@ -2,7 +2,9 @@
 // deskew_ctrl.v : read set, lockstep reads, alignment and watchdog
 // ============================================================================
 
-module deskew_ctrl (
+module deskew_ctrl #(
+  parameter DEPTH = 12
+) (
   input            clk,
   input            rst_n,
 
@@ -52,6 +54,7 @@ module deskew_ctrl (
 
   wire [7:0] eligible = {8{cfg_enable}} & locked & ~stall_failed;
   wire [7:0] holding  = has_word & head_marker;
+  wire [7:0] reading  = in_set & eligible;
 
   // ==========================================================================
   // Realignment
@@ -105,15 +108,15 @@ module deskew_ctrl (
   // members inside the deskew range.
   reg        member_at_limit;
   wire [7:0] trailing    = searching & ~holding;
-  wire       set_marker  = &(~in_set | holding);
+  wire       set_marker  = &(~reading | holding);
   wire       join_hold   = aligned & set_marker & (|trailing) & ~member_at_limit;
 
   always @(posedge clk) begin
     member_at_limit <= |(in_set & skew_limit);
   end
 
-  wire       lockstep    = aligned & any_member & ~realign_now & (&(~in_set | has_word)) & ~join_hold;
-  wire       marker_beat = &(~in_set | head_marker);
+  wire       lockstep    = aligned & any_member & ~realign_now & (&(~reading | has_word)) & ~join_hold;
+  wire       marker_beat = &(~reading | head_marker);
   wire [7:0] joiner      = eligible & searching & holding;
   wire [7:0] joining     = ({8{lockstep & marker_beat}} & joiner & ~skew_limit) |
                            ({8{align_read}} & joiner);
@@ -124,7 +127,7 @@ module deskew_ctrl (
                        (~head_marker | ({8{aligned}} & skew_limit));
 
   assign load    = lockstep | align_read;
-  assign keep    = in_set | joining;
+  assign keep    = reading | joining;
   assign advance = ({8{load}} & keep) | discard;
   assign follow  = ~in_set & ~searching;
 
@@ -197,15 +200,25 @@ module deskew_ctrl (
   // Watchdog
   // ==========================================================================
 
-  wire       limit_on  = |cfg_stall_limit;
-  wire       any_moved = |moved;
+  // With a limit inside the deskew range a member that holds up the read
+  // set is failed as soon as another member reaches the skew limit. A lead
+  // of up to DEPTH - 5 words leaves too few cycles for the count, and a
+  // running lane never empties while a member holds DEPTH - 3 words. A
+  // failed lane stays failed until its write pointer moves again.
+  localparam [7:0] SHORT_LIMIT = DEPTH - 5;
+
+  wire       limit_on    = |cfg_stall_limit;
+  wire       limit_short = cfg_stall_limit <= SHORT_LIMIT;
+  wire       any_moved   = |moved;
+  wire       set_full    = |(in_set & skew_limit);
   reg  [7:0] stall_count [0:7];
   reg  [7:0] stall_failed_next;
 
   always @(*) begin
     for (lane = 0; lane < 8; lane = lane + 1)
-      stall_failed_next[lane] = limit_on & locked[lane] & ~moved[lane] &
-                                (stall_count[lane] >= cfg_stall_limit);
+      stall_failed_next[lane] = limit_on & locked[lane] &
+                                ((~moved[lane] & ((stall_count[lane] >= cfg_stall_limit) | stall_failed[lane])) |
+                                 (limit_short & set_full & in_set[lane] & ~has_word[lane]));
   end
 
   always @(posedge clk) begin

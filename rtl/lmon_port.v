@@ -400,7 +400,7 @@ module lmon_port #(
   wire [1:0]   flit_ready_width;
   wire         flit_ready_switch;
 
-  deskew_ctrl u_deskew (
+  deskew_ctrl #(.DEPTH(DEPTH)) u_deskew (
     .clk             (core_clock),
     .rst_n           (core_reset_n),
     .cfg_enable      (cfg_enable),

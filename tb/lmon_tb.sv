@@ -2335,6 +2335,80 @@ module lmon_tb;
     drain();
     check_status(0, 1, 1, 8'hFF, 8'h02, map4(4, 5, 6, 7));
     check_counters(0);
+
+    lead_stop();
+    drain();
+    check_status(0, 1, 1, 8'hFF, 8'h01, map4(4, 5, 6, 7));
+    check_status(1, 1, 2, 8'hFF, 8'h01, map2(2, 3));
+    check_status(2, 1, 1, 8'hFF, 8'h01, map4(4, 5, 6, 7));
+    check_status(3, 1, 1, 8'hFF, 8'h02, map4(4, 5, 6, 7));
+    for (int port = 0; port < PORTS; port++)
+      check_counters(port);
+  endtask
+
+  // The lanes stopped by the failover cases run again, and on every port the
+  // lane at the latest phase leads the others by four to seven blocks. At
+  // the reset STALL_LIMIT a spare lane then stops, and the watchdog must
+  // fail it before any other lane overruns.
+  localparam int STOPPED_LANE [PORTS] = '{1, 1, 2, 0};
+  localparam int SPARE_LANE   [PORTS] = '{0, 0, 0, 1};
+
+  task automatic lead_stop();
+    int event_index [PORTS];
+
+    wait_all_sent();
+    wait_cycles(10);
+    for (int port = 0; port < PORTS; port++)
+      start_lane(port, STOPPED_LANE[port]);
+    wait_cycles(40);
+    for (int port = 0; port < PORTS; port++) begin
+      set_skew(port, late_lane(port), 4 + port, 1);
+      lane_expect(port, EV_REALIGN | EV_ALIGNED, width_set(tx[port].width_code));
+    end
+    write_realign(4'b1111);
+    for (int port = 0; port < PORTS; port++) begin
+      tx[port].realign_at_next_marker();
+      tx[port].send_idle(20);
+      tx[port].send_marker();
+      void'(tx[port].send_new(10));
+      void'(tx[port].send_gap(1));
+    end
+    wait_all_sent();
+    wait_cycles(60);
+    for (int port = 0; port < PORTS; port++) begin
+      lane_require(port, EV_REALIGN | EV_ALIGNED, "realignment with a lane ahead");
+      foreach (models[port].events[e])
+        if (models[port].events[e].lane == STOPPED_LANE[port] && models[port].events[e].stop == FAR)
+          models[port].events[e].stop = tx[port].marker_beat;
+      tx[port].read_set[STOPPED_LANE[port]] = 1'b1;
+      tx[port].epoch++;
+    end
+
+    reg_write_word(ADDR_STALL_LIMIT, STALL_RESET);
+    fork
+      lead_stop_port(0, event_index[0]);
+      lead_stop_port(1, event_index[1]);
+      lead_stop_port(2, event_index[2]);
+      lead_stop_port(3, event_index[3]);
+    join
+  endtask
+
+  task automatic lead_stop_port(int port, output int event_index);
+    int lane;
+    int first;
+    lane = SPARE_LANE[port];
+    lane_expect(port, ev_failed(8'd1 << lane), width_set(tx[port].width_code));
+    first = tx[port].send_new(30);
+    wait_flit(port, first + random_range(6, 12));
+    stop_lane(port, lane, event_index);
+    wait_flit(port, first + 24);
+    realign_point(port, event_index);
+    void'(tx[port].send_new(10));
+    void'(tx[port].send_gap(1));
+    wait_sent(port);
+    wait_cycles(60);
+    lane_require(port, ev_failed(8'd1 << lane), "spare lane stopped beside a lane ahead");
+    lane_expect(port, '0, width_set(tx[port].width_code));
   endtask
 
   // ==========================================================================
