@@ -243,7 +243,8 @@ overrun compare sees the write pointer two synchronizer stages late, up to
 two words behind, so it raises ``evt_overrun`` when it sees ``DEPTH`` - 1
 words: a writer that laps its reader by one word is always reported, and a
 buffer that holds ``DEPTH`` - 1 or ``DEPTH`` words is reported before it
-loses one. A lane outside the read set has its
+loses one. No beat is read in a cycle in which the compare of a lane of
+the read set is set. A lane outside the read set has its
 buffer emptied by taking its synchronized write pointer as its read
 pointer.
 

@@ -115,7 +115,10 @@ module deskew_ctrl #(
     member_at_limit <= |(in_set & skew_limit);
   end
 
-  wire       lockstep    = aligned & any_member & ~realign_now & (&(~reading | has_word)) & ~join_hold;
+  // No beat is read while a member's overrun compare is set, because the
+  // word at its head may already have been replaced by the writer.
+  wire       lockstep    = aligned & any_member & ~realign_now & (&(~reading | has_word)) &
+                           ~(|(reading & overrun)) & ~join_hold;
   wire       marker_beat = &(~reading | head_marker);
   wire [7:0] joiner      = eligible & searching & holding;
   wire [7:0] joining     = ({8{lockstep & marker_beat}} & joiner & ~skew_limit) |
