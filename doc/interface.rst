@@ -416,8 +416,8 @@ control beats included, is read under the new map. The tracker does not
 read sequence numbers to find the switch point, so a failed lane that
 corrupts word 0 does not delay the change. When the first flit under the
 new map passes its CRC and its sequence number differs from the message's,
-``evt_switch_mismatch`` is raised. A map may name a failed lane, whose
-slots then read zero.
+``evt_switch_mismatch`` is raised. A realignment before that flit ends
+drops the check. A map may name a failed lane, whose slots then read zero.
 
 A ``cfg_realign`` request (register REALIGN) takes effect one core cycle
 after its pulse. One that arrives while a message is being received or a

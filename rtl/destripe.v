@@ -15,6 +15,7 @@ module destripe (
   input      [255:0] slot_word,
   input              map_update,
   input      [1:0]   width_next,
+  input      [11:0]  switch_sequence,
 
   output             flit_end,
   output reg         flit_ready,
@@ -143,6 +144,9 @@ module destripe (
       age_count <= age_count + 5'd1;
   end
 
+  // The first flit under a new map is compared with the message's number
+  // as it ends, since a switch one flit later loads the next number before
+  // this flit reaches the CRC check. A realignment drops the comparison.
   always @(posedge clk) begin
     if (!rst_n) begin
       flit_ready  <= 1'b0;
@@ -156,11 +160,11 @@ module destripe (
       if (flit_end) begin
         flit_age    <= (age_count == AGE_MAX) ? AGE_MAX : age_count + 5'd1;
         flit_width  <= width_x2 ? WIDTH_X2 : width_x4 ? WIDTH_X4 : WIDTH_X8;
-        flit_switch <= switch_tag;
+        flit_switch <= switch_tag & (flit[11:0] != switch_sequence);
       end
       if (map_update)
         switch_tag <= 1'b1;
-      else if (flit_end)
+      else if (flit_end || !aligned)
         switch_tag <= 1'b0;
     end
   end

@@ -11,8 +11,7 @@ module flit_check (
   input      [511:0] flit,
   input      [4:0]   age,
   input      [1:0]   width,
-  input              switch_first,
-  input      [11:0]  switch_sequence,
+  input              switch_differs,
 
   output reg         flit_valid,
   output reg [511:0] flit_data,
@@ -90,7 +89,7 @@ module flit_check (
     stage1_share[3] <= share[3];
     stage1_age      <= age;
     stage1_width    <= width;
-    stage1_switch   <= switch_first;
+    stage1_switch   <= switch_differs;
   end
 
   always @(posedge clk) begin
@@ -143,8 +142,7 @@ module flit_check (
     end
     else begin
       stage2_valid    <= stage1_valid;
-      stage2_mismatch <= stage1_valid & stage1_switch & crc_pass &
-                         (flit_sequence != switch_sequence);
+      stage2_mismatch <= stage1_valid & stage1_switch & crc_pass;
       if (stage1_valid) begin
         stage2_kind  <= kind;
         stage2_age   <= stage1_age;

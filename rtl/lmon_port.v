@@ -441,23 +441,24 @@ module lmon_port #(
   );
 
   destripe u_destripe (
-    .clk          (core_clock),
-    .rst_n        (core_reset_n),
-    .scan_en      (scan_en),
-    .aligned      (port_aligned),
-    .beat_valid   (beat_valid),
-    .members      (beat_members),
-    .active_lanes (active_lanes),
-    .lane_sync    (lane_sync),
-    .slot_word    (slot_word),
-    .map_update   (map_update),
-    .width_next   (width_next),
-    .flit_end     (),
-    .flit_ready   (flit_ready),
-    .flit         (flit),
-    .flit_age     (flit_ready_age),
-    .flit_width   (flit_ready_width),
-    .flit_switch  (flit_ready_switch)
+    .clk             (core_clock),
+    .rst_n           (core_reset_n),
+    .scan_en         (scan_en),
+    .aligned         (port_aligned),
+    .beat_valid      (beat_valid),
+    .members         (beat_members),
+    .active_lanes    (active_lanes),
+    .lane_sync       (lane_sync),
+    .slot_word       (slot_word),
+    .map_update      (map_update),
+    .width_next      (width_next),
+    .switch_sequence (switch_sequence),
+    .flit_end        (),
+    .flit_ready      (flit_ready),
+    .flit            (flit),
+    .flit_age        (flit_ready_age),
+    .flit_width      (flit_ready_width),
+    .flit_switch     (flit_ready_switch)
   );
 
   width_tracker u_tracker (
@@ -492,8 +493,7 @@ module lmon_port #(
     .flit                (flit),
     .age                 (flit_ready_age),
     .width               (flit_ready_width),
-    .switch_first        (flit_ready_switch),
-    .switch_sequence     (switch_sequence),
+    .switch_differs      (flit_ready_switch),
     .flit_valid          (flit_valid),
     .flit_data           (flit_data),
     .flit_kind           (flit_kind),

@@ -2092,6 +2092,49 @@ module lmon_tb;
     check_counters(3, FLIT_COUNTERS);
   endtask
 
+  // Pairs of messages on the same lanes: the first switches at once, the
+  // second one flit later. Each first flit carries its own message's number.
+  task automatic switch_pairs(int port);
+    lane_expect(port, EV_WIDTH, width_set(0));
+    for (int pair = 0; pair < 4; pair++) begin
+      bit [23:0] map;
+      map = pair % 2 ? pack_map(7, 6, 5, 4, 3, 2, 1, 0) : pack_map(1, 0, 3, 2, 5, 4, 7, 6);
+      tx[port].send_message(0, map, 0, tx[port].next_seq, 1);
+      tx[port].send_message(0, MAP_IDENTITY, 1, tx[port].next_seq + 12'd1, 1);
+      void'(tx[port].send_new(3));
+    end
+    void'(tx[port].send_gap(1));
+    wait_sent(port);
+    wait_cycles(60);
+    lane_require(port, EV_WIDTH, "two switches one flit apart");
+    lane_expect(port, '0, width_set(0));
+  endtask
+
+  // A REALIGN write held over a lead realigns the port at the switch while
+  // flits keep coming, so the first flit under the new map is lost. The
+  // realignment drops the switch check.
+  task automatic realign_at_switch(int port);
+    int first;
+    lane_expect(port, EV_WIDTH | EV_REALIGN | EV_ALIGNED, 4'b0011);
+    tx[port].send_message(1, map4(4, 5, 6, 7), 3, tx[port].next_seq + 12'd3, 1);
+    first = tx[port].send_new(1);
+    tx[port].send_idle(150);
+    void'(tx[port].send_new(10));
+    tx[port].send_idle(20);
+    tx[port].send_marker();
+    void'(tx[port].send_new(10));
+    void'(tx[port].send_gap(1));
+    wait_flit(port, first);
+    write_realign(4'b0001 << port);
+    wait_flit(port, first + 2);
+    tx[port].realign_at_next_marker();
+    wait_sent(port);
+    wait_cycles(60);
+    lane_require(port, EV_WIDTH | EV_REALIGN | EV_ALIGNED,
+                 "REALIGN held to a switch in mid-traffic");
+    lane_expect(port, '0, width_set(1));
+  endtask
+
   task automatic test_width();
     startup();
     fork
@@ -2111,6 +2154,14 @@ module lmon_tb;
     for (int port = 0; port < PORTS; port++)
       check_counters(port, 8'h5F);
     change_after_core_reset();
+
+    // switch checks
+    fork
+      switch_pairs(0);
+      realign_at_switch(1);
+    join
+    drain();
+    check_status(1, 1, 1, 8'hFF, 8'h00, map4(4, 5, 6, 7));
   endtask
 
   // ==========================================================================
