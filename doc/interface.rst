@@ -412,12 +412,14 @@ that is partly assembled when the message ends is not counted. The new map
 applies from the boundary where the last of these flits ends, or right
 after word 2 of the message when ``lead`` is 0 (``evt_width_change``). From
 that boundary the change is no longer pending, and every later beat,
-control beats included, is read under the new map. The tracker does not
-read sequence numbers to find the switch point, so a failed lane that
-corrupts word 0 does not delay the change. When the first flit under the
-new map passes its CRC and its sequence number differs from the message's,
-``evt_switch_mismatch`` is raised. A realignment before that flit ends
-drops the check. A map may name a failed lane, whose slots then read zero.
+control beats included, is read under the new map. A flit partly assembled
+when a map applies is discarded, and the first data beat under the new map
+starts a flit. The tracker does not read sequence numbers to find the
+switch point, so a failed lane that corrupts word 0 does not delay the
+change. When the first flit under the new map passes its CRC and its
+sequence number differs from the message's, ``evt_switch_mismatch`` is
+raised. A realignment before that flit ends drops the check. A map may name
+a failed lane, whose slots then read zero.
 
 A ``cfg_realign`` request (register REALIGN) takes effect one core cycle
 after its pulse. One that arrives while a message is being received or a

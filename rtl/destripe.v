@@ -87,11 +87,16 @@ module destripe (
     end
   end
 
+  // Framing restarts whenever a map applies. A partly assembled flit is
+  // dropped there. The restart is kept out of the reset term, where it
+  // would load aligned on its path to stat_aligned.
   always @(posedge clk) begin
     if (!rst_n || !aligned)
       beat_index <= 8'd1;
+    else if (map_update || flit_end)
+      beat_index <= 8'd1;
     else if (data_beat)
-      beat_index <= last_beat ? 8'd1 : {beat_index[6:0], 1'b0};
+      beat_index <= {beat_index[6:0], 1'b0};
   end
 
   // ==========================================================================

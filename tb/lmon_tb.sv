@@ -2135,6 +2135,61 @@ module lmon_tb;
     lane_expect(port, '0, width_set(1));
   endtask
 
+  // With the watchdog off, a lane of the x2 map stops during a lead of 15
+  // and the overrun realignment cancels the change to x8 that the link
+  // makes. The port aligns at x2 behind the link and takes 'held' beats of
+  // x8 flits before the link's next message, with lead 0, lands. The flits
+  // after it must come through under its map.
+  task automatic map_in_partial_flit(int port, int held);
+    link_event_t drop;
+    int          first;
+    int          pause_beat;
+
+    lane_expect(port, EV_WIDTH | ev_overrun(8'hFF) | EV_REALIGN | EV_ALIGNED, 4'b0111);
+    tx[port].send_message(2, map2(3, 5), 0, tx[port].next_seq, 1);
+    void'(tx[port].send_new(4));
+    tx[port].send_message(0, MAP_IDENTITY, 15, tx[port].next_seq + 12'd15, 1);
+    first = tx[port].send_new(40);
+    wait_flit(port, first + 2);
+
+    @(posedge rx_clk[8 * port + 3]);
+    #0.1;
+    pause_beat = lane_beat[8 * port + 3];
+    lane_run[8 * port + 3] = 1'b0;
+    drop.kind       = LINK_DROP;
+    drop.lane       = 3;
+    drop.first      = first_flit_from(port, pause_beat - PIPE_BLOCKS - 1) - 1;
+    drop.last       = first_flit_from(port, pause_beat + 1) - 1;
+    drop.stop       = tx[port].last_flit + 1;
+    drop.drop_first = -1;
+    drop.drop_last  = -1;
+    drop.drop_stop  = UNKNOWN;
+    tx[port].realign_at_next_marker();
+    models[port].add_event(drop);
+    mark_stalled(port, pause_beat - PIPE_BLOCKS - 1);
+    mark_uncertain(port, 200.0);
+    wait_cycles(150);
+    lane_run[8 * port + 3] = 1'b1;
+
+    // port at x2 on lanes 3 and 5, link at x8
+    wait_sent(port);
+    tx[port].send_idle(20);
+    tx[port].send_marker();
+    first = tx[port].send_new(held / 2);
+    drop.first = first - 1;
+    drop.last  = first - 1;
+    drop.stop  = first + held / 2;
+    models[port].add_event(drop);
+    tx[port].send_message(0, pack_map(7, 6, 5, 4, 3, 2, 1, 0), 0, tx[port].next_seq, 1);
+    void'(tx[port].send_new(10));
+    void'(tx[port].send_gap(1));
+    wait_sent(port);
+    wait_cycles(80);
+    lane_require(port, EV_WIDTH | EV_REALIGN | EV_ALIGNED,
+                 $sformatf("lead 0 over %0d beats of an x2 flit", held));
+    lane_expect(port, '0, width_set(0));
+  endtask
+
   task automatic test_width();
     startup();
     fork
@@ -2155,13 +2210,22 @@ module lmon_tb;
       check_counters(port, 8'h5F);
     change_after_core_reset();
 
-    // switch checks
+    // switch checks and map changes inside a flit
+    reg_write_word(ADDR_STALL_LIMIT, 32'd0);
     fork
-      switch_pairs(0);
-      realign_at_switch(1);
+      begin
+        switch_pairs(0);
+        map_in_partial_flit(0, 2);
+      end
+      begin
+        realign_at_switch(1);
+        map_in_partial_flit(1, 4);
+      end
+      map_in_partial_flit(2, 6);
     join
+    reg_write_word(ADDR_STALL_LIMIT, STALL_RESET);
     drain();
-    check_status(1, 1, 1, 8'hFF, 8'h00, map4(4, 5, 6, 7));
+    check_status(2, 1, 0, 8'hFF, 8'h00, pack_map(7, 6, 5, 4, 3, 2, 1, 0));
   endtask
 
   // ==========================================================================
