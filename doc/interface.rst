@@ -293,7 +293,12 @@ A beat is a control beat when, among the lanes of the active map that are
 in the read set, at least half carry a control header. When no lane of the
 active map is in the read set, every beat is a control beat. Control beats
 carry markers, messages and idles, and never count as flit beats. Every
-other beat is a data beat.
+other beat is a data beat. A beat in which every lane read carries a marker
+is a marker beat. While the port is aligned, a marker beat discards a
+partly assembled flit and the first data beat after it starts a flit, as
+after an alignment. A header misread on a lane of the map can move the
+port's flit boundary against the link's, and the flits assembled across it
+then fail their CRC up to the next marker.
 
 A flit is 16 words. At width *W* (8, 4 or 2) its word *w* is carried by
 beat *w* / *W* (integer division) of the flit, in logical slot *w* mod

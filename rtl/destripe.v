@@ -8,6 +8,8 @@ module destripe (
   input              scan_en,
 
   input              aligned,
+  input      [7:0]   keep,
+  input      [7:0]   head_marker,
   input              beat_valid,
   input      [7:0]   members,
   input      [7:0]   active_lanes,
@@ -59,6 +61,16 @@ module destripe (
 
   wire data_beat = aligned & beat_valid & ~control_beat;
 
+  // A marker beat has a marker on every lane that was read with it. The
+  // head flags are registered along with the read.
+  reg marker_read;
+
+  always @(posedge clk) begin
+    marker_read <= &(~keep | head_marker);
+  end
+
+  wire marker_beat = beat_valid & marker_read;
+
   // ==========================================================================
   // Width and beat position
   // ==========================================================================
@@ -87,13 +99,14 @@ module destripe (
     end
   end
 
-  // Framing restarts whenever a map applies. A partly assembled flit is
-  // dropped there. The restart is kept out of the reset term, where it
-  // would load aligned on its path to stat_aligned.
+  // Framing restarts at every marker beat and whenever a map applies. A
+  // partly assembled flit is dropped there, so a misread header costs
+  // flits only up to the next marker. The restarts are kept out of the
+  // reset term, where they would load aligned on its path to stat_aligned.
   always @(posedge clk) begin
     if (!rst_n || !aligned)
       beat_index <= 8'd1;
-    else if (map_update || flit_end)
+    else if (marker_beat || map_update || flit_end)
       beat_index <= 8'd1;
     else if (data_beat)
       beat_index <= {beat_index[6:0], 1'b0};

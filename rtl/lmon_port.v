@@ -445,6 +445,8 @@ module lmon_port #(
     .rst_n           (core_reset_n),
     .scan_en         (scan_en),
     .aligned         (port_aligned),
+    .keep            (lane_keep),
+    .head_marker     (lane_marker),
     .beat_valid      (beat_valid),
     .members         (beat_members),
     .active_lanes    (active_lanes),

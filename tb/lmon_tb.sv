@@ -2135,6 +2135,84 @@ module lmon_tb;
     lane_expect(port, '0, width_set(1));
   endtask
 
+  // Flits 'first' to first + sent - 1 reach the port as the x2 flits that
+  // 'beats' make up, eight to a flit, and fail their CRC. The beats left
+  // over are dropped at the next marker, and the flits they came from are
+  // lost.
+  task automatic slipped_flits(int port, int first, int sent, bit [63:0] beats [$]);
+    for (int index = first; index < first + sent; index++) begin
+      wait_flit(port, index);
+      if (8 * (index - first + 1) <= beats.size()) begin
+        flit_t flit;
+        for (int beat = 0; beat < 8; beat++)
+          flit[64*beat +: 64] = beats[8 * (index - first) + beat];
+        models[port].log[index].data  = flit;
+        models[port].log[index].exact = 0;
+      end else
+        models[port].log[index].deliver = 0;
+    end
+  endtask
+
+  // At x2 on lanes 4 and 6, a data beat in mid-flit whose lane 4 header is
+  // received as 10 is a control beat, and a marker beat with data headers
+  // on both lanes is a data beat. Each moves the port's flit boundary by a
+  // beat until the next marker.
+  task automatic header_slips(int port);
+    bit [63:0] beats [$];
+    bit [11:0] seq;
+    flit_t     flit;
+    int        first;
+    int        beat;
+
+    lane_expect(port, EV_WIDTH, 4'b0101);
+    tx[port].send_message(2, map2(4, 6), 0, tx[port].next_seq, 1);
+    void'(tx[port].send_new(4));
+    wait_sent(port);
+    wait_cycles(40);
+    lane_require(port, EV_WIDTH, "x8 to x2");
+    lane_expect(port, '0, width_set(2));
+
+    // a data word read as a control word, of a type that has no meaning
+    seq   = tx[port].next_seq;
+    first = tx[port].send_new(1);
+    flit  = tx[port].sent[int'(seq)];
+    beat  = 3;
+    while (flit[64*beat + 24 +: 8] inside {TYPE_MARKER, TYPE_MSG0, TYPE_MSG1, TYPE_MSG2})
+      beat++;
+    tx[port].item_header(8'h10, beat, SYNC_CONTROL);
+    void'(tx[port].send_new(2));
+    for (int index = 0; index < 3; index++) begin
+      flit = tx[port].sent[int'(seq + 12'(index))];
+      for (int b = 0; b < 8; b++)
+        if (index != 0 || b != beat)
+          beats.push_back(flit[64*b +: 64]);
+    end
+    tx[port].send_marker();
+    void'(tx[port].send_new(4));
+    void'(tx[port].send_gap(1));
+    slipped_flits(port, first, 3, beats);
+    wait_sent(port);
+
+    // a marker read as a data beat
+    beats.delete();
+    tx[port].send_marker();
+    tx[port].item_header(8'h50, 0, SYNC_DATA);
+    seq   = tx[port].next_seq;
+    first = tx[port].send_new(2);
+    beats.push_back({2{TYPE_MARKER, 24'd0}});
+    for (int index = 0; index < 2; index++) begin
+      flit = tx[port].sent[int'(seq + 12'(index))];
+      for (int b = 0; b < 8; b++)
+        beats.push_back(flit[64*b +: 64]);
+    end
+    tx[port].send_marker();
+    void'(tx[port].send_new(4));
+    void'(tx[port].send_gap(1));
+    slipped_flits(port, first, 2, beats);
+    wait_sent(port);
+    wait_cycles(40);
+  endtask
+
   // With the watchdog off, a lane of the x2 map stops during a lead of 15
   // and the overrun realignment cancels the change to x8 that the link
   // makes. The port aligns at x2 behind the link and takes 'held' beats of
@@ -2210,7 +2288,7 @@ module lmon_tb;
       check_counters(port, 8'h5F);
     change_after_core_reset();
 
-    // switch checks and map changes inside a flit
+    // switch checks, map changes inside a flit and slipped flit boundaries
     reg_write_word(ADDR_STALL_LIMIT, 32'd0);
     fork
       begin
@@ -2222,10 +2300,13 @@ module lmon_tb;
         map_in_partial_flit(1, 4);
       end
       map_in_partial_flit(2, 6);
+      header_slips(3);
     join
     reg_write_word(ADDR_STALL_LIMIT, STALL_RESET);
     drain();
     check_status(2, 1, 0, 8'hFF, 8'h00, pack_map(7, 6, 5, 4, 3, 2, 1, 0));
+    check_status(3, 1, 2, 8'hFF, 8'h00, map2(4, 6));
+    check_counters(3, 8'h0C);
   endtask
 
   // ==========================================================================

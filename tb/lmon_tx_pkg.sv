@@ -39,6 +39,9 @@ package lmon_tx_pkg;
     bit        new_epoch;
     bit [7:0]  bad_lanes;
     int        bad_period;
+    bit [7:0]  header_lanes;
+    int        header_beat;
+    bit [1:0]  header_sync;
   } item_t;
 
   // ==========================================================================
@@ -262,6 +265,16 @@ package lmon_tx_pkg;
       items.push_back(item);
     endfunction
 
+    // last queued flit or marker: header 'sync' on 'lanes' in one beat
+    function void item_header(bit [7:0] lanes, int beat, bit [1:0] sync);
+      item_t item;
+      item = items.pop_back();
+      item.header_lanes = lanes;
+      item.header_beat  = beat;
+      item.header_sync  = sync;
+      items.push_back(item);
+    endfunction
+
     function int queued();
       int total;
       total = items.size() + (busy ? 1 : 0);
@@ -304,6 +317,8 @@ package lmon_tx_pkg;
     endfunction
 
     function void push_block(int lane, block_t b);
+      if (busy && current.header_lanes[lane] && current_beat == current.header_beat)
+        b.sync = current.header_sync;
       if (bad_header[lane] > 0) begin
         b.sync = 2'b00;
         bad_header[lane]--;
