@@ -261,6 +261,12 @@ lane holds a marker, the markers are read as one beat and lockstep reads
 begin (``evt_aligned``). The first data beat after that marker starts a
 flit. A partly assembled flit is discarded at realignment.
 
+A lane clock that stops for eight or more of its cycles leaves the last
+two words taken before the stop in the lane, and they are written when the
+clock returns. Neither of them counts as a marker, so the port never
+aligns, and the lane never joins (section 5.3), on a marker taken before
+the stop.
+
 A skew of up to ``DEPTH`` - 5 words between the first and the last marker
 is always absorbed. A skew of ``DEPTH`` - 3 words or more is always
 reported as ``evt_skew`` and starts a new realignment. Because the

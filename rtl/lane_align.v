@@ -8,9 +8,10 @@ module lane_align (
   input      [31:0] rx_data,
   input      [1:0]  rx_sync,
   input             writing,
+  input             marker_enable,
   output reg        locked,
   output reg        write_valid,
-  output reg [34:0] write_entry
+  output     [34:0] write_entry
 );
 
   localparam [1:0] SYNC_CONTROL  = 2'b10;
@@ -90,8 +91,16 @@ module lane_align (
     end
   end
 
+  reg [34:0] entry;
+
   always @(posedge clk) begin
-    write_entry <= {marker, sync_in, data_in};
+    entry <= {marker, sync_in, data_in};
   end
+
+  // A stopped lane clock leaves two words from before the stop in the input
+  // register and this stage, and the clock's return writes them. Their
+  // marker flag is masked while marker_enable is low, because the core side
+  // may have emptied the buffer meanwhile and would align on them.
+  assign write_entry = {entry[34] & marker_enable, entry[33:0]};
 
 endmodule

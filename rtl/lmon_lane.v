@@ -70,16 +70,18 @@ module lmon_lane #(
   wire        write_valid;
   wire [34:0] write_entry;
   wire        writing;
+  wire        marker_enable;
 
   lane_align u_align (
-    .clk         (lane_clk),
-    .rst_n       (lane_rst_n),
-    .rx_data     (rx_data),
-    .rx_sync     (rx_sync),
-    .writing     (writing),
-    .locked      (lane_locked),
-    .write_valid (write_valid),
-    .write_entry (write_entry)
+    .clk           (lane_clk),
+    .rst_n         (lane_rst_n),
+    .rx_data       (rx_data),
+    .rx_sync       (rx_sync),
+    .writing       (writing),
+    .marker_enable (marker_enable),
+    .locked        (lane_locked),
+    .write_valid   (write_valid),
+    .write_entry   (write_entry)
   );
 
   sync_cell #(.WIDTH(1)) u_lock_sync (
@@ -112,6 +114,40 @@ module lmon_lane #(
     .overrun     (overrun),
     .moved       (moved),
     .read_word   (read_word)
+  );
+
+  // ==========================================================================
+  // Stopped lane clock
+  // ==========================================================================
+
+  // A locked lane writes on every lane edge, so its synchronized write
+  // pointer never stands still for two core cycles while its clock runs.
+  // When it does, stop_seen_n clears u_stop_sync at once, without a lane
+  // edge, and the aligner masks the marker flag of the two words it took
+  // before the stop. A two-stage synchronizer would pass the request only
+  // after those words had been written.
+  reg [1:0] still_cycles;
+  reg       stop_seen_n;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n || !locked || moved)
+      still_cycles <= 2'd0;
+    else if (still_cycles != 2'd2)
+      still_cycles <= still_cycles + 2'd1;
+  end
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n)
+      stop_seen_n <= 1'b1;
+    else
+      stop_seen_n <= ~(locked & ~moved & (still_cycles == 2'd1));
+  end
+
+  reset_sync u_stop_sync (
+    .clk       (lane_clk),
+    .arst_n    (stop_seen_n),
+    .test_mode (test_mode),
+    .rst_n     (marker_enable)
   );
 
 endmodule

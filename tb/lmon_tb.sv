@@ -2504,8 +2504,70 @@ module lmon_tb;
     end
   endtask
 
+  // With the watchdog off, a lane clock stops 'after' blocks past the block
+  // that carried a marker, so that the marker is still in the lane's input
+  // register (0) or write stage (1). The other lanes overrun and then
+  // realign at every marker with a skew error. The clock returns 'delay'
+  // blocks after the other lanes have taken a marker, and the port must
+  // align at a later marker, never at the one that the lane took before the
+  // stop.
+  task automatic stop_after_marker(int port, int lane, int after, int delay);
+    int i;
+    int other;
+    int marker;
+
+    i     = 8 * port + lane;
+    other = 8 * port + (lane + 4) % 8;
+    lane_expect(port, EV_REALIGN | EV_ALIGNED | EV_SKEW | ev_overrun(~(8'd1 << lane)),
+                width_set(0));
+    marker = tx[port].marker_beat;
+    tx[port].send_idle(20);
+    tx[port].send_marker();
+    tx[port].send_idle(20);
+    do
+      @(posedge rx_clk[i]);
+    while (tx[port].marker_beat == marker || lane_beat[i] != tx[port].marker_beat);
+    repeat (after) @(posedge rx_clk[i]);
+    #0.1;
+    lane_run[i] = 1'b0;
+    tx[port].read_set[lane] = 1'b0;
+    tx[port].realign_at_next_marker();
+    tx[port].marker_interval = 64;
+
+    wait_cycles(400);
+    marker = tx[port].marker_beat;
+    do
+      @(posedge rx_clk[other]);
+    while (tx[port].marker_beat == marker || lane_beat[other] != tx[port].marker_beat);
+    repeat (delay) @(posedge rx_clk[other]);
+    lane_run[i] = 1'b1;
+    tx[port].read_set[lane] = 1'b1;
+
+    // the next marker aligns the port, then flits with records follow
+    wait_cycles(150);
+    tx[port].marker_interval = 0;
+    gap_series(port, 6, 2);
+  endtask
+
   task automatic test_failover();
     startup();
+
+    // markers taken before a lane clock stopped, with the watchdog off
+    reg_write_word(ADDR_STALL_LIMIT, 32'd0);
+    fork
+      stop_after_marker(0, 5, 0, 3);
+      stop_after_marker(1, 2, 1, 3);
+      stop_after_marker(2, 7, 0, 2);
+      stop_after_marker(3, 0, 1, 2);
+    join
+    drain();
+    for (int port = 0; port < PORTS; port++) begin
+      lane_require(port, EV_SKEW | EV_ALIGNED, "alignment after a lane clock stopped past a marker");
+      lane_expect(port, '0, width_set(0));
+      check_status(port, 1, 0, 8'hFF, 8'h00, MAP_IDENTITY);
+      check_counters(port, 8'h04);
+    end
+
     // A running lane never leaves two core cycles without a write, so a limit
     // of two fails only a stopped lane, and fails it before the others fill.
     reg_write_word(ADDR_STALL_LIMIT, 32'd2);
