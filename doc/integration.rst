@@ -250,12 +250,12 @@ No order between the resets is required, and each may be asserted alone,
 in traffic too. At power-up the chip asserts every reset, starts core_clk
 and reg_clk, holds each reset for its minimum length and releases them in
 any order. Lanes need no reset for alignment, because a lane gains block
-lock on its own data. A lane whose clock stops during a core reset is
-emptied and rejoins at a marker when its clock returns. It keeps block
-lock, but shows its lock lost (``evt_lock_lost``) for two cycles of its
-lane clock while its pointers are cleared. ``trace_valid`` is low from the
-first core_clk edge after ``core_rst_n`` is asserted until the synchronizer
-delay after its release has passed.
+lock on its own data. A lane whose clock has not run since power-up, or
+stops during a core reset, is shown unlocked and empty until two cycles of
+its clock have cleared its write pointer. Its aligner keeps block lock, and
+the lane then joins at a marker. ``trace_valid`` is low from the first
+core_clk edge after ``core_rst_n`` is asserted until the synchronizer delay
+after its release has passed.
 
 6. Supply
 =========

@@ -81,10 +81,10 @@ reg_rst_n                  4 cycles of reg_clk         Clears the register-port 
                                                        acknowledge already on reg_ack finishes its cycle.
 =========================  ==========================  ===================================================
 
-A lane whose clock is stopped during a core reset is emptied and rejoins at
-a marker when its clock returns. It keeps block lock, but shows its lock
-lost (``evt_lock_lost``) for two cycles of its lane clock while its pointers
-are cleared.
+A lane whose clock is stopped during a core reset, or has not run since
+power-up, is shown unlocked (``stat_locked`` and STATUS) and empty until
+two cycles of its clock have cleared its write pointer. Its aligner keeps
+block lock, and the lane then joins at a marker.
 
 No interface accepts a transfer while the logic behind it is in reset:
 

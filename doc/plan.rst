@@ -503,10 +503,13 @@ that lane's aligner and stops its writes until it regains lock. The reader
 then empties the buffer by taking the synchronized write pointer as its
 read pointer, and the lane joins at the next marker. A core reset clears
 both pointers of every lane whose clock runs, the write pointer through a
-synchronized copy of the reset in the lane domain. A lane whose clock was
-stopped during a core reset is emptied and joins in the same way when its
-clock returns. No interface accepts a transfer while the logic behind it
-is in reset.
+synchronized copy of the reset in the lane domain. The release of that
+copy returns to core_clk through a ``sync_cell``, and until it arrives the
+core side keeps the lane's lock synchronizer and the read side of its
+buffer in reset. A lane whose clock was stopped during a core reset, or
+has not run since power-up, is therefore seen as unlocked and empty until
+its clock has cleared the write pointer, and then joins in the same way.
+No interface accepts a transfer while the logic behind it is in reset.
 
 The minimum lengths are given in the interface datasheet, section 2. The
 core reset's 16 cycles cover its own synchronizer (two cycles), the copy

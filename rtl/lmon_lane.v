@@ -62,6 +62,21 @@ module lmon_lane #(
     .rst_n     (pointer_rst_n)
   );
 
+  // A lane whose clock has not run since power-up or since the last core
+  // reset still holds the lock flag, write pointer and entries of that time.
+  // The core side keeps its lock synchronizer and the read side of the
+  // buffer in reset until the lane's copy of the reset has been released,
+  // which clears the write pointer first.
+  wire pointer_cleared;
+  wire read_rst_n = core_rst_n & pointer_cleared;
+
+  sync_cell #(.WIDTH(1)) u_clear_sync (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .d     (pointer_rst_n),
+    .q     (pointer_cleared)
+  );
+
   // ==========================================================================
   // Aligner
   // ==========================================================================
@@ -86,7 +101,7 @@ module lmon_lane #(
 
   sync_cell #(.WIDTH(1)) u_lock_sync (
     .clk   (core_clk),
-    .rst_n (core_rst_n),
+    .rst_n (read_rst_n),
     .d     (lane_locked),
     .q     (locked)
   );
@@ -103,7 +118,7 @@ module lmon_lane #(
     .write_entry (write_entry),
     .writing     (writing),
     .read_clk    (core_clk),
-    .read_rst_n  (core_rst_n),
+    .read_rst_n  (read_rst_n),
     .advance     (advance),
     .follow      (follow),
     .load        (load),

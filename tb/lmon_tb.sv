@@ -3214,10 +3214,92 @@ module lmon_tb;
   // Test: resets from a random start state
   // ==========================================================================
 
-  // The run starts from random register contents. Every reset is applied
-  // together at its minimum length, then each alone in mid-traffic.
+  // Power-up with the lane clocks of one port stopped. Every reset is
+  // asserted, and the lane resets of that port are released before its
+  // clocks start. Until then the port must show no lock and no alignment.
+  // The clocks then start with idles and a marker, and the port must align
+  // once, with no lock lost and no flit.
+  task automatic stopped_from_power_up(int port);
+    // the lane drivers set lane_run at time 0, so the stop comes a step later
+    #1;
+    for (int p = 0; p < PORTS; p++) begin
+      lane_period[p]     = LANE_NS;
+      models[p]          = new(p);
+      tx[p]              = new(p, models[p]);
+      fits[p]            = new();
+      lane_allow[p]      = EV_REALIGN | EV_ALIGNED;
+      lane_widths[p]     = width_set(0);
+      lane_seen[p]       = '0;
+      aligned_records[p] = 0;
+      // the phases of startup, which the lane drivers keep for the whole run
+      for (int lane = 0; lane < 8; lane++)
+        lane_phase[8 * p + lane] = ((lane + 3 * p) % 8) * LANE_NS / 8.0;
+    end
+    for (int lane = 0; lane < 8; lane++)
+      lane_run[8 * port + lane] = 1'b0;
+
+    // The resets are driven high and then low, because the simulator applies
+    // an asynchronous reset only on its edge and no lane clock runs here.
+    core_rst_n  = 1'b1;
+    reg_rst_n   = 1'b1;
+    trace_ready = 1'b1;
+    reg_req     = 1'b0;
+    reg_write   = 1'b0;
+    reg_addr    = '0;
+    reg_wdata   = '0;
+    scan_clk    = 1'b0;
+    scan_en     = 1'b0;
+    test_mode   = 1'b0;
+    scan_in     = '0;
+    foreach (rx_rst_n[i])
+      rx_rst_n[i] = 1'b1;
+    #1;
+    core_rst_n = 1'b0;
+    reg_rst_n  = 1'b0;
+    foreach (rx_rst_n[i])
+      rx_rst_n[i] = 1'b0;
+    clocks_go = 1;
+    fork
+      begin
+        repeat (16) @(negedge core_clk);
+        foreach (rx_rst_n[i])
+          rx_rst_n[i] = 1'b1;
+        core_rst_n   = 1'b1;
+        core_release = $realtime;
+      end
+      begin
+        repeat (4) @(negedge reg_clk);
+        reg_rst_n = 1'b1;
+      end
+    join
+    core_checking = 1;
+    reg_checking  = 1;
+
+    wait_cycles(300);
+    reg_expect(port_addr(port, OFFSET_STATUS), {8'd0, 8'hFF, 8'h00, 8'h00},
+               $sformatf("port %0d STATUS before its lane clocks have run", port));
+    for (int lane = 0; lane < 8; lane++)
+      lane_run[8 * port + lane] = 1'b1;
+    tx[port].send_idle(40);
+    tx[port].send_marker();
+    wait_sent(port);
+    wait_cycles(60);
+    lane_require(port, EV_ALIGNED, "alignment once the lane clocks have started");
+    if (aligned_records[port] != 1)
+      fail($sformatf("port %0d: %0d aligned events after its lane clocks started", port,
+                     aligned_records[port]));
+    reg_expect(port_addr(port, OFFSET_STATUS), {8'd0, 8'h00, 8'hFF, 8'h01},
+               $sformatf("port %0d STATUS after its lane clocks have started", port));
+    drain();
+  endtask
+
+
+  // The run starts from random register contents, with the lane clocks of
+  // port 2 stopped through the first resets. Every reset is then applied
+  // together at its minimum length, and each alone in mid-traffic.
   task automatic test_reset_start();
     bit [31:0] value;
+    stopped_from_power_up(2);
     startup(-1000, 1, 1.0, 1);
     reg_expect(ADDR_ID, ID_VALUE, "ID after the first reset");
     reg_expect(ADDR_CONTROL, CONTROL_RESET, "CONTROL after the first reset");
