@@ -585,6 +585,7 @@ S + 1      access decoded
 S + 2      write pulse, CONTROL loaded at the end of the cycle
 S + 3      new CONTROL value holds (port enable, trace enable, match filter)
 S + 4      new port enable at the partitions' ``cfg_enable`` inputs
+S + 5      new port enable acts in the partitions, which register it
 =========  ====================================================================
 
 A flit record made in cycle S + 3 or later, that is for a flit with

@@ -39,6 +39,21 @@ module deskew_ctrl #(
 );
 
   // ==========================================================================
+  // Port enable
+  // ==========================================================================
+
+  // The top drives cfg_enable half a period into the cycle, too late for
+  // the read-pointer logic behind it, so it is registered first.
+  reg enable;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      enable <= 1'b0;
+    else
+      enable <= cfg_enable;
+  end
+
+  // ==========================================================================
   // Lane state
   // ==========================================================================
 
@@ -52,7 +67,7 @@ module deskew_ctrl #(
   reg        skew_flag;
   reg        align_go;
 
-  wire [7:0] eligible = {8{cfg_enable}} & locked & ~stall_failed;
+  wire [7:0] eligible = {8{enable}} & locked & ~stall_failed;
   wire [7:0] holding  = has_word & head_marker;
   wire [7:0] reading  = in_set & eligible;
 
@@ -67,11 +82,11 @@ module deskew_ctrl #(
   reg  realign_request;
 
   wire any_member  = |in_set;
-  wire realign_now = cfg_enable & ((realign_request & ~change_busy) | skew_flag |
+  wire realign_now = enable & ((realign_request & ~change_busy) | skew_flag |
                                    (aligned & (|(overrun_flag & active_lanes) | ~any_member)));
 
   always @(posedge clk) begin
-    if (!rst_n || !cfg_enable)
+    if (!rst_n || !enable)
       realign_request <= 1'b0;
     else if (cfg_realign)
       realign_request <= 1'b1;
@@ -176,14 +191,14 @@ module deskew_ctrl #(
       evt_aligned  <= 1'b0;
     end
     else begin
-      if (!cfg_enable || realign_now)
+      if (!enable || realign_now)
         aligned <= 1'b0;
       else if (align_read)
         aligned <= 1'b1;
 
-      align_go     <= cfg_enable & ~realign_now & ~aligned & ~align_go &
+      align_go     <= enable & ~realign_now & ~aligned & ~align_go &
                       any_eligible & all_holding & ~skew_seen;
-      skew_flag    <= cfg_enable & ~realign_now & ~aligned & ~align_go & skew_seen;
+      skew_flag    <= enable & ~realign_now & ~aligned & ~align_go & skew_seen;
       overrun_flag <= in_set & overrun & ~overrun_flag & ~{8{realign_now}};
       beat_valid   <= load;
       evt_realign  <= realign_now;
