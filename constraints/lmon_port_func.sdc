@@ -124,6 +124,15 @@ set lane_sync [data_pins [clocked_registers rx_clk_* $first_stage]]
 set_max_delay 600 -ignore_clock_latency -from [get_clocks core_clk] -to $lane_sync
 set_false_path -hold -from [get_clocks core_clk] -to $lane_sync
 
+# When a locked lane's write pointer stands still, a core_clk flip-flop
+# clears that lane's stop synchronizer through its asynchronous reset, so
+# that the clear lands while the lane clock is stopped. The release is
+# retimed by the synchronizer's two lane-clock stages. Bounded as the read
+# pointers, with no removal check.
+set stop_clear [get_pins u_lane*.u_stop_sync.stage*/RESETN]
+set_max_delay 600 -ignore_clock_latency -from [get_clocks core_clk] -to $stop_clear
+set_false_path -hold -from [get_clocks core_clk] -to $stop_clear
+
 # ----------------------------------------------------------------------------
 # Scan ports
 # ----------------------------------------------------------------------------

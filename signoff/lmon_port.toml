@@ -86,6 +86,17 @@ from   = ["u_lane*.u_align.locked"]
 reason = "block lock of each lane into core_clk, two stages in sync_cell"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["u_lane*.u_core_reset.stage*"]
+reason = "release of each lane's copy of the core reset back into core_clk, two stages in sync_cell, which holds the lane's read side in reset until the lane clock has cleared its write pointer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_lane*.stop_seen_n"]
+modes  = ["func"]
+reason = "core_clk flip-flop that clears a stopped lane's stop synchronizer at once, released through reset_sync on the lane clock"
+
+[[crossing]]
 scheme = "qualified"
 from   = ["u_lane*.u_buffer.g_entry*"]
 reason = "buffer entries reach core_clk registers and clock gates only behind the synchronized write pointer, each lane's head masked by its keep or has_word"
