@@ -250,7 +250,11 @@ ran against the datasheet and the RTL, after the plan was fixed.
      - high
      - STALL_LIMIT resets to 4, which fails a stopped lane before the
        other buffers fill. A running lane never misses two cycles in a row.
-     - ``+test=failover``; ``+test=regs`` (reset value)
+       At limits up to ``DEPTH`` - 5 a lane of the read set with no word is
+       also failed as soon as another holds ``DEPTH`` - 3 words, so that a
+       lane that leads by up to ``DEPTH`` - 5 words does not overrun first.
+     - ``+test=failover`` (with a spare lane stopped beside a lane four to
+       seven blocks ahead); ``+test=regs`` (reset value)
    * - M4
      - A register request in the first cycle that the datasheet allows
        after reg_rst_n rises is never acknowledged, because the register
@@ -309,9 +313,9 @@ ran against the datasheet and the RTL, after the plan was fixed.
        out), the overrun flag of a lane outside the read set needs a write
        pointer value at a clock stop that the pins do not set, and a lane
        that writes early is still followed by its reader. The join hold of
-       M6 drew three survivors. A hold that never times out shows only
-       with a lane five to eight words behind the read set, which no case
-       has. A hold switched off on one port of the top, and the gap case
+       M6 drew three survivors. The hold now ends only at the skew
+       limit, and the late-lane case puts a lane three to six blocks
+       behind the read set. A hold switched off on one port of the top, and the gap case
        whose head slot left slot 91 to the other bound, led to the late
        lane on every port and the gap from a head in slot 0.
      - ``+test=width`` (E2 beside E1 in a first beat); ``+test=replay``

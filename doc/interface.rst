@@ -442,9 +442,10 @@ A realignment caused by an overrun of a lane of the active map cancels a
 pending change and keeps the old map, because words were lost and the lead
 can no longer be counted. Setting ``cfg_enable`` to 0 also cancels a
 pending change and keeps the old map. If the link switched meanwhile, the
-port destripes under the old map, every flit fails its CRC, and the map is
-corrected only by the next accepted message. Markers carry no map, so this
-case cannot be recovered sooner.
+port destripes under the old map and the map is corrected only by the next
+accepted message. Until then every flit fails its CRC, or, under a map
+wider than the link's, no flit ends. Markers carry no map, so this case
+cannot be recovered sooner.
 
 7. Top operation
 ================

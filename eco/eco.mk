@@ -1,10 +1,9 @@
 # ============================================================================
 # eco.mk : patched testbench copy for the match filter
 # ============================================================================
-# tb/ and model/ stay frozen at release 1.2, and the match filter's bench
-# and model change stays a patch in eco/match_filter. make copies them
-# under the build folder and applies it, and the benches of both levels
-# read the copy.
+# The match filter's bench and model change is a patch in eco/match_filter.
+# make copies tb/ and model/ under the build folder and applies it, and the
+# benches of both levels read the copy.
 
 BUILD          ?= build
 
