@@ -119,7 +119,7 @@ set_max_delay 1000 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
 # A partition's own constraints give its lane reset pins 500 ps to their
-# synchronizers and hold core_rst_n to 300 ps. Its timing view counts its
+# synchronizers and hold core_rst_n to 200 ps. Its timing view counts its
 # clock insertion against that, which the bound above ignores, so the top's
 # share ends at the partition pins 500 ps after the ports. Without it the
 # top's part grew to 717 ps and the flat hierarchy missed the bound by

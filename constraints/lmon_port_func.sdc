@@ -86,14 +86,11 @@ set_false_path -hold -from $reset_inputs
 
 # The timing view gives core_rst_n an arc to each clock whose synchronizer
 # it reaches, of that path's delay less the clock's insertion, which the
-# top adds to its own 500 ps. Shift removal padding once took the path to
-# the core domain's synchronizer to 472 ps and its arc to 265 ps, and the
-# top missed its bound by 101 ps (top-30). Bounded at 350 ps, the paths to
-# the lanes' copies of the core reset still gave arcs of up to 174 ps, and
-# the top's sign-off missed by 5 ps at u_port0 (top-32), so every path
-# from core_rst_n to a synchronizer is held to 300 ps.
+# top adds to its own 500 ps. The top's path to the farthest partition
+# takes most of that share, so every path from core_rst_n to a synchronizer
+# is held to 200 ps, which keeps those arcs near zero.
 set core_reset_sync [get_pins {u_core_reset.stage*/RESETN u_lane*.u_core_reset.stage*/RESETN}]
-set_max_delay 300 -ignore_clock_latency -from [get_ports core_rst_n] -to $core_reset_sync
+set_max_delay 200 -ignore_clock_latency -from [get_ports core_rst_n] -to $core_reset_sync
 
 # ----------------------------------------------------------------------------
 # Lane to core crossings
