@@ -58,6 +58,34 @@ Release 1.3 added the match filter as an ECO on release 1.2's top, with
 127 cells added, 9 removed and none moved, and the partition of release
 1.2. The tables of this datasheet are taken from the release 1.4 run.
 
+1.2 Release 1.5
+---------------
+
+Release 1.5 puts clock gates on the partition's idle registers and mends
+faults of the partition's realignment, joining, watchdog, width tracking
+and framing and of the top's loss records (record "Partition and trace
+merge mends (release 1.5)"), in new layouts of both levels. The chip sees
+the changes below against release 1.4.
+
+=============================  ================================================
+Item                           Release 1.5 against release 1.4
+=============================  ================================================
+function                       as the interface datasheet's revision table
+                               lists; no port, register or field is added
+port enable                    each partition registers ``cfg_enable``, so a
+                               CONTROL write's port enable acts one core
+                               cycle after it reaches the partition
+lanes at power-up              a lane whose clock has not run since power-up
+                               is shown unlocked and empty; lanes still need
+                               no reset for alignment
+partition                      new layout, abstract and timing views; the
+                               core reset's paths to its synchronizers are
+                               held to 200 ps
+ports, outline, pin order      unchanged
+top's views                    GDS, LEF, Liberty, netlist, SPEF and SDC
+                               written anew
+=============================  ================================================
+
 2. Outline and pins
 ===================
 

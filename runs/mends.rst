@@ -1,0 +1,96 @@
+.. ==========================================================================
+.. mends.rst : partition and trace merge mends, and their layouts
+.. ==========================================================================
+
+==========================================================
+Partition and trace merge mends (release 1.5)
+==========================================================
+
+1. Faults and mends
+===================
+
+Directed and random cases against the RTL of release 1.4 with the
+partition's clock gates (commit e3160d4) showed thirteen faults in the
+partition's realignment, joining, watchdog, width tracking and framing,
+and in the top's trace merge. Each was mended at its cause, and each has a
+case in the testbench that fails on the RTL of e3160d4 and passes after
+the mend, but for fault 5 (below). The commit of each mend gives the input,
+what came out and the cause; the table lists the rule of the interface
+datasheet that each broke, the mend and the case.
+
+====  =====================  =========================================  ===============================  ============
+No.   Rule (section)         Mend                                       Case                             Run
+====  =====================  =========================================  ===============================  ============
+1     skew absorbed (5.2)    a realignment keeps the read pointers, so  ``realign_sweep``: 40 REALIGN    skew
+                             every lane searches on from the same beat  writes around markers, a lane
+                                                                        four to six blocks behind
+2     change applies (6.3)   the tracker counts the lead itself, on     ``change_after_cancel``,         width
+                             the lanes that carried word 2              ``change_after_core_reset``
+3     late lane rejoins      the join hold ends only at the skew limit  ``late_join`` with the lane      reset_lane
+      (5.3)                                                             three to six blocks behind
+4     watchdog first (5.1)   at limits up to DEPTH - 5 a member with    ``lead_stop``: a spare stopped   failover
+                             no word is failed when another holds       beside a lane four to seven
+                             DEPTH - 3 words                            blocks ahead
+5     no replaced word       no lockstep read while a member's overrun  none that fails on e3160d4       failover
+      (5.1)                  compare is set                             (see below)
+6     no stale marker (5.2)  a stopped lane is seen on core_clk and     ``stop_after_marker``            failover
+                             the two words it took before the stop
+                             lose their marker flag
+7     no power-up lock (2)   a lane's read side stays in reset until    ``stopped_from_power_up``        reset_start
+                             its clock has cleared its write pointer
+8     records kept (7.4)     a flit record enters or drops at once, a   ``overload_share``: three and    trace
+                             loss record waits for two free entries     four ports replaying at x8
+9     switch check (6.3)     the check uses the flit's own number and   ``switch_pairs``,                width
+                             a realignment drops it                     ``realign_at_switch``
+10    lead-0 change (6.3)    message copies are judged under the map    ``lead_zero_pair``               width
+                             that reads them, one cycle later
+11    partial flit (6.3)     framing restarts when a map applies        ``map_in_partial_flit``          width
+12    framing (5.4)          framing restarts at every marker beat      ``header_slips``                 width
+13    gate enables (5.1)     every message-copy gate enable takes the   assertion in message_copy, in    every run
+                             head only through keep                     failover, reset_lane and
+                                                                        reset_core
+====  =====================  =========================================  ===============================  ============
+
+Fault 5 has no case that fails on the RTL of e3160d4 in the bench: after
+the mend of fault 4 a stopped lane is failed before another lane's compare
+fires at every limit up to DEPTH - 5, and a sweep of spare-lane stops at
+limits 2 to 6 grew the reference model's open hypotheses past the memory
+of the machine, so it was taken out. The mend stands on its reasoning
+(commit message of "Read no beat while a member's overrun compare is
+set").
+
+Two paths grew with the mends and were closed in the RTL and the
+constraints before the last layout:
+
+- ``cfg_enable``, valid 500 ps into the cycle, reached the read pointers
+  through the new lockstep, watchdog and join terms (19 levels, -64.3 ps
+  on route-36). The partition now registers it, so a CONTROL write's port
+  enable acts one core cycle later (interface datasheet, section 7.4).
+- The paths from core_rst_n to the first two lanes' copies of the core
+  reset reached 297 ps of their 300 ps bound on route-37, a timing view
+  arc of 84 ps, and the top's path to u_port0 missed its 500 ps share by
+  59 ps at global route (top-56). The partition now holds them to 200 ps.
+
+2. Layout trials
+================
+
+Each trial is a full flow of both levels from synthesis to routed DEF and
+GDS, at four or six threads a session, in the development build.
+
+===========  =========  =======================================  =========  =========  ===========
+Run          Level      RTL and constraints                      Setup      Hold       Reset bound
+===========  =========  =======================================  =========  =========  ===========
+route-36     lmon_port  mends 1 to 5 and 8 to 13                 -64.3 ps   +11.6 ps   met
+top-55       lmon       on route-36                              +1.1 ps    --         --
+route-37     lmon_port  all mends, cfg_enable registered         +33.7 ps   +9.5 ps    +3.1 ps
+top-56       lmon       on route-37                              -21.3 ps   +12.1 ps   -32.4 ps
+route-38     lmon_port  core_rst_n held to 200 ps                +46.5 ps   +8.3 ps    +28.7 ps
+top-57       lmon       on route-38                              +40.2 ps   +12.1 ps   +7.7 ps
+===========  =========  =======================================  =========  =========  ===========
+
+The figures are the flow's own, after its ECO stage, at SS for setup and
+FF for hold. On top-56 the worst setup path ran from trace_ready, whose
+FIFO counters were clocked 59 ps before the mean; on top-57 the same path
+meets timing. route-38 holds 25,409 cells in 4,686 um2, 1,688 of them hold
+cells (6.6 %), and top-57 holds 45,381 cells, 1,248 of them hold cells
+(2.8 %). Neither level has DRC markers after detailed routing.
