@@ -2602,6 +2602,13 @@ module lmon_tb;
     check_status(3, 1, 1, 8'hFF, 8'h02, map4(4, 5, 6, 7));
     for (int port = 0; port < PORTS; port++)
       check_counters(port);
+
+    spare_lead_stops();
+    drain();
+    for (int port = 0; port < PORTS; port++) begin
+      check_status(port, 1, tx[port].width_code, 8'hFF, 8'h00, tx[port].map);
+      check_counters(port);
+    end
   endtask
 
   // The lanes stopped by the failover cases run again, and on every port the
@@ -2666,6 +2673,93 @@ module lmon_tb;
     wait_sent(port);
     wait_cycles(60);
     lane_require(port, ev_failed(8'd1 << lane), "spare lane stopped beside a lane ahead");
+    lane_expect(port, '0, width_set(tx[port].width_code));
+  endtask
+
+  // The spare lane of every port leads the others by five or six blocks and
+  // stops eight times at a STALL_LIMIT above DEPTH - 5. The lead is read out
+  // while the watchdog counts, so the lane is failed within a cycle or two
+  // of the one in which the other lanes reach the overrun compare. No beat
+  // may be read in that cycle, because the writer may already have replaced
+  // the word at the head. Each stop ends with the lane running and joined at
+  // a marker.
+  localparam int LEAD_BLOCKS [PORTS] = '{6, 6, 6, 5};
+  localparam int LEAD_LIMIT          = 14;
+  localparam int LEAD_STOPS          = 8;
+
+  task automatic spare_lead_stops();
+    wait_all_sent();
+    wait_cycles(10);
+    for (int port = 0; port < PORTS; port++)
+      start_lane(port, SPARE_LANE[port]);
+    wait_cycles(40);
+    for (int port = 0; port < PORTS; port++) begin
+      set_skew(port, SPARE_LANE[port], LEAD_BLOCKS[port], 1);
+      lane_expect(port, EV_REALIGN | EV_ALIGNED, width_set(tx[port].width_code));
+    end
+    write_realign(4'b1111);
+    for (int port = 0; port < PORTS; port++) begin
+      tx[port].realign_at_next_marker();
+      tx[port].send_idle(20);
+      tx[port].send_marker();
+      void'(tx[port].send_new(10));
+      void'(tx[port].send_gap(1));
+    end
+    wait_all_sent();
+    wait_cycles(60);
+    for (int port = 0; port < PORTS; port++) begin
+      lane_require(port, EV_REALIGN | EV_ALIGNED, "realignment with the spare lane ahead");
+      foreach (models[port].events[e])
+        if (models[port].events[e].lane == SPARE_LANE[port] && models[port].events[e].stop == FAR)
+          models[port].events[e].stop = tx[port].marker_beat;
+      tx[port].read_set[SPARE_LANE[port]] = 1'b1;
+      tx[port].epoch++;
+    end
+
+    reg_write_word(ADDR_STALL_LIMIT, 32'(LEAD_LIMIT));
+    for (int stop = 0; stop < LEAD_STOPS; stop++) begin
+      fork
+        spare_lead_stop(0);
+        spare_lead_stop(1);
+        spare_lead_stop(2);
+        spare_lead_stop(3);
+      join
+
+      // After an overrun the records do not show where the port cut the
+      // flits, so NEW_FLITS is read to settle the model before the next
+      // stop multiplies its choices.
+      for (int port = 0; port < PORTS; port++)
+        check_counters(port, 8'd1 << CNT_NEW);
+    end
+    reg_write_word(ADDR_STALL_LIMIT, STALL_RESET);
+  endtask
+
+  task automatic spare_lead_stop(int port);
+    int lane;
+    int first;
+    int event_index;
+    lane = SPARE_LANE[port];
+    lane_expect(port, ev_failed(8'd1 << lane) | ev_overrun(~(8'd1 << lane)) | EV_REALIGN |
+                EV_ALIGNED, width_set(tx[port].width_code));
+    first = tx[port].send_new(30);
+    wait_flit(port, first + random_range(6, 12));
+    stop_lane(port, lane, event_index);
+    wait_flit(port, first + 24);
+    realign_point(port, event_index);
+    void'(tx[port].send_new(10));
+    wait_sent(port);
+    wait_cycles(60);
+    lane_require_any(port, ev_failed(8'd1 << lane), "spare lane stopped ahead of the others");
+
+    // The gap record is matched while later flits are still due, which
+    // lets the model merge the choices of this stop.
+    start_lane(port, lane);
+    rejoin_lane(port, lane, event_index);
+    void'(tx[port].send_gap(1));
+    void'(tx[port].send_new(10));
+    wait_sent(port);
+    wait_cycles(60);
+    lane_seen[port] = '0;
     lane_expect(port, '0, width_set(tx[port].width_code));
   endtask
 
