@@ -94,3 +94,16 @@ FIFO counters were clocked 59 ps before the mean; on top-57 the same path
 meets timing. route-38 holds 25,409 cells in 4,686 um2, 1,688 of them hold
 cells (6.6 %), and top-57 holds 45,381 cells, 1,248 of them hold cells
 (2.8 %). Neither level has DRC markers after detailed routing.
+
+Sign-off checks of the development build on route-38 and top-57
+(crossings, slack, electrical, clocks and the constraint checks, and at
+the partition size, placement and power) pass, but for the partition's
+cell area goal. Setup and hold are +45.1 and +4.0 ps at the partition and
++8.9 and +4.1 ps at the top. The partition's power is 12.456 mW (goal
+13.12) and its cell area 4,659.7 um2 (goal 4,650, 4,641.4 on route-35
+before the mends). Of route-38's 1,688 hold cells, 1,101 pad the lane
+inputs and 360 pad flit_check's stage-1 to output registers: the output
+registers' clock gate hangs behind a leaf buffer, and its branch reached
+them 42 ps after the stage-1 registers at SS. route-35 had no such
+padding, and the flow does not balance the two gated branches, so this
+stays open with the area goal.

@@ -166,3 +166,9 @@ top-53,lmon,top-51 with copies of the gates of spread registers,+12.0,0,+12.0,,,
 top-54,lmon,top gates taken back; partition gates kept,+36.6,0,+12.1,,,,route-35 partition; sign-off slack passes; skew 72.8 ps; clock-path slew 87.7 ps; 1524 hold cells (3.4 %); kept
 figures-11,both,project figures,+36.6,0,+5.1,,,,route-35 and top-54 in the development build of b64b8e3; skew 72.8 ps; clock-path slew 87.7 ps at SS; hold-cell share fails at the partition (5.03 %; top 3.4 %); shift comparison fails at FF (20 outputs 27.2 ps apart; flat +0.8 ps); power breakdown not run
 signoff-30,lmon_port,whole sign-off,+23.8,0,+4.1,,0,4641,route-35 in the development build of b64b8e3; SIGNOFF FAIL with 26 checks passed; goals fails only on the pending rows read at its start (since removed); record fails on figures moved from release 1.4 (power 12.622 against 13.213 mW); mutants 28/30 and 17/20
+route-36,lmon_port,routed; mends 1 to 5 and 8 to 13,-64.3,-3913.2,+11.6,,,,development build; cfg_enable (500 ps input delay) to the read pointers through the new lockstep and watchdog terms; not kept
+top-55,lmon,routed on route-36,+1.1,0,,,,,development build; not kept
+route-37,lmon_port,routed; all mends; cfg_enable registered,+33.7,0,+9.5,,,4687,core_rst_n to the first lanes' reset copies 297 ps of 300; 1458 hold cells (5.8 %); not kept
+top-56,lmon,routed on route-37,-21.3,-33.7,+12.1,,,,reset bound to u_port0 -32.4 ps (partition arc 84 ps); trace_ready to the trace FIFO counters -21.3 ps; not kept
+route-38,lmon_port,routed; core_rst_n held to 200 ps,+46.5,0,+8.3,,0,4686,sign-off slack +45.1/+4.0 ps; crossings; clocks and electrical pass; cell area 4659.7 (goal 4650); power 12.456 mW; 1688 hold cells (6.6 %)
+top-57,lmon,routed on route-38,+40.2,0,+12.1,,0,,sign-off slack +8.9/+4.1 ps; clocks and electrical pass; 1248 hold cells (2.8 %)
