@@ -2268,6 +2268,71 @@ module lmon_tb;
     lane_expect(port, '0, width_set(0));
   endtask
 
+  // Idles and a marker come between the flits of a lead. They are control
+  // beats and must not count, so the map moves after the third flit only.
+  task automatic lead_over_control(int port, int width_code, bit [23:0] map);
+    lane_expect(port, EV_WIDTH, width_set(tx[port].width_code) | width_set(width_code));
+    tx[port].send_message(width_code, map, 3, tx[port].next_seq + 12'd3, 1);
+    void'(tx[port].send_new(1));
+    tx[port].send_idle(6);
+    void'(tx[port].send_new(1));
+    tx[port].send_idle(20);
+    tx[port].send_marker();
+    tx[port].send_idle(2);
+    void'(tx[port].send_new(6));
+    void'(tx[port].send_gap(1));
+    wait_sent(port);
+    wait_cycles(60);
+    lane_require(port, EV_WIDTH, "idles and a marker in a lead");
+    lane_expect(port, '0, width_set(width_code));
+  endtask
+
+  // At x2 one lane of the map stops and is failed, so the message that
+  // moves the link to another map reaches the port on 'carrier' alone. Its
+  // lead has idles between the flits, and only the flits must count.
+  task automatic lead_on_one_lane(int port, int carrier, int stopped, bit [23:0] new_map);
+    int event_index;
+    int first;
+
+    lane_expect(port, EV_WIDTH, width_set(tx[port].width_code) | width_set(2));
+    tx[port].send_message(2, map2(stopped, carrier), 0, tx[port].next_seq, 1);
+    void'(tx[port].send_new(4));
+    void'(tx[port].send_gap(1));
+    wait_sent(port);
+    wait_cycles(40);
+    lane_require(port, EV_WIDTH, "x2 on two lanes");
+
+    // stop and failure
+    lane_expect(port, ev_failed(8'd1 << stopped) | ev_overrun(~(8'd1 << stopped)) |
+                EV_REALIGN | EV_ALIGNED | EV_WIDTH, width_set(2));
+    first = tx[port].send_new(20);
+    wait_flit(port, first + 8);
+    stop_lane(port, stopped, event_index);
+    wait_flit(port, first + 16);
+    realign_point(port, event_index);
+
+    // lead of three flits with idles inside it
+    tx[port].send_message(2, new_map, 3, tx[port].next_seq + 12'd3, 1);
+    void'(tx[port].send_new(1));
+    tx[port].send_idle(12);
+    void'(tx[port].send_new(1));
+    tx[port].send_idle(3);
+    void'(tx[port].send_new(5));
+    void'(tx[port].send_gap(1));
+    wait_sent(port);
+    wait_cycles(80);
+    lane_require(port, ev_failed(8'd1 << stopped) | EV_WIDTH, "lead on one lane of the map");
+
+    lane_expect(port, EV_ALIGNED, width_set(2));
+    start_lane(port, stopped);
+    rejoin_lane(port, stopped, event_index);
+    void'(tx[port].send_new(4));
+    void'(tx[port].send_gap(1));
+    wait_sent(port);
+    wait_cycles(60);
+    lane_expect(port, '0, width_set(2));
+  endtask
+
   task automatic test_width();
     startup();
     fork
@@ -2307,6 +2372,19 @@ module lmon_tb;
     check_status(2, 1, 0, 8'hFF, 8'h00, pack_map(7, 6, 5, 4, 3, 2, 1, 0));
     check_status(3, 1, 2, 8'hFF, 8'h00, map2(4, 6));
     check_counters(3, 8'h0C);
+
+    // control beats and a failed lane of the map inside a lead
+    fork
+      lead_on_one_lane(0, 7, 2, map2(4, 5));
+      lead_on_one_lane(1, 3, 5, map2(0, 1));
+      lead_on_one_lane(2, 6, 1, map2(2, 3));
+      lead_over_control(3, 0, MAP_IDENTITY);
+    join
+    drain();
+    check_status(0, 1, 2, 8'hFF, 8'h00, map2(4, 5));
+    check_status(1, 1, 2, 8'hFF, 8'h00, map2(0, 1));
+    check_status(2, 1, 2, 8'hFF, 8'h00, map2(2, 3));
+    check_status(3, 1, 0, 8'hFF, 8'h00, MAP_IDENTITY);
   endtask
 
   // ==========================================================================
