@@ -2584,47 +2584,147 @@ module lmon_tb;
 
   // With the watchdog off, a lane clock stops 'after' blocks past the block
   // that carried a marker, so that the marker is still in the lane's input
-  // register (0) or write stage (1). The other lanes overrun and then
-  // realign at every marker with a skew error. The clock returns 'delay'
-  // blocks after the other lanes have taken a marker, and the port must
-  // align at a later marker, never at the one that the lane took before the
-  // stop.
-  task automatic stop_after_marker(int port, int lane, int after, int delay);
-    int i;
-    int other;
-    int marker;
+  // register (0) or write stage (1). The other lanes overrun and search for
+  // the next marker. The clock returns just before the rise that samples
+  // that marker, so the two words held since the stop are written right
+  // ahead of it. The port must align on the new marker without a skew
+  // error, which it can do only if the old marker is masked and the new one
+  // is not.
+  task automatic stop_after_marker(int port, int lane, int after, int interval);
+    int  i;
+    int  marker;
+    int  stopped_beat;
+    real stopped_rise;
+    real restart;
+    real period;
 
-    i     = 8 * port + lane;
-    other = 8 * port + (lane + 4) % 8;
-    lane_expect(port, EV_REALIGN | EV_ALIGNED | EV_SKEW | ev_overrun(~(8'd1 << lane)),
-                width_set(0));
+    i      = 8 * port + lane;
+    period = lane_period[port];
+    lane_expect(port, EV_REALIGN | EV_ALIGNED | ev_overrun(~(8'd1 << lane)), width_set(0));
+    wait_sent(port);
+    tx[port].marker_interval = interval;
     marker = tx[port].marker_beat;
-    tx[port].send_idle(20);
-    tx[port].send_marker();
-    tx[port].send_idle(20);
     do
       @(posedge rx_clk[i]);
     while (tx[port].marker_beat == marker || lane_beat[i] != tx[port].marker_beat);
     repeat (after) @(posedge rx_clk[i]);
+    stopped_rise = $realtime;
+    stopped_beat = lane_beat[i];
     #0.1;
     lane_run[i] = 1'b0;
     tx[port].read_set[lane] = 1'b0;
     tx[port].realign_at_next_marker();
-    tx[port].marker_interval = 64;
 
-    wait_cycles(400);
+    // The next marker is queued at least half a lane period before any lane
+    // samples it, so poll finely and restart ahead of that rise.
     marker = tx[port].marker_beat;
-    do
-      @(posedge rx_clk[other]);
-    while (tx[port].marker_beat == marker || lane_beat[other] != tx[port].marker_beat);
-    repeat (delay) @(posedge rx_clk[other]);
+    while (tx[port].marker_beat == marker)
+      #0.1;
+    restart = stopped_rise + (tx[port].marker_beat - stopped_beat) * period - 0.2;
+    if (restart < $realtime + 0.05)
+      fail($sformatf("port %0d lane %0d: marker queued too late for the restart", port, lane));
+    #(restart - $realtime);
     lane_run[i] = 1'b1;
     tx[port].read_set[lane] = 1'b1;
-
-    // the next marker aligns the port, then flits with records follow
-    wait_cycles(150);
     tx[port].marker_interval = 0;
-    gap_series(port, 6, 2);
+
+    wait_cycles(40);
+    lane_require(port, EV_ALIGNED, $sformatf("alignment on the marker after lane %0d returned", lane));
+    lane_expect(port, '0, width_set(0));
+    gap_series(port, 3, 2);
+    wait_sent(port);
+    wait_cycles(30);
+  endtask
+
+  // Every lane index in turn, the four ports together. The two passes differ
+  // in stop length by two lane periods, about half the four-cycle period at
+  // which a stop detector that failed to saturate would fire again, so one
+  // of them returns the clock inside such a pulse.
+  task automatic stop_after_marker_lanes();
+    for (int pass = 0; pass < 2; pass++)
+      for (int lane = 0; lane < 8; lane++)
+        fork
+          stop_after_marker(0, lane, lane % 2, 20 + 2 * pass);
+          stop_after_marker(1, lane, (lane + 1) % 2, 20 + 2 * pass);
+          stop_after_marker(2, lane, lane % 2, 20 + 2 * pass);
+          stop_after_marker(3, lane, (lane + 1) % 2, 20 + 2 * pass);
+        join
+  endtask
+
+  // ==========================================================================
+  // Watchdog count
+  // ==========================================================================
+
+  // With a limit above DEPTH - 5 the early fail is off, and a lane clock that
+  // stops makes the others overrun. The count goes on while the port
+  // searches for markers, fails the lane at the limit, and the port must
+  // then align on the other seven lanes.
+  localparam int UNALIGNED_LANE [PORTS] = '{3, 6, 1, 4};
+
+  task automatic watchdog_unaligned();
+    int lane;
+    for (int port = 0; port < PORTS; port++) begin
+      lane = UNALIGNED_LANE[port];
+      lane_expect(port, ev_failed(8'd1 << lane) | ev_overrun(~(8'd1 << lane)) | EV_SKEW |
+                  EV_REALIGN | EV_ALIGNED, width_set(0));
+      tx[port].marker_interval = 16;
+    end
+    reg_write_word(ADDR_STALL_LIMIT, 32'd48);
+    wait_cycles(20);
+    for (int port = 0; port < PORTS; port++)
+      lane_run[8 * port + UNALIGNED_LANE[port]] = 1'b0;
+    wait_cycles(140);
+    for (int port = 0; port < PORTS; port++) begin
+      lane = UNALIGNED_LANE[port];
+      lane_require(port, ev_failed(8'd1 << lane) | EV_ALIGNED,
+                   $sformatf("alignment after lane %0d failed while unaligned", lane));
+    end
+
+    for (int port = 0; port < PORTS; port++) begin
+      lane_run[8 * port + UNALIGNED_LANE[port]] = 1'b1;
+      tx[port].marker_interval = 0;
+    end
+    wait_all_sent();
+    for (int port = 0; port < PORTS; port++)
+      lane_expect(port, EV_REALIGN | EV_ALIGNED, width_set(0));
+    write_realign(4'b1111);
+    for (int port = 0; port < PORTS; port++) begin
+      tx[port].realign_at_next_marker();
+      tx[port].send_idle(8);
+      tx[port].send_marker();
+      tx[port].send_idle(8);
+    end
+    wait_all_sent();
+    wait_cycles(40);
+    for (int port = 0; port < PORTS; port++) begin
+      lane_require(port, EV_REALIGN | EV_ALIGNED, "realignment after the unaligned watchdog");
+      lane_expect(port, '0, width_set(0));
+    end
+  endtask
+
+  // Every lane clock of every port stops for a whole number of lane periods,
+  // so each lane drops the same number of blocks. No lane moves in that time,
+  // so the watchdog counts nothing and must fail no lane, and the port stays
+  // aligned.
+  task automatic watchdog_all_stopped();
+    real start;
+    reg_write_word(ADDR_STALL_LIMIT, 32'd12);
+    for (int port = 0; port < PORTS; port++)
+      tx[port].send_idle(120);
+    wait_cycles(20);
+    @(posedge rx_clk[0]);
+    #0.05;
+    start = $realtime;
+    foreach (lane_run[i])
+      lane_run[i] = 1'b0;
+    #(start + 64 * lane_period[0] - $realtime);
+    foreach (lane_run[i])
+      lane_run[i] = 1'b1;
+    wait_all_sent();
+    for (int port = 0; port < PORTS; port++)
+      gap_series(port, 3, 2);
+    wait_all_sent();
+    wait_cycles(40);
   endtask
 
   task automatic test_failover();
@@ -2632,16 +2732,18 @@ module lmon_tb;
 
     // markers taken before a lane clock stopped, with the watchdog off
     reg_write_word(ADDR_STALL_LIMIT, 32'd0);
-    fork
-      stop_after_marker(0, 5, 0, 3);
-      stop_after_marker(1, 2, 1, 3);
-      stop_after_marker(2, 7, 0, 2);
-      stop_after_marker(3, 0, 1, 2);
-    join
+    stop_after_marker_lanes();
     drain();
     for (int port = 0; port < PORTS; port++) begin
-      lane_require(port, EV_SKEW | EV_ALIGNED, "alignment after a lane clock stopped past a marker");
-      lane_expect(port, '0, width_set(0));
+      check_status(port, 1, 0, 8'hFF, 8'h00, MAP_IDENTITY);
+      check_counters(port, 8'h04);
+    end
+
+    // watchdog count while unaligned and with every lane stopped
+    watchdog_unaligned();
+    watchdog_all_stopped();
+    drain();
+    for (int port = 0; port < PORTS; port++) begin
       check_status(port, 1, 0, 8'hFF, 8'h00, MAP_IDENTITY);
       check_counters(port, 8'h04);
     end
