@@ -179,7 +179,11 @@ when the stall watchdog fails it. Failed lanes are left out of the read
 condition and of the marker condition, and their slots read zero until a
 map without them lands. Spare lanes stay in the read set and are aligned
 at markers, and a returning lane joins at a marker before a map may use
-it. The rules are given in the interface datasheet, sections 5 and 6.
+it. A lane whose write pointer stands still for two core cycles is taken
+as stopped, and a core_clk flip-flop clears that lane's stop synchronizer
+at once, so that the two words its aligner took before the stop never
+count as a marker. The rules are given in the interface datasheet,
+sections 5 and 6.
 
 5. Top units and memories
 =========================
