@@ -6,9 +6,9 @@
 # Floorplan
 # ----------------------------------------------------------------------------
 set core_utilization   0.56
-# The outline stays that of the netlist frozen for release 1.3 (3,720.4 um2
-# of cells), so that a smaller netlist keeps the partition's outline.
-set outline_cell_area  3720.4
+# The outline is sized from the netlist frozen for release 1.5 (3,665.5 um2
+# of cells before scan).
+set outline_cell_area  3665.5
 set core_aspect        0.70
 set core_margin        1.08
 set lane_count         8
