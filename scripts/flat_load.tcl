@@ -145,6 +145,9 @@ if {$flat_mode eq "func"} {
 
         # Read pointers into each lane domain
         bound_crossing $core_clock [data_pins [clocked_registers "p${port}_rx_clk_*" $instance/*.first_stage*]]
+
+        # Clears of the lanes' stop synchronizers
+        bound_crossing $core_clock [get_pins $instance/u_lane*.u_stop_sync.stage*/RESETN]
     }
 }
 
