@@ -56,7 +56,7 @@ top's views                    GDS, LEF, Liberty, netlist, SPEF and SDC
 
 Release 1.3 added the match filter as an ECO on release 1.2's top, with
 127 cells added, 9 removed and none moved, and the partition of release
-1.2. The tables of this datasheet are taken from the release 1.4 run.
+1.2.
 
 1.2 Release 1.5
 ---------------
@@ -133,8 +133,9 @@ The block takes the clocks below, all asynchronous to each other. Setup
 uncertainty is 3 % of each period and hold uncertainty is 10 ps, with a
 5 % OCV derate each way. ``scan_clk`` is defined in shift mode only, and
 the others in functional mode only. The constraints limit the slew on
-every pin of every clock network to 100 ps; on release 1.4 the worst
-clock pin inside the block is 89.4 ps at SS in both modes (figures-10).
+every pin of every clock network to 100 ps; on release 1.5 the worst
+clock pin inside the block is 81.8 ps in function and 83.8 ps in shift at
+SS (figures-12).
 The chip's clock at each clock port should reach the block with a slew
 well under 100 ps. A lane clock may have a duty cycle of 45 to
 55 %.
@@ -315,10 +316,10 @@ below. They were taken on the partition of route-33 and the top top-47
 ===================================  ====================  ============
 Figure                               Value                 Run
 ===================================  ====================  ============
-worst static IR drop, top            1.02 % (share 2 %)    signoff-29
-worst static IR drop, partition      0.81 % (share 1 %)    signoff-28
-total power, workload activity       195.8 mW              signoff-29
-partition power, workload activity   13.2 mW               signoff-28
+worst static IR drop, top            1.02 % (share 2 %)    signoff-32
+worst static IR drop, partition      0.74 % (share 1 %)    signoff-31
+total power, workload activity       192.8 mW              signoff-32
+partition power, workload activity   12.4 mW               signoff-31
 ===================================  ====================  ============
 
 7. SRAM
@@ -369,8 +370,8 @@ with flat timing across the hierarchy.
    :start-after: .. begin figures
    :end-before: .. end figures
 
-Flat shift timing across the hierarchy meets hold at SS (+17.6 ps) and
-FF (+5.0 ps) in the release run (figures-10). The block's shift port
+Flat shift timing across the hierarchy meets hold at SS (+17.9 ps) and
+FF (+5.1 ps) in the release run (figures-12). The block's shift port
 budgets count from the register nearest the mean scan_clk arrival, which
 the top's own timing finds among the top's registers and flat timing among
 all registers of both levels. On the release 1.4 layout the top's
