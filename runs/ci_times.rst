@@ -485,3 +485,38 @@ Layout, from the start to the top's        03:51:03    535
 placement
 Whole ``.ci/run``                          03:51:03    2,035
 =========================================  ==========  ==========  ==============
+
+14. CI on the mends of release 1.5
+==================================
+
+``.ci/run`` ran on a clean clone of commit 4122fe1 (the mends and their
+cases) with an empty HOME from 16:37:16 UTC and failed after 980 s on the
+partition's floorplan check alone::
+
+    FAIL utilization: starting utilization 55.0 %, target 56 %
+
+The gated and mended netlist had become too small for release 1.3's
+outline (runs/mends.rst, section 2). Every other step passed, the mutant
+checks among them (29 of 30 and 18 of 20 at the partition, 28 of 30 and
+19 of 20 at the top). With the outline sized from the new netlist, CI ran
+on a clean clone of commit 7c028e9 from 17:12:00 UTC and passed in 903 s
+(15 min 3 s), within the 20-minute aim, on a machine that the release run
+of the same commit loaded throughout.
+
+=========================================  ==========  ==========  ==============
+Step                                       Start       Wall (s)    Load at start
+=========================================  ==========  ==========  ==============
+Mutants of ``lmon_port``                   17:12:00    662         7.35
+Mutants of ``lmon``                        17:12:00    839         7.35
+Lock, design, bench, coverage of ``lmon``  17:12:00    882         7.35
+Lock, design, bench, coverage of           17:12:00    903         7.35
+``lmon_port``
+Early check of ``lmon_port``               17:12:35    108         9.95
+Early check of ``lmon``                    17:14:29    115         17.83
+Layout, from the start to the top's        17:12:00    196
+placement
+Whole ``.ci/run``                          17:12:00    903
+=========================================  ==========  ==========  ==============
+
+The benches and their coverage set the length. This machine is not the
+one of section 13, so the times are not compared with those.

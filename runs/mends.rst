@@ -86,6 +86,8 @@ route-37     lmon_port  all mends, cfg_enable registered         +33.7 ps   +9.5
 top-56       lmon       on route-37                              -21.3 ps   +12.1 ps   -32.4 ps
 route-38     lmon_port  core_rst_n held to 200 ps                +46.5 ps   +8.3 ps    +28.7 ps
 top-57       lmon       on route-38                              +40.2 ps   +12.1 ps   +7.7 ps
+route-39     lmon_port  outline from the release 1.5 netlist     +40.8 ps   +10.4 ps   +14.7 ps
+top-58       lmon       on route-39                              +15.1 ps   +12.2 ps   +33.7 ps
 ===========  =========  =======================================  =========  =========  ===========
 
 The figures are the flow's own, after its ECO stage, at SS for setup and
@@ -107,3 +109,61 @@ registers' clock gate hangs behind a leaf buffer, and its branch reached
 them 42 ps after the stage-1 registers at SS. route-35 had no such
 padding, and the flow does not balance the two gated branches, so this
 stays open with the area goal.
+
+The partition's outline had been kept at release 1.3's, sized for
+3,720.4 um2 of cells. With the clock gates and the mends the netlist holds
+3,665.5 um2 before scan, and the starting utilization fell to 54.96 %,
+outside the floorplan check's window of one point around the
+specification's 56 %: CI failed on it at commit 4122fe1, and the first
+release run on that commit (release-1.5-1) was stopped after the
+partition's sign-off had passed 23 checks on route-38. The outline is now
+sized from the netlist of release 1.5: 55.9 % at the start, a core of
+6,558 um2 and a die of 6,918 um2 (7,032 before). On it the partition
+(route-39) has 4,641.2 um2 of cells at sign-off, within the goal of 4,650,
+and 1,407 hold cells (5.6 %), and the top (top-58) 6,549.7 um2 against
+its goal of 6,550 and 2,020 hold cells (4.2 %). Sign-off slack is +37.1
+and +3.8 ps at the partition and +40.6 and +5.5 ps at the top. Both levels
+pass the floorplan check.
+
+3. Limits of the mends
+======================
+
+The following were found while the mends were made, by reasoning or in
+trial runs, and are left as they are:
+
+- A realignment keeps the read pointers. If the skew between the lanes
+  changes while the port is aligned, the kept pointers belong to the old
+  alignment, and one false skew error can follow; the realignment after it
+  empties the buffers and the port recovers at the next marker.
+- The watchdog's early fail assumes that the seen fill rises by at most
+  one word a core cycle and that a running lane never leaves its buffer
+  empty while another holds DEPTH - 3 words. A lead between seven and
+  eight words could fail a running lane, which then rejoins at a marker.
+- The stop detector misses stops shorter than about five lane cycles, and
+  a stop in the one or two lane cycles between the write enable rising
+  and the core side seeing lock. With the watchdog off, a joining lane
+  stopped with a marker already in its buffer can join on it; the port
+  then overruns and realigns, so no misaligned word is delivered. The
+  joining case has no case of its own, since it fails on the old RTL at
+  about 7 % of clock phases.
+- Under sustained overload a port's drops are counted in one loss record
+  written when the load falls, so a loss record no longer marks where the
+  gap is. The count saturates at 65,535; LOST stays exact. The testbench
+  matcher lets a kept record wait for the loss record behind it, so a
+  record that matches nothing fails at the loss record or at drain rather
+  than at once.
+- The lead count rounds the number of carriers up to 2, 4 or 8, which
+  assumes that at least half of the link's lanes deliver word 2; two
+  failed carriers of an x4 link, while the port's map is out of step,
+  would count x2 flits. The rounding to 8 is not reached by any case.
+- A marker beat counts only when every lane read carries a marker, so a
+  marker with a corrupted header is not taken, and the flit boundary is
+  regained at the following marker. At x2 one misread header still
+  decides a beat's type.
+- The case of fault 5 fails on the RTL of e3160d4 only when the bench's
+  stop after eight errors is raised, since the failover run stops earlier
+  on fault 4; on the RTL of release 1.5 with that mend alone taken out it
+  fails as it stands.
+- The watchdog-count mutant of the control draw (the saturation term
+  inverted) is caught by ``watchdog_unaligned`` only because the lane it
+  stops on port 0 is the one whose count the mutant changes.

@@ -172,3 +172,9 @@ route-37,lmon_port,routed; all mends; cfg_enable registered,+33.7,0,+9.5,,,4687,
 top-56,lmon,routed on route-37,-21.3,-33.7,+12.1,,,,reset bound to u_port0 -32.4 ps (partition arc 84 ps); trace_ready to the trace FIFO counters -21.3 ps; not kept
 route-38,lmon_port,routed; core_rst_n held to 200 ps,+46.5,0,+8.3,,0,4686,sign-off slack +45.1/+4.0 ps; crossings; clocks and electrical pass; cell area 4659.7 (goal 4650); power 12.456 mW; 1688 hold cells (6.6 %)
 top-57,lmon,routed on route-38,+40.2,0,+12.1,,0,,sign-off slack +8.9/+4.1 ps; clocks and electrical pass; 1248 hold cells (2.8 %)
+route-39,lmon_port,routed; outline sized from the release 1.5 netlist,+40.8,0,+10.4,,0,4667,starting utilization 55.9 %; die 6918 um2; sign-off slack +37.1/+3.8 ps; cell area 4641.2 (goal 4650); 1407 hold cells (5.6 %)
+top-58,lmon,routed on route-39,+15.1,0,+12.2,,0,,sign-off slack +40.6/+5.5 ps; electrical passes; cell area 6549.7 (goal 6550); 2020 hold cells (4.2 %)
+signoff-31,lmon_port,whole sign-off,+37.1,0,+3.8,,0,4641,release-1.5-2 on route-39 at 7c028e9; SIGNOFF PASS with 27 checks; power 12.433 mW; IR 0.74 %; mutants 29/30 and 18/20
+signoff-32,lmon,whole sign-off,+40.6,0,+5.5,,0,6550,release-1.5-2 on top-58 with route-39; SIGNOFF OPEN on the power goal only (192.76 against 188.2 mW); IR 1.02 %; mutants 28/30 and 19/20; 10 of 10 filter faults
+figures-12,both,project figures,+34.2,0,+5.1,,,,release-1.5-2; flat functional timing failed on the stop-clear bound missing from the flat session and passed when run again after 4a387b8; skew 94.8 ps; clock-path slew 81.8 ps at SS; hold-cell share fails at the partition (5.6 %; top 4.2 %)
+views-7,both,hand-off views and checks,,,,,,,release-1.5-2; Liberty against flat timing and LEF pins against GDS labels pass; both stitched netlists equal to the RTL
