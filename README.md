@@ -160,11 +160,10 @@ Closed:
   the elastic buffers' pointer-distance check (`make check-bench-bad`
   shows it refusing a fault) and the message copies' gate-enable
   assertion (which fired on the RTL before its mend) in every run, resets
-  from a
-  random start and in each cycle of every crossing, and the ten match
-  filter faults in the top's sign-off. Mutants: 29 of 30 and 18 of 20 at
-  the partition, 28 of 30 and 19 of 20 at the top (CI at 4122fe1, the
-  same bench and RTL as the release).
+  from a random start and in each cycle of every crossing, and the ten
+  match filter faults in the top's sign-off. Mutants: 29 of 30 and 18 of
+  20 at the partition, 28 of 30 and 19 of 20 at the top (signoff-31,
+  signoff-32).
 - The layout flow of both levels from synthesis through an ECO stage to
   routed DEF and GDS, with the partition's outline sized from the netlist
   of release 1.5 at the specification's 56 % starting utilization.
