@@ -665,7 +665,7 @@ and what it gave, as recorded in the power and area recovery record.
        slack.
      - medium
      - The 980 paths count with the crossings (P2), and the SRAM clocks
-       stay ungated. One sized delay cell for each short SRAM input was
+       stay ungated in release 1.4 (gated in release 1.6, rows G1 to G3). One sized delay cell for each short SRAM input was
        tried ahead of the repair on the global routes, where no input was
        short any more (top-32), and ahead of the repair after the tree,
        where 58 inputs took one and the level ended with 305 more hold
@@ -678,8 +678,10 @@ and what it gave, as recorded in the power and area recovery record.
        model's power and nothing of the sign-off's figure, which counts
        5 mW for each SRAM.
      - medium
-     - The SRAM clocks stay free-running. The recovery aims at groups
-       that the sign-off's power measures.
+     - The SRAM clocks stay free-running in release 1.4. The premise
+       holds for the measuring window only, and the reason is wrong: the
+       sign-off's figure counts the SRAM model's power beside the 5 mW
+       for each SRAM (row G1).
      - the power breakdown by group of release 1.3 and release 1.4
        (figure-power)
    * - P5
@@ -689,3 +691,58 @@ and what it gave, as recorded in the power and area recovery record.
        (lmon_port) and 6,550 um2 (lmon), and power_mw goals of 13.12 and
        188.2 mW.
      - the goals check of each level's sign-off
+
+7. Findings on the SRAM clock gates
+===================================
+
+The SRAM clock gates of release 1.6 (implementation plan, section 14.4)
+were reviewed by reading the plan, the RTL of the gates, the SRAM's
+Liberty and the layout script, against the release 1.5 sign-off and the
+first trial layouts. The table below gives each finding with its fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - No
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - The SRAM model draws 1.345 pJ on each clock edge, enabled or
+       not, and the sign-off reads the activity of the whole workload
+       run. Each SRAM is enabled in 4,328 of its 7,007 cycles (61.8 %),
+       about 4,000 of them in the 4,265 cycles in which each port
+       delivers its 2,000 flits. The gates save about 16.5 mW in that
+       run, about 14.8 mW of it outside the measuring window, where the
+       ports carry few or no flits. At a sustained 240 Gb/s the enable is
+       high in about 94 % of the cycles and the gates save about 2.7 mW,
+       less than the 4.6 mW by which release 1.5 missed the top's power
+       goal.
+     - medium
+     - The plan gives both figures. The top's power goal is met through
+       the part of the workload run in which the ports carry few or no
+       flits, and the README says so.
+     - the power breakdown by group (figure-power); the power goal of
+       the top's sign-off
+   * - G2
+     - The gates' clock pins tapped on their port's tree root within
+       160 um got wires of 59 to 126 um, and four pins saw 102.5 to
+       104.3 ps of clock slew at SS on the global routes (top-62),
+       over the 100 ps limit. Left where the placer put them, at the
+       RTL's ICGx1, the SRAM clock pins saw 290 to 420 ps (top-59).
+     - medium
+     - Each gate is placed beside its SRAM's clock pin at ICGx5 in SLVT,
+       and gates in one pin channel share a repeater where their net's
+       driver is beyond 80 um.
+     - the clock slew figure and the sign-off's electrical check
+   * - G3
+     - A gated SRAM sees no clock edge in a cycle with ce_in low. The
+       model then keeps rd_out, as it does on an edge with ce_in low,
+       and the shadow reads the read data only in the cycle after an
+       access. In shift the gate passes every edge through scan_en.
+     - low
+     - None needed.
+     - the testbench on the RTL and on both netlists (gatesim), the
+       equivalence check, scan shift through every chain

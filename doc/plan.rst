@@ -196,7 +196,7 @@ Unit                Clock       Function
 ==================  ==========  ==============================================================
 shadow_ctrl (x4)    core_clk    window and slot lookup, slot valid bits, ``head``, flit
                                 register, two SRAM accesses per flit, word compare
-shadow_ram (x16)    core_clk    wrapper of fakeram_256x64
+shadow_ram (x16)    core_clk    wrapper of fakeram_256x64 and the clock gate of its clock
 event_stamp (x4)    core_clk    48-bit timestamp of the first beat's read, record building
 trace_merge         core_clk    four-entry record FIFO per port, round robin onto the trace
                                 output, loss counting
@@ -352,7 +352,7 @@ every partition pin is about 450 um of repeated wire from the corner. At
 about 0.6 ps/um at SS for a repeated upper-metal clock wire, this is the
 300 ps planned to the partition pins. The partition's own tree then takes
 180 ps to its farthest flip-flop. The top's leaf clusters and the SRAM
-clock pins are tapped from the same H-tree at the point that gives them
+clock gates are tapped from the same H-tree at the point that gives them
 the same total, so partition pins are tapped earlier than top leaves by
 the partition's insertion.
 
@@ -490,7 +490,7 @@ top        reg_clk        2           62               31
 
 Clock gates are the wrapper ``clock_gate`` on an ICG cell, with the test
 enable on ``scan_en``. They gate at least each entry of every lane's
-buffer storage, the CRC stages, and each port's shadow logic. In shift,
+buffer storage, the CRC stages, each port's shadow logic and each SRAM. In shift,
 ``test_mode`` turns every clock mux to scan_clk and bypasses the reset
 synchronizers.
 
@@ -776,13 +776,15 @@ power recovery on the global routes     at the top; the partition's layout grew 
                                         and found nothing to give once hold cells were
                                         cut (route-31, route-32)
 flit_data pins under their loads        not tried
-SRAM clocks                             free-running, as planned
+SRAM clocks                             free-running, as planned; gated from release
+                                        1.6 (section 14.4)
 hold repair of missed ends only         every hold repair pads only the ends under its
                                         margin: hold cells 2,728 to 1,451 (partition),
                                         3,843 to 1,307 (top)
 core_clk repeaters and port drivers     a repeater for each half of the band, a buffer
                                         behind each port mux, and SRAM clock pins kept
                                         on the tree net of nearest arrival at the pin
+                                        (their gates from release 1.6)
 layout margins at the top               lane resets 15 ps in shift, trace_ready 25 ps
                                         late, routed hold 12 ps with 10 ps of setup kept
 ======================================  =====================================================
@@ -824,6 +826,40 @@ estimates, trace_ready is timed 25 ps later than its 500 ps budget, and
 the repair rounds on extracted wires keep 12 ps of hold and leave 10 ps
 of setup. The margins act in the layout stages only, and the views and
 the sign-off keep the constraints' figures.
+
+14.4 SRAM clock gates
+---------------------
+
+Release 1.6 gates the clock of each SRAM. The SRAM model draws 1.345 pJ
+on each clock edge whether or not the SRAM is enabled, which is 2.69 mW
+for a free-running SRAM at 1 GHz and 43.0 mW for the 16. The top's power
+figure counts that model power in addition to the fixed 5 mW for each
+SRAM. The sign-off reads the activity of the whole workload run, not only
+its measuring window. Each SRAM is enabled in 4,328 of the run's 7,007
+cycles (61.8 %, the activity of signoff-32), about 4,000 of them in the
+4,265 cycles in which each port delivers its 2,000 flits. A gate enabled
+by the shadow's SRAM enable removes the clock power of the other cycles,
+about 16.5 mW, against the 4.6 mW by which release 1.5 missed the top's
+goal. About 14.8 mW of the saving lies outside the measuring window, where
+the ports carry few or no flits. At a sustained 240 Gb/s the enable is high
+in about 94 % of the cycles, and the gates save about 2.7 mW.
+
+The gate is the ``clock_gate`` wrapper inside ``shadow_ram``, with its
+test enable on ``scan_en`` as for the shadow's flit gate, so that every
+SRAM clock runs in shift. A disabled SRAM neither reads nor writes and
+keeps its read data, with or without a clock edge, so the function is
+unchanged.
+
+The SRAM inputs need 50 ps of hold, so the gate must not move the SRAM's
+clock. Before the tree is built, each gate is placed in the pin channel
+beside its SRAM's clock pin and sized to ICGx5 in SLVT, about 41 ps with
+52 ps of slew at SS into the pin's 25 fF. Once the tree is built, the
+gate's clock pin is tapped on the tree net, within 160 um, whose arrival
+at the SRAM's clock pin comes nearest the mean register arrival of the
+port, the same aim as for the ungated SRAM pins before. Gates share a net,
+since each loads it with a gate's clock pin only, and the two gates of a
+pin channel share a repeater where their net's driver is more than 80 um
+away. The 16 gates add 5.1 um2 of cell area.
 
 15. Verification
 ================

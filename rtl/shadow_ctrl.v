@@ -287,6 +287,7 @@ module shadow_ctrl (
 
   shadow_ram u_bank0 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (ram_enable),
     .write      (ram_write),
     .address    (ram_address),
@@ -296,6 +297,7 @@ module shadow_ctrl (
 
   shadow_ram u_bank1 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (ram_enable),
     .write      (ram_write),
     .address    (ram_address),
@@ -305,6 +307,7 @@ module shadow_ctrl (
 
   shadow_ram u_bank2 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (ram_enable),
     .write      (ram_write),
     .address    (ram_address),
@@ -314,6 +317,7 @@ module shadow_ctrl (
 
   shadow_ram u_bank3 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (ram_enable),
     .write      (ram_write),
     .address    (ram_address),
