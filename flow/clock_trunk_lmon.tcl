@@ -55,15 +55,46 @@ puts [format "clock_trunk: band %.2f to %.2f um, trunk at %.2f um" $band_bottom 
 # SRAM clock pins off the net
 # ----------------------------------------------------------------------------
 # The tree builder would put the SRAMs on a macro tree of their own, far
-# from the registers' timing. They are hung on the nearest register leaf
-# once the tree is built.
+# from the registers' timing. Each SRAM's clock comes from a clock gate of
+# its own, whose clock pin is taken off the net and fed from a tap once the
+# tree is built; sram_pins pairs that pin with the SRAM's clock pin.
 set sram_pins {}
+set sram_gates {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $sram_master} continue
     set iterm [$inst findITerm $sram_clock_pin]
-    lappend sram_pins $iterm
-    $iterm disconnect
+    set gate ""
+    foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+            set gate [$other getInst]
+        }
+    }
+    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]
+        || [llength [[$iterm getNet] getITerms]] != 2} {
+        error "clock_trunk: [$inst getName] is not clocked by a gate of its own"
+    }
+    set feed [$gate findITerm CLK]
+    lappend sram_pins [list $feed [get_pins [$inst getName]/$sram_clock_pin]]
+    lappend sram_gates [$gate getName]
+    $feed disconnect
+    # The gate stands in the pin channel beside the SRAM's clock pin, at a
+    # size that drives the pin's load with a sharp edge.
+    set master [[ord::get_db] findMaster $sram_gate_cell]
+    if {$master eq "NULL"} {
+        error "clock_trunk: no cell $sram_gate_cell"
+    }
+    $gate swapMaster $master
+    set pin_box [$iterm getBBox]
+    set sram_box [$inst getBBox]
+    if {[$pin_box xMin] - [$sram_box xMin] < [$sram_box xMax] - [$pin_box xMax]} {
+        set gate_x [expr {[$pin_box xMin] - [to_dbu $sram_gate_gap] - [$master getWidth]}]
+    } else {
+        set gate_x [expr {[$pin_box xMax] + [to_dbu $sram_gate_gap]}]
+    }
+    $gate setLocation $gate_x [expr {[$pin_box yMin] - [$master getHeight]}]
+    $gate setPlacementStatus PLACED
 }
+detailed_placement
 
 # ----------------------------------------------------------------------------
 # Trunk
@@ -298,7 +329,7 @@ foreach iterm $partition_pins {
     lappend clock_nets [[[$block findInst [port_drive [[$iterm getInst] getName]]] findITerm Y] getNet]
 }
 foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
+    if {[string match ICG* [[$inst getMaster] getName]] && [$inst getName] ni $sram_gates} {
         lappend clock_nets [[$inst findITerm GCLK] getNet]
     }
 }
@@ -337,61 +368,8 @@ proc first_register_pin {net} {
     error "clock_trunk: net [$net getName] reaches no register"
 }
 
-# An SRAM clock pin is tried on the sram_trials nets within reach whose
-# arrival and distance come nearest the target, each with its driver at the
-# root buffer's size, and stays on the one whose arrival at the pin itself
-# comes nearest. Picked by the estimate alone, one pin came 58 ps after its
-# port's mean on extracted wires and core_clk skew across the hierarchy was
-# 100.1 ps (top-45); picked so, skew was 97.5 ps, with the same pin still
-# 56 ps late, since the placement estimates read its wire shorter (top-46).
-proc sram_pick {iterm target candidates reach taken} {
-    global wire_delay_per_um clock_root_buffer sram_trials
-    lassign [box_center [$iterm getBBox]] x y
-    set ranked {}
-    foreach {net arrival place} $candidates {
-        if {$net in $taken} continue
-        lassign $place net_x net_y
-        set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
-        if {$distance > $reach} continue
-        lappend ranked [list [expr {abs($arrival + $wire_delay_per_um * $distance - $target)}] $net]
-    }
-    if {![llength $ranked]} {
-        return [nearest_arrival $iterm $target $candidates $reach $taken]
-    }
-    set strong [[ord::get_db] findMaster $clock_root_buffer]
-    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    set best ""
-    set best_error 1e9
-    foreach entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$sram_trials - 1}]] {
-        set net [lindex $entry 1]
-        set driver ""
-        foreach other [$net getITerms] {
-            if {[$other isOutputSignal]} {
-                set driver [$other getInst]
-            }
-        }
-        set master [$driver getMaster]
-        $driver swapMaster $strong
-        $iterm connect $net
-        estimate_parasitics -placement
-        set error [expr {abs([late_arrival $pin] - $target)}]
-        $iterm disconnect
-        $driver swapMaster $master
-        if {$error < $best_error} {
-            set best_error $error
-            set best $net
-        }
-    }
-    return $best
-}
-
 # Only tree buffers within reach are taken, so that no driver gets a far
 # load; where none is that near, the nearest one is.
-proc nearest_arrival {iterm target candidates reach {taken {}}} {
-    lassign [box_center [$iterm getBBox]] x y
-    nearest_arrival_at $x $y $target $candidates $reach $taken
-}
-
 proc nearest_arrival_at {x y target candidates reach {taken {}}} {
     global wire_delay_per_um
     set best ""
@@ -420,8 +398,9 @@ proc nearest_arrival_at {x y target candidates reach {taken {}}} {
 # 169 to 218 ps of clock slew at SS on release 1.1 (the rest of the tree
 # 76 ps at most). Repeaters, evenly spaced on the straight line from the
 # net's driver, cut each gate's wire into pieces of gate_wire_reach at most.
-proc repeat_gate_wire {inst net {pin CLK}} {
+proc repeat_gate_wire {insts net {pin CLK}} {
     global gate_wire_reach gate_repeater
+    set inst [lindex $insts 0]
     set driver ""
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -435,7 +414,7 @@ proc repeat_gate_wire {inst net {pin CLK}} {
     lassign [box_center [$inst getBBox]] to_x to_y
     set distance [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
     set count [expr {int(ceil($distance / $gate_wire_reach)) - 1}]
-    set load [get_pins [$inst getName]/$pin]
+    set load [get_pins [lmap gate $insts {string cat [$gate getName] / $pin}]]
     # Escaped brackets of a gate's name broke the parasitics file's names.
     regsub -all {[^A-Za-z0-9_]+} [$inst getName] _ base
     for {set index 1} {$index <= $count} {incr index} {
@@ -474,7 +453,7 @@ proc move_gate {inst net root candidates_name removed_name} {
 }
 
 proc attach_after_tree {} {
-    global block sram_pins sram_reach sram_clock_lead clock_root_buffer wire_delay_per_um
+    global block sram_pins sram_gates sram_channel_span clock_root_buffer wire_delay_per_um
     global gate_tap_span gate_tap_window gate_tap_delay gate_repeater
     global partition_insertion branch_delay_cell branch_delay_step branch_delay_max
     global branch_wire_lead clock_gate_cell partition_pins partition_gate_lead
@@ -510,7 +489,8 @@ proc attach_after_tree {} {
     set core_gates {}
 
     set gates [lmap inst [$block getInsts] {
-        expr {[string match ICG* [[$inst getMaster] getName]] ? $inst : [continue]}
+        expr {[string match ICG* [[$inst getMaster] getName]] && [$inst getName] ni $sram_gates
+              ? $inst : [continue]}
     }]
     foreach inst $gates {
         set clock_pin [$inst findITerm CLK]
@@ -601,23 +581,54 @@ proc attach_after_tree {} {
         repeat_gate_wire $tap $net A
     }
 
-    # No two SRAM clock pins share a tree net: a leaf that drove four of
-    # them gave the register on it 122 ps of clock slew at TT (signoff-9).
-    set taken $removed_nets
-    foreach iterm $sram_pins {
-        if {![regexp {^(u_port\d+)_shadow} [[$iterm getInst] getName] -> partition]} {
-            error "clock_trunk: no port for [[$iterm getInst] getName]"
+    # SRAM gates, a tap for each pin channel
+    # Hung on their port's tree root, gates 59 to 126 um from its driver
+    # gave its sinks up to 104 ps of clock slew at SS (top-62), and a leaf
+    # that drove four SRAM clock pins gave the register on it 122 ps at TT
+    # (signoff-9). The gates of each pin channel therefore take a tap buffer
+    # of their own, beside the buffer behind their port's mux, whose wire
+    # to them is repeated at gate_wire_reach. From there they reach the
+    # SRAMs about as late as the port's registers.
+    set channels {}
+    foreach entry $sram_pins {
+        lassign $entry iterm sram_pin
+        set gate [$iterm getInst]
+        if {![regexp {^(u_port\d+)_shadow} [$gate getName] -> partition]} {
+            error "clock_trunk: no port for [$gate getName]"
         }
-        set root [[port_mux $partition] getName]
-        if {![dict exists $means $root]} {
-            error "clock_trunk: the tree below $root has no leaf buffers"
+        lassign [box_center [$gate getBBox]] x y
+        set found 0
+        dict for {key members} $channels {
+            lassign $key channel_port channel_x channel_y
+            if {$channel_port eq $partition && abs($x - $channel_x) + abs($y - $channel_y) <= $sram_channel_span} {
+                dict lappend channels $key $gate
+                set found 1
+                break
+            }
         }
-        set net [sram_pick $iterm [expr {[dict get $means $root] - $sram_clock_lead}] \
-            [dict get $candidates $root] $sram_reach $taken]
-        $iterm connect $net
-        lappend taken $net
-        lappend tapped $net
-        puts "clock_trunk: [[$iterm getInst] getName] on [$net getName]"
+        if {!$found} {
+            dict set channels [list $partition $x $y] [list $gate]
+        }
+    }
+    set tap_index 0
+    dict for {key gates} $channels {
+        set partition [lindex $key 0]
+        set drive [$block findInst [port_drive $partition]]
+        set drive_net [[$drive findITerm Y] getNet]
+        foreach gate $gates {
+            [$gate findITerm CLK] connect $drive_net
+        }
+        set name sram_gate_tap_$tap_index
+        incr tap_index
+        set tap [insert_buffer -buffer_cell $gate_repeater \
+            -load_pins [get_pins [lmap gate $gates {string cat [$gate getName] /CLK}]] \
+            -location [box_center [$drive getBBox]] -buffer_name $name -net_name $name]
+        repeat_gate_wire $gates [[$tap findITerm Y] getNet]
+    }
+    estimate_parasitics -placement
+    foreach entry $sram_pins {
+        lassign $entry iterm sram_pin
+        puts [format "clock_trunk: %s, SRAM clock at %.1f ps" [[$iterm getInst] getName] [late_arrival $sram_pin]]
     }
 
     # Each partition's pin is delayed behind its branch buffer until its

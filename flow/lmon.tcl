@@ -163,20 +163,21 @@ set branch_wire_lead   33.0
 # crossings took 333 cells, but the partitions' registers came up to
 # 108 ps after the earliest SRAM clock pin (top-35).
 set partition_gate_lead 5.0
-# An SRAM pin stays near a leaf. The gates of the counters, trace FIFOs and
-# stamps, hung on the nearest net one buffer below the mux, had wires of up
-# to 200 um whose repeaters took 1.4 mW (top-48). Gates within the span and
-# window share a tap buffer instead.
+# The gates of the counters, trace FIFOs and stamps, hung on the nearest
+# net one buffer below the mux, had wires of up to 200 um whose repeaters
+# took 1.4 mW (top-48). Gates within the span and window share a tap buffer
+# instead.
 set gate_tap_span      40.0
 set gate_tap_window    25.0
 set gate_tap_delay     20.0
-set sram_reach         80.0
-set sram_trials        6
-# The SRAM wants 50 ps of hold on every input. Its clock pins taken 20 ps
-# ahead of the mean spread from 432 to 516 ps on extracted wires, and the
-# earliest set core_clk skew across the hierarchy at 91.7 ps (top-17), so
-# they are taken at the mean.
-set sram_clock_lead    0.0
+# Each SRAM's clock gate drives the SRAM's clock pin (25 fF) alone, from
+# the pin channel sram_gate_gap beside it. Left at the RTL's ICGx1 where the
+# placer put it, up to 60 um away, the pins saw 290 to 420 ps of slew at SS
+# (top-59). ICGx5 in SLVT gives about 41 ps and 52 ps of slew at SS into
+# 23 fF. Gates within sram_channel_span of each other share a tap.
+set sram_gate_cell     ICGx5_ASAP7_75t_SL
+set sram_gate_gap      0.5
+set sram_channel_span  20.0
 # The RTL's clock gates are ICGx1 (RVT), 103 ps at SS on a gated branch,
 # where the gated shadow registers came 55 ps after the median of the
 # top's registers and core_clk skew across the hierarchy reached 103.3 ps

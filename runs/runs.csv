@@ -178,3 +178,9 @@ signoff-31,lmon_port,whole sign-off,+37.1,0,+3.8,,0,4641,release-1.5-2 on route-
 signoff-32,lmon,whole sign-off,+40.6,0,+5.5,,0,6550,release-1.5-2 on top-58 with route-39; SIGNOFF OPEN on the power goal only (192.76 against 188.2 mW); IR 1.02 %; mutants 28/30 and 19/20; 10 of 10 filter faults
 figures-12,both,project figures,+34.2,0,+5.1,,,,release-1.5-2; flat functional timing failed on the stop-clear bound missing from the flat session and passed when run again after 4a387b8; skew 94.8 ps; clock-path slew 81.8 ps at SS; hold-cell share fails at the partition (5.6 %; top 4.2 %)
 views-7,both,hand-off views and checks,,,,,,,release-1.5-2; Liberty against flat timing and LEF pins against GDS labels pass; both stitched netlists equal to the RTL
+top-59,lmon,global route; a clock gate for each SRAM (ICGx1 where placed),+35.6,0,+10.2,,,6545,SRAM clock pins 290 to 477 ps of clock slew at SS: gates up to 60 um from their pins; SRAM clocks 599 to 774 ps at CTS against port means of 458 to 472; not kept
+top-60,lmon,global route; gates at ICGx5 in the pin channels; a tree net of their own within 80 um,+35.4,0,+10.2,,,6303,SRAM clocks 454 to 555 ps at CTS against port means of 451 to 467: near nets taken; not kept
+top-61,lmon,global route; gates sharing tree nets within 80 um,-1.5,-2.6,+10.2,,,6460,SRAM clocks of port 0 banks 2 and 3 at 546 and 553 ps on leaves; register-port paths -1.5 ps; not kept
+top-62,lmon,global route; gates within 160 um,+32.5,0,+10.0,,,6272,every gate on its port's tree root; SRAM clocks 454 to 495 ps; four gate clock pins 102.5 to 104.3 ps of slew at SS; not kept
+top-63,lmon,routed; repeaters for the gates beyond 80 um,+2.7,0,+12.2,,0,6361,a level-3 buffer on port 2's root net at 100.55 ps of clock slew at SS after the gates' wires joined that net; not kept
+top-64,lmon,routed; a tap for each pin channel beside its port's drive buffer,+7.3,0,+12.1,,0,6360,SRAM clocks 436 to 468 ps at CTS against port means of 451 to 467; no slew or capacitance miss in the stage report
