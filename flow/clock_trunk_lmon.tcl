@@ -453,7 +453,7 @@ proc move_gate {inst net root candidates_name removed_name} {
 }
 
 proc attach_after_tree {} {
-    global block sram_pins sram_gates sram_channel_span clock_root_buffer wire_delay_per_um
+    global block sram_pins sram_gates sram_channel_span sram_wire_lead clock_root_buffer wire_delay_per_um
     global gate_tap_span gate_tap_window gate_tap_delay gate_repeater
     global partition_insertion branch_delay_cell branch_delay_step branch_delay_max
     global branch_wire_lead clock_gate_cell partition_pins partition_gate_lead
@@ -587,12 +587,13 @@ proc attach_after_tree {} {
     # that drove four SRAM clock pins gave the register on it 122 ps at TT
     # (signoff-9). The gates of each pin channel therefore take a tap buffer
     # of their own, beside the buffer behind their port's mux, whose wire
-    # to them is repeated at gate_wire_reach. From there they reach the
-    # SRAMs about as late as the port's registers.
+    # to them is repeated at gate_wire_reach.
     set channels {}
+    set gate_sram {}
     foreach entry $sram_pins {
         lassign $entry iterm sram_pin
         set gate [$iterm getInst]
+        dict set gate_sram [$gate getName] $sram_pin
         if {![regexp {^(u_port\d+)_shadow} [$gate getName] -> partition]} {
             error "clock_trunk: no port for [$gate getName]"
         }
@@ -611,6 +612,7 @@ proc attach_after_tree {} {
         }
     }
     set tap_index 0
+    set taps {}
     dict for {key gates} $channels {
         set partition [lindex $key 0]
         set drive [$block findInst [port_drive $partition]]
@@ -624,11 +626,29 @@ proc attach_after_tree {} {
             -load_pins [get_pins [lmap gate $gates {string cat [$gate getName] /CLK}]] \
             -location [box_center [$drive getBBox]] -buffer_name $name -net_name $name]
         repeat_gate_wire $gates [[$tap findITerm Y] getNet]
+        lappend taps [$tap getName] $partition [lmap gate $gates {dict get $gate_sram [$gate getName]}]
     }
+
+    # Tap delays
+    # Aimed at their port's mean on these estimates, the SRAM clocks came
+    # 43 ps earlier against the registers on extracted wires, and the
+    # earliest set core_clk skew across the hierarchy at 103.3 ps (top-64).
+    # Each tap is delayed until its SRAMs come sram_wire_lead after the
+    # port's mean.
     estimate_parasitics -placement
-    foreach entry $sram_pins {
-        lassign $entry iterm sram_pin
-        puts [format "clock_trunk: %s, SRAM clock at %.1f ps" [[$iterm getInst] getName] [late_arrival $sram_pin]]
+    foreach {tap partition pins} $taps {
+        set target [expr {[dict get $means [[port_mux $partition] getName]] + $sram_wire_lead}]
+        for {set stage 0} {$stage < $branch_delay_max} {incr stage} {
+            set arrival [expr {[tcl::mathop::+ {*}[lmap pin $pins {late_arrival $pin}]] / [llength $pins]}]
+            if {$arrival + $branch_delay_step / 2.0 >= $target} break
+            set name ${tap}_delay_$stage
+            set cell [insert_buffer -buffer_cell $branch_delay_cell -load_pins [get_pins $tap/A] \
+                -buffer_name $name -net_name $name]
+            set_dont_touch [get_cells [$cell getName]]
+            estimate_parasitics -placement
+        }
+        puts [format "clock_trunk: %s SRAM clocks at %.1f ps after %d delay stages, port mean %.1f ps" \
+            $tap $arrival $stage [expr {$target - $sram_wire_lead}]]
     }
 
     # Each partition's pin is delayed behind its branch buffer until its

@@ -174,10 +174,14 @@ set gate_tap_delay     20.0
 # the pin channel sram_gate_gap beside it. Left at the RTL's ICGx1 where the
 # placer put it, up to 60 um away, the pins saw 290 to 420 ps of slew at SS
 # (top-59). ICGx5 in SLVT gives about 41 ps and 52 ps of slew at SS into
-# 23 fF. Gates within sram_channel_span of each other share a tap.
+# 23 fF. Gates within sram_channel_span of each other share a tap, which
+# is delayed until its SRAM clocks come sram_wire_lead after the port's
+# mean on these estimates: aimed at the mean, they came 43 ps earlier
+# against the registers on extracted wires (top-64).
 set sram_gate_cell     ICGx5_ASAP7_75t_SL
 set sram_gate_gap      0.5
 set sram_channel_span  20.0
+set sram_wire_lead     45.0
 # The RTL's clock gates are ICGx1 (RVT), 103 ps at SS on a gated branch,
 # where the gated shadow registers came 55 ps after the median of the
 # top's registers and core_clk skew across the hierarchy reached 103.3 ps
