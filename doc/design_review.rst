@@ -733,9 +733,11 @@ first trial layouts. The table below gives each finding with its fix.
        over the 100 ps limit. Left where the placer put them, at the
        RTL's ICGx1, the SRAM clock pins saw 290 to 420 ps (top-59).
      - medium
-     - Each gate is placed beside its SRAM's clock pin at ICGx5 in SLVT,
-       and gates in one pin channel share a repeater where their net's
-       driver is beyond 80 um.
+     - Each gate is placed beside its SRAM's clock pin at ICGx5 in SLVT.
+       The two gates of a pin channel take a tap buffer beside the buffer
+       behind their port's mux, repeated beyond 80 um, and the tap is
+       delayed until the SRAM clocks come among the port's registers
+       (record "SRAM clock gates (release 1.6)").
      - the clock slew figure and the sign-off's electrical check
    * - G3
      - A gated SRAM sees no clock edge in a cycle with ce_in low. The

@@ -86,6 +86,30 @@ top's views                    GDS, LEF, Liberty, netlist, SPEF and SDC
                                written anew
 =============================  ================================================
 
+1.3 Release 1.6
+---------------
+
+Release 1.6 gates the clock of each SRAM, which cuts the top's power on
+the sign-off's workload (record "SRAM clock gates (release 1.6)"). The
+partition's layout is that of release 1.5. The chip sees the changes
+below against release 1.5.
+
+=============================  ================================================
+Item                           Release 1.6 against release 1.5
+=============================  ================================================
+function                       unchanged; a disabled SRAM receives no clock
+                               edge, and every SRAM clock runs while
+                               ``scan_en`` is high
+top's clock structure          a clock gate beside each SRAM's clock pin, fed
+                               from a tap buffer beside the buffer behind its
+                               port's mux
+partition                      the layout, abstract and timing views of
+                               release 1.5
+ports, outline, pin order      unchanged
+top's views                    GDS, LEF, Liberty, netlist, SPEF and SDC
+                               written anew
+=============================  ================================================
+
 2. Outline and pins
 ===================
 
@@ -310,16 +334,16 @@ the two levels add.
    :end-before: .. end bumps
 
 The drop and power of the release run's whole sign-off runs are given
-below. They were taken on the partition of route-33 and the top top-47
-(release 1.4), and are not measured by the generator.
+below. They were taken on the partition of route-39 and the top top-64
+(release 1.6), and are not measured by the generator.
 
 ===================================  ====================  ============
 Figure                               Value                 Run
 ===================================  ====================  ============
-worst static IR drop, top            1.02 % (share 2 %)    signoff-32
-worst static IR drop, partition      0.74 % (share 1 %)    signoff-31
-total power, workload activity       192.8 mW              signoff-32
-partition power, workload activity   12.4 mW               signoff-31
+worst static IR drop, top            0.89 % (share 2 %)    signoff-37
+worst static IR drop, partition      0.74 % (share 1 %)    signoff-36
+total power, workload activity       176.3 mW              signoff-37
+partition power, workload activity   12.4 mW               signoff-36
 ===================================  ====================  ============
 
 7. SRAM
@@ -329,7 +353,11 @@ Each port's replay shadow uses four ``fakeram_256x64`` macros
 (``u_portN_shadow.u_bankB.u_ram``, bank B from 0 to 3). The kit gives the
 macro a typical timing view only. The constraints read that view at every
 corner and derate its delays by 10 % each way, so every figure on a path
-through an SRAM is an estimate.
+through an SRAM is an estimate. Each SRAM's clock passes through its own
+clock gate (``u_portN_shadow.u_bankB.u_gate``), which is open in the
+cycles that access the SRAM and whenever ``scan_en`` is high. The gate
+stands beside the SRAM's clock pin and adds about 40 ps at SS, which the
+top's tree takes up, so the SRAM clocks arrive with the port's registers.
 
 .. include:: integration_tables.rst
    :start-after: .. begin sram

@@ -26,7 +26,7 @@ asks for the depth that brings the partition nearest 25,000 cells. The
 first synthesis gave 18,904 cells at 6, 19,923 at 8, 21,590 at 10 and
 22,924 at 12, so ``DEPTH`` is 12 and the deskew range is 7 words.
 
-This datasheet describes release 1.5. The releases differ as listed below.
+This datasheet describes release 1.6. The releases differ as listed below.
 
 =======  ================================================================
 Release  Change
@@ -40,6 +40,7 @@ Release  Change
          markers (5.1 to 5.3), framing (5.4), lead counting and the
          switch check (6.3), and loss records (7.3); cfg_enable acts one
          core cycle later (7.4)
+1.6      a clock gate on each SRAM; no change at the ports or registers
 =======  ================================================================
 
 2. Clocks and resets

@@ -853,13 +853,14 @@ unchanged.
 The SRAM inputs need 50 ps of hold, so the gate must not move the SRAM's
 clock. Before the tree is built, each gate is placed in the pin channel
 beside its SRAM's clock pin and sized to ICGx5 in SLVT, about 41 ps with
-52 ps of slew at SS into the pin's 25 fF. Once the tree is built, the
-gate's clock pin is tapped on the tree net, within 160 um, whose arrival
-at the SRAM's clock pin comes nearest the mean register arrival of the
-port, the same aim as for the ungated SRAM pins before. Gates share a net,
-since each loads it with a gate's clock pin only, and the two gates of a
-pin channel share a repeater where their net's driver is more than 80 um
-away. The 16 gates add 5.1 um2 of cell area.
+52 ps of slew at SS into the pin's 25 fF. Once the tree is built, the two
+gates of each pin channel take a tap buffer beside the buffer behind their
+port's mux, with a repeater where the gates are more than 80 um away, so
+that the tree's own nets keep the loads that the tree builder gave them.
+Each tap is delayed until its SRAM clocks come 45 ps after the port's mean
+register arrival on the placement estimates, which puts them among the
+port's registers on extracted wires. The 16 gates add 5.1 um2 of cell
+area, and the taps, repeaters and delay cells 37 cells more (top-65).
 
 15. Verification
 ================
