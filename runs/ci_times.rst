@@ -520,3 +520,31 @@ Whole ``.ci/run``                          17:12:00    903
 
 The benches and their coverage set the length. This machine is not the
 one of section 13, so the times are not compared with those.
+
+15. CI on the SRAM clock gates
+==============================
+
+``.ci/run`` ran on a clean clone of commit 3460385 (the SRAM clock gates
+and their layout) with an empty HOME from 20:58:55 UTC and passed in
+1,108 s (18 min 28 s), beside the first release run of release 1.6 and a
+development sign-off of the top. It ran again on commit a3b6859 (the
+delayed taps) from 22:47:07 UTC and passed in 882 s (14 min 42 s), beside
+the second release run.
+
+=========================================  ==========  ==========  ==============
+Step                                       Start       Wall (s)    Load at start
+=========================================  ==========  ==========  ==============
+Mutants of ``lmon_port``                   22:47:07    641         3.69
+Mutants of ``lmon``                        22:47:07    834         3.69
+Lock, design, bench, coverage of ``lmon``  22:47:07    876         3.69
+Lock, design, bench, coverage of           22:47:07    882         3.69
+``lmon_port``
+Early check of ``lmon_port``               22:47:44    118         9.82
+Early check of ``lmon``                    22:49:47    105         17.06
+Layout, from the start to the top's        22:47:07    201
+placement
+Whole ``.ci/run``                          22:47:07    882
+=========================================  ==========  ==========  ==============
+
+The benches and their coverage still set the length, within the
+20-minute aim on both commits.

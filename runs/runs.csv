@@ -184,3 +184,15 @@ top-61,lmon,global route; gates sharing tree nets within 80 um,-1.5,-2.6,+10.2,,
 top-62,lmon,global route; gates within 160 um,+32.5,0,+10.0,,,6272,every gate on its port's tree root; SRAM clocks 454 to 495 ps; four gate clock pins 102.5 to 104.3 ps of slew at SS; not kept
 top-63,lmon,routed; repeaters for the gates beyond 80 um,+2.7,0,+12.2,,0,6361,a level-3 buffer on port 2's root net at 100.55 ps of clock slew at SS after the gates' wires joined that net; not kept
 top-64,lmon,routed; a tap for each pin channel beside its port's drive buffer,+7.3,0,+12.1,,0,6360,SRAM clocks 436 to 468 ps at CTS against port means of 451 to 467; no slew or capacitance miss in the stage report
+top-65,lmon,routed; each SRAM gate tap delayed to 45 ps after its port's mean,+0.5,0,+12.3,,0,6374,two to four delay cells a tap; SRAM clock pins 438.6 to 480.4 ps and core_clk skew 92.1 ps in flat timing at SS; sign-off timing checks setup +15.9 and hold +5.4 ps with electrical passing
+signoff-33,lmon,whole sign-off,+24.7,0,+7.4,,0,6360,development build on top-64 with route-39 at ac9c7a9; 28 checks pass; levels fails (no partition run on this build's GDS), goals on the pending power row and record on the figures recorded for release 1.5; power 176.15 mW with the partitions; IR 0.89 %
+signoff-34,lmon_port,whole sign-off,+37.1,0,+3.8,,0,4641,release-1.6-1 on route-39 at 3460385; SIGNOFF PASS with 27 checks; power 12.433 mW; IR 0.74 %; mutants 29/30 and 18/20
+signoff-35,lmon,whole sign-off,+24.7,0,+7.4,,0,6360,release-1.6-1 on top-64 with route-39; SIGNOFF PASS with 30 checks; power 176.15 mW; IR 0.89 %; mutants 28/30 and 19/20; 10 of 10 filter faults
+figures-13,both,project figures,,,,,,,release-1.6-1; core_clk skew 103.3 ps fails (SRAM clock pins 390.8 to 432.1 ps); hold-cell share fails at the partition (5.6 %; top 3.6 %); every other figure passes; power 176.149 mW by group
+views-8,both,hand-off views and checks,,,,,,,release-1.6-1; Liberty against flat timing and LEF pins against GDS labels pass; both stitched netlists equal to the RTL
+signoff-36,lmon_port,whole sign-off,+37.1,0,+3.8,,0,4641,release-1.6-2 on route-39 at a3b6859; SIGNOFF PASS with 27 checks; power 12.433 mW; IR 0.74 %; mutants 29/30 and 18/20
+signoff-37,lmon,whole sign-off,+15.9,0,+5.4,,0,6374,release-1.6-2 on top-65 with route-39; SIGNOFF PASS with 30 checks; power 176.28 mW (goal 188.2); IR 0.89 %; mutants 28/30 and 19/20; 10 of 10 filter faults
+figures-14,both,project figures,+5.2,0,+5.1,,,,release-1.6-2; core_clk skew 92.1 ps with SRAM clock pins at 438.6 to 480.4 ps; clock-path slew 72.9 ps at SS; hold-cell share fails at the partition (5.6 %; top 3.4 %); every other figure passes
+views-9,both,hand-off views and checks,,,,,,,release-1.6-2; Liberty against flat timing and LEF pins against GDS labels pass; both stitched netlists equal to the RTL
+power-9,lmon_port,power breakdown,,,,,,,route-39 with signoff-36; 12.433 mW as on release 1.5
+power-10,lmon,power breakdown,,,,,,,top-65 with signoff-37; 176.281 mW; SRAMs 108.965 mW with 80 mW added (125.424 on release 1.5); own cells 17.59 mW; core clock trees and clock gates 4.532 mW

@@ -1,18 +1,18 @@
 name,figure,value
 lmon,bench_port_gbps,240.072
-lmon,cell_area_um2,6549.7
+lmon,cell_area_um2,6374.27
 lmon,core_area_um2,61016.7
 lmon,die_area_um2,62285.2
 lmon,excepted_endpoints,538
 lmon,exceptions,20
-lmon,hold_slack_ns,0.005483
+lmon,hold_slack_ns,0.005392
 lmon,max_delays_ns,1.5
 lmon,period_ns,1
-lmon,power_mw,192.759
-lmon,setup_slack_ns,0.040619
-lmon,synth_cells,29941
-lmon,timed_endpoints,35244
-lmon,wire_length_um,518183
+lmon,power_mw,176.281
+lmon,setup_slack_ns,0.015896
+lmon,synth_cells,29935
+lmon,timed_endpoints,35276
+lmon,wire_length_um,515495
 lmon_match_filter,bench_port_gbps,240.072
 lmon_match_filter,cell_area_um2,6802.66
 lmon_match_filter,core_area_um2,61259.3

@@ -12,67 +12,57 @@ The top (`lmon`) keeps a replay shadow of the last 128 flits of each port in
 records of all four ports onto one 128-bit trace output, with a
 request/acknowledge register port for configuration and counters.
 
-![Routed top level of release 1.5](runs/lmon_routed.png)
+![Routed top level of release 1.6](runs/lmon_routed.png)
 
-## Release 1.5
+## Release 1.6
 
-Release 1.5 is commit 7c028e9, built from a clean checkout by the closing
-run (release-1.5-2, recorded in [runs/release_1_5.rst](runs/release_1_5.rst)):
-`make -j 2 -k signoff SIGNOFF_ARGS=--record`, 90 min 32 s, exit 2,
-because the figures step failed on the partition's hold-cell share (a
-listed miss) and on the functional flat timing, whose session lacked the
-bound of the new stop synchronizers' clears; with that bound (commit
-4a387b8) it passed in the same build. It has
+Release 1.6 is commit a3b6859 (later commits change documents and records
+only), built from a clean checkout by the closing
+run (release-1.6-2, recorded in [runs/release_1_6.rst](runs/release_1_6.rst)):
+`make -j 2 -k signoff SIGNOFF_ARGS=--record`, 89 min 3 s, exit 2,
+because the figures step failed on the partition's hold-cell share, a
+listed miss. It has the function of release 1.5 and gates the clock of
+each SRAM ([runs/sram_gates.rst](runs/sram_gates.rst)); the partition's
+layout is that of release 1.5. The sign-off command gives **SIGNOFF PASS**
+for the partition (signoff-36) and for the top (signoff-37). The checks
+give at the partition and the top: setup +37.1 and +15.9 ps, hold +3.8
+and +5.4 ps, IR drop 0.74 % and 0.89 % of their shares, 0 DRC markers,
+the bench 23 of 23 and 49 of 49, mutants 29 of 30 (18 of 20 in control
+logic) and 28 of 30 (19 of 20), and the ten match filter faults all
+caught at the top. Both levels meet the goals of release 1.4: 12.43 mW
+and 4,641.2 um2 at the partition, 176.28 mW and 6,374.3 um2 at the top.
+
+What release 1.6 changes:
+
+- Each SRAM's clock passes through a clock gate in its wrapper, open in
+  the cycles that access the SRAM and whenever `scan_en` is high. The SRAM
+  model draws its clock power on every edge, enabled or not, so the top's
+  own cells and SRAM models fall from 63.03 to 46.55 mW on the workload
+  run. Most of that lies in the run's cycles outside the measuring window,
+  where the ports carry few or no flits. At a sustained 240 Gb/s the
+  SRAMs are enabled in about 94 % of the cycles and the gates save about
+  2.7 mW, less than the 4.6 mW by which release 1.5 missed the goal
+  (implementation plan, section 14.4; review rows G1 to G3).
+- The layout places each gate beside its SRAM's clock pin and feeds the
+  two gates of each pin channel from a tap beside their port's drive
+  buffer, delayed until the SRAM clocks come among the port's registers.
+  The first release run (release-1.6-1), with the taps aimed at the port's
+  mean on placement estimates, gave SIGNOFF PASS at both levels but a
+  core_clk skew of 103.3 ps across the hierarchy, set by the earliest SRAM
+  clock pin; the delayed taps give 92.1 ps.
+- Release 1.5's thirteen mends of the partition and the trace merge
+  ([runs/mends.rst](runs/mends.rst)) are unchanged; with the top now
+  signed off, they are signed off at both levels.
+
+## Earlier releases
+
+Release 1.5 is commit 7c028e9 ([runs/release_1_5.rst](runs/release_1_5.rst)):
 the function of release 1.4 with clock gates on the partition's idle
 registers and the mends of thirteen faults of the partition and the trace
 merge ([runs/mends.rst](runs/mends.rst)), in a new layout of both levels.
-The sign-off command gives **SIGNOFF PASS** for the partition
-(signoff-31) and **SIGNOFF OPEN** for the top (signoff-32), whose only
-open item is the power goal of release 1.4 (192.76 mW against 188.2), so
-the top is not signed off. The checks give at the partition and the top:
-setup +37.1 and +40.6 ps, hold +3.8 and +5.5 ps, IR drop 0.74 % and
-1.02 % of their shares, 0 DRC markers, the bench 23 of 23 and 49 of 49,
-mutants 29 of 30 (18 of 20 in control logic) and 28 of 30 (19 of 20), and
-the ten match filter faults all caught at the top. The partition meets
-both goals of release 1.4 (12.43 mW, 4,641.2 um2) and the top its cell
-area goal (6,549.7 um2 against 6,550).
-
-What release 1.5 changes:
-
-- The partition gates the fields and map of each lane's message copy, the
-  width tracker's active and pending map and the lane remap's select
-  ([runs/recovery.rst](runs/recovery.rst), section 10). The top's own
-  gates were tried and taken back, because the clock tree did not clock
-  their registers within the skew and slew limits.
-- A realignment keeps the read pointers, so lanes search on from one beat
-  and no skew inside the deskew range is reported. The join hold lasts up
-  to the skew limit, so a lane up to DEPTH - 5 words behind rejoins at the
-  first marker. At limits up to DEPTH - 5 the watchdog also fails a lane
-  with no word when another holds DEPTH - 3 words, and no beat is read
-  while a member's overrun compare is set.
-- A lane clock that stops is seen on core_clk, and the two words its
-  aligner took before the stop lose their marker flag. A lane whose clock
-  has not run since power-up or a core reset is shown unlocked and empty
-  until its clock has cleared its write pointer.
-- The width tracker counts a change's lead on the lanes that carried the
-  message and judges each beat's copies under the map that reads it. The
-  switch check uses each flit's own sequence number and is dropped by a
-  realignment. Framing restarts when a map applies and at every marker
-  beat. The message copies' clock-gate enables take a lane's head only
-  while the lane is in the read set.
-- A flit record enters its FIFO or is dropped in the cycle it is offered,
-  and a loss record waits for two free entries, so that records still
-  reach the trace output under sustained overload.
-- The partition registers `cfg_enable` (it acts one core cycle later) and
-  holds its core_rst_n paths to 200 ps.
-- The testbench and model take a case for each fault in the existing
-  runs, and new cases for the survivors of the mutant check in the new
-  logic. They are no longer frozen; the match filter's patch still
-  applies to them.
-- The datasheets state what the RTL does about resets, lock, messages,
-  records and registers where they left it open.
-
-## Earlier releases
+Its closing run (release-1.5-2) gave SIGNOFF PASS for the partition
+(signoff-31) and SIGNOFF OPEN for the top (signoff-32), on the power goal
+of release 1.4 alone (192.76 mW against 188.2).
 
 Release 1.4 is commit a94c852 ([runs/release_1_4.rst](runs/release_1_4.rst)):
 the function of release 1.3, the replay match filter included, in a new
@@ -99,51 +89,51 @@ SIGNOFF PASS. It is rebuilt from a checkout of that commit with
 `make signoff` (the ECO flow and its configuration are not in later
 commits), and `make signoff RELEASE=1.2` there gives release 1.2
 (commit b06a55d, [runs/release_1_2.rst](runs/release_1_2.rst)). Neither
-was run again for release 1.4 or 1.5.
+was run again for release 1.4, 1.5 or 1.6.
 
 ## Targets and results
 
 The specification's targets are given below against the measured results
 of the closing run (SS, 0.63 V, 100 C, 5 % OCV; hold also at FF). The runs
-are those of [runs/runs.csv](runs/runs.csv): signoff-31 and signoff-32 are
-the whole sign-off runs of the partition and the top, and figures-12 the
+are those of [runs/runs.csv](runs/runs.csv): signoff-36 and signoff-37 are
+the whole sign-off runs of the partition and the top, and figures-14 the
 project's scripts (`make figures`) on the release layouts. A figure marked
 (est.) rests on the SRAM's typical-only model, derated 10 % each way, or on
 the partition's timing view.
 
 | Target | Limit | Measured | Run | Met |
 |---|---|---|---|---|
-| core_clk at 1.0 GHz, partition (setup / hold) | 0 ps | +37.1 / +3.8 ps | signoff-31 | yes |
-| core_clk at 1.0 GHz, top (setup / hold) | 0 ps | +40.6 / +5.5 ps (est.) | signoff-32 | yes |
-| flat timing, functional at SS (setup / hold) | 0 ps | +34.2 / +17.9 ps (est.) | figures-12 | yes |
-| flat timing, functional hold at FF | 0 ps | +5.1 ps (est.) | figures-12 | yes |
-| flat timing, shift hold at SS / FF | 0 ps | +17.9 / +5.1 ps (est.) | figures-12 | yes |
-| core_clk insertion, corner pin to any flop or SRAM | 600 ps | 517.8 ps (est.) | figures-12 | yes |
-| core_clk skew across the hierarchy | 100 ps | 94.8 ps (est.) | figures-12 | yes |
-| clock-path slew, every clock pin, SS (function / shift) | 100 ps (constraints) | 81.8 / 83.8 ps | figures-12 | yes |
-| lane clock insertion, worst of 32 domains | 350 ps | 219.7 ps | figures-12 | yes |
-| lane clock skew, worst of 32 domains | 80 ps | 22.8 ps | figures-12 | yes |
-| Gray pointer bus delay, worst of 64 | 600 ps | 163.4 ps | figures-12 | yes |
-| Gray pointer bus arrival spread, worst of 64 | 120 ps | 30.7 ps | figures-12 | yes |
-| elastic-buffer read to partition flit output | 5 cycles | 4 cycles | figures-12 | yes |
-| SLVT share of cells (partition / top / whole) | 35 % | 2.3 / 2.5 / 2.3 % | figures-12 | yes |
-| static IR drop, partition share of 3 % | 1 % | 0.74 % | signoff-31 | yes |
-| static IR drop, top share (bumps at 30 um) | 2 % | 1.02 % | signoff-32 | yes |
-| die area at RTL freeze (partition / top) | 7,050 / 62,600 um2 | 6,918 / 62,285 um2 | signoff-31, signoff-32 | yes |
-| sustained throughput of the slowest port at x8 | 240 Gb/s | 240.07 Gb/s | signoff-31 (bench) | yes |
-| scan shift through every chain (partition / top) | all | 32 of 32 / 152 of 152 | figures-12 | yes |
-| control outputs known after reset | all | 50 of 50 | figures-12 | yes |
-| power, partition / top (release 1.4 goals) | 13.12 / 188.2 mW | 12.43 / 192.76 mW | signoff-31, signoff-32 | partition yes, top no |
-| cell area, partition / top (release 1.4 goals) | 4,650 / 6,550 um2 | 4,641.2 / 6,549.7 um2 | signoff-31, signoff-32 | yes |
-| hold cells, share of each level's cells | 5 % (project) | 5.6 / 4.2 % | figures-12 | partition no, top yes |
+| core_clk at 1.0 GHz, partition (setup / hold) | 0 ps | +37.1 / +3.8 ps | signoff-36 | yes |
+| core_clk at 1.0 GHz, top (setup / hold) | 0 ps | +15.9 / +5.4 ps (est.) | signoff-37 | yes |
+| flat timing, functional at SS (setup / hold) | 0 ps | +5.2 / +13.6 ps (est.) | figures-14 | yes |
+| flat timing, functional hold at FF | 0 ps | +5.1 ps (est.) | figures-14 | yes |
+| flat timing, shift hold at SS / FF | 0 ps | +17.9 / +5.1 ps (est.) | figures-14 | yes |
+| core_clk insertion, corner pin to any flop or SRAM | 600 ps | 492.5 ps (est.) | figures-14 | yes |
+| core_clk skew across the hierarchy | 100 ps | 92.1 ps (est.) | figures-14 | yes |
+| clock-path slew, every clock pin, SS (function / shift) | 100 ps (constraints) | 72.9 / 82.0 ps | figures-14 | yes |
+| lane clock insertion, worst of 32 domains | 350 ps | 219.7 ps | figures-14 | yes |
+| lane clock skew, worst of 32 domains | 80 ps | 22.8 ps | figures-14 | yes |
+| Gray pointer bus delay, worst of 64 | 600 ps | 163.4 ps | figures-14 | yes |
+| Gray pointer bus arrival spread, worst of 64 | 120 ps | 30.7 ps | figures-14 | yes |
+| elastic-buffer read to partition flit output | 5 cycles | 4 cycles | figures-14 | yes |
+| SLVT share of cells (partition / top / whole) | 35 % | 2.3 / 1.4 / 2.0 % | figures-14 | yes |
+| static IR drop, partition share of 3 % | 1 % | 0.74 % | signoff-36 | yes |
+| static IR drop, top share (bumps at 30 um) | 2 % | 0.89 % | signoff-37 | yes |
+| die area at RTL freeze (partition / top) | 7,050 / 62,600 um2 | 6,918 / 62,285 um2 | signoff-36, signoff-37 | yes |
+| sustained throughput of the slowest port at x8 | 240 Gb/s | 240.07 Gb/s | signoff-36, signoff-37 (bench) | yes |
+| scan shift through every chain (partition / top) | all | 32 of 32 / 152 of 152 | figures-14 | yes |
+| control outputs known after reset | all | 50 of 50 | figures-14 | yes |
+| power, partition / top (release 1.4 goals) | 13.12 / 188.2 mW | 12.43 / 176.28 mW | signoff-36, signoff-37 | yes |
+| cell area, partition / top (release 1.4 goals) | 4,650 / 6,550 um2 | 4,641.2 / 6,374.3 um2 | signoff-36, signoff-37 | yes |
+| hold cells, share of each level's cells | 5 % (project) | 5.6 / 3.4 % | figures-14 | partition no, top yes |
 
 The clock-path slew limit is the constraints' own (a tenth of the core
 clock's period), not a limit of the specification. The sign-off's own
-clock slew figure is 41.2 ps at the top.
+clock slew figure is 33.9 ps at the top.
 
 Sizes (standard cells, macros, fillers and taps left out): the partition
 synthesizes to 20,774 cells and holds 25,034 after layout, the top's own
-logic 29,941 and 48,312, and the whole block 113,037 and 148,448, against
+logic 29,935 and 45,494, and the whole block 113,031 and 145,630, against
 the specification's estimate of about 116,000.
 
 ## Closed and open
@@ -152,8 +142,8 @@ Closed:
 
 - RTL of both levels at full size (four partitions of eight lanes, 16
   SRAMs, 128-flit shadows, 48-bit timestamps, 128-bit trace) with the
-  match filter, the partition's clock gates and the mends of release 1.5,
-  and the interface datasheet, plan, integration datasheet and review
+  match filter, the partition's clock gates, the mends of release 1.5 and
+  the SRAM clock gates of release 1.6, and the interface datasheet, plan, integration datasheet and review
   table in [doc/](doc/), which state the mended behaviour.
 - The self-checking testbench and reference model, with a case for each
   mend in the existing runs ([runs/mends.rst](runs/mends.rst), section 1),
@@ -162,46 +152,48 @@ Closed:
   assertion (which fired on the RTL before its mend) in every run, resets
   from a random start and in each cycle of every crossing, and the ten
   match filter faults in the top's sign-off. Mutants: 29 of 30 and 18 of
-  20 at the partition, 28 of 30 and 19 of 20 at the top (signoff-31,
-  signoff-32).
+  20 at the partition, 28 of 30 and 19 of 20 at the top (signoff-36,
+  signoff-37).
 - The layout flow of both levels from synthesis through an ECO stage to
   routed DEF and GDS, with the partition's outline sized from the netlist
   of release 1.5 at the specification's 56 % starting utilization.
-- Whole sign-off runs of release 1.5: SIGNOFF PASS at the partition
-  (signoff-31) and SIGNOFF OPEN at the top (signoff-32) on its power goal
-  alone. Their figures are in [runs/signoff.csv](runs/signoff.csv).
-- The project's scripts on the release layouts (figures-12): flat timing
+- Whole sign-off runs of release 1.6: SIGNOFF PASS at the partition
+  (signoff-36) and at the top (signoff-37), the goals of release 1.4
+  included. Their figures are in [runs/signoff.csv](runs/signoff.csv).
+- The project's scripts on the release layouts (figures-14): flat timing
   in both modes at SS and FF, core_clk insertion and skew, clock-path
   slew, lane clocks, Gray buses, latency, SLVT share, scan shift through
   every chain, the four-state check, the top's shift hold against flat
-  timing and the power breakdown by cell group all pass (the functional
-  flat timing after commit 4a387b8, see above); the hold-cell share fails
-  at the partition. Each refuses its bad input (`make figures-bad`).
+  timing and the power breakdown by cell group all pass; the hold-cell
+  share fails at the partition. Each refuses its bad input
+  (`make figures-bad`).
 - Hand-off views of both levels (`make views`), with the partition's
   Liberty held to flat timing of its layout at SS, TT and FF and every
-  LEF's pins to the GDS labels (`make check-views`, views-7), and both
+  LEF's pins to the GDS labels (`make check-views`, views-9), and both
   levels' stitched netlists proved equal to the RTL.
-- CI (`make check`) on a clean checkout passed at 7c028e9 in 15 min 3 s
-  on a machine that the release run loaded, within the 20-minute aim
-  ([runs/ci_times.rst](runs/ci_times.rst), section 14). At 4122fe1 it
-  failed on the partition's starting utilization, which led to the new
-  outline.
+- CI (`make check`) on a clean checkout passed at a3b6859 in 14 min 42 s
+  and at 3460385 in 18 min 28 s, each beside a release run, within the
+  20-minute aim ([runs/ci_times.rst](runs/ci_times.rst), section 15).
 
 Open ([signoff/pending](signoff/pending), the run records and the review
 table):
 
-- The top's power goal of release 1.4: 192.76 mW against 188.2. The
-  top's own clock gates would meet it, but were taken back because the
-  clock tree did not clock their registers within the skew and slew
-  limits ([runs/recovery.rst](runs/recovery.rst), section 10). The top is
-  therefore not signed off.
+- The top's power goal is met through the SRAM clock gates, and most of
+  their saving lies in the workload run's cycles outside its measuring
+  window. At a sustained 240 Gb/s the gates save about 2.7 mW, less than
+  the 4.6 mW by which release 1.5 missed the goal; the power at sustained
+  load alone was not measured. The top's own register clock gates stay
+  out ([runs/recovery.rst](runs/recovery.rst), section 10).
 - The partition's hold cells are 5.6 % of its cells (route-39), above the
   project's limit of 5 %: the lane inputs keep about four delay cells
   each, which their hold at FF needs, since falling-edge capture fails the
   bench's lane drivers (review row P1;
   [runs/recovery.rst](runs/recovery.rst), sections 2 and 8).
-- The top's cell area meets its goal by 0.3 um2, and its sign-off hold
-  slack is +5.5 ps with core_clk skew at 94.8 ps.
+- The top's sign-off setup slack fell from +40.6 to +15.9 ps and its
+  flat functional setup at SS from +34.2 to +5.2 ps with the new layout;
+  the cause was not traced. Hold at the top is +5.4 ps and core_clk skew
+  92.1 ps. The SRAM taps are aimed 45 ps late on placement estimates, a
+  margin taken from one layout (top-64).
 - Limits of the mends found in trial runs or by reasoning, none of them
   outside what the datasheet defines at the ports: a false skew error
   after a skew change while aligned, stops shorter than about five lane
@@ -243,7 +235,7 @@ recorded in [runs/ci_times.rst](runs/ci_times.rst).
 |---|---|
 | `make check` | the checks of every landing (above) |
 | `make lmon_port-gds lmon-gds` | both levels from synthesis through the ECO stage to routed DEF and GDS, at eight threads (`TOOL_THREADS`), at which the release layouts repeat exactly |
-| `make signoff` | release 1.5: both levels to GDS, the whole sign-off command on the partition and then the top, then the project's figures, the hand-off views and their checks, the elastic-buffer lap case and both levels' equivalence |
+| `make signoff` | release 1.6: both levels to GDS, the whole sign-off command on the partition and then the top, then the project's figures, the hand-off views and their checks, the elastic-buffer lap case and both levels' equivalence |
 | `make eco-source` | the bench and model with `eco/match_filter/bench.patch` applied, under `build/bench/src`, which both levels' benches read |
 | `make views` | hand-off views of both levels into `build/views/` (GDS, LEF, Liberty of three corners with both modes, netlist, SPEF, SDC of both modes) |
 | `make check-views` | the partition's Liberty against flat timing, and LEF pins against GDS labels; `check-liberty-bad` and `check-lef-bad` show them refusing a bad input |
@@ -268,7 +260,9 @@ The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 | [doc/design_review.rst](doc/design_review.rst) | review findings, their fixes and the runs that cover them |
 | [tb/README.rst](tb/README.rst) | testbench runs |
 | [model/README.rst](model/README.rst) | protocol models |
-| [runs/release_1_5.rst](runs/release_1_5.rst) | the closing run (release 1.5) and its first run |
+| [runs/release_1_6.rst](runs/release_1_6.rst) | the closing run (release 1.6) and its first run |
+| [runs/sram_gates.rst](runs/sram_gates.rst) | the SRAM clock gates of release 1.6: cause, layout trials and result |
+| [runs/release_1_5.rst](runs/release_1_5.rst) | the closing run of release 1.5 and its first run |
 | [runs/mends.rst](runs/mends.rst) | the mends of release 1.5: faults, cases, layout trials and limits |
 | [runs/release_1_4.rst](runs/release_1_4.rst) | the release 1.4 run and its first run |
 | [runs/recovery.rst](runs/recovery.rst) | power and area recovery of release 1.4: the power breakdown, the hold classes and each run's result |
