@@ -185,7 +185,7 @@ top-62,lmon,global route; gates within 160 um,+32.5,0,+10.0,,,6272,every gate on
 top-63,lmon,routed; repeaters for the gates beyond 80 um,+2.7,0,+12.2,,0,6361,a level-3 buffer on port 2's root net at 100.55 ps of clock slew at SS after the gates' wires joined that net; not kept
 top-64,lmon,routed; a tap for each pin channel beside its port's drive buffer,+7.3,0,+12.1,,0,6360,SRAM clocks 436 to 468 ps at CTS against port means of 451 to 467; no slew or capacitance miss in the stage report
 top-65,lmon,routed; each SRAM gate tap delayed to 45 ps after its port's mean,+0.5,0,+12.3,,0,6374,two to four delay cells a tap; SRAM clock pins 438.6 to 480.4 ps and core_clk skew 92.1 ps in flat timing at SS; sign-off timing checks setup +15.9 and hold +5.4 ps with electrical passing
-signoff-33,lmon,whole sign-off,+24.7,0,+7.4,,0,6360,development build on top-64 with route-39 at ac9c7a9; 28 checks pass; levels fails (no partition run on this build's GDS), goals on the pending power row and record on the figures recorded for release 1.5; power 176.15 mW with the partitions; IR 0.89 %
+signoff-33,lmon,whole sign-off,+24.7,0,+7.4,,0,6360,development build on top-64 with route-39 at ac9c7a9; 28 checks pass; levels fails (no partition run on this build's GDS); goals on the pending power row and record on the figures recorded for release 1.5; power 176.15 mW with the partitions; IR 0.89 %
 signoff-34,lmon_port,whole sign-off,+37.1,0,+3.8,,0,4641,release-1.6-1 on route-39 at 3460385; SIGNOFF PASS with 27 checks; power 12.433 mW; IR 0.74 %; mutants 29/30 and 18/20
 signoff-35,lmon,whole sign-off,+24.7,0,+7.4,,0,6360,release-1.6-1 on top-64 with route-39; SIGNOFF PASS with 30 checks; power 176.15 mW; IR 0.89 %; mutants 28/30 and 19/20; 10 of 10 filter faults
 figures-13,both,project figures,,,,,,,release-1.6-1; core_clk skew 103.3 ps fails (SRAM clock pins 390.8 to 432.1 ps); hold-cell share fails at the partition (5.6 %; top 3.6 %); every other figure passes; power 176.149 mW by group
