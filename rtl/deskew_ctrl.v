@@ -17,6 +17,8 @@ module deskew_ctrl #(
   input      [7:0] has_word,
   input      [7:0] head_marker,
   input      [7:0] skew_limit,
+  input      [7:0] head_limit,
+  input      [7:0] backlog,
   input      [7:0] overrun,
   input      [7:0] moved,
   input      [7:0] active_lanes,
@@ -108,9 +110,19 @@ module deskew_ctrl #(
   // Every locked lane that is not failed must hold a marker. The decision is
   // registered and the marker beat is read one cycle later, which is safe
   // because a holding lane does not move in between.
+  //
+  // skew_limit measures skew while the last lane to find its marker holds
+  // one word. A realignment that keeps the read pointers starts the search
+  // with the lockstep fill, and a searching lane gains on its writer only
+  // about one word in sixteen cycles, so the last lane may hold its marker
+  // with a word behind it. While every lane holds two words or more, the
+  // limit is therefore one word higher, head_limit, the most a lane may
+  // hold when the alignment is decided.
   wire any_eligible = |eligible;
   wire all_holding  = &(~eligible | (searching & holding));
-  wire skew_seen    = |(eligible & searching & holding & skew_limit);
+  wire lean_lane    = |(eligible & ~backlog);
+  wire [7:0] search_limit = lean_lane ? skew_limit : head_limit;
+  wire skew_seen    = |(eligible & searching & holding & search_limit);
   wire align_read   = align_go & ~realign_now;
 
   // ==========================================================================
@@ -140,9 +152,11 @@ module deskew_ctrl #(
                            ({8{align_read}} & joiner);
 
   // A joiner whose marker has aged past the deskew range drops it and looks
-  // for the next one.
-  wire [7:0] discard = eligible & searching & has_word & ~joining &
-                       (~head_marker | ({8{aligned}} & skew_limit));
+  // for the next one. A realignment that keeps the read pointers starts the
+  // search in its own cycle, so that no lane gains a word there.
+  wire [7:0] discard = (eligible & searching & has_word & ~joining &
+                        (~head_marker | ({8{aligned}} & skew_limit))) |
+                       ({8{realign_now}} & eligible & search_on & has_word & ~head_marker);
 
   assign load    = lockstep | align_read;
   assign keep    = reading | joining;

@@ -24,6 +24,8 @@ module elastic_buffer #(
   output        has_word,
   output [34:0] head,
   output        skew_limit,
+  output        head_limit,
+  output        backlog,
   output        overrun,
   output reg    moved,
   output reg [33:0] read_word
@@ -57,6 +59,7 @@ module elastic_buffer #(
   localparam integer  SPAN_VALUE    = 2 * DEPTH;
   localparam integer  SKEW_VALUE    = DEPTH - 3;
   localparam integer  FULL_VALUE    = DEPTH - 2;
+  localparam integer  BACKLOG_VALUE = 2;
 
   localparam [PW-1:0] FIRST         = FIRST_VALUE[PW-1:0];
   localparam [PW-1:0] LAST          = LAST_VALUE[PW-1:0];
@@ -64,6 +67,7 @@ module elastic_buffer #(
   localparam [PW:0]   SPAN          = SPAN_VALUE[PW:0];
   localparam [PW:0]   SKEW_FILL     = SKEW_VALUE[PW:0];
   localparam [PW:0]   FULL_FILL     = FULL_VALUE[PW:0];
+  localparam [PW:0]   BACKLOG_FILL  = BACKLOG_VALUE[PW:0];
 
   function [PW-1:0] to_code;
     input [PW-1:0] count;
@@ -257,16 +261,22 @@ module elastic_buffer #(
   assign head     = head_word;
   assign has_word = write_code_synced != read_code;
 
-  // A lane holding a marker with DEPTH-3 words reports skew. At that fill the
-  // writer is still clear of the head when the marker beat is read.
   // The reader sees the write pointer through two synchronizer stages, up to
-  // two words late. Overrun is raised at a fill of DEPTH-1 as seen here, so a
-  // writer that laps the reader by a word is always reported; a buffer that
-  // holds DEPTH-1 or DEPTH words and has lost none is reported too.
+  // two words late. A lane that holds its marker with DEPTH-3 words is at
+  // the skew limit when the last lane to find the marker holds one word
+  // (skew_limit). DEPTH-2 words is the most a lane may hold when it is
+  // judged (head_limit): at DEPTH-3 the writer is still clear of the head
+  // when the marker beat is read a cycle later. backlog flags a lane that
+  // holds two words or more. Overrun is raised at a fill of DEPTH-1 as seen
+  // here, so a writer that laps the reader by a word is always reported; a
+  // buffer that holds DEPTH-1 or DEPTH words and has lost none is reported
+  // too.
   wire [PW:0] difference = {1'b0, write_count_seen} - {1'b0, read_count};
   wire [PW:0] fill       = difference[PW] ? difference + SPAN : difference;
 
   assign skew_limit = fill >= SKEW_FILL;
+  assign head_limit = fill >= FULL_FILL;
+  assign backlog    = fill >= BACKLOG_FILL;
   assign overrun    = fill > FULL_FILL;
 
   // ==========================================================================

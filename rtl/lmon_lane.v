@@ -26,6 +26,8 @@ module lmon_lane #(
   output        has_word,
   output [34:0] head,
   output        skew_limit,
+  output        head_limit,
+  output        backlog,
   output        overrun,
   output        moved,
   output [33:0] read_word
@@ -126,6 +128,8 @@ module lmon_lane #(
     .has_word    (has_word),
     .head        (head),
     .skew_limit  (skew_limit),
+    .head_limit  (head_limit),
+    .backlog     (backlog),
     .overrun     (overrun),
     .moved       (moved),
     .read_word   (read_word)

@@ -117,6 +117,8 @@ module lmon_port #(
   wire [7:0]   lane_locked;
   wire [7:0]   lane_has_word;
   wire [7:0]   lane_skew_limit;
+  wire [7:0]   lane_head_limit;
+  wire [7:0]   lane_backlog;
   wire [7:0]   lane_overrun;
   wire [7:0]   lane_moved;
   wire [7:0]   lane_marker;
@@ -146,6 +148,8 @@ module lmon_port #(
     .has_word         (lane_has_word[0]),
     .head             (head_0),
     .skew_limit       (lane_skew_limit[0]),
+    .head_limit       (lane_head_limit[0]),
+    .backlog          (lane_backlog[0]),
     .overrun          (lane_overrun[0]),
     .moved            (lane_moved[0]),
     .read_word        (read_word_0)
@@ -178,6 +182,8 @@ module lmon_port #(
     .has_word         (lane_has_word[1]),
     .head             (head_1),
     .skew_limit       (lane_skew_limit[1]),
+    .head_limit       (lane_head_limit[1]),
+    .backlog          (lane_backlog[1]),
     .overrun          (lane_overrun[1]),
     .moved            (lane_moved[1]),
     .read_word        (read_word_1)
@@ -210,6 +216,8 @@ module lmon_port #(
     .has_word         (lane_has_word[2]),
     .head             (head_2),
     .skew_limit       (lane_skew_limit[2]),
+    .head_limit       (lane_head_limit[2]),
+    .backlog          (lane_backlog[2]),
     .overrun          (lane_overrun[2]),
     .moved            (lane_moved[2]),
     .read_word        (read_word_2)
@@ -242,6 +250,8 @@ module lmon_port #(
     .has_word         (lane_has_word[3]),
     .head             (head_3),
     .skew_limit       (lane_skew_limit[3]),
+    .head_limit       (lane_head_limit[3]),
+    .backlog          (lane_backlog[3]),
     .overrun          (lane_overrun[3]),
     .moved            (lane_moved[3]),
     .read_word        (read_word_3)
@@ -274,6 +284,8 @@ module lmon_port #(
     .has_word         (lane_has_word[4]),
     .head             (head_4),
     .skew_limit       (lane_skew_limit[4]),
+    .head_limit       (lane_head_limit[4]),
+    .backlog          (lane_backlog[4]),
     .overrun          (lane_overrun[4]),
     .moved            (lane_moved[4]),
     .read_word        (read_word_4)
@@ -306,6 +318,8 @@ module lmon_port #(
     .has_word         (lane_has_word[5]),
     .head             (head_5),
     .skew_limit       (lane_skew_limit[5]),
+    .head_limit       (lane_head_limit[5]),
+    .backlog          (lane_backlog[5]),
     .overrun          (lane_overrun[5]),
     .moved            (lane_moved[5]),
     .read_word        (read_word_5)
@@ -338,6 +352,8 @@ module lmon_port #(
     .has_word         (lane_has_word[6]),
     .head             (head_6),
     .skew_limit       (lane_skew_limit[6]),
+    .head_limit       (lane_head_limit[6]),
+    .backlog          (lane_backlog[6]),
     .overrun          (lane_overrun[6]),
     .moved            (lane_moved[6]),
     .read_word        (read_word_6)
@@ -370,6 +386,8 @@ module lmon_port #(
     .has_word         (lane_has_word[7]),
     .head             (head_7),
     .skew_limit       (lane_skew_limit[7]),
+    .head_limit       (lane_head_limit[7]),
+    .backlog          (lane_backlog[7]),
     .overrun          (lane_overrun[7]),
     .moved            (lane_moved[7]),
     .read_word        (read_word_7)
@@ -411,6 +429,8 @@ module lmon_port #(
     .has_word        (lane_has_word),
     .head_marker     (lane_marker),
     .skew_limit      (lane_skew_limit),
+    .head_limit      (lane_head_limit),
+    .backlog         (lane_backlog),
     .overrun         (lane_overrun),
     .moved           (lane_moved),
     .active_lanes    (active_lanes),
