@@ -8,6 +8,7 @@ module destripe (
   input              scan_en,
 
   input              aligned,
+  input              load,
   input      [7:0]   keep,
   input      [7:0]   head_marker,
   input              beat_valid,
@@ -62,11 +63,14 @@ module destripe (
   wire data_beat = aligned & beat_valid & ~control_beat;
 
   // A marker beat has a marker on every lane that was read with it. The
-  // head flags are registered along with the read.
+  // head flags are registered only with the read: a lane of the read set
+  // may have no word in a cycle without one, and its head is then the entry
+  // that its lane clock writes next.
   reg marker_read;
 
   always @(posedge clk) begin
-    marker_read <= &(~keep | head_marker);
+    if (load)
+      marker_read <= &(~keep | head_marker);
   end
 
   wire marker_beat = beat_valid & marker_read;

@@ -465,6 +465,7 @@ module lmon_port #(
     .rst_n           (core_reset_n),
     .scan_en         (scan_en),
     .aligned         (port_aligned),
+    .load            (beat_load),
     .keep            (lane_keep),
     .head_marker     (lane_marker),
     .beat_valid      (beat_valid),
