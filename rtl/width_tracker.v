@@ -188,12 +188,15 @@ module width_tracker (
   // Lead count
   // ==========================================================================
 
-  // The lead counts flits of the far end's map, whose lanes are those that
-  // carried word 2. When they are the active map's lanes of the read set,
-  // the flit length is that of the active width. Otherwise the port's map is
-  // out of step with the link's (after a core reset or a cancelled change),
-  // and the width is taken from the number of carriers, rounded up to 2, 4
-  // or 8 so that a failed lane does not shorten the flit.
+  // The lead counts flits of the far end's map. Its lanes, the carriers,
+  // are those that read a word of the message in any of its three beats
+  // (a first, second or third word, good or not), so that a copy with a
+  // corrupted word still counts. When the carriers are the active map's
+  // lanes of the read set, the flit length is that of the active width.
+  // Otherwise the port's map is out of step with the link's (after a core
+  // reset or a cancelled change), and the width is taken from the number of
+  // carriers, rounded up to 2, 4 or 8 so that a failed lane does not shorten
+  // the flit.
   function [3:0] lane_count;
     input [7:0] lanes;
     integer     slot;
@@ -206,9 +209,24 @@ module width_tracker (
 
   reg  [6:0] lead_beats;
   reg  [7:0] lead_lanes;
+  reg  [7:0] carried;
 
-  wire [3:0] carriers   = lane_count(read_third);
-  wire [1:0] lead_width = (read_third == counted) ? active_width :
+  // A message restarts wherever the sequence falls back to its first word.
+  wire [7:0] message_word = read_start | read_second | read_third;
+  wire       restart      = (state == STATE_IDLE) |
+                            ((state == STATE_FIRST) & ~any_second) |
+                            ((state == STATE_SECOND) & ~any_third);
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      carried <= 8'd0;
+    else if (beat_valid)
+      carried <= (restart ? 8'd0 : carried) | message_word;
+  end
+
+  wire [7:0] carrier_lanes = carried | message_word;
+  wire [3:0] carriers   = lane_count(carrier_lanes);
+  wire [1:0] lead_width = (carrier_lanes == counted) ? active_width :
                           (carriers > 4'd4)        ? WIDTH_X8 :
                           (carriers > 4'd2)        ? WIDTH_X4 : WIDTH_X2;
   wire [6:0] lead_total = (lead_width == WIDTH_X8) ? {2'd0, message_lead, 1'b0} :
@@ -302,7 +320,7 @@ module width_tracker (
     pending_map      <= message_map;
     pending_width    <= message_width;
     pending_sequence <= message_sequence;
-    lead_lanes       <= read_third;
+    lead_lanes       <= carrier_lanes;
   end
 
 endmodule
