@@ -75,6 +75,23 @@ module destripe (
 
   wire marker_beat = beat_valid & marker_read;
 
+`ifndef SYNTHESIS
+  // Between reads a lane of keep may have no word, and its head is then an
+  // entry that its lane clock may be writing, so the flags must hold.
+  reg load_last   = 1'b0;
+  reg marker_last = 1'b0;
+  reg loaded      = 1'b0;
+
+  always @(posedge clk) begin
+    if (loaded && !load_last && !scan_en)
+      assert (marker_read === marker_last)
+        else $error("destripe %m: marker flags loaded without a read");
+    load_last   <= load;
+    marker_last <= marker_read;
+    loaded      <= loaded | load;
+  end
+`endif
+
   // ==========================================================================
   // Width and beat position
   // ==========================================================================
