@@ -104,10 +104,11 @@ set_false_path -hold -from [get_clocks rx_clk_*] -to $core_sync
 
 # Buffer entries are read on core_clk only after the write pointer that
 # covers them has passed the two synchronizer stages, a core cycle or more
-# after it arrives. A lane's head is masked by its keep or has_word before
-# every register and clock gate, so an entry that the lane clock may be
-# writing reaches none. Bounding the entries like the pointer keeps every
-# word settled before it is read.
+# after it arrives. A lane's head reaches a register or clock gate only
+# with a read, in which every lane of keep holds a word, or masked by its
+# has_word, so an entry that the lane clock may be writing reaches none.
+# Bounding the entries like the pointer keeps every word settled before it
+# is read.
 set buffer_entries [clocked_registers rx_clk_* *.u_buffer.*entry*]
 set_max_delay 600 -ignore_clock_latency -from $buffer_entries -to [get_clocks core_clk]
 set_false_path -hold -from $buffer_entries -to [get_clocks core_clk]

@@ -26,7 +26,7 @@ asks for the depth that brings the partition nearest 25,000 cells. The
 first synthesis gave 18,904 cells at 6, 19,923 at 8, 21,590 at 10 and
 22,924 at 12, so ``DEPTH`` is 12 and the deskew range is 7 words.
 
-This datasheet describes release 1.6. The releases differ as listed below.
+This datasheet describes release 1.7. The releases differ as listed below.
 
 =======  ================================================================
 Release  Change
@@ -41,6 +41,9 @@ Release  Change
          switch check (6.3), and loss records (7.3); cfg_enable acts one
          core cycle later (7.4)
 1.6      a clock gate on each SRAM; no change at the ports or registers
+1.7      mends of the skew check after a realignment (5.2) and of the
+         lead of a change with corrupted copies (6.3); the destriper
+         takes marker flags only with a read, with no change at the ports
 =======  ================================================================
 
 2. Clocks and resets
@@ -261,8 +264,9 @@ After reset, after ``cfg_realign``, after a skew error, and when a lane of
 the active map leaves the read set, the port realigns. While it realigns,
 no lane is in the read set. Each locked lane that is not failed discards
 words until a marker is at its head and then holds. The lanes search on
-from their read pointers, which stand at one beat in the read set. After a
-skew error or an overrun every buffer is emptied first. When every such
+from their read pointers, which stand at one beat in the read set, and
+start in the cycle in which the realignment takes effect. After a skew
+error or an overrun every buffer is emptied first. When every such
 lane holds a marker, the markers are read as one beat and lockstep reads
 begin (``evt_aligned``). The first data beat after that marker starts a
 flit. A partly assembled flit is discarded at realignment.
@@ -275,7 +279,12 @@ the stop.
 
 A skew of up to ``DEPTH`` - 5 words between the first and the last marker
 is always absorbed. A skew of ``DEPTH`` - 3 words or more is always
-reported as ``evt_skew`` and starts a new realignment. Because the
+reported as ``evt_skew`` and starts a new realignment. The skew is judged
+from the words that each lane holds behind its marker. A lane that holds
+``DEPTH`` - 3 words is at the limit while another lane holds one word or
+none. A search that starts from the read set's pointers can leave every
+lane holding two words or more, and the limit is then ``DEPTH`` - 2 words,
+the most a lane may hold when its marker beat is read. Because the
 synchronized pointers are sampled with an uncertainty of one word, a skew
 of ``DEPTH`` - 4 words is either absorbed or reported, and never delivers
 misaligned words.
@@ -417,14 +426,16 @@ carries another word in that beat only has a bad copy.
 -------------
 
 After an accepted message the tracker counts ``lead`` complete flits of the
-map that the message was sent under. Its lanes are taken to be those of the
-read set that carry word 2 of the message as an E3 control word. A beat is
-counted when fewer than half of them carry a control header, and a flit is
-16 / *W* counted beats. *W* is the active width when these lanes are
-exactly the considered lanes (section 6.2). Otherwise the port's map
-differs from the link's, as after a core reset or a cancelled change, and
-*W* is their number rounded up to 2, 4 or 8, so that a failed lane does not
-shorten the flit. Beats are counted from the one after word 2, so a flit
+map that the message was sent under. Its lanes, the carriers, are taken to
+be those of the read set that carry a word of the message (E1, E2 or E3)
+in any of its three beats, good or not, so that a line error on a copy
+does not remove its lane. A beat is counted when fewer than half of the
+carriers carry a control header, and a flit is 16 / *W* counted beats.
+*W* is the active width when the carriers are exactly the considered lanes
+(section 6.2). Otherwise the port's map differs from the link's, as after
+a core reset or a cancelled change, or a carrier failed, and *W* is their
+number rounded up to 2, 4 or 8, so that a failed lane does not shorten
+the flit. Beats are counted from the one after word 2, so a flit
 that is partly assembled when the message ends is not counted. The new map
 applies from the boundary where the last of these flits ends, or right
 after word 2 of the message when ``lead`` is 0 (``evt_width_change``). From

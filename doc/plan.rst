@@ -134,6 +134,14 @@ read register, one word of pointer sampling uncertainty, and one word that
 keeps the writer off the entry under read. The deskew range is therefore
 ``DEPTH`` - 5 words, 7 words (7.5 ns) at depth 12.
 
+The skew check counts the words that a lane holds behind its marker, which
+is the skew plus the one word that the last lane holds when its marker
+arrives. A realignment keeps the read pointers, so that no buffer drops a
+marker that a later lane has still to write, and the last lane may then
+hold two words. While every lane holds two or more, the limit rises by one
+word to ``DEPTH`` - 2, the most a lane may hold when the alignment is
+decided and its marker beat is still read before the writer reaches it.
+
 4.2 Latency
 -----------
 
@@ -168,8 +176,8 @@ on every lane of the active map. Each copy carries a CRC-8, and one good
 copy suffices when every good copy agrees. The message names the new width
 and map, and a lead, the number of flits after it that still use the old
 map. The tracker counts the lead flits by their data beats on the lanes
-that carried the message, so it also finds the boundary when the port's
-map differs from the link's. It never reads word 0 to find the switch
+that carried any word of the message, good or corrupted, so it also finds
+the boundary when the port's map differs from the link's. It never reads word 0 to find the switch
 point, because word 0 may sit on a failed lane.
 The message's sequence number is only checked against the first flit under
 the new map.

@@ -153,9 +153,10 @@ trial runs, and are left as they are:
   record that matches nothing fails at the loss record or at drain rather
   than at once.
 - The lead count rounds the number of carriers up to 2, 4 or 8, which
-  assumes that at least half of the link's lanes deliver word 2; two
-  failed carriers of an x4 link, while the port's map is out of step,
-  would count x2 flits. The rounding to 8 is not reached by any case.
+  assumes that at least half of the link's lanes deliver a word of the
+  message; two failed carriers of an x4 link, while the port's map is out
+  of step, would count x2 flits. The rounding to 8 is not reached by any
+  case.
 - A marker beat counts only when every lane read carries a marker, so a
   marker with a corrupted header is not taken, and the flit boundary is
   regained at the following marker. At x2 one misread header still

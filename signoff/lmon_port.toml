@@ -99,7 +99,7 @@ reason = "core_clk flip-flop that clears a stopped lane's stop synchronizer at o
 [[crossing]]
 scheme = "qualified"
 from   = ["u_lane*.u_buffer.g_entry*"]
-reason = "buffer entries reach core_clk registers and clock gates only behind the synchronized write pointer, each lane's head masked by its keep or has_word"
+reason = "buffer entries reach core_clk registers and clock gates only behind the synchronized write pointer: a lane's head is taken only with a read, in which every lane of keep holds a word, or masked by its has_word"
 
 [[crossing]]
 scheme = "reset"
