@@ -2333,6 +2333,71 @@ module lmon_tb;
     lane_expect(port, '0, width_set(2));
   endtask
 
+  // A good change with lead 0 to 'map' at 'width_code', unless the port is
+  // there already.
+  task automatic move_to_map(int port, int width_code, bit [23:0] map);
+    if (tx[port].width_code == width_code && tx[port].map == map)
+      return;
+    lane_expect(port, EV_WIDTH, width_set(tx[port].width_code) | width_set(width_code));
+    tx[port].send_message(width_code, map, 0, tx[port].next_seq, 1);
+    void'(tx[port].send_new(4));
+    void'(tx[port].send_gap(1));
+    wait_sent(port);
+    wait_cycles(40);
+    lane_require(port, EV_WIDTH, "a good change with lead 0");
+    lane_expect(port, '0, width_set(width_code));
+  endtask
+
+  // At x8 on the identity map, word 2 of a change with lead 2 arrives as E2
+  // on lanes 2, 3, 6 and 7. The lead still counts x8 flits, so the map moves
+  // after four beats. A second change one flit after the switch must not
+  // meet a pending one.
+  task automatic lead_with_bad_word2_x8(int port);
+    localparam bit [7:0] BAD = 8'hCC;
+    bit [23:0] new_map;
+    new_map = pack_map(3, 2, 1, 0, 7, 6, 5, 4);
+    move_to_map(port, 0, MAP_IDENTITY);
+
+    lane_expect(port, EV_WIDTH | ev_suspect(BAD), width_set(0));
+    void'(tx[port].send_new(3));
+    tx[port].send_message(0, new_map, 2, tx[port].next_seq + 12'd2, 1);
+    for (int lane = 0; lane < 8; lane++)
+      if (BAD[lane])
+        tx[port].message_type(lane, 2, TYPE_MSG1);
+    void'(tx[port].send_new(3));
+    tx[port].send_message(0, MAP_IDENTITY, 1, tx[port].next_seq + 12'd1, 1);
+    void'(tx[port].send_new(6));
+    void'(tx[port].send_gap(1));
+    wait_sent(port);
+    wait_cycles(60);
+    lane_require(port, EV_WIDTH | ev_suspect(BAD), "lead of x8 flits with word 2 bad on four lanes");
+    lane_expect(port, '0, width_set(0));
+  endtask
+
+  // At x4 on lanes 1, 2, 3 and 6, a change to x2 on lanes 1 and 3 with
+  // lead 1 has one good copy, on lane 2. Lane 1 has a bad type in word 0,
+  // and word 2 arrives as E2 on lane 3 and as EB on lane 6. The lead is one
+  // x4 flit, and after the switch lanes 2 and 6 carry idles. The change back
+  // to x4 two flits later must be accepted.
+  task automatic lead_with_bad_word2_x4(int port);
+    move_to_map(port, 1, map4(1, 2, 3, 6));
+
+    lane_expect(port, EV_WIDTH | ev_suspect(8'h4A), width_set(1) | width_set(2));
+    void'(tx[port].send_new(3));
+    tx[port].send_message(2, map2(1, 3), 1, tx[port].next_seq + 12'd1, 1);
+    tx[port].message_type(1, 0, TYPE_MSG0 ^ 8'h10);
+    tx[port].message_type(3, 2, TYPE_MSG1);
+    tx[port].message_type(6, 2, 8'hEB);
+    void'(tx[port].send_new(3));
+    tx[port].send_message(1, map4(1, 2, 3, 6), 1, tx[port].next_seq + 12'd1, 1);
+    void'(tx[port].send_new(6));
+    void'(tx[port].send_gap(1));
+    wait_sent(port);
+    wait_cycles(60);
+    lane_require(port, EV_WIDTH | ev_suspect(8'h4A), "lead of an x4 flit with one good copy");
+    lane_expect(port, '0, width_set(1));
+  endtask
+
   task automatic test_width();
     startup();
     fork
@@ -2384,6 +2449,19 @@ module lmon_tb;
     check_status(0, 1, 2, 8'hFF, 8'h00, map2(4, 5));
     check_status(1, 1, 2, 8'hFF, 8'h00, map2(0, 1));
     check_status(2, 1, 2, 8'hFF, 8'h00, map2(2, 3));
+    check_status(3, 1, 0, 8'hFF, 8'h00, MAP_IDENTITY);
+
+    // bad copies of word 2 in a change with a lead
+    fork
+      lead_with_bad_word2_x4(0);
+      lead_with_bad_word2_x8(1);
+      lead_with_bad_word2_x4(2);
+      lead_with_bad_word2_x8(3);
+    join
+    drain();
+    check_status(0, 1, 1, 8'hFF, 8'h00, map4(1, 2, 3, 6));
+    check_status(1, 1, 0, 8'hFF, 8'h00, MAP_IDENTITY);
+    check_status(2, 1, 1, 8'hFF, 8'h00, map4(1, 2, 3, 6));
     check_status(3, 1, 0, 8'hFF, 8'h00, MAP_IDENTITY);
   endtask
 

@@ -257,6 +257,14 @@ package lmon_tx_pkg;
       items.push_back(item);
     endfunction
 
+    // last queued message: another type byte on one lane's word
+    function void message_type(int lane, int word, bit [7:0] value);
+      item_t item;
+      item = items.pop_back();
+      item.message[lane][word][31:24] = value;
+      items.push_back(item);
+    endfunction
+
     // last queued message: one lane's CRC-8 made to fit its changed words
     function void reseal_message(int lane);
       item_t item;
