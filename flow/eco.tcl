@@ -12,6 +12,16 @@ set ::clock_tree_built 1
 open_checkpoint 9_route both both
 set_mode shift
 prepare_shift_timing 0
+
+# The sign-off counts the shift input budgets from a register that it picks
+# after extraction. On top-66 it picked one of port 0's shadow registers,
+# and scan_in[130] and four lane resets of port 3, read here at 12 ps or
+# more, missed hold at FF by up to 7.1 ps. A level that sets
+# routed_scan_input_margin keeps that margin on its scan inputs here.
+if {[info exists routed_scan_input_margin]} {
+    set ports [expr {[info exists scan_input_ports] ? $scan_input_ports : {scan_in*}}]
+    set_input_delay {*}[at_mean_arrival scan_clk] -min [expr {-$routed_scan_input_margin}] [get_ports $ports]
+}
 set_mode func
 
 # A chain hop from a port's clock tree into the core tree is clocked from

@@ -292,6 +292,8 @@ set route_hold_margin  10
 # router's extraction and read -3.3 ps at sign-off (top-43). The routed
 # rounds keep 12 ps.
 set routed_hold_margin 12
+# The ECO stage holds the scan inputs to a margin of their own (eco.tcl).
+set routed_scan_input_margin 25
 # Hold cells on the extracted wires keep 10 ps of setup in hand: without
 # it a hold buffer on trace_ready's fanout left the input's paths 4.3 ps
 # short at sign-off, where the router's timing read them as met (top-42).
