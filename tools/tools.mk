@@ -49,6 +49,8 @@ ROUTED_REPAIR ?= tools/routed_repair.tcl
 WIRE_ESTIMATES ?= tools/wire_estimates.tcl
 # So is the choice of the ends that hold repair pads.
 HOLD_REPAIR ?= tools/hold_repair.tcl
+# And the setup repair on global routes that mends failing paths alone.
+ROUTE_SETUP_REPAIR ?= tools/route_setup_repair.tcl
 
 layout_env = LEVEL=$(1) BUILD_DIR=$(abspath $(BUILD)/$(1)) \
              NETLIST=$(abspath $(BUILD)/$(1)/synth.v) \
@@ -58,7 +60,8 @@ layout_env = LEVEL=$(1) BUILD_DIR=$(abspath $(BUILD)/$(1)) \
              BLOCK_LIB=$(abspath $(BUILD)/lmon_port/lmon_port_ss.lib) \
              ROUTED_REPAIR=$(abspath $(ROUTED_REPAIR)) \
              WIRE_ESTIMATES=$(abspath $(WIRE_ESTIMATES)) \
-             HOLD_REPAIR=$(abspath $(HOLD_REPAIR))
+             HOLD_REPAIR=$(abspath $(HOLD_REPAIR)) \
+             ROUTE_SETUP_REPAIR=$(abspath $(ROUTE_SETUP_REPAIR))
 
 define layout_stage
 	@mkdir -p $(BUILD)/$(1)
