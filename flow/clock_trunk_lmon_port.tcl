@@ -88,3 +88,28 @@ foreach cell $scan_cells {
 }
 detailed_placement
 puts "clock_trunk: scan clock buffers beside the core mux and among the lane muxes, $removed idle buffers removed"
+
+# ----------------------------------------------------------------------------
+# Gated branches of a straight pipeline
+# ----------------------------------------------------------------------------
+# The flit checker's output registers take the stage-1 registers' bits
+# straight, 512 paths from one gated branch to another with no logic. With
+# the two gates on different tree nets, the early and late derates of the
+# paths above them put these ends inside the global routes' hold margin,
+# and 87 to 288 hold cells went onto them in trials on the placements of
+# route-40 and route-41. Each pair of sibling_gates is therefore fed from
+# one net, the second gate's, so that the two branches share the tree down
+# to the gates.
+proc attach_after_tree {} {
+    global block sibling_gates
+    if {![info exists sibling_gates]} return
+    foreach {gate sibling} $sibling_gates {
+        set clock_pin [[$block findInst $gate] findITerm CLK]
+        set net [[[$block findInst $sibling] findITerm CLK] getNet]
+        if {[$clock_pin getNet] ne $net} {
+            $clock_pin disconnect
+            $clock_pin connect $net
+        }
+        puts "clock_trunk: $gate fed from [$net getName] beside $sibling"
+    }
+}

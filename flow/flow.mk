@@ -37,7 +37,7 @@ $(BUILD)/$(1)/7_cts.odb: $(BUILD)/$(1)/6_place.odb flow/clock_tree.tcl $(call ST
 $(BUILD)/$(1)/7_shift.odb: $(BUILD)/$(1)/7_cts.odb flow/shift_hold.tcl flow/scan_reorder.tcl $(call STAGE_DEPS,$(1)) $(HOLD_REPAIR)
 	$$(call layout_stage,$(1),shift_hold,7_shift,SDC=$(abspath constraints/$(1)_shift.sdc))
 
-$(BUILD)/$(1)/8_groute.odb: $(BUILD)/$(1)/7_shift.odb flow/global_route.tcl $(call STAGE_DEPS,$(1)) $(HOLD_REPAIR)
+$(BUILD)/$(1)/8_groute.odb: $(BUILD)/$(1)/7_shift.odb flow/global_route.tcl $(call STAGE_DEPS,$(1)) $(HOLD_REPAIR) $(ROUTE_SETUP_REPAIR)
 	$$(call layout_stage,$(1),global_route,8_groute)
 
 $(BUILD)/$(1)/8_shift.odb: $(BUILD)/$(1)/8_groute.odb flow/shift_hold_routed.tcl $(call STAGE_DEPS,$(1)) $(HOLD_REPAIR)

@@ -28,7 +28,16 @@ global_route -end_incremental
 
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -setup -setup_margin $route_setup_margin
+# Setup repair of the failing paths alone is a hook where the make include
+# names one: sizing every cell for slack and area, the repair resized 5,002
+# of the partition's cells for 3 failing ends on route-40, and at the top
+# (top-69) its rebuilt cones left an edge slow enough that the power
+# recovery after it took back every step, leaving 165 um2 of buffers.
+if {[info exists ::env(ROUTE_SETUP_REPAIR)] && $::env(ROUTE_SETUP_REPAIR) ne ""} {
+    source $::env(ROUTE_SETUP_REPAIR)
+} else {
+    repair_timing -setup -setup_margin $route_setup_margin
+}
 if {[info exists recover_power] && $recover_power > 0} {
     repair_timing -recover_power $recover_power -setup_margin $recover_margin
 }

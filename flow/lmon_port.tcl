@@ -82,6 +82,7 @@ set scan_chains {
 set sync_first_stage   {*.first_stage*}
 set scan_enable_fanout 24
 set scan_enable_buffer BUFx4_ASAP7_75t_R
+set keep_scan_enable_tree 1
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -105,12 +106,25 @@ set clock_buffers      {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L B
 set clock_max_slew     60
 set clock_max_skew     40
 set clock_cluster_size 24
-set clock_cluster_span 12
+# Core leaves held 11 registers on average under a span of 12 um, against
+# 24 allowed. On route-40's placement a span of 16 um took 50 fewer tree
+# buffers, with a skew of 16.2 ps and a largest slew of 55.9 ps at the
+# registers (19.8 and 55.5 ps at 12 um).
+set clock_cluster_span 16
+# Each first gate is fed from the second's tree net
+# (clock_trunk_lmon_port.tcl).
+set sibling_gates {
+    u_check.u_output_gate.u_icg  u_check.u_stage1_gate.u_icg
+}
 
 # ----------------------------------------------------------------------------
 # Timing repair after the tree
 # ----------------------------------------------------------------------------
-set cts_setup_margin   10
+# The partition's sign-off has read setup better than the flow's last
+# stage in every release (route-39: +37.1 against +14.7 ps; route-40:
+# +30.7 against +23.8 ps), so the tree and global-route repairs keep no
+# setup margin of their own.
+set cts_setup_margin   0
 set cts_hold_margin    5
 # Shift hold is repaired without a margin on estimates, since the repair
 # rounds on extracted wires keep routed_hold_margin on every hop: a margin
@@ -150,7 +164,7 @@ set shift_delay_max    8
 # Routing
 # ----------------------------------------------------------------------------
 set route_adjustment   0.25
-set route_setup_margin 5
+set route_setup_margin 0
 # No power recovery on the global routes: at a margin of 10 ps it resized
 # 1,601 cells, and the layout took 227 more hold cells and 18 um2 more
 # cell area than without it (route-23 against route-22).

@@ -201,6 +201,21 @@ while {[llength $loads] > $scan_enable_fanout} {
 }
 puts "scan_stitch: scan_en tree of $stage levels"
 
+# A level that sets keep_scan_enable_tree keeps the tree as built. scan_en
+# is constant in function, and on route-40 the setup repair at placement
+# took out 207 of the partition's 312 tree buffers, which later repairs
+# replaced with about 350 smaller ones on the enable, 30 um2 more. The
+# top's tree stays open to repair, since its port net spans the die.
+if {[info exists keep_scan_enable_tree] && $keep_scan_enable_tree} {
+    $enable_net setDoNotTouch 1
+    foreach inst [$block getInsts] {
+        if {[string match scan_en_buf_* [$inst getName]]} {
+            $inst setDoNotTouch 1
+            [[$inst findITerm Y] getNet] setDoNotTouch 1
+        }
+    }
+}
+
 global_connect
 detailed_placement
 
