@@ -274,6 +274,7 @@ module lmon_tb;
   bit   clocks_go   = 0;
   real  lane_period [PORTS];
   real  lane_phase  [LANES];
+  real  lane_slip   [LANES] = '{default: 0.0};
   bit   lane_run    [LANES];
   int   lane_beat   [LANES];
 
@@ -326,6 +327,8 @@ module lmon_tb;
       rx_data[i] = current.data;
       rise       = $realtime + lane_phase[i];
       forever begin
+        rise        += lane_slip[i];
+        lane_slip[i] = 0.0;
         #(rise - $realtime);
         if (lane_run[i]) begin
           rx_clk[i]    = 1'b1;
@@ -345,6 +348,13 @@ module lmon_tb;
       end
     end
   end
+
+  // The lane clock's next rise comes 'delay' ns late, and the lane keeps
+  // that phase from then on.
+  function automatic void slip_lane(int port, int lane, real delay);
+    lane_slip[8 * port + lane]   = delay;
+    lane_phase[8 * port + lane] += delay;
+  endfunction
 
   longint core_cycle = 0;
 
@@ -392,6 +402,7 @@ module lmon_tb;
   int        lost_records [PORTS];
   bit        lane_exact   [PORTS];
   int        aligned_records [PORTS];
+  longint    aligned_stamp   [PORTS];
 
   function automatic void lane_expect(int port, bit [37:0] allow, bit [3:0] widths);
     lane_allow[port]  = allow;
@@ -430,8 +441,10 @@ module lmon_tb;
       fail($sformatf("lane record stamped in the future: %s", record_text(r)));
     lane_seen[port] |= detail[37:0];
     lane_records[port]++;
-    if (detail[EVT_ALIGNED])
+    if (detail[EVT_ALIGNED]) begin
       aligned_records[port]++;
+      aligned_stamp[port] = longint'(record_stamp(r));
+    end
   endfunction
 
   // ==========================================================================
@@ -1684,6 +1697,7 @@ module lmon_tb;
     end
 
     realign_sweep();
+    realign_around_marker();
     for (int port = 0; port < PORTS; port++) begin
       check_status(port, 1, 0, 8'hFF, 8'h00, MAP_IDENTITY);
       check_counters(port, 8'h0D);
@@ -1722,6 +1736,152 @@ module lmon_tb;
       void'(tx[port].send_new(10));
       void'(tx[port].send_gap(1));
     end
+    drain();
+  endtask
+
+  // The lanes of ranks 4 to 7 in the phase order of startup are moved to
+  // 0.63, 0.75, 0.88 and 0.95 of a lane cycle, the same on every port so
+  // that the ports still share their lane edges. On port p the lane of rank
+  // 4 + p is then moved six blocks behind, so its marker trails the earliest
+  // by 6.63 to 6.95 words, and the other lanes sit on the earliest phase or
+  // in between. The far end sends a marker, idles and a second marker, and
+  // REALIGN is written at 41 points one core cycle apart, from 20 ns before
+  // to 20 ns after the first block of the first marker reaches the pins.
+  // Each point must realign once without a skew error, on that marker or on
+  // the second, and deliver the flits behind it.
+  task automatic realign_around_marker();
+    localparam int  POINTS = 41;
+    localparam int  BEHIND = 6;
+    localparam int  GAP    = 24;
+    real       rank_phase [8] = '{0.0, 0.0, 0.0, 0.0, 0.63, 0.75, 0.88, 0.95};
+    int        late [PORTS];
+    int        skewed [PORTS];
+    int        on_first [PORTS];
+    string     offsets [PORTS];
+    real       placement;
+
+    // skew and phases
+    wait_all_sent();
+    wait_cycles(10);
+    for (int port = 0; port < PORTS; port++) begin
+      for (int lane = 0; lane < 8; lane++) begin
+        int  rank;
+        real phase;
+        rank  = (lane + 3 * port) % 8;
+        phase = lane_phase[8 * port + lane] / lane_period[port];
+        if (rank_phase[rank] > phase)
+          slip_lane(port, lane, (rank_phase[rank] - phase) * lane_period[port]);
+        if (rank == 4 + port)
+          late[port] = lane;
+      end
+      set_skew(port, late[port], BEHIND, 0);
+      lane_expect(port, EV_REALIGN | EV_ALIGNED, width_set(0));
+      tx[port].realign_at_next_marker();
+      skewed[port]   = 0;
+      on_first[port] = 0;
+      offsets[port]  = "";
+    end
+    write_realign(4'b1111);
+    for (int port = 0; port < PORTS; port++) begin
+      tx[port].send_idle(20);
+      tx[port].send_marker();
+    end
+    wait_all_sent();
+    wait_cycles(60);
+    for (int port = 0; port < PORTS; port++) begin
+      lane_require(port, EV_REALIGN | EV_ALIGNED, "realignment at the new skew");
+      lane_expect(port, EV_REALIGN | EV_ALIGNED | EV_SKEW, width_set(0));
+    end
+
+    placement = 0.0;
+    for (int k = 0; k < POINTS; k++) begin
+      real offset;
+      real start;
+      int  cycles;
+      int  beat [PORTS];
+      real worst;
+      offset = (k - POINTS / 2) * core_ns;
+
+      // The write is sampled on a rise of reg_clk, so the marker is placed
+      // around it instead. Of the next eight rises, the one that a marker
+      // beat fits best is taken, which places each point within 0.07 ns.
+      @(posedge reg_clk);
+      start  = $realtime;
+      cycles = 0;
+      worst  = 1.0e9;
+      for (int c = 3; c < 11; c++) begin
+        int  choice [PORTS];
+        real error;
+        bit  usable;
+        error  = 0.0;
+        usable = 1;
+        for (int port = 0; port < PORTS; port++) begin
+          real target;
+          real next_pin;
+          target       = start + c * REG_NS - offset;
+          next_pin     = tx[port].beat_time(tx[port].beat, lane_period[port]);
+          choice[port] = tx[port].beat + int'($floor((target - next_pin) / lane_period[port] + 0.5));
+          if (choice[port] <= tx[port].beat)
+            usable = 0;
+          else begin
+            real miss;
+            miss = tx[port].beat_time(choice[port], lane_period[port]) - target;
+            if (miss < 0.0)
+              miss = -miss;
+            if (miss > error)
+              error = miss;
+          end
+        end
+        if (usable && error < worst) begin
+          worst  = error;
+          cycles = c;
+          beat   = choice;
+        end
+      end
+      if (cycles == 0) begin
+        fail($sformatf("no marker beat found for a REALIGN write %0.1f ns after it", offset));
+        continue;
+      end
+      if (worst > placement)
+        placement = worst;
+
+      for (int port = 0; port < PORTS; port++) begin
+        tx[port].realign_at_next_marker();
+        tx[port].send_idle(beat[port] - tx[port].beat);
+        tx[port].send_marker();
+        tx[port].send_idle(GAP);
+        tx[port].send_marker();
+        void'(tx[port].send_new(3));
+        void'(tx[port].send_gap(1));
+      end
+      repeat (cycles - 1) @(posedge reg_clk);
+      write_realign(4'b1111);
+      wait_all_sent();
+      wait_cycles(40);
+
+      // first or second marker, told apart by the stamp of evt_aligned
+      for (int port = 0; port < PORTS; port++) begin
+        real second;
+        second = tx[port].beat_time(beat[port] + GAP + 1, lane_period[port]);
+        if ((lane_seen[port] & EV_SKEW) != 0) begin
+          skewed[port]++;
+          offsets[port] = {offsets[port], $sformatf(" %0.0f", offset)};
+        end else if (real'(aligned_stamp[port]) < stamp_estimate(second))
+          on_first[port]++;
+        lane_require(port, EV_REALIGN | EV_ALIGNED, $sformatf("REALIGN %0.1f ns after a marker", offset));
+        lane_expect(port, EV_REALIGN | EV_ALIGNED | EV_SKEW, width_set(0));
+      end
+    end
+
+    for (int port = 0; port < PORTS; port++) begin
+      $display("port %0d: skew %0.2f words, %0d of %0d realignments on the first marker, %0d with evt_skew",
+               port, BEHIND + rank_phase[4 + port], on_first[port], POINTS, skewed[port]);
+      if (skewed[port] != 0)
+        fail($sformatf("port %0d: evt_skew at %0d of %0d REALIGN points (ns after the marker:%s)",
+                       port, skewed[port], POINTS, offsets[port]));
+      lane_expect(port, '0, width_set(0));
+    end
+    $display("REALIGN points placed within %0.3f ns", placement);
     drain();
   endtask
 

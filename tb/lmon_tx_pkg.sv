@@ -90,6 +90,8 @@ package lmon_tx_pkg;
     int            pushed;
     int            marker_beat;
     int            epoch;
+    int            marker_seen [8];
+    real           marker_time [8];
 
     function new(int port, port_predictor model);
       this.port            = port;
@@ -120,8 +122,10 @@ package lmon_tx_pkg;
       this.epoch           = 0;
       this.header_period   = 0;
       foreach (bad_header[l]) begin
-        bad_header[l] = 0;
-        lane_delay[l] = 0;
+        bad_header[l]  = 0;
+        lane_delay[l]  = 0;
+        marker_seen[l] = -1;
+        marker_time[l] = 0.0;
       end
     endfunction
 
@@ -515,6 +519,10 @@ package lmon_tx_pkg;
 
     function void sampled(int lane, block_t b, real when);
       flit_entry entry;
+      if (b.beat >= 0 && b.sync == SYNC_CONTROL && b.data[31:24] == TYPE_MARKER) begin
+        marker_seen[lane] = b.beat;
+        marker_time[lane] = when;
+      end
       if (b.flit < 0)
         return;
       entry = model.log[b.flit];
@@ -525,6 +533,18 @@ package lmon_tx_pkg;
       entry.blocks_left--;
       if (when > entry.time_done)
         entry.time_done = when;
+    endfunction
+
+    // Pin time of a beat's first block, taken forward from the last marker
+    // that each lane sampled. It holds while no lane's delay or phase has
+    // changed since those markers.
+    function real beat_time(int number, real period);
+      real earliest;
+      earliest = 1.0e30;
+      for (int l = 0; l < 8; l++)
+        if (marker_seen[l] >= 0 && marker_time[l] + (number - marker_seen[l]) * period < earliest)
+          earliest = marker_time[l] + (number - marker_seen[l]) * period;
+      return earliest;
     endfunction
 
     function void dropped(int lane, block_t b, real when);
