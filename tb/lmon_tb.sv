@@ -2162,11 +2162,12 @@ module lmon_tb;
     lane_expect(port, '0, width_set(0));
   endtask
 
-  // A core reset alone in traffic while port 2 runs at x4 and port 3 at
-  // x2. Each comes back at x8 with slot s on lane s and its link keeps its
-  // map. The link's next change, to the same width on another map, must
-  // land at its boundary, and a REALIGN write while it is pending is served
-  // after it.
+  // A core reset alone in traffic while ports 1 and 2 run at x4 and port 3
+  // at x2. Each comes back at x8 with slot s on lane s and its link keeps
+  // its map. The link's next change, to the same width on another map, must
+  // land at its boundary. On port 1 the flits follow the lead without a
+  // pause and are read from the first one under the new map. On ports 2
+  // and 3 a REALIGN write while the change is pending is served after it.
   task automatic change_after_core_reset();
     int        width_code [PORTS];
     bit [23:0] map        [PORTS];
@@ -2174,8 +2175,10 @@ module lmon_tb;
     int        first      [PORTS];
     bit [7:0]  idle_lanes [PORTS];
 
+    new_map[1] = map4(4, 5, 6, 7);
     new_map[2] = map4(1, 0, 3, 2);
     new_map[3] = map2(4, 5);
+    move_to_map(1, 1, map4(7, 6, 5, 4));
     for (int port = 0; port < PORTS; port++) begin
       lane_expect(port, EV_REALIGN | EV_ALIGNED, width_set(0));
       gap_series(port, 10, 2);
@@ -2184,7 +2187,7 @@ module lmon_tb;
     @(negedge core_clk);
     core_rst_n = 1'b0;
     wait_cycles(16);
-    for (int port = 2; port < PORTS; port++) begin
+    for (int port = 1; port < PORTS; port++) begin
       width_code[port] = tx[port].width_code;
       map[port]        = tx[port].map;
     end
@@ -2193,10 +2196,10 @@ module lmon_tb;
     for (int port = 0; port < PORTS; port++) begin
       tx[port].send_idle(40);
       tx[port].send_marker();
-      if (port < 2)
+      if (port == 0)
         gap_series(port, 3, 2);
     end
-    for (int port = 2; port < PORTS; port++) begin
+    for (int port = 1; port < PORTS; port++) begin
       link_event_t drop;
       tx[port].width_code = width_code[port];
       tx[port].map        = map[port];
@@ -2212,10 +2215,13 @@ module lmon_tb;
       drop.drop_stop  = UNKNOWN;
       tx[port].send_message(width_code[port], new_map[port], 2, tx[port].next_seq + 12'd2, 1);
       first[port] = tx[port].send_new(1);
-      tx[port].send_idle(200);
-      void'(tx[port].send_new(1));
-      tx[port].send_idle(20);
-      tx[port].send_marker();
+      if (port > 1) begin
+        tx[port].send_idle(200);
+        void'(tx[port].send_new(1));
+        tx[port].send_idle(20);
+        tx[port].send_marker();
+      end else
+        void'(tx[port].send_new(1));
       drop.stop = tx[port].send_new(10);
       void'(tx[port].send_gap(1));
       models[port].add_event(drop);
@@ -2237,19 +2243,21 @@ module lmon_tb;
       end
     join
     drain();
-    for (int port = 0; port < 2; port++) begin
-      lane_require(port, EV_ALIGNED, "alignment after a core reset");
-      lane_expect(port, '0, width_set(0));
-    end
+    lane_require(0, EV_ALIGNED, "alignment after a core reset");
+    lane_expect(0, '0, width_set(0));
+    lane_require(1, EV_ALIGNED | EV_WIDTH | ev_suspect(idle_lanes[1]),
+                 "a change after a core reset with flits straight after its lead");
+    lane_expect(1, '0, width_set(width_code[1]));
     for (int port = 2; port < PORTS; port++) begin
       lane_require(port, EV_ALIGNED | EV_WIDTH | EV_REALIGN | ev_suspect(idle_lanes[port]),
                    "a change after a core reset, and REALIGN while it is pending");
       lane_expect(port, '0, width_set(width_code[port]));
     end
-    check_status(2, 1, 1, 8'hFF, 8'h00, new_map[2]);
-    check_status(3, 1, 2, 8'hFF, 8'h00, new_map[3]);
-    check_counters(2, FLIT_COUNTERS);
-    check_counters(3, FLIT_COUNTERS);
+    for (int port = 1; port < PORTS; port++) begin
+      check_status(port, 1, width_code[port], 8'hFF, 8'h00, new_map[port]);
+      check_counters(port, FLIT_COUNTERS);
+    end
+    move_to_map(1, 0, MAP_IDENTITY);
   endtask
 
   // Pairs of messages on the same lanes: the first switches at once, the
@@ -2558,6 +2566,54 @@ module lmon_tb;
     lane_expect(port, '0, width_set(1));
   endtask
 
+  // At x4 on lanes 0 to 3, lane 2 stops and the watchdog fails it. A change
+  // with lead 2 then comes on lanes 0, 1 and 3, where lane 0 reads word 1
+  // alone (words 0 and 2 arrive with type EB). Lane 0 still carries the
+  // message, so the lead counts x4 flits and a change one flit after the
+  // switch must be accepted. The lane then rejoins.
+  task automatic lead_beside_failed_lane(int port);
+    localparam int STOPPED = 2;
+    int event_index;
+    int first;
+
+    move_to_map(port, 1, map4(0, 1, 2, 3));
+
+    // stop and failure
+    lane_expect(port, ev_failed(8'd1 << STOPPED) | ev_overrun(~(8'd1 << STOPPED)) |
+                EV_REALIGN | EV_ALIGNED, width_set(1));
+    first = tx[port].send_new(20);
+    wait_flit(port, first + 8);
+    stop_lane(port, STOPPED, event_index);
+    wait_flit(port, first + 16);
+    realign_point(port, event_index);
+    wait_sent(port);
+    wait_cycles(40);
+    lane_require(port, ev_failed(8'd1 << STOPPED), "a lane of an x4 map failed");
+
+    // lead of two x4 flits on three lanes
+    lane_expect(port, EV_WIDTH | ev_suspect(8'h01), width_set(1));
+    tx[port].send_message(1, map4(0, 1, 3, 4), 2, tx[port].next_seq + 12'd2, 1);
+    tx[port].message_type(0, 0, 8'hEB);
+    tx[port].message_type(0, 2, 8'hEB);
+    void'(tx[port].send_new(3));
+    tx[port].send_message(1, map4(4, 5, 6, 7), 1, tx[port].next_seq + 12'd1, 1);
+    void'(tx[port].send_new(6));
+    void'(tx[port].send_gap(1));
+    wait_sent(port);
+    wait_cycles(60);
+    lane_require(port, EV_WIDTH | ev_suspect(8'h01),
+                 "lead of x4 flits with word 1 alone on lane 0 beside a failed lane");
+
+    lane_expect(port, EV_ALIGNED, width_set(1));
+    start_lane(port, STOPPED);
+    rejoin_lane(port, STOPPED, event_index);
+    void'(tx[port].send_new(4));
+    void'(tx[port].send_gap(1));
+    wait_sent(port);
+    wait_cycles(60);
+    lane_expect(port, '0, width_set(1));
+  endtask
+
   task automatic test_width();
     startup();
     fork
@@ -2611,15 +2667,18 @@ module lmon_tb;
     check_status(2, 1, 2, 8'hFF, 8'h00, map2(2, 3));
     check_status(3, 1, 0, 8'hFF, 8'h00, MAP_IDENTITY);
 
-    // bad copies of word 2 in a change with a lead
+    // bad copies in a change with a lead, one beside a failed lane
     fork
-      lead_with_bad_word2_x4(0);
+      begin
+        lead_with_bad_word2_x4(0);
+        lead_beside_failed_lane(0);
+      end
       lead_with_bad_word2_x8(1);
       lead_with_bad_word2_x4(2);
       lead_with_bad_word2_x8(3);
     join
     drain();
-    check_status(0, 1, 1, 8'hFF, 8'h00, map4(1, 2, 3, 6));
+    check_status(0, 1, 1, 8'hFF, 8'h00, map4(4, 5, 6, 7));
     check_status(1, 1, 0, 8'hFF, 8'h00, MAP_IDENTITY);
     check_status(2, 1, 1, 8'hFF, 8'h00, map4(1, 2, 3, 6));
     check_status(3, 1, 0, 8'hFF, 8'h00, MAP_IDENTITY);
