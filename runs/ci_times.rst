@@ -548,3 +548,27 @@ Whole ``.ci/run``                          22:47:07    882
 
 The benches and their coverage still set the length, within the
 20-minute aim on both commits.
+
+16. CI on the mends of release 1.7
+==================================
+
+``.ci/run`` ran on a clean clone of commit a51f3eb (the three mends,
+their cases and the flow of release 1.7) with an empty HOME from
+04:02:46 UTC on 28 December and passed in 951 s (15 min 51 s), beside the
+release run, which started two seconds earlier.
+
+=========================================  ==========  ==========  ==============
+Step                                       Start       Wall (s)    Load at start
+=========================================  ==========  ==========  ==============
+Mutants of ``lmon_port``                   04:02:46    722         0.32
+Mutants of ``lmon``                        04:02:46    888         0.32
+Lock, design, bench, coverage of ``lmon``  04:02:46    950         0.32
+Lock, design, bench, coverage of           04:02:46    951         0.32
+``lmon_port``
+Early check of ``lmon_port``               04:03:24    110         8.85
+Early check of ``lmon``                    04:05:24    103         16.61
+Whole ``.ci/run``                          04:02:46    951
+=========================================  ==========  ==========  ==============
+
+The benches, longer by the new skew and width cases, still set the
+length, within the 20-minute aim.

@@ -196,3 +196,17 @@ figures-14,both,project figures,+5.2,0,+5.1,,,,release-1.6-2; core_clk skew 92.1
 views-9,both,hand-off views and checks,,,,,,,release-1.6-2; Liberty against flat timing and LEF pins against GDS labels pass; both stitched netlists equal to the RTL
 power-9,lmon_port,power breakdown,,,,,,,route-39 with signoff-36; 12.433 mW as on release 1.5
 power-10,lmon,power breakdown,,,,,,,top-65 with signoff-37; 176.281 mW; SRAMs 108.965 mW with 80 mW added (125.424 on release 1.5); own cells 17.59 mW; core clock trees and clock gates 4.532 mW
+route-40,lmon_port,routed; mends of release 1.7 on the flow of release 1.6,+23.8,0,+5.0,,0,4677,development build; sign-off slack check +30.7/+4.2 ps with clocks and electrical passing; cell area by the DEF 4677.2 over the goal of 4650; 1264 hold cells (5.0 %); not kept
+top-66,lmon,routed on route-40,+9.1,0,+10.0,,0,6400,sign-off slack check missed shift hold by 7.1 ps at FF (scan_in[130] into u_reg_core.access_data[9]) and by 0.3 ps at TT; not kept
+top-67,lmon,ECO stage with 25 ps of shift hold on the scan inputs on top-66's routes,+4.9,0,+12.1,,0,6408,16 ends padded; sign-off slack +8.6/+8.1 ps; flat function setup +0.9 ps at SS on a trace output; core_clk skew 88.8 ps; not kept (partition over its area goal)
+route-41,lmon_port,routed; partition scan_en tree kept as built,+13.0,0,+5.1,,0,4690,1509 hold cells (5.9 %); 293 hold cells on the flit checker's output registers at global route; not kept
+top-68,lmon,routed on route-41 with the top's scan_en tree kept too,+1.7,0,+12.0,,,,14 slew misses on the top's scan_en port net after the ECO stage; not kept
+route-42,lmon_port,routed; failing paths alone in the setup repair on global routes; no tree or global-route setup margin; output gate on the stage-1 gate's net; core leaves over 16 um,+8.5,0,+5.1,,0,4641,sign-off slack check +20.1/+2.4 ps with clocks and electrical passing; 1387 hold cells (5.5 %); layout of release 1.7
+top-69,lmon,routed on route-42 with the flow of release 1.6 at the top,+42.7,0,+5.5,,0,6571,the power recovery on the global routes took back every step; 3757 wire-length buffers; over the goal of 6550; not kept
+top-70,lmon,routed on route-42 with failing paths alone in the setup repair on global routes,+5.0,0,+12.1,,0,6405,sign-off slack check +4.0/+7.1 ps (scan_out[106] from u_port3 under its 1.0 ns bound) with clocks and electrical passing; flat function setup +19.7 ps at SS; core_clk skew 92.5 ps; layout of release 1.7
+signoff-38,lmon_port,whole sign-off,+20.1,0,+2.4,,0,4643,release-1.7-1 on route-42 at a51f3eb; SIGNOFF PASS with 27 checks; power 12.385 mW; IR 0.74 %; mutants 29/30 and 18/20
+signoff-39,lmon,whole sign-off,+4.0,0,+7.1,,0,6406,release-1.7-1 on top-70 with route-42; SIGNOFF PASS with 30 checks; power 175.91 mW (goal 188.2); IR 0.89 %; mutants 28/30 and 19/20; 10 of 10 filter faults
+figures-15,both,project figures,+19.7,0,+4.9,,,,release-1.7-1; core_clk skew 92.5 ps and insertion 497.2 ps; clock-path slew 75.0 ps at SS; Gray buses 254.3/65.0 ps; hold-cell share fails at the partition (5.5 %; top 3.8 %); shift comparison fails at FF (29.7 ps against 5 ps on the port outputs); every other figure passes
+views-10,both,hand-off views and checks,,,,,,,release-1.7-1; Liberty against flat timing and LEF pins against GDS labels pass; both stitched netlists equal to the RTL
+power-11,lmon_port,power breakdown,,,,,,,route-42 with signoff-38; 12.385 mW
+power-12,lmon,power breakdown,,,,,,,top-70 with signoff-39; 175.914 mW; SRAMs 108.973 mW with 80 mW added; own cells 17.40 mW; core clock trees and clock gates 4.385 mW

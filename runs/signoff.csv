@@ -1,18 +1,18 @@
 name,figure,value
 lmon,bench_port_gbps,240.072
-lmon,cell_area_um2,6374.27
+lmon,cell_area_um2,6405.64
 lmon,core_area_um2,61016.7
 lmon,die_area_um2,62285.2
 lmon,excepted_endpoints,538
 lmon,exceptions,20
-lmon,hold_slack_ns,0.005392
+lmon,hold_slack_ns,0.00709
 lmon,max_delays_ns,1.5
 lmon,period_ns,1
-lmon,power_mw,176.281
-lmon,setup_slack_ns,0.015896
-lmon,synth_cells,29935
+lmon,power_mw,175.914
+lmon,setup_slack_ns,0.003963
+lmon,synth_cells,29976
 lmon,timed_endpoints,35276
-lmon,wire_length_um,515495
+lmon,wire_length_um,511396
 lmon_match_filter,bench_port_gbps,240.072
 lmon_match_filter,cell_area_um2,6802.66
 lmon_match_filter,core_area_um2,61259.3
@@ -28,16 +28,16 @@ lmon_match_filter,synth_cells,29451
 lmon_match_filter,timed_endpoints,35244
 lmon_match_filter,wire_length_um,515430
 lmon_port,bench_port_gbps,240.072
-lmon_port,cell_area_um2,4641.21
+lmon_port,cell_area_um2,4643.03
 lmon_port,core_area_um2,6557.97
 lmon_port,die_area_um2,6918.04
 lmon_port,excepted_endpoints,2286
 lmon_port,exceptions,18
-lmon_port,hold_slack_ns,0.003817
+lmon_port,hold_slack_ns,0.002401
 lmon_port,max_delays_ns,1.3
 lmon_port,period_ns,1
-lmon_port,power_mw,12.4329
-lmon_port,setup_slack_ns,0.03714
-lmon_port,synth_cells,20774
-lmon_port,timed_endpoints,31406
-lmon_port,wire_length_um,183032
+lmon_port,power_mw,12.385
+lmon_port,setup_slack_ns,0.020145
+lmon_port,synth_cells,20899
+lmon_port,timed_endpoints,31438
+lmon_port,wire_length_um,182517
