@@ -110,6 +110,30 @@ top's views                    GDS, LEF, Liberty, netlist, SPEF and SDC
                                written anew
 =============================  ================================================
 
+1.4 Release 1.7
+---------------
+
+Release 1.7 mends three faults of the partition, in the skew check after
+a realignment, the lead count of a width change with corrupted copies and
+the destriper's marker flags (record "Release 1.7 of the block"), and
+lays out both levels again. The chip sees the changes below against
+release 1.6.
+
+=============================  ================================================
+Item                           Release 1.7 against release 1.6
+=============================  ================================================
+function                       a realignment absorbs the whole deskew range,
+                               and a width change with corrupted copies of
+                               word 2 moves the map at its boundary
+                               (interface datasheet, sections 5.2 and 6.3)
+partition                      new layout, abstract and timing views
+top                            new layout; its shift ECO stage keeps 25 ps of
+                               hold on the scan inputs
+ports, outline, pin order      unchanged
+views of both levels           GDS, LEF, Liberty, netlist, SPEF and SDC
+                               written anew
+=============================  ================================================
+
 2. Outline and pins
 ===================
 
@@ -334,16 +358,16 @@ the two levels add.
    :end-before: .. end bumps
 
 The drop and power of the release run's whole sign-off runs are given
-below. They were taken on the partition of route-39 and the top top-64
-(release 1.6), and are not measured by the generator.
+below. They were taken on the partition of route-42 and the top top-70
+(release 1.7), and are not measured by the generator.
 
 ===================================  ====================  ============
 Figure                               Value                 Run
 ===================================  ====================  ============
-worst static IR drop, top            0.89 % (share 2 %)    signoff-37
-worst static IR drop, partition      0.74 % (share 1 %)    signoff-36
-total power, workload activity       176.3 mW              signoff-37
-partition power, workload activity   12.4 mW               signoff-36
+worst static IR drop, top            0.89 % (share 2 %)    signoff-39
+worst static IR drop, partition      0.74 % (share 1 %)    signoff-38
+total power, workload activity       175.9 mW              signoff-39
+partition power, workload activity   12.4 mW               signoff-38
 ===================================  ====================  ============
 
 7. SRAM
@@ -398,18 +422,19 @@ with flat timing across the hierarchy.
    :start-after: .. begin figures
    :end-before: .. end figures
 
-Flat shift timing across the hierarchy meets hold at SS (+17.9 ps) and
-FF (+5.1 ps) in the release run (figures-12). The block's shift port
+Flat shift timing across the hierarchy meets hold at SS (+19.2 ps) and
+FF (+4.9 ps) in the release run (figures-15). The block's shift port
 budgets count from the register nearest the mean scan_clk arrival, which
 the top's own timing finds among the top's registers and flat timing among
-all registers of both levels. On the release 1.4 layout the top's
-reference is 26.6 ps (SS) and 18.5 ps (FF) earlier than flat timing's
-(figures-10; 33.5 and 18.4 ps on release 1.3), so a chip that times the
-block from its Liberty view reads its port paths' shift hold that much
-pessimistic on inputs and optimistic on outputs. The layout keeps the
-trace outputs' shift hold 50 ps and the register port outputs' 15 ps past
-the top's budget, so that both readings meet it, and the twenty worst
-endpoints of the two timings agree within 5 ps at SS and FF.
+all registers of both levels. On the release 1.7 layout the top's
+reference is 40.7 ps (SS) and 26.5 ps (FF) earlier than flat timing's
+(figures-15), so a chip that times the block from its Liberty view reads
+its port paths' shift hold that much pessimistic on inputs and optimistic
+on outputs. The layout keeps the trace outputs' shift hold 50 ps and the
+register port outputs' 15 ps past the top's budget. The twenty worst
+endpoints of the two timings agree within 5 ps at SS. At FF the trace and
+register-port outputs read 29.7 ps better in the top's timing than in
+flat timing, which still meets them.
 
 10. Hand-off views
 ==================

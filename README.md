@@ -12,49 +12,61 @@ The top (`lmon`) keeps a replay shadow of the last 128 flits of each port in
 records of all four ports onto one 128-bit trace output, with a
 request/acknowledge register port for configuration and counters.
 
-![Routed top level of release 1.6](runs/lmon_routed.png)
+![Routed top level of release 1.7](runs/lmon_routed.png)
 
-## Release 1.6
+## Release 1.7
 
-Release 1.6 is commit a3b6859 (later commits change documents and records
-only), built from a clean checkout by the closing
-run (release-1.6-2, recorded in [runs/release_1_6.rst](runs/release_1_6.rst)):
-`make -j 2 -k signoff SIGNOFF_ARGS=--record`, 89 min 3 s, exit 2,
-because the figures step failed on the partition's hold-cell share, a
-listed miss. It has the function of release 1.5 and gates the clock of
-each SRAM ([runs/sram_gates.rst](runs/sram_gates.rst)); the partition's
-layout is that of release 1.5. The sign-off command gives **SIGNOFF PASS**
-for the partition (signoff-36) and for the top (signoff-37). The checks
-give at the partition and the top: setup +37.1 and +15.9 ps, hold +3.8
-and +5.4 ps, IR drop 0.74 % and 0.89 % of their shares, 0 DRC markers,
-the bench 23 of 23 and 49 of 49, mutants 29 of 30 (18 of 20 in control
-logic) and 28 of 30 (19 of 20), and the ten match filter faults all
-caught at the top. Both levels meet the goals of release 1.4: 12.43 mW
-and 4,641.2 um2 at the partition, 176.28 mW and 6,374.3 um2 at the top.
+Release 1.7 is commit a51f3eb (later commits change documents and records
+only), built from a clean checkout by the closing run (release-1.7-1,
+recorded in [runs/release_1_7.rst](runs/release_1_7.rst)):
+`make -j 2 -k signoff SIGNOFF_ARGS=--record`, 95 min 58 s, exit 2,
+because the figures step failed on two listed misses, the partition's
+hold-cell share and the top's shift comparison at FF. The sign-off
+command gives **SIGNOFF PASS** for the partition (signoff-38) and for
+the top (signoff-39). The checks give at the partition and the top: setup
++20.1 and +4.0 ps, hold +2.4 and +7.1 ps, IR drop 0.74 % and 0.89 % of
+their shares, 0 DRC markers, the bench 23 of 23 and 49 of 49, mutants 29
+of 30 (18 of 20 in control logic) and 28 of 30 (19 of 20), and the ten
+match filter faults all caught at the top. Both levels meet the goals of
+release 1.4: 12.39 mW and 4,643.0 um2 at the partition, 175.91 mW and
+6,405.6 um2 at the top.
 
-What release 1.6 changes:
+What release 1.7 changes:
 
-- Each SRAM's clock passes through a clock gate in its wrapper, open in
-  the cycles that access the SRAM and whenever `scan_en` is high. The SRAM
-  model draws its clock power on every edge, enabled or not, so the top's
-  own cells and SRAM models fall from 63.03 to 46.55 mW on the workload
-  run. Most of that lies in the run's cycles outside the measuring window,
-  where the ports carry few or no flits. At a sustained 240 Gb/s the
-  SRAMs are enabled in about 94 % of the cycles and the gates save about
-  2.7 mW, less than the 4.6 mW by which release 1.5 missed the goal
-  (implementation plan, section 14.4; review rows G1 to G3).
-- The layout places each gate beside its SRAM's clock pin and feeds the
-  two gates of each pin channel from a tap beside their port's drive
-  buffer, delayed until the SRAM clocks come among the port's registers.
-  The first release run (release-1.6-1), with the taps aimed at the port's
-  mean on placement estimates, gave SIGNOFF PASS at both levels but a
-  core_clk skew of 103.3 ps across the hierarchy, set by the earliest SRAM
-  clock pin; the delayed taps give 92.1 ps.
-- Release 1.5's thirteen mends of the partition and the trace merge
-  ([runs/mends.rst](runs/mends.rst)) are unchanged; with the top now
-  signed off, they are signed off at both levels.
+- A realignment absorbs every skew inside the deskew range. After a
+  realignment that keeps the read pointers, the last lane to find its
+  marker could hold two words, and a skew of up to DEPTH - 5 words was
+  reported as `evt_skew`. A holding lane is now judged against DEPTH - 2
+  words while every lane holds two or more, and the search starts in the
+  realignment's own cycle (interface datasheet, section 5.2).
+- The lead of a width change is counted on every lane that carried a
+  word of the message, good or not. Corrupted copies of word 2 had made
+  the lead count in flits of half the width (section 6.3).
+- destripe takes the marker flags only with a read, so no core_clk
+  register samples a buffer entry that its lane clock may be writing. An
+  assertion holds the flags between reads.
+- Each mend has a case that fails on the RTL of release 1.6 and passes
+  now: `realign_around_marker` in the skew run, two leads with bad word-2
+  copies in the width run, and the assertion in every run. Two more width
+  cases catch the mutants that the mends drew.
+- Both levels were laid out again. The mended partition came out over
+  its cell-area goal on the flow of release 1.6 (4,677 um2, route-40).
+  The setup repair on global routes now mends the failing paths alone, the
+  partition's tree and global-route repairs keep no setup margin, the flit
+  checker's output gate hangs on the stage-1 gate's tree net, the core
+  leaves span 16 um and the partition's scan_en tree is kept as built. The
+  top's ECO stage keeps 25 ps of shift hold on the scan inputs.
 
 ## Earlier releases
+
+Release 1.6 is commit a3b6859 ([runs/release_1_6.rst](runs/release_1_6.rst)):
+the function of release 1.5 with a clock gate in front of each SRAM
+([runs/sram_gates.rst](runs/sram_gates.rst)), in a new layout of the top on
+the partition of release 1.5. Its closing run (release-1.6-2) gave SIGNOFF
+PASS for the partition (signoff-36) and the top (signoff-37). Most of the
+gates' power saving lies in the workload run's cycles outside its
+measuring window; at a sustained 240 Gb/s they save about 2.7 mW
+(implementation plan, section 14.4).
 
 Release 1.5 is commit 7c028e9 ([runs/release_1_5.rst](runs/release_1_5.rst)):
 the function of release 1.4 with clock gates on the partition's idle
@@ -89,51 +101,52 @@ SIGNOFF PASS. It is rebuilt from a checkout of that commit with
 `make signoff` (the ECO flow and its configuration are not in later
 commits), and `make signoff RELEASE=1.2` there gives release 1.2
 (commit b06a55d, [runs/release_1_2.rst](runs/release_1_2.rst)). Neither
-was run again for release 1.4, 1.5 or 1.6.
+was run again for release 1.4, 1.5, 1.6 or 1.7.
 
 ## Targets and results
 
 The specification's targets are given below against the measured results
 of the closing run (SS, 0.63 V, 100 C, 5 % OCV; hold also at FF). The runs
-are those of [runs/runs.csv](runs/runs.csv): signoff-36 and signoff-37 are
-the whole sign-off runs of the partition and the top, and figures-14 the
+are those of [runs/runs.csv](runs/runs.csv): signoff-38 and signoff-39 are
+the whole sign-off runs of the partition and the top, and figures-15 the
 project's scripts (`make figures`) on the release layouts. A figure marked
 (est.) rests on the SRAM's typical-only model, derated 10 % each way, or on
 the partition's timing view.
 
 | Target | Limit | Measured | Run | Met |
 |---|---|---|---|---|
-| core_clk at 1.0 GHz, partition (setup / hold) | 0 ps | +37.1 / +3.8 ps | signoff-36 | yes |
-| core_clk at 1.0 GHz, top (setup / hold) | 0 ps | +15.9 / +5.4 ps (est.) | signoff-37 | yes |
-| flat timing, functional at SS (setup / hold) | 0 ps | +5.2 / +13.6 ps (est.) | figures-14 | yes |
-| flat timing, functional hold at FF | 0 ps | +5.1 ps (est.) | figures-14 | yes |
-| flat timing, shift hold at SS / FF | 0 ps | +17.9 / +5.1 ps (est.) | figures-14 | yes |
-| core_clk insertion, corner pin to any flop or SRAM | 600 ps | 492.5 ps (est.) | figures-14 | yes |
-| core_clk skew across the hierarchy | 100 ps | 92.1 ps (est.) | figures-14 | yes |
-| clock-path slew, every clock pin, SS (function / shift) | 100 ps (constraints) | 72.9 / 82.0 ps | figures-14 | yes |
-| lane clock insertion, worst of 32 domains | 350 ps | 219.7 ps | figures-14 | yes |
-| lane clock skew, worst of 32 domains | 80 ps | 22.8 ps | figures-14 | yes |
-| Gray pointer bus delay, worst of 64 | 600 ps | 163.4 ps | figures-14 | yes |
-| Gray pointer bus arrival spread, worst of 64 | 120 ps | 30.7 ps | figures-14 | yes |
-| elastic-buffer read to partition flit output | 5 cycles | 4 cycles | figures-14 | yes |
-| SLVT share of cells (partition / top / whole) | 35 % | 2.3 / 1.4 / 2.0 % | figures-14 | yes |
-| static IR drop, partition share of 3 % | 1 % | 0.74 % | signoff-36 | yes |
-| static IR drop, top share (bumps at 30 um) | 2 % | 0.89 % | signoff-37 | yes |
-| die area at RTL freeze (partition / top) | 7,050 / 62,600 um2 | 6,918 / 62,285 um2 | signoff-36, signoff-37 | yes |
-| sustained throughput of the slowest port at x8 | 240 Gb/s | 240.07 Gb/s | signoff-36, signoff-37 (bench) | yes |
-| scan shift through every chain (partition / top) | all | 32 of 32 / 152 of 152 | figures-14 | yes |
-| control outputs known after reset | all | 50 of 50 | figures-14 | yes |
-| power, partition / top (release 1.4 goals) | 13.12 / 188.2 mW | 12.43 / 176.28 mW | signoff-36, signoff-37 | yes |
-| cell area, partition / top (release 1.4 goals) | 4,650 / 6,550 um2 | 4,641.2 / 6,374.3 um2 | signoff-36, signoff-37 | yes |
-| hold cells, share of each level's cells | 5 % (project) | 5.6 / 3.4 % | figures-14 | partition no, top yes |
+| core_clk at 1.0 GHz, partition (setup / hold) | 0 ps | +20.1 / +2.4 ps | signoff-38 | yes |
+| core_clk at 1.0 GHz, top (setup / hold) | 0 ps | +4.0 / +7.1 ps (est.) | signoff-39 | yes |
+| flat timing, functional at SS (setup / hold) | 0 ps | +19.7 / +20.1 ps (est.) | figures-15 | yes |
+| flat timing, functional hold at FF | 0 ps | +5.1 ps (est.) | figures-15 | yes |
+| flat timing, shift hold at SS / FF | 0 ps | +19.2 / +4.9 ps (est.) | figures-15 | yes |
+| core_clk insertion, corner pin to any flop or SRAM | 600 ps | 497.2 ps (est.) | figures-15 | yes |
+| core_clk skew across the hierarchy | 100 ps | 92.5 ps (est.) | figures-15 | yes |
+| clock-path slew, every clock pin, SS (function / shift) | 100 ps (constraints) | 75.0 / 83.2 ps | figures-15 | yes |
+| lane clock insertion, worst of 32 domains | 350 ps | 193.0 ps | figures-15 | yes |
+| lane clock skew, worst of 32 domains | 80 ps | 14.9 ps | figures-15 | yes |
+| Gray pointer bus delay, worst of 64 | 600 ps | 254.3 ps | figures-15 | yes |
+| Gray pointer bus arrival spread, worst of 64 | 120 ps | 65.0 ps | figures-15 | yes |
+| elastic-buffer read to partition flit output | 5 cycles | 4 cycles | figures-15 | yes |
+| SLVT share of cells (partition / top / whole) | 35 % | 3.2 / 1.4 / 2.6 % | figures-15 | yes |
+| static IR drop, partition share of 3 % | 1 % | 0.74 % | signoff-38 | yes |
+| static IR drop, top share (bumps at 30 um) | 2 % | 0.89 % | signoff-39 | yes |
+| die area at RTL freeze (partition / top) | 7,050 / 62,600 um2 | 6,918 / 62,285 um2 | signoff-38, signoff-39 | yes |
+| sustained throughput of the slowest port at x8 | 240 Gb/s | 240.07 Gb/s | signoff-38, signoff-39 (bench) | yes |
+| scan shift through every chain (partition / top) | all | 32 of 32 / 152 of 152 | figures-15 | yes |
+| control outputs known after reset | all | 50 of 50 | figures-15 | yes |
+| power, partition / top (release 1.4 goals) | 13.12 / 188.2 mW | 12.39 / 175.91 mW | signoff-38, signoff-39 | yes |
+| cell area, partition / top (release 1.4 goals) | 4,650 / 6,550 um2 | 4,643.0 / 6,405.6 um2 | signoff-38, signoff-39 | yes |
+| hold cells, share of each level's cells | 5 % (project) | 5.5 / 3.8 % | figures-15 | partition no, top yes |
+| top's shift hold against flat timing, twenty worst ends at SS / FF | 5 ps (project) | within 5 ps / 29.7 ps | figures-15 | SS yes, FF no |
 
 The clock-path slew limit is the constraints' own (a tenth of the core
 clock's period), not a limit of the specification. The sign-off's own
-clock slew figure is 33.9 ps at the top.
+clock slew figure is 31.3 ps at the top.
 
 Sizes (standard cells, macros, fillers and taps left out): the partition
-synthesizes to 20,774 cells and holds 25,034 after layout, the top's own
-logic 29,935 and 45,494, and the whole block 113,031 and 145,630, against
+synthesizes to 20,899 cells and holds 25,047 after layout, the top's own
+logic 29,976 and 46,095, and the whole block 113,572 and 146,283, against
 the specification's estimate of about 116,000.
 
 ## Closed and open
@@ -142,75 +155,93 @@ Closed:
 
 - RTL of both levels at full size (four partitions of eight lanes, 16
   SRAMs, 128-flit shadows, 48-bit timestamps, 128-bit trace) with the
-  match filter, the partition's clock gates, the mends of release 1.5 and
-  the SRAM clock gates of release 1.6, and the interface datasheet, plan, integration datasheet and review
-  table in [doc/](doc/), which state the mended behaviour.
+  match filter, the partition's clock gates, the mends of releases 1.5 and
+  1.7 and the SRAM clock gates of release 1.6, and the interface
+  datasheet, plan, integration datasheet and review table in
+  [doc/](doc/), which state the mended behaviour.
 - The self-checking testbench and reference model, with a case for each
-  mend in the existing runs ([runs/mends.rst](runs/mends.rst), section 1),
-  the elastic buffers' pointer-distance check (`make check-bench-bad`
-  shows it refusing a fault) and the message copies' gate-enable
-  assertion (which fired on the RTL before its mend) in every run, resets
-  from a random start and in each cycle of every crossing, and the ten
-  match filter faults in the top's sign-off. Mutants: 29 of 30 and 18 of
-  20 at the partition, 28 of 30 and 19 of 20 at the top (signoff-36,
-  signoff-37).
+  mend of release 1.5 ([runs/mends.rst](runs/mends.rst), section 1) and
+  release 1.7 ([runs/release_1_7.rst](runs/release_1_7.rst), section 1),
+  each seen to fail on the RTL before its mend, the elastic buffers'
+  pointer-distance check (`make check-bench-bad` shows it refusing a
+  fault), the message copies' gate-enable assertion and destripe's
+  marker-flag assertion in every run, resets from a random start and in
+  each cycle of every crossing, and the ten match filter faults in the
+  top's sign-off. Mutants: 29 of 30 and 18 of 20 at the partition, 28 of
+  30 and 19 of 20 at the top (signoff-38, signoff-39).
 - The layout flow of both levels from synthesis through an ECO stage to
   routed DEF and GDS, with the partition's outline sized from the netlist
   of release 1.5 at the specification's 56 % starting utilization.
-- Whole sign-off runs of release 1.6: SIGNOFF PASS at the partition
-  (signoff-36) and at the top (signoff-37), the goals of release 1.4
+- Whole sign-off runs of release 1.7: SIGNOFF PASS at the partition
+  (signoff-38) and at the top (signoff-39), the goals of release 1.4
   included. Their figures are in [runs/signoff.csv](runs/signoff.csv).
-- The project's scripts on the release layouts (figures-14): flat timing
+- The project's scripts on the release layouts (figures-15): flat timing
   in both modes at SS and FF, core_clk insertion and skew, clock-path
   slew, lane clocks, Gray buses, latency, SLVT share, scan shift through
-  every chain, the four-state check, the top's shift hold against flat
-  timing and the power breakdown by cell group all pass; the hold-cell
-  share fails at the partition. Each refuses its bad input
+  every chain, the four-state check and the power breakdown by cell group
+  all pass; the hold-cell share fails at the partition and the top's
+  shift hold against flat timing fails at FF. Each refuses its bad input
   (`make figures-bad`).
 - Hand-off views of both levels (`make views`), with the partition's
   Liberty held to flat timing of its layout at SS, TT and FF and every
-  LEF's pins to the GDS labels (`make check-views`, views-9), and both
+  LEF's pins to the GDS labels (`make check-views`, views-10), and both
   levels' stitched netlists proved equal to the RTL.
-- CI (`make check`) on a clean checkout passed at a3b6859 in 14 min 42 s
-  and at 3460385 in 18 min 28 s, each beside a release run, within the
-  20-minute aim ([runs/ci_times.rst](runs/ci_times.rst), section 15).
+- CI (`make check`) on a clean checkout passed at a51f3eb in 15 min 51 s,
+  beside the release run, within the 20-minute aim
+  ([runs/ci_times.rst](runs/ci_times.rst), section 16).
 
 Open ([signoff/pending](signoff/pending), the run records and the review
 table):
 
-- The top's power goal is met through the SRAM clock gates, and most of
-  their saving lies in the workload run's cycles outside its measuring
-  window. At a sustained 240 Gb/s the gates save about 2.7 mW, less than
-  the 4.6 mW by which release 1.5 missed the goal; the power at sustained
-  load alone was not measured. The top's own register clock gates stay
-  out ([runs/recovery.rst](runs/recovery.rst), section 10).
-- The partition's hold cells are 5.6 % of its cells (route-39), above the
+- The partition's hold cells are 5.5 % of its cells (route-42), above the
   project's limit of 5 %: the lane inputs keep about four delay cells
   each, which their hold at FF needs, since falling-edge capture fails the
   bench's lane drivers (review row P1;
   [runs/recovery.rst](runs/recovery.rst), sections 2 and 8).
-- The top's sign-off setup slack fell from +40.6 to +15.9 ps and its
-  flat functional setup at SS from +34.2 to +5.2 ps with the new layout;
-  the cause was not traced. Hold at the top is +5.4 ps and core_clk skew
-  92.1 ps. The SRAM taps are aimed 45 ps late on placement estimates, a
-  margin taken from one layout (top-64).
-- Limits of the mends found in trial runs or by reasoning, none of them
-  outside what the datasheet defines at the ports: a false skew error
-  after a skew change while aligned, stops shorter than about five lane
-  cycles, loss records written only when the load falls, the lead count's
-  rounding with two failed carriers, and a marker with a corrupted header
-  ([runs/mends.rst](runs/mends.rst), section 3). The case of fault 5 fails
-  on the RTL before the mends only once the failover run's stop after
-  eight errors is raised, since that run stops earlier on fault 4.
-- Margins stand in for three differences between the flow's timing and
+- The top's shift hold on the trace and register-port outputs reads 29.7
+  ps better than flat timing at FF, against the project's 5 ps: the two
+  timings count the output budgets from different reference registers,
+  26.5 ps apart (figures-15). Flat timing itself meets shift hold at FF by
+  4.9 ps. On release 1.6 the two agreed within 5 ps.
+- The top's setup slack at sign-off is +4.0 ps, on scan outputs from the
+  partitions' lane registers under their 1.0 ns bound in function; its
+  core_clk paths meet setup by +19.7 ps in flat timing at SS.
+- The partition's cell area is 7 um2 under its goal, and single changes
+  moved its layout by up to 49 um2 in trials
+  ([runs/release_1_7.rst](runs/release_1_7.rst), section 3.2), so a later
+  change to the partition can miss the goal again. The Gray buses' worst
+  delay and spread rose to 254.3 and 65.0 ps, inside their limits, and
+  the cause was not traced.
+- `realign_sweep` of the skew run fails at seeds 2 and 4 on release 1.6
+  and on release 1.7: it moves a lane six blocks while the port is
+  aligned, the listed limit of a skew change while aligned. The sign-off
+  runs seed 1 (review row D6).
+- Limits of the mends found by reasoning: after a realignment, a last
+  lane holding its marker with three words would still report a skew of
+  DEPTH - 5 words, and a carrier whose three message words all arrive
+  with wrong types is not counted (review rows D1 and D2).
+- The top's power goal is met through the SRAM clock gates, and most of
+  their saving lies in the workload run's cycles outside its measuring
+  window. At a sustained 240 Gb/s the gates save about 2.7 mW; the power
+  at sustained load alone was not measured. The SRAM taps are aimed 45 ps
+  late on placement estimates, a margin taken from one layout (top-64).
+- Limits of the mends of release 1.5 found in trial runs or by
+  reasoning, none of them outside what the datasheet defines at the
+  ports: a false skew error after a skew change while aligned, stops
+  shorter than about five lane cycles, loss records written only when the
+  load falls, the lead count's rounding with two failed carriers, and a
+  marker with a corrupted header ([runs/mends.rst](runs/mends.rst),
+  section 3). The case of fault 5 fails on the RTL before the mends only
+  once the failover run's stop after eight errors is raised.
+- Margins stand in for four differences between the flow's timing and
   the sign-off's at the top (the lanes' resets in shift, trace_ready's
-  setup, the scan hops into the top's core registers), which the flow
-  does not remove at their cause, the reference register of the port
-  budgets that it picks before extraction (recovery record, section 8).
-- The flow does not balance the gated branches of a partition's clock
-  tree against each other: on route-38 the flit checker's output registers
-  were clocked 42 ps after its stage-1 registers at SS, which took 360
-  hold cells (route-39 has no such padding).
+  setup, the scan hops into the top's core registers, and since release
+  1.7 the scan inputs' shift hold at the ECO stage), which the flow does
+  not remove at their cause, the reference register of the port budgets
+  that it picks before extraction (recovery record, section 8).
+- The flow balances one pair of a partition's gated branches by hand (the
+  flit checker's output and stage-1 gates share a tree net); the others
+  are balanced only by the tree builder.
 - The one sized delay cell for each SRAM input (P3) and the partition's
   flit_data pins under their loads were not carried into a release.
 - The two levels' shift port budgets count from different registers (review
@@ -235,7 +266,7 @@ recorded in [runs/ci_times.rst](runs/ci_times.rst).
 |---|---|
 | `make check` | the checks of every landing (above) |
 | `make lmon_port-gds lmon-gds` | both levels from synthesis through the ECO stage to routed DEF and GDS, at eight threads (`TOOL_THREADS`), at which the release layouts repeat exactly |
-| `make signoff` | release 1.6: both levels to GDS, the whole sign-off command on the partition and then the top, then the project's figures, the hand-off views and their checks, the elastic-buffer lap case and both levels' equivalence |
+| `make signoff` | release 1.7: both levels to GDS, the whole sign-off command on the partition and then the top, then the project's figures, the hand-off views and their checks, the elastic-buffer lap case and both levels' equivalence |
 | `make eco-source` | the bench and model with `eco/match_filter/bench.patch` applied, under `build/bench/src`, which both levels' benches read |
 | `make views` | hand-off views of both levels into `build/views/` (GDS, LEF, Liberty of three corners with both modes, netlist, SPEF, SDC of both modes) |
 | `make check-views` | the partition's Liberty against flat timing, and LEF pins against GDS labels; `check-liberty-bad` and `check-lef-bad` show them refusing a bad input |
@@ -260,7 +291,8 @@ The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 | [doc/design_review.rst](doc/design_review.rst) | review findings, their fixes and the runs that cover them |
 | [tb/README.rst](tb/README.rst) | testbench runs |
 | [model/README.rst](model/README.rst) | protocol models |
-| [runs/release_1_6.rst](runs/release_1_6.rst) | the closing run (release 1.6) and its first run |
+| [runs/release_1_7.rst](runs/release_1_7.rst) | release 1.7: the three mends, their cases and mutants, the layout trials and the closing run |
+| [runs/release_1_6.rst](runs/release_1_6.rst) | the closing run of release 1.6 and its first run |
 | [runs/sram_gates.rst](runs/sram_gates.rst) | the SRAM clock gates of release 1.6: cause, layout trials and result |
 | [runs/release_1_5.rst](runs/release_1_5.rst) | the closing run of release 1.5 and its first run |
 | [runs/mends.rst](runs/mends.rst) | the mends of release 1.5: faults, cases, layout trials and limits |
