@@ -189,14 +189,17 @@ module width_tracker (
   // ==========================================================================
 
   // The lead counts flits of the far end's map. Its lanes, the carriers,
-  // are those that read a word of the message in any of its three beats
-  // (a first, second or third word, good or not), so that a copy with a
-  // corrupted word still counts. When the carriers are the active map's
-  // lanes of the read set, the flit length is that of the active width.
-  // Otherwise the port's map is out of step with the link's (after a core
-  // reset or a cancelled change), and the width is taken from the number of
-  // carriers, rounded up to 2, 4 or 8 so that a failed lane does not shorten
-  // the flit.
+  // are those of the read set that carry a data header in the first beat
+  // after the message that has one on any lane, which is the first beat of
+  // the first lead flit. Message types cannot tell a copy hit by line errors
+  // from a lane outside the link's map, which carries idles, but headers
+  // can. When the carriers are the active map's lanes of the read set, the
+  // flit length is that of the active width. Otherwise the port's map is
+  // out of step with the link's (after a core reset or a cancelled change),
+  // and the width is taken from the number of carriers, rounded up to 2, 4
+  // or 8 so that a failed lane does not shorten the flit.
+  localparam [1:0] SYNC_DATA = 2'b01;
+
   function [3:0] lane_count;
     input [7:0] lanes;
     integer     slot;
@@ -209,35 +212,29 @@ module width_tracker (
 
   reg  [6:0] lead_beats;
   reg  [7:0] lead_lanes;
-  reg  [7:0] carried;
+  reg        lead_found;
+  reg  [7:0] data_lanes;
+  integer    carrier;
 
-  // A message restarts wherever the sequence falls back to its first word.
-  wire [7:0] message_word = read_start | read_second | read_third;
-  wire       restart      = (state == STATE_IDLE) |
-                            ((state == STATE_FIRST) & ~any_second) |
-                            ((state == STATE_SECOND) & ~any_third);
-
-  always @(posedge clk) begin
-    if (!rst_n)
-      carried <= 8'd0;
-    else if (beat_valid)
-      carried <= (restart ? 8'd0 : carried) | message_word;
+  always @(*) begin
+    for (carrier = 0; carrier < 8; carrier = carrier + 1)
+      data_lanes[carrier] = members[carrier] && (lane_sync[2*carrier +: 2] == SYNC_DATA);
   end
 
-  wire [7:0] carrier_lanes = carried | message_word;
-  wire [3:0] carriers   = lane_count(carrier_lanes);
-  wire [1:0] lead_width = (carrier_lanes == counted) ? active_width :
-                          (carriers > 4'd4)        ? WIDTH_X8 :
-                          (carriers > 4'd2)        ? WIDTH_X4 : WIDTH_X2;
-  wire [6:0] lead_total = (lead_width == WIDTH_X8) ? {2'd0, message_lead, 1'b0} :
-                          (lead_width == WIDTH_X4) ? {1'd0, message_lead, 2'b0} :
-                                                     {message_lead, 3'b0};
+  wire       lead_start = pending & ~lead_found & aligned & beat_valid & (|data_lanes);
+  wire [3:0] carriers   = lane_count(data_lanes);
+  wire [1:0] lead_width = (data_lanes == counted) ? active_width :
+                          (carriers > 4'd4)     ? WIDTH_X8 :
+                          (carriers > 4'd2)     ? WIDTH_X4 : WIDTH_X2;
+  wire [3:0] lead_flits = lead_beats[3:0];
+  wire [6:0] lead_total = (lead_width == WIDTH_X8) ? {2'd0, lead_flits, 1'b0} :
+                          (lead_width == WIDTH_X4) ? {1'd0, lead_flits, 2'b0} :
+                                                     {lead_flits, 3'b0};
 
   // A beat counts when fewer than half of the carriers read with it have a
   // control header, as destripe judges beats under the active map.
   reg [7:0] lead_read;
   reg [7:0] lead_control;
-  integer   carrier;
 
   always @(*) begin
     lead_read = members & lead_lanes;
@@ -245,7 +242,7 @@ module width_tracker (
       lead_control[carrier] = lead_read[carrier] && (lane_sync[2*carrier +: 2] == SYNC_CONTROL);
   end
 
-  wire lead_beat    = aligned & beat_valid &
+  wire lead_beat    = aligned & beat_valid & lead_found &
                       ({lane_count(lead_control), 1'b0} < {1'b0, lane_count(lead_read)});
   wire count_switch = pending & lead_beat & (lead_beats == 7'd1);
 
@@ -261,6 +258,7 @@ module width_tracker (
     if (!rst_n) begin
       pending          <= 1'b0;
       lead_beats       <= 7'd0;
+      lead_found       <= 1'b0;
       evt_width_change <= 1'b0;
       evt_protocol     <= 1'b0;
       evt_suspect      <= 8'd0;
@@ -271,10 +269,19 @@ module width_tracker (
       else if (accept && !immediate)
         pending <= 1'b1;
 
+      // The lead is held in flits until the first lead beat gives its width,
+      // and that beat is counted at once.
       if (accept)
-        lead_beats <= lead_total;
+        lead_beats <= {3'd0, message_lead};
+      else if (lead_start)
+        lead_beats <= lead_total - 7'd1;
       else if (pending && lead_beat)
         lead_beats <= lead_beats - 7'd1;
+
+      if (accept)
+        lead_found <= 1'b0;
+      else if (lead_start)
+        lead_found <= 1'b1;
 
       evt_width_change <= map_update;
       evt_protocol     <= out_of_order | (evaluate & ~accept);
@@ -320,7 +327,11 @@ module width_tracker (
     pending_map      <= message_map;
     pending_width    <= message_width;
     pending_sequence <= message_sequence;
-    lead_lanes       <= carrier_lanes;
+  end
+
+  always @(posedge clk) begin
+    if (lead_start)
+      lead_lanes <= data_lanes;
   end
 
 endmodule
