@@ -69,7 +69,12 @@ module deskew_ctrl #(
   reg        skew_flag;
   reg        align_go;
 
+  // A lane searches from its first eligible cycle, so that lanes that become
+  // eligible together start from their pointers of one cycle and none of
+  // them passes a marker that arrives in that cycle.
   wire [7:0] eligible = {8{enable}} & locked & ~stall_failed;
+  wire [7:0] starting = eligible & ~in_set & ~searching;
+  wire [7:0] seeking  = searching | starting;
   wire [7:0] holding  = has_word & head_marker;
   wire [7:0] reading  = in_set & eligible;
 
@@ -119,22 +124,84 @@ module deskew_ctrl #(
   // limit is therefore one word higher, head_limit, the most a lane may
   // hold when the alignment is decided.
   wire any_eligible = |eligible;
-  wire all_holding  = &(~eligible | (searching & holding));
+  wire all_holding  = &(~eligible | (seeking & holding));
   wire lean_lane    = |(eligible & ~backlog);
   wire [7:0] search_limit = lean_lane ? skew_limit : head_limit;
-  wire skew_seen    = |(eligible & searching & holding & search_limit);
+  wire skew_seen    = |(eligible & seeking & holding & search_limit);
   wire align_read   = align_go & ~realign_now;
 
   // ==========================================================================
   // Lockstep reads and joining
   // ==========================================================================
 
-  // The read set holds its marker beat while a searching lane has no marker
+  // The read set holds its marker beat while a trailing lane has no marker
   // at its head yet, so that a lane behind the read set still joins there.
   // The hold ends once a member has reached the skew limit, which keeps the
   // members inside the deskew range.
+  //
+  // A lane trails only when neither its start nor a marker at its head
+  // falls within the last DEPTH - 1 cycles. A lane whose marker leads the
+  // read set's has met it fewer cycles before the marker beat, and one that
+  // regained lock after its own marker passed has started too recently.
+  // Holding for such a lane would build a backlog that drains by only one
+  // word in sixteen cycles and ages its next marker out as well. The lanes
+  // share one count of cycles since the last such event, so a lane is
+  // recent for at least DEPTH - 1 cycles and may stay so longer.
+  localparam [3:0] TRAIL_CYCLES = DEPTH - 1;
+
+  reg  [7:0] recent;
+  reg  [3:0] quiet_count;
+  wire [7:0] search_event = eligible & seeking & (starting | (holding & ~backlog)) & ~recent;
+  wire       quiet_end    = (quiet_count == TRAIL_CYCLES - 4'd1) & ~(|search_event);
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      quiet_count <= 4'd0;
+      recent      <= 8'd0;
+    end
+    else begin
+      if (|search_event)
+        quiet_count <= 4'd0;
+      else if (quiet_count != TRAIL_CYCLES)
+        quiet_count <= quiet_count + 4'd1;
+
+      recent <= quiet_end ? 8'd0 : ((recent & eligible & seeking) | search_event);
+    end
+  end
+
+  // Search from emptied buffers
+  //
+  // A search that starts from following buffers starts at one instant, not
+  // at one beat: a marker that reached some lanes just before that instant
+  // was passed there and is held by the others. When the first marker held
+  // in a realignment arrives within DEPTH - 3 cycles of a lane's start, the
+  // held markers are dropped on every lane once they reach the skew limit,
+  // and the port aligns on the next marker without a skew error.
+  localparam [3:0] CUT_CYCLES = DEPTH - 3;
+
+  reg        start_last;
+  reg        cut_marker;
+  wire       cut_skew = enable & ~realign_now & ~aligned & ~align_go & skew_seen;
+  wire       cut_drop = cut_skew & cut_marker;
+
+  always @(posedge clk) begin
+    if (!rst_n || !enable) begin
+      start_last <= 1'b0;
+      cut_marker <= 1'b0;
+    end
+    else begin
+      if (|search_event)
+        start_last <= |(search_event & starting);
+
+      if (realign_now || align_read || cut_drop)
+        cut_marker <= 1'b0;
+      else if (!aligned && start_last && quiet_count < CUT_CYCLES && |(eligible & seeking & holding))
+        cut_marker <= 1'b1;
+    end
+  end
+
   reg        member_at_limit;
-  wire [7:0] trailing    = searching & ~holding;
+  wire [7:0] trailing    = eligible & seeking & ~holding & ~recent;
   wire       set_marker  = &(~reading | holding);
   wire       join_hold   = aligned & set_marker & (|trailing) & ~member_at_limit;
 
@@ -147,21 +214,23 @@ module deskew_ctrl #(
   wire       lockstep    = aligned & any_member & ~realign_now & (&(~reading | has_word)) &
                            ~(|(reading & overrun)) & ~join_hold;
   wire       marker_beat = &(~reading | head_marker);
-  wire [7:0] joiner      = eligible & searching & holding;
+  wire [7:0] joiner      = eligible & seeking & holding;
   wire [7:0] joining     = ({8{lockstep & marker_beat}} & joiner & ~skew_limit) |
-                           ({8{align_read}} & joiner);
+                           ({8{align_read}} & joiner & searching);
 
   // A joiner whose marker has aged past the deskew range drops it and looks
   // for the next one. A realignment that keeps the read pointers starts the
   // search in its own cycle, so that no lane gains a word there.
-  wire [7:0] discard = (eligible & searching & has_word & ~joining &
+  wire [7:0] discard = (eligible & seeking & has_word & ~joining &
                         (~head_marker | ({8{aligned}} & skew_limit))) |
-                       ({8{realign_now}} & eligible & search_on & has_word & ~head_marker);
+                       ({8{realign_now}} & eligible & search_on & has_word & ~head_marker) |
+                       ({8{cut_drop}} & eligible & seeking & holding);
 
+  // A realignment that empties the buffers does so in its own cycle.
   assign load    = lockstep | align_read;
   assign keep    = reading | joining;
   assign advance = ({8{load}} & keep) | discard;
-  assign follow  = ~in_set & ~searching;
+  assign follow  = (~in_set & ~searching & ~eligible) | {8{realign_now & realign_flush}};
 
   integer lane;
 
@@ -183,12 +252,9 @@ module deskew_ctrl #(
         else if (in_set[lane]) begin
           in_set[lane]    <= ~overrun_flag[lane];
         end
-        else if (searching[lane]) begin
+        else begin
           in_set[lane]    <= joining[lane];
           searching[lane] <= ~joining[lane];
-        end
-        else begin
-          searching[lane] <= 1'b1;
         end
       end
     end
@@ -212,7 +278,7 @@ module deskew_ctrl #(
 
       align_go     <= enable & ~realign_now & ~aligned & ~align_go &
                       any_eligible & all_holding & ~skew_seen;
-      skew_flag    <= enable & ~realign_now & ~aligned & ~align_go & skew_seen;
+      skew_flag    <= cut_skew & ~cut_marker;
       overrun_flag <= in_set & overrun & ~overrun_flag & ~{8{realign_now}};
       beat_valid   <= load;
       evt_realign  <= realign_now;
