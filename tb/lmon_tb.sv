@@ -2614,6 +2614,36 @@ module lmon_tb;
     lane_expect(port, '0, width_set(1));
   endtask
 
+  // At x8 on the identity map, a line error hits the type byte of every word
+  // on lanes 1, 2, 4 and 6, which read E9, F2 and E6. No word on these lanes
+  // has a message type, yet the lead still counts x8 flits of the old map. A
+  // change back to the identity map 'after' flits past the switch must be
+  // accepted.
+  task automatic lead_with_mistyped_copies(int port, int width_code, bit [23:0] new_map,
+                                           int lead, int after);
+    localparam bit [7:0] BAD = 8'h56;
+    move_to_map(port, 0, MAP_IDENTITY);
+
+    lane_expect(port, EV_WIDTH | ev_suspect(BAD), width_set(0) | width_set(width_code));
+    void'(tx[port].send_new(3));
+    tx[port].send_message(width_code, new_map, lead, tx[port].next_seq + 12'(lead), 1);
+    for (int lane = 0; lane < 8; lane++)
+      if (BAD[lane]) begin
+        tx[port].message_type(lane, 0, 8'hE9);
+        tx[port].message_type(lane, 1, 8'hF2);
+        tx[port].message_type(lane, 2, 8'hE6);
+      end
+    void'(tx[port].send_new(lead + after));
+    tx[port].send_message(0, MAP_IDENTITY, 1, tx[port].next_seq + 12'd1, 1);
+    void'(tx[port].send_new(6));
+    void'(tx[port].send_gap(1));
+    wait_sent(port);
+    wait_cycles(60);
+    lane_require(port, EV_WIDTH | ev_suspect(BAD),
+                 $sformatf("lead of %0d x8 flits with every word mistyped on four lanes", lead));
+    lane_expect(port, '0, width_set(0));
+  endtask
+
   task automatic test_width();
     startup();
     fork
@@ -2682,6 +2712,17 @@ module lmon_tb;
     check_status(1, 1, 0, 8'hFF, 8'h00, MAP_IDENTITY);
     check_status(2, 1, 1, 8'hFF, 8'h00, map4(1, 2, 3, 6));
     check_status(3, 1, 0, 8'hFF, 8'h00, MAP_IDENTITY);
+
+    // every word mistyped on four lanes in a change with a lead
+    fork
+      lead_with_mistyped_copies(0, 1, map4(6, 1, 4, 3), 3, 2);
+      lead_with_mistyped_copies(1, 0, pack_map(3, 7, 5, 4, 6, 2, 0, 1), 1, 1);
+      lead_with_mistyped_copies(2, 1, map4(7, 4, 2, 0), 3, 2);
+      lead_with_mistyped_copies(3, 0, pack_map(3, 7, 5, 4, 6, 2, 0, 1), 1, 1);
+    join
+    drain();
+    for (int port = 0; port < PORTS; port++)
+      check_status(port, 1, 0, 8'hFF, 8'h00, MAP_IDENTITY);
   endtask
 
   // ==========================================================================
