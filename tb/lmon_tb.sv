@@ -3385,6 +3385,151 @@ module lmon_tb;
     join
   endtask
 
+  // ==========================================================================
+  // Leading lane
+  // ==========================================================================
+
+  // A lane that leads the read set can lose its own marker to a lane reset
+  // while the read set has still to read its copy. It must join at the read
+  // set's next marker beat all the same. Port 0 carries idles and markers,
+  // with its eight lanes at one phase, and each reset is followed by four
+  // flits once the lane is back, which fail their CRC after a join that is
+  // out of step.
+  localparam int LEAD_PORT   = 0;
+  localparam int LEAD_LANE   = 2;
+  localparam int LEAD_POINTS = 14;
+  localparam int LEAD_CYCLES = 2500;
+
+  bit lead_spacing_on = 0;
+
+  task automatic random_marker_spacing(int port);
+    int last;
+    while (lead_spacing_on) begin
+      last = tx[port].marker_beat;
+      while (lead_spacing_on && tx[port].marker_beat == last)
+        @(posedge core_clk);
+      tx[port].marker_interval = random_range(40, 120);
+    end
+  endtask
+
+  // lane 'lane' moved 'ahead' blocks ahead of the others, then a realignment
+  task automatic lead_skew(int port, int lane, int ahead);
+    wait_sent(port);
+    wait_cycles(10);
+    set_skew(port, lane, ahead, 1);
+    lane_expect(port, EV_REALIGN | EV_ALIGNED, width_set(0));
+    write_realign(4'b0001 << port);
+    tx[port].realign_at_next_marker();
+    wait_cycles(300);
+    lane_require(port, EV_REALIGN | EV_ALIGNED, $sformatf("realignment with lane %0d %0d blocks ahead",
+                                                          lane, ahead));
+    check_status(port, 1, 0, 8'hFF, 8'h00, MAP_IDENTITY);
+    lane_expect(port, ev_lock(8'd1 << lane), width_set(0));
+  endtask
+
+  // A lane reset of four lane cycles, 'offset' blocks after the lane
+  // samples a marker. STATUS is read until the lane is back in the read set.
+  task automatic lead_reset(int port, int lane, int ahead, int offset);
+    int        i;
+    int        marker;
+    longint    start;
+    bit [31:0] status;
+    bit        back;
+    string     what;
+
+    i      = 8 * port + lane;
+    what   = $sformatf("port %0d lane %0d %0d blocks ahead, reset %0d blocks after a marker",
+                       port, lane, ahead, offset);
+    marker = tx[port].marker_seen[lane];
+    while (tx[port].marker_seen[lane] == marker)
+      @(posedge rx_clk[i]);
+    repeat (offset) @(posedge rx_clk[i]);
+    #0.2;
+    rx_rst_n[i] = 1'b0;
+    start = core_cycle;
+    tx[port].read_set[lane] = 1'b0;
+    repeat (4) @(negedge rx_clk[i]);
+    rx_rst_n[i] = 1'b1;
+    wait_cycles(4);
+
+    back = 0;
+    while (!back && core_cycle - start < LEAD_CYCLES) begin
+      reg_read(port_addr(port, OFFSET_STATUS), status);
+      back = !status[16 + lane];
+    end
+    if (verbose)
+      $display("%0.3f %s: back %0d after %0d core cycles", $realtime, what, back, core_cycle - start);
+    wait_cycles(20);
+    lane_require(port, ev_lock(8'd1 << lane), $sformatf("lock lost, %s", what));
+
+    // A lane that never joins is brought back by a realignment, so that
+    // the next point starts from a full read set. The read set may be held
+    // near the skew limit by then, so a skew error is allowed on the way.
+    if (!back) begin
+      fail($sformatf("%s: not back in the read set after %0d core cycles", what, LEAD_CYCLES));
+      lane_expect(port, ev_lock(8'd1 << lane) | EV_REALIGN | EV_ALIGNED | EV_SKEW, width_set(0));
+      write_realign(4'b0001 << port);
+      tx[port].realign_at_next_marker();
+      wait_cycles(300);
+      lane_require(port, EV_REALIGN | EV_ALIGNED, $sformatf("realignment, %s", what));
+      lane_expect(port, ev_lock(8'd1 << lane), width_set(0));
+    end
+
+    // The join may have held the read set, and the backlog drains while the
+    // flits pass, so their stamps are held to the window alone.
+    tx[port].read_set[lane] = 1'b1;
+    tx[port].epoch++;
+    mark_uncertain(port, 40.0);
+    void'(tx[port].send_new(4));
+    wait_sent(port);
+    wait_cycles(40);
+  endtask
+
+  task automatic lead_points(int port, int lane, int ahead);
+    lead_skew(port, lane, ahead);
+    for (int point = 0; point < LEAD_POINTS; point++)
+      lead_reset(port, lane, ahead, point * (tx[port].marker_interval + 1) / LEAD_POINTS);
+  endtask
+
+  task automatic leading_lane_rejoin();
+    int  port;
+    int  lane;
+    real latest;
+
+    port = LEAD_PORT;
+    lane = LEAD_LANE;
+    wait_all_sent();
+
+    // one phase on every lane of the port
+    latest = 0.0;
+    for (int l = 0; l < 8; l++)
+      if (lane_phase[8 * port + l] > latest)
+        latest = lane_phase[8 * port + l];
+    for (int l = 0; l < 8; l++)
+      slip_lane(port, l, latest - lane_phase[8 * port + l]);
+
+    // markers 41 blocks apart, lane 4 and then DEPTH - 5 blocks ahead
+    tx[port].marker_interval = 40;
+    lead_points(port, lane, 4);
+    lead_points(port, lane, DEPTH - 5);
+
+    // markers 41 to 121 blocks apart
+    lead_spacing_on = 1;
+    fork
+      random_marker_spacing(port);
+    join_none
+    for (int point = 0; point < LEAD_POINTS; point++)
+      lead_reset(port, lane, DEPTH - 5, random_range(0, tx[port].marker_interval));
+    lead_spacing_on = 0;
+    wait_cycles(200);
+    tx[port].marker_interval = 0;
+
+    drain();
+    lane_expect(port, '0, width_set(0));
+    check_status(port, 1, 0, 8'hFF, 8'h00, MAP_IDENTITY);
+    check_counters(port, 8'h5F);
+  endtask
+
   task automatic test_reset_lane();
     startup();
     reg_write_word(ADDR_STALL_LIMIT, 32'd2);
@@ -3466,6 +3611,9 @@ module lmon_tb;
       check_status(port, 1, 0, 8'hFF, 8'h00, MAP_IDENTITY);
       check_counters(port, 8'h5F);
     end
+
+    // a leading lane that loses its marker in a lane reset
+    leading_lane_rejoin();
   endtask
 
   // ==========================================================================
