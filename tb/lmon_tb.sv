@@ -1698,6 +1698,7 @@ module lmon_tb;
 
     realign_sweep();
     realign_around_marker();
+    enable_around_marker();
     for (int port = 0; port < PORTS; port++) begin
       check_status(port, 1, 0, 8'hFF, 8'h00, MAP_IDENTITY);
       check_counters(port, 8'h0D);
@@ -1882,6 +1883,299 @@ module lmon_tb;
       lane_expect(port, '0, width_set(0));
     end
     $display("REALIGN points placed within %0.3f ns", placement);
+    drain();
+  endtask
+
+  // CONTROL with every port enable cleared, then set again by a request in
+  // the cycle of the first acknowledge, the earliest that the register port
+  // takes one. 'first' and 'second' are the rises of reg_clk that sample the
+  // two requests.
+  task automatic toggle_enables(output real first, output real second);
+    bit [31:0] ignored;
+    int        cycles;
+
+    @(negedge reg_clk);
+    fork
+      reg_send_now(1, ADDR_CONTROL, CONTROL_RESET & ~32'h0000_000F);
+      begin
+        @(posedge reg_clk);
+        first = $realtime;
+      end
+    join
+    cycles = 0;
+    while (reg_ack !== 1'b1 && cycles < 60) begin
+      @(negedge reg_clk);
+      cycles++;
+    end
+    if (reg_ack !== 1'b1) begin
+      fail("no reg_ack for the CONTROL write that clears the port enables");
+      reg_pending = 0;
+      reg_write_word(ADDR_CONTROL, CONTROL_RESET);
+      second = $realtime;
+      return;
+    end
+
+    // The second request is up while the first acknowledge is, so the
+    // monitor books that acknowledge to the first and is told of the second
+    // only a cycle later.
+    reg_req   = 1'b1;
+    reg_write = 1'b1;
+    reg_addr  = ADDR_CONTROL;
+    reg_wdata = CONTROL_RESET;
+    @(posedge reg_clk);
+    second = $realtime;
+    @(negedge reg_clk);
+    if (!reg_acked)
+      fail("acknowledge of the CONTROL write that clears the port enables not seen");
+    else if (reg_ack_data !== 32'd0)
+      fail($sformatf("reg_rdata %08h on the acknowledge of a write to %04h", reg_ack_data,
+                     ADDR_CONTROL));
+    reg_req     = 1'b0;
+    reg_write   = 1'($urandom);
+    reg_addr    = 16'($urandom);
+    reg_wdata   = $urandom;
+    reg_pending = 1;
+    reg_acked   = 0;
+    reg_wait(1, ADDR_CONTROL, ignored);
+  endtask
+
+  // Blocks 'from' to 'to' - 1 of the link: a marker wherever the marker at
+  // block 'marker' lies a whole number of intervals ahead, and between the
+  // markers flits of two blocks, or idles only without 'flits'.
+  function automatic void send_span(int port, int from, int to, int marker, int interval,
+                                    bit flits);
+    int run;
+    run = 0;
+    for (int b = from; b <= to; b++) begin
+      if (b == to || (marker - b) % interval == 0) begin
+        if (flits)
+          void'(tx[port].send_new(run / 2));
+        if (flits ? run % 2 != 0 : run > 0)
+          tx[port].send_idle(flits ? 1 : run);
+        if (b < to)
+          tx[port].send_marker();
+        run = 0;
+      end else
+        run++;
+    end
+  endfunction
+
+  // The lanes of every port are spread from 0.66 to 0.88 of a lane cycle in
+  // the phase order of startup, with no whole-block skew, and the far end
+  // sends a marker every 40 blocks with flits between. The port enables are
+  // cleared and set again as fast as the register port allows, and the
+  // core rise at which the partitions register the new enable is placed at
+  // 48 points from 12 ns before to 12 ns after a marker reaches the pins.
+  // Each point must align once without a skew error, on that marker or on
+  // the next, and deliver the flits behind it.
+  task automatic enable_around_marker();
+    localparam int POINTS       = 48;
+    localparam int INTERVAL     = 40;
+    localparam int SPAN_NS      = 12;
+    localparam int QUIET_BEFORE = 20;
+    localparam int QUIET_AFTER  = 4;
+    // Core rises from the first after reg_clk samples the request to the
+    // one that registers the new enable in the partitions: the second
+    // synchronizer stage, then cycles S to S + 5 of a CONTROL write
+    // (interface datasheet, section 7.4).
+    localparam int ENABLE_EDGES = 6;
+    int        skewed [PORTS];
+    int        on_first [PORTS];
+    string     offsets [PORTS];
+    real       lag;
+    real       first;
+    real       second;
+    int        handshake;
+    real       placement;
+
+    // phases and skew
+    wait_all_sent();
+    wait_cycles(10);
+    for (int port = 0; port < PORTS; port++) begin
+      for (int lane = 0; lane < 8; lane++) begin
+        real target;
+        real phase;
+        target = 0.66 + 0.22 * ((lane + 3 * port) % 8) / 7.0;
+        phase  = lane_phase[8 * port + lane] / lane_period[port];
+        phase  = phase - $floor(phase);
+
+        // A lane past its new phase reaches it one cycle later, so it falls
+        // one block behind.
+        if (phase > target) begin
+          target += 1.0;
+          tx[port].lane_delay[lane]++;
+        end
+        slip_lane(port, lane, (target - phase) * lane_period[port]);
+      end
+      set_skew(port, 0, 0, 0);
+      lane_expect(port, EV_REALIGN | EV_ALIGNED, width_set(0));
+      tx[port].realign_at_next_marker();
+      skewed[port]   = 0;
+      on_first[port] = 0;
+      offsets[port]  = "";
+    end
+    write_realign(4'b1111);
+    for (int port = 0; port < PORTS; port++) begin
+      tx[port].send_idle(20);
+      tx[port].send_marker();
+    end
+    wait_all_sent();
+    wait_cycles(60);
+    for (int port = 0; port < PORTS; port++) begin
+      lane_require(port, EV_REALIGN | EV_ALIGNED, "realignment at the new phases");
+      lane_expect(port, EV_REALIGN | EV_ALIGNED | EV_SKEW, width_set(0));
+    end
+
+    // Clock phases and handshake length, measured once with no marker
+    // near, because both stay fixed in the bench.
+    @(posedge reg_clk);
+    lag = $realtime;
+    @(posedge core_clk);
+    lag = $realtime - lag;
+    toggle_enables(first, second);
+    handshake = int'($floor((second - first) / REG_NS + 0.5));
+    for (int port = 0; port < PORTS; port++) begin
+      tx[port].send_idle(20);
+      tx[port].send_marker(1);
+    end
+    wait_all_sent();
+    wait_cycles(60);
+    for (int port = 0; port < PORTS; port++)
+      lane_require(port, EV_ALIGNED, "alignment after the port enable is set");
+    $display("port enable requests %0d reg_clk cycles apart, the new enable registered %0.2f ns after the second",
+             handshake, lag + ENABLE_EDGES * core_ns);
+
+    placement = 0.0;
+    for (int k = 0; k < POINTS; k++) begin
+      real offset;
+      real start;
+      real enable_at;
+      real clear_at;
+      int  cycles;
+      int  marker [PORTS];
+      int  aligned_before [PORTS];
+      real worst;
+      offset = -SPAN_NS + k * 2.0 * SPAN_NS / (POINTS - 1);
+
+      // marker beat nearest the planned enable
+      @(posedge reg_clk);
+      start  = $realtime;
+      cycles = 0;
+      worst  = 1.0e9;
+      for (int c = handshake + 1; c < handshake + 9; c++) begin
+        int  choice [PORTS];
+        real error;
+        bit  usable;
+        error  = 0.0;
+        usable = 1;
+        for (int port = 0; port < PORTS; port++) begin
+          real target;
+          real next_pin;
+          target       = start + c * REG_NS + lag + ENABLE_EDGES * core_ns - offset;
+          next_pin     = tx[port].beat_time(tx[port].beat, lane_period[port]);
+          choice[port] = tx[port].beat + int'($floor((target - next_pin) / lane_period[port] + 0.5));
+          if (choice[port] <= tx[port].beat)
+            usable = 0;
+          else begin
+            real miss;
+            miss = tx[port].beat_time(choice[port], lane_period[port]) - target;
+            if (miss < 0.0)
+              miss = -miss;
+            if (miss > error)
+              error = miss;
+          end
+        end
+        if (usable && error < worst) begin
+          worst  = error;
+          cycles = c;
+          marker = choice;
+        end
+      end
+      if (cycles == 0) begin
+        fail($sformatf("no marker beat found for a port enable %0.1f ns after it", offset));
+        continue;
+      end
+      if (worst > placement)
+        placement = worst;
+      enable_at = start + cycles * REG_NS + lag + ENABLE_EDGES * core_ns;
+      clear_at  = enable_at - handshake * REG_NS;
+
+      // Flits stop short of the moment the enable clears, so none is cut
+      // there. Those sent while the port is disabled are lost, and so are
+      // those up to the next marker when it aligns there.
+      for (int port = 0; port < PORTS; port++) begin
+        real         pin;
+        int          quiet_from;
+        int          quiet_to;
+        int          kept;
+        int          after_first;
+        link_event_t drop;
+        pin        = tx[port].beat_time(tx[port].beat, lane_period[port]);
+        quiet_from = tx[port].beat + int'($floor((clear_at - QUIET_BEFORE - pin) / lane_period[port]));
+        quiet_to   = tx[port].beat + int'($floor((clear_at + QUIET_AFTER - pin) / lane_period[port])) + 1;
+        if (quiet_from < tx[port].beat)
+          quiet_from = tx[port].beat;
+        send_span(port, tx[port].beat, quiet_from, marker[port], INTERVAL, 1);
+        kept = tx[port].pushed - 1;
+        send_span(port, quiet_from, quiet_to, marker[port], INTERVAL, 0);
+        send_span(port, quiet_to, marker[port], marker[port], INTERVAL, 1);
+        tx[port].send_marker(1);
+        after_first = tx[port].pushed;
+        send_span(port, marker[port] + 1, marker[port] + INTERVAL, marker[port], INTERVAL, 1);
+        tx[port].send_marker(1);
+
+        drop.kind       = LINK_DROP;
+        drop.lane       = 0;
+        drop.first      = kept;
+        drop.last       = kept;
+        drop.stop       = after_first;
+        drop.drop_first = -1;
+        drop.drop_last  = -1;
+        drop.drop_stop  = UNKNOWN;
+        models[port].add_event(drop);
+        drop.first = after_first - 1;
+        drop.last  = tx[port].pushed - 1;
+        drop.stop  = tx[port].pushed;
+        models[port].add_event(drop);
+        void'(tx[port].send_new(8));
+        void'(tx[port].send_gap(1));
+        aligned_before[port] = aligned_records[port];
+      end
+
+      repeat (cycles - handshake - 1) @(posedge reg_clk);
+      toggle_enables(first, second);
+      if (second < start + cycles * REG_NS - 0.01 || second > start + cycles * REG_NS + 0.01)
+        fail($sformatf("port enable set by a request sampled at %0.3f ns, planned for %0.3f ns",
+                       second, start + cycles * REG_NS));
+      wait_all_sent();
+      wait_cycles(40);
+
+      // that marker or the next, told apart by the stamp of evt_aligned
+      for (int port = 0; port < PORTS; port++) begin
+        real next;
+        next = tx[port].beat_time(marker[port] + INTERVAL, lane_period[port]);
+        if ((lane_seen[port] & EV_SKEW) != 0) begin
+          skewed[port]++;
+          offsets[port] = {offsets[port], $sformatf(" %0.1f", offset)};
+        end else if (real'(aligned_stamp[port]) < stamp_estimate(next))
+          on_first[port]++;
+        if (aligned_records[port] != aligned_before[port] + 1)
+          fail($sformatf("port %0d: %0d aligned events for a port enable %0.1f ns after a marker",
+                         port, aligned_records[port] - aligned_before[port], offset));
+        lane_require(port, EV_ALIGNED, $sformatf("port enable %0.1f ns after a marker", offset));
+        lane_expect(port, EV_REALIGN | EV_ALIGNED | EV_SKEW, width_set(0));
+      end
+    end
+
+    for (int port = 0; port < PORTS; port++) begin
+      $display("port %0d: %0d of %0d alignments on the marker at the enable, %0d with evt_skew",
+               port, on_first[port], POINTS, skewed[port]);
+      if (skewed[port] != 0)
+        fail($sformatf("port %0d: evt_skew at %0d of %0d port enable points (ns after the marker:%s)",
+                       port, skewed[port], POINTS, offsets[port]));
+      lane_expect(port, '0, width_set(0));
+    end
+    $display("port enable points placed within %0.3f ns", placement);
     drain();
   endtask
 
