@@ -80,7 +80,9 @@ set scan_chains {
     core_clk {16 17 18 19 20 21 22 23 24 25 26 27 28 29 30 31}
 }
 set sync_first_stage   {*.first_stage*}
-set scan_enable_fanout 24
+# scan_en is constant in function and timed only against the 100 MHz scan
+# clock, so a leaf of the enable tree drives 48 scan inputs.
+set scan_enable_fanout 48
 set scan_enable_buffer BUFx4_ASAP7_75t_R
 set keep_scan_enable_tree 1
 
@@ -106,11 +108,11 @@ set clock_buffers      {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L B
 set clock_max_slew     60
 set clock_max_skew     40
 set clock_cluster_size 24
-# Core leaves held 11 registers on average under a span of 12 um, against
-# 24 allowed. On route-40's placement a span of 16 um took 50 fewer tree
-# buffers, with a skew of 16.2 ps and a largest slew of 55.9 ps at the
-# registers (19.8 and 55.5 ps at 12 um).
-set clock_cluster_span 16
+# Core leaves held 11 registers on average under a span of 12 um, and 15
+# under 16 um, against 24 allowed. A span of 20 um took 23 fewer core tree
+# buffers than 16 um on route-43's placement, with a skew of 19.2 ps and a
+# largest slew of 60.1 ps at the registers.
+set clock_cluster_span 20
 # Each first gate is fed from the second's tree net
 # (clock_trunk_lmon_port.tcl).
 set sibling_gates {
