@@ -782,9 +782,9 @@ The table below gives each finding with its fix.
      - The lead's carriers were the lanes whose word 2 arrived as E3, so
        corrupted copies made the lead count in flits of half the width.
      - medium
-     - The carriers are the lanes that read any word of the message,
-       good or not. A carrier whose three words all arrive with wrong
-       types is still lost; at x8 four such lanes would count x4 flits.
+     - The carriers were the lanes that read any word of the message,
+       good or not. A carrier whose three words all arrived with wrong
+       types was still lost; finding E2 of section 9 replaces the rule.
      - ``+test=width`` (``lead_with_bad_word2_x8``,
        ``lead_with_bad_word2_x4``, ``lead_beside_failed_lane``)
    * - D3
@@ -818,3 +818,66 @@ The table below gives each finding with its fix.
      - None; the case stays as it is and fails at those seeds. The
        sign-off runs seed 1.
      - ``+test=skew`` at seeds 2 and 4
+
+9. Findings on the mends of release 1.8
+=======================================
+
+The mends of release 1.8 were checked by reading the changed RTL against
+the interface datasheet and by the cases below, each run on the RTL of
+release 1.7 and on the mended RTL at seeds 1 to 4. The table gives each
+finding with its fix and the weaknesses that remain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - No
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - A lane that leads the read set, or that regained lock after its
+       own marker passed, was waited for at the read set's marker beat
+       as if it trailed. The backlog of ``DEPTH`` - 3 words outlasted a
+       marker interval, aged the lane's next marker out and was built
+       again at every marker, so the lane never rejoined.
+     - high
+     - The read set waits only for a lane with neither a start nor a
+       marker at its head in the last ``DEPTH`` - 1 cycles. The count is
+       shared, so with several lanes searching one can stay recent for
+       longer and join a marker later. A trailing lane that starts less
+       than ``DEPTH`` - 1 cycles before the marker beat joins at the next
+       marker, and with markers closer than about 2 x ``DEPTH`` blocks a
+       lane that trails by ``DEPTH`` - 5 words never joins (datasheet,
+       section 5.3). Neither limit is run by the testbench.
+     - ``+test=reset_lane`` (``leading_lane_rejoin``, ``late_join``)
+   * - E2
+     - The lead's carriers were taken from the message's types, which
+       cannot tell a copy hit on all three words from a lane outside the
+       link's map; four such copies at x8 made the lead count x4 flits.
+     - medium
+     - The carriers are the lanes with a data header in the first lead
+       beat. A carrier whose header is hit in that beat is left out, and
+       the rounding of their number keeps the width for one such lane.
+     - ``+test=width`` (``lead_with_mistyped_copies``)
+   * - E3
+     - A lane that became eligible followed its write pointer for one
+       more cycle, so after ``cfg_enable`` some lanes passed a marker that
+       the others held, and ``evt_skew`` followed.
+     - medium
+     - A lane searches from its first eligible cycle, and markers first
+       held within ``DEPTH`` - 3 cycles of a start from emptied buffers
+       are dropped at the skew limit without ``evt_skew``. A real skew of
+       ``DEPTH`` - 3 words or more whose first marker falls in that window
+       is reported one marker later, and such a port aligns a marker
+       interval later than it could.
+     - ``+test=skew`` (``enable_around_marker``)
+   * - E4
+     - The mended partition came out over its cell-area goal on the flow
+       of release 1.7 (4,671.1 um2, route-43).
+     - low
+     - The core leaves span 20 um and a scan_en leaf drives 48 scan
+       inputs (4,645.7 um2, route-45). On route-45 the flit checker's
+       output registers took 208 hold cells again, the class of D5.
+     - the sign-off's goals, the partition's hold-cell share

@@ -26,7 +26,7 @@ asks for the depth that brings the partition nearest 25,000 cells. The
 first synthesis gave 18,904 cells at 6, 19,923 at 8, 21,590 at 10 and
 22,924 at 12, so ``DEPTH`` is 12 and the deskew range is 7 words.
 
-This datasheet describes release 1.7. The releases differ as listed below.
+This datasheet describes release 1.8. The releases differ as listed below.
 
 =======  ================================================================
 Release  Change
@@ -44,6 +44,9 @@ Release  Change
 1.7      mends of the skew check after a realignment (5.2) and of the
          lead of a change with corrupted copies (6.3); the destriper
          takes marker flags only with a read, with no change at the ports
+1.8      mends of the search start and of a marker cut by it (5.2), of
+         the read set's wait for a lane that does not trail (5.3), and
+         of the lead's carriers, now taken from data headers (6.3)
 =======  ================================================================
 
 2. Clocks and resets
@@ -266,9 +269,11 @@ no lane is in the read set. Each locked lane that is not failed discards
 words until a marker is at its head and then holds. The lanes search on
 from their read pointers, which stand at one beat in the read set, and
 start in the cycle in which the realignment takes effect. After a skew
-error or an overrun every buffer is emptied first. When every such
-lane holds a marker, the markers are read as one beat and lockstep reads
-begin (``evt_aligned``). The first data beat after that marker starts a
+error or an overrun every buffer is emptied in that cycle. A lane that
+becomes eligible (locked, not failed, with ``cfg_enable`` at 1) searches
+from its first eligible cycle, from the word after the last one its
+buffer had followed to. When every such lane holds a marker, the markers
+are read as one beat and lockstep reads begin (``evt_aligned``). The first data beat after that marker starts a
 flit. A partly assembled flit is discarded at realignment.
 
 A lane clock that stops for eight or more of its cycles leaves the last
@@ -278,8 +283,8 @@ aligns, and the lane never joins (section 5.3), on a marker taken before
 the stop.
 
 A skew of up to ``DEPTH`` - 5 words between the first and the last marker
-is always absorbed. A skew of ``DEPTH`` - 3 words or more is always
-reported as ``evt_skew`` and starts a new realignment. The skew is judged
+is always absorbed. A skew of ``DEPTH`` - 3 words or more is reported as
+``evt_skew`` and starts a new realignment. The skew is judged
 from the words that each lane holds behind its marker. A lane that holds
 ``DEPTH`` - 3 words is at the limit while another lane holds one word or
 none. A search that starts from the read set's pointers can leave every
@@ -289,6 +294,17 @@ synchronized pointers are sampled with an uncertainty of one word, a skew
 of ``DEPTH`` - 4 words is either absorbed or reported, and never delivers
 misaligned words.
 
+A search from emptied buffers (after ``cfg_enable`` is set, after a skew
+error or an overrun, or by a lane that locks while the port realigns)
+starts at one instant on every lane, not at one beat. A marker that
+reached some lanes just before that instant has been passed there, and
+only the other lanes hold it. Therefore, when the first marker held in a
+realignment reaches its lane within ``DEPTH`` - 3 core cycles of a lane's
+start, the held markers are dropped on every lane as soon as one of them
+reaches the skew limit. No ``evt_skew`` is raised, and the port aligns on
+the next marker. A skew of ``DEPTH`` - 3 words or more whose first marker
+falls in that window is reported at the next marker instead.
+
 5.3 Joining and leaving
 -----------------------
 
@@ -296,11 +312,26 @@ While the port is aligned, a lane that is locked but outside the read set
 (after a lane reset, a returning clock, an overrun or a failure) discards
 words until a marker is at its head and holds it. When the read set next
 reads a marker beat, a lane holding a marker is read with it and joins the
-read set. While such a lane has no marker at its head yet, the read set
-holds its own marker beat until a lane of the read set holds ``DEPTH`` - 3
-words. A lane whose marker trails the first marker of the read set by up
-to ``DEPTH`` - 5 words therefore joins at the first marker after it
-regained lock.
+read set. While a trailing lane has no marker at its head yet, the read
+set holds its own marker beat until a lane of the read set holds
+``DEPTH`` - 3 words. A lane trails when neither its start of the search
+nor the arrival of a marker at its head falls within the last ``DEPTH`` - 1
+core cycles. The lanes share one count of those cycles, which restarts at
+such an event of any lane that is not already recent, so a lane can stay
+recent for longer.
+
+A lane whose marker leads the read set's has met it less than ``DEPTH`` - 1
+cycles before the read set's marker beat, and a lane that regained lock
+after its own marker passed has started too recently, so the read set
+does not wait for either of them. Such a lane joins at the next marker
+beat at which it holds its marker. A lane whose marker trails the first
+marker of the read set by up to ``DEPTH`` - 5 words joins at the first
+marker after it regained lock when it started its search at least
+``DEPTH`` - 1 cycles before the read set's marker beat, and otherwise at
+the next marker. With markers closer than about 2 x ``DEPTH`` blocks, a
+lane that trails by ``DEPTH`` - 5 words meets its late marker less than
+``DEPTH`` - 1 cycles before the next marker beat, counts as recent there,
+and does not join.
 
 A lane of the active map that leaves the read set makes the port realign
 only if it is not failed by the watchdog or by lost lock. A failed lane of
@@ -426,17 +457,20 @@ carries another word in that beat only has a bad copy.
 -------------
 
 After an accepted message the tracker counts ``lead`` complete flits of the
-map that the message was sent under. Its lanes, the carriers, are taken to
-be those of the read set that carry a word of the message (E1, E2 or E3)
-in any of its three beats, good or not, so that a line error on a copy
-does not remove its lane. A beat is counted when fewer than half of the
-carriers carry a control header, and a flit is 16 / *W* counted beats.
+map that the message was sent under. Its lanes, the carriers, are those
+of the read set that carry a data header in the first beat after word 2
+in which any lane of the read set carries one, the first beat of the
+first lead flit. Lanes outside the link's map carry idles there, while a
+copy of the message hit by line errors, whatever types its words arrive
+with, does not remove its lane. A beat is counted when fewer than half of
+the carriers carry a control header, and a flit is 16 / *W* counted beats.
 *W* is the active width when the carriers are exactly the considered lanes
 (section 6.2). Otherwise the port's map differs from the link's, as after
-a core reset or a cancelled change, or a carrier failed, and *W* is their
-number rounded up to 2, 4 or 8, so that a failed lane does not shorten
-the flit. Beats are counted from the one after word 2, so a flit
-that is partly assembled when the message ends is not counted. The new map
+a core reset or a cancelled change, or a carrier failed or read a bad
+header in the first lead beat, and *W* is their number rounded up to 2, 4
+or 8, so that one lane missing does not shorten the flit. Counting starts
+with the first lead beat, so a flit that is partly assembled when the
+message ends is not counted. The new map
 applies from the boundary where the last of these flits ends, or right
 after word 2 of the message when ``lead`` is 0 (``evt_width_change``). From
 that boundary the change is no longer pending, and every later beat,

@@ -142,6 +142,17 @@ hold two words. While every lane holds two or more, the limit rises by one
 word to ``DEPTH`` - 2, the most a lane may hold when the alignment is
 decided and its marker beat is still read before the writer reaches it.
 
+A search from emptied buffers starts at one instant rather than at one
+beat, so a marker that reached some lanes just before it is held by the
+others only. The first marker of such a search that arrives within
+``DEPTH`` - 3 cycles of a lane's start is therefore dropped on every lane
+at the skew limit, and the port aligns on the next one. While the port is
+aligned, the read set waits at its marker beat only for a lane that has
+neither started nor met a marker in the last ``DEPTH`` - 1 cycles. A lane
+that leads, or that regained lock after its own marker passed, would
+otherwise hold the read set until it holds ``DEPTH`` - 3 words, a backlog
+that drains by one word in sixteen cycles and outlasts a marker interval.
+
 4.2 Latency
 -----------
 
@@ -176,9 +187,11 @@ on every lane of the active map. Each copy carries a CRC-8, and one good
 copy suffices when every good copy agrees. The message names the new width
 and map, and a lead, the number of flits after it that still use the old
 map. The tracker counts the lead flits by their data beats on the lanes
-that carried any word of the message, good or corrupted, so it also finds
-the boundary when the port's map differs from the link's. It never reads word 0 to find the switch
-point, because word 0 may sit on a failed lane.
+that carry data headers in the first lead beat, not by the types of the
+message's words, which a line error can change on any copy. It therefore
+also finds the boundary when the port's map differs from the link's. It
+never reads word 0 to find the switch point, because word 0 may sit on a
+failed lane.
 The message's sequence number is only checked against the first flit under
 the new map.
 
