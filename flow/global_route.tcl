@@ -38,8 +38,13 @@ if {[info exists ::env(ROUTE_SETUP_REPAIR)] && $::env(ROUTE_SETUP_REPAIR) ne ""}
 } else {
     repair_timing -setup -setup_margin $route_setup_margin
 }
+# The recovery keeps the setup slack that the repair above reached, up to
+# recover_margin. Started with ends below its margin, it took back every
+# step and removed none of the wire repair's buffers (top-69, top-71).
 if {[info exists recover_power] && $recover_power > 0} {
-    repair_timing -recover_power $recover_power -setup_margin $recover_margin
+    set reached [expr {max(0.0, floor([sta::worst_slack -max]))}]
+    puts "global_route: recovery margin [expr {min($recover_margin, $reached)}] ps"
+    repair_timing -recover_power $recover_power -setup_margin [expr {min($recover_margin, $reached)}]
 }
 repair_hold $route_hold_margin
 adopt_new_cells
