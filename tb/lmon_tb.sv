@@ -3711,7 +3711,12 @@ module lmon_tb;
     wait_sent(port);
     wait_cycles(10);
     set_skew(port, lane, ahead, 1);
-    lane_expect(port, EV_REALIGN | EV_ALIGNED, width_set(0));
+
+    // A lane moved while the port is aligned can leave the last lane to
+    // find its marker with three words at a realignment that keeps the
+    // pointers, and a skew of DEPTH - 5 words is then reported (review row
+    // D1). The port realigns from emptied buffers after it.
+    lane_expect(port, EV_REALIGN | EV_ALIGNED | EV_SKEW, width_set(0));
     write_realign(4'b0001 << port);
     tx[port].realign_at_next_marker();
     wait_cycles(300);
