@@ -1699,9 +1699,59 @@ module lmon_tb;
     realign_sweep();
     realign_around_marker();
     enable_around_marker();
+    skew_reported_high_ports();
     for (int port = 0; port < PORTS; port++) begin
       check_status(port, 1, 0, 8'hFF, 8'h00, MAP_IDENTITY);
       check_counters(port, 8'h0D);
+    end
+  endtask
+
+  // Ports 2 and 3 report a skew of DEPTH - 2 words as well, whatever the
+  // lane phases that enable_around_marker left: lane 5 is moved that far
+  // behind, REALIGN must end in evt_skew without an alignment, and
+  // with the other lanes moved as far the port aligns again.
+  task automatic skew_reported_high_ports();
+    bit [31:0] value;
+
+    wait_all_sent();
+    wait_cycles(10);
+    for (int step = 0; step < 2; step++) begin
+      for (int port = 2; port < PORTS; port++) begin
+        tx[port].marker_interval = 0;
+        for (int lane = 0; lane < 8; lane++)
+          if ((lane == 5) == (step == 0))
+            tx[port].delay_lane(lane, DEPTH - 2);
+        lane_expect(port, EV_REALIGN | EV_ALIGNED | EV_SKEW | ev_overrun(8'hFF), width_set(0));
+      end
+
+      write_realign(4'b1100);
+      for (int port = 2; port < PORTS; port++) begin
+        tx[port].realign_at_next_marker();
+        tx[port].send_idle(20);
+        tx[port].send_marker();
+        tx[port].send_idle(60);
+        tx[port].send_marker();
+        tx[port].send_idle(20);
+      end
+      wait_all_sent();
+      wait_cycles(60);
+
+      for (int port = 2; port < PORTS; port++) begin
+        reg_read(port_addr(port, OFFSET_STATUS), value);
+        if (step == 0 && (value[0] || (lane_seen[port] & EV_SKEW) == 0 ||
+                          (lane_seen[port] & EV_ALIGNED) != 0))
+          fail($sformatf("port %0d: skew of %0d words not reported (STATUS %08h)", port,
+                         DEPTH - 2, value));
+        if (step == 1 && (!value[0] || (lane_seen[port] & EV_SKEW) != 0))
+          fail($sformatf("port %0d: lanes back in range not aligned (STATUS %08h)", port, value));
+        lane_seen[port] = '0;
+        lane_expect(port, value[0] ? '0 : EV_REALIGN | EV_SKEW | ev_overrun(8'hFF), width_set(0));
+        tx[port].deliver       = value[0];
+        tx[port].align_pending = 0;
+        void'(tx[port].send_new(10));
+        gap_series(port, 5, 2);
+      end
+      drain();
     end
   endtask
 
