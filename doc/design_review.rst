@@ -881,3 +881,15 @@ finding with its fix and the weaknesses that remain.
        inputs (4,645.7 um2, route-45). On route-45 the flit checker's
        output registers took 208 hold cells again, the class of D5.
      - the sign-off's goals, the partition's hold-cell share
+   * - E5
+     - The mutant checks drew two survivors in the new deskew logic: at
+       the top, the condition that marks a marker held after a search
+       from emptied buffers inverted (u_port2); at the partition, lane 0
+       counted as searching in the shared count's events.
+     - low
+     - The first is caught by a case on ports 2 and 3 of the skew run.
+       The second survives: it only delays the clearing of another lane's
+       recent flag, which the testbench sees only when a second lane
+       regains lock less than ``DEPTH`` - 1 cycles before a marker beat
+       that the read set holds for a first lane. No case is written yet.
+     - ``+test=skew`` (``skew_reported_high_ports``); none for the second

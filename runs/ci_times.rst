@@ -572,3 +572,31 @@ Whole ``.ci/run``                          04:02:46    951
 
 The benches, longer by the new skew and width cases, still set the
 length, within the 20-minute aim.
+
+17. CI on the mends of release 1.8
+==================================
+
+``.ci/run`` ran on clean clones with an empty HOME twice, each time beside
+the release run release-1.8-3 and other runs of the development build, so
+both exceed the 20-minute aim on a loaded machine; neither was timed idle.
+At commit 2bd68c3 (the release commit) it started at 17:22:07 UTC on 28
+December and passed in 2,341 s (39 min 1 s). At commit 4c0bf7f (with the
+skew case for ports 2 and 3) it started at 18:06:08 UTC and passed in
+2,670 s (44 min 30 s).
+
+=========================================  ==========  ==========  ==============
+Step (commit 4c0bf7f)                      Start       Wall (s)    Load at start
+=========================================  ==========  ==========  ==============
+Mutants of ``lmon_port``                   18:06:08    1,913       7.47
+Mutants of ``lmon``                        18:06:08    1,997       7.47
+Lock, design, bench, coverage of           18:06:08    2,628       7.47
+``lmon_port``
+Lock, design, bench, coverage of ``lmon``  18:06:08    2,670       7.47
+Early check of ``lmon_port``               18:07:45    301         15.15
+Early check of ``lmon``                    18:12:15    241         14.09
+Whole ``.ci/run``                          18:06:08    2,670
+=========================================  ==========  ==========  ==============
+
+The benches, longer by the new cases, set the length. The CI of release
+1.7 took 15 min 5 s on an idle machine; that of release 1.8 was not timed
+idle.

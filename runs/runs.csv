@@ -210,3 +210,8 @@ figures-15,both,project figures,+19.7,0,+4.9,,,,release-1.7-1; core_clk skew 92.
 views-10,both,hand-off views and checks,,,,,,,release-1.7-1; Liberty against flat timing and LEF pins against GDS labels pass; both stitched netlists equal to the RTL
 power-11,lmon_port,power breakdown,,,,,,,route-42 with signoff-38; 12.385 mW
 power-12,lmon,power breakdown,,,,,,,top-70 with signoff-39; 175.914 mW; SRAMs 108.973 mW with 80 mW added; own cells 17.40 mW; core clock trees and clock gates 4.385 mW
+route-43,lmon_port,routed; mended RTL of release 1.8 on the flow of release 1.7,+36.7,0,+9.0,,0,4671,sign-off slack and electrical pass; 1271 hold* cells; 57 more clock buffers than release 1.7 under the lane trees' entry gates; over the goal of 4650; not kept
+route-44,lmon_port,routed from route-43's placement with core leaves over 20 um,+44.2,0,+6.7,,0,4656,23 fewer core tree buffers; core skew 19.2 ps and register slew 60.1 ps at the tree stage; not kept
+route-45,lmon_port,routed; core leaves over 20 um and scan_en leaves of 48 scan inputs,+38.1,0,+9.3,,0,4646,sign-off slack +30.6/+3.7 ps with clocks and electrical passing; 1481 hold* cells (208 on the flit checker's output registers); layout of release 1.8
+top-71,lmon,routed on route-45 with the flow of release 1.7,+36.6,0,+12.1,,0,6570,the power recovery on the global routes took back every step and removed none of 3089 wire-repair buffers; over the goal of 6550; not kept
+top-72,lmon,routed on route-45; power recovery margin capped at the setup slack reached (8 ps),+15.7,0,+12.2,,0,6416,3044 buffers removed by the recovery; sign-off slack +4.6/+1.4 ps with clocks and electrical passing; layout of release 1.8

@@ -12,52 +12,57 @@ The top (`lmon`) keeps a replay shadow of the last 128 flits of each port in
 records of all four ports onto one 128-bit trace output, with a
 request/acknowledge register port for configuration and counters.
 
-![Routed top level of release 1.7](runs/lmon_routed.png)
+![Routed top level of release 1.8](runs/lmon_routed.png)
 
-## Release 1.7
+## Release 1.8
 
-Release 1.7 is commit a51f3eb (later commits change documents and records
-only), built from a clean checkout by the closing run (release-1.7-1,
-recorded in [runs/release_1_7.rst](runs/release_1_7.rst)):
-`make -j 2 -k signoff SIGNOFF_ARGS=--record`, 95 min 58 s, exit 2,
-because the figures step failed on two listed misses, the partition's
-hold-cell share and the top's shift comparison at FF. The sign-off
-command gives **SIGNOFF PASS** for the partition (signoff-38) and for
-the top (signoff-39). The checks give at the partition and the top: setup
-+20.1 and +4.0 ps, hold +2.4 and +7.1 ps, IR drop 0.74 % and 0.89 % of
-their shares, 0 DRC markers, the bench 23 of 23 and 49 of 49, mutants 29
-of 30 (18 of 20 in control logic) and 28 of 30 (19 of 20), and the ten
-match filter faults all caught at the top. Both levels meet the goals of
-release 1.4: 12.39 mW and 4,643.0 um2 at the partition, 175.91 mW and
-6,405.6 um2 at the top.
+Release 1.8 is commit 2bd68c3 (later commits add a bench case and change
+documents and records only), built from a clean checkout by the closing
+run release-1.8-3 (recorded in [runs/release_1_8.rst](runs/release_1_8.rst)):
+`make -j 2 -k signoff SIGNOFF_ARGS=--record`. The sign-off command gives
+**SIGNOFF PASS** for the partition (signoff-40): setup +30.6 ps, hold
++3.7 ps, 12.35 mW, 4,645.7 um2 of cells (goal 4,650), IR drop 0.61 % of
+its 1 % share, 0 DRC markers, the bench 23 of 23, coverage 100 % of lines
+and 97.4 % of branches, mutants 28 of 30 (18 of 20 in control logic).
+The top's whole sign-off of the same run had not ended when this was
+written; until it has, the top's figures below are those of release 1.7.
 
-What release 1.7 changes:
+What release 1.8 changes (interface datasheet, sections 5.2, 5.3 and 6.3):
 
-- A realignment absorbs every skew inside the deskew range. After a
-  realignment that keeps the read pointers, the last lane to find its
-  marker could hold two words, and a skew of up to DEPTH - 5 words was
-  reported as `evt_skew`. A holding lane is now judged against DEPTH - 2
-  words while every lane holds two or more, and the search starts in the
-  realignment's own cycle (interface datasheet, section 5.2).
-- The lead of a width change is counted on every lane that carried a
-  word of the message, good or not. Corrupted copies of word 2 had made
-  the lead count in flits of half the width (section 6.3).
-- destripe takes the marker flags only with a read, so no core_clk
-  register samples a buffer entry that its lane clock may be writing. An
-  assertion holds the flags between reads.
-- Each mend has a case that fails on the RTL of release 1.6 and passes
-  now: `realign_around_marker` in the skew run, two leads with bad word-2
-  copies in the width run, and the assertion in every run. Two more width
-  cases catch the mutants that the mends drew.
-- Both levels were laid out again. The mended partition came out over
-  its cell-area goal on the flow of release 1.6 (4,677 um2, route-40).
-  The setup repair on global routes now mends the failing paths alone, the
-  partition's tree and global-route repairs keep no setup margin, the flit
-  checker's output gate hangs on the stage-1 gate's tree net, the core
-  leaves span 16 um and the partition's scan_en tree is kept as built. The
-  top's ECO stage keeps 25 ps of shift hold on the scan inputs.
+- A lane that leads the read set, or that regained lock after its own
+  marker passed, rejoins at the next marker. The read set waited at its
+  marker beat for any searching lane without a marker, built a backlog
+  of DEPTH - 3 words that outlasted a marker interval, and the lane's
+  next marker aged out, at every marker. It now waits only for a lane
+  with neither a start nor a marker at its head in the last DEPTH - 1
+  cycles.
+- The lead of a width change is counted in flits of the old map when
+  copies on half the lanes have all three words mistyped. The carriers
+  are now the lanes with a data header in the first lead beat, not the
+  lanes that read a message type.
+- The alignment after `cfg_enable` no longer reports `evt_skew` for lanes
+  inside the deskew range. A lane searches from its first eligible cycle,
+  and a marker first held within DEPTH - 3 cycles of a search from
+  emptied buffers, which some lanes may have passed before the search
+  started, is dropped at the skew limit without a skew error.
+- Each mend has a case that fails on the RTL of release 1.7 and passes
+  now: `leading_lane_rejoin` (reset_lane run), `lead_with_mistyped_copies`
+  (width run) and `enable_around_marker` (skew run). A fourth case,
+  `skew_reported_high_ports` (skew run, commit 4c0bf7f, after the
+  release commit), catches a mutant that survived the release run.
+- Both levels were laid out again. The partition builds its core clock
+  leaves over 20 um and gives each scan_en leaf 48 scan inputs, and the
+  power recovery on the top's global routes keeps the setup slack that the
+  repair before it reached, up to its margin. On the flow of release 1.7
+  the mended partition and top came out over their cell-area goals.
 
 ## Earlier releases
+
+Release 1.7 is commit a51f3eb ([runs/release_1_7.rst](runs/release_1_7.rst)):
+the mends of the skew check after a realignment and of the lead with
+corrupted word-2 copies, and destripe's marker flags taken only with a read,
+in a new layout of both levels. Its closing run (release-1.7-1) gave SIGNOFF
+PASS for the partition (signoff-38) and the top (signoff-39).
 
 Release 1.6 is commit a3b6859 ([runs/release_1_6.rst](runs/release_1_6.rst)):
 the function of release 1.5 with a clock gate in front of each SRAM
@@ -155,13 +160,14 @@ Closed:
 
 - RTL of both levels at full size (four partitions of eight lanes, 16
   SRAMs, 128-flit shadows, 48-bit timestamps, 128-bit trace) with the
-  match filter, the partition's clock gates, the mends of releases 1.5 and
-  1.7 and the SRAM clock gates of release 1.6, and the interface
+  match filter, the partition's clock gates, the mends of releases 1.5,
+  1.7 and 1.8 and the SRAM clock gates of release 1.6, and the interface
   datasheet, plan, integration datasheet and review table in
   [doc/](doc/), which state the mended behaviour.
 - The self-checking testbench and reference model, with a case for each
-  mend of release 1.5 ([runs/mends.rst](runs/mends.rst), section 1) and
-  release 1.7 ([runs/release_1_7.rst](runs/release_1_7.rst), section 1),
+  mend of release 1.5 ([runs/mends.rst](runs/mends.rst), section 1),
+  release 1.7 ([runs/release_1_7.rst](runs/release_1_7.rst), section 1)
+  and release 1.8 ([runs/release_1_8.rst](runs/release_1_8.rst), section 1),
   each seen to fail on the RTL before its mend, the elastic buffers'
   pointer-distance check (`make check-bench-bad` shows it refusing a
   fault), the message copies' gate-enable assertion and destripe's
@@ -212,14 +218,25 @@ table):
   change to the partition can miss the goal again. The Gray buses' worst
   delay and spread rose to 254.3 and 65.0 ps, inside their limits, and
   the cause was not traced.
-- `realign_sweep` of the skew run fails at seeds 2 and 4 on release 1.6
-  and on release 1.7: it moves a lane six blocks while the port is
+- `realign_sweep` of the skew run fails at seed 4 on releases 1.6 to
+  1.8 (and at seed 2 on 1.6 and 1.7): it moves a lane six blocks while the port is
   aligned, the listed limit of a skew change while aligned. The sign-off
   runs seed 1 (review row D6).
 - Limits of the mends found by reasoning: after a realignment, a last
   lane holding its marker with three words would still report a skew of
-  DEPTH - 5 words, and a carrier whose three message words all arrive
-  with wrong types is not counted (review rows D1 and D2).
+  DEPTH - 5 words (review row D1), which the leading lane case meets in
+  the compiled bench when it moves its lane while aligned. The read set
+  waits only for a lane that started or met a marker DEPTH - 1 cycles or
+  more ago, by a count that the lanes share: a trailing lane that
+  regains lock just before a marker beat joins a marker later, and with
+  markers closer than about 2 x DEPTH blocks a lane that trails by
+  DEPTH - 5 words never joins. A skew beyond the deskew range whose first
+  marker arrives just after a search from emptied buffers is reported a
+  marker later (review rows E1 and E3). None of these is run by the
+  bench.
+- A mutant in the new deskew logic survives at the partition (lane 0
+  counted as searching in the shared count's events); no case catches
+  it yet (review row E5).
 - The top's power goal is met through the SRAM clock gates, and most of
   their saving lies in the workload run's cycles outside its measuring
   window. At a sustained 240 Gb/s the gates save about 2.7 mW; the power
@@ -266,7 +283,7 @@ recorded in [runs/ci_times.rst](runs/ci_times.rst).
 |---|---|
 | `make check` | the checks of every landing (above) |
 | `make lmon_port-gds lmon-gds` | both levels from synthesis through the ECO stage to routed DEF and GDS, at eight threads (`TOOL_THREADS`), at which the release layouts repeat exactly |
-| `make signoff` | release 1.7: both levels to GDS, the whole sign-off command on the partition and then the top, then the project's figures, the hand-off views and their checks, the elastic-buffer lap case and both levels' equivalence |
+| `make signoff` | release 1.8: both levels to GDS, the whole sign-off command on the partition and then the top, then the project's figures, the hand-off views and their checks, the elastic-buffer lap case and both levels' equivalence |
 | `make eco-source` | the bench and model with `eco/match_filter/bench.patch` applied, under `build/bench/src`, which both levels' benches read |
 | `make views` | hand-off views of both levels into `build/views/` (GDS, LEF, Liberty of three corners with both modes, netlist, SPEF, SDC of both modes) |
 | `make check-views` | the partition's Liberty against flat timing, and LEF pins against GDS labels; `check-liberty-bad` and `check-lef-bad` show them refusing a bad input |
@@ -291,6 +308,7 @@ The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 | [doc/design_review.rst](doc/design_review.rst) | review findings, their fixes and the runs that cover them |
 | [tb/README.rst](tb/README.rst) | testbench runs |
 | [model/README.rst](model/README.rst) | protocol models |
+| [runs/release_1_8.rst](runs/release_1_8.rst) | release 1.8: the three mends, their cases and mutants, the layout trials and the closing run |
 | [runs/release_1_7.rst](runs/release_1_7.rst) | release 1.7: the three mends, their cases and mutants, the layout trials and the closing run |
 | [runs/release_1_6.rst](runs/release_1_6.rst) | the closing run of release 1.6 and its first run |
 | [runs/sram_gates.rst](runs/sram_gates.rst) | the SRAM clock gates of release 1.6: cause, layout trials and result |
