@@ -116,3 +116,157 @@ gives each leaf of its scan_en tree 48 scan inputs (commit 757f089), and
 the power recovery on the global routes keeps the setup slack that the
 repair before it reached, up to its margin (commit e301c45). No script or
 patch of an ECO on an earlier layout is left over.
+
+3. Mutants
+==========
+
+The mutant checks of the release run drew two survivors in the new deskew
+logic:
+
+- at the top, in ``u_port2``, the condition that marks a marker held just
+  after a search from emptied buffers inverted (``'!aligned &&
+  start_last && quiet_count < CUT_CYCLES'``), so that the first marker of
+  every realignment is dropped at the skew limit and a skew beyond the
+  deskew range is never reported;
+- at the partition, lane 0 counted as searching in the events of the
+  shared count (bit 0 of ``eligible & seeking`` stuck at 1 in
+  ``search_event``).
+
+The skew steps of the skew run move lanes of ports 0 and 1 only, so the
+first survived. ``skew_reported_high_ports`` (commit 4c0bf7f, after the
+release commit) moves lane 5 of ports 2 and 3 DEPTH - 2 blocks behind and
+requires ``evt_skew``. With the condition inverted in a scratch copy of
+the RTL the skew run fails at seed 1 on all four ports, and CI at 4c0bf7f
+caught the mutant (28 of 30, 19 of 20 at the top). The second mutant
+keeps the shared count from running out while lane 0, in the read set,
+holds its marker with one word, that is at each marker beat of the read
+set. That delays the clearing of another lane's recent flag, and the
+bench would see it only where a second trailing lane regains lock fewer
+than DEPTH - 1 cycles before a marker beat that the read set holds for a
+first lane. No case is written for it yet (review row E5); with the
+mutation in a scratch copy the reset_lane, skew, failover, width and
+reset_core runs pass at seed 1.
+
+4. Run
+======
+
+Release 1.8 was built and signed off by ``make -j 2 -k signoff
+SIGNOFF_ARGS=--record`` from a clean checkout of commit 2bd68c3, with an
+empty build folder, at the Makefile's thread and job counts, from
+17:21:30 UTC on 28 December (release-1.8-3). CI ran beside it twice
+(runs/ci_times.rst, section 17), so the machine was loaded for most of
+the run. Two earlier runs were stopped: release-1.8-1 at 0b0a8c1, once the
+top's power recovery was found to take back its steps (section 2), and
+release-1.8-2 at e301c45, once CI's compiled bench failed the leading
+lane case (section 1).
+
+Both routed DEFs of the run are byte-identical to those of the trials
+route-45 and top-72.
+
+==============  ===========  ==================================================
+Run             Level        What it is
+==============  ===========  ==================================================
+route-45        lmon_port    partition layout of the release run
+top-72          lmon         top of the release run
+signoff-40      lmon_port    whole sign-off of route-45
+signoff-41      lmon         whole sign-off of top-72 with route-45
+figures-16      both         the project's scripts on route-45 and top-72
+views-11        both         hand-off views of route-45 and top-72, and checks
+==============  ===========  ==================================================
+
+The make run took 238 min 42 s of wall time and ended with exit 2,
+because the figures step failed on two project figures in the pending
+list (section 6). Every other step passed.
+
+5. Sign-off
+===========
+
+Both levels gave SIGNOFF PASS::
+
+    SIGNOFF PASS lmon_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS lmon: 30 passed; not applicable: frozen, antenna, rebuilt, record
+
+The figures of the two runs are listed below against release 1.7.
+``runs/signoff.csv`` holds them all (``--record``).
+
+==================================  =============  =============  =============  =============
+Figure                              signoff-40     signoff-41     signoff-38     signoff-39
+                                                                  (1.7)          (1.7)
+==================================  =============  =============  =============  =============
+setup slack, worst corner and mode  +30.6 ps       +4.6 ps        +20.1 ps       +4.0 ps
+hold slack, worst corner and mode   +3.7 ps        +1.4 ps        +2.4 ps        +7.1 ps
+static IR drop (share)              0.61 % (1 %)   0.89 % (2 %)   0.74 % (1 %)   0.89 % (2 %)
+power, workload activity (goal)     12.35 mW       175.82 mW      12.39 mW       175.91 mW
+                                    (13.12)        (188.2)
+cell area (goal)                    4,645.7        6,415.9        4,643.0        6,405.6
+                                    (4,650)        (6,550)
+cells after synthesis               21,069         30,039         20,899         29,976
+mutants, all / control logic        28 of 30 /     28 of 30 /     29 of 30 /     28 of 30 /
+                                    18 of 20       18 of 20       18 of 20       19 of 20
+coverage, lines / branches          100 / 97.4 %   100 / 98.0 %   100 / 97.2 %   100 / 97.9 %
+match filter faults caught          --             10 of 10       --             10 of 10
+DRC markers judged                  0              0              0              0
+==================================  =============  =============  =============  =============
+
+The top's control-logic survivor is the cut marker's condition of
+section 3, which the case added after the release commit catches.
+
+6. Project scripts and views
+============================
+
+Every script but two passed on route-45 and top-72 in the release run
+(figures-16):
+
+======================================  ========================  ============
+Figure                                  figures-16                Limit
+======================================  ========================  ============
+flat timing, function SS setup / hold   +15.7 / +23.0 ps          0
+flat timing, function FF hold           +3.8 ps                   0
+flat timing, shift SS / FF hold         +22.9 / +1.3 ps           0
+core_clk insertion / skew               493.3 / 89.1 ps           600 / 100 ps
+clock-path slew, function SS / TT / FF  80.7 / 66.9 / 62.2 ps     100 ps
+clock-path slew, shift SS               80.7 ps                   100 ps
+lane clocks, worst insertion / skew     198.2 / 13.9 ps           350 / 80 ps
+Gray buses, worst delay / spread        175.8 / 63.2 ps           600 / 120 ps
+latency, read to flit output            4 cycles                  5
+SLVT share, partition / top / whole     3.2 / 1.1 / 2.5 %         35 %
+scan shift, partition / top chains      32 / 152, every chain     all
+control outputs known after reset       50 of 50                  all
+shift comparison, twenty endpoints      within 5 ps at SS; up to  5 ps
+                                        65.9 ps at FF (fails)
+hold-cell share, partition / top        6.4 % (fails) / 3.7 %     5 %
+power by group, total against sign-off  12.350 / 175.816 mW       0.5 %
+======================================  ========================  ============
+
+The hold-cell share fails at the partition (1,604 of 25,113 cells): the
+lane inputs keep the delay cells that their hold at FF needs, and about
+200 more sit on the flit checker's output registers (section 2). The
+shift comparison fails at FF at all 20 compared ends: the output budgets
+count from the register nearest the mean scan_clk arrival, which flat
+timing finds inside ``u_port1`` (``u_lane0.u_buffer.g_entry[0].value[30]``)
+and the top's timing in ``u_trace`` (``g_port[2].u_fifo.entry[1][25]``),
+25.4 ps apart in early arrival. Flat timing itself meets shift hold at FF
+by 1.3 ps. Both stand in the pending list.
+
+The hand-off views, their checks, the elastic buffer's lap case and both
+levels' stitched netlists against the RTL all passed (views-11). The
+integration datasheet's measured tables were not regenerated from this
+run and still give release-1.7-1.
+
+7. Left open
+============
+
+- The partition's hold-cell share (6.4 %) and the top's shift comparison
+  at FF (up to 65.9 ps against 5 ps) are in the pending list.
+- The partition mutant of section 3 survives without a case (review row
+  E5).
+- The limits of the mends that the bench does not run (review rows E1
+  and E3): a trailing lane that regains lock less than DEPTH - 1 cycles
+  before a marker beat joins a marker later, with markers closer than
+  about 2 x DEPTH blocks a lane that trails by DEPTH - 5 words never
+  joins, and a skew beyond the range whose first marker arrives just
+  after a search from emptied buffers is reported a marker later.
+- The partition's cell area is 4.3 um2 under its goal, and the top's area
+  rests on the power recovery keeping its steps.
+- CI took 39 and 44.5 minutes beside this run, over the 20-minute aim,
+  and was not timed idle.

@@ -215,3 +215,7 @@ route-44,lmon_port,routed from route-43's placement with core leaves over 20 um,
 route-45,lmon_port,routed; core leaves over 20 um and scan_en leaves of 48 scan inputs,+38.1,0,+9.3,,0,4646,sign-off slack +30.6/+3.7 ps with clocks and electrical passing; 1481 hold* cells (208 on the flit checker's output registers); layout of release 1.8
 top-71,lmon,routed on route-45 with the flow of release 1.7,+36.6,0,+12.1,,0,6570,the power recovery on the global routes took back every step and removed none of 3089 wire-repair buffers; over the goal of 6550; not kept
 top-72,lmon,routed on route-45; power recovery margin capped at the setup slack reached (8 ps),+15.7,0,+12.2,,0,6416,3044 buffers removed by the recovery; sign-off slack +4.6/+1.4 ps with clocks and electrical passing; layout of release 1.8
+signoff-40,lmon_port,whole sign-off,+30.6,0,+3.7,,0,4646,release-1.8-3 on route-45 at 2bd68c3; SIGNOFF PASS with 27 checks; power 12.350 mW; IR 0.61 %; mutants 28/30 and 18/20; coverage 100/97.4 %
+signoff-41,lmon,whole sign-off,+4.6,0,+1.4,,0,6416,release-1.8-3 on top-72 with route-45; SIGNOFF PASS with 30 checks; power 175.82 mW (goal 188.2); IR 0.89 %; mutants 28/30 and 18/20; 10 of 10 filter faults
+figures-16,both,project figures,+15.7,0,+1.3,,,,release-1.8-3; core_clk skew 89.1 ps and insertion 493.3 ps; clock-path slew 80.7 ps at SS; Gray buses 175.8/63.2 ps; hold-cell share fails at the partition (6.4 %; top 3.7 %); shift comparison fails at FF (up to 65.9 ps against 5 ps on the port outputs); every other figure passes
+views-11,both,hand-off views and checks,,,,,,,release-1.8-3; Liberty against flat timing and LEF pins against GDS labels pass; both stitched netlists equal to the RTL

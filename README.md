@@ -19,13 +19,18 @@ request/acknowledge register port for configuration and counters.
 Release 1.8 is commit 2bd68c3 (later commits add a bench case and change
 documents and records only), built from a clean checkout by the closing
 run release-1.8-3 (recorded in [runs/release_1_8.rst](runs/release_1_8.rst)):
-`make -j 2 -k signoff SIGNOFF_ARGS=--record`. The sign-off command gives
-**SIGNOFF PASS** for the partition (signoff-40): setup +30.6 ps, hold
-+3.7 ps, 12.35 mW, 4,645.7 um2 of cells (goal 4,650), IR drop 0.61 % of
-its 1 % share, 0 DRC markers, the bench 23 of 23, coverage 100 % of lines
-and 97.4 % of branches, mutants 28 of 30 (18 of 20 in control logic).
-The top's whole sign-off of the same run had not ended when this was
-written; until it has, the top's figures below are those of release 1.7.
+`make -j 2 -k signoff SIGNOFF_ARGS=--record`, 238 min 42 s on a machine
+loaded by CI and other runs, exit 2, because the figures step failed on
+two listed misses, the partition's hold-cell share and the top's shift
+comparison at FF. The sign-off command gives **SIGNOFF PASS** for the
+partition (signoff-40) and for the top (signoff-41). The checks give at
+the partition and the top: setup +30.6 and +4.6 ps, hold +3.7 and +1.4
+ps, IR drop 0.61 % and 0.89 % of their shares, 0 DRC markers, the bench
+23 of 23 and 49 of 49, coverage 100 % of lines and 97.4 and 98.0 % of
+branches, mutants 28 of 30 (18 of 20 in control logic) at both levels,
+and the ten match filter faults all caught at the top. Both levels meet
+the goals of release 1.4: 12.35 mW and 4,645.7 um2 at the partition,
+175.82 mW and 6,415.9 um2 at the top.
 
 What release 1.8 changes (interface datasheet, sections 5.2, 5.3 and 6.3):
 
@@ -106,52 +111,52 @@ SIGNOFF PASS. It is rebuilt from a checkout of that commit with
 `make signoff` (the ECO flow and its configuration are not in later
 commits), and `make signoff RELEASE=1.2` there gives release 1.2
 (commit b06a55d, [runs/release_1_2.rst](runs/release_1_2.rst)). Neither
-was run again for release 1.4, 1.5, 1.6 or 1.7.
+was run again for release 1.4, 1.5, 1.6, 1.7 or 1.8.
 
 ## Targets and results
 
 The specification's targets are given below against the measured results
 of the closing run (SS, 0.63 V, 100 C, 5 % OCV; hold also at FF). The runs
-are those of [runs/runs.csv](runs/runs.csv): signoff-38 and signoff-39 are
-the whole sign-off runs of the partition and the top, and figures-15 the
+are those of [runs/runs.csv](runs/runs.csv): signoff-40 and signoff-41 are
+the whole sign-off runs of the partition and the top, and figures-16 the
 project's scripts (`make figures`) on the release layouts. A figure marked
 (est.) rests on the SRAM's typical-only model, derated 10 % each way, or on
 the partition's timing view.
 
 | Target | Limit | Measured | Run | Met |
 |---|---|---|---|---|
-| core_clk at 1.0 GHz, partition (setup / hold) | 0 ps | +20.1 / +2.4 ps | signoff-38 | yes |
-| core_clk at 1.0 GHz, top (setup / hold) | 0 ps | +4.0 / +7.1 ps (est.) | signoff-39 | yes |
-| flat timing, functional at SS (setup / hold) | 0 ps | +19.7 / +20.1 ps (est.) | figures-15 | yes |
-| flat timing, functional hold at FF | 0 ps | +5.1 ps (est.) | figures-15 | yes |
-| flat timing, shift hold at SS / FF | 0 ps | +19.2 / +4.9 ps (est.) | figures-15 | yes |
-| core_clk insertion, corner pin to any flop or SRAM | 600 ps | 497.2 ps (est.) | figures-15 | yes |
-| core_clk skew across the hierarchy | 100 ps | 92.5 ps (est.) | figures-15 | yes |
-| clock-path slew, every clock pin, SS (function / shift) | 100 ps (constraints) | 75.0 / 83.2 ps | figures-15 | yes |
-| lane clock insertion, worst of 32 domains | 350 ps | 193.0 ps | figures-15 | yes |
-| lane clock skew, worst of 32 domains | 80 ps | 14.9 ps | figures-15 | yes |
-| Gray pointer bus delay, worst of 64 | 600 ps | 254.3 ps | figures-15 | yes |
-| Gray pointer bus arrival spread, worst of 64 | 120 ps | 65.0 ps | figures-15 | yes |
-| elastic-buffer read to partition flit output | 5 cycles | 4 cycles | figures-15 | yes |
-| SLVT share of cells (partition / top / whole) | 35 % | 3.2 / 1.4 / 2.6 % | figures-15 | yes |
-| static IR drop, partition share of 3 % | 1 % | 0.74 % | signoff-38 | yes |
-| static IR drop, top share (bumps at 30 um) | 2 % | 0.89 % | signoff-39 | yes |
-| die area at RTL freeze (partition / top) | 7,050 / 62,600 um2 | 6,918 / 62,285 um2 | signoff-38, signoff-39 | yes |
-| sustained throughput of the slowest port at x8 | 240 Gb/s | 240.07 Gb/s | signoff-38, signoff-39 (bench) | yes |
-| scan shift through every chain (partition / top) | all | 32 of 32 / 152 of 152 | figures-15 | yes |
-| control outputs known after reset | all | 50 of 50 | figures-15 | yes |
-| power, partition / top (release 1.4 goals) | 13.12 / 188.2 mW | 12.39 / 175.91 mW | signoff-38, signoff-39 | yes |
-| cell area, partition / top (release 1.4 goals) | 4,650 / 6,550 um2 | 4,643.0 / 6,405.6 um2 | signoff-38, signoff-39 | yes |
-| hold cells, share of each level's cells | 5 % (project) | 5.5 / 3.8 % | figures-15 | partition no, top yes |
-| top's shift hold against flat timing, twenty worst ends at SS / FF | 5 ps (project) | within 5 ps / 29.7 ps | figures-15 | SS yes, FF no |
+| core_clk at 1.0 GHz, partition (setup / hold) | 0 ps | +30.6 / +3.7 ps | signoff-40 | yes |
+| core_clk at 1.0 GHz, top (setup / hold) | 0 ps | +4.6 / +1.4 ps (est.) | signoff-41 | yes |
+| flat timing, functional at SS (setup / hold) | 0 ps | +15.7 / +23.0 ps (est.) | figures-16 | yes |
+| flat timing, functional hold at FF | 0 ps | +3.8 ps (est.) | figures-16 | yes |
+| flat timing, shift hold at SS / FF | 0 ps | +22.9 / +1.3 ps (est.) | figures-16 | yes |
+| core_clk insertion, corner pin to any flop or SRAM | 600 ps | 493.3 ps (est.) | figures-16 | yes |
+| core_clk skew across the hierarchy | 100 ps | 89.1 ps (est.) | figures-16 | yes |
+| clock-path slew, every clock pin, SS (function / shift) | 100 ps (constraints) | 80.7 / 80.7 ps | figures-16 | yes |
+| lane clock insertion, worst of 32 domains | 350 ps | 198.2 ps | figures-16 | yes |
+| lane clock skew, worst of 32 domains | 80 ps | 13.9 ps | figures-16 | yes |
+| Gray pointer bus delay, worst of 64 | 600 ps | 175.8 ps | figures-16 | yes |
+| Gray pointer bus arrival spread, worst of 64 | 120 ps | 63.2 ps | figures-16 | yes |
+| elastic-buffer read to partition flit output | 5 cycles | 4 cycles | figures-16 | yes |
+| SLVT share of cells (partition / top / whole) | 35 % | 3.2 / 1.1 / 2.5 % | figures-16 | yes |
+| static IR drop, partition share of 3 % | 1 % | 0.61 % | signoff-40 | yes |
+| static IR drop, top share (bumps at 30 um) | 2 % | 0.89 % | signoff-41 | yes |
+| die area at RTL freeze (partition / top) | 7,050 / 62,600 um2 | 6,918 / 62,285 um2 | signoff-40, signoff-41 | yes |
+| sustained throughput of the slowest port at x8 | 240 Gb/s | 240.07 Gb/s | signoff-40, signoff-41 (bench) | yes |
+| scan shift through every chain (partition / top) | all | 32 of 32 / 152 of 152 | figures-16 | yes |
+| control outputs known after reset | all | 50 of 50 | figures-16 | yes |
+| power, partition / top (release 1.4 goals) | 13.12 / 188.2 mW | 12.35 / 175.82 mW | signoff-40, signoff-41 | yes |
+| cell area, partition / top (release 1.4 goals) | 4,650 / 6,550 um2 | 4,645.7 / 6,415.9 um2 | signoff-40, signoff-41 | yes |
+| hold cells, share of each level's cells | 5 % (project) | 6.4 / 3.7 % | figures-16 | partition no, top yes |
+| top's shift hold against flat timing, twenty worst ends at SS / FF | 5 ps (project) | within 5 ps / up to 65.9 ps | figures-16 | SS yes, FF no |
 
 The clock-path slew limit is the constraints' own (a tenth of the core
 clock's period), not a limit of the specification. The sign-off's own
-clock slew figure is 31.3 ps at the top.
+clock slew figure is 32.4 ps at the top.
 
 Sizes (standard cells, macros, fillers and taps left out): the partition
-synthesizes to 20,899 cells and holds 25,047 after layout, the top's own
-logic 29,976 and 46,095, and the whole block 113,572 and 146,283, against
+synthesizes to 21,069 cells and holds 25,113 after layout, the top's own
+logic 30,039 and 45,923, and the whole block 114,315 and 146,375, against
 the specification's estimate of about 116,000.
 
 ## Closed and open
@@ -173,15 +178,16 @@ Closed:
   fault), the message copies' gate-enable assertion and destripe's
   marker-flag assertion in every run, resets from a random start and in
   each cycle of every crossing, and the ten match filter faults in the
-  top's sign-off. Mutants: 29 of 30 and 18 of 20 at the partition, 28 of
-  30 and 19 of 20 at the top (signoff-38, signoff-39).
+  top's sign-off. Mutants: 28 of 30 and 18 of 20 at both levels
+  (signoff-40, signoff-41); at commit 4c0bf7f CI's mutant check of the
+  top caught 28 of 30 and 19 of 20.
 - The layout flow of both levels from synthesis through an ECO stage to
   routed DEF and GDS, with the partition's outline sized from the netlist
   of release 1.5 at the specification's 56 % starting utilization.
-- Whole sign-off runs of release 1.7: SIGNOFF PASS at the partition
-  (signoff-38) and at the top (signoff-39), the goals of release 1.4
+- Whole sign-off runs of release 1.8: SIGNOFF PASS at the partition
+  (signoff-40) and at the top (signoff-41), the goals of release 1.4
   included. Their figures are in [runs/signoff.csv](runs/signoff.csv).
-- The project's scripts on the release layouts (figures-15): flat timing
+- The project's scripts on the release layouts (figures-16): flat timing
   in both modes at SS and FF, core_clk insertion and skew, clock-path
   slew, lane clocks, Gray buses, latency, SLVT share, scan shift through
   every chain, the four-state check and the power breakdown by cell group
@@ -190,34 +196,35 @@ Closed:
   (`make figures-bad`).
 - Hand-off views of both levels (`make views`), with the partition's
   Liberty held to flat timing of its layout at SS, TT and FF and every
-  LEF's pins to the GDS labels (`make check-views`, views-10), and both
+  LEF's pins to the GDS labels (`make check-views`, views-11), and both
   levels' stitched netlists proved equal to the RTL.
-- CI (`make check`) on a clean checkout passed at a51f3eb in 15 min 51 s,
-  beside the release run, within the 20-minute aim
-  ([runs/ci_times.rst](runs/ci_times.rst), section 16).
+- CI (`make check`) on a clean checkout passed at 2bd68c3 in 39 min 1 s
+  and at 4c0bf7f in 44 min 30 s, each beside the release run on a loaded
+  machine, over the 20-minute aim; it was not timed idle
+  ([runs/ci_times.rst](runs/ci_times.rst), section 17).
 
 Open ([signoff/pending](signoff/pending), the run records and the review
 table):
 
-- The partition's hold cells are 5.5 % of its cells (route-42), above the
-  project's limit of 5 %: the lane inputs keep about four delay cells
-  each, which their hold at FF needs, since falling-edge capture fails the
+- The partition's hold cells are 6.4 % of its cells (route-45), above the
+  project's limit of 5 %: about 200 sit again on the flit checker's
+  output registers (review rows D5 and E4), and the lane inputs keep
+  about four delay cells each, which their hold at FF needs, since falling-edge capture fails the
   bench's lane drivers (review row P1;
   [runs/recovery.rst](runs/recovery.rst), sections 2 and 8).
-- The top's shift hold on the trace and register-port outputs reads 29.7
-  ps better than flat timing at FF, against the project's 5 ps: the two
-  timings count the output budgets from different reference registers,
-  26.5 ps apart (figures-15). Flat timing itself meets shift hold at FF by
-  4.9 ps. On release 1.6 the two agreed within 5 ps.
-- The top's setup slack at sign-off is +4.0 ps, on scan outputs from the
-  partitions' lane registers under their 1.0 ns bound in function; its
-  core_clk paths meet setup by +19.7 ps in flat timing at SS.
-- The partition's cell area is 7 um2 under its goal, and single changes
-  moved its layout by up to 49 um2 in trials
-  ([runs/release_1_7.rst](runs/release_1_7.rst), section 3.2), so a later
-  change to the partition can miss the goal again. The Gray buses' worst
-  delay and spread rose to 254.3 and 65.0 ps, inside their limits, and
-  the cause was not traced.
+- The top's shift hold on the trace and register-port outputs reads up
+  to 65.9 ps better than flat timing at FF, against the project's 5 ps:
+  the two timings count the output budgets from different reference
+  registers, 25.4 ps apart (figures-16). Flat timing itself meets shift
+  hold at FF by 1.3 ps. On release 1.6 the two agreed within 5 ps.
+- The top's sign-off slack is +4.6 ps in setup and +1.4 ps in hold; its
+  core_clk paths meet setup by +15.7 ps in flat timing at SS. The
+  integration datasheet's measured tables were not regenerated from the
+  release run and still give release-1.7-1.
+- The partition's cell area is 4.3 um2 under its goal and the top's
+  area depends on the power recovery on global routes keeping its steps
+  ([runs/release_1_8.rst](runs/release_1_8.rst), section 2), so a later
+  change to either level can miss its goal again.
 - `realign_sweep` of the skew run fails at seed 4 on releases 1.6 to
   1.8 (and at seed 2 on 1.6 and 1.7): it moves a lane six blocks while the port is
   aligned, the listed limit of a skew change while aligned. The sign-off
