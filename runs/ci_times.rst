@@ -597,6 +597,10 @@ Early check of ``lmon``                    18:12:15    241         14.09
 Whole ``.ci/run``                          18:06:08    2,670
 =========================================  ==========  ==========  ==============
 
-The benches, longer by the new cases, set the length. The CI of release
-1.7 took 15 min 5 s on an idle machine; that of release 1.8 was not timed
-idle.
+At commit f1c29e7 (records of the release) it started at 21:23:38 UTC on
+an idle machine (load 0.13) and passed in 2,537 s (42 min 17 s): mutants
+of ``lmon_port`` 1,656 s and of ``lmon`` 1,758 s, lock, design, bench and
+coverage 2,515 and 2,537 s, early checks 226 and 169 s. The benches and
+their coverage, longer by the new cases, set the length, more than twice
+the 15 min 5 s of release 1.7 and over the 20-minute aim. The cause of
+the longer mutant and coverage runs was not traced.

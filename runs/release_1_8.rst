@@ -268,5 +268,5 @@ run and still give release-1.7-1.
   after a search from emptied buffers is reported a marker later.
 - The partition's cell area is 4.3 um2 under its goal, and the top's area
   rests on the power recovery keeping its steps.
-- CI took 39 and 44.5 minutes beside this run, over the 20-minute aim,
-  and was not timed idle.
+- CI took 39 and 44.5 minutes beside this run and 42 minutes on an idle
+  machine, over the 20-minute aim.

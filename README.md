@@ -199,9 +199,10 @@ Closed:
   LEF's pins to the GDS labels (`make check-views`, views-11), and both
   levels' stitched netlists proved equal to the RTL.
 - CI (`make check`) on a clean checkout passed at 2bd68c3 in 39 min 1 s
-  and at 4c0bf7f in 44 min 30 s, each beside the release run on a loaded
-  machine, over the 20-minute aim; it was not timed idle
-  ([runs/ci_times.rst](runs/ci_times.rst), section 17).
+  and at 4c0bf7f in 44 min 30 s, beside the release run, and at f1c29e7
+  on an idle machine in 42 min 17 s, over the 20-minute aim (open: the
+  benches and mutant runs set the length;
+  [runs/ci_times.rst](runs/ci_times.rst), section 17).
 
 Open ([signoff/pending](signoff/pending), the run records and the review
 table):
