@@ -151,7 +151,8 @@ module deskew_ctrl #(
 
   reg  [7:0] recent;
   reg  [3:0] quiet_count;
-  wire [7:0] search_event = eligible & seeking & (starting | (holding & ~backlog)) & ~recent;
+  wire       late_copy;
+  wire [7:0] search_event = eligible & seeking & (starting | (holding & ~backlog & ~{8{late_copy}})) & ~recent;
   wire       quiet_end    = (quiet_count == TRAIL_CYCLES - 4'd1) & ~(|search_event);
 
   always @(posedge clk) begin
@@ -218,12 +219,42 @@ module deskew_ctrl #(
   wire [7:0] joining     = ({8{lockstep & marker_beat}} & joiner & ~skew_limit) |
                            ({8{align_read}} & joiner & searching);
 
-  // A joiner whose marker has aged past the deskew range drops it and looks
-  // for the next one. A realignment that keeps the read pointers starts the
-  // search in its own cycle, so that no lane gains a word there.
+  // Late copies
+  //
+  // A marker that reaches a searching lane's head within DEPTH - 3 cycles
+  // after the read set read its marker beat is a late copy of that beat:
+  // markers are at least 2 x DEPTH - 7 blocks apart, so it cannot be an
+  // early copy of the next one. The lane drops it at once, does not count
+  // as recent for it, and so trails at the next marker beat, where the
+  // read set waits for it. Held instead, the copy would age out only at
+  // the skew limit and leave a backlog that keeps the lane's later markers
+  // behind the read set's.
+  localparam [3:0] LATE_CYCLES = DEPTH - 3;
+
+  reg  [3:0] late_count;
+  wire       marker_read = (lockstep & marker_beat) | align_read;
+
+  assign late_copy = aligned & (|late_count);
+
+  always @(posedge clk) begin
+    if (!rst_n || realign_now)
+      late_count <= 4'd0;
+    else if (marker_read)
+      late_count <= LATE_CYCLES;
+    else if (late_count != 4'd0)
+      late_count <= late_count - 4'd1;
+  end
+
+  // A joiner whose marker has aged past the deskew range, or is a late
+  // copy, drops it and looks for the next one. A realignment that keeps the
+  // read pointers starts the search in its own cycle, so that no lane gains
+  // a word there. One that meets the alignment read, which it suppresses,
+  // drops the held markers too: the lanes then search on from one beat, as
+  // if that beat had been read, and align at the next marker.
   wire [7:0] discard = (eligible & seeking & has_word & ~joining &
-                        (~head_marker | ({8{aligned}} & skew_limit))) |
-                       ({8{realign_now}} & eligible & search_on & has_word & ~head_marker) |
+                        (~head_marker | ({8{aligned}} & (skew_limit | {8{late_copy}})))) |
+                       ({8{realign_now}} & eligible & search_on & has_word &
+                        (~head_marker | {8{align_go}})) |
                        ({8{cut_drop}} & eligible & seeking & holding);
 
   // A realignment that empties the buffers does so in its own cycle.

@@ -189,15 +189,20 @@ module width_tracker (
   // ==========================================================================
 
   // The lead counts flits of the far end's map. Its lanes, the carriers,
-  // are those of the read set that carry a data header in the first beat
-  // after the message that has one on any lane, which is the first beat of
-  // the first lead flit. Message types cannot tell a copy hit by line errors
-  // from a lane outside the link's map, which carries idles, but headers
-  // can. When the carriers are the active map's lanes of the read set, the
-  // flit length is that of the active width. Otherwise the port's map is
-  // out of step with the link's (after a core reset or a cancelled change),
-  // and the width is taken from the number of carriers, rounded up to 2, 4
-  // or 8 so that a failed lane does not shorten the flit.
+  // are first the lanes of the read set that carried a message type in any
+  // of the message's three beats. Lanes outside the link's map carry idles
+  // there. The first lead beat is the first beat after word 2 in which
+  // fewer than half of the carriers read with it carry a control header,
+  // as destripe judges beats under the active map, so a header hit on a
+  // minority of them, in a lead beat or in an idle beat before it, moves
+  // neither the start nor the count. In that beat the lanes that carry a
+  // data header join the carriers, which restores a copy whose three
+  // words were all mistyped, while a hit header (00 or 11) removes no lane.
+  // When the carriers are the active map's lanes of the read set, the flit
+  // length is that of the active width. Otherwise the port's map is out of
+  // step with the link's (after a core reset or a cancelled change), and
+  // the width is taken from the number of carriers, rounded up to 2, 4 or 8
+  // so that a failed lane does not shorten the flit.
   localparam [1:0] SYNC_DATA = 2'b01;
 
   function [3:0] lane_count;
@@ -213,26 +218,27 @@ module width_tracker (
   reg  [6:0] lead_beats;
   reg  [7:0] lead_lanes;
   reg        lead_found;
+  reg  [7:0] message_lanes;
   reg  [7:0] data_lanes;
   integer    carrier;
+
+  // Lanes of the read set with a message type in the beats of the message
+  // so far, including the current beat.
+  wire [7:0] typed_lanes = ((state == STATE_IDLE) ? 8'd0 : message_lanes) |
+                           read_start | read_second | read_third;
+
+  always @(posedge clk) begin
+    if (beat_valid)
+      message_lanes <= typed_lanes;
+  end
 
   always @(*) begin
     for (carrier = 0; carrier < 8; carrier = carrier + 1)
       data_lanes[carrier] = members[carrier] && (lane_sync[2*carrier +: 2] == SYNC_DATA);
   end
 
-  wire       lead_start = pending & ~lead_found & aligned & beat_valid & (|data_lanes);
-  wire [3:0] carriers   = lane_count(data_lanes);
-  wire [1:0] lead_width = (data_lanes == counted) ? active_width :
-                          (carriers > 4'd4)     ? WIDTH_X8 :
-                          (carriers > 4'd2)     ? WIDTH_X4 : WIDTH_X2;
-  wire [3:0] lead_flits = lead_beats[3:0];
-  wire [6:0] lead_total = (lead_width == WIDTH_X8) ? {2'd0, lead_flits, 1'b0} :
-                          (lead_width == WIDTH_X4) ? {1'd0, lead_flits, 2'b0} :
-                                                     {lead_flits, 3'b0};
-
   // A beat counts when fewer than half of the carriers read with it have a
-  // control header, as destripe judges beats under the active map.
+  // control header.
   reg [7:0] lead_read;
   reg [7:0] lead_control;
 
@@ -242,8 +248,19 @@ module width_tracker (
       lead_control[carrier] = lead_read[carrier] && (lane_sync[2*carrier +: 2] == SYNC_CONTROL);
   end
 
-  wire lead_beat    = aligned & beat_valid & lead_found &
-                      ({lane_count(lead_control), 1'b0} < {1'b0, lane_count(lead_read)});
+  wire       lead_data  = aligned & beat_valid &
+                          ({lane_count(lead_control), 1'b0} < {1'b0, lane_count(lead_read)});
+  wire       lead_start = pending & ~lead_found & lead_data;
+  wire       lead_beat  = lead_found & lead_data;
+  wire [7:0] carried    = members & (lead_lanes | data_lanes);
+  wire [3:0] carriers   = lane_count(carried);
+  wire [1:0] lead_width = (carried == counted) ? active_width :
+                          (carriers > 4'd4)  ? WIDTH_X8 :
+                          (carriers > 4'd2)  ? WIDTH_X4 : WIDTH_X2;
+  wire [3:0] lead_flits = lead_beats[3:0];
+  wire [6:0] lead_total = (lead_width == WIDTH_X8) ? {2'd0, lead_flits, 1'b0} :
+                          (lead_width == WIDTH_X4) ? {1'd0, lead_flits, 2'b0} :
+                                                     {lead_flits, 3'b0};
   wire count_switch = pending & lead_beat & (lead_beats == 7'd1);
 
   // ==========================================================================
@@ -330,8 +347,10 @@ module width_tracker (
   end
 
   always @(posedge clk) begin
-    if (lead_start)
-      lead_lanes <= data_lanes;
+    if (accept)
+      lead_lanes <= typed_lanes;
+    else if (lead_start)
+      lead_lanes <= carried;
   end
 
 endmodule
