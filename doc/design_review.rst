@@ -846,20 +846,21 @@ finding with its fix and the weaknesses that remain.
      - The read set waits only for a lane with neither a start nor a
        marker at its head in the last ``DEPTH`` - 1 cycles. The count is
        shared, so with several lanes searching one can stay recent for
-       longer and join a marker later. A trailing lane that starts less
-       than ``DEPTH`` - 1 cycles before the marker beat joins at the next
-       marker, and with markers closer than about 2 x ``DEPTH`` blocks a
-       lane that trails by ``DEPTH`` - 5 words never joins (datasheet,
-       section 5.3). Neither limit is run by the testbench.
+       longer and join a marker later. A trailing lane that started
+       less than ``DEPTH`` - 1 cycles before the marker beat still held
+       its late copy of that marker until it aged out, and could then
+       never rejoin; finding F1 of section 10 replaces that part of the
+       rule.
      - ``+test=reset_lane`` (``leading_lane_rejoin``, ``late_join``)
    * - E2
      - The lead's carriers were taken from the message's types, which
        cannot tell a copy hit on all three words from a lane outside the
        link's map; four such copies at x8 made the lead count x4 flits.
      - medium
-     - The carriers are the lanes with a data header in the first lead
-       beat. A carrier whose header is hit in that beat is left out, and
-       the rounding of their number keeps the width for one such lane.
+     - The carriers were the lanes with a data header in the first lead
+       beat. A carrier whose header was hit in that beat was left out, so
+       hits on several lanes changed the lead's width or start; finding
+       F2 of section 10 replaces the rule.
      - ``+test=width`` (``lead_with_mistyped_copies``)
    * - E3
      - A lane that became eligible followed its write pointer for one

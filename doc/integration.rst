@@ -311,7 +311,8 @@ Reset                      Minimum length                Effect of this reset al
                                                          lock and stops writing until lock returns. Neither
                                                          Gray pointer is cleared. The core side empties the
                                                          lane's buffer, and the lane rejoins the read set at
-                                                         the next marker.
+                                                         the first or the next marker beat (interface
+                                                         datasheet, section 5.3).
 ``core_rst_n``             16 cycles of core_clk         Clears all core_clk logic of the partitions and the
                                                          top (shadow valid bits, counters, configuration and
                                                          the timestamp included) and both Gray pointers of

@@ -26,7 +26,7 @@ asks for the depth that brings the partition nearest 25,000 cells. The
 first synthesis gave 18,904 cells at 6, 19,923 at 8, 21,590 at 10 and
 22,924 at 12, so ``DEPTH`` is 12 and the deskew range is 7 words.
 
-This datasheet describes release 1.8. The releases differ as listed below.
+This datasheet describes release 1.9. The releases differ as listed below.
 
 =======  ================================================================
 Release  Change
@@ -47,6 +47,9 @@ Release  Change
 1.8      mends of the search start and of a marker cut by it (5.2), of
          the read set's wait for a lane that does not trail (5.3), and
          of the lead's carriers, now taken from data headers (6.3)
+1.9      mends of a realignment in the cycle of the alignment read
+         (5.2), of a late marker copy held by a trailing lane (5.3), and
+         of the lead's carriers and start under header errors (6.3)
 =======  ================================================================
 
 2. Clocks and resets
@@ -81,7 +84,8 @@ Reset                      Minimum length              Effect of this reset alon
 p\ *N*\ _rx_rst_n_\ *L*    4 cycles of its lane clock  Clears the aligner of that lane, which loses block
                                                        lock. Writes stop until lock is regained. Neither
                                                        Gray pointer is cleared. The core side empties the
-                                                       buffer and the lane rejoins at a marker (section 5.3).
+                                                       buffer and the lane rejoins at the first or the next
+                                                       marker beat of the read set (section 5.3).
 core_rst_n                 16 cycles of core_clk       Clears all core_clk logic of the partitions and the
                                                        top, the shadow valid bits, counters, configuration
                                                        and the timestamp. Both Gray pointers of every lane
@@ -268,7 +272,10 @@ the active map leaves the read set, the port realigns. While it realigns,
 no lane is in the read set. Each locked lane that is not failed discards
 words until a marker is at its head and then holds. The lanes search on
 from their read pointers, which stand at one beat in the read set, and
-start in the cycle in which the realignment takes effect. After a skew
+start in the cycle in which the realignment takes effect. A realignment
+that takes effect in the cycle in which the alignment's marker beat would
+be read drops the held markers instead of reading them, so the lanes
+still search on from one beat and align at the next marker. After a skew
 error or an overrun every buffer is emptied in that cycle. A lane that
 becomes eligible (locked, not failed, with ``cfg_enable`` at 1) searches
 from its first eligible cycle, from the word after the last one its
@@ -315,23 +322,26 @@ reads a marker beat, a lane holding a marker is read with it and joins the
 read set. While a trailing lane has no marker at its head yet, the read
 set holds its own marker beat until a lane of the read set holds
 ``DEPTH`` - 3 words. A lane trails when neither its start of the search
-nor the arrival of a marker at its head falls within the last ``DEPTH`` - 1
-core cycles. The lanes share one count of those cycles, which restarts at
-such an event of any lane that is not already recent, so a lane can stay
-recent for longer.
+nor the arrival of a marker that it holds falls within the last
+``DEPTH`` - 1 core cycles. The lanes share one count of those cycles,
+which restarts at such an event of any lane that is not already recent,
+so a lane can stay recent for longer.
 
 A lane whose marker leads the read set's has met it less than ``DEPTH`` - 1
 cycles before the read set's marker beat, and a lane that regained lock
-after its own marker passed has started too recently, so the read set
-does not wait for either of them. Such a lane joins at the next marker
-beat at which it holds its marker. A lane whose marker trails the first
-marker of the read set by up to ``DEPTH`` - 5 words joins at the first
-marker after it regained lock when it started its search at least
-``DEPTH`` - 1 cycles before the read set's marker beat, and otherwise at
-the next marker. With markers closer than about 2 x ``DEPTH`` blocks, a
-lane that trails by ``DEPTH`` - 5 words meets its late marker less than
-``DEPTH`` - 1 cycles before the next marker beat, counts as recent there,
-and does not join.
+shortly before that beat has started too recently, so the read set does
+not wait for either of them. A marker that reaches a searching lane's head
+within ``DEPTH`` - 3 core cycles after the read set read its marker beat is
+a late copy of that beat, because markers are at least 2 x ``DEPTH`` - 7
+blocks apart (section 4). The lane drops it at once and does not count as
+recent for it.
+
+A lane whose marker leads or trails the first marker of the read set by
+up to ``DEPTH`` - 5 words therefore rejoins at the first marker beat of the
+read set after it regained lock, or, when it counts as recent at that beat
+and has no marker at its head, at the next one. At the next one it holds
+its marker or trails, unless another lane has started its search or met
+a leading marker in the ``DEPTH`` - 1 cycles before.
 
 A lane of the active map that leaves the read set makes the port realign
 only if it is not failed by the watchdog or by lost lock. A failed lane of
@@ -457,20 +467,25 @@ carries another word in that beat only has a bad copy.
 -------------
 
 After an accepted message the tracker counts ``lead`` complete flits of the
-map that the message was sent under. Its lanes, the carriers, are those
-of the read set that carry a data header in the first beat after word 2
-in which any lane of the read set carries one, the first beat of the
-first lead flit. Lanes outside the link's map carry idles there, while a
-copy of the message hit by line errors, whatever types its words arrive
-with, does not remove its lane. A beat is counted when fewer than half of
-the carriers carry a control header, and a flit is 16 / *W* counted beats.
-*W* is the active width when the carriers are exactly the considered lanes
-(section 6.2). Otherwise the port's map differs from the link's, as after
-a core reset or a cancelled change, or a carrier failed or read a bad
-header in the first lead beat, and *W* is their number rounded up to 2, 4
-or 8, so that one lane missing does not shorten the flit. Counting starts
-with the first lead beat, so a flit that is partly assembled when the
-message ends is not counted. The new map
+map that the message was sent under. Its lanes, the carriers, are at
+first the lanes of the read set that carry a message type (E1, E2 or E3
+with header 10) in any of the message's three beats. Lanes outside the
+link's map carry idles there. The first lead beat is the first beat after
+word 2 in which fewer than half of the carriers read with it carry a
+control header. In that beat the lanes of the read set that carry a data
+header join the carriers, so a copy whose three words all arrived
+mistyped keeps its lane. A header hit (00 or 11) therefore removes no
+carrier, never delays the first lead beat, and starts the count early
+only when it hits more than half of the carriers in a control beat. A
+beat is counted when fewer than half of the carriers carry a control
+header, and a flit is 16 / *W* counted beats. *W* is the active width when
+the carriers are exactly the considered lanes (section 6.2). Otherwise the
+port's map differs from the link's, as after a core reset or a cancelled
+change, or a considered lane failed or lost both its message types and its
+data header, and *W* is the number of carriers rounded up to 2, 4 or 8, so
+that one lane missing does not shorten the flit. Counting starts with the
+first lead beat, so a flit that is partly assembled when the message ends
+is not counted. The new map
 applies from the boundary where the last of these flits ends, or right
 after word 2 of the message when ``lead`` is 0 (``evt_width_change``). From
 that boundary the change is no longer pending, and every later beat,

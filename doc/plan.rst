@@ -141,6 +141,8 @@ marker that a later lane has still to write, and the last lane may then
 hold two words. While every lane holds two or more, the limit rises by one
 word to ``DEPTH`` - 2, the most a lane may hold when the alignment is
 decided and its marker beat is still read before the writer reaches it.
+A realignment that suppresses that read drops the held markers, since
+the lanes would otherwise hold one word more in the next cycle.
 
 A search from emptied buffers starts at one instant rather than at one
 beat, so a marker that reached some lanes just before it is held by the
@@ -149,9 +151,13 @@ others only. The first marker of such a search that arrives within
 at the skew limit, and the port aligns on the next one. While the port is
 aligned, the read set waits at its marker beat only for a lane that has
 neither started nor met a marker in the last ``DEPTH`` - 1 cycles. A lane
-that leads, or that regained lock after its own marker passed, would
+that leads, or that regained lock just before the marker beat, would
 otherwise hold the read set until it holds ``DEPTH`` - 3 words, a backlog
 that drains by one word in sixteen cycles and outlasts a marker interval.
+For the same reason a searching lane drops a marker that reaches its head
+within ``DEPTH`` - 3 cycles after the read set read its marker beat. Such
+a marker is a late copy of that beat, since markers are at least
+2 x ``DEPTH`` - 7 blocks apart, and the lane joins at the next marker.
 
 4.2 Latency
 -----------
@@ -187,9 +193,11 @@ on every lane of the active map. Each copy carries a CRC-8, and one good
 copy suffices when every good copy agrees. The message names the new width
 and map, and a lead, the number of flits after it that still use the old
 map. The tracker counts the lead flits by their data beats on the lanes
-that carry data headers in the first lead beat, not by the types of the
-message's words, which a line error can change on any copy. It therefore
-also finds the boundary when the port's map differs from the link's. It
+that carried the message, judged as destripe judges beats, and adds the
+lanes with a data header in the first lead beat. A line error can change
+the types of a copy's words or the header of a lane in one beat, but a
+lane is lost only when both are hit. The tracker therefore also finds the
+boundary when the port's map differs from the link's. It
 never reads word 0 to find the switch point, because word 0 may sit on a
 failed lane.
 The message's sequence number is only checked against the first flit under
@@ -526,7 +534,8 @@ A Gray pointer is never cleared by one side alone, because a multi-bit
 jump on a pointer bus breaks the synchronizer. A lane reset alone clears
 that lane's aligner and stops its writes until it regains lock. The reader
 then empties the buffer by taking the synchronized write pointer as its
-read pointer, and the lane joins at the next marker. A core reset clears
+read pointer, and the lane joins at the first or the next marker beat of
+the read set (interface datasheet, section 5.3). A core reset clears
 both pointers of every lane whose clock runs, the write pointer through a
 synchronized copy of the reset in the lane domain. The release of that
 copy returns to core_clk through a ``sync_cell``, and until it arrives the
