@@ -2988,6 +2988,40 @@ module lmon_tb;
     lane_expect(port, '0, width_set(0));
   endtask
 
+  // A change with a lead whose first beat arrives with the headers of the
+  // lanes in 'hit' read as 'sync' (00 or 11) and the words intact. With
+  // 'idle_hit' set, two idles come between word 2 and the first lead flit,
+  // the first with the headers of those lanes read as 00. The lead still
+  // counts flits of the width the message was sent at, so the map moves at
+  // the boundary it names and the two flits after it are read under the new
+  // map. A change back to the identity map must then be accepted.
+  task automatic lead_with_hit_headers(int port, int width_code, bit [23:0] new_map, int lead,
+                                       bit [7:0] hit, bit [1:0] sync, bit [7:0] idle_hit);
+    lane_expect(port, EV_WIDTH, width_set(tx[port].width_code) | width_set(width_code));
+    void'(tx[port].send_new(3));
+    tx[port].send_message(width_code, new_map, lead, tx[port].next_seq + 12'(lead), 1);
+    if (idle_hit != 8'h00)
+      tx[port].send_bad_headers(idle_hit, 2, 2);
+    void'(tx[port].send_new(1));
+    tx[port].item_header(hit, 0, sync);
+    void'(tx[port].send_new(lead + 1));
+    void'(tx[port].send_gap(1));
+    wait_sent(port);
+    wait_cycles(60);
+    lane_require(port, EV_WIDTH,
+                 $sformatf("map change after lead %0d with the headers of lanes %02h hit in its first beat",
+                           lead, hit));
+
+    lane_expect(port, EV_WIDTH, width_set(width_code) | width_set(0));
+    tx[port].send_message(0, MAP_IDENTITY, 1, tx[port].next_seq + 12'd1, 1);
+    void'(tx[port].send_new(6));
+    void'(tx[port].send_gap(1));
+    wait_sent(port);
+    wait_cycles(60);
+    lane_require(port, EV_WIDTH, "a change back to x8 after a lead with header hits");
+    lane_expect(port, '0, width_set(0));
+  endtask
+
   task automatic test_width();
     startup();
     fork
@@ -3063,6 +3097,23 @@ module lmon_tb;
       lead_with_mistyped_copies(1, 0, pack_map(3, 7, 5, 4, 6, 2, 0, 1), 1, 1);
       lead_with_mistyped_copies(2, 1, map4(7, 4, 2, 0), 3, 2);
       lead_with_mistyped_copies(3, 0, pack_map(3, 7, 5, 4, 6, 2, 0, 1), 1, 1);
+    join
+    drain();
+    for (int port = 0; port < PORTS; port++)
+      check_status(port, 1, 0, 8'hFF, 8'h00, MAP_IDENTITY);
+
+    // header hits in the first beat of a lead
+    fork
+      lead_with_hit_headers(0, 2, map2(7, 4), 3, 8'hB8, 2'b00, 8'h00);
+      lead_with_hit_headers(1, 1, map4(6, 3, 5, 0), 3, 8'h93, 2'b11, 8'h64);
+      begin
+        move_to_map(2, 1, map4(1, 2, 5, 6));
+        lead_with_hit_headers(2, 1, map4(0, 3, 4, 7), 1, 8'h24, 2'b11, 8'h40);
+      end
+      begin
+        move_to_map(3, 2, map2(3, 6));
+        lead_with_hit_headers(3, 2, map2(1, 5), 2, 8'h48, 2'b00, 8'h00);
+      end
     join
     drain();
     for (int port = 0; port < PORTS; port++)
