@@ -403,6 +403,8 @@ module lmon_tb;
   bit        lane_exact   [PORTS];
   int        aligned_records [PORTS];
   longint    aligned_stamp   [PORTS];
+  int        realign_records [PORTS];
+  longint    realign_stamp   [PORTS];
 
   function automatic void lane_expect(int port, bit [37:0] allow, bit [3:0] widths);
     lane_allow[port]  = allow;
@@ -441,6 +443,10 @@ module lmon_tb;
       fail($sformatf("lane record stamped in the future: %s", record_text(r)));
     lane_seen[port] |= detail[37:0];
     lane_records[port]++;
+    if (detail[EVT_REALIGN]) begin
+      realign_records[port]++;
+      realign_stamp[port] = longint'(record_stamp(r));
+    end
     if (detail[EVT_ALIGNED]) begin
       aligned_records[port]++;
       aligned_stamp[port] = longint'(record_stamp(r));
@@ -1700,6 +1706,7 @@ module lmon_tb;
     realign_around_marker();
     enable_around_marker();
     skew_reported_high_ports();
+    realign_at_alignment();
     for (int port = 0; port < PORTS; port++) begin
       check_status(port, 1, 0, 8'hFF, 8'h00, MAP_IDENTITY);
       check_counters(port, 8'h0D);
@@ -2226,6 +2233,171 @@ module lmon_tb;
       lane_expect(port, '0, width_set(0));
     end
     $display("port enable points placed within %0.3f ns", placement);
+    drain();
+  endtask
+
+  // Every lane of port p is moved to one phase, 0.66 + 0.22 * p / 3 of a
+  // lane cycle, and one lane DEPTH - 5 blocks behind the others, so the skew
+  // is DEPTH - 5 words and the early lanes hold DEPTH - 3 words in the cycle
+  // in which the marker beat is read. At each point REALIGN is written once
+  // to start a search, and a second time so that it is sampled 3 to 9 ns
+  // after the next marker reaches the pins, in three passes. At 6 ns the
+  // second realignment takes effect in the cycle of the alignment read, and
+  // each nanosecond moves it by one core cycle. Each point must realign once
+  // for each write without a skew error, end aligned, and deliver the flits
+  // behind the second marker.
+  task automatic realign_at_alignment();
+    localparam int PASSES     = 3;
+    localparam int FIRST_NS   = 3;
+    localparam int LAST_NS    = 9;
+    localparam int POINTS     = PASSES * (LAST_NS - FIRST_NS + 1);
+    localparam int BEHIND     = DEPTH - 5;
+    localparam int GAP        = 24;
+    localparam int FIRST_RISE = 12;
+    int        skewed [PORTS];
+    int        twice [PORTS];
+    string     offsets [PORTS];
+    real       placement;
+
+    // one phase per port and the skew
+    wait_all_sent();
+    wait_cycles(10);
+    for (int port = 0; port < PORTS; port++) begin
+      for (int lane = 0; lane < 8; lane++) begin
+        real target;
+        real phase;
+        target = 0.66 + 0.22 * port / 3.0;
+        phase  = lane_phase[8 * port + lane] / lane_period[port];
+        phase  = phase - $floor(phase);
+        if (phase > target) begin
+          target += 1.0;
+          tx[port].lane_delay[lane]++;
+        end
+        slip_lane(port, lane, (target - phase) * lane_period[port]);
+      end
+      set_skew(port, (2 * port + 1) % 8, BEHIND, 0);
+      lane_expect(port, EV_REALIGN | EV_ALIGNED, width_set(0));
+      tx[port].realign_at_next_marker();
+      skewed[port]  = 0;
+      twice[port]   = 0;
+      offsets[port] = "";
+    end
+    write_realign(4'b1111);
+    for (int port = 0; port < PORTS; port++) begin
+      tx[port].send_idle(20);
+      tx[port].send_marker();
+    end
+    wait_all_sent();
+    wait_cycles(60);
+    for (int port = 0; port < PORTS; port++) begin
+      lane_require(port, EV_REALIGN | EV_ALIGNED, "realignment at one phase with the skew");
+      lane_expect(port, EV_REALIGN | EV_ALIGNED | EV_SKEW, width_set(0));
+    end
+
+    placement = 0.0;
+    for (int k = 0; k < POINTS; k++) begin
+      real offset;
+      real start;
+      real second;
+      int  cycles;
+      int  beat [PORTS];
+      int  realigns [PORTS];
+      int  alignments [PORTS];
+      real worst;
+      offset = (FIRST_NS + k % (LAST_NS - FIRST_NS + 1)) * core_ns;
+
+      // The first write is sampled on the next rise of reg_clk and the
+      // second on one of the eight rises from FIRST_RISE on, whichever a
+      // marker beat fits best.
+      @(posedge reg_clk);
+      start  = $realtime;
+      cycles = 0;
+      worst  = 1.0e9;
+      for (int c = FIRST_RISE; c < FIRST_RISE + 8; c++) begin
+        int  choice [PORTS];
+        real error;
+        bit  usable;
+        error  = 0.0;
+        usable = 1;
+        for (int port = 0; port < PORTS; port++) begin
+          real target;
+          real next_pin;
+          target       = start + c * REG_NS - offset;
+          next_pin     = tx[port].beat_time(tx[port].beat, lane_period[port]);
+          choice[port] = tx[port].beat + int'($floor((target - next_pin) / lane_period[port] + 0.5));
+          if (choice[port] <= tx[port].beat)
+            usable = 0;
+          else begin
+            real miss;
+            miss = tx[port].beat_time(choice[port], lane_period[port]) - target;
+            if (miss < 0.0)
+              miss = -miss;
+            if (miss > error)
+              error = miss;
+          end
+        end
+        if (usable && error < worst) begin
+          worst  = error;
+          cycles = c;
+          beat   = choice;
+        end
+      end
+      if (cycles == 0) begin
+        fail($sformatf("no marker beat found for a REALIGN write %0.1f ns after it", offset));
+        continue;
+      end
+      if (worst > placement)
+        placement = worst;
+
+      for (int port = 0; port < PORTS; port++) begin
+        tx[port].realign_at_next_marker();
+        tx[port].send_idle(beat[port] - tx[port].beat);
+        tx[port].send_marker();
+        tx[port].send_idle(GAP);
+        tx[port].send_marker();
+        void'(tx[port].send_new(3));
+        void'(tx[port].send_gap(1));
+        realigns[port]   = realign_records[port];
+        alignments[port] = aligned_records[port];
+      end
+      write_realign(4'b1111);
+      second = start + cycles * REG_NS;
+      if ($realtime > second - REG_NS)
+        fail($sformatf("first REALIGN acknowledged %0.1f ns after it was sent, too late for the second",
+                       $realtime - start));
+      while ($realtime < second - 1.5 * REG_NS)
+        @(posedge reg_clk);
+      write_realign(4'b1111);
+      wait_all_sent();
+      wait_cycles(40);
+
+      for (int port = 0; port < PORTS; port++) begin
+        int realigned;
+        realigned = realign_records[port] - realigns[port];
+        if ((lane_seen[port] & EV_SKEW) != 0) begin
+          skewed[port]++;
+          offsets[port] = {offsets[port], $sformatf(" %0.0f", offset)};
+        end else if (realigned != 2)
+          fail($sformatf("port %0d: %0d realignments for two REALIGN writes, the second %0.1f ns after a marker",
+                         port, realigned, offset));
+        if (aligned_records[port] - alignments[port] > 1)
+          twice[port]++;
+        if (aligned_stamp[port] <= realign_stamp[port])
+          fail($sformatf("port %0d: not aligned after a REALIGN %0.1f ns after a marker", port, offset));
+        lane_require(port, EV_REALIGN | EV_ALIGNED, $sformatf("REALIGN %0.1f ns after a marker", offset));
+        lane_expect(port, EV_REALIGN | EV_ALIGNED | EV_SKEW, width_set(0));
+      end
+    end
+
+    for (int port = 0; port < PORTS; port++) begin
+      $display("port %0d: %0d of %0d points aligned before the second REALIGN as well, %0d with evt_skew",
+               port, twice[port], POINTS, skewed[port]);
+      if (skewed[port] != 0)
+        fail($sformatf("port %0d: evt_skew at %0d of %0d REALIGN points at the alignment (ns after the marker:%s)",
+                       port, skewed[port], POINTS, offsets[port]));
+      lane_expect(port, '0, width_set(0));
+    end
+    $display("REALIGN points placed within %0.3f ns", placement);
     drain();
   endtask
 
