@@ -3879,6 +3879,149 @@ module lmon_tb;
     check_counters(port, 8'h5F);
   endtask
 
+  // ==========================================================================
+  // Trailing lane
+  // ==========================================================================
+
+  // A lane that trails the read set by DEPTH - 7 to DEPTH - 5 words, inside
+  // the deskew range, must rejoin after a lane reset at the first or the
+  // next marker after it regains lock, wherever the reset falls in the
+  // marker interval. Port 3 carries idles and markers 17 (2 x DEPTH - 7),
+  // 24 and 40 blocks apart, with its eight lanes at one phase, and each
+  // reset is followed by four flits once the lane is back. The points of
+  // the three skews interleave, so that together they cover each interval
+  // in steps of a twelfth.
+  localparam int TRAIL_PORT   = 3;
+  localparam int TRAIL_LANE   = 5;
+  localparam int TRAIL_POINTS = 4;
+
+  // lane 'lane' moved 'behind' blocks behind the others, then a realignment
+  task automatic trail_skew(int port, int lane, int behind);
+    bit [37:0] allow;
+    wait_sent(port);
+    wait_cycles(10);
+
+    // Other lanes that move while the port is aligned change the skew in
+    // the read set, and the port may report it before the realignment.
+    // Only the first move, which brings them to one delay, does that.
+    allow = EV_REALIGN | EV_ALIGNED;
+    for (int l = 0; l < 8; l++)
+      if (l != lane && tx[port].lane_delay[l] != tx[port].lane_delay[(lane + 1) % 8])
+        allow |= EV_SKEW;
+    set_skew(port, lane, behind, 0);
+    lane_expect(port, allow, width_set(0));
+    write_realign(4'b0001 << port);
+    tx[port].realign_at_next_marker();
+    wait_cycles(150);
+    lane_require(port, EV_REALIGN | EV_ALIGNED, $sformatf("realignment with lane %0d %0d blocks behind",
+                                                          lane, behind));
+    reg_expect(port_addr(port, OFFSET_STATUS), {8'd0, 8'h00, 8'hFF, 5'd0, 2'd0, 1'b1},
+               $sformatf("port %0d STATUS with lane %0d %0d blocks behind", port, lane, behind));
+    lane_expect(port, ev_lock(8'd1 << lane), width_set(0));
+  endtask
+
+  // A lane reset of four lane cycles, 'offset' blocks after the lane
+  // samples a marker. STATUS is read until the lane is back in the read
+  // set. A STATUS read takes about 90 core cycles, so the limit is three
+  // marker intervals for lock and the join plus two reads.
+  task automatic trail_reset(int port, int lane, int behind, int offset);
+    int        i;
+    int        marker;
+    int        limit;
+    longint    start;
+    bit [31:0] status;
+    bit        back;
+    string     what;
+
+    i      = 8 * port + lane;
+    limit  = 3 * (tx[port].marker_interval + 1) + 200;
+    what   = $sformatf("port %0d lane %0d %0d blocks behind, markers %0d blocks apart, reset %0d blocks after a marker",
+                       port, lane, behind, tx[port].marker_interval + 1, offset);
+    marker = tx[port].marker_seen[lane];
+    while (tx[port].marker_seen[lane] == marker)
+      @(posedge rx_clk[i]);
+    repeat (offset) @(posedge rx_clk[i]);
+    #0.2;
+    rx_rst_n[i] = 1'b0;
+    start = core_cycle;
+    tx[port].read_set[lane] = 1'b0;
+    repeat (4) @(negedge rx_clk[i]);
+    rx_rst_n[i] = 1'b1;
+
+    // the first read two marker intervals after the release, to save one
+    wait_cycles(2 * (tx[port].marker_interval + 1));
+
+    back = 0;
+    while (!back && core_cycle - start < limit) begin
+      reg_read(port_addr(port, OFFSET_STATUS), status);
+      back = !status[16 + lane];
+    end
+    if (verbose)
+      $display("%0.3f %s: back %0d after %0d core cycles", $realtime, what, back, core_cycle - start);
+    lane_require(port, ev_lock(8'd1 << lane), $sformatf("lock lost, %s", what));
+
+    // A lane that stays out is brought back by a realignment, so that the
+    // next point starts from a full read set.
+    if (!back) begin
+      fail($sformatf("%s: not back in the read set in a STATUS read sent within %0d core cycles",
+                     what, limit));
+      lane_expect(port, ev_lock(8'd1 << lane) | EV_REALIGN | EV_ALIGNED | EV_SKEW, width_set(0));
+      write_realign(4'b0001 << port);
+      tx[port].realign_at_next_marker();
+      wait_cycles(300);
+      lane_require(port, EV_REALIGN | EV_ALIGNED, $sformatf("realignment, %s", what));
+      lane_expect(port, ev_lock(8'd1 << lane), width_set(0));
+    end
+
+    tx[port].read_set[lane] = 1'b1;
+    tx[port].epoch++;
+    mark_uncertain(port, 40.0);
+    void'(tx[port].send_new(4));
+    wait_sent(port);
+    wait_cycles(40);
+  endtask
+
+  task automatic trailing_lane_rejoin();
+    int  port;
+    int  lane;
+    int  spacing [3];
+    int  shift;
+    real latest;
+
+    port    = TRAIL_PORT;
+    lane    = TRAIL_LANE;
+    spacing = '{17, 24, 40};
+    wait_all_sent();
+
+    // one phase on every lane of the port
+    latest = 0.0;
+    for (int l = 0; l < 8; l++)
+      if (lane_phase[8 * port + l] > latest)
+        latest = lane_phase[8 * port + l];
+    for (int l = 0; l < 8; l++)
+      slip_lane(port, l, latest - lane_phase[8 * port + l]);
+
+    // lane DEPTH - 7, DEPTH - 6 and DEPTH - 5 blocks behind
+    tx[port].marker_interval = spacing[0] - 1;
+    for (int behind = DEPTH - 7; behind <= DEPTH - 5; behind++) begin
+      shift = behind - (DEPTH - 7);
+      trail_skew(port, lane, behind);
+      foreach (spacing[k]) begin
+        tx[port].marker_interval = spacing[k] - 1;
+        for (int point = 0; point < TRAIL_POINTS; point++)
+          trail_reset(port, lane, behind, (3 * point + shift) * spacing[k] / (3 * TRAIL_POINTS));
+      end
+      tx[port].marker_interval = spacing[0] - 1;
+    end
+    wait_cycles(50);
+    tx[port].marker_interval = 0;
+
+    drain();
+    lane_expect(port, '0, width_set(0));
+    check_status(port, 1, 0, 8'hFF, 8'h00, MAP_IDENTITY);
+    check_counters(port, 8'h5F);
+  endtask
+
   task automatic test_reset_lane();
     startup();
     reg_write_word(ADDR_STALL_LIMIT, 32'd2);
@@ -3963,6 +4106,9 @@ module lmon_tb;
 
     // a leading lane that loses its marker in a lane reset
     leading_lane_rejoin();
+
+    // a trailing lane that rejoins after a lane reset
+    trailing_lane_rejoin();
   endtask
 
   // ==========================================================================
