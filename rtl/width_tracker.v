@@ -218,19 +218,14 @@ module width_tracker (
   reg  [6:0] lead_beats;
   reg  [7:0] lead_lanes;
   reg        lead_found;
-  reg  [7:0] message_lanes;
   reg  [7:0] data_lanes;
   integer    carrier;
 
   // Lanes of the read set with a message type in the beats of the message
-  // so far, including the current beat.
-  wire [7:0] typed_lanes = ((state == STATE_IDLE) ? 8'd0 : message_lanes) |
+  // so far, including the current beat. While no change is pending the
+  // carriers are not used, and their register collects these lanes.
+  wire [7:0] typed_lanes = ((state == STATE_IDLE) ? 8'd0 : lead_lanes) |
                            read_start | read_second | read_third;
-
-  always @(posedge clk) begin
-    if (beat_valid)
-      message_lanes <= typed_lanes;
-  end
 
   always @(*) begin
     for (carrier = 0; carrier < 8; carrier = carrier + 1)
@@ -347,7 +342,7 @@ module width_tracker (
   end
 
   always @(posedge clk) begin
-    if (accept)
+    if (accept || (beat_valid && !pending))
       lead_lanes <= typed_lanes;
     else if (lead_start)
       lead_lanes <= carried;
