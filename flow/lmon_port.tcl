@@ -171,7 +171,12 @@ set route_setup_margin 0
 # 1,601 cells, and the layout took 227 more hold cells and 18 um2 more
 # cell area than without it (route-23 against route-22).
 set recover_power      0
-set route_hold_margin  10
+# The flit checker's output registers take the stage-1 bits straight, and
+# their hold on the global routes sits between 5 and 10 ps at FF. At a
+# margin of 10 ps the repair padded 439 of them (22 um2, route-46), and
+# 89 at 5 ps (route-47). The routed repair keeps routed_hold_margin on
+# extracted wires, so the global routes need no more than that.
+set route_hold_margin  5
 set routed_hold_margin 5
 set route_rounds       2
 set filler_cells       {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
