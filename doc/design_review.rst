@@ -894,3 +894,63 @@ finding with its fix and the weaknesses that remain.
        regains lock less than ``DEPTH`` - 1 cycles before a marker beat
        that the read set holds for a first lane. No case is written yet.
      - ``+test=skew`` (``skew_reported_high_ports``); none for the second
+
+10. Findings on the mends of release 1.9
+========================================
+
+The mends of release 1.9 were checked by reading the changed RTL against
+the interface datasheet and by the cases below, each run on the RTL of
+release 1.8, where it fails, and on the mended RTL at seeds 1 to 5, where
+it passes. The table gives each finding with its fix and the weaknesses
+that remain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - No
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F1
+     - A lane 5 to ``DEPTH`` - 5 words behind the read set that regained
+       lock shortly before the read set's marker beat was not waited for,
+       met its copy of that marker a few cycles later and held it until
+       it aged out. The backlog of about ``DEPTH`` - 3 words kept every
+       later marker behind the longest hold of the read set, so the lane
+       never rejoined.
+     - high
+     - A marker that reaches a searching lane's head within ``DEPTH`` - 3
+       cycles after the read set read its marker beat is a late copy. The
+       lane drops it at once and does not count as recent for it, so it
+       trails at the next marker beat and joins there. The bench sees the
+       return only to one STATUS read (about 90 cycles), on one port, one
+       lane and one phase, with idles on the lanes during each reset.
+     - ``+test=reset_lane`` (``trailing_lane_rejoin``)
+   * - F2
+     - The lead's carriers and its first beat came from the data headers
+       of one beat, so header hits there counted the lead in flits of
+       another width, and the map applied late or never.
+     - high
+     - The carriers are the lanes that read a message type in any of the
+       three message beats, joined in the first lead beat by the lanes
+       with a data header. The first lead beat is judged by the majority
+       rule of destripe over the carriers. Not run: an idle word on a
+       lane outside the link's map that a line error turns into a message
+       type makes that lane a carrier, and two-bit hits that turn control
+       headers into data headers on most carriers of an idle beat start
+       the count early.
+     - ``+test=width`` (``lead_with_hit_headers``)
+   * - F3
+     - A REALIGN that took effect in the cycle of the alignment read
+       suppressed the read but left the markers held, and a lane that
+       held ``DEPTH`` - 3 words at the decision reached the limit one
+       cycle later, so ``evt_skew`` followed.
+     - medium
+     - A realignment in that cycle drops the held markers. At ``DEPTH``
+       12 only a skew of exactly ``DEPTH`` - 5 words reproduces the fault,
+       so the case sets every lane of a port to one phase. A REALIGN that
+       lands on or before the decision still aligns on the held markers,
+       which is the next marker after the request.
+     - ``+test=skew`` (``realign_at_alignment``)
