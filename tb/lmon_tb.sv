@@ -3194,6 +3194,59 @@ module lmon_tb;
     lane_expect(port, '0, width_set(0));
   endtask
 
+  // Half the lanes of the map stop and are failed, lane 2 among the live
+  // ones. A change with a lead then moves the port to a map on the live
+  // lanes. The carriers are exactly the live lanes of the map, so the lead
+  // counts flits of the old width and the flits after the boundary are read
+  // under the new map. The stopped lanes then rejoin one at a time.
+  task automatic lead_on_live_half(int port, int width_code, bit [23:0] map, bit [7:0] stopped,
+                                   int new_width, bit [23:0] new_map, int lead);
+    int event_index [8];
+    int first;
+
+    move_to_map(port, width_code, map);
+
+    // Stop one lane at a time and let the port realign before the next stop.
+    // Stops a few flits apart pushed the read delay past the stamp window.
+    lane_expect(port, ev_failed(stopped) | ev_overrun(~stopped) | EV_REALIGN | EV_ALIGNED,
+                width_set(width_code));
+    for (int lane = 0; lane < 8; lane++)
+      if (stopped[lane]) begin
+        first = tx[port].send_new(12);
+        wait_flit(port, first + 4);
+        stop_lane(port, lane, event_index[lane]);
+        wait_flit(port, first + 10);
+        realign_point(port, event_index[lane]);
+        wait_sent(port);
+        wait_cycles(40);
+      end
+    lane_require(port, ev_failed(stopped), $sformatf("lanes %02h of the map failed", stopped));
+
+    // lead on the live half
+    lane_expect(port, EV_WIDTH, width_set(width_code) | width_set(new_width));
+    void'(tx[port].send_new(2));
+    tx[port].send_message(new_width, new_map, lead, tx[port].next_seq + 12'(lead), 1);
+    void'(tx[port].send_new(lead + 4));
+    void'(tx[port].send_gap(1));
+    wait_sent(port);
+    wait_cycles(60);
+    lane_require(port, EV_WIDTH,
+                 $sformatf("lead %0d on the live half of the map beside failed lanes %02h",
+                           lead, stopped));
+
+    for (int lane = 0; lane < 8; lane++)
+      if (stopped[lane]) begin
+        lane_expect(port, EV_ALIGNED, width_set(new_width));
+        start_lane(port, lane);
+        rejoin_lane(port, lane, event_index[lane]);
+      end
+    void'(tx[port].send_new(4));
+    void'(tx[port].send_gap(1));
+    wait_sent(port);
+    wait_cycles(60);
+    lane_expect(port, '0, width_set(new_width));
+  endtask
+
   task automatic test_width();
     startup();
     fork
@@ -3290,6 +3343,19 @@ module lmon_tb;
     drain();
     for (int port = 0; port < PORTS; port++)
       check_status(port, 1, 0, 8'hFF, 8'h00, MAP_IDENTITY);
+
+    // a change on the live half of a map beside failed lanes
+    fork
+      lead_on_live_half(0, 1, map4(0, 1, 2, 3), 8'h09, 2, map2(2, 1), 2);
+      lead_on_live_half(1, 0, MAP_IDENTITY, 8'hB1, 1, map4(3, 2, 6, 1), 2);
+      lead_on_live_half(2, 1, map4(2, 5, 6, 7), 8'hA0, 2, map2(6, 2), 3);
+      lead_on_live_half(3, 0, MAP_IDENTITY, 8'hCA, 1, map4(0, 2, 4, 5), 3);
+    join
+    drain();
+    check_status(0, 1, 2, 8'hFF, 8'h00, map2(2, 1));
+    check_status(1, 1, 1, 8'hFF, 8'h00, map4(3, 2, 6, 1));
+    check_status(2, 1, 2, 8'hFF, 8'h00, map2(6, 2));
+    check_status(3, 1, 1, 8'hFF, 8'h00, map4(0, 2, 4, 5));
   endtask
 
   // ==========================================================================
