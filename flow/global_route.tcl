@@ -33,10 +33,23 @@ global_route -start_incremental
 # of the partition's cells for 3 failing ends on route-40, and at the top
 # (top-69) its rebuilt cones left an edge slow enough that the power
 # recovery after it took back every step, leaving 165 um2 of buffers.
-if {[info exists ::env(ROUTE_SETUP_REPAIR)] && $::env(ROUTE_SETUP_REPAIR) ne ""} {
-    source $::env(ROUTE_SETUP_REPAIR)
-} else {
-    repair_timing -setup -setup_margin $route_setup_margin
+proc repair_route_setup {} {
+    global route_setup_margin
+    if {[info exists ::env(ROUTE_SETUP_REPAIR)] && $::env(ROUTE_SETUP_REPAIR) ne ""} {
+        source $::env(ROUTE_SETUP_REPAIR)
+    } else {
+        repair_timing -setup -setup_margin $route_setup_margin
+    }
+}
+repair_route_setup
+
+# A repair aimed at a margin can give up on an end that it judges out of
+# reach and leave it below 0 ps, and the recovery below then took back
+# every step (u_port0/core_rst_n at -39.9 ps, top-74). A second pass aims
+# at 0 ps only.
+if {[sta::worst_slack -max] < 0} {
+    set route_setup_margin 0
+    repair_route_setup
 }
 # The recovery keeps the setup slack that the repair above reached, up to
 # recover_margin. Started with ends below its margin, it took back every
