@@ -954,3 +954,32 @@ that remain.
        lands on or before the decision still aligns on the held markers,
        which is the next marker after the request.
      - ``+test=skew`` (``realign_at_alignment``)
+   * - F4
+     - The mended partition came out at 4,687.6 um2 of cells on the flow
+       of release 1.8, over its goal of 4,650 (route-46): 439 hold cells
+       stood on the flit checker's output registers, the class of D5.
+       The top of the release run then came out at 6,665.9 um2 against
+       6,550, because the setup repair on its global routes left one end
+       at -39.9 ps and the power recovery took back every step (top-74).
+     - medium
+     - The partition's global-route hold repair keeps the routed repair's
+       margin of 5 ps (89 such cells, route-47), and the width tracker
+       keeps the typed lanes in the carriers' register (4,649.2 um2,
+       route-49 and route-50). A second setup pass at 0 ps follows a
+       first pass that leaves an end below 0 ps. The partition's margin
+       to its goal is 0.8 um2.
+     - the sign-off's goals
+   * - F5
+     - The mutant checks of the release run drew a survivor in the new
+       lead logic at the partition: bit 2 of the carriers inverted in
+       the comparison with the considered lanes. The case behind it
+       needs half of the map's lanes failed with lane 2 live.
+     - low
+     - Caught by a case in which each port loses half the lanes of an
+       x4 or x8 map and changes map with a lead. With the lanes stopped
+       a few flits apart and no realignment in between, that case first
+       failed the bench's stamp window on port 1 at x8 (a flit read 16.4
+       ns after its pin against a window of 16 ns), at seeds 1 and 2. It
+       now lets the port realign after each stop. Whether the window or
+       the read delay is at fault was not traced.
+     - ``+test=width`` (``lead_on_live_half``)

@@ -604,3 +604,37 @@ coverage 2,515 and 2,537 s, early checks 226 and 169 s. The benches and
 their coverage, longer by the new cases, set the length, more than twice
 the 15 min 5 s of release 1.7 and over the 20-minute aim. The cause of
 the longer mutant and coverage runs was not traced.
+
+18. CI on the mends of release 1.9
+==================================
+
+``.ci/run`` ran on a clean clone of commit 4abdc28 (the release commit)
+with an empty HOME, beside the release run release-1.9-1, from 16:11:53
+UTC on 29 December. It passed in 1,467 s (24 min 27 s), over the
+20-minute aim on a loaded machine; it was not timed idle.
+
+=========================================  ==========  ==========  ==============
+Step (commit 4abdc28)                      Start       Wall (s)    Load at start
+=========================================  ==========  ==========  ==============
+Mutants of ``lmon_port``                   16:11:53    1,091       4.26
+Mutants of ``lmon``                        16:11:53    1,260       4.26
+Lock, design, bench, coverage of           16:11:53    1,467       4.26
+``lmon_port``
+Lock, design, bench, coverage of ``lmon``  16:11:53    1,464       4.26
+Early check of ``lmon_port``               16:12:43    143         11.50
+Early check of ``lmon``                    16:15:03    122         17.96
+Whole ``.ci/run``                          16:11:53    1,467
+=========================================  ==========  ==========  ==============
+
+This machine is not the one of section 17, and the steps took about 45 %
+less time beside a release run than they took there, so the two sections'
+times do not compare. The benches and their coverage still set the length.
+
+At commit 8f4349f (the second setup pass and the lead case for the live
+half of a map) it ran from 18:15:30 UTC beside the top's second layout and
+sign-off (release-1.9-2) and other development runs, at a load of 9.8 to
+27, and passed in 2,370 s (39 min 30 s): mutants of ``lmon_port`` 1,790 s
+and of ``lmon`` 1,932 s, lock, design, bench and coverage 2,332 and
+2,370 s, early checks 327 and 487 s. Its partition mutant check caught 28
+of 30 (17 of 20 in control logic), the survivor of the carriers'
+comparison among them, and the top's 28 of 30 (19 of 20).

@@ -219,3 +219,16 @@ signoff-40,lmon_port,whole sign-off,+30.6,0,+3.7,,0,4646,release-1.8-3 on route-
 signoff-41,lmon,whole sign-off,+4.6,0,+1.4,,0,6416,release-1.8-3 on top-72 with route-45; SIGNOFF PASS with 30 checks; power 175.82 mW (goal 188.2); IR 0.89 %; mutants 28/30 and 18/20; 10 of 10 filter faults
 figures-16,both,project figures,+15.7,0,+1.3,,,,release-1.8-3; core_clk skew 89.1 ps and insertion 493.3 ps; clock-path slew 80.7 ps at SS; Gray buses 175.8/63.2 ps; hold-cell share fails at the partition (6.4 %; top 3.7 %); shift comparison fails at FF (up to 65.9 ps against 5 ps on the port outputs); every other figure passes
 views-11,both,hand-off views and checks,,,,,,,release-1.8-3; Liberty against flat timing and LEF pins against GDS labels pass; both stitched netlists equal to the RTL
+route-46,lmon_port,routed; mended RTL of release 1.9 at 2f76408 on the flow of release 1.8,+28.9,0,+9.5,,,4688,1650 hold* cells (439 on the flit checker's output registers against 220 on release 1.8); global-route setup repair resized 2561 cells after the core reset's paths read -255 ps; over the goal of 4650; not kept
+top-73,lmon,routed on route-46 with the flow of release 1.8,+4.1,0,+12.2,,,,trial of 2f76408; not signed off since its partition failed its goal
+signoff-42,lmon_port,whole sign-off,+25.3,0,+3.4,,0,4688,trial run at 2f76408 on route-46; SIGNOFF FAIL on the cell-area goal alone (4687.6 against 4650); mutants 27/30 with survivors in the new lead and search logic
+route-47,lmon_port,route-46 from its global routes with a hold margin of 5 ps there,+27.8,0,+7.7,,,4665,89 hold cells on the flit checker's output registers; not kept
+route-48,lmon_port,route-46 from its global routes with a hold margin of 7 ps there,+29.9,0,+6.5,,,4676,not kept
+route-49,lmon_port,routed; shared carrier register in the width tracker and a global-route hold margin of 5 ps,+35.1,0,+6.6,,,4649,synthesis 3698.6 um2 against 3709.1 on route-46; trial of the release flow
+route-50,lmon_port,routed; release-1.9-1 at 4abdc28,+35.1,0,+6.6,,0,4649,final DEF byte-identical to route-49 and to a rebuild from its 7_shift with the flow of 8f4349f; 1286 hold cells (5.2 %); layout of release 1.9
+signoff-43,lmon_port,whole sign-off,+27.0,0,+4.3,,0,4649,release-1.9-1 on route-50 at 4abdc28; SIGNOFF PASS with 27 checks; power 12.264 mW; IR 0.84 %; mutants 27/30 and 17/20; coverage 100/97.5 %
+top-74,lmon,routed on route-50; release-1.9-1 at 4abdc28,,,,,,6666,the global-route setup repair left u_port0/core_rst_n at -39.9 ps and the power recovery took back every step; over the goal of 6550; not kept
+signoff-44,lmon,whole sign-off,,,,,,6666,release-1.9-1 on top-74; cell-area goal failed (6665.9 against 6550); the run was stopped by the system's out-of-memory killer in its faults check beside CI and development runs; no verdict
+top-75,lmon,routed on route-50 from top-74's shift stage with the flow of 8f4349f (second setup pass at 0 ps),+17.8,0,+12.5,,0,6447,release-1.9-2; 2806 buffers removed by the power recovery on the global routes; layout of release 1.9
+signoff-45,lmon,whole sign-off,+12.5,0,+4.9,,0,6447,release-1.9-2 on top-75 with route-50 at 8f4349f; every check passed but faults; the faults check found files of signoff-44's killed run in its copies (SIGNOFF ERROR in each); power 175.92 mW (goal 188.2); mutants 28/30 and 19/20
+figures-17,both,project figures,+17.8,0,+5.1,,,,release-1.9-2; core_clk skew 92.0 ps and insertion 495.7 ps; clock-path slew 82.4 ps at SS; Gray buses 190.7/82.3 ps; hold-cell share fails at the partition (5.2 %; top 4.2 %); shift comparison fails at FF (10 of 20 ends over 5 ps); figure-power rerun once signoff-45 had written its report; every other figure passes

@@ -1,18 +1,18 @@
 name,figure,value
 lmon,bench_port_gbps,240.072
-lmon,cell_area_um2,6415.87
+lmon,cell_area_um2,6447.33
 lmon,core_area_um2,61016.7
 lmon,die_area_um2,62285.2
 lmon,excepted_endpoints,538
 lmon,exceptions,20
-lmon,hold_slack_ns,0.001386
+lmon,hold_slack_ns,0.004881
 lmon,max_delays_ns,1.5
 lmon,period_ns,1
-lmon,power_mw,175.815
-lmon,setup_slack_ns,0.004569
-lmon,synth_cells,30039
+lmon,power_mw,175.916
+lmon,setup_slack_ns,0.012494
+lmon,synth_cells,29961
 lmon,timed_endpoints,35276
-lmon,wire_length_um,512555
+lmon,wire_length_um,523223
 lmon_match_filter,bench_port_gbps,240.072
 lmon_match_filter,cell_area_um2,6802.66
 lmon_match_filter,core_area_um2,61259.3
@@ -28,16 +28,16 @@ lmon_match_filter,synth_cells,29451
 lmon_match_filter,timed_endpoints,35244
 lmon_match_filter,wire_length_um,515430
 lmon_port,bench_port_gbps,240.072
-lmon_port,cell_area_um2,4645.71
+lmon_port,cell_area_um2,4649.24
 lmon_port,core_area_um2,6557.97
 lmon_port,die_area_um2,6918.04
-lmon_port,excepted_endpoints,2314
+lmon_port,excepted_endpoints,2322
 lmon_port,exceptions,18
-lmon_port,hold_slack_ns,0.003664
+lmon_port,hold_slack_ns,0.004333
 lmon_port,max_delays_ns,1.3
 lmon_port,period_ns,1
-lmon_port,power_mw,12.35
-lmon_port,setup_slack_ns,0.030579
-lmon_port,synth_cells,21069
-lmon_port,timed_endpoints,31466
-lmon_port,wire_length_um,183834
+lmon_port,power_mw,12.264
+lmon_port,setup_slack_ns,0.027032
+lmon_port,synth_cells,21122
+lmon_port,timed_endpoints,31482
+lmon_port,wire_length_um,185782

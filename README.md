@@ -12,56 +12,70 @@ The top (`lmon`) keeps a replay shadow of the last 128 flits of each port in
 records of all four ports onto one 128-bit trace output, with a
 request/acknowledge register port for configuration and counters.
 
-![Routed top level of release 1.8](runs/lmon_routed.png)
+![Routed top level of release 1.9](runs/lmon_routed.png)
 
-## Release 1.8
+## Release 1.9
 
-Release 1.8 is commit 2bd68c3 (later commits add a bench case and change
-documents and records only), built from a clean checkout by the closing
-run release-1.8-3 (recorded in [runs/release_1_8.rst](runs/release_1_8.rst)):
-`make -j 2 -k signoff SIGNOFF_ARGS=--record`, 238 min 42 s on a machine
-loaded by CI and other runs, exit 2, because the figures step failed on
-two listed misses, the partition's hold-cell share and the top's shift
-comparison at FF. The sign-off command gives **SIGNOFF PASS** for the
-partition (signoff-40) and for the top (signoff-41). The checks give at
-the partition and the top: setup +30.6 and +4.6 ps, hold +3.7 and +1.4
-ps, IR drop 0.61 % and 0.89 % of their shares, 0 DRC markers, the bench
-23 of 23 and 49 of 49, coverage 100 % of lines and 97.4 and 98.0 % of
-branches, mutants 28 of 30 (18 of 20 in control logic) at both levels,
-and the ten match filter faults all caught at the top. Both levels meet
-the goals of release 1.4: 12.35 mW and 4,645.7 um2 at the partition,
-175.82 mW and 6,415.9 um2 at the top.
+Release 1.9 is commit 8f4349f (later commits change documents and records
+only), recorded in [runs/release_1_9.rst](runs/release_1_9.rst). Its
+partition was built and signed off by the run release-1.9-1, `make -j 2 -k
+signoff SIGNOFF_ARGS=--record` from a clean checkout of commit 4abdc28,
+which gave **SIGNOFF PASS** for the partition (signoff-43) and failed the
+top on its cell-area goal (top-74, 6,665.9 um2 against 6,550). The
+release commit adds a second setup pass to the repair on the global routes
+and a bench case, which leave the partition's layout byte for byte as it
+was. In the same build, release-1.9-2 laid out the top again from its
+global routes (top-75) and ran its sign-off (signoff-45). Every check of
+signoff-45 passed but one: the faults check found files of signoff-44,
+which the system's out-of-memory killer had stopped in that check beside
+CI and development runs, in its copies, and gave SIGNOFF ERROR for each
+fault, so the top is **not signed off** (SIGNOFF FAIL). A run of the
+faults check alone with its own output folder was started after it and
+had not ended when these records were written. The run also made
+the project's scripts (figures-17). The hand-off views were not made again for this release. The
+checks give at the partition and the top: setup +27.0 and +12.5 ps,
+hold +4.3 and +4.9 ps, IR drop 0.84 % and 0.89 % of their shares,
+0 DRC markers, the bench 23 of 23 and 49 of 49, coverage 100 % of lines
+and 97.5 and 98.0 % of branches, mutants 27 of 30 (17 of 20 in control
+logic) and 28 of 30 (19 of 20) at the top, and the top's ten match filter faults not judged. Both levels meet the goals of release 1.4:
+12.26 mW and 4,649.2 um2 at the partition, 175.92 mW and 6,447.3 um2
+at the top.
 
-What release 1.8 changes (interface datasheet, sections 5.2, 5.3 and 6.3):
+What release 1.9 changes (interface datasheet, sections 2, 5.2, 5.3 and
+6.3):
 
-- A lane that leads the read set, or that regained lock after its own
-  marker passed, rejoins at the next marker. The read set waited at its
-  marker beat for any searching lane without a marker, built a backlog
-  of DEPTH - 3 words that outlasted a marker interval, and the lane's
-  next marker aged out, at every marker. It now waits only for a lane
-  with neither a start nor a marker at its head in the last DEPTH - 1
-  cycles.
-- The lead of a width change is counted in flits of the old map when
-  copies on half the lanes have all three words mistyped. The carriers
-  are now the lanes with a data header in the first lead beat, not the
-  lanes that read a message type.
-- The alignment after `cfg_enable` no longer reports `evt_skew` for lanes
-  inside the deskew range. A lane searches from its first eligible cycle,
-  and a marker first held within DEPTH - 3 cycles of a search from
-  emptied buffers, which some lanes may have passed before the search
-  started, is dropped at the skew limit without a skew error.
-- Each mend has a case that fails on the RTL of release 1.7 and passes
-  now: `leading_lane_rejoin` (reset_lane run), `lead_with_mistyped_copies`
-  (width run) and `enable_around_marker` (skew run). A fourth case,
-  `skew_reported_high_ports` (skew run, commit 4c0bf7f, after the
-  release commit), catches a mutant that survived the release run.
-- Both levels were laid out again. The partition builds its core clock
-  leaves over 20 um and gives each scan_en leaf 48 scan inputs, and the
-  power recovery on the top's global routes keeps the setup slack that the
-  repair before it reached, up to its margin. On the flow of release 1.7
-  the mended partition and top came out over their cell-area goals.
+- A lane within the deskew range that regains lock shortly before the
+  read set's marker beat rejoins at the next marker. It met its late copy
+  of that marker, held it until it aged out, and kept a backlog that put
+  every later marker behind the read set's longest hold, so it never
+  rejoined. A marker that reaches a searching lane within DEPTH - 3
+  cycles after the read set read its marker beat is now dropped at once
+  and does not make the lane recent.
+- A width change's lead is counted in flits of the old map when sync
+  headers are hit in its first beat. The carriers are the lanes that read
+  a message type in the message, joined by the lanes with a data header
+  in the first lead beat, which is judged by destripe's majority rule.
+- A REALIGN that takes effect in the cycle of the alignment read no
+  longer raises a false `evt_skew`: the held markers are dropped with the
+  read.
+- Each mend has a case that fails on the RTL of release 1.8 and passes
+  now: `trailing_lane_rejoin` (reset_lane run), `lead_with_hit_headers`
+  (width run) and `realign_at_alignment` (skew run). A fourth case,
+  `lead_on_live_half` (width run, commit 1394a71), catches a mutant of
+  the new lead logic that survived the partition's sign-off.
+- Both levels were laid out again. The partition repairs hold on its
+  global routes at the routed repair's margin of 5 ps, which took 350
+  hold cells off the flit checker's output registers, and the setup
+  repair there makes a second pass at 0 ps when the first leaves an end
+  below it, which let the top's power recovery keep its steps.
 
 ## Earlier releases
+
+Release 1.8 is commit 2bd68c3 ([runs/release_1_8.rst](runs/release_1_8.rst)):
+the mends of a leading lane's rejoin, of the lead's carriers with mistyped
+copies and of the search start after `cfg_enable`, in a new layout of both
+levels. Its closing run (release-1.8-3) gave SIGNOFF PASS for the
+partition (signoff-40) and the top (signoff-41).
 
 Release 1.7 is commit a51f3eb ([runs/release_1_7.rst](runs/release_1_7.rst)):
 the mends of the skew check after a realignment and of the lead with
@@ -116,48 +130,47 @@ was run again for release 1.4, 1.5, 1.6, 1.7 or 1.8.
 ## Targets and results
 
 The specification's targets are given below against the measured results
-of the closing run (SS, 0.63 V, 100 C, 5 % OCV; hold also at FF). The runs
-are those of [runs/runs.csv](runs/runs.csv): signoff-40 and signoff-41 are
-the whole sign-off runs of the partition and the top, and figures-16 the
-project's scripts (`make figures`) on the release layouts. A figure marked
-(est.) rests on the SRAM's typical-only model, derated 10 % each way, or on
-the partition's timing view.
+of the release runs (SS, 0.63 V, 100 C, 5 % OCV; hold also at FF). The runs
+are those of [runs/runs.csv](runs/runs.csv): signoff-43 and signoff-45 are
+the whole sign-off runs of the partition and the top (signoff-45 with its
+faults check not judged), and figures-17 the project's scripts (`make
+figures`) on the release layouts. A figure marked (est.) rests on the
+SRAM's typical-only model, derated 10 % each way, or on the partition's
+timing view.
 
 | Target | Limit | Measured | Run | Met |
 |---|---|---|---|---|
-| core_clk at 1.0 GHz, partition (setup / hold) | 0 ps | +30.6 / +3.7 ps | signoff-40 | yes |
-| core_clk at 1.0 GHz, top (setup / hold) | 0 ps | +4.6 / +1.4 ps (est.) | signoff-41 | yes |
-| flat timing, functional at SS (setup / hold) | 0 ps | +15.7 / +23.0 ps (est.) | figures-16 | yes |
-| flat timing, functional hold at FF | 0 ps | +3.8 ps (est.) | figures-16 | yes |
-| flat timing, shift hold at SS / FF | 0 ps | +22.9 / +1.3 ps (est.) | figures-16 | yes |
-| core_clk insertion, corner pin to any flop or SRAM | 600 ps | 493.3 ps (est.) | figures-16 | yes |
-| core_clk skew across the hierarchy | 100 ps | 89.1 ps (est.) | figures-16 | yes |
-| clock-path slew, every clock pin, SS (function / shift) | 100 ps (constraints) | 80.7 / 80.7 ps | figures-16 | yes |
-| lane clock insertion, worst of 32 domains | 350 ps | 198.2 ps | figures-16 | yes |
-| lane clock skew, worst of 32 domains | 80 ps | 13.9 ps | figures-16 | yes |
-| Gray pointer bus delay, worst of 64 | 600 ps | 175.8 ps | figures-16 | yes |
-| Gray pointer bus arrival spread, worst of 64 | 120 ps | 63.2 ps | figures-16 | yes |
-| elastic-buffer read to partition flit output | 5 cycles | 4 cycles | figures-16 | yes |
-| SLVT share of cells (partition / top / whole) | 35 % | 3.2 / 1.1 / 2.5 % | figures-16 | yes |
-| static IR drop, partition share of 3 % | 1 % | 0.61 % | signoff-40 | yes |
-| static IR drop, top share (bumps at 30 um) | 2 % | 0.89 % | signoff-41 | yes |
-| die area at RTL freeze (partition / top) | 7,050 / 62,600 um2 | 6,918 / 62,285 um2 | signoff-40, signoff-41 | yes |
-| sustained throughput of the slowest port at x8 | 240 Gb/s | 240.07 Gb/s | signoff-40, signoff-41 (bench) | yes |
-| scan shift through every chain (partition / top) | all | 32 of 32 / 152 of 152 | figures-16 | yes |
-| control outputs known after reset | all | 50 of 50 | figures-16 | yes |
-| power, partition / top (release 1.4 goals) | 13.12 / 188.2 mW | 12.35 / 175.82 mW | signoff-40, signoff-41 | yes |
-| cell area, partition / top (release 1.4 goals) | 4,650 / 6,550 um2 | 4,645.7 / 6,415.9 um2 | signoff-40, signoff-41 | yes |
-| hold cells, share of each level's cells | 5 % (project) | 6.4 / 3.7 % | figures-16 | partition no, top yes |
-| top's shift hold against flat timing, twenty worst ends at SS / FF | 5 ps (project) | within 5 ps / up to 65.9 ps | figures-16 | SS yes, FF no |
+| core_clk at 1.0 GHz, partition (setup / hold) | 0 ps | +27.0 / +4.3 ps | signoff-43 | yes |
+| core_clk at 1.0 GHz, top (setup / hold) | 0 ps | +12.5 / +4.9 ps (est.) | signoff-45 | yes |
+| flat timing, functional at SS (setup / hold) | 0 ps | +17.8 / +23.0 ps (est.) | figures-17 | yes |
+| flat timing, functional hold at FF | 0 ps | +5.1 ps (est.) | figures-17 | yes |
+| flat timing, shift hold at SS / FF | 0 ps | +23.0 / +5.1 ps (est.) | figures-17 | yes |
+| core_clk insertion, corner pin to any flop or SRAM | 600 ps | 495.7 ps (est.) | figures-17 | yes |
+| core_clk skew across the hierarchy | 100 ps | 92.0 ps (est.) | figures-17 | yes |
+| clock-path slew, every clock pin, SS (function / shift) | 100 ps (constraints) | 81.4 / 82.4 ps | figures-17 | yes |
+| lane clock insertion, worst of 32 domains | 350 ps | 206.0 ps | figures-17 | yes |
+| lane clock skew, worst of 32 domains | 80 ps | 18.9 ps | figures-17 | yes |
+| Gray pointer bus delay, worst of 64 | 600 ps | 190.7 ps | figures-17 | yes |
+| Gray pointer bus arrival spread, worst of 64 | 120 ps | 82.3 ps | figures-17 | yes |
+| elastic-buffer read to partition flit output | 5 cycles | 4 cycles | figures-17 | yes |
+| SLVT share of cells (partition / top / whole) | 35 % | 2.1 / 1.2 / 1.8 % | figures-17 | yes |
+| static IR drop, partition share of 3 % | 1 % | 0.84 % | signoff-43 | yes |
+| static IR drop, top share (bumps at 30 um) | 2 % | 0.89 % | signoff-45 | yes |
+| die area at RTL freeze (partition / top) | 7,050 / 62,600 um2 | 6,918 / 62,285 um2 | signoff-43, signoff-45 | yes |
+| sustained throughput of the slowest port at x8 | 240 Gb/s | 240.07 Gb/s | signoff-43, signoff-45 (bench) | yes |
+| scan shift through every chain (partition / top) | all | all chains | figures-17 | yes |
+| control outputs known after reset | all | all | figures-17 | yes |
+| power, partition / top (release 1.4 goals) | 13.12 / 188.2 mW | 12.26 / 175.92 mW | signoff-43, signoff-45 | yes |
+| cell area, partition / top (release 1.4 goals) | 4,650 / 6,550 um2 | 4,649.2 / 6,447.3 um2 | signoff-43, signoff-45 | yes |
+| hold cells, share of each level's cells | 5 % (project) | 5.2 / 4.2 % | figures-17 | partition no, top yes |
+| top's shift hold against flat timing, twenty worst ends at SS / FF | 5 ps (project) | within 5 ps / 10 of 20 ends over | figures-17 | SS yes, FF no |
 
 The clock-path slew limit is the constraints' own (a tenth of the core
-clock's period), not a limit of the specification. The sign-off's own
-clock slew figure is 32.4 ps at the top.
+clock's period), not a limit of the specification.
 
 Sizes (standard cells, macros, fillers and taps left out): the partition
-synthesizes to 21,069 cells and holds 25,113 after layout, the top's own
-logic 30,039 and 45,923, and the whole block 114,315 and 146,375, against
-the specification's estimate of about 116,000.
+synthesizes to 21,122 cells and holds 24,970 after layout, the top's own
+logic 29,961 and 46,265 (figures-17).
 
 ## Closed and open
 
@@ -166,28 +179,30 @@ Closed:
 - RTL of both levels at full size (four partitions of eight lanes, 16
   SRAMs, 128-flit shadows, 48-bit timestamps, 128-bit trace) with the
   match filter, the partition's clock gates, the mends of releases 1.5,
-  1.7 and 1.8 and the SRAM clock gates of release 1.6, and the interface
+  1.7, 1.8 and 1.9 and the SRAM clock gates of release 1.6, and the interface
   datasheet, plan, integration datasheet and review table in
   [doc/](doc/), which state the mended behaviour.
 - The self-checking testbench and reference model, with a case for each
   mend of release 1.5 ([runs/mends.rst](runs/mends.rst), section 1),
   release 1.7 ([runs/release_1_7.rst](runs/release_1_7.rst), section 1)
-  and release 1.8 ([runs/release_1_8.rst](runs/release_1_8.rst), section 1),
+  release 1.8 ([runs/release_1_8.rst](runs/release_1_8.rst), section 1)
+  and release 1.9 ([runs/release_1_9.rst](runs/release_1_9.rst), section 1),
   each seen to fail on the RTL before its mend, the elastic buffers'
   pointer-distance check (`make check-bench-bad` shows it refusing a
   fault), the message copies' gate-enable assertion and destripe's
   marker-flag assertion in every run, resets from a random start and in
   each cycle of every crossing, and the ten match filter faults in the
-  top's sign-off. Mutants: 28 of 30 and 18 of 20 at both levels
-  (signoff-40, signoff-41); at commit 4c0bf7f CI's mutant check of the
-  top caught 28 of 30 and 19 of 20.
+  top's sign-off of release 1.8. Mutants: 27 of 30 and 17 of 20 at the
+  partition (signoff-43, before the case for its survivor in the lead
+  logic) and 28 of 30 and 19 of 20 at the top (signoff-45); CI at 8f4349f
+  caught 28 of 30 and 17 of 20 at the partition.
 - The layout flow of both levels from synthesis through an ECO stage to
   routed DEF and GDS, with the partition's outline sized from the netlist
   of release 1.5 at the specification's 56 % starting utilization.
-- Whole sign-off runs of release 1.8: SIGNOFF PASS at the partition
-  (signoff-40) and at the top (signoff-41), the goals of release 1.4
-  included. Their figures are in [runs/signoff.csv](runs/signoff.csv).
-- The project's scripts on the release layouts (figures-16): flat timing
+- SIGNOFF PASS for the partition of release 1.9 (signoff-43), the goals
+  of release 1.4 included. Their figures are in
+  [runs/signoff.csv](runs/signoff.csv).
+- The project's scripts on the release layouts (figures-17): flat timing
   in both modes at SS and FF, core_clk insertion and skew, clock-path
   slew, lane clocks, Gray buses, latency, SLVT share, scan shift through
   every chain, the four-state check and the power breakdown by cell group
@@ -196,9 +211,10 @@ Closed:
   (`make figures-bad`).
 - Hand-off views of both levels (`make views`), with the partition's
   Liberty held to flat timing of its layout at SS, TT and FF and every
-  LEF's pins to the GDS labels (`make check-views`, views-11), and both
+  LEF's pins to the GDS labels (`make check-views`, views-11 on the layouts of release 1.8; not made again for release 1.9), and both
   levels' stitched netlists proved equal to the RTL.
-- CI (`make check`) on a clean checkout passed at 2bd68c3 in 39 min 1 s
+- CI (`make check`) on a clean checkout passed at 4abdc28 in 24 min 27 s
+  and at 8f4349f in 39 min 30 s, beside the release runs ([runs/ci_times.rst](runs/ci_times.rst), section 18), and at 2bd68c3 in 39 min 1 s
   and at 4c0bf7f in 44 min 30 s, beside the release run, and at f1c29e7
   on an idle machine in 42 min 17 s, over the 20-minute aim (open: the
   benches and mutant runs set the length;
@@ -207,25 +223,33 @@ Closed:
 Open ([signoff/pending](signoff/pending), the run records and the review
 table):
 
-- The partition's hold cells are 6.4 % of its cells (route-45), above the
-  project's limit of 5 %: about 200 sit again on the flit checker's
-  output registers (review rows D5 and E4), and the lane inputs keep
-  about four delay cells each, which their hold at FF needs, since falling-edge capture fails the
-  bench's lane drivers (review row P1;
-  [runs/recovery.rst](runs/recovery.rst), sections 2 and 8).
-- The top's shift hold on the trace and register-port outputs reads up
-  to 65.9 ps better than flat timing at FF, against the project's 5 ps:
-  the two timings count the output budgets from different reference
-  registers, 25.4 ps apart (figures-16). Flat timing itself meets shift
-  hold at FF by 1.3 ps. On release 1.6 the two agreed within 5 ps.
-- The top's sign-off slack is +4.6 ps in setup and +1.4 ps in hold; its
-  core_clk paths meet setup by +15.7 ps in flat timing at SS. The
-  integration datasheet's measured tables were not regenerated from the
-  release run and still give release-1.7-1.
-- The partition's cell area is 4.3 um2 under its goal and the top's
-  area depends on the power recovery on global routes keeping its steps
-  ([runs/release_1_8.rst](runs/release_1_8.rst), section 2), so a later
-  change to either level can miss its goal again.
+- The top of release 1.9 is not signed off: its sign-off (signoff-45)
+  passed every check but the faults check, which found files of the
+  stopped run signoff-44 in its copies and gave SIGNOFF ERROR for each of
+  the ten match filter faults. A run of that check alone, with its own
+  output folder, had not ended when these records were written. The
+  hand-off views and the integration datasheet's measured tables were
+  not made again from the release layouts (they give releases 1.8 and
+  1.7).
+- The partition's hold cells are 5.2 % of its cells (figures-17), above
+  the project's limit of 5 %: the lane inputs keep about four delay cells
+  each, which their hold at FF needs, since falling-edge capture fails
+  the bench's lane drivers (review row P1;
+  [runs/recovery.rst](runs/recovery.rst), sections 2 and 8), and 89 sit
+  on the flit checker's output registers (review rows D5 and F4).
+- The top's shift hold on its outputs reads more than 5 ps better than
+  flat timing at FF at 10 of the 20 compared ends (figures-17), against
+  the project's 5 ps. Flat timing itself meets shift hold at FF by 5.1 ps.
+- The partition's cell area is 0.8 um2 under its goal (4,649.2 against
+  4,650), so a later change to it can miss the goal again
+  ([runs/release_1_9.rst](runs/release_1_9.rst), section 2).
+- Weaknesses of the mends of release 1.9 found while writing the cases or
+  by reasoning and not run: the bench sees a lane's return only to one
+  STATUS read; an idle word on a lane outside the link's map that a line
+  error turns into a message type makes that lane a carrier; and the
+  width case for a map with half its lanes failed first failed the
+  bench's stamp window with lanes stopped a few flits apart, not traced
+  (review rows F1, F2 and F5).
 - `realign_sweep` of the skew run fails at seed 4 on releases 1.6 to
   1.8 (and at seed 2 on 1.6 and 1.7): it moves a lane six blocks while the port is
   aligned, the listed limit of a skew change while aligned. The sign-off
@@ -233,15 +257,11 @@ table):
 - Limits of the mends found by reasoning: after a realignment, a last
   lane holding its marker with three words would still report a skew of
   DEPTH - 5 words (review row D1), which the leading lane case meets in
-  the compiled bench when it moves its lane while aligned. The read set
-  waits only for a lane that started or met a marker DEPTH - 1 cycles or
-  more ago, by a count that the lanes share: a trailing lane that
-  regains lock just before a marker beat joins a marker later, and with
-  markers closer than about 2 x DEPTH blocks a lane that trails by
-  DEPTH - 5 words never joins. A skew beyond the deskew range whose first
-  marker arrives just after a search from emptied buffers is reported a
-  marker later (review rows E1 and E3). None of these is run by the
-  bench.
+  the compiled bench when it moves its lane while aligned. A lane can
+  stay recent for longer while other lanes start their searches, and then
+  joins a marker later. A skew beyond the deskew range whose first marker
+  arrives just after a search from emptied buffers is reported a marker
+  later (review rows E1 and E3). None of these is run by the bench.
 - A mutant in the new deskew logic survives at the partition (lane 0
   counted as searching in the shared count's events); no case catches
   it yet (review row E5).
